@@ -131,15 +131,19 @@ Result packet
    * - 2
      - type: 0 live, 1 resend
    * - 3
-     - number of results n (1 to 88)
+     - number of results n (1 to 88; 0 in the end packet of a resend)
    * - 4-7
      - packet sequence number, counted separately for live and resend packets
    * - 8-9
      - frame number
-   * - 10-11
+   * - 10
+     - zero, except in the end packet of a resend: bit 0 set, bit 1 set when
+       the writer cut the resend short
+   * - 11
      - zero
    * - 12-15
-     - position of the first result in the frame
+     - position of the first result in the frame; in the end packet of a
+       resend, the first position not sent
    * - 16 to 16 + 16 n - 1
      - n results of 16 bytes, consecutive positions
 
@@ -174,10 +178,14 @@ magic, opcode or length is dropped and counted.
 
 A resend request (opcode 3) carries, instead of entries, the frame number
 (bytes 8-9), the first position (bytes 12-15) and the number of results
-(bytes 16-19). The reply carries a status in byte 6: 0 accepted, 1 refused
-(range not held in the frame store), 2 busy (another resend is running),
-3 not supported. Until the frame store is built every resend request is
-answered with 3.
+(bytes 16-19). The reply repeats the request and carries a status in byte 6:
+0 accepted, 1 refused (range not held in the frame store), 2 busy (another
+resend is running). Status 3 is not used. The rules that decide the status
+are in the specification's Frame store section. An accepted resend sends its
+results in resend packets to ``HOST_IP`` and ``HOST_PORT``, like live
+results, and ends with an end packet. The end packet has no results, bit 0 of
+byte 10 set and the first position not sent in bytes 12-15, so the host
+knows where the resend stopped.
 
 Acceptance rules
 ~~~~~~~~~~~~~~~~
@@ -216,12 +224,21 @@ Where requests meet
   An unmapped address inside the configuration range answers 1 whether the
   scan is busy or not. Command registers are always taken. Counters are read
   only and answer 3 to a write.
-* Two resend requests: the second is answered busy while the first runs.
-* A resend against the writer: every read is checked against the writer's
-  current sequence number, so a reply that the writer overtakes is cut short
-  and its last packet says from which position.
-* Live results, register replies and ARP replies: sent in that order of
-  priority, and a frame already on the wire is never interrupted. Only one
+* Two resend requests: the second is answered busy while the first runs. A
+  resend runs from its acceptance until the store has queued its end packet.
+* A resend request and the writer: the request is decided against the writer
+  position of one sdram_clk edge. A result written after that edge is not
+  part of the answer, even if it closes the requested range, so the request
+  is refused.
+* A resend against the writer: every SDRAM read is checked against the writes
+  already issued, so a resend that the writer overtakes is cut short and its
+  end packet has bit 1 of byte 10 set and says from which position.
+* A resend and an SDRAM reset: the resend stops without its end packet. A
+  request during the reset waits until the reset ends; a request in the
+  power-up sequence that follows is refused.
+* Live results, register replies, ARP replies and resend packets: sent in
+  that order of priority, and a frame already on the wire is never
+  interrupted. Only one
   ARP reply can wait; a second ARP request meanwhile is ignored.
 * A core reset alone leaves register accesses and queued results in the
   Ethernet unit alone. An Ethernet reset drops queued packets; results that

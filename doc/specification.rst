@@ -629,6 +629,170 @@ follow the last one. The header carries the frame number and the first
 position, from which the host numbers the results. The packet layout is in
 the interface document.
 
+Frame store
+-----------
+
+Every result that leaves the merge is also written to the SDRAM, so that the
+host can ask for it again. The store is a ring of 2^21 results of 16 bytes,
+filled in the order in which the results leave the merge. The writer position
+w counts the results written since the last SDRAM reset (32 bits). Result w
+goes to store index w mod 2^21, and the store holds the results from
+max(0, w - 2^21) to w - 1. That is two full 1024 x 1024 frames, or the latest
+2^21 results of smaller frames.
+
+The store is addressed by its own writer position and never by the core's
+sequence number, because a core reset restarts the sequence, line and frame
+counters while the store keeps its contents.
+
+Segments
+~~~~~~~~
+
+Consecutive results of one frame with consecutive positions form a segment. A
+result whose frame number differs from the last one written, or whose position
+is not the last position plus one, starts a new segment. This happens at every
+frame start, after an abort and after results were dropped. For each segment
+the store keeps the frame number, the first position, the writer position of
+its first result and its length. It keeps the segment being written and, for
+each value of the frame number mod 512, the newest segment written before it.
+A frame is found when the segment being written or the table entry for its
+number mod 512 carries its full 16-bit frame number.
+
+Only the newest segment of a frame can be resent. Results dropped in the
+middle of a frame therefore make both the lost positions and every earlier
+position of that frame unavailable, and a request for them is refused. Small
+frames can be resent for the latest 512 frame numbers only, even where the
+ring still holds older ones.
+
+Dropped results
+~~~~~~~~~~~~~~~
+
+Live results never wait for the store. A result is dropped from the store,
+and counted, when the store's input FIFO is full, when writes are held by
+``STORE_CONTROL`` bit 0, and while the SDRAM domain is in reset or still runs
+its power-up sequence. A dropped result does not advance w.
+
+Resend requests
+~~~~~~~~~~~~~~~
+
+A resend request names a frame f, a first position p and a number of results
+n. The store decides at one sdram_clk edge, against the writer position of
+that edge:
+
+1. busy, when a resend is running;
+2. refused, when the store is not ready, n is 0, p + n exceeds 2^20, the
+   frame is not found, p is below the segment's first position, p + n exceeds
+   the segment's first position plus its length, or the writer position of
+   position p is below w - 2^21;
+3. accepted otherwise.
+
+An accepted resend reads the results of positions p to p + n - 1 in order.
+Before each SDRAM read the reader compares the writer position r of the
+result with the writes already issued to the SDRAM. When r is below the
+number of results whose write has been issued minus 2^21, the next write
+may already have replaced it, so the resend is cut short there. The resend
+ends with an end marker that carries the first position not sent and whether
+the resend was cut short. A resend runs from its acceptance until the reader
+has handed its end marker to the Ethernet unit.
+
+Resent results leave in resend packets (type 1) of up to 88 consecutive
+positions. A resend packet is sent when it holds 88 results, when the next
+item does not follow its last result, at the end marker, or 100 us after it
+took its first result. The end marker is sent as a resend packet without
+results, whose position field holds the first position not sent. Live
+results, register replies and ARP replies go ahead of resend packets, so at
+peak live load resends get what the wire leaves (38 MB/s), and with no live
+load they run at wire speed.
+
+A reset of the SDRAM domain empties the store (w = 0, every segment
+forgotten) and stops a running resend without its end marker. Resend packets
+already handed to the Ethernet unit still leave, the last of them after the
+100 us flush.
+
+SDRAM
+~~~~~
+
+The store uses one 32-bit SDR SDRAM of 32 MiB (four banks of 4,096 rows of
+512 words) at 100 MHz. The board has not named its part, so the figures below
+are those of a common PC133-class x32 device and are all *(assumption)*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Cycles at 10 ns
+   * - CAS latency
+     - 2 at 100 MHz
+     - 2
+   * - tRCD, activate to read or write
+     - 20 ns
+     - 2
+   * - tRP, precharge to activate
+     - 20 ns
+     - 2
+   * - tRAS, activate to precharge
+     - 45 ns to 100 us
+     - 5
+   * - tRC, activate to activate, same bank
+     - 70 ns
+     - 7
+   * - tRRD, activate to activate, other bank
+     - 15 ns
+     - 2
+   * - tWR, last write data to precharge
+     - 15 ns
+     - 2
+   * - tRFC, refresh to any command
+     - 70 ns
+     - 7
+   * - tMRD, mode register to any command
+     - 2 cycles
+     - 2
+   * - refresh
+     - 8,192 in 64 ms, one every 7.8125 us at most
+     - 781
+   * - power-up wait with the clock running
+     - 100 us
+     - 10,000
+   * - tAC, clock to data out, CAS latency 2
+     - 6.0 ns
+     -
+   * - tOH, data out hold
+     - 2.5 ns
+     -
+   * - tIS, input setup
+     - 1.5 ns
+     -
+   * - tIH, input hold
+     - 0.8 ns
+     -
+
+The mode register is loaded with 0x022 (burst length 4, sequential, CAS
+latency 2, burst writes). One result is one burst of four words, word 0
+holding result bits 127:96. The power-up sequence after every SDRAM reset is
+200 us of NOP with CKE high, PRECHARGE ALL, eight AUTO REFRESH commands and
+LOAD MODE REGISTER. The controller issues an AUTO REFRESH at least every
+7.8 us after that, and counts every interval above 7.8125 us (the counter
+must stay zero).
+
+.. list-table:: Store index i to SDRAM address
+   :header-rows: 1
+
+   * - Index bits
+     - SDRAM address
+   * - 6:0
+     - column 8:2 (column 1:0 zero, four words a result)
+   * - 8:7
+     - bank
+   * - 20:9
+     - row
+
+Writes need 80 MB/s at the peak of 5 M results/s and resend reads at most
+80 MB/s, 160 MB/s in all. The SDRAM moves 400 MB/s at 100 MHz, and the
+requirements ask for 280 MB/s (70%) to be left after refresh, row changes and
+bus turnarounds. The controller's figure with both ports saturated is
+measured in the unit testbench and given in the SDRAM unit note.
+
 Resets
 ------
 
@@ -657,8 +821,9 @@ normally.
      - drops queued packets and counts the results dropped while the MAC was
        in reset.
    * - sdram_clk
-     - invalidates the frame store, so resends are refused until new results
-       have been written.
+     - empties the frame store and stops a running resend (see Frame store).
+       Results are dropped and resend requests refused until the SDRAM has
+       run its power-up sequence again.
 
 Rates and budgets
 -----------------
