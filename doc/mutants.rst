@@ -4,15 +4,48 @@ Planted faults
 CI plants faults in copies of the design and expects its own checks to catch
 each of them. ``scripts/mutants.py`` draws the faults, keeps them in
 ``tests/cases/mutants/table.csv`` and runs them. A fault is one changed line,
-made by an operator from a fixed list, and each row of the table names the CI
-step that must fail on it.
+made by an operator from a fixed list, and each row of the table names the
+check that must fail on it.
 
-For every row the run copies the files that git tracks into
-``build/mutants/<id>/``, so the copy has a build folder of its own. It checks
-that the line still reads as recorded, writes the replacement and runs the
-row's check inside the copy, with the time limit that CI gives that step.
-Four rows run side by side. A row is caught when its check fails, and a
-time-out counts as a failure, as it does in CI.
+For every row the run looks for the recorded line in the checkout, copies the
+files that git tracks into ``build/mutants/<id>/`` and writes the replacement
+there, so the copy has a build folder of its own. An RTL fault must first
+build as part of the whole design (``pothos_stem_top`` with the primitive
+models) under Icarus (``-g2012``) and Verilator lint, errors only. The row's
+check then runs inside the copy with the time limit that CI gives its step. A
+row is caught when its check fails, and a time-out counts as a failure, as it
+does in CI.
+
+Three rows run side by side. Rows checked by the top-level testbench start
+first, then the unit tests, then the quick checks, so that the longest rows
+do not end the run alone.
+
+Finding the line
+----------------
+
+A row records the line number and the whole text of the line it was drawn
+from. The run takes the line in this order:
+
+* the recorded number, when that line still reads as recorded;
+* otherwise the only line of the file that reads exactly as recorded, and the
+  run prints ``moved from line N to M``;
+* otherwise, when several lines read as recorded, the one nearest to the
+  recorded number, the earlier one on a tie, and the run says how many there
+  were and which it took;
+* otherwise the line is gone.
+
+A row whose file or line is gone leaves the run with the verdict
+``line gone``. It does not fail the run by itself, but it no longer counts
+towards the three catches, and the run lists it on a line of its own. It is
+then removed from the table, with the reason, in the same commit, and a new
+draw over the same files replaces it.
+
+Note that many lines repeat within a file (``if (rst) begin`` is the usual
+case). When such a line moves and a copy of it stays near the recorded
+number, the nearest copy can be the wrong one. The fault then goes into
+another statement of the same text, which is still a legal fault but not the
+one that was drawn. The run output names the line it took, so this can be
+seen.
 
 Operators
 ---------
@@ -69,38 +102,68 @@ A nonblocking assignment is recognized when its ``<=`` stands at bracket depth
 zero after an assignment target, and the negate and zero operators apply only
 when the whole statement sits on one line.
 
-Drawing
--------
+Checks
+------
 
-::
-
-    python3 scripts/mutants.py draw --count N --seed S --files GLOB...
-
-The draw collects every line of the named files to which at least one
-operator applies and which no row of the table holds yet. It takes N of them
-at random with the seed S, then for each line picks an operator among those
-that apply and a place on the line. New rows are appended to the table with
-the next free ids. Existing rows are never written again, and the same seed on
-the same table and tree gives the same rows.
-
-A file can be drawn only when git tracks it and its check is a step of
-``scripts/ci.py``. The checks are listed in the script.
+The check of a file is fixed by the first pattern that matches it. A file can
+be drawn only while git tracks it and its check is a step of
+``scripts/ci.py``, or a list of scenes of the top-level testbench step.
 
 .. list-table::
    :header-rows: 1
 
    * - Files
      - Check
+   * - ``rtl/rx/*.v``
+     - ``make -C tests/rx test``
    * - ``rtl/lane/*.v``
      - ``make -C tests/lane test``
+   * - ``rtl/scan/*.v``
+     - ``make -C tests/scan test``
+   * - ``rtl/merge/*.v``
+     - ``make -C tests/merge test``
+   * - ``rtl/ctrl/*.v``
+     - ``make -C tests/ctrl test``
+   * - ``rtl/acc/*.v``, ``rtl/eth/*.v``, ``rtl/common/*.v``, ``rtl/top/*.v``
+     - ``make -C tests/top run SCENE='peak_rate reset_core'``
    * - ``constraints/pothos_stem.lpf``
      - ``python3 scripts/check_lpf.py constraints/pothos_stem.lpf``
    * - ``flow/*.ys``
      - ``make pack``
 
-Flow rows cannot be drawn yet, because CI does not synthesize and pack the
-whole design. Until it does, the constraint rows carry the rule that one
-caught fault must lie in constraints or flow settings.
+The whole CI list of the top-level testbench takes about five minutes with
+its build, which is too long for one row. A row of the common cells, the top
+level, the accumulator or the Ethernet unit therefore runs two scenes of that
+list. ``peak_rate`` carries the peak event rate through every unit, and
+``reset_core`` adds a core soft reset through the register bridge in the
+middle of traffic, which the crossing FIFOs and the reset stretch of the top
+level see. A scene list is accepted only when every scene in it belongs to the
+CI list and is not one of the bench's own planted faults, and it gets the time
+limit of the top-level step. The accumulator and Ethernet units use the
+top-level testbench rather than their own, because the Ethernet unit test is
+the slowest of the unit tests.
+
+Every ``FREQUENCY`` of the LPF is held by the pin check to the clock plan, 15
+clocks in all, so ``frequency-change`` rows are caught by the pin check. Flow
+rows in ``flow/synth.ys`` can be drawn, but none is in the table. Their check
+is a whole synthesis and pack of about five minutes, and we have not shown
+that a dropped synthesis option makes ``make pack`` fail.
+
+Drawing
+-------
+
+::
+
+    python3 scripts/mutants.py draw --count N --seed S --files GLOB... [--operator OP]
+
+The draw collects every line of the named files to which at least one
+operator applies and which no row of the table holds. A row holds the line
+where its text is found now, by the rules above. With ``--operator`` only the
+lines that this operator applies to are collected, and the operator is used
+on each. The draw takes N lines at random with the seed S, then for each line
+picks an operator among those that apply and a place on the line. New rows
+are appended to the table with the next free ids. The same seed on the same
+table and tree gives the same rows.
 
 The table
 ---------
@@ -113,45 +176,49 @@ The table
    * - ``id``
      - ``m`` and a running number
    * - ``file``, ``line``
-     - path in the repository and line number
+     - path in the repository and the line number at the draw
    * - ``original``, ``replacement``
      - the whole line before and after the change
    * - ``operator``
      - one of the operators above
    * - ``check``
-     - the command of the CI step that must fail
+     - the command that must fail
    * - ``seed``
      - seed of the draw that made the row
    * - ``status``, ``reason``
-     - ``equivalent`` and the reason, or both empty
+     - empty, or ``equivalent`` or ``not built`` with the reason
 
 These rules hold for the table:
 
 * The rows of a draw are committed before they are first run.
 * Later draws only add rows, and every draw uses a seed that the table does
-  not hold yet.
-* A row leaves the table only when its fault does not build or its line is
-  gone, in the same commit that records why.
+  not hold yet. A row is never written again, except to set its status.
 * A fault that is shown to be equivalent stays, with status ``equivalent``
-  and the reason, and a new draw over the same files replaces it. Equivalent
-  rows are not run and do not count.
+  and the reason, and a new draw over the same files replaces it.
+* A fault that does not build may leave the table. We keep it with status
+  ``not built`` and the reason instead, so that its id is never given to
+  another fault, and a new draw replaces it.
+* A row whose line is gone leaves the table in the commit that records why.
+* Rows with a status are listed by every run but not run, and they do not
+  count.
 * When the command of a CI step changes, the rows that name it are updated
   with it.
 
 The script reads the table strictly. A wrong header, a wrong number of
-fields, a repeated id, an operator that does not fit the file, a check that
-is not a CI step, or an equivalent row without a reason stops every command
-with exit code 2.
+fields, a repeated id, an operator that does not fit the file, a check that is
+neither a CI step nor a scene list of the top-level step, an unknown status or
+a status without a reason stops every command with exit code 2.
 
 Running
 -------
 
 ::
 
-    python3 scripts/mutants.py run [--ids ID...] [--jobs 4] [--time-limit S]
+    python3 scripts/mutants.py run [--ids ID...] [--jobs 3] [--time-limit S]
     python3 scripts/mutants.py list
 
-The run prints one line per row as it finishes and then the totals.
+The run prints one line per row as it finishes, with the line that it used,
+and then the totals.
 
 .. list-table::
    :header-rows: 1
@@ -162,110 +229,230 @@ The run prints one line per row as it finishes and then the totals.
      - the check failed or ran out of time
    * - survived
      - the check passed on the fault
-   * - stale
-     - the file is gone or the line no longer reads as recorded
+   * - line gone
+     - the file is gone, or no line reads as recorded, so the row left the
+       run
    * - not built
-     - an RTL fault that Icarus (``-g2012``) or Verilator (lint, errors
-       only) does not accept, so its check was not run
+     - an RTL fault that Icarus or Verilator does not accept in the whole
+       design, so its check was not run
    * - equivalent
      - marked in the table, not run
 
-The run exits with 1 when any row survives, is stale, does not build or
-cannot be set up, when fewer than three rows are caught, or when no caught
-row lies in constraints or flow settings. A run of a few rows with ``--ids``
-is held to the same rule. The log of each check is kept in
+The run exits with 1 when any row survives, does not build without being
+marked, or cannot be set up, when fewer than three rows are caught, or when
+no caught row lies in constraints or flow settings. A run of a few rows with
+``--ids`` is held to the same rule. The log of each row is kept in
 ``build/mutants/logs/``.
-
-A stale or unbuilt row stays in the known issues of the README until it has
-been removed and a new draw has replaced it.
-
-Adding a draw
--------------
-
-#. Pick a seed that the table does not hold and draw over the files, for
-   example ``python3 scripts/mutants.py draw --count 2 --seed 3 --files
-   'rtl/lane/*.v'``.
-#. Commit the table before running it.
-#. Run the new rows with ``--ids`` and then the whole table.
-#. Mark a survivor equivalent only with a reason that shows it, and draw
-   again. A survivor that is not equivalent is a missed bug of the checks and
-   goes into the known issues.
 
 The script's own tests are in ``tests/mutants`` and run with
 ``python3 -m pytest -q tests/mutants``. Their tables in
-``tests/cases/mutants`` hold three caught constraint faults, a planted
-survivor, stale rows, an equivalent row, too few rows and eleven malformed
-tables. Tables with lane rows are written by the tests themselves, because
-lane line numbers move.
+``tests/cases/mutants`` hold three caught constraint faults, the same faults
+recorded at wrong line numbers, rows whose lines are gone, a marked fault that
+does not build, a planted survivor, an equivalent row, too few rows and thirteen
+malformed tables. Tables with RTL rows are written by the tests themselves,
+because RTL line numbers move.
 
-First draw and run
-------------------
+Draws
+-----
 
-Rows m001 to m006 were drawn over ``rtl/lane/*.v`` with seed 1 and rows m007
-and m008 over the LPF with seed 2, before any run. We ran the whole table
-twice with four jobs, on a shared machine with a load between 26 and 30 on
-15 cores. The runs took 4 min 14 s and 4 min 6 s and gave the same verdicts.
-Each lane row took 113 s to 133 s against 49 s for the lane tests alone.
+Every row was drawn before it was run, with these commands:
+
+::
+
+    python3 scripts/mutants.py draw --count 6 --seed 1 --files 'rtl/lane/*.v'
+    python3 scripts/mutants.py draw --count 2 --seed 2 --files constraints/pothos_stem.lpf
+    python3 scripts/mutants.py draw --count 1 --seed 3 --files 'rtl/rx/*.v'
+    python3 scripts/mutants.py draw --count 1 --seed 4 --files 'rtl/acc/*.v'
+    python3 scripts/mutants.py draw --count 1 --seed 5 --files 'rtl/scan/*.v'
+    python3 scripts/mutants.py draw --count 1 --seed 6 --files 'rtl/merge/*.v'
+    python3 scripts/mutants.py draw --count 1 --seed 7 --files 'rtl/eth/*.v'
+    python3 scripts/mutants.py draw --count 1 --seed 8 --files 'rtl/ctrl/*.v'
+    python3 scripts/mutants.py draw --count 1 --seed 9 --files 'rtl/common/*.v'
+    python3 scripts/mutants.py draw --count 1 --seed 10 --files 'rtl/top/*.v'
+    python3 scripts/mutants.py draw --count 1 --seed 11 --files constraints/pothos_stem.lpf --operator frequency-change
+    python3 scripts/mutants.py draw --count 1 --seed 12 --files 'rtl/top/*.v'
+    python3 scripts/mutants.py draw --count 1 --seed 13 --files 'rtl/top/*.v'
+    python3 scripts/mutants.py draw --count 1 --seed 14 --files 'rtl/eth/*.v'
+
+Seeds 12 and 13 replace m016, which is equivalent, and m018, which does not
+build. Seed 14 adds a second Ethernet row, because the line of m013 is being
+rewritten in the Ethernet unit and will then leave the run. Replaying the
+fourteen draws on the table of m001 to m008 at commit 717a848 gives the same
+rows.
+
+Results
+-------
+
+The figures come from one run of the whole table in a clone of commit 717a848
+with this script and table, three jobs, on a shared machine with a load between 16 and 23 on 15
+cores. It took 10 min 41 s and ended with 18 caught, 0 survived, 0 line gone,
+1 equivalent and 1 not built, so the run passed. An earlier run of m001 to
+m017 took 10 min 56 s, with the same verdicts and m016 surviving.
 
 .. list-table::
    :header-rows: 1
 
    * - Row
+     - Unit
+     - Operator
      - Fault
-     - Verdict
-     - Failed in the check
+     - Check
+     - Outcome
    * - m001
-     - masked and outside events are binned unless both apply (``||`` to
-       ``&&`` in ``keep``)
-     - caught
-     - 36 of 67
+     - lane
+     - and-or-swap
+     - masked and outside events are binned unless both apply
+     - lane
+     - caught, 36 of 67 failed (154 s)
    * - m002
+     - lane
+     - condition-invert
      - block RAM read register loads only while the read enable is low
-     - caught
-     - 43 of 67
+     - lane
+     - caught, 43 of 67 failed (128 s)
    * - m003
-     - a cycle with ``event_ready`` alone counts as a taken event (``&&`` to
-       ``||`` in ``take``)
-     - caught
-     - 38 of 67
+     - lane
+     - and-or-swap
+     - a cycle with ``event_ready`` alone counts as a taken event
+     - lane
+     - caught, 38 of 67 failed (134 s)
    * - m004
+     - lane
+     - constant-off-by-one
      - the reciprocal's quotient bits shifted in one bit short
-     - caught
-     - 14 of 67, lint and simulation
+     - lane
+     - caught, 14 of 67 failed, lint and simulation (142 s)
    * - m005
+     - lane
+     - nba-negate
      - ring flags inverted at stage 9
-     - caught
-     - 36 of 67
+     - lane
+     - caught, 36 of 67 failed (138 s)
    * - m006
+     - lane
+     - constant-off-by-one
      - sequence base registers one bit short
-     - caught
-     - 5 of 67, lint and simulation
+     - lane
+     - caught, 5 of 67 failed, lint and simulation (147 s)
    * - m007
+     - pins
+     - io-type-change
      - ``chip0_data_p[3]`` set to LVCMOS18
-     - caught
-     - 3 of 13 pin checks (io-types, vccio, differential)
+     - pin check
+     - caught, 3 of 14 checks failed (1 s)
    * - m008
+     - pins
+     - locate-move
      - ``chip1_data_p[1]`` moved from K3 to T3 in bank 6
-     - survived
-     - none of 13 pin checks
+     - pin check
+     - caught by the frozen pin table, 1 of 14 checks failed (1 s)
+   * - m009
+     - rx
+     - condition-invert
+     - the arrival time adjust runs only while in reset, and holds zero
+       outside it
+     - rx
+     - caught, the full link scenario failed with 6,206 errors (139 s)
+   * - m010
+     - acc
+     - constant-off-by-one
+     - the pipeline's slot register one bit wider
+     - top scenes
+     - caught when the bench build stopped on a Verilator width warning
+       (21 s)
+   * - m011
+     - scan
+     - constant-off-by-one
+     - marker stamps taken one time_clk cycle off
+     - scan
+     - caught, 142 stamp errors in the time base bench under both simulators
+       (201 s)
+   * - m012
+     - merge
+     - constant-off-by-one
+     - a merge FIFO's write pointer reset value one bit narrower
+     - merge
+     - caught by ``lint -Wall`` only, every merge case passed (106 s)
+   * - m013
+     - eth
+     - constant-off-by-one
+     - the slot word address takes one payload offset bit too many
+     - top scenes
+     - caught when the bench build stopped on a Verilator width warning
+       (21 s)
+   * - m014
+     - ctrl
+     - constant-off-by-one
+     - the held read value one bit short
+     - ctrl
+     - caught, 14 of 138 failed on bit 31 of register reads (72 s)
+   * - m015
+     - common
+     - condition-invert
+     - the commit FIFO's output register loads except when asked
+     - top scenes
+     - caught, both scenes failed, every result and lane counter wrong
+       (268 s)
+   * - m016
+     - top
+     - constant-off-by-one
+     - ``ENCLKOS2`` of the Ethernet PLL tied high
+     - top scenes
+     - equivalent, survived in the first run
+   * - m017
+     - clocks
+     - frequency-change
+     - ``chip1_rx_clk`` constrained at 240 MHz instead of 120
+     - pin check
+     - caught, 1 of 14 checks failed (1 s)
+   * - m018
+     - top
+     - constant-off-by-one
+     - RGMII transmit generate loop step of zero
+     - top scenes
+     - not built, Icarus stops at elaboration
+   * - m019
+     - top
+     - constant-off-by-one
+     - the retire valid pipeline one stage short
+     - top scenes
+     - caught when the bench build stopped on a Verilator range warning
+       (18 s)
+   * - m020
+     - eth
+     - constant-off-by-one
+     - the register bridge writes its reply entry on the wrong opcode
+     - top scenes
+     - caught, both scenes failed, register reads answered with status 3
+       (152 s)
 
-The totals were 7 caught, 1 survived, 0 stale, 0 equivalent and 0 not built,
-so the run failed. Every lane fault failed simulation cases as well, not only
-the lint step. We also ran the pin check tests (``python3 -m pytest -q
-tests/scripts``, another CI step) in the copy of m008, and all 56 passed.
+m016 is equivalent. ``ENCLKOS2`` only enables the CLKOS2 output of the
+Ethernet PLL, which is unconnected and disabled by ``CLKOS2_ENABLE``, so no
+net of the design can change. The PLL's simulation model does not model the
+enable inputs either.
+
+Every unit under ``rtl/`` has at least one row that runs, and the top-level
+testbench is the check of the common, top, accumulator and Ethernet rows. The
+frequency row m017 and the pin rows carry the rule that one caught fault must
+lie in constraints or flow settings.
 
 Open points
 -----------
 
-* m008 is a missed bug, not an equivalent fault. The pin check holds every
-  port to its bank, standard and pin kind, but not to its ball, so a pair
-  moved to a free true pin of its own bank passes although the board is
-  routed to the frozen pin plan. The pin check needs the planned ball of
-  every port. Until it has them, the planted-fault run fails.
-* Rows refer to line numbers, so any edit above a drawn line makes the row
-  stale and fails the run until the table is brought up to date.
-* Flow settings have no rows until CI runs synthesis and packing of the
-  whole design.
-* Four lane rows run at once, and a round takes about two minutes on a
-  loaded machine. Eight lane rows fit in two rounds. A ninth starts a third
-  round and takes the run past five minutes.
+* Three of the five rows of the top-level testbench that ran (m010, m013 and
+  m019) are caught by Verilator's warnings in the bench build, not by a
+  compared result. m012 passed every merge case and was caught by lint alone.
+  m010 would most likely pass every scene as well, because a wider slot
+  register or a narrower all-zero reset value changes no bit that is read.
+* The run takes 10 to 11 minutes on a loaded machine with three jobs, and the
+  sum of the row times is about 32 minutes. CI runs it beside five other
+  steps, and we have not measured a whole CI run with this table. A run with
+  four jobs would be shorter where the machine has the cores.
+* A row of the top-level testbench that hangs in simulation is stopped by the
+  bench's own wall limit of 600 s, which would take the run past the step's
+  limit of 900 s.
+* The accumulator unit test fails on one of its own planted faults when the
+  path of the checkout is longer than 33 characters, because its testbench
+  holds file names in 128 characters and cannot open that fault's log. That is one reason why acc rows use the
+  top-level testbench.
+* No flow row has been drawn yet.

@@ -8,6 +8,10 @@ import time
 
 # name, command, time limit in seconds
 STEPS = [
+    ("planted faults", "python3 scripts/mutants.py run", 900),
+    ("top-level testbench", "make -C tests/top test", 1500),
+    ("synthesis packed for the device", "make pack", 1500),
+    ("eth unit tests", "make -C tests/eth test", 900),
     ("pin plan check", "python3 scripts/check_lpf.py constraints/pothos_stem.lpf", 120),
     ("pin check tests", "python3 -m pytest -q tests/scripts", 900),
     ("primitive models", "bash tests/primitives/run.sh", 600),
@@ -17,11 +21,7 @@ STEPS = [
     ("acc unit tests", "make -C tests/acc test", 900),
     ("merge unit tests", "make -C tests/merge test", 900),
     ("ctrl unit tests", "make -C tests/ctrl test", 900),
-    ("eth unit tests", "make -C tests/eth test", 900),
     ("lint", "make lint", 300),
-    ("top-level testbench", "make -C tests/top test", 1500),
-    ("synthesis packed for the device", "make pack", 1500),
-    ("planted faults", "python3 scripts/mutants.py run", 600),
     ("planted fault script tests", "python3 -m pytest -q tests/mutants", 300),
     ("model tests", "python3 -m pytest -q tests/model", 900),
     ("model self check", "PYTHONPATH=model python3 -m stemmodel.selfcheck --negative tests/cases/scenes/faults.toml", 600),

@@ -11,6 +11,7 @@ import signal
 import subprocess
 import sys
 import time
+import tomllib
 from concurrent.futures import ThreadPoolExecutor, as_completed
 from pathlib import Path
 
@@ -26,6 +27,10 @@ COLUMNS = ["id", "file", "line", "original", "operator", "replacement", "check",
            "reason"]
 MINIMUM_CAUGHT = 3
 BUILD_LIMIT = 120                          # seconds for the build of an RTL fault
+DESIGN_TOP = "pothos_stem_top"
+# A row with a status is listed and not run. "not built" keeps the id of a
+# fault that does not build, so that no later draw takes that id again.
+STATUSES = ["", "equivalent", "not built"]
 
 # OPERATORS
 OPERATORS = {
@@ -37,12 +42,24 @@ OPERATORS = {
 
 # CHECKS PER FILE
 # The first matching pattern names the check. A file can be drawn only while
-# its check is a step of scripts/ci.py.
+# its check is a step of scripts/ci.py or a scene list of the top-level step.
+TOP_STEP = "make -C tests/top test"
+TOP_SCENES = "make -C tests/top run SCENE='peak_rate reset_core'"
 CHECKS = [
+    ("rtl/rx/*.v", "make -C tests/rx test"),
     ("rtl/lane/*.v", "make -C tests/lane test"),
+    ("rtl/acc/*.v", TOP_SCENES),
+    ("rtl/scan/*.v", "make -C tests/scan test"),
+    ("rtl/merge/*.v", "make -C tests/merge test"),
+    ("rtl/eth/*.v", TOP_SCENES),
+    ("rtl/ctrl/*.v", "make -C tests/ctrl test"),
+    ("rtl/common/*.v", TOP_SCENES),
+    ("rtl/top/*.v", TOP_SCENES),
     ("constraints/pothos_stem.lpf", "python3 scripts/check_lpf.py constraints/pothos_stem.lpf"),
     ("flow/*.ys", "make pack"),
 ]
+SCENE_CHECK = re.compile(r"make -C tests/top run SCENE='([\w ]+)'")
+SCENE_LIST = REPO / "tests" / "cases" / "top" / "scenes.toml"
 
 FLIP = {"==": "!=", "!=": "==", "<": ">=", ">=": "<", ">": "<=", "<=": ">"}
 LOGIC_SWAP = {"&": "|", "|": "&", "&&": "||", "||": "&&"}
@@ -82,8 +99,32 @@ def ci_commands():
     return {command for _, command, _ in STEPS}
 
 
-def ci_limit(command):
-    return next(limit for _, step, limit in STEPS if step == command)
+def ci_scenes():
+    """Scenes that the top-level step runs, without the bench's own planted faults."""
+    try:
+        with open(SCENE_LIST, "rb") as handle:
+            scenes = tomllib.load(handle).get("scene", [])
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise InputError(f"scene list: {error}") from None
+    return {scene.get("name") for scene in scenes
+            if scene.get("set") == "ci" and "expect_fail" not in scene}
+
+
+def ci_step(check):
+    """The CI step whose work the check does, or None."""
+    if check in ci_commands():
+        return check
+    match = SCENE_CHECK.fullmatch(check)
+    if match and TOP_STEP in ci_commands():
+        names = match.group(1).split()
+        if names and set(names) <= ci_scenes():
+            return TOP_STEP
+    return None
+
+
+def ci_limit(check):
+    step = ci_step(check)
+    return next(limit for _, command, limit in STEPS if command == step)
 
 
 def tracked_files(root):
@@ -435,7 +476,6 @@ def read_table(path):
             raise InputError(f"{path}:1: header must be {','.join(COLUMNS)}")
         rows = []
         identities = set()
-        commands = ci_commands()
         while True:
             try:
                 fields = next(reader)
@@ -447,13 +487,13 @@ def read_table(path):
             if len(fields) != len(COLUMNS):
                 raise InputError(f"{where}: {len(fields)} fields, expected {len(COLUMNS)}")
             row = dict(zip(COLUMNS, fields))
-            check_row(row, where, identities, commands)
+            check_row(row, where, identities)
             identities.add(row["id"])
             rows.append(row)
     return rows
 
 
-def check_row(row, where, identities, commands):
+def check_row(row, where, identities):
     if any("\n" in value or "\r" in value for value in row.values()):
         raise InputError(f"{where}: a field holds a line break")
     if not re.fullmatch(r"m\d{3,}", row["id"]):
@@ -472,14 +512,16 @@ def check_row(row, where, identities, commands):
         raise InputError(f"{where}: operator '{row['operator']}' does not apply to {kind} files")
     if row["original"] == row["replacement"]:
         raise InputError(f"{where}: replacement equals the original line")
-    if row["check"] not in commands:
-        raise InputError(f"{where}: check '{row['check']}' is not a step of scripts/ci.py")
+    if ci_step(row["check"]) is None:
+        raise InputError(f"{where}: check '{row['check']}' is not a step of scripts/ci.py"
+                         " or a scene list of its top-level testbench")
     if not re.fullmatch(r"-?\d+", row["seed"]):
         raise InputError(f"{where}: seed '{row['seed']}' is not a number")
-    if row["status"] not in ("", "equivalent"):
-        raise InputError(f"{where}: status '{row['status']}' is neither empty nor 'equivalent'")
-    if (row["status"] == "equivalent") != bool(row["reason"].strip()):
-        raise InputError(f"{where}: a reason is given exactly when the row is equivalent")
+    if row["status"] not in STATUSES:
+        raise InputError(f"{where}: status '{row['status']}' is not one of: empty, "
+                         + ", ".join(STATUSES[1:]))
+    if bool(row["status"]) != bool(row["reason"].strip()):
+        raise InputError(f"{where}: a reason is given exactly when the row has a status")
 
 
 # DRAW
@@ -490,9 +532,11 @@ def command_draw(arguments):
         raise InputError(f"seed {arguments.seed} was used by an earlier draw, take a new one")
     if arguments.count < 1:
         raise InputError("--count must be at least 1")
+    operator = arguments.operator
+    if operator is not None and not any(operator in names for names in OPERATORS.values()):
+        raise InputError(f"no operator '{operator}'")
 
     tracked = set(tracked_files(REPO))
-    commands = ci_commands()
     files = set()
     for pattern in arguments.files:
         matches = sorted(glob.glob(pattern, root_dir=REPO))
@@ -507,14 +551,23 @@ def command_draw(arguments):
         check = check_for(file)
         if check is None:
             raise InputError(f"{file}: no check is named for this file")
-        if check not in commands:
+        if ci_step(check) is None:
             raise InputError(f"{file}: its check '{check}' is not a step of scripts/ci.py yet")
+        if operator is not None and operator not in OPERATORS[kind_of(file)]:
+            raise InputError(f"{file}: operator '{operator}' does not apply to {kind_of(file)} files")
 
-    taken = {(row["file"], int(row["line"])) for row in rows}
+    # A row holds the line where its text is now, not the number it was drawn at.
+    taken = set()
+    for row in rows:
+        if row["file"] in files:
+            found, _ = find_line((REPO / row["file"]).read_text().split("\n"), int(row["line"]),
+                                 row["original"])
+            if found is not None:
+                taken.add((row["file"], found))
     candidates = []
     for file in sorted(files):
         for number, sites in sorted(sites_for_file(file).items()):
-            if (file, number) not in taken:
+            if (file, number) not in taken and (operator is None or operator in sites):
                 candidates.append((file, number, sites))
     if len(candidates) < arguments.count:
         raise InputError(f"only {len(candidates)} lines can take a new fault")
@@ -524,13 +577,14 @@ def command_draw(arguments):
     number = max((int(row["id"][1:]) for row in rows), default=0)
     drawn = []
     for file, line, sites in picks:
-        operator = generator.choice([name for name in OPERATORS[kind_of(file)] if name in sites])
-        start, end, new = generator.choice(sites[operator])
+        chosen = generator.choice([name for name in OPERATORS[kind_of(file)] if name in sites
+                                   and operator in (None, name)])
+        start, end, new = generator.choice(sites[chosen])
         original = (REPO / file).read_text().split("\n")[line - 1]
         number += 1
         drawn.append({
             "id": f"m{number:03d}", "file": file, "line": str(line), "original": original,
-            "operator": operator, "replacement": original[:start] + new + original[end:],
+            "operator": chosen, "replacement": original[:start] + new + original[end:],
             "check": check_for(file), "seed": str(arguments.seed), "status": "", "reason": "",
         })
 
@@ -559,13 +613,28 @@ def command_draw(arguments):
 def command_list(arguments):
     rows = read_table(arguments.table)
     for row in rows:
-        status = f" equivalent: {row['reason']}" if row["status"] else ""
+        status = f" {row['status']}: {row['reason']}" if row["status"] else ""
         print(f"{row['id']} {row['file']}:{row['line']} {row['operator']} (seed {row['seed']})"
               f" check: {row['check']}{status}")
         print(f"    - {row['original'].strip()}")
         print(f"    + {row['replacement'].strip()}")
     print(f"{len(rows)} rows")
     return 0
+
+
+# LINE FINDER
+def find_line(lines, number, original):
+    """Line number where the recorded text stands now, or None, and a note on how it was found."""
+    if 1 <= number <= len(lines) and lines[number - 1] == original:
+        return number, ""
+    matches = [index for index, line in enumerate(lines, 1) if line == original]
+    if not matches:
+        return None, f"no line reads as line {number} did"
+    if len(matches) == 1:
+        return matches[0], f"moved from line {number} to {matches[0]}"
+    # Ties go to the earlier line.
+    nearest = min(matches, key=lambda index: (abs(index - number), index))
+    return nearest, f"{len(matches)} lines read as recorded, took line {nearest}, nearest to {number}"
 
 
 # RUN
@@ -582,16 +651,16 @@ def execute(command, cwd, limit, shell=True):
         return None, output, True
 
 
-def build_verilog(copy, file):
-    folder = (copy / file).parent
-    sources = sorted(str(path) for path in folder.iterdir() if path.suffix in (".v", ".sv"))
-    text = "\n".join(blank_comments(Path(source).read_text()) for source in sources)
-    top = folder.name if folder.name in re.findall(r"^\s*module\s+(\w+)", text, re.M) else None
+def build_verilog(copy):
+    # The whole design is built, because a unit's files instantiate the common
+    # cells and the top level instantiates the vendor primitives.
+    sources = sorted(str(path) for path in (copy / "rtl").rglob("*") if path.suffix in (".v", ".sv"))
+    sources += sorted(str(path) for path in (copy / "sim" / "primitives").glob("*.v"))
     output_dir = copy / "build" / "mutant"
     output_dir.mkdir(parents=True, exist_ok=True)
     commands = [
-        ["iverilog", "-g2012", "-o", str(output_dir / "build.vvp")] + (["-s", top] if top else []) + sources,
-        ["verilator", "--lint-only", "-Wno-fatal"] + (["--top-module", top] if top else []) + sources,
+        ["iverilog", "-g2012", "-s", DESIGN_TOP, "-o", str(output_dir / "build.vvp")] + sources,
+        ["verilator", "--lint-only", "-Wno-fatal", "--top-module", DESIGN_TOP] + sources,
     ]
     log = ""
     for command in commands:
@@ -604,7 +673,9 @@ def build_verilog(copy, file):
 
 def failure_summary(output):
     lines = [line.strip() for line in output.splitlines() if line.strip()]
-    first = next((line.rstrip(": ") for line in lines if re.match(r"FAIL\b", line)), None)
+    first = next((line.rstrip(": ") for line in lines if re.match(r"FAIL\b|error:|%Error|%Warning", line)), None)
+    if first is not None:
+        first = re.sub(r"(?<![\w.])/\S*/", "", first)
     total = next((line for line in reversed(lines)
                   if re.match(r"\d+ passed, \d+ failed|FAILED \d+ of \d+", line)), None)
     parts = [part[:100] for part in (total, first) if part]
@@ -612,51 +683,60 @@ def failure_summary(output):
 
 
 def run_row(row, tracked, work, limit):
+    """Verdict, detail, seconds and the line the fault went into."""
     start = time.monotonic()
     # Without --time-limit a check gets the time that CI gives it, so a slow
     # machine cannot turn a survivor into a time-out.
     limit = limit or ci_limit(row["check"])
-    if row["status"] == "equivalent":
-        return "equivalent", row["reason"], 0.0
+    number = int(row["line"])
+    if row["status"]:
+        return row["status"], row["reason"], 0.0, number
+
+    if row["file"] not in tracked or not (REPO / row["file"]).is_file():
+        return "line gone", f"{row['file']} is gone", time.monotonic() - start, number
+    lines = (REPO / row["file"]).read_text().split("\n")
+    found, note = find_line(lines, number, row["original"])
+    if found is None:
+        return "line gone", note, time.monotonic() - start, number
 
     copy = work / row["id"]
     if copy.exists():
         shutil.rmtree(copy)
     for name in tracked:
-        target = copy / name
-        target.parent.mkdir(parents=True, exist_ok=True)
-        shutil.copy2(REPO / name, target)
-
+        if (REPO / name).is_file():
+            target = copy / name
+            target.parent.mkdir(parents=True, exist_ok=True)
+            shutil.copy2(REPO / name, target)
     path = copy / row["file"]
-    if not path.is_file():
-        return "stale", f"{row['file']} is gone", time.monotonic() - start
     lines = path.read_text().split("\n")
-    count = len(lines) - (lines[-1] == "")
-    number = int(row["line"])
-    if number > count:
-        return "stale", f"{row['file']} has only {count} lines", time.monotonic() - start
-    if lines[number - 1] != row["original"]:
-        return "stale", f"line {number} now reads '{lines[number - 1].strip()}'", time.monotonic() - start
-    lines[number - 1] = row["replacement"]
+    lines[found - 1] = row["replacement"]
     path.write_text("\n".join(lines))
+    note = f"{note}, " if note else ""
 
     logs = work / "logs"
     logs.mkdir(parents=True, exist_ok=True)
     log = ""
     if kind_of(row["file"]) == "rtl":
-        built, log, why = build_verilog(copy, row["file"])
+        built, log, why = build_verilog(copy)
         if not built:
             (logs / f"{row['id']}.log").write_text(log)
-            return "not built", why, time.monotonic() - start
+            return "not built", note + why, time.monotonic() - start, found
 
     code, output, timed_out = execute(row["check"], copy, limit)
     (logs / f"{row['id']}.log").write_text(log + f"$ {row['check']}\n{output}")
     seconds = time.monotonic() - start
     if timed_out:
-        return "caught", f"time-out after {limit:g} s", seconds
+        return "caught", f"{note}time-out after {limit:g} s", seconds, found
     if code == 0:
-        return "survived", "check passed", seconds
-    return "caught", f"exit {code}, {failure_summary(output)}", seconds
+        return "survived", f"{note}check passed", seconds, found
+    return "caught", f"{note}exit {code}, {failure_summary(output)}", seconds, found
+
+
+def cost(row):
+    """Order of start: the top-level testbench first, then unit tests, then the quick checks."""
+    if row["check"].startswith("make -C tests/top"):
+        return 0
+    return 1 if row["check"].startswith("make") else 2
 
 
 def command_run(arguments):
@@ -677,30 +757,39 @@ def command_run(arguments):
     work.mkdir(parents=True, exist_ok=True)
     verdicts = {}
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        futures = {pool.submit(run_row, row, tracked, work, arguments.time_limit): row for row in rows}
+        futures = {pool.submit(run_row, row, tracked, work, arguments.time_limit): row
+                   for row in sorted(rows, key=cost)}
         for future in as_completed(futures):
             row = futures[future]
             try:
-                verdict, detail, seconds = future.result()
+                verdict, detail, seconds, line = future.result()
             except Exception as error:  # a row that cannot be set up fails the run
-                verdict, detail, seconds = "error", f"{type(error).__name__}: {error}", 0.0
+                verdict, detail, seconds, line = "error", f"{type(error).__name__}: {error}", 0.0, row["line"]
             verdicts[row["id"]] = verdict
-            print(f"{row['id']} {verdict:<10} {row['file']}:{row['line']} {row['operator']}"
+            print(f"{row['id']} {verdict:<10} {row['file']}:{line} {row['operator']}"
                   f" ({seconds:.0f} s) {detail}", flush=True)
 
     def named(verdict):
         return [row["id"] for row in rows if verdicts[row["id"]] == verdict]
 
     caught = named("caught")
-    print(f"{len(caught)} caught, {len(named('survived'))} survived, {len(named('stale'))} stale, "
+    print(f"{len(caught)} caught, {len(named('survived'))} survived, {len(named('line gone'))} line gone, "
           f"{len(named('equivalent'))} equivalent, {len(named('not built'))} not built"
           + (f", {len(named('error'))} errors" if named("error") else ""))
 
+    # A row whose line is gone leaves the run. It is removed from the table
+    # with the reason in the same commit, and a new draw replaces it.
+    if named("line gone"):
+        print(f"left the run, line gone: {' '.join(named('line gone'))}")
+    marked = {row["id"] for row in rows if row["status"]}
+    if set(named("not built")) & marked:
+        print(f"left the run, does not build: {' '.join(sorted(set(named('not built')) & marked))}")
     problems = []
-    for verdict, text in (("survived", "survived"), ("stale", "stale, the line no longer matches"),
-                          ("not built", "do not build"), ("error", "could not be run")):
-        if named(verdict):
-            problems.append(f"{text}: {' '.join(named(verdict))}")
+    for verdict, text in (("survived", "survived"), ("not built", "do not build"),
+                          ("error", "could not be run")):
+        found = [identity for identity in named(verdict) if identity not in marked]
+        if found:
+            problems.append(f"{text}: {' '.join(found)}")
     if len(caught) < MINIMUM_CAUGHT:
         problems.append(f"only {len(caught)} faults caught, at least {MINIMUM_CAUGHT} needed")
     if not any(kind_of(row["file"]) in ("constraints", "flow") for row in rows if row["id"] in caught):
@@ -718,13 +807,14 @@ def main():
     draw.add_argument("--count", type=int, required=True)
     draw.add_argument("--seed", type=int, required=True)
     draw.add_argument("--files", nargs="+", required=True, metavar="GLOB")
+    draw.add_argument("--operator", help="draw only lines that this operator applies to")
     draw.add_argument("--table", default=str(TABLE))
 
     run = commands.add_parser("run", help="build each fault in a copy and expect its check to fail")
     run.add_argument("--ids", nargs="+")
     run.add_argument("--table", default=str(TABLE))
     run.add_argument("--work", default=str(WORK))
-    run.add_argument("--jobs", type=int, default=4)
+    run.add_argument("--jobs", type=int, default=3)
     run.add_argument("--time-limit", type=float, help="seconds per check, else the CI step's limit")
 
     listing = commands.add_parser("list", help="print the table")

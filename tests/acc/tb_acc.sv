@@ -51,7 +51,7 @@ module tb_acc #(
     reg  [31:0] op_d [0:MAX_OPS-1];
     integer     op_count;
 
-    reg [1023:0] case_name, ops_file, log_file;
+    reg [8*512-1:0] case_name, ops_file, log_file; // long enough for deep checkouts
     integer      log;
     integer      cycle = 0;
 

@@ -82,8 +82,8 @@ module tb_lane #(
     integer     op_count, event_count;
     integer     cycle = 0;
 
-    reg [1023:0] case_name;
-    reg [1023:0] ops_file, expect_file;
+    reg [8*512-1:0] case_name;
+    reg [8*512-1:0] ops_file, expect_file;
     integer      seed;
 
     task automatic load_files;

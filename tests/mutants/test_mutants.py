@@ -31,7 +31,7 @@ def run_table(table, name, *extra):
 
 def verdicts(output):
     return {match.group(1): match.group(2)
-            for match in re.finditer(r"^(m\d+) (caught|survived|stale|equivalent|not built|error)\b",
+            for match in re.finditer(r"^(m\d+) (caught|survived|line gone|equivalent|not built|error)\b",
                                      output, re.M)}
 
 
@@ -161,6 +161,33 @@ def test_flow_operators():
     assert [new for _, _, new in sites["top-rename"]] == ["lane"]
 
 
+# LINE FINDER
+LINES = ["module a;", "x <= y;", "end", "z <= 1;", "end", "w <= z;", "end", "endmodule"]
+
+
+def test_finder_keeps_a_line_in_place():
+    assert mutants.find_line(LINES, 4, "z <= 1;") == (4, "")
+    assert mutants.find_line(LINES, 5, "end") == (5, "")
+
+
+def test_finder_follows_a_moved_line():
+    assert mutants.find_line(LINES, 2, "z <= 1;") == (4, "moved from line 2 to 4")
+    assert mutants.find_line(LINES, 40, "w <= z;") == (6, "moved from line 40 to 6")
+
+
+def test_finder_reports_a_gone_line():
+    found, note = mutants.find_line(LINES, 4, "z <= 2;")
+    assert found is None and "no line reads" in note
+    assert mutants.find_line(LINES, 99, "q <= 0;")[0] is None
+
+
+def test_finder_takes_the_nearest_of_several():
+    assert mutants.find_line(LINES, 8, "end") == (7, "3 lines read as recorded, took line 7, nearest to 8")
+    assert mutants.find_line(LINES, 2, "end")[0] == 3
+    assert mutants.find_line(LINES, 4, "end")[0] == 3  # a tie goes to the earlier line
+    assert mutants.find_line(LINES, 60, "end")[0] == 7
+
+
 # DRAW
 def draw(table, seed, count, *patterns):
     return run_script("draw", "--table", table, "--seed", seed, "--count", count, "--files", *patterns)
@@ -198,6 +225,40 @@ def test_draw_never_takes_a_line_twice(tmp_path):
     assert result.returncode == 2 and "only 0 lines" in result.stderr
 
 
+def test_draw_with_one_operator(tmp_path):
+    table = tmp_path / "table.csv"
+    result = run_script("draw", "--table", table, "--seed", 4, "--count", 3, "--files",
+                        "constraints/pothos_stem.lpf", "--operator", "frequency-change")
+    assert result.returncode == 0, result.stderr
+    rows = mutants.read_table(table)
+    assert len(rows) == 3
+    for row in rows:
+        assert row["operator"] == "frequency-change" and row["original"].startswith("FREQUENCY ")
+    result = run_script("draw", "--table", tmp_path / "other.csv", "--seed", 4, "--count", 1,
+                        "--files", "constraints/pothos_stem.lpf", "--operator", "nba-zero")
+    assert result.returncode == 2 and "does not apply to constraints files" in result.stderr
+
+
+def test_draw_skips_the_line_of_a_moved_row(tmp_path):
+    file = "rtl/lane/lane_ram.v"
+    text = (REPO / file).read_text().split("\n")
+    sites = mutants.verilog_sites("\n".join(text))
+    number = max(sites)
+    empty = next(index for index, line in enumerate(text, 1) if index not in sites and index < number)
+    start, end, new = next(iter(sites[number].values()))[0]
+    operator = next(iter(sites[number]))
+    row = {"id": "m001", "file": file, "line": str(empty), "original": text[number - 1],
+           "operator": operator, "replacement": text[number - 1][:start] + new + text[number - 1][end:],
+           "check": mutants.check_for(file), "seed": "0", "status": "", "reason": ""}
+    table = tmp_path / "table.csv"
+    write_table(table, [row])
+    result = draw(table, 1, len(sites), file)
+    assert result.returncode == 2 and f"only {len(sites) - 1} lines" in result.stderr
+    assert draw(table, 1, len(sites) - 1, file).returncode == 0
+    lines = {int(row["line"]) for row in mutants.read_table(table)[1:]}
+    assert number not in lines and len(lines) == len(sites) - 1
+
+
 def test_draw_refuses_a_used_seed(tmp_path):
     table = tmp_path / "table.csv"
     assert draw(table, 5, 1, "rtl/lane/lane.v").returncode == 0
@@ -208,7 +269,7 @@ def test_draw_refuses_a_used_seed(tmp_path):
 
 
 def test_draw_refuses_files_without_a_check(tmp_path):
-    result = draw(tmp_path / "table.csv", 1, 1, "rtl/top/clocks.v")
+    result = draw(tmp_path / "table.csv", 1, 1, "sim/primitives/DELAYF.v")
     assert result.returncode == 2 and "no check is named" in result.stderr
     result = draw(tmp_path / "table.csv", 1, 1, "rtl/nothing/*.v")
     assert result.returncode == 2 and "matches no file" in result.stderr
@@ -219,7 +280,7 @@ def test_draw_refuses_a_check_that_is_not_a_ci_step(tmp_path, monkeypatch):
     monkeypatch.setattr(mutants, "STEPS", [step for step in mutants.STEPS
                                            if step[1] != mutants.check_for("flow/synth.ys")])
     arguments = argparse.Namespace(table=str(tmp_path / "table.csv"), seed=1, count=1,
-                                   files=["flow/synth.ys"])
+                                   files=["flow/synth.ys"], operator=None)
     with pytest.raises(mutants.InputError, match="not a step of scripts/ci.py"):
         mutants.command_draw(arguments)
 
@@ -238,7 +299,7 @@ def test_run_caught():
     result = run_table(CASES / "caught.csv", "caught")
     assert result.returncode == 0, result.stdout + result.stderr
     assert verdicts(result.stdout) == {"m001": "caught", "m002": "caught", "m003": "caught"}
-    assert "3 caught, 0 survived, 0 stale, 0 equivalent, 0 not built" in result.stdout
+    assert "3 caught, 0 survived, 0 line gone, 0 equivalent, 0 not built" in result.stdout
 
 
 def test_run_fails_on_a_survivor():
@@ -248,12 +309,58 @@ def test_run_fails_on_a_survivor():
     assert "FAIL survived: m004" in result.stdout
 
 
-def test_run_fails_on_stale_rows():
-    result = run_table(CASES / "stale.csv", "stale")
-    assert result.returncode == 1
+def lpf_line(text):
+    return (REPO / "constraints/pothos_stem.lpf").read_text().split("\n").index(text) + 1
+
+
+def test_run_finds_moved_lines():
+    result = run_table(CASES / "moved.csv", "moved")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert verdicts(result.stdout) == {"m001": "caught", "m002": "caught", "m003": "caught"}
+    frequency = lpf_line('FREQUENCY NET "core_clk" 90 MHZ;')
+    standard = lpf_line('IOBUF PORT "eth_rxd[1]" IO_TYPE=LVCMOS33;')
+    assert f"constraints/pothos_stem.lpf:{frequency} frequency-change" in result.stdout
+    assert f"moved from line 9999 to {frequency}" in result.stdout
+    assert f"moved from line 1 to {standard}" in result.stdout
+    assert "3 caught, 0 survived, 0 line gone" in result.stdout
+
+
+def test_run_lets_a_gone_line_leave():
+    result = run_table(CASES / "gone.csv", "gone")
+    assert result.returncode == 0, result.stdout + result.stderr
     found = verdicts(result.stdout)
-    assert found["m004"] == "stale" and found["m005"] == "stale"
-    assert "2 stale" in result.stdout and "only 279 lines" in result.stdout
+    assert found["m004"] == "line gone" and found["m005"] == "line gone"
+    assert "3 caught, 0 survived, 2 line gone" in result.stdout
+    assert "left the run, line gone: m004 m005" in result.stdout
+    assert "no line reads as line 264 did" in result.stdout
+    assert not (BUILD / "gone" / "m004").exists()
+
+
+def test_run_with_too_few_rows_left_fails():
+    result = run_table(CASES / "gone_too_few.csv", "gone_too_few")
+    assert result.returncode == 1
+    assert verdicts(result.stdout)["m003"] == "line gone"
+    assert "only 2 faults caught" in result.stdout
+
+
+def test_run_takes_the_nearest_of_several_lines():
+    file = "rtl/acc/acc_ram.v"
+    text = (REPO / file).read_text().split("\n")
+    original = "            read_data <= memory[read_address];"
+    first, second = [index for index, line in enumerate(text, 1) if line == original]
+    assert second - first >= 3
+    replacement = "            read_data <= '0;"
+    row = {"id": "m001", "file": file, "line": str(second - 1), "original": original,
+           "operator": "nba-zero", "replacement": replacement, "check": mutants.check_for(file),
+           "seed": "0", "status": "", "reason": ""}
+    table = BUILD / "several.csv"
+    BUILD.mkdir(parents=True, exist_ok=True)
+    write_table(table, [row])
+    result = run_table(table, "several", "--time-limit", "2")
+    assert f"2 lines read as recorded, took line {second}, nearest to {second - 1}" in result.stdout
+    assert f"{file}:{second} nba-zero" in result.stdout
+    planted = (BUILD / "several" / "m001" / file).read_text().split("\n")
+    assert planted[second - 1] == replacement and planted[first - 1] == original
 
 
 def test_run_skips_equivalent_rows():
@@ -261,6 +368,14 @@ def test_run_skips_equivalent_rows():
     assert result.returncode == 0, result.stdout
     assert verdicts(result.stdout)["m004"] == "equivalent"
     assert not (BUILD / "equivalent" / "m004").exists()
+
+
+def test_run_lists_a_marked_unbuilt_row():
+    result = run_table(CASES / "not_built_marked.csv", "not_built_marked")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert verdicts(result.stdout)["m004"] == "not built"
+    assert "left the run, does not build: m004" in result.stdout
+    assert not re.search(r"^FAIL", result.stdout, re.M)
 
 
 def test_run_needs_three_caught():
@@ -309,13 +424,34 @@ def test_run_unknown_id():
     assert result.returncode == 2 and "no such rows: m009" in result.stderr
 
 
+# CHECKS
+def test_scene_lists_of_the_top_level_step():
+    assert mutants.ci_step(mutants.TOP_SCENES) == mutants.TOP_STEP
+    assert mutants.ci_limit(mutants.TOP_SCENES) == mutants.ci_limit(mutants.TOP_STEP)
+    assert mutants.ci_step("make -C tests/top run SCENE='back_to_back'") == mutants.TOP_STEP
+    for scenes in ("plant_fcs", "faults", "no_such_scene", "back_to_back faults", " "):
+        assert mutants.ci_step(f"make -C tests/top run SCENE='{scenes}'") is None
+    assert mutants.ci_step("make -C tests/top run SCENE=back_to_back") is None
+
+
+def test_every_unit_has_a_check():
+    for unit in ("rx", "lane", "acc", "scan", "merge", "eth", "ctrl", "common", "top"):
+        files = sorted((REPO / "rtl" / unit).glob("*.v"))
+        assert files, unit
+        for path in files:
+            check = mutants.check_for(path.relative_to(REPO).as_posix())
+            assert check is not None and mutants.ci_step(check) is not None, path
+
+
 BAD_TABLES = {
     "header.csv": "header must be",
     "field_count.csv": "9 fields, expected 10",
     "duplicate_id.csv": "id m002 used twice",
     "operator.csv": "does not apply to constraints files",
     "check_not_in_ci.csv": "is not a step of scripts/ci.py",
+    "scene_not_in_ci.csv": "is not a step of scripts/ci.py",
     "equivalent_without_reason.csv": "a reason is given exactly when",
+    "status.csv": "status 'stale' is not one of",
     "line_number.csv": "is not a positive number",
     "unchanged.csv": "replacement equals the original",
     "outside_path.csv": "not a plain path",
@@ -326,8 +462,8 @@ BAD_TABLES = {
 
 @pytest.mark.parametrize("name", sorted(BAD_TABLES))
 def test_malformed_table(name):
-    for command in ("run", "list"):
-        result = run_script(command, "--table", CASES / "bad" / name)
+    for command in (["run", "--work", BUILD / "malformed"], ["list"]):
+        result = run_script(*command, "--table", CASES / "bad" / name)
         assert result.returncode == 2, (command, result.stdout)
         assert BAD_TABLES[name] in result.stderr
 
@@ -338,12 +474,19 @@ def test_missing_table():
 
 
 # COMMITTED TABLE
-def test_committed_table_reads_and_matches_the_tree():
+def test_committed_table_can_pass():
     rows = mutants.read_table(mutants.TABLE)
-    assert len(rows) >= 4
+    found = []
     for row in rows:
         lines = (REPO / row["file"]).read_text().split("\n")
-        assert lines[int(row["line"]) - 1] == row["original"], f"{row['id']} is stale"
+        line, _ = mutants.find_line(lines, int(row["line"]), row["original"])
+        if line is not None and row["status"] != "equivalent":
+            found.append(row)
+    assert len(found) >= mutants.MINIMUM_CAUGHT
+    assert any(mutants.kind_of(row["file"]) in ("constraints", "flow") for row in found)
+    for unit in ("rx", "lane", "acc", "scan", "merge", "eth", "ctrl", "common", "top"):
+        assert any(row["file"].startswith(f"rtl/{unit}/") for row in rows), unit
+    assert any(row["operator"] == "frequency-change" for row in found)
 
 
 def test_list_prints_every_row():
