@@ -3,10 +3,12 @@ Ethernet unit
 
 The Ethernet unit is the image's only link to the host. It receives frames from
 the PHY over RGMII, answers ARP requests for the image's own address, executes
-register requests, and sends every result in UDP packets. All of it runs on
-eth_clk (the 125 MHz transmit clock) except the RGMII receive front end, which
-runs on eth_rx_clk from the PHY. Results and register accesses cross from and
-to core_clk.
+register requests, passes resend requests to the frame store, and sends every
+result and every resent result in UDP packets. All of it runs on eth_clk (the
+125 MHz transmit clock) except the RGMII receive front end, which runs on
+eth_rx_clk from the PHY. Results and register accesses cross from and to
+core_clk. The resend ports are on eth_clk, because the SDRAM unit holds the
+crossings to sdram_clk.
 
 .. list-table:: Blocks
    :header-rows: 1
@@ -24,17 +26,22 @@ to core_clk.
        payload into the slot RAM
    * - ``eth_bridge``
      - eth_clk
-     - two request slots, the eth-domain registers, execution of each entry
+     - two request slots, the eth-domain registers, execution of each entry,
+       resend requests to the store
    * - ``eth_bridge_core``
      - core_clk
      - one register bus access per request taken from the crossing
    * - ``eth_packetizer``
      - eth_clk
      - gathers results into packets in a ring of 256 results
+   * - ``eth_resend_packetizer``
+     - eth_clk
+     - gathers resent results into resend packets in a ring of 256 results and
+       turns the store's end marker into an end packet
    * - ``eth_tx``
      - eth_clk
-     - chooses the next frame, builds headers, pads, appends the FCS, keeps the
-       inter-frame gap
+     - chooses the next frame among four sources, builds headers, pads, appends
+       the FCS, keeps the inter-frame gap
    * - ``eth_ram``, ``eth_crc32_byte``
      - eth_clk
      - block RAM with a fabric output register, CRC-32 byte step
@@ -42,8 +49,8 @@ to core_clk.
 Ports
 -----
 
-The unit keeps the ports of the unit boundaries and adds four: a power-up reset
-and three counter pulses.
+The unit keeps the ports of the unit boundaries and adds a power-up reset,
+three counter pulses and the Ethernet side of the SDRAM unit's resend ports.
 
 .. list-table::
    :header-rows: 1
@@ -101,10 +108,31 @@ and three counter pulses.
      - out
      - core_clk
      - one pulse per event, for the counters at 0x0428, 0x0430 and 0x0438
-       (added)
+       (added); 0x0428 counts live result packets only
+   * - ``resend_request_valid``, ``resend_request_ready``
+     - out, in
+     - eth_clk
+     - resend request handshake, one transfer per request
+   * - ``resend_request_frame[15:0]``, ``resend_request_position[31:0]``,
+       ``resend_request_count[31:0]``
+     - out
+     - eth_clk
+     - frame f (bytes 8-9), first position p (bytes 12-15) and count n
+       (bytes 16-19) of the request, held while valid
+   * - ``resend_status_valid``, ``resend_status_ready``, ``resend_status[1:0]``
+     - in, out, in
+     - eth_clk
+     - the store's answer (0 accepted, 1 refused, 2 busy); ready is high
+       whenever the unit is out of reset
+   * - ``resend_valid``, ``resend_ready``, ``resend_data[165:0]``
+     - in, out, in
+     - eth_clk
+     - resent results and the end marker, ``{end, cut, frame[15:0],
+       position[19:0], result[127:0]}``
 
 The register bus assumes that a response comes at least one cycle after the
-access was taken, as the control unit does.
+access was taken, as the control unit does. The ready and valid outputs of
+the resend ports are low while ``eth_rst`` is high.
 
 Receive
 -------
@@ -167,8 +195,21 @@ Each entry is executed before the next one is read:
 
 The reply's address field carries the status in bits 31:24 and the request's
 address bits 23:0. The data field holds the value read, or for a write the
-value as the request sent it. A resend request is answered at once with status
-3 in byte 6 and bytes 4, 5 and 8 to 19 copied from the request.
+value as the request sent it.
+
+A resend request takes its turn like any other request. The bridge reads the
+frame, position and count from the slot, offers them once on
+``resend_request_*`` and waits for ``resend_status``. The status is kept with
+the slot, and the reply is the request with opcode 0x83 and the status in byte
+6. Bytes 4, 5 and 8 to 19 are copied from the request. While the bridge waits,
+the requests behind it wait too. The store holds ``resend_request_ready`` low
+during an SDRAM reset, so a request in that time is answered when the reset
+ends.
+
+The unit takes a status whenever one arrives and uses it only while it waits
+for one. A status that the store sends after an eth reset has abandoned its
+request is therefore dropped. It can answer the next request only when it
+arrives after that request was passed to the store.
 
 .. list-table:: Eth-domain registers
    :header-rows: 1
@@ -237,22 +278,58 @@ The packet sequence number starts at zero after every eth reset and counts
 live packets. It is taken when a packet starts, so a packet cut by a reset
 still used its number.
 
+Resend packets
+--------------
+
+The resend packetizer works like the live one, with the store as its source.
+It takes one item every five cycles at most, holds one packet open and writes
+the results into a ring of 256 results (two block RAMs), so that one packet can
+leave while the next one fills. The open packet is closed when
+
+* it holds 88 results,
+* 12,500 eth_clk cycles (100 us) have passed since it took its first result,
+* the next result belongs to another frame or does not follow the last
+  position, or
+* the end marker arrives.
+
+The end marker becomes an end packet after the open packet. It has no
+results, byte 10 holds ``{6'b0, cut, 1'b1}`` and bytes 12-15 the first
+position not sent. The marker carries only 20 bits of position. A resend that
+was not cut has sent at least one result, so position 0 in such a marker means
+2^20, the end of a range that reached position 0xFFFFF, and bytes 12-15 then
+hold 0x00100000.
+
+The store waits on ``resend_ready``, so no resent result is dropped. When the
+ring is full the packetizer takes no item until a packet has left. A resend
+that an SDRAM reset stops has no end marker, and its last packet leaves by the
+100 us rule. The queue of closed packets has eight places, and the packetizer
+stops taking items while five or more are taken, because the end marker can
+push two packets in consecutive cycles.
+
+Resend packets carry their own sequence number, which starts at zero after
+every eth reset and is taken when a packet starts, as for live packets.
+
+The reply to an accepted request and the first packet of its resend are not
+ordered by the unit. The status normally arrives long before the first packet
+closes, and replies go ahead of resend packets, so the reply leaves first.
+
 Transmit
 --------
 
-The transmitter picks the next frame when the previous one has ended and
-the gap has passed: a waiting live packet first, then a register reply, then
-an ARP reply. A frame is never interrupted for another. The headers are built
-in one 58-byte shift register at the start of the frame, and the payload
-words are read from the ring or the slot RAM four cycles before they are
-needed. Frames shorter than 60 bytes are padded with zeros, the FCS follows,
-and at least 12 idle byte times separate frames.
+The transmitter picks the next frame when the previous one has ended and the
+gap has passed: a waiting live packet first, then a register reply, then an ARP
+reply, then a resend packet. A frame is never interrupted for another, so a
+live packet can wait for one resend frame (1,490 byte times at most). The
+headers are built in one 58-byte shift register at the start of the frame, and
+the payload words are read from a packetizer's ring or the slot RAM four cycles
+before they are needed. Frames shorter than 60 bytes are padded with zeros, the
+FCS follows, and at least 12 idle byte times separate frames.
 
 .. list-table:: Header fields sent
    :header-rows: 1
 
    * - Field
-     - Live packet
+     - Live and resend packet
      - Register reply
    * - destination MAC, IP, port
      - ``HOST_MAC``, ``HOST_IP``, ``HOST_PORT``
@@ -267,14 +344,18 @@ and at least 12 idle byte times separate frames.
      - zero
      - zero
 
+A resend packet differs from a live packet only in its packet header: type 1,
+its own sequence number, and byte 10 of the end packet.
+
 An ARP reply goes to the requester's MAC address and is 42 bytes padded to
 60.
 
 At the peak of 5 M results/s the wire is 68 % busy. A full packet takes 1,490
 byte times including preamble and gap, so the wire carries at most 7.38 M
-results/s. When the merge delivers one result every 8 core_clk cycles
-(11.25 M/s) for a while, the ring and the FIFO absorb the excess for about
-70 us before results are dropped and counted.
+results/s. Resends get the rest, 2.38 M results/s (38 MB/s) at peak live load
+and 7.38 M results/s on an idle wire. When the merge delivers one result every
+8 core_clk cycles (11.25 M/s) for a while, the ring and the FIFO absorb the
+excess for about 70 us before results are dropped and counted.
 
 PHY management
 --------------
@@ -294,10 +375,12 @@ Resets
      - Effect
    * - eth (``eth_rst``, and ``eth_rx_rst`` that follows it)
      - Every frame in progress stops at once, so a frame on the wire is cut
-       and fails its FCS at the host. Queued packets, the open packet, waiting
-       requests and replies are dropped. Results offered until the crossing
-       has restarted are counted as dropped. The eth registers keep their
-       values. The packet sequence number and the IP identification restart
+       and fails its FCS at the host. Queued packets, the open packets, waiting
+       requests and replies are dropped, and so is a resend request that
+       waits for its status. Results offered until the crossing has restarted
+       are counted as dropped. Resend items are not taken during the reset and
+       are taken from its first cycle after. The eth registers keep their
+       values. Both packet sequence numbers and the IP identification restart
        at zero.
    * - core (``core_rst``)
      - Results offered during the reset are ignored. Results already queued
@@ -344,7 +427,7 @@ Verification
 ------------
 
 ``make -C tests/eth test`` builds the testbench under Verilator and Icarus and
-runs six scenarios in each. The testbench drives the RGMII pins through the
+runs ten scenarios in each. The testbench drives the RGMII pins through the
 top level's ``rgmii_io`` and the simulation models of IDDRX1F and ODDRX1F, with
 a PHY clock 500 ppm faster than eth_clk. It captures every transmitted frame
 on the pins. A core register model with random ready and latency stands in for
@@ -401,27 +484,96 @@ no flush, frame change ignored, drops in reset not counted, a receiver that
 starts by discarding, a counter pulse in reset), and each must fail its
 scenario. The lint is run once on a copy with an unused signal.
 
-Last full run: 58 passed, 0 failed, in about 4 minutes on 15 cores. Not run:
-the unit with the real control unit or in the top-level testbench, an
-overflow of the receive skid buffer, a full packet queue, and line coverage.
+A stand-in for the SDRAM unit's eth-side ports sits in the testbench. It takes
+resend requests with a pseudo-random ready, never while the store is held in
+reset, and answers each one in order with the status and delay that the
+scenario gives. It offers resend items and end markers from a file, each once
+the one before has been taken, and keeps offering through an eth reset. An eth
+reset drops the answers it still holds, except one that the scenario keeps, so
+that a status can arrive after the reset for a request the reset cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Covers
+   * - ``resend_requests``
+     - resend requests passed on once with frame, position and count as sent
+       (all-ones fields, position 2^20, count 0), statuses 0, 1 and 2 after
+       0 to 40 us, bytes 4-5 and 10-11 echoed, opcode 3 with 8, 19, 21, 24
+       and 28 bytes dropped and counted, a request while the store is in
+       reset, three back to back (the third dropped), resend and register
+       requests in turn
+   * - ``resend_packets``
+     - 88, 88, 24 and the end packet, a position gap, a frame change at the
+       next position, position going back, a cut end, 88 results with a lone
+       end packet, a resend cut before its first result, results 99 and
+       101 us after a packet's first, a range ending at position 2^20 - 1
+       (end packet position 2^20), the flush of a packet left open by a store
+       reset, one result every 2.3 us, resend packets to changed ``HOST_*``
+       registers beside live packets
+   * - ``resend_priority``
+     - 3,000 live results at 5 M/s beside a resend of 4,000 results, register
+       requests and two ARP requests
+   * - ``resend_reset``
+     - three eth resets in the middle of a resend, an item offered in the
+       first cycle after each, a resend request in the first receive cycle
+       after a reset, a status that arrives after the reset for the request
+       it cut
+
+For resend packets the checker requires type 1, an own sequence number that
+restarts after every eth reset, results equal to the items in order (only
+items taken before an eth reset may be missing), byte 10 zero or
+``{cut, 1}`` in the end packet, the end packet's position, packets that close
+only at 88 results, at an item that does not follow, at the end marker or 100 us
+after the first item was taken (0.5 us either side), no more than 1 us of idle
+wire while a closed resend packet waits, no resend packet starting while a
+live packet has waited 0.5 us or a reply or ARP reply 2 us, ``HOST_MAC``,
+``HOST_IP`` and ``HOST_PORT``, each resend request passed on exactly once and
+never in reset, the reply with the status that came back for that request,
+no item taken in reset, and an item waiting at the end of a reset taken in the
+first cycle after it. Counter 0x0428 must equal the live packets alone.
+
+Planted in the log (25 more): end packet flag, end position, sequence number,
+result data, a lost packet, addressing, a packet sent early, idle wire, a
+packet closed before its next result, live and reply priority, request fields,
+a request passed twice, status, an item taken in reset, first cycle after
+reset, items left over. Planted in the RTL (11 more): resend ahead of live
+packets, resend ahead of replies, end flag bits swapped, packets of 87, next
+position off by one, no resend flush, resend sequence kept over reset, status
+lost, frame from bytes 10-11, long resend requests taken, a stale status
+answering the next request.
+
+Last full run: 106 passed, 0 failed, 5.7 minutes with three jobs. Not run in
+this bench: the unit against the real SDRAM unit (the top-level testbench does
+that), an SDRAM reset while a request waits for its status, the store's answer
+timing, an overflow of the receive skid buffer and a full packet queue.
 
 Implementation
 --------------
 
 Out of context on the LFE5U-85F-8BG554 at 167 MHz, three seeds, eth_clk
-reaches 179.6 to 182.8 MHz, eth_rx_clk 221.8 to 246.5 MHz and core_clk 197.9
-to 212.5 MHz. The unit uses about 2,300 LUT4, 240 carry cells, 106 distributed
-RAM cells, 3,200 flip-flops and 3 block RAMs. The run and its history are in
-``runs/ooc/eth_top.txt``.
+reaches 169.6 to 177.4 MHz, eth_rx_clk 238.8 to 259.8 MHz and core_clk 210.6
+to 224.5 MHz. The unit uses about 2,650 LUT4, 310 carry cells, 120 distributed
+RAM cells, 3,850 flip-flops and 5 of its 8 budgeted block RAMs. The resend
+path added about 340 LUT4, 650 flip-flops and the two block RAMs of its ring.
+The run and its history are in ``runs/ooc/eth_top.txt``.
 
 Open points
 -----------
 
 * The control unit has no counters at 0x0428, 0x0430 and 0x0438 yet, and the
   top level does not connect ``eth_por`` or the three counter pulses.
+* The top level does not connect the resend ports yet. Until the SDRAM unit
+  drives them, a resend request waits for a status forever and holds every
+  later request, and the eth soft reset that would clear it is itself a
+  register write. Ports tied off in the top level must therefore answer every
+  request (ready high, status 1).
+* A store that stops answering has the same effect. The unit has no time
+  limit on the status, because the specification lets a request wait through
+  an SDRAM reset.
 * The 58-byte header shift register and its load multiplexer take about 1,100
-  LUTs. With the frame store's resend reader still to come, the unit may pass
+  LUTs, and the resend header adds a fourth input to it. The unit stays below
   its 4,000 LUT budget.
-* The resend request is answered as not supported.
 * RGMII timing at the pins is not analysed. The PHY's internal delays must be
   set by its straps.

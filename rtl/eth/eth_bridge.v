@@ -1,4 +1,4 @@
-// Register bridge: two request slots, the eth-domain registers, and entry execution through the core crossing.
+// Register bridge: request slots, eth-domain registers, entry execution and resend requests.
 module eth_bridge (
     input  wire        clk,
     input  wire        rst,
@@ -33,6 +33,16 @@ module eth_bridge (
     output wire        response_ready,
     input  wire [33:0] response_data,        // {status, data}
 
+    // RESEND REQUESTS TO THE STORE
+    output wire        resend_request_valid,
+    input  wire        resend_request_ready,
+    output wire [15:0] resend_request_frame,
+    output wire [31:0] resend_request_position,
+    output reg  [31:0] resend_request_count,
+    input  wire        resend_status_valid,
+    output wire        resend_status_ready,
+    input  wire [1:0]  resend_status,
+
     // TO THE TRANSMITTER
     output wire        reply_valid,
     output reg         reply_slot,
@@ -43,6 +53,7 @@ module eth_bridge (
     output wire [7:0]  reply_tag,
     output wire [15:0] reply_entries,
     output wire [6:0]  reply_words,
+    output wire [1:0]  reply_status,         // byte 6 of a resend reply
     input  wire        reply_done,
     input  wire        tx_read,
     input  wire [6:0]  tx_read_address,
@@ -63,6 +74,10 @@ module eth_bridge (
     localparam [3:0] WRITE_ADDRESS = 4'd8;
     localparam [3:0] WRITE_DATA    = 4'd9;
     localparam [3:0] FINISH        = 4'd10;
+    localparam [3:0] RESEND_FETCH  = 4'd11;
+    localparam [3:0] RESEND_WAIT   = 4'd12;
+    localparam [3:0] RESEND_ISSUE  = 4'd13;
+    localparam [3:0] RESEND_STATUS = 4'd14;
 
     // ETH REGISTERS
     // These reset only at power-up, so an eth soft reset keeps the addresses.
@@ -81,6 +96,7 @@ module eth_bridge (
     reg [1:0]  slot_opcode  [0:1];
     reg [7:0]  slot_tag     [0:1];
     reg [15:0] slot_entries [0:1];
+    reg [1:0]  slot_status  [0:1];           // store's answer to a resend request
 
     always @(posedge clk)
         if (commit) begin
@@ -134,6 +150,7 @@ module eth_bridge (
     assign reply_tag     = slot_tag[reply_slot];
     assign reply_entries = slot_entries[reply_slot];
     assign reply_words   = (slot_opcode[reply_slot] == 2'd3) ? 7'd3 : {slot_entries[reply_slot][5:0], 1'b0};
+    assign reply_status  = (slot_opcode[reply_slot] == 2'd3) ? slot_status[reply_slot] : 2'd0;
 
     // SLOT RAM
     // The receiver and the transmitter never wait, so the execution takes the cycles they leave.
@@ -159,11 +176,15 @@ module eth_bridge (
     reg  [31:0] entry_data;
     reg  [1:0]  status;
     reg  [31:0] value;
+    reg  [31:0] local_value;
+    reg  [6:0]  local_write;                // one-hot write enable of the eth registers
+    integer     register;
     reg         address_outside;
     reg         address_local;
     reg  [2:0]  local_index;
-    reg  [1:0]  fetched;                    // read of the address word, then of the data word, in flight
-    reg  [1:0]  arrived;
+    reg         resend;
+    reg  [2:0]  fetched;                    // reads of the address, data and resend count words in flight
+    reg  [2:0]  arrived;
 
     assign request_valid  = (state == CORE_REQUEST);
     assign request_data   = {entry_write, entry_address[15:0], entry_data};
@@ -180,6 +201,10 @@ module eth_bridge (
             FETCH_DATA: begin
                 bridge_read         = !tx_read;
                 bridge_read_address = {execute_slot, entry, 1'b1};
+            end
+            RESEND_FETCH: begin
+                bridge_read         = !tx_read;
+                bridge_read_address = {execute_slot, 6'd2};
             end
             WRITE_ADDRESS: bridge_write = !rx_write;
             WRITE_DATA: begin
@@ -201,7 +226,8 @@ module eth_bridge (
                         entry       <= 5'd0;
                         last_entry  <= slot_entries[execute_slot][4:0] - 5'd1;
                         entry_write <= (slot_opcode[execute_slot] == 2'd2);
-                        state       <= (slot_opcode[execute_slot] == 2'd3) ? FINISH : FETCH_ADDRESS;
+                        resend      <= (slot_opcode[execute_slot] == 2'd3);
+                        state       <= FETCH_ADDRESS;
                     end
 
                 FETCH_ADDRESS:
@@ -214,12 +240,27 @@ module eth_bridge (
 
                 FETCH_WAIT:
                     if (arrived[1])
-                        state <= DECODE;
+                        state <= resend ? RESEND_FETCH : DECODE;
 
+                // The eth register is read and its write enable decoded here, a cycle ahead of their
+                // use, to keep the multiplexer and the address compare off the paths into EXECUTE.
                 DECODE: begin
                     address_outside <= (entry_address[31:16] != 16'd0);
                     address_local   <= (entry_address[15:5] == 11'h008);
                     local_index     <= entry_address[4:2];
+                    for (register = 0; register < 7; register = register + 1)
+                        local_write[register] <= entry_write && entry_address[31:5] == 27'h8 &&
+                                                 entry_address[4:2] == register[2:0];
+                    case (entry_address[4:2])
+                        3'd0:    local_value <= {16'd0, local_mac_high};
+                        3'd1:    local_value <= local_mac_low;
+                        3'd2:    local_value <= local_ip;
+                        3'd3:    local_value <= {16'd0, host_mac_high};
+                        3'd4:    local_value <= host_mac_low;
+                        3'd5:    local_value <= host_ip;
+                        3'd6:    local_value <= {16'd0, host_port};
+                        default: local_value <= 32'd0;
+                    endcase
                     state           <= EXECUTE;
                 end
 
@@ -230,19 +271,8 @@ module eth_bridge (
                         state  <= WRITE_ADDRESS;
                     end else if (address_local) begin
                         status <= (local_index == 3'd7) ? STATUS_NONE : STATUS_DONE;
-                        value  <= entry_write ? entry_data : 32'd0;
-                        if (!entry_write)
-                            case (local_index)
-                                3'd0: value <= {16'd0, local_mac_high};
-                                3'd1: value <= local_mac_low;
-                                3'd2: value <= local_ip;
-                                3'd3: value <= {16'd0, host_mac_high};
-                                3'd4: value <= host_mac_low;
-                                3'd5: value <= host_ip;
-                                3'd6: value <= {16'd0, host_port};
-                                default: ;
-                            endcase
-                        state <= WRITE_ADDRESS;
+                        value  <= entry_write ? entry_data : local_value;
+                        state  <= WRITE_ADDRESS;
                     end else begin
                         state <= CORE_REQUEST;
                     end
@@ -256,6 +286,27 @@ module eth_bridge (
                         status <= response_data[33:32];
                         value  <= response_data[31:0];
                         state  <= WRITE_ADDRESS;
+                    end
+
+                // RESEND REQUEST
+                // Words 0 to 2 of the slot hold bytes 8 to 19: the frame, the first position and the
+                // count. The request goes to the store once and the reply waits for its status.
+                RESEND_FETCH:
+                    if (!tx_read)
+                        state <= RESEND_WAIT;
+
+                RESEND_WAIT:
+                    if (arrived[2])
+                        state <= RESEND_ISSUE;
+
+                RESEND_ISSUE:
+                    if (resend_request_ready)
+                        state <= RESEND_STATUS;
+
+                RESEND_STATUS:
+                    if (resend_status_valid) begin
+                        slot_status[execute_slot] <= resend_status;
+                        state                     <= FINISH;
                     end
 
                 WRITE_ADDRESS:
@@ -277,13 +328,24 @@ module eth_bridge (
     // FETCHED WORDS
     // A word is on the RAM output two cycles after its read and for that cycle only.
     always @(posedge clk) begin
-        fetched <= {bridge_read && state == FETCH_DATA, bridge_read && state == FETCH_ADDRESS};
+        fetched <= {bridge_read && state == RESEND_FETCH, bridge_read && state == FETCH_DATA,
+                    bridge_read && state == FETCH_ADDRESS};
         arrived <= fetched;
         if (arrived[0])
             entry_address <= slot_read_data;
         if (arrived[1])
             entry_data <= slot_read_data;
+        if (arrived[2])
+            resend_request_count <= slot_read_data;
     end
+
+    // STORE HANDSHAKE
+    // A status is taken whenever one comes and used only while one is awaited, so a status that
+    // arrives after an eth reset has abandoned its request is dropped.
+    assign resend_request_valid    = !rst && state == RESEND_ISSUE;
+    assign resend_request_frame    = entry_address[31:16];
+    assign resend_request_position = entry_data;
+    assign resend_status_ready     = !rst;
 
     // LOCAL REGISTER WRITES
     always @(posedge clk) begin
@@ -295,17 +357,14 @@ module eth_bridge (
             host_mac_low   <= 32'hFFFF_FFFF;
             host_ip        <= 32'hC0A8_0101;
             host_port      <= 16'd21330;
-        end else if (!rst && state == EXECUTE && entry_write && !address_outside && address_local) begin
-            case (local_index)
-                3'd0: local_mac_high <= entry_data[15:0];
-                3'd1: local_mac_low  <= entry_data;
-                3'd2: local_ip       <= entry_data;
-                3'd3: host_mac_high  <= entry_data[15:0];
-                3'd4: host_mac_low   <= entry_data;
-                3'd5: host_ip        <= entry_data;
-                3'd6: host_port      <= entry_data[15:0];
-                default: ;
-            endcase
+        end else if (!rst && state == EXECUTE) begin
+            if (local_write[0]) local_mac_high <= entry_data[15:0];
+            if (local_write[1]) local_mac_low  <= entry_data;
+            if (local_write[2]) local_ip       <= entry_data;
+            if (local_write[3]) host_mac_high  <= entry_data[15:0];
+            if (local_write[4]) host_mac_low   <= entry_data;
+            if (local_write[5]) host_ip        <= entry_data;
+            if (local_write[6]) host_port      <= entry_data[15:0];
         end
     end
 

@@ -50,6 +50,7 @@ module eth_frame_rx (
     reg         byte_first;
     reg         byte_last;
     reg         byte_error;
+    reg         payload_word_end;           // byte ends a slot word (payload bytes 8 to 263)
 
     eth_crc32_byte crc_step (.crc(in_first ? 32'hFFFF_FFFF : crc), .data(in_byte), .next(crc_next));
 
@@ -65,6 +66,8 @@ module eth_frame_rx (
             byte_first <= in_first;
             byte_last  <= in_last;
             byte_error <= in_error;
+            payload_word_end <= !in_first && next_index[1:0] == 2'd1 && next_index >= 11'd53 &&
+                                next_index <= 11'd305;
         end
     end
 
@@ -76,6 +79,7 @@ module eth_frame_rx (
     reg        type_ip;
     reg        arp_head_ok;
     reg        arp_operation_ok;
+    reg        arp_target_high;
     reg        arp_target_ok;
     reg [47:0] arp_sender_mac;
     reg [31:0] arp_sender_ip;
@@ -106,7 +110,7 @@ module eth_frame_rx (
     reg        slot_claimed;
     reg        slot_claim_index;
 
-    wire [10:0] payload_offset = byte_index - 11'd50;
+    wire [5:0]  slot_word = byte_index[7:2] - 6'd13;   // (byte_index - 50) / 4 at the end of a word
 
     // The folded sum is at most 0x1000E, so the checksum holds exactly when it is 0xFFFF.
     wire [16:0] sum_fold       = {1'b0, ip_sum[15:0]} + {13'd0, ip_sum[19:16]};
@@ -168,9 +172,12 @@ module eth_frame_rx (
                 11'd34: ip_checksum_ok <= (sum_fold == 17'h0FFFF);
                 11'd35: source_port <= recent[15:0];
                 11'd37: port_ok <= (recent[15:0] == CONTROL_PORT);
-                11'd39: udp_length <= recent[15:0];
+                11'd39: begin
+                    udp_length      <= recent[15:0];
+                    arp_target_high <= (recent[15:0] == local_ip[31:16]);
+                end
                 11'd40: udp_length_ok <= (udp_length + 16'd20 == ip_total);
-                11'd41: arp_target_ok <= (recent[31:0] == local_ip);
+                11'd41: arp_target_ok <= arp_target_high && (recent[15:0] == local_ip[15:0]);
                 11'd42: begin
                     slot_claimed     <= slot_available;
                     slot_claim_index <= slot_index;
@@ -193,10 +200,10 @@ module eth_frame_rx (
             if (byte_index[0] && byte_index >= 11'd15 && byte_index <= 11'd33)
                 ip_sum <= (byte_index == 11'd15 ? 20'd0 : ip_sum) + {4'd0, recent[15:0]};
 
-            if (byte_index >= 11'd50 && payload_offset[1:0] == 2'd3 && payload_offset[10:8] == 3'd0 &&
-                slot_claimed) begin
+            // The word test is made a byte ahead because the write enable fans out to 39 registers.
+            if (payload_word_end && slot_claimed) begin
                 slot_write         <= 1'b1;
-                slot_write_address <= {slot_claim_index, payload_offset[7:2]};
+                slot_write_address <= {slot_claim_index, slot_word};
                 slot_write_data    <= recent[31:0];
             end
         end

@@ -1,4 +1,4 @@
-// Ethernet unit with the RGMII MAC, ARP, IPv4/UDP, the register bridge and the result packets.
+// Ethernet unit with the RGMII MAC, ARP, IPv4/UDP, the register bridge, the result packets and resends.
 
 // The reset nets are asserted asynchronously by reset_sync. The crossing blocks use them as
 // asynchronous resets and the unit's own registers as synchronous ones, which is intended.
@@ -46,7 +46,20 @@ module eth_top #(
     // ETH COUNTER PULSES, CORE DOMAIN
     output wire         count_packet_sent,
     output wire         count_fcs_error,
-    output wire         count_request_dropped
+    output wire         count_request_dropped,
+
+    // RESEND PORTS OF THE STORE, ETH DOMAIN
+    output wire         resend_request_valid,
+    input  wire         resend_request_ready,
+    output wire [15:0]  resend_request_frame,
+    output wire [31:0]  resend_request_position,
+    output wire [31:0]  resend_request_count,
+    input  wire         resend_status_valid,
+    output wire         resend_status_ready,
+    input  wire [1:0]   resend_status,
+    input  wire         resend_valid,
+    output wire         resend_ready,
+    input  wire [165:0] resend_data                 // {end, cut, frame, position, result}
 );
 
     // PHY MANAGEMENT
@@ -148,6 +161,7 @@ module eth_top #(
     wire [7:0]  reply_tag;
     wire [15:0] reply_entries;
     wire [6:0]  reply_words;
+    wire [1:0]  reply_status;
     wire        reply_done;
     wire        slot_read;
     wire [6:0]  slot_read_address;
@@ -162,9 +176,14 @@ module eth_top #(
         .commit_opcode(commit_opcode), .commit_tag(commit_tag), .commit_entries(commit_entries),
         .request_valid(request_valid), .request_ready(request_ready), .request_data(request_data),
         .response_valid(response_valid), .response_ready(response_ready), .response_data(response_data),
+        .resend_request_valid(resend_request_valid), .resend_request_ready(resend_request_ready),
+        .resend_request_frame(resend_request_frame), .resend_request_position(resend_request_position),
+        .resend_request_count(resend_request_count), .resend_status_valid(resend_status_valid),
+        .resend_status_ready(resend_status_ready), .resend_status(resend_status),
         .reply_valid(reply_valid), .reply_slot(reply_slot), .reply_mac(reply_mac), .reply_ip(reply_ip),
         .reply_port(reply_port), .reply_opcode(reply_opcode), .reply_tag(reply_tag),
-        .reply_entries(reply_entries), .reply_words(reply_words), .reply_done(reply_done),
+        .reply_entries(reply_entries), .reply_words(reply_words), .reply_status(reply_status),
+        .reply_done(reply_done),
         .tx_read(slot_read), .tx_read_address(slot_read_address), .slot_read_data(slot_read_data)
     );
 
@@ -231,12 +250,33 @@ module eth_top #(
     wire [31:0] ring_read_data;
     wire        packet_sent;
 
+    wire        resend_packet_valid;
+    wire [6:0]  resend_packet_count;
+    wire [15:0] resend_packet_frame;
+    wire [20:0] resend_packet_position;
+    wire [1:0]  resend_packet_flags;
+    wire [7:0]  resend_packet_start;
+    wire        resend_packet_done;
+    wire        resend_buffer_read;
+    wire [9:0]  resend_buffer_read_address;
+    wire [31:0] resend_buffer_read_data;
+
     eth_packetizer #(.FLUSH_CYCLES(FLUSH_CYCLES)) packetizer (
         .clk(eth_clk), .rst(eth_rst),
         .result_valid(packet_result_valid), .result_ready(packet_result_ready), .result_data(packet_result_data),
         .live_valid(live_valid), .live_count(live_count), .live_frame(live_frame),
         .live_position(live_position), .live_start(live_start), .live_done(live_done),
         .ring_read(ring_read), .ring_read_address(ring_read_address), .ring_read_data(ring_read_data)
+    );
+
+    eth_resend_packetizer #(.FLUSH_CYCLES(FLUSH_CYCLES)) resend_packetizer (
+        .clk(eth_clk), .rst(eth_rst),
+        .item_valid(resend_valid), .item_ready(resend_ready), .item_data(resend_data),
+        .resend_valid(resend_packet_valid), .resend_count(resend_packet_count), .resend_frame(resend_packet_frame),
+        .resend_position(resend_packet_position), .resend_flags(resend_packet_flags),
+        .resend_start(resend_packet_start), .resend_done(resend_packet_done),
+        .buffer_read(resend_buffer_read), .buffer_read_address(resend_buffer_read_address),
+        .buffer_read_data(resend_buffer_read_data)
     );
 
     eth_tx tx (
@@ -247,9 +287,15 @@ module eth_top #(
         .ring_read(ring_read), .ring_read_address(ring_read_address), .ring_read_data(ring_read_data),
         .reply_valid(reply_valid), .reply_slot(reply_slot), .reply_mac(reply_mac), .reply_ip(reply_ip),
         .reply_port(reply_port), .reply_opcode(reply_opcode), .reply_tag(reply_tag),
-        .reply_entries(reply_entries), .reply_words(reply_words), .reply_done(reply_done),
+        .reply_entries(reply_entries), .reply_words(reply_words), .reply_status(reply_status),
+        .reply_done(reply_done),
         .slot_read(slot_read), .slot_read_address(slot_read_address), .slot_read_data(slot_read_data),
         .arp_valid(arp_valid), .arp_mac(arp_mac), .arp_ip(arp_ip), .arp_done(arp_done),
+        .resend_valid(resend_packet_valid), .resend_count(resend_packet_count), .resend_frame(resend_packet_frame),
+        .resend_position(resend_packet_position), .resend_flags(resend_packet_flags),
+        .resend_start(resend_packet_start), .resend_done(resend_packet_done),
+        .resend_read(resend_buffer_read), .resend_read_address(resend_buffer_read_address),
+        .resend_read_data(resend_buffer_read_data),
         .packet_sent(packet_sent),
         .tx_ctl_d(tx_ctl_d), .txd_d(txd_d)
     );

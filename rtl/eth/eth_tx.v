@@ -1,4 +1,4 @@
-// Transmit arbiter and frame generator: live results first, then register replies, then ARP replies.
+// Transmit arbiter and frame generator: live results first, then register replies, ARP replies and resends.
 module eth_tx (
     input  wire        clk,
     input  wire        rst,
@@ -31,6 +31,7 @@ module eth_tx (
     input  wire [7:0]  reply_tag,
     input  wire [15:0] reply_entries,
     input  wire [6:0]  reply_words,
+    input  wire [1:0]  reply_status,
     output reg         reply_done,
     output wire        slot_read,
     output wire [6:0]  slot_read_address,
@@ -41,6 +42,18 @@ module eth_tx (
     input  wire [47:0] arp_mac,
     input  wire [31:0] arp_ip,
     output reg         arp_done,
+
+    // RESEND PACKETS
+    input  wire        resend_valid,
+    input  wire [6:0]  resend_count,
+    input  wire [15:0] resend_frame,
+    input  wire [20:0] resend_position,
+    input  wire [1:0]  resend_flags,            // {cut, end}
+    input  wire [7:0]  resend_start,
+    output reg         resend_done,
+    output wire        resend_read,
+    output wire [9:0]  resend_read_address,
+    input  wire [31:0] resend_read_data,
 
     output reg         packet_sent,
 
@@ -58,9 +71,10 @@ module eth_tx (
     localparam [2:0] FCS      = 3'd6;
     localparam [2:0] GAP      = 3'd7;
 
-    localparam [1:0] LIVE  = 2'd0;
-    localparam [1:0] REPLY = 2'd1;
-    localparam [1:0] ARP   = 2'd2;
+    localparam [1:0] LIVE   = 2'd0;
+    localparam [1:0] REPLY  = 2'd1;
+    localparam [1:0] ARP    = 2'd2;
+    localparam [1:0] RESEND = 2'd3;
 
     localparam [15:0] CONTROL_PORT = 16'h5350;
     localparam [15:0] RESULT_PORT  = 16'h5351;
@@ -72,21 +86,24 @@ module eth_tx (
     // when it starts, so a register write during the frame cannot mix old and new addresses.
     reg  [15:0] ip_id;
     reg  [31:0] live_sequence;
+    reg  [31:0] resend_sequence;
 
     // Lengths are registered while idle. The sources hold still until their frame is sent.
     reg  [15:0] live_udp;
     reg  [15:0] live_total;
     reg  [15:0] reply_udp;
     reg  [15:0] reply_total;
+    reg  [15:0] resend_udp;
+    reg  [15:0] resend_total;
 
     always @(posedge clk) begin
-        live_udp    <= {5'd0, live_count, 4'd0} + 16'd24;
-        live_total  <= {5'd0, live_count, 4'd0} + 16'd44;
-        reply_udp   <= {7'd0, reply_words, 2'd0} + 16'd16;
-        reply_total <= {7'd0, reply_words, 2'd0} + 16'd36;
+        live_udp     <= {5'd0, live_count, 4'd0} + 16'd24;
+        live_total   <= {5'd0, live_count, 4'd0} + 16'd44;
+        reply_udp    <= {7'd0, reply_words, 2'd0} + 16'd16;
+        reply_total  <= {7'd0, reply_words, 2'd0} + 16'd36;
+        resend_udp   <= {5'd0, resend_count, 4'd0} + 16'd24;
+        resend_total <= {5'd0, resend_count, 4'd0} + 16'd44;
     end
-
-    wire [7:0]  reply_status = (reply_opcode == 2'd3) ? 8'd3 : 8'd0;
 
     wire [463:0] live_header = {
         host_mac, local_mac, 16'h0800,
@@ -99,8 +116,16 @@ module eth_tx (
         reply_mac, local_mac, 16'h0800,
         8'h45, 8'h00, reply_total, ip_id, 16'h4000, 8'h40, 8'h11, 16'h0000, local_ip, reply_ip,
         CONTROL_PORT, reply_port, reply_udp, 16'h0000,
-        16'h5053, 6'b100000, reply_opcode, reply_tag, reply_entries, reply_status, 8'h00,
+        16'h5053, 6'b100000, reply_opcode, reply_tag, reply_entries, 6'd0, reply_status, 8'h00,
         64'd0
+    };
+
+    wire [463:0] resend_header = {
+        host_mac, local_mac, 16'h0800,
+        8'h45, 8'h00, resend_total, ip_id, 16'h4000, 8'h40, 8'h11, 16'h0000, local_ip, host_ip,
+        RESULT_PORT, host_port, resend_udp, 16'h0000,
+        16'h5052, 8'h01, 1'b0, resend_count, resend_sequence, resend_frame, 6'd0, resend_flags, 8'h00,
+        11'd0, resend_position
     };
 
     wire [463:0] arp_header = {
@@ -135,8 +160,9 @@ module eth_tx (
     wire is_ip = (kind != ARP);
 
     // Total length, identification, own address and destination address, summed for the checksum.
-    wire [95:0] checksum_source = (kind == LIVE) ? {live_total, ip_id, local_ip, host_ip}
-                                                 : {reply_total, ip_id, local_ip, reply_ip};
+    wire [95:0] checksum_source = (kind == LIVE)   ? {live_total, ip_id, local_ip, host_ip} :
+                                  (kind == RESEND) ? {resend_total, ip_id, local_ip, host_ip}
+                                                   : {reply_total, ip_id, local_ip, reply_ip};
 
     // PAYLOAD FETCH
     // A word is read four cycles before it is needed. The RAMs answer two cycles after the read,
@@ -152,6 +178,8 @@ module eth_tx (
     assign ring_read_address = fetch_address;
     assign slot_read         = fetch && kind == REPLY;
     assign slot_read_address = fetch_address[6:0];
+    assign resend_read         = fetch && kind == RESEND;
+    assign resend_read_address = fetch_address;
 
     reg fetch_arrived;
 
@@ -159,7 +187,7 @@ module eth_tx (
         fetch_pending <= fetch;
         fetch_arrived <= fetch_pending;
         if (fetch_arrived)
-            payload_next <= (kind == LIVE) ? ring_read_data : slot_read_data;
+            payload_next <= (kind == LIVE) ? ring_read_data : (kind == RESEND) ? resend_read_data : slot_read_data;
     end
 
     // IP HEADER CHECKSUM
@@ -187,15 +215,17 @@ module eth_tx (
         live_done   <= 1'b0;
         reply_done  <= 1'b0;
         arp_done    <= 1'b0;
+        resend_done <= 1'b0;
         packet_sent <= 1'b0;
         a_start     <= 1'b0;
         a_fcs       <= 1'b0;
         if (rst) begin
-            state         <= IDLE;
-            a_valid       <= 1'b0;
-            a_data        <= 1'b0;
-            ip_id         <= 16'd0;
-            live_sequence <= 32'd0;
+            state           <= IDLE;
+            a_valid         <= 1'b0;
+            a_data          <= 1'b0;
+            ip_id           <= 16'd0;
+            live_sequence   <= 32'd0;
+            resend_sequence <= 32'd0;
         end else begin
             case (state)
                 // The choice is registered first, so the valid signals of the other units do not steer
@@ -207,7 +237,9 @@ module eth_tx (
                     length        <= 6'd0;
                     byte_in_word  <= 2'd0;
                     kind          <= live_valid ? LIVE : (reply_valid ? REPLY : ARP);
-                    if (live_valid || reply_valid || arp_valid)
+                    if (!live_valid && !reply_valid && !arp_valid)
+                        kind <= RESEND;
+                    if (live_valid || reply_valid || arp_valid || resend_valid)
                         state <= SELECT;
                 end
 
@@ -234,6 +266,17 @@ module eth_tx (
                             last_word     <= (reply_words == 7'd1);
                             fetch_address <= {3'd0, reply_slot, 6'd0};
                             ip_id         <= ip_id + 16'd1;
+                        end
+                        RESEND: begin
+                            header          <= resend_header;
+                            header_last     <= 6'd57;
+                            fetch_count     <= 6'd53;
+                            has_payload     <= (resend_count != 7'd0);
+                            words_left      <= {resend_count, 2'd0};
+                            last_word       <= 1'b0;
+                            fetch_address   <= {resend_start, 2'd0};
+                            ip_id           <= ip_id + 16'd1;
+                            resend_sequence <= resend_sequence + 32'd1;
                         end
                         default: begin
                             header        <= arp_header;
@@ -311,6 +354,7 @@ module eth_tx (
                         packet_sent <= (kind == LIVE);
                         reply_done  <= (kind == REPLY);
                         arp_done    <= (kind == ARP);
+                        resend_done <= (kind == RESEND);
                     end
                 end
 
@@ -323,7 +367,9 @@ module eth_tx (
             endcase
 
             if (state == SELECT) begin
-                fetch_remaining <= (kind == LIVE) ? {live_count, 2'd0} : (kind == REPLY) ? {2'd0, reply_words} : 9'd0;
+                fetch_remaining <= (kind == LIVE)   ? {live_count, 2'd0} :
+                                   (kind == RESEND) ? {resend_count, 2'd0} :
+                                   (kind == REPLY)  ? {2'd0, reply_words} : 9'd0;
                 fetch_more      <= 1'b0;
             end else if (fetch) begin
                 fetch_remaining <= fetch_remaining - 9'd1;

@@ -18,6 +18,9 @@ PRIORITY_MARGIN = US // 2
 MAX_FRAME_TIME = 13 * US            # longest frame on the wire plus its gap
 RESULT_DEADLINE = 1000 * US
 RESET_DROP_WINDOW = 3 * US          # crossing handshake after an eth reset ends
+IDLE_LIMIT = US                     # longest idle wire allowed while a resend packet waits
+REPLY_MARGIN = 2 * US               # a reply counts as waiting this long after its last entry
+ENTRY_TIME = US // 4                # upper bound of one eth-domain entry's execution
 LOCAL_MAC_DEFAULT = 0x0200_0000_0001
 
 
@@ -40,6 +43,13 @@ class Log:
         self.problems = []
         self.pulses = []
         self.unknown = []
+        self.store_requests = []
+        self.store_statuses = {}
+        self.status_drops = []
+        self.items = []
+        self.item_first = []
+        self.store_resets = []
+        self.store = None
         reset_start = 0
         with open(path) as source:
             for line in source:
@@ -101,6 +111,29 @@ class Log:
             self.pulses.append((int(fields[1]), fields[2]))
         elif kind == "XSTATE":
             self.unknown.append((int(fields[1]), line.strip()))
+        elif kind == "RREQ":
+            time, index, reset, frame, position, count = map(int, fields[1:7])
+            self.store_requests.append({"time": time, "index": index, "reset": reset, "frame": frame,
+                                        "position": position, "count": count})
+        elif kind == "RSTATUS":
+            time, index, reset, status = map(int, fields[1:5])
+            if index in self.store_statuses:
+                self.problems.append(f"second status taken for store request {index}")
+            self.store_statuses[index] = {"time": time, "reset": reset, "status": status}
+        elif kind == "RSTATUSDROP":
+            self.status_drops.append((int(fields[1]), int(fields[2])))
+        elif kind == "RNOSTATUS":
+            self.problems.append(f"store request {fields[2]} passed on with no status left in the scenario")
+        elif kind == "RITEM":
+            time, offered, reset, end, cut, frame, position = map(int, fields[1:8])
+            self.items.append({"time": time, "offered": offered, "reset": reset, "end": end, "cut": cut,
+                               "frame": frame, "position": position})
+        elif kind == "RFIRST":
+            self.item_first.append((int(fields[1]), int(fields[2])))
+        elif kind == "STORERESET":
+            self.store_resets.append((int(fields[1]), int(fields[2])))
+        elif kind == "STORE":
+            self.store = tuple(map(int, fields[1:4]))
         elif kind in ("MDC", "MDIO", "TXERROR", "FATAL"):
             self.problems.append(line.strip())
         else:
@@ -169,12 +202,14 @@ class Registers:
         return 1, data if write else 0, access
 
 
-def expected_reply(registers, request):
-    """Executes a request on the model; returns the reply payload and the core accesses."""
+def expected_reply(registers, request, status=None):
+    """Executes a request on the model; returns the reply payload and the core accesses. A resend request
+    is answered with the status that the store returned."""
     payload = bytes.fromhex(request["payload"])
     opcode = request["opcode"]
     if opcode == 3:
-        return payload[:2] + bytes([0x83, payload[3]]) + payload[4:6] + bytes([3, 0]) + payload[8:20], []
+        return payload[:2] + bytes([0x83, payload[3]]) + payload[4:6] + bytes([status, payload[7]]) + \
+            payload[8:20], []
     reply = payload[:2] + bytes([0x80 | opcode]) + payload[3:8]
     accesses = []
     for address, data in request["entries"]:
@@ -207,6 +242,7 @@ class Checker:
         self.check_requests()
         self.check_arp()
         self.check_results()
+        self.check_resends()
         self.check_counters()
         self.check_first_cycle()
         return not self.failures
@@ -235,6 +271,8 @@ class Checker:
             if (offer["frame"], offer["position"]) != (result[2], result[3]):
                 self.fail(f"offer order differs at frame {offer['frame']} position {offer['position']}")
                 break
+        if self.log.store is None or self.log.store[1] != 1 or self.log.store[2] != 0:
+            self.fail(f"resend items not all taken (requests, items done, item waiting) = {self.log.store}")
 
     def check_management(self):
         if self.log.por_release is None:
@@ -307,12 +345,14 @@ class Checker:
         self.replies = []
         self.arps = []
         self.packets = []
+        self.resends = []
         for frame in frames:
             if frame.ethertype == 0x0806:
                 self.arps.append(frame)
             elif frame.ethertype == 0x0800 and frame.udp is not None and \
                     struct.unpack(">H", frame.udp[0:2])[0] == RESULT_PORT:
-                self.packets.append(frame)
+                payload = frame.payload or b""
+                (self.resends if len(payload) > 2 and payload[2] == 1 else self.packets).append(frame)
             elif frame.ethertype == 0x0800 and frame.udp is not None and \
                     struct.unpack(">H", frame.udp[0:2])[0] == CONTROL_PORT:
                 self.replies.append(frame)
@@ -335,10 +375,12 @@ class Checker:
         self.states = [registers.copy()]
         self.executed = []
         self.reply_times = []
+        self.reply_waits = []
         expected_accesses = []
         optional = []
         replies = list(self.replies)
         frames = self.expect["frames"]
+        store_requests = list(self.log.store_requests)
         for number, frame in enumerate(frames):
             if frame["kind"] != "request" or frame["outcome"] not in ("reply", "maybe"):
                 continue
@@ -349,6 +391,36 @@ class Checker:
                 continue
             tag = request["tag"]
             opcode = request["opcode"]
+
+            # A resend request goes to the store once, as sent, and waits for the status that comes back.
+            status = None
+            ready = received
+            if opcode == 3:
+                payload = bytes.fromhex(request["payload"])
+                sent = struct.unpack(">HII", payload[8:10] + payload[12:20])
+                passed = store_requests[0] if store_requests else None
+                if frame["outcome"] == "maybe" and (passed is None or (passed["frame"], passed["position"],
+                                                                      passed["count"]) != sent):
+                    passed = None
+                elif passed is None:
+                    self.fail(f"resend request {number} (tag {tag}) was never passed to the store")
+                    continue
+                else:
+                    store_requests.pop(0)
+            if opcode == 3 and passed is not None:
+                if (passed["frame"], passed["position"], passed["count"]) != sent:
+                    self.fail(f"resend request {number} passed to the store as {passed['frame']}, "
+                              f"{passed['position']}, {passed['count']}, sent as {sent[0]}, {sent[1]}, {sent[2]}")
+                if passed["time"] < received:
+                    self.fail(f"resend request {number} passed to the store before it was received")
+                if passed["reset"]:
+                    self.fail(f"resend request {number} passed to the store during an eth reset")
+                answer = self.log.store_statuses.get(passed["index"])
+                if answer is not None:
+                    status = answer["status"]
+                    ready = answer["time"]
+                    if answer["reset"]:
+                        self.fail(f"status of resend request {number} taken during an eth reset")
             match = None
             if replies:
                 payload = replies[0].payload or b""
@@ -357,8 +429,14 @@ class Checker:
                     match = replies.pop(0)
             if match is None and frame["outcome"] == "reply":
                 self.fail(f"request {number} (tag {tag}) got no reply")
+            if opcode == 3 and match is not None:
+                if status is None:
+                    self.fail(f"{match.where}: reply to resend request {number} with no status from the store")
+                    continue
+                if match.start < ready:
+                    self.fail(f"{match.where}: reply to resend request {number} sent before the store answered")
             trial = registers.copy()
-            reply, accesses = expected_reply(trial, request)
+            reply, accesses = expected_reply(trial, request, status)
             if match is None:
                 optional.append((len(expected_accesses), accesses))
                 continue
@@ -372,8 +450,16 @@ class Checker:
                 last = self.find_access_end(expected_accesses, optional)
                 if last is not None and last > match.start:
                     self.fail(f"request {number} answered at {match.start} before its last entry ({last})")
+                if last is not None:
+                    ready = max(ready, last)
+            if opcode != 3:
+                ready += ENTRY_TIME * len(request["entries"])
+            self.reply_waits.append((ready + REPLY_MARGIN, match.start))
         for frame in replies:
             self.fail(f"{frame.where}: reply {frame.payload[:4].hex() if frame.payload else ''} to no request")
+        for passed in store_requests:
+            self.fail(f"store request {passed['index']} at {passed['time'] / US:.3f} us (frame {passed['frame']}) "
+                      "passed on for no well-formed resend request, or twice")
         self.check_accesses(expected_accesses, optional)
 
     def check_reply_frame(self, frame, request, reply, state):
@@ -433,6 +519,9 @@ class Checker:
                 self.fail(f"ARP request {number} got no reply")
                 continue
             reply = arps.pop(0)
+            received = self.log.received.get(number, {}).get("end")
+            if received is not None:
+                self.reply_waits.append((received + REPLY_MARGIN, reply.start))
             requester_mac = frame["request"]["mac"].to_bytes(6, "big")
             requester_ip = frame["request"]["ip"].to_bytes(4, "big")
             good = False
@@ -607,11 +696,173 @@ class Checker:
             previous_end = frame.end
 
         # Live results go first: no other frame starts while a closed packet waits.
-        for frame in self.replies + self.arps:
+        self.live_closes = closes
+        for frame in self.replies + self.arps + self.resends:
             for close, start in closes:
                 if close + PRIORITY_MARGIN < frame.start < start:
                     self.fail(f"{frame.where}: sent ahead of a live packet closed at {close / US:.3f} us")
                     break
+
+    # RESENDS
+    def check_resends(self):
+        items = self.log.items
+        expected = self.expect.get("items", [])
+        for index, item in enumerate(items):
+            if item["reset"]:
+                self.fail(f"resend item {index} taken during an eth reset")
+            if index < len(expected):
+                _, flags, frame, position, _ = expected[index]
+                if (item["end"], item["cut"], item["frame"], item["position"]) != \
+                        (flags & 1, flags >> 1 & 1, frame, position):
+                    self.fail(f"resend item {index} taken as {item}, offered as {expected[index]}")
+        if len(items) != len(expected):
+            self.fail(f"{len(items)} resend items taken of {len(expected)}")
+        for time, ready in self.log.item_first:
+            if not ready:
+                self.fail(f"resend item waiting at {time / US:.3f} us not taken in the first cycle after the reset")
+
+        # Packets take the items in order. Items may be missing only where an eth reset struck after they
+        # were taken and before the packet that holds the next ones.
+        following = 0
+        sequence = None
+        epoch_start = None
+        packets = []
+        for frame in self.resends:
+            payload = frame.payload or b""
+            self.check_resend_addressing(frame, payload)
+            if len(payload) < 16:
+                self.fail(f"{frame.where}: resend packet of {len(payload)} bytes")
+                continue
+            magic, kind, count, number, frame_number, flags, zero, position = \
+                struct.unpack(">HBBIHBBI", payload[:16])
+            if magic != 0x5052 or zero != 0 or count > PACKET_RESULTS or len(payload) != 16 + 16 * count or \
+                    position > (1 << 20) or (count and position >> 20):
+                self.fail(f"{frame.where}: resend packet header {payload[:16].hex()} with {len(payload)} bytes")
+                continue
+            reset_between = epoch_start is not None and any(epoch_start < start <= frame.start
+                                                           for start, _ in self.log.eth_resets)
+            if sequence is None or reset_between:
+                if number != 0:
+                    self.fail(f"{frame.where}: resend packet sequence number {number}, expected 0 at the start "
+                              "or after a reset")
+            elif number != sequence + 1:
+                self.fail(f"{frame.where}: resend packet sequence number {number} after {sequence}")
+            sequence = number
+            epoch_start = frame.start
+
+            first = following
+            while first < len(items) and (items[first]["end"] != (count == 0) or
+                                          (items[first]["frame"], sent_position(items[first])) != (frame_number, position)):
+                first += 1
+            if first >= len(items):
+                self.fail(f"{frame.where}: resend packet of {count} results from frame {frame_number} position "
+                          f"{position} matches no item taken after the last packet")
+                break
+            wanted = 1 | items[first]["cut"] << 1 if count == 0 else 0
+            if flags != wanted:
+                self.fail(f"{frame.where}: byte 10 of a resend {'end ' if count == 0 else ''}packet is {flags:#04x}, "
+                          f"expected {wanted:#04x}")
+            for skipped in range(following, first):
+                if not any(items[skipped]["time"] <= start <= frame.start for start, _ in self.log.eth_resets):
+                    self.fail(f"{frame.where}: resend item {skipped} (frame {items[skipped]['frame']} position "
+                              f"{items[skipped]['position']}) skipped with no eth reset after it was taken")
+                    break
+            if count == 0:
+                following = first + 1
+                packets.append({"frame": frame, "first": first, "count": 0})
+                continue
+            for slot in range(count):
+                index = first + slot
+                item = items[index] if index < len(items) else None
+                if item is None or item["end"] or (item["frame"], item["position"]) != (frame_number, position + slot):
+                    self.fail(f"{frame.where}: resend result {slot} does not follow the items taken")
+                    break
+                if index < len(expected) and "".join(expected[index][4]) != payload[16 + 16 * slot:32 + 16 * slot].hex():
+                    self.fail(f"{frame.where}: resend result data of frame {frame_number} position {position + slot}")
+                    break
+            following = first + count
+            packets.append({"frame": frame, "first": first, "count": count})
+        for index in range(following, len(items)):
+            if not any(items[index]["time"] <= start for start, _ in self.log.eth_resets):
+                item = items[index]
+                self.fail(f"resend item {index} (frame {item['frame']} position {item['position']}"
+                          f"{', end marker' if item['end'] else ''}) taken at {item['time'] / US:.3f} us never sent")
+                break
+        self.check_resend_rules(packets, items)
+
+    def check_resend_addressing(self, frame, payload):
+        for state in self.states_at(frame.start):
+            if frame.destination == state.host_mac().to_bytes(6, "big") and \
+                    frame.source == state.local_mac().to_bytes(6, "big"):
+                before = len(self.failures)
+                self.check_ip(frame, state.local_ip(), state.host_ip(), RESULT_PORT, state.host_port(), len(payload))
+                if len(self.failures) == before:
+                    return
+                del self.failures[before:]
+        state = self.states_at(frame.start)[-1]
+        self.fail(f"{frame.where}: resend packet addressing")
+        self.check_ip(frame, state.local_ip(), state.host_ip(), RESULT_PORT, state.host_port(), len(payload))
+
+    def check_resend_rules(self, packets, items):
+        """A resend packet closes at 88 results, at an item that does not follow its last result, at the end
+        marker, or 100 us after its first result was taken, and then waits only for other frames."""
+        for entry in packets:
+            frame = entry["frame"]
+            first = entry["first"]
+            count = entry["count"]
+            last = first + max(count, 1) - 1
+            start = items[first]["time"]
+            after = items[last + 1] if count and last + 1 < len(items) else None
+            reset_near = any(start - US <= reset <= frame.start + US for reset, _ in self.log.eth_resets)
+            if count == 0:
+                close_early = items[first]["offered"]
+                close_late = items[first]["time"]
+            elif count == PACKET_RESULTS:
+                close_early = close_late = items[last]["time"]
+            else:
+                follows = after is not None and not after["end"] and after["frame"] == items[last]["frame"] and \
+                    after["position"] == items[last]["position"] + 1
+                if follows and after["time"] < start + FLUSH - FLUSH_MARGIN and not reset_near:
+                    self.fail(f"{frame.where}: resend packet of {count} closed before the next result, taken "
+                              f"{(after['time'] - start) / US:.2f} us after its first")
+                if after is not None and not follows:
+                    close_early = min(after["offered"], start + FLUSH - FLUSH_MARGIN)
+                    close_late = min(after["time"], start + FLUSH + FLUSH_MARGIN)
+                else:
+                    close_early = start + FLUSH - FLUSH_MARGIN
+                    close_late = start + FLUSH + FLUSH_MARGIN
+            if count and items[last]["time"] > start + FLUSH + FLUSH_MARGIN:
+                self.fail(f"{frame.where}: resend result joined a packet more than 100 us after its first")
+            if reset_near:
+                continue
+            if frame.start < close_early:
+                self.fail(f"{frame.where}: resend packet sent at {frame.start / US:.3f} us before it closed at "
+                          f"{close_early / US:.3f} us")
+            idle = self.idle_wire(close_late, frame.start)
+            if idle is not None:
+                self.fail(f"{frame.where}: resend packet closed at {close_late / US:.3f} us waited while the wire "
+                          f"was idle from {idle / US:.3f} us")
+
+        # Register and ARP replies go ahead of resend packets.
+        for frame in self.resends:
+            for ready, start in self.reply_waits:
+                if ready < frame.start < start:
+                    self.fail(f"{frame.where}: resend packet sent ahead of a reply waiting since "
+                              f"{(ready - REPLY_MARGIN) / US:.3f} us")
+                    break
+
+    def idle_wire(self, ready, start):
+        """Start of an idle stretch longer than IDLE_LIMIT between ready and start, or None."""
+        time = ready
+        for captured in sorted(self.log.frames, key=lambda captured: captured["start"]):
+            if captured["end"] <= time:
+                continue
+            if captured["start"] >= start:
+                break
+            if captured["start"] - time > IDLE_LIMIT:
+                return time
+            time = max(time, captured["end"])
+        return time if start - time > IDLE_LIMIT else None
 
     # COUNTERS AND FIRST CYCLE
     def check_counters(self):
@@ -644,6 +895,15 @@ class Checker:
                 self.fail(f"result {index} was not offered in the first core cycle after the reset")
 
 
+def sent_position(item):
+    """Position field of the packet that carries an item. The end marker's position has 20 bits, and a
+    resend that was not cut sent at least one result, so position 0 there stands for 2^20, the end of a range
+    that reached the last position of a full frame."""
+    if item["end"] and not item["cut"] and item["position"] == 0:
+        return 1 << 20
+    return item["position"]
+
+
 # PLANTED FAULTS
 def plant(log, name):
     """Changes the log so that one group of checks must fail."""
@@ -654,8 +914,27 @@ def plant(log, name):
         return [captured for captured in log.frames
                 if len(captured["data"]) > 50 and captured["data"][8 + 34:8 + 36] == port.to_bytes(2, "big")]
 
-    live = frames_on_port(RESULT_PORT)
+    results = frames_on_port(RESULT_PORT)
+    live = [captured for captured in results if captured["data"][8 + 44] == 0]
+    resends = [captured for captured in results if captured["data"][8 + 44] == 1]
+    ends = [captured for captured in resends if captured["data"][8 + 45] == 0]
     replies = frames_on_port(CONTROL_PORT)
+
+    def move_behind(first_list, second_list):
+        """Moves the first frame of a back-to-back pair behind the second, as if the second had gone first."""
+        ordered = sorted(log.frames, key=lambda captured: captured["start"])
+        for before, after in zip(ordered, ordered[1:]):
+            if any(before is item for item in first_list) and any(after is item for item in second_list):
+                length = before["end"] - before["start"]
+                before["start"] = after["end"] + 20 * ETH_CYCLE
+                before["end"] = before["start"] + length
+                break
+        log.frames.sort(key=lambda captured: captured["start"])
+
+    def edit(captured, offset, change):
+        body = bytearray(captured["data"][8:-4])
+        body[offset] = change(body[offset])
+        rebuild(captured, bytes(body))
     if name == "fcs":
         target = replies[0]
         target["data"] = target["data"][:60] + bytes([target["data"][60] ^ 0x10]) + target["data"][61:]
@@ -732,6 +1011,61 @@ def plant(log, name):
         log.unknown.append((log.end - 1, "XSTATE planted tx_ctl"))
     elif name == "management":
         log.problems.append("MDC planted")
+    elif name == "resend_end_flag":
+        edit(ends[0], 42 + 10, lambda value: value ^ 0x02)
+    elif name == "resend_end_position":
+        edit(ends[0], 42 + 15, lambda value: value ^ 0x01)
+    elif name == "resend_sequence":
+        edit(resends[3], 42 + 7, lambda value: value ^ 0x01)
+    elif name == "resend_data":
+        edit(resends[0], 42 + 16 + 5, lambda value: value ^ 0x80)
+    elif name == "resend_lost":
+        log.frames.remove(resends[1])
+    elif name == "resend_addressing":
+        edit(resends[0], 37, lambda value: value ^ 0x01)
+    elif name == "resend_early":
+        partial = [captured for captured in resends if captured["data"][8 + 45] == 40][0]
+        partial["start"] -= 20 * US
+        partial["end"] -= 20 * US
+    elif name == "resend_idle":
+        ends[3]["start"] += 30 * US
+        ends[3]["end"] += 30 * US
+    elif name == "resend_split":
+        late = [item for item in log.items if item["time"] > 320 * US][0]
+        late["time"] = late["offered"] = 310 * US
+    elif name == "resend_priority":
+        move_behind(live, resends)
+    elif name == "resend_reply_priority":
+        move_behind(replies, resends)
+    elif name == "resend_request_fields":
+        log.store_requests[0]["position"] += 1
+    elif name == "resend_request_twice":
+        log.store_requests.insert(1, dict(log.store_requests[0]))
+    elif name == "resend_status":
+        first = min(log.store_statuses)
+        log.store_statuses[first]["status"] ^= 1
+    elif name == "resend_item_in_reset":
+        log.items[5]["reset"] = 1
+    elif name == "resend_first":
+        log.item_first = [(time, 0) for time, _ in log.item_first]
+    elif name == "resend_unfinished":
+        log.store = (log.store[0], 0, 1)
+    elif name == "resend_never_passed":
+        log.store_requests.pop()
+    elif name == "resend_passed_early":
+        log.store_requests[0]["time"] = 0
+    elif name == "resend_passed_in_reset":
+        log.store_requests[0]["reset"] = 1
+    elif name == "resend_status_in_reset":
+        log.store_statuses[min(log.store_statuses)]["reset"] = 1
+    elif name == "resend_item_changed":
+        log.items[3]["frame"] += 1
+    elif name == "resend_item_missing":
+        log.items.pop()
+    elif name == "resend_header":
+        edit(ends[0], 42 + 11, lambda value: value ^ 0x01)
+    elif name == "resend_never_sent":
+        log.frames.remove(ends[-1])
     else:
         raise SystemExit(f"unknown planted fault {name}")
 
@@ -753,7 +1087,8 @@ def main():
     checker = Checker(expect, log)
     ok = checker.run()
     summary = (f"{len(log.frames)} frames, {len(checker.packets)} packets, {len(checker.replies)} replies, "
-               f"{len(checker.arps)} ARP replies, {len(log.offers)} results, {len(log.drops)} dropped")
+               f"{len(checker.arps)} ARP replies, {len(log.offers)} results, {len(log.drops)} dropped, "
+               f"{len(checker.resends)} resend packets, {len(log.items)} resend items")
     for failure in checker.failures:
         print("  " + failure)
     print(f"{'PASS' if ok else 'FAIL'} {expect['name']}: {summary}")

@@ -80,8 +80,11 @@ def register_request(opcode, tag, entries, count=None):
     return body
 
 
-def resend_request(tag, frame, position, number):
-    return struct.pack(">HBBHHHHII", 0x5053, 3, tag, 0, 0, frame, 0, position, number)
+def resend_request(tag, frame, position, number, entries=0, spare=0, length=20):
+    """Bytes 4-5 and 10-11 carry no field of the resend request and are sent as given. A length other than
+    20 cuts the request short or pads it with zeros."""
+    body = struct.pack(">HBBHHHHII", 0x5053, 3, tag, entries, 0, frame, spare, position, number)
+    return body[:length] + bytes(max(0, length - len(body)))
 
 
 class Frame:

@@ -9,15 +9,18 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, "..", ".."))
 BUILD = os.path.join(ROOT, "build", "eth")
+RTL = os.path.join(ROOT, "rtl", "eth")
 CASES = os.path.join(ROOT, "tests", "cases", "eth", "scenarios.json")
 RTL_NAMES = ["eth_top.v", "eth_rgmii_rx.v", "eth_frame_rx.v", "eth_bridge.v", "eth_bridge_core.v",
-             "eth_packetizer.v", "eth_tx.v", "eth_ram.v", "eth_crc32_byte.v"]
+             "eth_packetizer.v", "eth_resend_packetizer.v", "eth_tx.v", "eth_ram.v", "eth_crc32_byte.v"]
 COMMON = [os.path.join(ROOT, "rtl", "common", name)
           for name in ("async_fifo.v", "reset_handshake.v", "sync_bit.v", "reset_sync.v")]
 BENCH = [os.path.join(ROOT, "rtl", "top", "rgmii_io.v"), os.path.join(ROOT, "sim", "primitives", "IDDRX1F.v"),
          os.path.join(ROOT, "sim", "primitives", "ODDRX1F.v"), os.path.join(HERE, "tb_eth.sv")]
-SCENARIOS = ["protocol", "packets", "eth_reset", "core_reset", "overload", "frame_change"]
-SHORT = ["protocol", "packets", "eth_reset", "core_reset", "overload"]
+SCENARIOS = ["protocol", "packets", "eth_reset", "core_reset", "overload", "resend_requests", "resend_packets",
+             "resend_priority", "resend_reset", "frame_change"]
+SHORT = ["protocol", "packets", "eth_reset", "core_reset", "overload", "resend_requests", "resend_packets",
+         "resend_priority", "resend_reset"]
 TIME_LIMIT = 900
 
 # Faults planted in the log before checking: name, scenario, and the failure that must be reported.
@@ -31,7 +34,32 @@ PLANTS = [("fcs", "protocol", "bad FCS"), ("ip_checksum", "protocol", "IP header
           ("udp_length", "protocol", "UDP length"), ("sequence", "packets", "packet sequence number"),
           ("deadline", "packets", "us after it was offered"), ("phy_reset", "protocol", "PHY reset released at"),
           ("first_cycle", "eth_reset", "first cycle out of reset"), ("core_access", "protocol", "core access"),
-          ("unknown", "protocol", "unknown value after reset"), ("management", "protocol", "MDC planted")]
+          ("unknown", "protocol", "unknown value after reset"), ("management", "protocol", "MDC planted"),
+          ("resend_end_flag", "resend_packets", "byte 10 of a resend end packet"),
+          ("resend_end_position", "resend_packets", "matches no item"),
+          ("resend_sequence", "resend_packets", "resend packet sequence number"),
+          ("resend_data", "resend_packets", "resend result data"),
+          ("resend_lost", "resend_packets", "skipped with no eth reset"),
+          ("resend_addressing", "resend_packets", "resend packet addressing"),
+          ("resend_early", "resend_packets", "before it closed"),
+          ("resend_idle", "resend_packets", "waited while the wire was idle"),
+          ("resend_split", "resend_packets", "closed before the next result"),
+          ("resend_priority", "resend_priority", "sent ahead of a live packet"),
+          ("resend_reply_priority", "resend_priority", "resend packet sent ahead of a reply"),
+          ("resend_request_fields", "resend_requests", "passed to the store as"),
+          ("resend_request_twice", "resend_requests", "or twice"),
+          ("resend_status", "resend_requests", "reply payload"),
+          ("resend_item_in_reset", "resend_reset", "taken during an eth reset"),
+          ("resend_first", "resend_reset", "first cycle after the reset"),
+          ("resend_unfinished", "resend_packets", "resend items not all taken"),
+          ("resend_never_passed", "resend_requests", "was never passed to the store"),
+          ("resend_passed_early", "resend_requests", "before it was received"),
+          ("resend_passed_in_reset", "resend_requests", "passed to the store during an eth reset"),
+          ("resend_status_in_reset", "resend_requests", "taken during an eth reset"),
+          ("resend_item_changed", "resend_packets", "does not follow the items taken"),
+          ("resend_item_missing", "resend_packets", "resend items taken of"),
+          ("resend_header", "resend_packets", "resend packet header"),
+          ("resend_never_sent", "resend_packets", "never sent")]
 
 # Faults planted in copies of the RTL: name, file, text, replacement, scenario.
 MUTANTS = [
@@ -60,6 +88,29 @@ MUTANTS = [
      "            state       <= DISCARD;\n            held_valid", "eth_reset"),
     ("counter pulse in reset", "eth_top.v", "            event_pulse <= 3'd0;",
      "            event_pulse <= event_sync ^ event_seen;", "eth_reset"),
+    ("resend packets ahead of live packets", "eth_tx.v",
+     "                    if (!live_valid && !reply_valid && !arp_valid)\n                        kind <= RESEND;",
+     "                    if (resend_valid)\n                        kind <= RESEND;", "resend_priority"),
+    ("resend packets ahead of replies", "eth_tx.v",
+     "                    if (!live_valid && !reply_valid && !arp_valid)\n                        kind <= RESEND;",
+     "                    if (!live_valid && resend_valid)\n                        kind <= RESEND;", "resend_priority"),
+    ("end packet flag bits swapped", "eth_tx.v", "resend_frame, 6'd0, resend_flags, 8'h00",
+     "resend_frame, 6'd0, resend_flags[0], resend_flags[1], 8'h00", "resend_packets"),
+    ("resend packets of 87 results", "eth_resend_packetizer.v", "(open_count == FULL_COUNT - 7'd1)",
+     "(open_count == FULL_COUNT - 7'd2)", "resend_packets"),
+    ("next resend position off by one", "eth_resend_packetizer.v", "open_next   <= {1'b0, in_position} + 21'd1;",
+     "open_next   <= {1'b0, in_position} + 21'd2;", "resend_packets"),
+    ("no resend flush", "eth_resend_packetizer.v", "expired <= (timer == FLUSH_CYCLES - 2);",
+     "expired <= 1'b0;", "resend_packets"),
+    ("resend sequence kept over reset", "eth_tx.v", "            resend_sequence <= 32'd0;\n", "", "resend_reset"),
+    ("resend status lost", "eth_bridge.v", "slot_status[execute_slot] <= resend_status;",
+     "slot_status[execute_slot] <= 2'd0;", "resend_requests"),
+    ("resend frame from bytes 10-11", "eth_bridge.v", "resend_request_frame    = entry_address[31:16];",
+     "resend_request_frame    = entry_address[15:0];", "resend_requests"),
+    ("stale status answers the next request", "eth_bridge.v", "assign resend_status_ready     = !rst;",
+     "assign resend_status_ready     = !rst && state == RESEND_STATUS;", "resend_reset"),
+    ("long resend requests taken", "eth_frame_rx.v", "(resend_ok && udp_length == 16'd28)",
+     "(resend_ok && udp_length >= 16'd28)", "resend_requests"),
 ]
 
 
@@ -157,7 +208,7 @@ def mutant_run(name, file_name, text, replacement, scenario):
     rtl_directory = os.path.join(directory, "rtl")
     os.makedirs(rtl_directory, exist_ok=True)
     for source in RTL_NAMES:
-        shutil.copy(os.path.join(ROOT, "rtl", "eth", source), rtl_directory)
+        shutil.copy(os.path.join(RTL, source), rtl_directory)
     path = os.path.join(rtl_directory, file_name)
     with open(path) as source:
         content = source.read()
@@ -185,7 +236,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--quick", action="store_true", help="Verilator only, without the long frame")
     parser.add_argument("--jobs", type=int, default=os.cpu_count() or 4)
+    parser.add_argument("--build", help="build folder, build/eth by default")
+    parser.add_argument("--rtl", help="folder of the unit's RTL, rtl/eth by default")
+    parser.add_argument("--scenarios", nargs="+", help="run only these scenarios, and no planted faults")
     arguments = parser.parse_args()
+    global BUILD, RTL
+    BUILD = os.path.abspath(arguments.build) if arguments.build else BUILD
+    RTL = os.path.abspath(arguments.rtl) if arguments.rtl else RTL
     results = Results()
     os.makedirs(BUILD, exist_ok=True)
 
@@ -198,12 +255,12 @@ def main():
 
     # LINT
     code, output = run(["verilator", "--lint-only", "-Wall", "--top-module", "eth_top"] +
-                       rtl_files(os.path.join(ROOT, "rtl", "eth")) + COMMON)
+                       rtl_files(RTL) + COMMON)
     results.record("lint eth_top", code == 0, "" if code == 0 else "\n" + last_lines(output))
     bad_directory = os.path.join(BUILD, "lint_bad")
     os.makedirs(bad_directory, exist_ok=True)
     for source in RTL_NAMES:
-        shutil.copy(os.path.join(ROOT, "rtl", "eth", source), bad_directory)
+        shutil.copy(os.path.join(RTL, source), bad_directory)
     with open(os.path.join(bad_directory, "eth_ram.v")) as source:
         content = source.read()
     site = "    reg [WIDTH-1:0] memory_data;"
@@ -214,14 +271,16 @@ def main():
     results.record("lint catches an unused signal", content.count(site) == 1 and code != 0 and "UNUSED" in output)
 
     # Yosys reads with slang, which is stricter than the simulators on declaration order.
-    code, output = run(["yosys", "-q", "-p", "read_slang " + " ".join(rtl_files(os.path.join(ROOT, "rtl", "eth")) +
-                                                             COMMON) + " --top eth_top; hierarchy -check"])
+    code, output = run(["yosys", "-q", "-p", "read_slang " + " ".join(rtl_files(RTL) + COMMON) +
+                        " --top eth_top; hierarchy -check"])
     results.record("yosys read_slang elaborates eth_top", code == 0, "" if code == 0 else "\n" + last_lines(output))
 
     # BUILDS
-    rtl_directory = os.path.join(ROOT, "rtl", "eth")
+    rtl_directory = RTL
     simulators = ["verilator"] if arguments.quick else ["verilator", "icarus"]
     scenarios = SHORT if arguments.quick else SCENARIOS
+    if arguments.scenarios:
+        scenarios = arguments.scenarios
     binaries = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
         futures = {pool.submit(build_verilator, rtl_directory, os.path.join(BUILD, "verilator")): "verilator"}
@@ -250,7 +309,7 @@ def main():
                                os.path.join(BUILD, simulator + "_cases", scenario)): (simulator, scenario)
                    for simulator, scenario in jobs}
         mutant_futures = {}
-        if not arguments.quick:
+        if not arguments.quick and not arguments.scenarios:
             mutant_futures = {pool.submit(mutant_run, *mutant): mutant[0] for mutant in MUTANTS}
         for future in futures:
             simulator, scenario = futures[future]
@@ -272,6 +331,8 @@ def main():
 
         # PLANTED FAULTS
         for name, scenario, message in PLANTS:
+            if arguments.scenarios and scenario not in scenarios:
+                continue
             directory = os.path.join(BUILD, "verilator_cases", scenario)
             if not outcomes.get(("verilator", scenario)):
                 results.record(f"planted {name} caught", False, f"scenario {scenario} did not pass unplanted")

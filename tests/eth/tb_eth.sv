@@ -13,6 +13,8 @@ module tb_eth;
     integer frames_file;
     integer results_file;
     integer events_file;
+    integer status_file;
+    integer items_file;
     integer log_file;
 
     initial begin
@@ -23,8 +25,11 @@ module tb_eth;
         frames_file  = $fopen({directory, "/frames.txt"}, "r");
         results_file = $fopen({directory, "/results.txt"}, "r");
         events_file  = $fopen({directory, "/events.txt"}, "r");
+        status_file  = $fopen({directory, "/store_status.txt"}, "r");
+        items_file   = $fopen({directory, "/store_items.txt"}, "r");
         log_file     = $fopen({directory, "/log.txt"}, "w");
-        if (frames_file == 0 || results_file == 0 || events_file == 0 || log_file == 0) begin
+        if (frames_file == 0 || results_file == 0 || events_file == 0 || status_file == 0 || items_file == 0 ||
+            log_file == 0) begin
             $display("FATAL: cannot open the stimulus or log files in %0s", directory);
             $finish;
         end
@@ -98,6 +103,18 @@ module tb_eth;
     wire         count_fcs_error;
     wire         count_request_dropped;
 
+    wire         resend_request_valid;
+    reg          resend_request_ready = 1'b0;
+    wire [15:0]  resend_request_frame;
+    wire [31:0]  resend_request_position;
+    wire [31:0]  resend_request_count;
+    reg          resend_status_valid  = 1'b0;
+    wire         resend_status_ready;
+    reg  [1:0]   resend_status        = 2'd0;
+    reg          resend_valid         = 1'b0;
+    wire         resend_ready;
+    reg  [165:0] resend_data          = 166'd0;
+
     rgmii_io rgmii (
         .eth_tx_clk(eth_clk), .eth_txc_clk(eth_txc_clk), .eth_rx_clk(eth_rxc),
         .tx_ctl_d(tx_ctl_d), .txd_d(txd_d), .rx_ctl_q(rx_ctl_q), .rxd_q(rxd_q),
@@ -115,7 +132,12 @@ module tb_eth;
         .reg_wdata(reg_wdata), .reg_resp_valid(reg_resp_valid), .reg_resp_data(reg_resp_data),
         .reg_resp_status(reg_resp_status),
         .count_packet_sent(count_packet_sent), .count_fcs_error(count_fcs_error),
-        .count_request_dropped(count_request_dropped)
+        .count_request_dropped(count_request_dropped),
+        .resend_request_valid(resend_request_valid), .resend_request_ready(resend_request_ready),
+        .resend_request_frame(resend_request_frame), .resend_request_position(resend_request_position),
+        .resend_request_count(resend_request_count), .resend_status_valid(resend_status_valid),
+        .resend_status_ready(resend_status_ready), .resend_status(resend_status),
+        .resend_valid(resend_valid), .resend_ready(resend_ready), .resend_data(resend_data)
     );
 
     // PHY RECEIVE MODEL
@@ -340,6 +362,135 @@ module tb_eth;
         end
     end
 
+    // FRAME STORE STAND-IN
+    // The eth side of the SDRAM unit. A request is taken with a pseudo-random ready, never while the
+    // store is held in reset, and is answered in order from the next line of the status file after that
+    // line's delay. An eth reset drops the answers still queued, as the crossing would, except those
+    // whose line asks to keep them: these come after the reset, as a status that the store decided
+    // after the crossing restarted would.
+    reg  [15:0] store_random        = 16'h1D0F;
+    integer     store_reset_left    = 0;
+    reg         store_reset_request = 1'b0;
+    integer     store_reset_cycles  = 0;
+    reg         store_eth_rst       = 1'b1;
+    integer     request_index       = 0;
+    integer     answer_request [0:63];
+    integer     answer_delay   [0:63];
+    reg  [1:0]  answer_status  [0:63];
+    reg         answer_keep    [0:63];
+    reg         answer_dropped [0:63];
+    integer     answer_head         = 0;
+    integer     answer_tail         = 0;
+    integer     answer_slot;
+    integer     status_fields;
+    integer     next_delay;
+    integer     next_status;
+    integer     next_keep;
+
+    always @(posedge eth_clk) begin
+        store_random  <= {store_random[14:0], store_random[15] ^ store_random[13] ^ store_random[12] ^ store_random[10]};
+        store_eth_rst <= eth_rst;
+        resend_request_ready <= !eth_rst && store_reset_left == 0 && answer_tail - answer_head < 60 &&
+                                store_random[2:1] != 2'b00;
+
+        if (resend_request_valid === 1'b1 && resend_request_ready) begin
+            $fwrite(log_file, "RREQ %0d %0d %0d %0d %0d %0d\n", $time, request_index, eth_rst, resend_request_frame,
+                    resend_request_position, resend_request_count);
+            status_fields = $fscanf(status_file, "%d %d %d", next_delay, next_status, next_keep);
+            if (status_fields == 3) begin
+                answer_request[answer_tail % 64] = request_index;
+                answer_delay[answer_tail % 64]   = next_delay;
+                answer_status[answer_tail % 64]  = 2'(next_status);
+                answer_keep[answer_tail % 64]    = next_keep != 0;
+                answer_dropped[answer_tail % 64] = 1'b0;
+                answer_tail = answer_tail + 1;
+            end else
+                $fwrite(log_file, "RNOSTATUS %0d %0d\n", $time, request_index);
+            request_index = request_index + 1;
+        end else if (resend_request_ready && resend_request_valid !== 1'b0 && resend_request_valid !== 1'b1 && !eth_rst)
+            $fwrite(log_file, "XSTATE %0d resend_request_valid\n", $time);
+
+        if (resend_status_valid && resend_status_ready === 1'b1) begin
+            $fwrite(log_file, "RSTATUS %0d %0d %0d %0d\n", $time, answer_request[answer_head % 64], eth_rst,
+                    resend_status);
+            resend_status_valid <= 1'b0;
+            answer_head = answer_head + 1;
+        end else if (resend_status_valid && resend_status_ready !== 1'b0)
+            $fwrite(log_file, "XSTATE %0d resend_status_ready\n", $time);
+
+        if (eth_rst) begin
+            for (answer_slot = answer_head; answer_slot < answer_tail; answer_slot = answer_slot + 1)
+                if (!answer_keep[answer_slot % 64] && !answer_dropped[answer_slot % 64]) begin
+                    $fwrite(log_file, "RSTATUSDROP %0d %0d\n", $time, answer_request[answer_slot % 64]);
+                    answer_dropped[answer_slot % 64] = 1'b1;
+                end
+            if (resend_status_valid && !answer_keep[answer_head % 64])
+                resend_status_valid <= 1'b0;
+        end else begin
+            while (answer_head < answer_tail && answer_dropped[answer_head % 64] && !resend_status_valid)
+                answer_head = answer_head + 1;
+            if (answer_head < answer_tail && !resend_status_valid) begin
+                if (answer_delay[answer_head % 64] > 0)
+                    answer_delay[answer_head % 64] = answer_delay[answer_head % 64] - 1;
+                else begin
+                    resend_status_valid <= 1'b1;
+                    resend_status       <= answer_status[answer_head % 64];
+                end
+            end
+        end
+
+        if (store_reset_left > 0)
+            store_reset_left <= store_reset_left - 1;
+        else if (store_reset_request) begin
+            store_reset_left <= store_reset_cycles;
+            $fwrite(log_file, "STORERESET %0d %0d\n", $time, store_reset_cycles);
+        end
+    end
+
+    // Items are offered in file order, each from its time on and once the one before has been taken.
+    // Flag bit 0 is the end marker, bit 1 the cut bit. The stand-in keeps offering through an eth reset.
+    integer    item_time_ns;
+    integer    item_flags;
+    reg [15:0] item_frame;
+    reg [19:0] item_position;
+    reg [31:0] item_word [0:3];
+    reg        item_pending = 1'b0;
+    reg        items_done   = 1'b0;
+    reg [63:0] item_offered;
+    integer    item_fields;
+
+    task automatic read_item;
+        begin
+            item_fields = $fscanf(items_file, "%d %d %h %h %h %h %h %h", item_time_ns, item_flags, item_frame,
+                                  item_position, item_word[0], item_word[1], item_word[2], item_word[3]);
+            item_pending = (item_fields == 8);
+            items_done   = (item_fields != 8);
+        end
+    endtask
+
+    initial read_item;
+
+    always @(posedge eth_clk) begin
+        if (resend_valid && resend_ready === 1'b1) begin
+            $fwrite(log_file, "RITEM %0d %0d %0d %0d %0d %0d %0d\n", $time, item_offered, eth_rst, resend_data[165],
+                    resend_data[164], resend_data[163:148], resend_data[147:128]);
+            resend_valid <= 1'b0;
+        end else if (resend_valid && resend_ready !== 1'b0 && !eth_rst)
+            $fwrite(log_file, "XSTATE %0d resend_ready\n", $time);
+
+        // An item waiting when the eth reset ends must be taken at the first edge after it.
+        if (store_eth_rst && !eth_rst && resend_valid)
+            $fwrite(log_file, "RFIRST %0d %0d\n", $time, resend_ready === 1'b1);
+
+        if ((!resend_valid || resend_ready === 1'b1) && item_pending && $time >= 64'd1000 * item_time_ns) begin
+            resend_valid <= 1'b1;
+            resend_data  <= {item_flags[0] ? 1'b1 : 1'b0, item_flags[1] ? 1'b1 : 1'b0, item_frame, item_position,
+                             item_word[0], item_word[1], item_word[2], item_word[3]};
+            item_offered <= $time;
+            read_item;
+        end
+    end
+
     // MONITORS
     integer packet_pulses  = 0;
     integer fcs_pulses     = 0;
@@ -401,7 +552,8 @@ module tb_eth;
     end
 
     // EVENTS
-    // 1 eth soft reset, 2 core soft reset, 3 end of the run; the number is the length in cycles.
+    // 1 eth soft reset, 2 core soft reset, 3 end of the run, 4 frame store reset (no requests taken);
+    // the number is the length in cycles.
     integer event_time_ns;
     integer event_kind;
     integer event_cycles;
@@ -423,6 +575,11 @@ module tb_eth;
                 for (wait_index = 0; wait_index < event_cycles; wait_index = wait_index + 1)
                     @(posedge eth_clk);
                 #1000 eth_soft = 1'b0;
+            end else if (event_kind == 4) begin
+                #1000 store_reset_cycles  = event_cycles;
+                store_reset_request = 1'b1;
+                @(posedge eth_clk);
+                #1000 store_reset_request = 1'b0;
             end else if (event_kind == 2) begin
                 @(posedge core_clk);
                 #1000 core_soft = 1'b1;
@@ -432,6 +589,7 @@ module tb_eth;
             end else begin
                 $fwrite(log_file, "COUNT %0d %0d %0d\n", packet_pulses, fcs_pulses, drop_pulses);
                 $fwrite(log_file, "STATE %0d %0d %0d\n", frames_done, results_done, frames_sent);
+                $fwrite(log_file, "STORE %0d %0d %0d\n", request_index, items_done, resend_valid);
                 $fwrite(log_file, "END %0d\n", $time);
                 $fclose(log_file);
                 $finish;
