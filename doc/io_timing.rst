@@ -1,0 +1,367 @@
+I/O timing budgets
+==================
+
+The image meets other devices at the detector links, the RGMII PHY, the
+SDRAM, the scan generator and the detector's T0 input. Place and route times
+the paths between registers inside the FPGA, setup and hold, but it stops at
+the I/O cell. Each of these interfaces therefore has a budget here, worked
+from the pins to the first register.
+
+The ECP5 data sheet's I/O timing figures for speed grade 8, the PHY's data
+sheet and the detector head's documentation have not been entered yet.
+Figures marked *assumed* stand for one of those numbers. They are placeholders that show how much each term may be
+before a budget breaks, and every one of them must be replaced by the real
+figure before the board is released.
+
+What place and route checks
+---------------------------
+
+nextpnr-ecp5 0.11.1 runs a setup and a hold (min-delay) check on the routed
+design. We read its timing analyser and the ECP5 architecture code, and we
+confirmed the hold check on a planted case (``tests/cases/hold``, run by
+``scripts/hold_check.py``). In short:
+
+* Both checks cover register-to-register paths on one clock. Flip-flops,
+  block RAM ports and registered multiplier ports use the speed grade's setup
+  and hold figures. The I/O registers are timed on their fabric side only, as
+  registers on their SCLK with a fixed 0.1 ns setup, zero hold and 0.5 ns
+  clock-to-out.
+* The clock route to each register is counted on both sides, but a clock on
+  the global network arrives with zero delay. Every clock of the design is
+  global, so the check sees no skew between two registers of one clock. The
+  real skew of the primary clock network is not checked.
+* Two clocks are compared only when one is made from the other through
+  fabric logic. The delay of that logic is then taken from its cells alone,
+  without the route into it, and it is added to the hold slack, so such a
+  clock is judged optimistically (by 0.18 ns for one LUT in the planted case).
+  PLL outputs and the divided rx_clk are unrelated to every other clock, so
+  none of the crossings of the clock plan is timed for setup or hold.
+* A path with a hold slack of zero or less is a violation. nextpnr prints
+  ``N Hold/min time violations`` and the ten worst paths only when N is above
+  zero, and it then fails the run unless ``--timing-allow-fail`` turns the
+  errors into warnings. A log without that line shows no violation only if
+  its final timing report is complete, which ``scripts/pnr_report.py`` checks.
+* Not seen at all: the pad to I/O register paths (the pad input of an I/O cell
+  is ignored and the buffer is an asynchronous start or end point), the edge
+  clock side of IDDRX2F, the DELAYF taps, the PLL phases and the timing of
+  every external device.
+
+In the planted case the capture flop's clock goes through a LUT and reaches
+the flop on fabric routing, 1.9 ns after the launch flop's global clock:
+
+.. code-block:: text
+
+   Info: 1 Hold/min time violations (showing 10 worst paths):
+   ERROR: Hold/min time violation for path 'posedge $glbnet$clk$TRELLIS_IO_IN' -> 'posedge capture_clk':
+   Info: clk-to-clk  0.18  0.18 Net  (41,86) -> (40,86)
+   Info:   clk-skew -1.88 -1.70 Net  (41,86) -> (40,86)
+   Info:   clk-to-q  0.33 -1.37 Source launch_TRELLIS_FF_Q.Q
+   Info:    routing  0.37 -1.00 Net launch (41,86) -> (40,86)
+   Info:       hold -0.23 -1.24 Source capture_TRELLIS_FF_Q.M
+
+Detector receive groups
+-----------------------
+
+Each chip forwards a 240 MHz clock with its eight data pairs, so a bit lasts
+one half period (unit interval 2,083 ps at 480 Mb/s). The clock goes from its
+PCLK pin through ECLKSYNCB onto the bank's edge clock, and CLKDIVF divides it
+by two into rx_clk. Every data pair passes a DELAYF of 128 taps of 25 ps
+(3.2 ns) into an IDDRX2F. The power-up training sweeps the taps on idle
+words, needs a steady run of at least 12 taps per pair and sets each pair to
+the middle of its run. The receive unit note describes the training.
+
+Static offsets
+~~~~~~~~~~~~~~
+
+Because each pair's delay is trained on the board, every constant offset
+between a pair and its clock is taken up by the training rather than by the
+sampling window:
+
+* the detector's output skew between its pairs and its clock (the testbench
+  uses up to 0.6 UI either way, *assumed* until the detector head's figure is
+  known);
+* trace mismatch inside a chip's group on the board;
+* the edge clock insertion from the PCLK pin to each IDDRX2F, including the
+  longer route to the pair that each of chips 0 and 2 lends to the partner
+  bank;
+* the offset between the IDDRX2F setup and hold points and the clock edge.
+
+Any sampling point within a bit is reached with at most one unit interval of
+delay, and which bit is taken is fixed later by the bit phase and the word
+alignment. The range of 3,200 ps therefore covers every static offset. It
+also shows the sweep at least one whole eye as long as the eye is narrower
+than 3,200 - 2,083 = 1,117 ps. A wider eye may be cut by an end of the range,
+which moves the chosen centre but still leaves it inside the eye.
+
+Sampling window
+~~~~~~~~~~~~~~~
+
+What remains for the window is the eye itself, the resolution of the
+training and the drift of the sampling point after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - ps
+     - Source
+   * - unit interval at 480 Mb/s
+     - 2,083
+     -
+   * - data jitter and intersymbol interference at the pins, peak to peak
+     - 500
+     - *assumed*, stands for the detector head's LVDS transmitter and cable
+       at a bit error ratio of 1e-12
+   * - forwarded clock jitter against the data
+     - 150
+     - *assumed*, stands for the same transmitter's clock output
+   * - IDDRX2F setup plus hold aperture
+     - 300
+     - *assumed*, stands for the data sheet's input setup and hold of the x2
+       gearing with the clock centred by a delay
+   * - eye at the register
+     - 1,133
+     - 2,083 - 500 - 150 - 300
+   * - centre error of the training
+     - 13
+     - half a tap
+   * - drift of the sampling point after training, either way
+     - 150
+     - *assumed*, stands for the DELAYF and I/O path variation with
+       temperature and voltage, which the primitive models leave out
+   * - margin either side of the centre, expected eye
+     - 404
+     - 1,133 / 2 - 13 - 150
+   * - margin either side of the centre, smallest accepted eye (12 taps)
+     - -13
+     - 300 / 2 - 13 - 150
+
+With the expected eye the window keeps about 0.4 ns on each side. A pair that
+trains with the smallest eye the training accepts has no margin against the
+assumed drift. It would then lose CRC blocks and retrain, and the retrain only
+tries two taps (50 ps) either side of the stored centre before it falls back
+to the full sweep. A threshold of about 24 taps (600 ps) would leave 137 ps of
+margin at the smallest accepted eye. That is a change to the receive unit and
+waits for the real drift figure.
+
+The sweep looks at 64 words per tap, which is 512 bits per pair. An edge that
+occurs less often than about once in 512 bits is not seen, so the measured eye
+is wider than the eye at the target bit error ratio. The jitter term above is
+taken at 1e-12 to cover this.
+
+Inside the I/O cell
+~~~~~~~~~~~~~~~~~~~
+
+The transfer from the edge clock to rx_clk inside IDDRX2F is not timed by
+anyone. It is correct only when CLKDIVF and the IDDRX2F leave reset together
+while the edge clock is stopped, which the restart sequence of the receive
+unit ensures. From the IDDRX2F outputs on, the path into the rx_clk flops is
+in place and route's setup and hold check.
+
+RGMII receive
+-------------
+
+RXC enters on PCLKT0_0 and drives eth_rx_clk on the global network. RXD and
+RX_CTL go straight into IDDRX1F registers on that clock, without a delay
+line. At the pins the registers therefore sample S after each RXC edge, where
+S is the clock path to the IDDRX1F less the data path to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - ns
+     - Source
+   * - RXC half period
+     - 4.0
+     - 125 MHz, DDR
+   * - RXC pin to IDDRX1F clock through the primary clock network
+     - 2.0 to 3.5
+     - *assumed*, stands for the data sheet's PCLK pin to I/O register clock
+       delay over process, voltage and temperature
+   * - RXD pin to IDDRX1F data input
+     - 0.5 to 1.0
+     - *assumed*, stands for the input buffer and the path into the I/O cell
+   * - S
+     - 1.0 to 3.0
+     - difference of the two rows above
+   * - IDDRX1F setup and hold at the pins
+     - 0.2 and 0.2
+     - *assumed*, stands for the data sheet's generic DDR input figures
+   * - board skew between RXC and RXD
+     - 0.1 either way
+     - *assumed*, matched traces
+   * - PHY output skew between RXC and RXD, clock delay off
+     - 0.5 either way
+     - *assumed*, stands for the PHY data sheet, RGMII figure without delay
+   * - data valid either side of RXC, PHY clock delay on
+     - 1.2
+     - *assumed*, stands for the PHY data sheet, RGMII figure with delay
+
+With the PHY's receive clock delay off, the data launched at an RXC edge is
+valid from 0.5 + 0.1 = 0.6 ns to 4.0 - 0.6 = 3.4 ns after that edge at the
+FPGA pins. The registers need S - 0.2 >= 0.6 and S + 0.2 <= 3.4, so S must lie
+between 0.8 and 3.2 ns. The assumed S of 1.0 to 3.0 ns leaves 0.2 ns at each
+end. The rising edge sample Q0 then holds the nibble and RX_DV sent with the
+rising edge, which is the pairing the Ethernet unit expects.
+
+With the PHY's receive clock delay on, the data is valid only 1.2 ns either
+side of each RXC edge, and S would have to lie between -0.9 and 0.9 ns. The
+assumed clock insertion puts S far outside that window. The PHY must
+therefore be strapped with its receive clock delay off. Should the real S
+come out above 3.2 ns, a DELAYF on each RGMII input can add up to 3.2 ns to
+the data path and move the window back.
+
+RGMII transmit
+--------------
+
+TXD and TX_CTL leave through ODDRX1F registers on eth_tx_clk (PLL C CLKOP).
+TXC leaves through an ODDRX1F with D0 = 1 and D1 = 0 on the 90 degree copy
+(PLL C CLKOS), so each TXC edge reaches the pins 2.0 ns after the data
+changes. The PHY's own transmit clock delay must be strapped off, or TXC
+would move by another quarter period and land on the next data change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - ns
+     - Source
+   * - data change to TXC edge, nominal
+     - 2.0
+     - PLL C phase, 1.25 VCO periods of 1.6 ns
+   * - clock to pin difference between the two ODDRX1F clocks
+     - 0.3 either way
+     - *assumed*, stands for the skew between two global clocks at the I/O
+       cells of one bank and the output buffer mismatch
+   * - phase error between CLKOP and CLKOS
+     - 0.1 either way
+     - *assumed*, stands for the data sheet's PLL output phase error
+   * - duty cycle error of eth_tx_clk, shortens one half period
+     - 0.2
+     - *assumed*, stands for the data sheet's PLL output duty cycle
+   * - board skew between TXC and TXD
+     - 0.1 either way
+     - *assumed*, matched traces
+   * - setup at the PHY pins
+     - 1.5
+     - 2.0 - 0.3 - 0.1 - 0.1
+   * - hold at the PHY pins
+     - 1.3
+     - 4.0 - 0.2 - 2.0 - 0.3 - 0.1 - 0.1
+   * - PHY setup and hold requirement
+     - 1.0 and 1.0
+     - *assumed*, stands for the PHY data sheet, RGMII receiver figures
+       without internal delay
+   * - margin
+     - 0.5 setup, 0.3 hold
+     -
+
+PLL output phases
+-----------------
+
+nextpnr does not time EHXPLLL outputs against each other. It neither checks
+the phase settings nor times a path from one output to another, so the design
+must not rely on a phase relation except where a budget above says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - PLL
+     - Outputs
+     - Phase relation
+     - Relied on by
+   * - A
+     - core_clk 90 MHz
+     - none
+     - nothing
+   * - B
+     - time_clk 160 MHz (CLKOP), sdram_clk_int 100 MHz (CLKOS), VCO 800 MHz
+     - rising edges meet every 50 ns
+     - nothing, every crossing between the two is synchronized
+   * - C
+     - eth_tx_clk 125 MHz (CLKOP), TXC copy 125 MHz (CLKOS), VCO 625 MHz
+     - CLKOS lags CLKOP by one coarse step and two fine steps, 2.0 ns
+     - RGMII transmit
+
+The fine phase step of PLL C is one eighth of a VCO period (200 ps). A
+quarter of 8 ns is exactly 1.25 VCO periods, so the 90 degree copy carries no
+rounding error. rx_clk takes its phase from the edge clock through CLKDIVF,
+and the training makes the receive path independent of it. Two of the PLLs
+get the reference through general routing, which adds input jitter but
+affects no budget, because no PLL output is timed against another PLL's.
+
+T0 and scan markers
+-------------------
+
+T0 leaves through an ODDRX1F on time_clk as an LVDS pulse of four time_clk
+cycles (25 ns). The time base loads its start value in the same time_clk
+cycle. The line and frame markers are sampled by IDDRX1F registers on both
+edges of time_clk, one sample every 3.125 ns (2 ticks).
+
+Neither interface has a clock relation to check. What matters is how far the
+detector's time and a marker stamp can disagree. A constant delay on either
+path shifts every event against the scan by the same amount, and the scan
+offset register takes it up once it has been measured on the microscope. Only
+the variable part is left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - ns
+     - Source
+   * - time_clk edge to the T0 pin (clock network, ODDRX1F, LVDS driver)
+     - 3 to 5
+     - *assumed*, stands for the data sheet's output register figures
+   * - cable to the detector head
+     - 10
+     - *assumed*, 2 m, constant
+   * - detector samples T0 on its 640 MHz tick
+     - 0 to 1.6
+     - *assumed*, stands for the detector head's T0 input
+   * - marker pin to the IDDRX1F against time_clk at the I/O cell
+     - -1 to 1
+     - *assumed*, stands for the data sheet's input register figures
+   * - marker sampling interval
+     - 3.1
+     - two ticks
+   * - variable part, T0
+     - 3.6
+     - 2 + 1.6
+   * - variable part, markers
+     - 5.1
+     - 2 + 3.1
+   * - variable part, all
+     - 8.7
+     - 5.6 ticks, 4.4% of the shortest dwell of 200 ns
+
+The T0 part of 2.3 ticks agrees with the specification's assumption that the
+two time bases match to within a few ticks after T0.
+
+A marker pulse is seen only when the pin is high in one sample and low in an
+earlier one, so its high and its low time must each last at least one
+sampling interval plus the aperture of the input register, 3.1 + 0.5 = 3.6 ns
+(*assumed* aperture). The marker inputs are asynchronous. The first IDDRX1F
+stage can go metastable and is registered once more before use, as the scan
+unit note describes. The resolution time left there is not analysed.
+
+SDRAM
+-----
+
+The SDRAM budget is in the SDRAM unit note.
+
+Open points
+-----------
+
+* Every *assumed* figure above must come from the ECP5 data sheet for speed
+  grade 8, the PHY data sheet and the detector head's documentation.
+* The PHY straps must set the receive clock delay off and the transmit clock
+  delay off. The Ethernet unit note only says that the PHY runs from its
+  straps.
+* The RGMII receive budget depends on the clock insertion S, which no tool in
+  the flow reports.
+* The training accepts an eye of 12 taps, which leaves no margin against the
+  assumed drift.
+* The skew of the primary clock network is not in place and route's hold
+  check.

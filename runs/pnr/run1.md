@@ -69,3 +69,15 @@ overflow flags travel far to the sticky bit.
 
 Colours: rx blue, lane green, acc red, scan orange, merge purple, eth cyan,
 ctrl grey, other black.
+
+## Correction on hold and on `--timing-allow-fail`
+
+This record did not report hold. nextpnr 0.11.1 does check it after routing:
+it prints `N Hold/min time violations` when N is above zero and fails the
+run, unless `--timing-allow-fail` is given, which turns the violations into
+warnings, as they would have been here. The log of this run is no longer
+kept, so whether it had a hold violation is not known.
+
+The option is also not needed to keep the reports. nextpnr 0.11.1 writes the
+JSON report and the configuration when a clock misses without it too; only
+its exit status changes.

@@ -74,8 +74,8 @@ Nothing is committed of it.
 
 ## Not checked
 
-* Hold. nextpnr 0.11.1 reports no hold analysis for ECP5, so hold is
-  unchecked.
+* Hold at the pins, and hold against the real skew of the global clock
+  network, which nextpnr takes as zero (see the correction below).
 * The release rule asks for the committed seed and one of three others to meet
   every clock, all four reported. All four seeds meet on this netlist. Later
   commits changed the receive unit's relock order (a five-bit timer and a
@@ -95,3 +95,21 @@ Nothing is committed of it.
 
 Colours: rx blue, lane green, acc red, scan orange, merge purple, eth cyan,
 ctrl grey, other black.
+
+## Correction on hold
+
+This record first said that nextpnr 0.11.1 has no hold analysis for ECP5. It
+has one. After routing it checks the min delay of every register-to-register
+path of one clock, prints `N Hold/min time violations` only when N is above
+zero, and fails the run unless `--timing-allow-fail` is given. These runs used
+that option, so a violation would have shown only as a warning. The four logs
+of this run, kept outside the repository, were read again with
+`scripts/pnr_report.py`. Each ends in a complete final timing report and has
+no hold violation line, so nextpnr found no violation on any seed:
+
+    hold violations  0       0            0            0            0
+
+The option was also not needed to keep the reports. nextpnr 0.11.1 writes the
+JSON report and the configuration when a clock misses without it; only its
+exit status changes. Release runs go through `make pnr-release`, which does
+not use it.
