@@ -165,6 +165,39 @@ which is stated for each below.
      - core_clk to eth_clk, sdram_clk
      - toggle through ``sync_bit``
      - none (level)
+   * - store results
+     - core_clk to sdram_clk
+     - ``async_fifo``, 16 entries
+     - Gray pointer skew below one source period
+   * - ``store_hold``
+     - core_clk to sdram_clk
+     - ``sync_bit``
+     - none (level)
+   * - store ready, resend running, SDRAM side out of reset
+     - sdram_clk to core_clk, eth_clk
+     - ``sync_bit``
+     - none (level)
+   * - store writer position
+     - sdram_clk to core_clk
+     - ``gray_sync``, shown as zero while the SDRAM side is in reset
+     - skew between bits below one sdram_clk period (10 ns)
+   * - store counter events
+     - sdram_clk to core_clk
+     - one toggle per counter through ``sync_bit``
+     - events at least eight sdram_clk cycles apart
+   * - resend request level and answers
+     - eth_clk to sdram_clk, sdram_clk to eth_clk
+     - ``sync_bit``, one request level and three answer lines
+     - none (level)
+   * - resend request fields
+     - eth_clk to sdram_clk
+     - held value, written a cycle before the request level rises and held
+       until the answer
+     - delay below two sdram_clk periods
+   * - resent results and end markers
+     - sdram_clk to eth_clk
+     - ``async_fifo``, 16 entries
+     - Gray pointer skew below one source period
 
 nextpnr does not time paths between unrelated clocks, so these are checked
 by their structure here and their routed delays are read from the routed

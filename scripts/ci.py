@@ -12,6 +12,7 @@ STEPS = [
     ("top-level testbench", "make -C tests/top test", 1500),
     ("synthesis packed for the device", "make pack", 1500),
     ("eth unit tests", "make -C tests/eth test", 900),
+    ("sdram unit tests and model checks", "make -C tests/sdram test", 900),
     ("pin plan check", "python3 scripts/check_lpf.py constraints/pothos_stem.lpf", 120),
     ("pin check tests", "python3 -m pytest -q tests/scripts", 900),
     ("primitive models", "bash tests/primitives/run.sh", 600),
