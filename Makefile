@@ -56,9 +56,38 @@ pnr-explore-seeds:
 pnr-explore-%:
 	$(MAKE) pnr-explore SEED=$*
 
+# RELEASE PLACE AND ROUTE
+# Each seed stage keeps nextpnr's exit status rather than failing on it, so a seed that misses
+# timing still reaches the summary and is not run again while its inputs stay the same. A crash
+# or a kill leaves no stamp.
+RELEASE_DIR     := build/pnr_release
+RELEASE_SEEDS   := 1 2 3 4
+RELEASE_NETLIST := build/synth/pothos_stem.json
+
+release_nextpnr = nextpnr-ecp5 -q $(DEVICE) --json $(RELEASE_NETLIST) --lpf $(LPF) --placer static --seed $(1) \
+    --report $(RELEASE_DIR)/seed$(1)/report.json --detailed-timing-report \
+    --write $(RELEASE_DIR)/seed$(1)/routed.json --textcfg $(RELEASE_DIR)/seed$(1)/pothos_stem.config \
+    --log $(RELEASE_DIR)/seed$(1)/nextpnr.log
+
+.PHONY: pnr-release
+pnr-release: synth
+	-$(MAKE) -k -j4 $(addprefix pnr-release-seed-,$(RELEASE_SEEDS))
+	$(PYTHON) scripts/pnr_report.py --release $(addprefix $(RELEASE_DIR)/seed,$(RELEASE_SEEDS)) \
+	    --summary $(RELEASE_DIR)/summary.txt
+
+pnr-release-seed-%:
+	mkdir -p $(RELEASE_DIR)/seed$*
+	$(PYTHON) scripts/run_stage.py pnr_release_seed$* --inputs $(RELEASE_NETLIST) $(LPF) \
+	    --outputs $(RELEASE_DIR)/seed$*/nextpnr.log $(RELEASE_DIR)/seed$*/exit_status -- \
+	    sh -c 'rm -f $(RELEASE_DIR)/seed$*/exit_status; \
+	        echo "$(call release_nextpnr,$*)" > $(RELEASE_DIR)/seed$*/command.txt; \
+	        $(call release_nextpnr,$*); status=$$?; \
+	        echo $$status > $(RELEASE_DIR)/seed$*/exit_status; test $$status -le 1'
+
 # OUT OF CONTEXT TIMING OF EVERY UNIT
 ooc:
 	for unit in rx lane acc scan merge eth ctrl; do $(MAKE) -C tests/$$unit ooc || exit 1; done
+	$(MAKE) -C flow/ooc_sdram ooc
 
 # LINE COVERAGE UNDER THE TOP-LEVEL TESTBENCH
 coverage:
@@ -67,7 +96,7 @@ coverage:
 	$(PYTHON) scripts/coverage.py back_to_back late_199_201 general_200ns peak_rate faults
 
 # EVERY RESULT UNDER runs/, FROM A CLEAN CHECKOUT
-results: ci model full-frame ooc pnr-explore-seeds coverage
+results: ci model full-frame ooc coverage pnr-release
 
 # FORMAL AND MODEL RUNS
 model:

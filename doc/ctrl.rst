@@ -1,9 +1,69 @@
-Register file tests
-===================
+Register file
+=============
 
-The register file (``ctrl`` and its ``counter_bank``) is tested on its own
-against a model that we typed in from the register map and the rules of the
-interface document. ``tests/ctrl/ctrl_cases.py`` writes each case as an
+The register file (``ctrl``) holds the core-domain registers of the
+interface document, turns command bits into pulses and keeps the event
+counters in ``counter_bank``. It takes one access at a time from the
+Ethernet unit's register bridge and answers it four cycles after the accept.
+
+Access pipeline
+---------------
+
+The address and data are registered at the accept and stay steady until the
+response, so the decode is spread over the cycles in between.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge after the accept
+     - Work
+   * - 1
+     - counter block RAM read
+   * - 2
+     - counter value registered once more, array write selects registered
+   * - 3
+     - read value, refusal and status flags registered
+   * - 4
+     - response, the write lands and command bits pulse
+
+The ring, descan and chip registers are written through one-hot selects
+decoded at edge 2, so their write enables come from flip-flops. The scalar
+registers keep their address compare, which is short. The read mux still
+decodes the address and selects the data in one cycle. The bus is ready again
+after the response, so the next access is accepted at edge 5 at the earliest.
+
+Counter pulses are registered once as they enter, because they come from
+every unit on the die. The extra cycle stays inside the 136-cycle bound of
+the interface document. A pulse reaches the counter's block RAM at most 131
+cycles after the edge that samples it, and a read sees the RAM as it was at
+its accept.
+
+Frame store registers
+---------------------
+
+``STORE_WRITE_POSITION``, ``STORE_OLDEST``, ``STATUS`` bits 9 and 10 and the
+global counters 9 to 14 are read from core-domain inputs that the frame store
+provides. ``STORE_CONTROL`` bit 0 drives ``store_hold`` and can be written at
+any time.
+
+Configuration to the lanes
+--------------------------
+
+The lanes take their configuration and mask writes through one register
+stage in the top level, so that the register file's own registers stay beside
+its decode and read mux instead of being pulled towards the lanes. A lane
+therefore sees a write one cycle after the scan and the merge do. The stage
+is an ordinary single-cycle path that needs no timing exception. The skew is
+harmless because configuration registers are refused while ``scan_busy`` is
+set, and the write that could enable the scan lands five cycles after the
+response at the earliest.
+
+Tests
+-----
+
+The register file is tested on its own against a model that we typed in from
+the register map and the rules of the interface document.
+``tests/ctrl/ctrl_cases.py`` writes each case as an
 operation file for the register bus and a timeline of counter pulses and
 power-up resets, from fixed seeds, into ``build/ctrl_tests/cases``. The
 testbench ``tests/ctrl/tb_ctrl.sv`` runs both cycle by cycle. It changes its

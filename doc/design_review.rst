@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, by
 readings of normal operation, limits and error cases, and budgets. A second
 reading of the plan added cases 12 to 17. Cases 18 to 20 were found while the
-design was built. Each row gives the failing case,
+design was built, and cases 21 to 26 in the design and bring-up of the frame
+store. Each row gives the failing case,
 its severity, the fix or the reason for none, and the test or run that
 covers it. A row whose test does not exist yet says so, and the known issues
 in the README list it.
@@ -68,17 +69,22 @@ in the README list it.
        after its last result, and 80 MB/s of resends cannot pass the wire at
        peak.
      - medium
-     - Frame store as a ring of 2^21 results addressed by sequence number.
-       The specification records the 38 MB/s left at peak.
-     - not built yet (frame store)
+     - Frame store as a ring of 2^21 results in the order they leave,
+       addressed by the store's own writer position (case 21). The
+       specification records the 38 MB/s left at peak.
+     - SDRAM unit scenario ``readback``; top-level resend scenes (see the
+       testbench notes)
    * - 6
      - A resend overtaken by the writer sends newer results under an old
        header, and ranges lost to a write FIFO overflow are resent as
        current.
      - medium
-     - Every read is checked against the writer's sequence number, replies
-       are cut short with the position, overflowed ranges are refused.
-     - not built yet (frame store)
+     - Every SDRAM read is checked against the writes already issued and a
+       resend is cut short with its end position. A loss starts a new
+       segment and only the newest segment of a frame is served, so the lost
+       range is refused.
+     - SDRAM unit scenarios ``overtake`` and ``hold_drop`` (writes held by
+       ``STORE_CONTROL`` until results are dropped); top-level resend scenes
    * - 7
      - The 144-bit record has no room for a fifth ring. 150 bits need a ninth
        column and 8 more block RAMs.
@@ -206,3 +212,56 @@ in the README list it.
        cycles later.
      - top-level scene ``relock_long`` (long list), which failed before the
        fix
+   * - 21
+     - A store addressed by the core's sequence number. A core reset restarts
+       the sequence, line and frame counters, so the next results overwrite
+       the newest ones held and a resend of an older frame returns newer
+       results.
+     - high
+     - The store counts its own writer position, which only an SDRAM reset
+       clears, and maps frame and position to it through segments.
+     - SDRAM unit scenario ``core_reset``; top-level reset scenes with the
+       SDRAM model attached
+   * - 22
+     - A frame table with one entry for every frame held. At 16 x 16 and
+       200 ns the ring holds 8,192 frames, and a table of their starts and
+       lengths needs about 45 block RAMs against the unit's 6.
+     - medium
+     - 512 entries indexed by frame number mod 512, each tagged with the full
+       number. Small frames older than 512 frame numbers are refused although
+       the ring still holds them, as the specification says.
+     - SDRAM unit scenario ``aliasing``
+   * - 23
+     - One burst of four words per turn between writer and reader. With a
+       row change on every turn the bus carries data in 8 of about 17
+       cycles, under half of 400 MB/s against the 70% asked for.
+     - medium
+     - Rows stay open in all four banks and each side keeps the bus for a
+       run of bursts while it has work.
+     - SDRAM unit scenario ``efficiency`` (both ports saturated, fails below
+       70%)
+   * - 24
+     - Read data captured on the falling edge of the internal clock, which
+       ideal pins favour. With the I/O delays of the speed 8 device the
+       capture misses setup by 1.6 ns at the slow corner.
+     - medium
+     - Rising-edge capture behind 80 DELAYF taps on every DQ input on the
+       board. The simulations keep ideal pins and the falling-edge setting,
+       so the board setting rests on the I/O budget alone.
+     - budget in the SDRAM unit note; not simulated (known issue)
+   * - 25
+     - A PRECHARGE issued two cycles into a read burst of the same bank, seen
+       when an eth reset cut a resend short.
+     - medium
+     - Row commands wait two cycles after the last READ or WRITE of their
+       bank.
+     - SDRAM unit scenario ``eth_reset``, which failed before the fix; the
+       SDRAM model stops on the early precharge
+   * - 26
+     - A resend request that meets an SDRAM reset is never answered, and the
+       register bridge, which waits for the answer, blocks every later
+       register access, including the soft reset that would clear it.
+     - high
+     - The request stays pending through the reset and is decided after it,
+       so every request gets exactly one status.
+     - SDRAM unit scenario ``sdram_reset``; top-level SDRAM reset scene

@@ -230,6 +230,8 @@ Where requests meet
   position of one sdram_clk edge. A result written after that edge is not
   part of the answer, even if it closes the requested range, so the request
   is refused.
+* The reply to an accepted resend request and the resend's first packets
+  can leave in either order.
 * A resend against the writer: every SDRAM read is checked against the writes
   already issued, so a resend that the writer overtakes is cut short and its
   end packet has bit 1 of byte 10 set and says from which position.
@@ -289,7 +291,8 @@ column says otherwise.
      - core
      - 3:0 link up per chip, 4 scan active, 5 scan busy, 6 PLL locks,
        7 slots and bucket rings being cleared after a core reset, 8 time
-       base valid
+       base valid, 9 store ready (SDRAM initialized and the store taking
+       results), 10 resend running
    * - 0x000C
      - ``COMMAND``
      - W1
@@ -432,6 +435,26 @@ column says otherwise.
      - core
      - 36-bit value that T0 loads into the time base; zero in operation,
        set by testbenches to place the time wrap inside a short scan
+   * - 0x0188
+     - ``STORE_WRITE_POSITION``
+     - R
+     - 0
+     - sdram
+     - writer position w, the results written to the frame store since its
+       last reset
+   * - 0x018C
+     - ``STORE_OLDEST``
+     - R
+     - 0
+     - sdram
+     - oldest writer position still held, max(0, w - 2^21)
+   * - 0x0190
+     - ``STORE_CONTROL``
+     - RW
+     - 0
+     - core
+     - 0 hold every SDRAM write, so that results queue and are then dropped
+       (a diagnostic); the other bits read as zero
    * - 0x0140 + 8 k
      - ``LINK_DOWN_STAMP`` k
      - R
@@ -508,3 +531,16 @@ clears them all.
      - requests dropped (bad format or full buffer)
    * - 0x0440
      - merge inputs out of step (must stay zero)
+   * - 0x0448
+     - results dropped by the frame store (input FIFO full, writes held or
+       SDRAM in reset)
+   * - 0x0450
+     - resend requests accepted
+   * - 0x0458
+     - resend requests refused
+   * - 0x0460
+     - resend requests answered busy
+   * - 0x0468
+     - resends cut short by the writer
+   * - 0x0470
+     - SDRAM refresh intervals above 7.8125 us (must stay zero)

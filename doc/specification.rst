@@ -66,10 +66,12 @@ difference that is compared stays far below 2^35 ticks.
 The time base runs on time_clk (160 MHz) and adds 4 ticks per cycle. The
 FPGA drives T0, which zeroes the detector's time counters, and zeroes its own
 time base in the same time_clk cycle. We assume that the detector's counter
-and ours then agree to within a few ticks *(assumption)*. The time base
-reaches the rx_clk and core_clk domains as a Gray-coded count of time_clk
-cycles, so a sampled value is at most a few cycles old. In the core it is
-called ``now``.
+and ours then agree to within a few ticks *(assumption)*. Each chip's
+forwarded clock, and with it the chip's word rate, is within 100 ppm of the
+shared reference *(assumption)*. The ticks follow the reference itself. The
+time base reaches the rx_clk and core_clk domains as a Gray-coded count of
+time_clk cycles, so a sampled value is at most a few cycles old. In the core
+it is called ``now``.
 
 Detector link
 -------------
@@ -667,9 +669,10 @@ Dropped results
 ~~~~~~~~~~~~~~~
 
 Live results never wait for the store. A result is dropped from the store,
-and counted, when the store's input FIFO is full, when writes are held by
-``STORE_CONTROL`` bit 0, and while the SDRAM domain is in reset or still runs
-its power-up sequence. A dropped result does not advance w.
+and counted, when the store's input FIFO is full, and while the SDRAM domain
+is in reset or still runs its power-up sequence. While ``STORE_CONTROL`` bit 0
+holds the writes, results queue in the FIFO until it is full and are dropped
+from then on. A dropped result does not advance w.
 
 Resend requests
 ~~~~~~~~~~~~~~~
@@ -703,8 +706,11 @@ results, register replies and ARP replies go ahead of resend packets, so at
 peak live load resends get what the wire leaves (38 MB/s), and with no live
 load they run at wire speed.
 
-A reset of the SDRAM domain empties the store (w = 0, every segment
-forgotten) and stops a running resend without its end marker. Resend packets
+An Ethernet reset drops the resend packets queued in the Ethernet unit and
+the items that reach it during the reset. The resend itself runs on, so the
+host sees a gap in its results, and the next request is answered busy until
+the resend ends. A reset of the SDRAM domain empties the store (w = 0, every
+segment forgotten) and stops a running resend without its end marker. Resend packets
 already handed to the Ethernet unit still leave, the last of them after the
 100 us flush.
 
@@ -759,6 +765,9 @@ are those of a common PC133-class x32 device and are all *(assumption)*.
      -
    * - tOH, data out hold
      - 2.5 ns
+     -
+   * - tHZ, data out to high impedance
+     - 6.0 ns
      -
    * - tIS, input setup
      - 1.5 ns

@@ -58,13 +58,20 @@ module ctrl (
     input  wire [143:0] link_down_stamp,     // 4 x 36
     input  wire [143:0] link_up_stamp,
 
+    // FRAME STORE
+    output reg          store_hold,          // holds every SDRAM write, a diagnostic
+    input  wire         store_ready,
+    input  wire         resend_busy,
+    input  wire [31:0]  store_write_position,
+    input  wire [31:0]  store_oldest,
+
     // COUNTER PULSES
     input  wire [51:0]  lane_count,          // bit 13 k + n, counter n of lane k
-    input  wire [8:0]   global_count         // counter n at 0x0400 + 8 n
+    input  wire [14:0]  global_count         // counter n at 0x0400 + 8 n
 );
 
     localparam LANE_COUNTERS   = 13;
-    localparam GLOBAL_COUNTERS = 9;
+    localparam GLOBAL_COUNTERS = 15;
 
     localparam [1:0] STATUS_DONE     = 2'd0;
     localparam [1:0] STATUS_NONE     = 2'd1;
@@ -120,8 +127,14 @@ module ctrl (
     end
 
 
+    // The pulses come from all over the die, so they are registered once before the prescalers.
+    // The cycle this adds stays inside the 136-cycle bound.
+    reg [127:0] counter_pulse_held;
+    always @(posedge clk)
+        counter_pulse_held <= counter_pulse;
+
     counter_bank #(.COUNTERS(128), .WIDTH(48)) counters (
-        .clk(clk), .rst(rst), .clear(clear_counters), .pulse(counter_pulse),
+        .clk(clk), .rst(rst), .clear(clear_counters), .pulse(counter_pulse_held),
         .read_index(counter_index), .read_value(counter_selected)
     );
 
@@ -140,6 +153,31 @@ module ctrl (
     reg        refused_held;
     reg        counter_low_held;
     reg [15:0] counter_high_held;
+
+    // ARRAY WRITE SELECTS
+    // The words of the register arrays are decoded in the settling cycle, so that the write enables
+    // of these registers come from flip-flops and do not wait for the compares of the whole map.
+    reg [3:0]  ring_inner_select;
+    reg [3:0]  ring_outer_select;
+    reg [3:0]  orient_select;
+    reg [3:0]  chip_offset_select;
+    reg [5:0]  descan_x_select;
+    reg [5:0]  descan_y_select;
+    integer    select_slot;
+
+    always @(posedge clk)
+        if (settling) begin
+            for (select_slot = 0; select_slot < 4; select_slot = select_slot + 1) begin
+                ring_inner_select[select_slot]  <= pending_address == 16'h0040 + 16'(4 * select_slot);
+                ring_outer_select[select_slot]  <= pending_address == 16'h0050 + 16'(4 * select_slot);
+                orient_select[select_slot]      <= pending_address == 16'h00A0 + 16'(4 * select_slot);
+                chip_offset_select[select_slot] <= pending_address == 16'h00B0 + 16'(4 * select_slot);
+            end
+            for (select_slot = 0; select_slot < 6; select_slot = select_slot + 1) begin
+                descan_x_select[select_slot] <= pending_address == 16'h0060 + 16'(4 * select_slot);
+                descan_y_select[select_slot] <= pending_address == 16'h0078 + 16'(4 * select_slot);
+            end
+        end
 
     // READ MUX
     reg [31:0] read_value;
@@ -161,7 +199,7 @@ module ctrl (
         case (pending_address)
             16'h0000: read_value = 32'h5053_5445;
             16'h0004: read_value = 32'h0001_0000;
-            16'h0008: read_value = {23'd0, time_valid, clear_running, pll_locked, scan_busy, scan_active, link_up};
+            16'h0008: read_value = {21'd0, resend_busy, store_ready, time_valid, clear_running, pll_locked, scan_busy, scan_active, link_up};
             16'h000C: read_value = 32'd0;
             16'h0010: read_value = {31'd0, scan_enable};
             16'h0014: read_value = {21'd0, n_cols};
@@ -180,6 +218,9 @@ module ctrl (
             16'h00C4: read_value = mask_data;
             16'h0180: read_value = t0_load[31:0];
             16'h0184: read_value = {28'd0, t0_load[35:32]};
+            16'h0188: read_value = store_write_position;
+            16'h018C: read_value = store_oldest;
+            16'h0190: read_value = {31'd0, store_hold};
             default: begin
                 read_hit = 1'b0;
                 for (slot = 0; slot < 4; slot = slot + 1) begin
@@ -249,6 +290,7 @@ module ctrl (
             chip_offset_x   <= 48'd0;
             chip_offset_y   <= 48'd0;
             t0_load         <= 36'd0;
+            store_hold      <= 1'b0;
             t0_toggle       <= 1'b0;
             mask_pointer    <= 13'd0;
             mask_address    <= 11'd0;
@@ -329,20 +371,8 @@ module ctrl (
                         end
                         16'h0180: t0_load[31:0]  <= pending_wdata;
                         16'h0184: t0_load[35:32] <= pending_wdata[3:0];
+                        16'h0190: store_hold     <= pending_wdata[0];
                         default: begin
-                            for (write_slot = 0; write_slot < 4; write_slot = write_slot + 1) begin
-                                if (pending_address == 16'h0040 + 16'(4 * write_slot)) begin ring_inner[32*write_slot +: 32] <= pending_wdata; end
-                                if (pending_address == 16'h0050 + 16'(4 * write_slot)) begin ring_outer[32*write_slot +: 32] <= pending_wdata; end
-                                if (pending_address == 16'h00A0 + 16'(4 * write_slot)) begin chip_orient[3*write_slot +: 3] <= pending_wdata[2:0]; end
-                                if (pending_address == 16'h00B0 + 16'(4 * write_slot)) begin
-                                    chip_offset_x[12*write_slot +: 12] <= pending_wdata[11:0];
-                                    chip_offset_y[12*write_slot +: 12] <= pending_wdata[27:16];
-                                end
-                            end
-                            for (write_slot = 0; write_slot < 6; write_slot = write_slot + 1) begin
-                                if (pending_address == 16'h0060 + 16'(4 * write_slot)) begin descan_x[24*write_slot +: 24] <= pending_wdata[23:0]; end
-                                if (pending_address == 16'h0078 + 16'(4 * write_slot)) begin descan_y[24*write_slot +: 24] <= pending_wdata[23:0]; end
-                            end
                             if (array_write_hit_held)
                                 ;
                             else if (read_hit_held)
@@ -351,6 +381,20 @@ module ctrl (
                                 reg_resp_status <= STATUS_NONE;
                         end
                     endcase
+
+                    for (write_slot = 0; write_slot < 4; write_slot = write_slot + 1) begin
+                        if (ring_inner_select[write_slot]) ring_inner[32*write_slot +: 32] <= pending_wdata;
+                        if (ring_outer_select[write_slot]) ring_outer[32*write_slot +: 32] <= pending_wdata;
+                        if (orient_select[write_slot]) chip_orient[3*write_slot +: 3] <= pending_wdata[2:0];
+                        if (chip_offset_select[write_slot]) begin
+                            chip_offset_x[12*write_slot +: 12] <= pending_wdata[11:0];
+                            chip_offset_y[12*write_slot +: 12] <= pending_wdata[27:16];
+                        end
+                    end
+                    for (write_slot = 0; write_slot < 6; write_slot = write_slot + 1) begin
+                        if (descan_x_select[write_slot]) descan_x[24*write_slot +: 24] <= pending_wdata[23:0];
+                        if (descan_y_select[write_slot]) descan_y[24*write_slot +: 24] <= pending_wdata[23:0];
+                    end
                 end
             end
         end

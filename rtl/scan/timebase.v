@@ -51,22 +51,30 @@ module timebase #(
     // time_valid falls before the count jumps and rises after it, so the core
     // never takes a jumped count for a valid one.
     reg  [4:0] step;
+    reg  [4:0] step_next;
     reg  [2:0] pulse_left;
     reg        running;
-    wire       load = (step == T0_LOAD_STEP[4:0]);
+    reg        load;                // step == T0_LOAD_STEP, registered as it enables all 34 count bits
+
+    always @(*) begin
+        step_next = step;
+        if (step != 5'd0)
+            step_next = (step == T0_VALID_STEP[4:0]) ? 5'd0 : step + 5'd1;
+        else if (request)
+            step_next = 5'd1;
+    end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             step       <= 5'd0;
+            load       <= 1'b0;
             pulse_left <= 3'd0;
             running    <= 1'b0;
             time_valid <= 1'b0;
             t0_out_d   <= 2'b00;
         end else begin
-            if (step != 5'd0)
-                step <= (step == T0_VALID_STEP[4:0]) ? 5'd0 : step + 5'd1;
-            else if (request)
-                step <= 5'd1;
+            step <= step_next;
+            load <= step_next == T0_LOAD_STEP[4:0];
 
             if (request && step == 5'd0)
                 time_valid <= 1'b0;
@@ -141,16 +149,9 @@ module timebase #(
     // this cycle's write to the FIFO, so the queue never waits on its ready
     // flag. Markers that find no room are dropped, which only a pin toggling
     // every few cycles against a full FIFO can cause.
-    reg  [36:0] queue [0:3];
-    reg  [2:0]  queue_write;
-    reg  [2:0]  queue_read;
-    wire [2:0]  queue_count = queue_write - queue_read;
-    wire        fifo_ready;
     wire        line_first  = line_edge && frame_edge && line_rise_early && !frame_rise_early;
     reg         first_valid, second_valid;
     reg  [36:0] first_entry, second_entry;
-    wire        take_first  = first_valid && queue_count <= 3'd3;
-    wire        take_second = second_valid && queue_count <= 3'd2;
 
     always @(posedge clk) begin
         first_entry  <= (frame_edge && !line_first) ? frame_marker : line_marker;
@@ -166,33 +167,84 @@ module timebase #(
             second_valid <= line_edge && frame_edge;
         end
     end
-    wire        queue_pop   = queue_count != 3'd0 && fifo_ready;
 
-    always @(posedge clk) begin
-        if (take_first)
-            queue[queue_write[1:0]] <= first_entry;
-        if (take_second)
-            queue[queue_write[1:0] + 2'd1] <= second_entry;
+    // MARKER QUEUE
+    // Every free entry loads a staged marker in every cycle, so that its enable
+    // is a register. The FIFO's valid and the room and free flags are registered
+    // from the next state, with the FIFO's accept as the last term, because the
+    // accept comes from the FIFO's full flag late in the cycle.
+    reg  [36:0] queue [0:3];
+    reg  [1:0]  queue_write;
+    reg  [1:0]  queue_read;
+    reg  [2:0]  queue_count;
+    reg  [3:0]  queue_free;
+    reg         queue_valid;             // queue_count != 0
+    reg         room_first;              // queue_count <= 3
+    reg         room_second;             // queue_count <= 2
+    wire        fifo_ready;
+    wire        take_first  = first_valid && room_first;
+    wire        take_second = second_valid && room_second;
+    wire        queue_pop   = queue_valid && fifo_ready;
+    wire [2:0]  count_taken = queue_count + {2'd0, take_first} + {2'd0, take_second};
+    wire [2:0]  count_next  = queue_pop ? count_taken - 3'd1 : count_taken;
+    wire [1:0]  queue_second = queue_write + 2'd1;
+
+    integer entry;
+    integer flag;
+    always @(posedge clk)
+        for (entry = 0; entry < 4; entry = entry + 1)
+            if (queue_free[entry])
+                queue[entry] <= (queue_write == entry[1:0]) ? first_entry : second_entry;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            queue_free <= 4'b1111;
+        else
+            for (flag = 0; flag < 4; flag = flag + 1)
+                if (queue_free[flag])
+                    queue_free[flag] <= !((take_first && queue_write == flag[1:0]) ||
+                                          (take_second && queue_second == flag[1:0]));
+                else
+                    queue_free[flag] <= queue_pop && queue_read == flag[1:0];
     end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            queue_write <= 3'd0;
-            queue_read  <= 3'd0;
+            queue_write <= 2'd0;
+            queue_read  <= 2'd0;
+            queue_count <= 3'd0;
+            queue_valid <= 1'b0;
+            room_first  <= 1'b1;
+            room_second <= 1'b1;
         end else begin
-            queue_write <= queue_write + {2'd0, take_first} + {2'd0, take_second};
+            queue_write <= queue_write + {1'b0, take_first} + {1'b0, take_second};
             if (queue_pop)
-                queue_read <= queue_read + 3'd1;
+                queue_read <= queue_read + 2'd1;
+            queue_count <= count_next;
+            queue_valid <= queue_pop ? count_taken > 3'd1 : count_taken != 3'd0;
+            room_first  <= queue_pop ? count_taken <= 3'd4 : count_taken <= 3'd3;
+            room_second <= queue_pop ? count_taken <= 3'd3 : count_taken <= 3'd2;
         end
     end
 
     // MARKER FIFO
+    // The FIFO's ready flag is combinational in its write reset, so that reset
+    // comes from a local flip-flop rather than from the reset tree, one cycle
+    // after rst falls. No marker is queued that early, because markers wait for
+    // time_valid, which needs a T0.
+    reg fifo_rst;
+    always @(posedge clk or posedge rst)
+        if (rst)
+            fifo_rst <= 1'b1;
+        else
+            fifo_rst <= 1'b0;
+
     async_fifo #(.WIDTH(37), .DEPTH_LOG2(4)) marker_fifo (
         .wr_clk   (clk),
-        .wr_rst   (rst),
-        .wr_valid (queue_count != 3'd0),
+        .wr_rst   (fifo_rst),
+        .wr_valid (queue_valid),
         .wr_ready (fifo_ready),
-        .wr_data  (queue[queue_read[1:0]]),
+        .wr_data  (queue[queue_read]),
         .rd_clk   (core_clk),
         .rd_rst   (core_rst),
         .rd_valid (marker_valid),

@@ -1,5 +1,8 @@
 // Top level of the 4D-STEM center-of-mass processor.
-module pothos_stem_top (
+module pothos_stem_top #(
+    parameter STORE_LOG2              = 21,         // frame store size in results; benches may shrink it
+    parameter SDRAM_READ_FALLING_EDGE = 0           // 1 only in simulation with ideal pins
+) (
     // DETECTOR LINKS
     input  wire        chip0_clk_p,
     input  wire [7:0]  chip0_data_p,
@@ -176,7 +179,12 @@ module pothos_stem_top (
     wire [143:0] link_down_stamp;
     wire [143:0] link_up_stamp;
     wire [51:0]  lane_count;
-    wire [8:0]   global_count;
+    wire [14:0]  global_count;
+    wire         store_hold;
+    wire         store_ready;
+    wire         resend_busy;
+    wire [31:0]  store_write_position;
+    wire [31:0]  store_oldest;
     wire         acc_ready_all;
 
     ctrl ctrl (
@@ -195,8 +203,52 @@ module pothos_stem_top (
         .link_up(link_up), .scan_active(scan_active), .scan_busy(scan_busy), .pll_locked(pll_locked),
         .clear_running(!acc_ready_all), .time_valid(time_valid),
         .link_down_stamp(link_down_stamp), .link_up_stamp(link_up_stamp),
+        .store_hold(store_hold), .store_ready(store_ready), .resend_busy(resend_busy),
+        .store_write_position(store_write_position), .store_oldest(store_oldest),
         .lane_count(lane_count), .global_count(global_count)
     );
+
+    // LANE CONFIGURATION
+    // The lanes take their configuration and mask writes through one register stage, so that the
+    // register file's own registers are not pulled towards the lanes and away from its decode and
+    // read mux. Configuration registers change only while the scan is idle, and a write that could
+    // start it lands five cycles later, so the lanes seeing a write one cycle after the scan does
+    // is harmless.
+    reg  [3:0]   lane_mask_write;
+    reg  [10:0]  lane_mask_address;
+    reg  [31:0]  lane_mask_data;
+    reg  [14:0]  lane_dwell;
+    reg  [24:0]  lane_line_length;
+    reg  [11:0]  lane_orient;
+    reg  [47:0]  lane_offset_x;
+    reg  [47:0]  lane_offset_y;
+    reg  [12:0]  lane_center_x;
+    reg  [12:0]  lane_center_y;
+    reg  signed [17:0] lane_a11;
+    reg  signed [17:0] lane_a12;
+    reg  signed [17:0] lane_a21;
+    reg  signed [17:0] lane_a22;
+    reg  [127:0] lane_ring_inner;
+    reg  [127:0] lane_ring_outer;
+
+    always @(posedge core_clk) begin
+        lane_mask_write   <= mask_write;
+        lane_mask_address <= mask_address;
+        lane_mask_data    <= mask_data;
+        lane_dwell        <= dwell;
+        lane_line_length  <= line_length;
+        lane_orient       <= chip_orient;
+        lane_offset_x     <= chip_offset_x;
+        lane_offset_y     <= chip_offset_y;
+        lane_center_x     <= center_x;
+        lane_center_y     <= center_y;
+        lane_a11          <= a11;
+        lane_a12          <= a12;
+        lane_a21          <= a21;
+        lane_a22          <= a22;
+        lane_ring_inner   <= ring_inner;
+        lane_ring_outer   <= ring_outer;
+    end
 
     assign led = link_up;
 
@@ -358,14 +410,15 @@ module pothos_stem_top (
                 .bucket_data(bucket_data_stage[1]),
                 .line_write(line_write_stage[1]), .line_address(line_address_stage[1]),
                 .line_data(line_data_stage[1]),
-                .dwell(dwell), .line_length(line_length), .orient(chip_orient[3*chip +: 3]),
-                .offset_x(chip_offset_x[12*chip +: 12]), .offset_y(chip_offset_y[12*chip +: 12]),
-                .center_x(center_x), .center_y(center_y), .a11(a11), .a12(a12), .a21(a21), .a22(a22),
-                .ring_inner0(ring_inner[31:0]), .ring_inner1(ring_inner[63:32]),
-                .ring_inner2(ring_inner[95:64]), .ring_inner3(ring_inner[127:96]),
-                .ring_outer0(ring_outer[31:0]), .ring_outer1(ring_outer[63:32]),
-                .ring_outer2(ring_outer[95:64]), .ring_outer3(ring_outer[127:96]),
-                .mask_write(mask_write[chip]), .mask_address(mask_address), .mask_data(mask_data),
+                .dwell(lane_dwell), .line_length(lane_line_length), .orient(lane_orient[3*chip +: 3]),
+                .offset_x(lane_offset_x[12*chip +: 12]), .offset_y(lane_offset_y[12*chip +: 12]),
+                .center_x(lane_center_x), .center_y(lane_center_y),
+                .a11(lane_a11), .a12(lane_a12), .a21(lane_a21), .a22(lane_a22),
+                .ring_inner0(lane_ring_inner[31:0]), .ring_inner1(lane_ring_inner[63:32]),
+                .ring_inner2(lane_ring_inner[95:64]), .ring_inner3(lane_ring_inner[127:96]),
+                .ring_outer0(lane_ring_outer[31:0]), .ring_outer1(lane_ring_outer[63:32]),
+                .ring_outer2(lane_ring_outer[95:64]), .ring_outer3(lane_ring_outer[127:96]),
+                .mask_write(lane_mask_write[chip]), .mask_address(lane_mask_address), .mask_data(lane_mask_data),
                 .bin_valid(bin_valid), .bin_ready(bin_ready), .bin_seq(bin_seq), .bin_x(bin_x), .bin_y(bin_y),
                 .bin_ring(bin_ring),
                 .count_late(lane_count[13*chip + 1]), .count_early(lane_count[13*chip + 2]),
@@ -469,6 +522,18 @@ module pothos_stem_top (
     wire [1:0] tx_ctl_d;
     wire [7:0] txd_d;
 
+    wire         resend_request_valid;
+    wire         resend_request_ready;
+    wire [15:0]  resend_request_frame;
+    wire [31:0]  resend_request_position;
+    wire [31:0]  resend_request_count;
+    wire         resend_status_valid;
+    wire         resend_status_ready;
+    wire [1:0]   resend_status;
+    wire         resend_valid;
+    wire         resend_ready;
+    wire [165:0] resend_data;
+
     rgmii_io rgmii (
         .eth_tx_clk(eth_tx_clk), .eth_txc_clk(eth_txc_clk), .eth_rx_clk(eth_rx_clk),
         .tx_ctl_d(tx_ctl_d), .txd_d(txd_d), .rx_ctl_q(rx_ctl_q), .rxd_q(rxd_q),
@@ -485,15 +550,49 @@ module pothos_stem_top (
         .reg_valid(reg_valid), .reg_ready(reg_ready), .reg_write(reg_write), .reg_address(reg_address),
         .reg_wdata(reg_wdata), .reg_resp_valid(reg_resp_valid), .reg_resp_data(reg_resp_data),
         .reg_resp_status(reg_resp_status),
+        .resend_request_valid(resend_request_valid), .resend_request_ready(resend_request_ready),
+        .resend_request_frame(resend_request_frame), .resend_request_position(resend_request_position),
+        .resend_request_count(resend_request_count), .resend_status_valid(resend_status_valid),
+        .resend_status_ready(resend_status_ready), .resend_status(resend_status),
+        .resend_valid(resend_valid), .resend_ready(resend_ready), .resend_data(resend_data),
         .mdc(eth_mdc), .mdio(eth_mdio), .phy_rst_n(eth_rst_n)
     );
 
-    // SDRAM
-    // The frame store controller is not built yet. The pins idle with CKE low and every command a NOP.
-    sdram_io sdram (
+    // SDRAM FRAME STORE
+    wire        sdram_command_cke;
+    wire [3:0]  sdram_command;
+    wire [1:0]  sdram_bank;
+    wire [11:0] sdram_address;
+    wire [3:0]  sdram_mask;
+    wire [31:0] sdram_write_data;
+    wire        sdram_write_enable;
+    wire [31:0] sdram_read_data;
+
+    sdram_unit #(.STORE_LOG2(STORE_LOG2)) store (
+        .sdram_clk(sdram_clk_int), .sdram_rst(sdram_rst), .core_clk(core_clk), .core_rst(core_rst),
+        .eth_clk(eth_tx_clk), .eth_rst(eth_rst),
+        .result_valid(result_valid), .result_data(result_data), .result_frame(result_frame),
+        .result_position(result_position), .count_result_dropped(global_count[9]),
+        .store_hold(store_hold), .store_write_position(store_write_position), .store_oldest(store_oldest),
+        .store_ready(store_ready), .resend_busy(resend_busy),
+        .count_resend_accepted(global_count[10]), .count_resend_refused(global_count[11]),
+        .count_resend_busy(global_count[12]), .count_resend_cut(global_count[13]),
+        .count_refresh_late(global_count[14]),
+        .resend_request_valid(resend_request_valid), .resend_request_ready(resend_request_ready),
+        .resend_request_frame(resend_request_frame), .resend_request_position(resend_request_position),
+        .resend_request_count(resend_request_count), .resend_status_valid(resend_status_valid),
+        .resend_status_ready(resend_status_ready), .resend_status(resend_status),
+        .resend_valid(resend_valid), .resend_ready(resend_ready), .resend_data(resend_data),
+        .command_cke(sdram_command_cke), .command(sdram_command), .bank(sdram_bank), .address(sdram_address),
+        .dqm(sdram_mask), .write_data(sdram_write_data), .write_enable(sdram_write_enable),
+        .read_data(sdram_read_data)
+    );
+
+    sdram_io #(.READ_FALLING_EDGE(SDRAM_READ_FALLING_EDGE)) sdram (
         .clk(sdram_clk_int), .rst(sdram_rst),
-        .command_cke(1'b0), .command(4'b1111), .bank(2'd0), .address(12'd0), .dqm(4'hF),
-        .write_data(32'd0), .write_enable(1'b0), .read_data(),
+        .command_cke(sdram_command_cke), .command(sdram_command), .bank(sdram_bank), .address(sdram_address),
+        .dqm(sdram_mask), .write_data(sdram_write_data), .write_enable(sdram_write_enable),
+        .read_data(sdram_read_data),
         .sdram_clk(sdram_clk), .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n), .sdram_ras_n(sdram_ras_n),
         .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n), .sdram_ba(sdram_ba), .sdram_a(sdram_a),
         .sdram_dqm(sdram_dqm), .sdram_dq(sdram_dq)

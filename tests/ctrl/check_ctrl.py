@@ -8,7 +8,7 @@ import numpy as np
 
 import ctrl_golden as golden
 
-OP_ACCESS, OP_IDLE, OP_UNTIL, OP_QUIET, OP_STATUS, OP_STAMPS, OP_PRELOAD, OP_FINISH = range(1, 9)
+OP_ACCESS, OP_IDLE, OP_UNTIL, OP_QUIET, OP_STATUS, OP_STAMPS, OP_PRELOAD, OP_FINISH, OP_STORE = range(1, 10)
 POWER_UP = 8
 
 # A counter read taken at cycle a returns at least every pulse that came before a - LAG. The counters
@@ -19,7 +19,7 @@ LAG = 136
 CLEAR_LAG = 272
 PRELOAD_QUIET = 300      # cycles without pulses before a counter is preloaded
 GROUPS = 5               # pulse totals per chip and for the globals
-LOG_FIELDS = {"H": 4, "D": 3, "C": 23, "P": 10, "S": 2, "K": 4, "L": 3, "R": 4, "F": 1}
+LOG_FIELDS = {"H": 4, "D": 3, "C": 24, "P": 10, "S": 2, "K": 4, "L": 3, "R": 4, "F": 1, "W": 3}
 DECIMAL_FIELDS = {"H": (0,), "K": (0,), "L": (0,), "R": (0, 1, 2)}
 
 
@@ -106,7 +106,7 @@ class Pulses:
         n = max([last_cycle] + [s + l for s, l, _, _ in pulses]) + 2
         matrix = np.zeros((n, golden.INPUTS), dtype=np.int64)
         for start, length, lane, globals_ in pulses:
-            vector = [(lane >> b) & 1 for b in range(52)] + [(globals_ >> b) & 1 for b in range(9)]
+            vector = [(lane >> b) & 1 for b in range(52)] + [(globals_ >> b) & 1 for b in range(golden.GLOBAL_COUNTERS)]
             matrix[start:start + length, :] += np.array(vector, dtype=np.int64)
         self.cumulative = np.zeros((n + 1, golden.INPUTS), dtype=np.int64)
         np.cumsum(matrix, axis=0, out=self.cumulative[1:])
@@ -226,7 +226,7 @@ class Checker:
 
     # INPUTS SEEN BY EACH ACCESS
     def check_input_changes(self):
-        changes = sorted(c for c, k, _ in self.events if k in ("S", "K", "L"))
+        changes = sorted(c for c, k, _ in self.events if k in ("S", "K", "L", "W"))
         for access in self.accesses:
             end = access["response"] if access["response"] is not None else access["dropped"]
             if end is None:
@@ -238,7 +238,8 @@ class Checker:
     # REGISTER MODEL
     def run_model(self):
         model = golden.Registers()
-        inputs_events = sorted([(c, k, v) for c, k, v in self.events if k in ("S", "K", "L")], key=lambda e: e[0])
+        inputs_events = sorted([(c, k, v) for c, k, v in self.events if k in ("S", "K", "L", "W")],
+                               key=lambda e: e[0])
         input_position = 0
         epochs = {index: [(POWER_UP + 1, 1, 0)] for index in range(golden.INPUTS)}
         for start, end in self.resets[1:]:
@@ -262,6 +263,8 @@ class Checker:
                     chip, down, up = values
                     model.stamps[("down", chip)] = down
                     model.stamps[("up", chip)] = up
+                elif kind == "W":
+                    model.store = list(values)
                 else:
                     index, value = values
                     if self.pulses.count(index, cycle - PRELOAD_QUIET, cycle + 4):
@@ -345,6 +348,12 @@ class Checker:
                     access["raw_address"], access["accept"], access["read_data"], expected))
             if address in golden.STAMP_WORDS:
                 self.bump("stamp_reads")
+            if address in golden.STORE_WORDS:
+                self.bump("store_reads")
+            if address == golden.STATUS_ADDRESS and expected is not None:
+                for bit in (golden.STORE_READY_BIT, golden.RESEND_BUSY_BIT):
+                    if expected >> bit & 1:
+                        self.bump("status_bit%d" % bit)
 
     def check_status(self, access, status):
         if access["status"] != status:

@@ -7,7 +7,7 @@ import numpy as np
 
 import ctrl_golden as golden
 
-OP_ACCESS, OP_IDLE, OP_UNTIL, OP_QUIET, OP_STATUS, OP_STAMPS, OP_PRELOAD, OP_FINISH = range(1, 9)
+OP_ACCESS, OP_IDLE, OP_UNTIL, OP_QUIET, OP_STATUS, OP_STAMPS, OP_PRELOAD, OP_FINISH, OP_STORE = range(1, 10)
 POWER_UP = 8
 ACCESS_COST = 8          # cycles a schedule allows per access, twice what the bus needs
 COUNTERS_SETTLED = 300   # cycles from the last pulse to an exact counter read
@@ -54,7 +54,11 @@ class Case:
 
     def status(self, bits):
         self.quiet()
-        self.ops.append((OP_STATUS, bits & 0x1FF, 0, 0))
+        self.ops.append((OP_STATUS, bits & ((1 << golden.STATUS_BITS) - 1), 0, 0))
+
+    def store(self, write_position, oldest):
+        self.quiet()
+        self.ops.append((OP_STORE, 0, write_position & 0xFFFFFFFF, oldest & 0xFFFFFFFF))
 
     def stamps(self, chip, down, up):
         self.quiet()
@@ -87,7 +91,7 @@ class Case:
             while stop < len(vectors) and np.array_equal(vectors[stop], vectors[row]):
                 stop += 1
             lane = int(np.dot(vectors[row, :52].astype(object), weights))
-            globals_ = int(sum(1 << b for b in range(9) if vectors[row, 52 + b]))
+            globals_ = int(sum(1 << b for b in range(golden.GLOBAL_COUNTERS) if vectors[row, 52 + b]))
             if lane or globals_:
                 self.pulse_segments.append((start + row, stop - row, lane, globals_))
             row = stop
@@ -219,7 +223,7 @@ def status_codes():
     case.read(0x003D)
     case.write(0x009E, 0x12345678)
     read_only = golden.CONSTANT + [golden.STATUS_ADDRESS] + sorted(golden.STAMP_WORDS) + sorted(
-        golden.COUNTER_LOW) + sorted(golden.COUNTER_HIGH)
+        golden.STORE_WORDS) + sorted(golden.COUNTER_LOW) + sorted(golden.COUNTER_HIGH)
     for address in read_only:
         case.write(address, int(case.rng.integers(0, 1 << 32)))
     for address in golden.CONSTANT + READ_BACK:
@@ -263,7 +267,7 @@ def status_inputs():
     case = Case("status_inputs", 6)
     case.until(COUNTERS_SETTLED)
     for step in range(60):
-        case.status(int(case.rng.integers(0, 1 << 9)))
+        case.status(int(case.rng.integers(0, 1 << golden.STATUS_BITS)))
         chip = int(case.rng.integers(0, 4))
         case.stamps(chip, int(case.rng.integers(0, 1 << 36)), int(case.rng.integers(0, 1 << 36)))
         case.read(golden.STATUS_ADDRESS)
@@ -274,10 +278,10 @@ def status_inputs():
         if step % 10 == 9:
             for address in sorted(golden.STAMP_WORDS):
                 case.read(address)
-    for bit in range(9):
+    for bit in range(golden.STATUS_BITS):
         case.status(1 << bit)
         case.read(golden.STATUS_ADDRESS)
-    case.expect = {"stamp_reads": 300, "status0": 350}
+    case.expect = {"stamp_reads": 300, "status0": 350, "status_bit9": 20, "status_bit10": 20}
     return case
 
 
@@ -596,9 +600,76 @@ def busy_unmapped():
     return case
 
 
+def store_registers():
+    case = Case("store_registers", 22)
+    case.until(COUNTERS_SETTLED)
+    for address in (golden.STORE_WRITE_POSITION_ADDRESS, golden.STORE_OLDEST_ADDRESS, golden.STORE_CONTROL_ADDRESS):
+        case.read(address)
+
+    # Write position and oldest position as the store shows them, across 2^21 and the 32-bit ends.
+    # Writes to both answer read only and change nothing.
+    window = 1 << 21
+    pairs = [(0, 0), (1, 0), (window - 1, 0), (window, 0), (window + 1, 1), (0xFFFFFFFF, 0xFFFFFFFF - window),
+             (0x80000000, 0x80000000 - window)]
+    pairs += [(position, max(0, position - window)) for position in
+              (int(value) for value in case.rng.integers(0, 1 << 32, 25))]
+    pairs += [(int(case.rng.integers(0, 1 << 32)), int(case.rng.integers(0, 1 << 32))) for _ in range(8)]
+    for position, oldest in pairs:
+        case.store(position, oldest)
+        case.read(misaligned(case, golden.STORE_WRITE_POSITION_ADDRESS))
+        case.read(misaligned(case, golden.STORE_OLDEST_ADDRESS))
+        case.write(int(case.rng.choice(list(golden.STORE_WORDS))), int(case.rng.integers(0, 1 << 32)))
+        case.read(golden.STORE_WRITE_POSITION_ADDRESS)
+        case.read(golden.STORE_OLDEST_ADDRESS)
+
+    # STORE_CONTROL keeps bit 0 only, and is taken while the scan is busy
+    values = [1, 0, 0xFFFFFFFE, 0xFFFFFFFF, 0x80000001, 2, 1, 1, 0]
+    values += [int(value) for value in case.rng.integers(0, 1 << 32, 12)]
+    for number, value in enumerate(values):
+        if number == 10:
+            case.status(BUSY_BIT | ACTIVE_BIT)
+        case.write(misaligned(case, golden.STORE_CONTROL_ADDRESS), value)
+        case.read(golden.STORE_CONTROL_ADDRESS)
+        case.idle(int(case.rng.integers(0, 4)))
+    case.status(0)
+    case.write(golden.STORE_CONTROL_ADDRESS, 1)
+    case.expect = {"store_reads": 160, "status3": 40, "status0": 200}
+    return case
+
+
+def store_counters():
+    """Pulses on the frame store's global counters only, counted exactly, read while they run, and cleared."""
+    case = Case("store_counters", 23)
+    store = list(range(4 * golden.LANE_COUNTERS + 9, golden.INPUTS))
+    order = [golden.counter_address(index) for index in store]
+    densities_store = np.zeros(golden.INPUTS)
+    densities_store[store] = case.rng.permutation(np.linspace(0.02, 0.9, len(store)))
+    case.random_pulses(400, 3000, densities_store)
+    for moment in range(500, 3300, 3 * ACCESS_COST):
+        case.until(moment)
+        case.read_counter(int(case.rng.choice(store)))
+    case.until(3400 + COUNTERS_SETTLED)
+    case.read_all_counters(store)
+    case.read_all_counters(range(4 * golden.LANE_COUNTERS, 4 * golden.LANE_COUNTERS + 9))
+    case.write(golden.COMMAND_ADDRESS, 1 << golden.CLEAR_BIT)
+    case.idle(COUNTERS_SETTLED)
+    case.read_all_counters(store)
+
+    # Single pulses far apart, as the store's events come
+    start = case.clock + 20
+    vectors = np.zeros((2000, golden.INPUTS), dtype=bool)
+    for row in range(0, 2000, 97):
+        vectors[row, store[row % len(store)]] = True
+    case.pulses(start, vectors)
+    case.until(start + 2000 + COUNTERS_SETTLED)
+    case.read_all_counters(store)
+    case.expect = {"exact_counter_reads": 2 * len(order), "live_counter_reads": 100, "clears": 1}
+    return case
+
+
 CASES = [reset_values, readback, signed, status_codes, busy, status_inputs, commands, scan_control, mask,
          mask_data_read, counters, counters_live, preload, clear, clear_window, reset_ready, reset_restore,
-         reset_counters, back_to_back, status_during_clear, busy_unmapped]
+         reset_counters, back_to_back, status_during_clear, busy_unmapped, store_registers, store_counters]
 
 
 def write_all(folder):

@@ -1,7 +1,7 @@
 DONE, NO_REGISTER, BUSY, READ_ONLY = 0, 1, 2, 3
 
 LANE_COUNTERS = 13
-GLOBAL_COUNTERS = 9
+GLOBAL_COUNTERS = 15
 INPUTS = 4 * LANE_COUNTERS + GLOBAL_COUNTERS
 
 STATUS_ADDRESS = 0x0008
@@ -9,6 +9,12 @@ COMMAND_ADDRESS = 0x000C
 SCAN_CONTROL_ADDRESS = 0x0010
 MASK_ADDRESS_ADDRESS = 0x00C0
 MASK_DATA_ADDRESS = 0x00C4
+STORE_WRITE_POSITION_ADDRESS = 0x0188
+STORE_OLDEST_ADDRESS = 0x018C
+STORE_CONTROL_ADDRESS = 0x0190
+STATUS_BITS = 11
+STORE_READY_BIT = 9
+RESEND_BUSY_BIT = 10
 
 # COMMAND BITS
 T0_BIT, ABORT_BIT, CLEAR_BIT = 0, 1, 2
@@ -70,6 +76,7 @@ def register_map():
         Field("MASK_DATA", MASK_DATA_ADDRESS, "C", 0, 32),
         Field("T0_LOAD_LOW", 0x0180, "RW", 0, 32),
         Field("T0_LOAD_HIGH", 0x0184, "RW", 0, 4),
+        Field("STORE_CONTROL", STORE_CONTROL_ADDRESS, "RW", 0, 1),
     ]
     return {field.address: field for field in fields}
 
@@ -79,6 +86,9 @@ CONFIGURATION = [a for a, f in sorted(REGISTERS.items()) if f.access == "C"]
 WRITABLE = [a for a, f in sorted(REGISTERS.items()) if f.access in ("C", "RW")]
 SIGNED = [a for a, f in sorted(REGISTERS.items()) if f.signed]
 CONSTANT = [0x0000, 0x0004]
+
+# Read-only words that show the frame store's inputs: write position, then oldest position held
+STORE_WORDS = {STORE_WRITE_POSITION_ADDRESS: 0, STORE_OLDEST_ADDRESS: 1}
 
 
 def counter_address(index):
@@ -109,11 +119,11 @@ ETH_RANGE = range(0x0100, 0x0120)
 
 def is_mapped(address):
     return (address in REGISTERS or address in (STATUS_ADDRESS, COMMAND_ADDRESS) or address in STAMP_WORDS
-            or address in COUNTER_LOW or address in COUNTER_HIGH)
+            or address in STORE_WORDS or address in COUNTER_LOW or address in COUNTER_HIGH)
 
 
 def read_only(address):
-    return (address in CONSTANT or address == STATUS_ADDRESS or address in STAMP_WORDS
+    return (address in CONSTANT or address == STATUS_ADDRESS or address in STAMP_WORDS or address in STORE_WORDS
             or address in COUNTER_LOW or address in COUNTER_HIGH)
 
 
@@ -130,6 +140,7 @@ class Registers:
         self.inputs = 0
         self.stamps = {("down", k): 0 for k in range(4)}
         self.stamps.update({("up", k): 0 for k in range(4)})
+        self.store = [0, 0]
 
     def reset(self):
         self.values = {a: f.reset for a, f in REGISTERS.items()}
@@ -142,7 +153,9 @@ class Registers:
         if address in REGISTERS:
             return DONE, REGISTERS[address].read(self.values[address])
         if address == STATUS_ADDRESS:
-            return DONE, self.inputs & 0x1FF
+            return DONE, self.inputs & ((1 << STATUS_BITS) - 1)
+        if address in STORE_WORDS:
+            return DONE, self.store[STORE_WORDS[address]]
         if address == COMMAND_ADDRESS:
             return DONE, 0
         if address in STAMP_WORDS:
@@ -189,11 +202,11 @@ class Registers:
             values[0x0090], values[0x0094], packed(0x00A0, 4, 3),
             sum((offset & 0xFFF) << (12 * k) for k, offset in enumerate(offsets)),
             sum((offset >> 16 & 0xFFF) << (12 * k) for k, offset in enumerate(offsets)),
-            values[0x0184] << 32 | values[0x0180],
+            values[0x0184] << 32 | values[0x0180], values[STORE_CONTROL_ADDRESS],
         ]
 
 
 OUTPUT_NAMES = ["scan_enable", "n_cols", "n_lines", "dwell", "offset", "line_length", "center_x", "center_y",
                 "a11", "a12", "a21", "a22", "ring_inner", "ring_outer", "descan_x", "descan_y", "rot_cos",
-                "rot_sin", "chip_orient", "chip_offset_x", "chip_offset_y", "t0_load"]
+                "rot_sin", "chip_orient", "chip_offset_x", "chip_offset_y", "t0_load", "store_hold"]
 LINE_LENGTH_FIELD = 5

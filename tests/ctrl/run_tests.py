@@ -1,4 +1,4 @@
-"""Usage: run_tests.py [BUILD_DIR]"""
+"""Usage: run_tests.py [BUILD_DIR [RTL_DIR]]"""
 import concurrent.futures
 import json
 import os
@@ -133,6 +133,18 @@ FAULTS = [
         ("ctrl.v", "assign reg_ready = !busy && !rst;", "assign reg_ready = !busy;")]),
     ("second_access_taken_early", ["back_to_back"], [
         ("ctrl.v", "if (reg_valid && !busy) begin", "if (reg_valid && !selecting) begin")]),
+
+    # Frame store registers and counters
+    ("store_hold_from_bit_1", ["store_registers"], [
+        ("ctrl.v", "16'h0190: store_hold     <= pending_wdata[0];", "16'h0190: store_hold     <= pending_wdata[1];")]),
+    ("store_oldest_reads_write_position", ["store_registers"], [
+        ("ctrl.v", "16'h018C: read_value = store_oldest;", "16'h018C: read_value = store_write_position;")]),
+    ("status_bits_9_and_10_swapped", ["status_inputs"], [
+        ("ctrl.v", "{21'd0, resend_busy, store_ready, time_valid", "{21'd0, store_ready, resend_busy, time_valid")]),
+    ("global_counter_14_missing", ["store_counters"], [
+        ("ctrl.v", "localparam GLOBAL_COUNTERS = 15;", "localparam GLOBAL_COUNTERS = 14;")]),
+    ("store_hold_kept_over_reset", ["reset_restore"], [
+        ("ctrl.v", "            store_hold      <= 1'b0;\n", "")]),
 ]
 
 
@@ -363,7 +375,10 @@ def self_test(results, build, case_root, log_folder):
 
 # MAIN
 def main():
+    global RTL_FOLDER
     build = os.path.abspath(sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "build", "ctrl_tests"))
+    if len(sys.argv) > 2:
+        RTL_FOLDER = os.path.abspath(sys.argv[2])
     results = Results()
     for tool in ("verilator", "iverilog", "vvp"):
         if shutil.which(tool) is None:

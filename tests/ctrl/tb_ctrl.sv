@@ -10,7 +10,7 @@ module tb_ctrl #(
 );
 
     localparam OP_ACCESS = 1, OP_IDLE = 2, OP_UNTIL = 3, OP_QUIET = 4, OP_STATUS = 5, OP_STAMPS = 6,
-               OP_PRELOAD = 7, OP_FINISH = 8;
+               OP_PRELOAD = 7, OP_FINISH = 8, OP_STORE = 9;
     localparam GROUPS = 5;                  // pulses are totalled per chip and for the globals
 
     // DUT
@@ -41,6 +41,7 @@ module tb_ctrl #(
     wire [3:0]   mask_write;
     wire [10:0]  mask_address;
     wire [31:0]  mask_data;
+    wire         store_hold;
 
     wire         t0_toggle, scan_abort;
     wire [3:0]   retrain;
@@ -54,10 +55,14 @@ module tb_ctrl #(
     reg          time_valid = 1'b0;
     reg  [143:0] link_down_stamp = 144'd0;
     reg  [143:0] link_up_stamp = 144'd0;
+    reg          store_ready = 1'b0;
+    reg          resend_busy = 1'b0;
+    reg  [31:0]  store_write_position = 32'd0;
+    reg  [31:0]  store_oldest = 32'd0;
     // The pulse inputs start unknown and are set at the first falling edge, so that the combinational
     // logic behind them is evaluated once in Icarus.
     reg  [51:0]  lane_count;
-    reg  [8:0]   global_count;
+    reg  [14:0]  global_count;
 
     ctrl dut (
         .clk(clk), .rst(rst),
@@ -70,18 +75,21 @@ module tb_ctrl #(
         .descan_x(descan_x), .descan_y(descan_y), .rot_cos(rot_cos), .rot_sin(rot_sin),
         .chip_orient(chip_orient), .chip_offset_x(chip_offset_x), .chip_offset_y(chip_offset_y),
         .t0_load(t0_load), .mask_write(mask_write), .mask_address(mask_address), .mask_data(mask_data),
+        .store_hold(store_hold),
         .t0_toggle(t0_toggle), .scan_abort(scan_abort), .retrain(retrain),
         .core_soft_reset(core_soft_reset), .eth_soft_reset(eth_soft_reset), .sdram_soft_reset(sdram_soft_reset),
         .link_up(link_up), .scan_active(scan_active), .scan_busy(scan_busy), .pll_locked(pll_locked),
         .clear_running(clear_running), .time_valid(time_valid),
         .link_down_stamp(link_down_stamp), .link_up_stamp(link_up_stamp),
+        .store_ready(store_ready), .resend_busy(resend_busy), .store_write_position(store_write_position),
+        .store_oldest(store_oldest),
         .lane_count(lane_count), .global_count(global_count)
     );
 
     always #5 clk = !clk;
 
     // FILES
-    reg [1023:0] ops_file, timeline_file, log_file;
+    reg [8*512-1:0] ops_file, timeline_file, log_file;
     integer      log = 0;
     integer      cycle = 0;
 
@@ -94,7 +102,7 @@ module tb_ctrl #(
     reg [31:0] pulse_start [0:MAX_SEGMENTS-1];
     reg [31:0] pulse_length [0:MAX_SEGMENTS-1];
     reg [51:0] pulse_lane [0:MAX_SEGMENTS-1];
-    reg [8:0]  pulse_global [0:MAX_SEGMENTS-1];
+    reg [14:0] pulse_global [0:MAX_SEGMENTS-1];
     integer    pulse_segments = 0;
     reg [31:0] reset_start [0:255];
     reg [31:0] reset_length [0:255];
@@ -149,7 +157,7 @@ module tb_ctrl #(
                     pulse_start[pulse_segments]  = start[31:0];
                     pulse_length[pulse_segments] = length[31:0];
                     pulse_lane[pulse_segments]   = lane[51:0];
-                    pulse_global[pulse_segments] = global_bits[8:0];
+                    pulse_global[pulse_segments] = global_bits[14:0];
                     pulse_segments = pulse_segments + 1;
                 end else if (kind == 2) begin
                     if (reset_segments >= 256) stop_with("too many resets");
@@ -167,17 +175,17 @@ module tb_ctrl #(
     wire [1023:0] configuration = {
         scan_enable, n_cols, n_lines, dwell, offset, line_length, center_x, center_y,
         a11, a12, a21, a22, ring_inner, ring_outer, descan_x, descan_y, rot_cos, rot_sin,
-        chip_orient, chip_offset_x, chip_offset_y, t0_load};
+        chip_orient, chip_offset_x, chip_offset_y, t0_load, store_hold};
     reg  [1023:0] last_configuration;
     reg           last_toggle;
     reg  [31:0]   driven [0:GROUPS-1];
 
     task automatic log_configuration;
         begin
-            $fdisplay(log, "C %0d %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h", cycle,
+            $fdisplay(log, "C %0d %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h", cycle,
                       scan_enable, n_cols, n_lines, dwell, offset, line_length, center_x, center_y,
                       a11, a12, a21, a22, ring_inner, ring_outer, descan_x, descan_y, rot_cos, rot_sin,
-                      chip_orient, chip_offset_x, chip_offset_y, t0_load);
+                      chip_orient, chip_offset_x, chip_offset_y, t0_load, store_hold);
         end
     endtask
 
@@ -199,7 +207,7 @@ module tb_ctrl #(
     reg        accept_next = 1'b0;
     reg        rst_next;
     reg [51:0] lane_next;
-    reg [8:0]  global_next;
+    reg [14:0] global_next;
 
     initial begin
         if (!$value$plusargs("ops=%s", ops_file)) ops_file = "ops.txt";
@@ -251,7 +259,7 @@ module tb_ctrl #(
             while (segment < pulse_segments && cycle + 1 >= pulse_start[segment] + pulse_length[segment])
                 segment = segment + 1;
             lane_next   = 52'd0;
-            global_next = 9'd0;
+            global_next = 15'd0;
             if (segment < pulse_segments && cycle + 1 >= pulse_start[segment]) begin
                 lane_next   = pulse_lane[segment];
                 global_next = pulse_global[segment];
@@ -324,8 +332,14 @@ module tb_ctrl #(
                         fetch      = 1'b0;
                     end
                     OP_STATUS: begin
-                        {time_valid, clear_running, pll_locked, scan_busy, scan_active, link_up} = op_a[op_index][8:0];
-                        $fdisplay(log, "S %0d %h", cycle + 1, op_a[op_index][8:0]);
+                        {resend_busy, store_ready, time_valid, clear_running, pll_locked, scan_busy, scan_active,
+                         link_up} = op_a[op_index][10:0];
+                        $fdisplay(log, "S %0d %h", cycle + 1, op_a[op_index][10:0]);
+                    end
+                    OP_STORE: begin
+                        store_write_position = op_b[op_index][31:0];
+                        store_oldest         = op_c[op_index][31:0];
+                        $fdisplay(log, "W %0d %h %h", cycle + 1, op_b[op_index][31:0], op_c[op_index][31:0]);
                     end
                     OP_STAMPS: begin
                         link_down_stamp[36*op_a[op_index][1:0] +: 36] = op_b[op_index][35:0];
@@ -364,7 +378,7 @@ module tb_ctrl #(
             end
             lane_count   = lane_next;
             global_count = global_next;
-            if (lane_next != 52'd0 || global_next != 9'd0) begin
+            if (lane_next != 52'd0 || global_next != 15'd0) begin
                 driven[0] = driven[0] + $countones(lane_next[12:0]);
                 driven[1] = driven[1] + $countones(lane_next[25:13]);
                 driven[2] = driven[2] + $countones(lane_next[38:26]);
