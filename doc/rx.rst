@@ -180,6 +180,11 @@ The commit pointer jumps by a whole block, so it crosses to core_clk as a
 held value with a toggle handshake, not as a Gray count. The read pointer
 still crosses as a Gray count for the full check.
 
+The buffer's block RAM output goes to one register on core_clk before the
+lane sees the word. Without it the read enable of the block RAM waited for
+the lane's answer to the word just read, and that path crossed the die and
+missed core_clk on one seed of the third place and route.
+
 Arrival stamp and guard band
 ----------------------------
 

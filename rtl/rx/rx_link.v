@@ -242,15 +242,33 @@ module rx_link #(
 
     // EVENT STREAM
     // Malformed words travel through the buffer only to be counted here.
-    wire buffered_event = buffered_data[63:62] == 2'b01;
+    // The buffer's block RAM output feeds only this register, so its read enable starts from
+    // flip-flops instead of waiting for the lane's answer to the word just read. That path
+    // crossed the die and missed core_clk on one seed of the third place and route.
+    reg        slice_valid;
+    reg [65:0] slice_data;
+    wire       slice_event = slice_data[63:62] == 2'b01;
+    wire       slice_taken = slice_event ? event_ready : 1'b1;
 
-    assign event_valid     = buffered_valid && buffered_event;
-    assign event_word      = buffered_data[63:0];
-    assign event_late      = buffered_data[65];
-    assign event_early     = buffered_data[64];
-    assign buffered_ready  = buffered_event ? event_ready : 1'b1;
+    assign buffered_ready = !slice_valid || slice_taken;
+
+    always @(posedge core_clk or posedge core_rst) begin
+        if (core_rst)
+            slice_valid <= 1'b0;
+        else if (buffered_ready)
+            slice_valid <= buffered_valid;
+    end
+
+    always @(posedge core_clk)
+        if (buffered_ready && buffered_valid)
+            slice_data <= buffered_data;
+
+    assign event_valid     = slice_valid && slice_event;
+    assign event_word      = slice_data[63:0];
+    assign event_late      = slice_data[65];
+    assign event_early     = slice_data[64];
     assign count_event     = event_valid && event_ready;
-    assign count_malformed = buffered_valid && !buffered_event;
+    assign count_malformed = slice_valid && !slice_event;
 
     // RX_CLK ACTIVITY AND LOCK STATUS
     reg [3:0] activity_count;
