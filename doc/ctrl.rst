@@ -58,6 +58,14 @@ harmless because configuration registers are refused while ``scan_busy`` is
 set, and the write that could enable the scan lands five cycles after the
 response at the earliest.
 
+Timing
+------
+
+Out of context on core_clk the unit reaches 128.3, 131.8 and 138.4 MHz on
+seeds 1 to 3 against 120. In the whole design its read mux is still among the
+worst core_clk paths, at about 10.6 ns against 11.1 ns. The figures and their
+causes are in the register file's record under ``runs/ooc``.
+
 Tests
 -----
 

@@ -453,8 +453,8 @@ column says otherwise.
      - RW
      - 0
      - core
-     - 0 hold every SDRAM write, so that results queue and are then dropped
-       (a diagnostic); the other bits read as zero
+     - 0 hold the frame store (a diagnostic): results are dropped and no
+       SDRAM write is issued; the other bits read as zero
    * - 0x0140 + 8 k
      - ``LINK_DOWN_STAMP`` k
      - R

@@ -361,9 +361,9 @@ Out of context, three seeds each (figures in ``runs/ooc``):
      - 4
    * - timebase
      - 213 MHz
-     - 252.8, 257.9, 265.7
-     - 404
-     - 456
+     - 254.0, 250.4, 266.6
+     - 400
+     - 457
      - 0
 
 Open points
@@ -372,9 +372,9 @@ Open points
 * The scan unit uses about 4,300 logic cells and 4 block RAMs against the
   requirements' estimate of 1,500 LUTs and 2 block RAMs. The 36-bit taint
   comparisons (five per lane) and the 36-bit line starts take most of it.
-* The time base's worst path runs from the full flag of the shared
-  ``async_fifo`` through its write accept into the queue's next state. Three
-  of its four LUTs are inside the FIFO.
+* The time base's worst path out of context is the count's own 34-bit
+  increment. Next comes the full flag of the shared ``async_fifo`` through
+  its write accept into the marker queue's next state.
 * The scan passes 120 MHz on all seeds but with 1.5 % margin on one. Its
   worst path runs from the marker at the FIFO head through the bucket
   writer's start comparison to the writer's clock enables.

@@ -671,8 +671,9 @@ Dropped results
 Live results never wait for the store. A result is dropped from the store,
 and counted, when the store's input FIFO is full, and while the SDRAM domain
 is in reset or still runs its power-up sequence. While ``STORE_CONTROL`` bit 0
-holds the writes, results queue in the FIFO until it is full and are dropped
-from then on. A dropped result does not advance w.
+is set the store takes no result and issues no write, so every result is
+dropped, and results queued before it wait until the bit is cleared. A
+dropped result does not advance w.
 
 Resend requests
 ~~~~~~~~~~~~~~~

@@ -14,6 +14,7 @@ UNITS = [
     ("scan", r"^scan\.|^timebase\.", (240, 150, 20)),
     ("merge", r"^merge\.", (150, 60, 190)),
     ("eth", r"^eth\.|^rgmii\.", (20, 180, 190)),
+    ("sdram", r"^store\.|^sdram\.", (230, 200, 0)),
     ("ctrl", r"^ctrl\.", (120, 120, 120)),
 ]
 OTHER = (30, 30, 30)
