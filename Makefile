@@ -5,7 +5,7 @@ SEED     ?= 1
 PNR_OPTIONS ?=
 RTL      := $(sort $(shell find rtl -name '*.v'))
 
-.PHONY: ci lint synth pack pnr pnr-seeds pnr-explore pnr-explore-seeds ooc coverage results model full-frame clean
+.PHONY: ci lint synth pack pnr pnr-seeds pnr-explore pnr-explore-seeds ooc coverage results model full-frame full-rate clean
 
 ci:
 	$(PYTHON) scripts/ci.py
@@ -91,12 +91,10 @@ ooc:
 
 # LINE COVERAGE UNDER THE TOP-LEVEL TESTBENCH
 coverage:
-	$(MAKE) -C tests/top test
-	$(MAKE) -C tests/top run SCENE=faults
-	$(PYTHON) scripts/coverage.py back_to_back late_199_201 general_200ns peak_rate faults
+	$(PYTHON) scripts/coverage.py
 
 # EVERY RESULT UNDER runs/, FROM A CLEAN CHECKOUT
-results: ci model full-frame ooc coverage pnr-release
+results: ci model full-frame full-rate ooc coverage pnr-release
 
 # FORMAL AND MODEL RUNS
 model:
@@ -104,6 +102,12 @@ model:
 
 full-frame:
 	PYTHONPATH=model $(PYTHON) scripts/run_full_frame.py
+
+# Whole frames at the stated rates through the top-level testbench, outside CI. A shorter run is
+# FULL_RATE_OPTIONS="--lines 64", the pins bit by bit instead of words "--bits".
+FULL_RATE_OPTIONS ?=
+full-rate:
+	$(PYTHON) scripts/run_full_rate.py --record runs/full_rate $(FULL_RATE_OPTIONS)
 
 clean:
 	rm -rf build/*

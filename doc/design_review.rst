@@ -72,8 +72,10 @@ in the README list it.
      - Frame store as a ring of 2^21 results in the order they leave,
        addressed by the store's own writer position (case 21). The
        specification records the 38 MB/s left at peak.
-     - SDRAM unit scenario ``readback``; top-level resend scenes (see the
-       testbench notes)
+     - SDRAM unit scenario ``readback``; top-level scene ``store_readback``
+       (a 16 x 16 frame two frames back resent bit for bit) in CI, and
+       ``store_peak_long`` (resends at peak live load, 2.58 M results/s) in
+       the long list
    * - 6
      - A resend overtaken by the writer sends newer results under an old
        header, and ranges lost to a write FIFO overflow are resent as
@@ -83,8 +85,10 @@ in the README list it.
        resend is cut short with its end position. A loss starts a new
        segment and only the newest segment of a frame is served, so the lost
        range is refused.
-     - SDRAM unit scenarios ``overtake`` and ``hold_drop`` (writes held by
-       ``STORE_CONTROL`` until results are dropped); top-level resend scenes
+     - SDRAM unit scenarios ``overtake`` and ``hold_drop``; top-level scenes
+       ``store_overtake`` (store of 2^10 results, cut at position 616) and
+       ``store_hold`` (lost range and earlier positions refused) in CI,
+       ``store_overtake_long`` in the long list
    * - 7
      - The 144-bit record has no room for a fifth ring. 150 bits need a ninth
        column and 8 more block RAMs.
@@ -220,8 +224,8 @@ in the README list it.
      - high
      - The store counts its own writer position, which only an SDRAM reset
        clears, and maps frame and position to it through segments.
-     - SDRAM unit scenario ``core_reset``; top-level reset scenes with the
-       SDRAM model attached
+     - SDRAM unit scenario ``core_reset``; top-level scene ``reset_core``
+       with the SDRAM model attached
    * - 22
      - A frame table with one entry for every frame held. At 16 x 16 and
        200 ns the ring holds 8,192 frames, and a table of their starts and
@@ -264,4 +268,5 @@ in the README list it.
      - high
      - The request stays pending through the reset and is decided after it,
        so every request gets exactly one status.
-     - SDRAM unit scenario ``sdram_reset``; top-level SDRAM reset scene
+     - SDRAM unit scenario ``sdram_reset``; top-level scene ``reset_sdram``
+       (a request held at the store through the end of the reset)

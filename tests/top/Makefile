@@ -1,22 +1,23 @@
 PYTHON ?= python3
 SCENE  ?=
 STUBS  ?=
+WORDS  ?=
 
-STUB_OPTIONS := $(foreach unit,$(STUBS),--stub $(unit))
+OPTIONS := $(foreach unit,$(STUBS),--stub $(unit)) $(if $(WORDS),--words)
 
 .PHONY: build run test long list
 
 build:
-	$(PYTHON) run_scenes.py build $(STUB_OPTIONS)
+	$(PYTHON) run_scenes.py build $(OPTIONS)
 
 run:
-	$(PYTHON) run_scenes.py run $(SCENE) $(STUB_OPTIONS)
+	$(PYTHON) run_scenes.py run $(SCENE) $(OPTIONS)
 
 test:
-	$(PYTHON) run_scenes.py test $(STUB_OPTIONS)
+	$(PYTHON) run_scenes.py test $(OPTIONS)
 
 long:
-	$(PYTHON) run_scenes.py long $(STUB_OPTIONS)
+	$(PYTHON) run_scenes.py long $(OPTIONS)
 
 list:
 	$(PYTHON) run_scenes.py list

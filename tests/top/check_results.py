@@ -13,6 +13,13 @@ RESULTS_DROPPED = 0x0420
 PACKETS_SENT = 0x0428
 BAD_FCS = 0x0430
 REQUESTS_DROPPED = 0x0438
+MERGE_OUT_OF_STEP = 0x0440
+
+# Blocks dropped at a full burst buffer, lane counter 12 of each chip
+BUFFER_OVERFLOW = [0x0260 + 0x80 * chip for chip in range(4)]
+
+# Depths of the burst buffer and the crossing FIFOs whose fill the bench reports
+FILL_DEPTHS = {'burst_fill': 1024, 'report_fill': 16, 'result_fill': 16, 'marker_fill': 16}
 
 
 class CheckError(Exception):
@@ -38,7 +45,8 @@ def read_summary(path):
         if len(fields) < 2:
             raise CheckError('%s:%d: unparsed line' % (path, number))
         summary[fields[0]] = fields[1:]
-    for key in ('end', 'errors', 'results', 'result_packets', 'cut_frames', 'reset', 'frame_offset'):
+    for key in ('end', 'errors', 'results', 'result_packets', 'cut_frames', 'reset', 'frame_offset', 'origin_ps',
+                *FILL_DEPTHS):
         if key not in summary:
             raise CheckError('%s lacks the %s line' % (path, key))
     return summary
@@ -62,13 +70,26 @@ def read_expected_results(path):
 def read_captured_results(path):
     results = []
     for number, fields in read_lines(path):
-        if len(fields) != 5:
-            raise CheckError('%s:%d: expected PART FRAME POSITION DATA ARRIVAL_PS' % (path, number))
+        if len(fields) != 6:
+            raise CheckError('%s:%d: expected PART FRAME POSITION DATA ARRIVAL_PS LAST_BYTE_PS' % (path, number))
         part, frame, position = (parse_int(text, path, number) for text in fields[:3])
         data = parse_int(fields[3], path, number, 16)
-        arrival = parse_int(fields[4], path, number)
-        results.append((part, frame, position, data, arrival))
+        arrival, last_byte = (parse_int(text, path, number) for text in fields[4:])
+        results.append((part, frame, position, data, arrival, last_byte))
     return results
+
+
+def read_closures(path):
+    closures = {}
+    for number, fields in read_lines(path):
+        if len(fields) != 3:
+            raise CheckError('%s:%d: expected FRAME POSITION CLOSE_PS' % (path, number))
+        frame, position = (parse_int(text, path, number) for text in fields[:2])
+        try:
+            closures[(frame, position)] = float(fields[2])
+        except ValueError:
+            raise CheckError('%s:%d: cannot read %r as a time' % (path, number, fields[2])) from None
+    return closures
 
 
 def read_expected_counters(path):
@@ -114,7 +135,7 @@ def compare_results(expected, captured, mode, before_ps, problems):
         before = sum(1 for result in captured if result[3] < before_ps)
         matched = list(expected[:before])
         cursor = before
-        for frame, position, data, arrival in captured[before:]:
+        for frame, position, data, arrival, _ in captured[before:]:
             while cursor < len(expected) and expected[cursor][:2] != (frame, position):
                 cursor += 1
             if cursor == len(expected):
@@ -129,7 +150,7 @@ def compare_results(expected, captured, mode, before_ps, problems):
 
     shown = 0
     checked = 0
-    for index, ((frame, position, data, undecided), (got_frame, got_position, got_data, arrival)) in \
+    for index, ((frame, position, data, undecided), (got_frame, got_position, got_data, arrival, _)) in \
             enumerate(zip(expected, captured)):
         mask = (1 << 128) - 1
         if undecided & INCOMPLETE_OPEN:
@@ -151,6 +172,41 @@ def compare_results(expected, captured, mode, before_ps, problems):
     return checked if mode != 'gap' else missing
 
 
+def check_latency(captured, closures, origin_ps, limit_us, before_ps, problems):
+    """Time from each position's closure to its result's last byte on the pins, for every result that left
+    before before_ps (all when negative). Returns the worst latency in us and its position."""
+    worst = None
+    shown = 0
+    measured = 0
+    for frame, position, _, arrival, last_byte in captured:
+        if before_ps >= 0 and arrival >= before_ps:
+            continue
+        close = closures.get((frame, position))
+        if close is None:
+            text = 'no closure time for frame %d position %d' % (frame, position)
+        else:
+            latency = (last_byte - origin_ps - close) / 1e6
+            measured += 1
+            if worst is None or latency > worst[0]:
+                worst = (latency, frame, position)
+            if latency < 0:
+                text = 'frame %d position %d left %.3f us before its position closed' % (frame, position, -latency)
+            elif latency > limit_us:
+                text = 'frame %d position %d left %.1f us after its position closed, above %g us' % (
+                    frame, position, latency, limit_us)
+            else:
+                continue
+        if shown < 10:
+            problems.append(text)
+        shown += 1
+    if shown > 10:
+        problems.append('%d more results outside the latency limits' % (shown - 10))
+    if worst is not None:
+        print('  latency from closure to the last byte on the pins: worst %.1f us (frame %d position %d), '
+              '%d results' % (worst + (measured,)))
+    return worst
+
+
 def main():
     parser = argparse.ArgumentParser(description='Compare captured results and counters with the model, bit for bit.')
     parser.add_argument('--expected', required=True, help='folder with expected_results.txt and expected_counters.txt')
@@ -160,6 +216,9 @@ def main():
                         help='how the results of two parts are told apart')
     parser.add_argument('--mode', choices=('full', 'prefix', 'gap'), default='full')
     parser.add_argument('--counters', default='counters.txt', help='counter file to compare, or "none"')
+    parser.add_argument('--closures', help='closure times of the part\'s positions ("FRAME POSITION CLOSE_PS")')
+    parser.add_argument('--latency-limit-us', type=float, default=1000.0,
+                        help='longest time from a position\'s closure to its result\'s last byte')
     arguments = parser.parse_args()
 
     expected_dir = Path(arguments.expected)
@@ -177,19 +236,37 @@ def main():
         expected = read_expected_results(expected_dir / 'expected_results.txt')
         captured_all = read_captured_results(captured_dir / 'results.txt')
         if arguments.split == 'frame' and arguments.part == 1:
-            captured = [(frame - frame_offset, position, data, arrival)
-                        for part, frame, position, data, arrival in captured_all if frame >= frame_offset]
+            captured = [(frame - frame_offset, position, data, arrival, last)
+                        for part, frame, position, data, arrival, last in captured_all if frame >= frame_offset]
         elif arguments.split == 'frame':
-            captured = [(frame, position, data, arrival)
-                        for part, frame, position, data, arrival in captured_all if frame < frame_offset]
+            captured = [(frame, position, data, arrival, last)
+                        for part, frame, position, data, arrival, last in captured_all if frame < frame_offset]
         else:
-            captured = [(frame, position, data, arrival)
-                        for part, frame, position, data, arrival in captured_all if part == arguments.part]
+            captured = [(frame, position, data, arrival, last)
+                        for part, frame, position, data, arrival, last in captured_all if part == arguments.part]
         if arguments.mode == 'prefix' and reset_time < 0:
             problems.append('prefix comparison without a reset time in the summary')
         checked = compare_results(expected, captured, arguments.mode, reset_time, problems)
         if arguments.mode == 'prefix' and checked == 0:
             problems.append('no result left the first part before the reset')
+
+        # Latency, measured only on results that left while the part's own time base ran
+        if arguments.closures:
+            origins = summary['origin_ps']
+            origin_ps = parse_int(origins[arguments.part], 'summary.txt', 0) if len(origins) > arguments.part else -1
+            if origin_ps < 0:
+                problems.append('no origin time for part %d in the summary' % arguments.part)
+            else:
+                closures = read_closures(Path(arguments.closures))
+                before = reset_time if arguments.mode == 'prefix' else -1
+                if check_latency(captured, closures, origin_ps, arguments.latency_limit_us, before, problems) is None:
+                    problems.append('no result to measure the latency on')
+
+        fills = []
+        for key, depth in FILL_DEPTHS.items():
+            values = [parse_int(text, 'summary.txt', 0) for text in summary[key]]
+            fills.append('%s %s of %d' % (key.replace('_fill', ''), ' '.join(map(str, values)), depth))
+        print('  highest fill: ' + ', '.join(fills))
 
         if arguments.counters != 'none':
             counters = read_counters(captured_dir / arguments.counters)
@@ -199,10 +276,16 @@ def main():
                 elif abs(counters[address] - value) > tolerance:
                     problems.append('counter %s is %d, expected %d%s' % (name, counters[address], value,
                                                                          ' +- %d' % tolerance if tolerance else ''))
-            for address in (RESULTS_DROPPED, PACKETS_SENT, BAD_FCS, REQUESTS_DROPPED):
+            outside_model = [RESULTS_DROPPED, PACKETS_SENT, BAD_FCS, REQUESTS_DROPPED, MERGE_OUT_OF_STEP] + BUFFER_OVERFLOW
+            for address in outside_model:
                 if address not in counters:
                     problems.append('counter %04x was not read' % address)
-            if not problems or all(a in counters for a in (RESULTS_DROPPED, PACKETS_SENT, BAD_FCS, REQUESTS_DROPPED)):
+            for chip, address in enumerate(BUFFER_OVERFLOW):
+                if counters.get(address, 0) != 0:
+                    problems.append('chip %d dropped %d blocks at a full burst buffer' % (chip, counters[address]))
+            if counters.get(MERGE_OUT_OF_STEP, 0) != 0:
+                problems.append('merge inputs out of step %d times' % counters[MERGE_OUT_OF_STEP])
+            if not problems or all(a in counters for a in outside_model):
                 if arguments.mode == 'gap':
                     if counters.get(RESULTS_DROPPED, 0) > checked:
                         problems.append('%d results counted as dropped, %d missing' % (counters[RESULTS_DROPPED], checked))

@@ -174,9 +174,12 @@ module chip_driver #(
                 end
             end else if (sync_pending) begin
                 longint remaining = sync_target - last_end();
-                longint blocks = longint'($floor(real'(remaining) / (WORDS_PER_BLOCK * idle_period) + 0.5));
+                real    exact = real'(remaining) / (WORDS_PER_BLOCK * idle_period);
+                longint blocks = longint'($floor(exact));
                 real    period;
+                // The block count with the smaller period change, either side of the exact fit
                 if (blocks < 1) blocks = 1;
+                else if (exact / real'(blocks) - 1.0 > 1.0 - exact / real'(blocks + 1)) blocks++;
                 period = real'(remaining) / real'(blocks * WORDS_PER_BLOCK);
                 last_stretch = period / idle_period - 1.0;
                 if (remaining <= 0 || last_stretch > max_stretch || last_stretch < -max_stretch) begin
@@ -239,9 +242,53 @@ module chip_driver #(
         end
     endtask
 
+    // WORDS BEHIND THE IDDRX2F
+    // Word mode skips the pins, the edge clock and the delay lines. Each word becomes two nibbles per
+    // pair on rx_clk, Q0 oldest, and rx_clk runs at half the word period, so a word period change or a
+    // gap on the pins shows up in rx_clk as it would behind the divider. Each nibble is taken on the
+    // rising edge three quarters of a word after its last bit, about the delay of the IDDRX2F and its
+    // output register, so the arrival stamps stay within the guard band of the pin times.
+    task automatic run_words();
+        longint index = 0;
+        longint previous = 0;
+        forever begin
+            longint finish;
+            longint start;
+            real    quarter;
+            while (index >= longint'(word_end.size())) #(2000);
+            finish = word_end[index];
+            start = (index == 0 || finish - previous > gap_limit) ? finish - longint'(WORD_PS) : previous;
+            quarter = real'(finish - start) / 4.0;
+            for (int half = 0; half < 2; half++) begin
+                longint rise = start + longint'(quarter * real'(2 * half + 5));
+                longint fall = rise - longint'(quarter);
+                if (fall < $time) begin
+                    if (errors < 5) $display("ERROR chip %0d: word edge at %0d ps is already past", CHIP, fall);
+                    errors++;
+                    fall = $time;
+                end
+                #(fall - $time);
+                word_clk = 1'b0;
+                for (int pair = 0; pair < 8; pair++)
+                    for (int slot = 0; slot < 4; slot++)
+                        word_bits[4 * pair + slot] = word_value[index][8 * (7 - 4 * half - slot) + pair];
+                #(rise - $time);
+                word_clk = 1'b1;
+            end
+            previous = finish;
+            index++;
+        end
+    endtask
+
+    bit          word_mode = 0;
+    logic        word_clk;           // rx_clk and the IDDRX2F outputs in word mode
+    logic [31:0] word_bits;
+
     initial begin
         pad_clk = 1'b0;
         pad_data = 8'd0;
+        word_clk = 1'b0;
+        word_bits = 32'd0;
     end
 
     // Words begin once the bench has loaded a file, so the first edge is never in the past.
@@ -251,16 +298,23 @@ module chip_driver #(
         push_word(at_ps + longint'(idle_period * 255), idle_crc_word);
         fork
             run_master();
-            run_pin(0);
-            run_pin(1);
-            run_pin(2);
-            run_pin(3);
-            run_pin(4);
-            run_pin(5);
-            run_pin(6);
-            run_pin(7);
-            run_pin(8);
         join_none
+        if (word_mode)
+            fork
+                run_words();
+            join_none
+        else
+            fork
+                run_pin(0);
+                run_pin(1);
+                run_pin(2);
+                run_pin(3);
+                run_pin(4);
+                run_pin(5);
+                run_pin(6);
+                run_pin(7);
+                run_pin(8);
+            join_none
     endtask
 
 endmodule

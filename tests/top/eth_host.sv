@@ -185,6 +185,7 @@ module eth_host (
     // RECEIVE FROM THE IMAGE
     // TXC is the 90 degree copy, so both of its edges fall in the middle of a nibble.
     bytes_t received;
+    longint received_time [$];   // when each byte of the frame was sampled on the pins
     logic [3:0] low_nibble;
     logic       low_enable;
     bit         in_frame = 1'b0;
@@ -202,12 +203,14 @@ module eth_host (
         if (low_enable) begin
             if (!in_frame) begin
                 received = {};
+                received_time = {};
                 if ($time - frame_end_time < 12 * 8000 - 4000 && frames_received != 0)
                     fail($sformatf("inter-frame gap of %0d ps", $time - frame_end_time));
             end
             in_frame = 1'b1;
             if (eth_tx_ctl != low_enable) fail("TX_ER asserted");
             received.push_back({eth_txd, low_nibble});
+            received_time.push_back($time);
         end else if (in_frame) begin
             in_frame = 1'b0;
             frame_end_time = $time;
@@ -223,6 +226,8 @@ module eth_host (
         logic [31:0] data [32];
         logic [7:0]  status [32];
         logic [7:0]  resend_status;
+        logic [159:0] resend_echo;       // the 20 bytes of a resend reply
+        int          size;
         longint      time_ps;
     } reply_t;
 
@@ -236,17 +241,33 @@ module eth_host (
     bit     live_sequence_known = 1'b0;
     logic [31:0] live_sequence = 32'd0;
 
+    // Resend packets carry their own sequence number, zero in the first one after power-up or an eth reset
+    int     resend_fd = 0;
+    int     resend_packet_fd = 0;
+    longint resend_results = 0;
+    longint resend_packets = 0;
+    longint resend_ends = 0;
+    bit     resend_sequence_known = 1'b1;
+    logic [31:0] resend_sequence = 32'hFFFF_FFFF;
+
     task automatic open_files(input string directory);
         result_fd = $fopen({directory, "/results.txt"}, "w");
         packet_fd = $fopen({directory, "/packets.txt"}, "w");
-        if (result_fd == 0 || packet_fd == 0) fail({"cannot write in ", directory});
+        resend_fd = $fopen({directory, "/resend_results.txt"}, "w");
+        resend_packet_fd = $fopen({directory, "/resend_packets.txt"}, "w");
+        if (result_fd == 0 || packet_fd == 0 || resend_fd == 0 || resend_packet_fd == 0)
+            fail({"cannot write in ", directory});
     endtask
 
     task automatic close_files();
         if (result_fd != 0) $fclose(result_fd);
         if (packet_fd != 0) $fclose(packet_fd);
+        if (resend_fd != 0) $fclose(resend_fd);
+        if (resend_packet_fd != 0) $fclose(resend_packet_fd);
         result_fd = 0;
         packet_fd = 0;
+        resend_fd = 0;
+        resend_packet_fd = 0;
     endtask
 
     task automatic take_frame(input bytes_t frame);
@@ -328,12 +349,17 @@ module eth_host (
         logic [31:0] sequence_number;
         logic [15:0] frame_number;
         logic [31:0] first;
+        if (size >= 16 && body[at + 2] == 8'd1) begin
+            take_resend(body, at, size);
+            return;
+        end
         if (size < 32) begin
             fail($sformatf("result packet of %0d bytes", size));
             return;
         end
         if (get16(body, at) != 16'h5052) fail($sformatf("result magic %04h", get16(body, at)));
-        if (body[at + 2] != 8'd0) fail($sformatf("result packet type %0d, only live packets are expected", body[at + 2]));
+        if (body[at + 2] != 8'd0) fail($sformatf("result packet type %0d, only live and resend packets are expected",
+                                                 body[at + 2]));
         count = int'(body[at + 3]);
         if (count < 1 || count > 88) fail($sformatf("result packet with %0d results", count));
         if (size != 16 + 16 * count) begin
@@ -355,10 +381,50 @@ module eth_host (
             logic [127:0] data = 128'd0;
             for (int byte_index = 0; byte_index < 16; byte_index++)
                 data = {data[119:0], body[at + 16 + 16 * index + byte_index]};
+            // The result's last byte, counted from the frame's first preamble byte
             if (result_fd != 0)
-                $fwrite(result_fd, "%0d %0d %0d %032h %0d\n", part, frame_number, first + 32'(index), data, $time);
+                $fwrite(result_fd, "%0d %0d %0d %032h %0d %0d\n", part, frame_number, first + 32'(index), data, $time,
+                        received_time[8 + at + 16 + 16 * index + 15]);
             results_received++;
         end
+    endtask
+
+    // A resend packet holds 0 to 88 results. Byte 10 is zero, except in the end packet, which has no results,
+    // bit 0 set and bit 1 for a cut, and carries the first position not sent.
+    task automatic take_resend(input bytes_t body, input int at, input int size);
+        int count = int'(body[at + 3]);
+        logic [31:0] sequence_number = get32(body, at + 4);
+        logic [15:0] frame_number = get16(body, at + 8);
+        logic [7:0]  flags = body[at + 10];
+        logic [31:0] first = get32(body, at + 12);
+        if (get16(body, at) != 16'h5052) fail($sformatf("resend magic %04h", get16(body, at)));
+        if (count > 88) fail($sformatf("resend packet with %0d results", count));
+        if (size != 16 + 16 * count) begin
+            fail($sformatf("resend packet of %0d bytes for %0d results", size, count));
+            return;
+        end
+        if (resend_sequence_known &&
+            sequence_number != resend_sequence + (plant == "resend_sequence" ? 32'd2 : 32'd1))
+            fail($sformatf("resend packet sequence %0d after %0d", sequence_number, resend_sequence));
+        resend_sequence = sequence_number;
+        resend_sequence_known = 1'b1;
+        if (count != 0 && flags != 8'd0) fail($sformatf("byte 10 of a resend packet with results is %02h", flags));
+        if (count == 0 && (flags & 8'hFD) != 8'h01) fail($sformatf("byte 10 of a resend end packet is %02h", flags));
+        if (body[at + 11] != 8'd0) fail("byte 11 of a resend packet is not zero");
+        resend_packets++;
+        if (resend_packet_fd != 0)
+            $fwrite(resend_packet_fd, "%0d %0d %0d %0d %0d %0d\n", $time, sequence_number, frame_number, first, count,
+                    flags);
+        for (int index = 0; index < count; index++) begin
+            logic [127:0] data = 128'd0;
+            for (int byte_index = 0; byte_index < 16; byte_index++)
+                data = {data[119:0], body[at + 16 + 16 * index + byte_index]};
+            if (resend_fd != 0)
+                $fwrite(resend_fd, "%0d %0d %032h %0d\n", frame_number, first + 32'(index), data,
+                        received_time[8 + at + 16 + 16 * index + 15]);
+            resend_results++;
+        end
+        if (count == 0) resend_ends++;
     endtask
 
     task automatic take_reply(input bytes_t body, input int at, input int size);
@@ -374,6 +440,10 @@ module eth_host (
         tag = int'(body[at + 3]);
         reply.count = int'(get16(body, at + 4));
         reply.resend_status = body[at + 6];
+        reply.size = size;
+        reply.resend_echo = 160'd0;
+        for (int index = 0; index < 20 && index < size; index++)
+            reply.resend_echo = {reply.resend_echo[151:0], body[at + index]};
         reply.time_ps = $time;
         if ((opcode & 32'h80) == 0) fail($sformatf("reply opcode %02h without bit 7", opcode));
         if (opcode != 32'h83) begin
@@ -478,6 +548,58 @@ module eth_host (
                     fail($sformatf("read of %04h answered with status %0d", address[index], status[index]));
                     ok = 1'b0;
                 end
+    endtask
+
+    // A resend request is 20 bytes. Its reply repeats it with opcode 0x83 and the status in byte 6. sent is the
+    // time of the request's first nibble on the pins, answered that of the reply's end.
+    task automatic resend_request(input logic [15:0] frame, input logic [31:0] position, input logic [31:0] count,
+                                  output logic [7:0] status, output bit ok, output longint sent,
+                                  output longint answered);
+        bytes_t payload;
+        logic [159:0] request = 160'd0;
+        logic [159:0] echo;
+        int tag;
+        int started;
+        longint deadline;
+        lock();
+        tag = next_tag;
+        next_tag = (next_tag % 255) + 1;
+        if (replies.exists(tag)) replies.delete(tag);
+        put16(payload, 16'h5053);
+        payload.push_back(8'd3);
+        payload.push_back(8'(tag));
+        put32(payload, 32'd0);
+        put16(payload, frame);
+        put16(payload, 16'd0);
+        put32(payload, position);
+        put32(payload, count);
+        foreach (payload[index]) request = {request[151:0], payload[index]};
+        started = send_started.size();
+        queue_frame(udp_frame(payload), 0);
+        ok = 1'b0;
+        status = 8'hFF;
+        deadline = $time + reply_timeout;
+        while (!replies.exists(tag) && $time < deadline) #(100_000);
+        sent = send_started.size() > started ? send_started[started] : -1;
+        answered = $time;
+        if (!replies.exists(tag)) begin
+            fail($sformatf("no reply to resend request %0d for frame %0d position %0d count %0d", tag, frame, position,
+                           count));
+            unlock();
+            return;
+        end
+        answered = replies[tag].time_ps;
+        status = replies[tag].resend_status;
+        echo = replies[tag].resend_echo;
+        echo[8 * 17 +: 8] = 8'h03;
+        echo[8 * 13 +: 8] = 8'h00;
+        if (plant == "resend_echo") echo[0] = !echo[0];
+        if (replies[tag].size != 20 || echo != request)
+            fail($sformatf("resend reply %0d does not repeat its request: %040h for %040h", tag,
+                           replies[tag].resend_echo, request));
+        if (status > 8'd2) fail($sformatf("resend reply %0d with status %0d", tag, status));
+        ok = 1'b1;
+        unlock();
     endtask
 
     task automatic write_one(input logic [31:0] address, input logic [31:0] value, output bit ok);

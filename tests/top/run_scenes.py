@@ -9,12 +9,20 @@ import tomllib
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+from check_store import EXPECTATIONS
+from closures import closure_times, write_closures
+
 ROOT = Path(__file__).resolve().parents[2]
 BENCH = ROOT / 'tests' / 'top'
 SCENE_LIST = ROOT / 'tests' / 'cases' / 'top' / 'scenes.toml'
-BUILD = ROOT / 'build' / 'top'
-VECTORS = ROOT / 'build' / 'vectors'
+
+# TOP_BUILD names another folder under build/ (or an absolute one), so that runs by hand and CI do not meet
+BUILD = ROOT / 'build' / os.environ.get('TOP_BUILD', 'top')
+VECTORS = BUILD / 'vectors'
 BINARY = BUILD / 'obj' / 'Vtb_top'
+WORD_BINARY = BUILD / 'obj_words' / 'Vtb_top'
+SDRAM_MODEL = ROOT / 'sim' / 'sdram_model.sv'
+STORE_LOG2 = 21
 
 # Units that may not have landed yet, with the file that defines each in the design
 UNITS = {
@@ -31,6 +39,15 @@ UNITS = {
 # Warnings switched off for the bench build, each for a reason given in the testbench notes
 WAIVERS = ['-Wno-ZERODLY']
 
+# The bench's SDRAM pins have no delay, so sdram_io must capture reads on the falling edge. The board's
+# setting is covered by the budget in the SDRAM unit note only.
+PARAMETERS = ['-GSDRAM_READ_FALLING_EDGE=1']
+
+# Offset of each chip's forwarded clock from the shared reference, for every scenario that sets none
+DRIFT_PPM = [100.0, -100.0, 50.0, -50.0]
+
+LATENCY_LIMIT_US = 1000.0
+
 
 def fail(text):
     print('error: %s' % text, file=sys.stderr)
@@ -45,8 +62,8 @@ def source_files(forced_stubs):
     """Design, primitive models and bench, with a stub for every unit whose module is not in rtl/."""
     design = sorted((ROOT / 'rtl').glob('*/*.v'))
     primitives = sorted((ROOT / 'sim' / 'primitives').glob('*.v'))
-    if not design or not primitives:
-        fail('no design or primitive models found')
+    if not design or not primitives or not SDRAM_MODEL.is_file():
+        fail('no design, primitive models or SDRAM model found')
     defined = {}
     for path in design:
         for module in defined_modules(path):
@@ -64,30 +81,45 @@ def source_files(forced_stubs):
                 if owner in design:
                     fail('%s defines %s beside other modules, cannot replace it by the stub' % (owner, unit))
     files = design + primitives + [BENCH / 'stubs' / (unit + '.v') for unit in stubs]
-    files += [BENCH / 'chip_driver.sv', BENCH / 'eth_host.sv', BENCH / 'tb_top.sv']
+    files += [BENCH / 'bench.vlt', SDRAM_MODEL, BENCH / 'chip_driver.sv', BENCH / 'eth_host.sv', BENCH / 'tb_top.sv']
     return files, stubs
 
 
-def build(forced_stubs, jobs, trace=False):
+def store_binary(store_log2, folder=BUILD):
+    """The bench built with a smaller frame store, for the scenes that name one."""
+    return folder / ('obj' if store_log2 == STORE_LOG2 else 'obj_store%d' % store_log2) / 'Vtb_top'
+
+
+def parameters(store_log2=STORE_LOG2):
+    return PARAMETERS + ([] if store_log2 == STORE_LOG2 else ['-GSTORE_LOG2=%d' % store_log2])
+
+
+def build(forced_stubs, jobs, trace=False, words=False, store_log2=STORE_LOG2):
     files, stubs = source_files(forced_stubs)
     BUILD.mkdir(parents=True, exist_ok=True)
-    mdir = BUILD / ('obj_trace' if trace else 'obj')
+    mdir = BUILD / ('obj_trace' if trace else 'obj_words' if words else 'obj')
+    if store_log2 != STORE_LOG2:
+        mdir = store_binary(store_log2).parent
     if not trace:
         (BUILD / 'stubs.txt').write_text(''.join(unit + '\n' for unit in stubs))
     command = ['verilator', '--binary', '--timing', '-O2', '--x-initial', '0', '--x-assign', '0',
                '--timescale-override', '1ps/1ps', '--top-module', 'tb_top', '-CFLAGS', '-O2',
-               '--Mdir', str(mdir), '-j', str(jobs), '-o', 'Vtb_top'] + WAIVERS + [str(p) for p in files]
+               '--Mdir', str(mdir), '-j', str(jobs), '-o', 'Vtb_top'] + WAIVERS + parameters(store_log2)
+    command += [str(p) for p in files]
     if trace:
         command[1:1] = ['--trace-fst', '-DTRACE']
+    if words:
+        command[1:1] = ['-DWORD_INJECT']
     if shutil.which('verilator') is None:
         fail('verilator is not on PATH')
     print('building with stubs for: %s' % (', '.join(stubs) or 'nothing'))
     started = time.time()
     result = subprocess.run(command, cwd=BUILD, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    (BUILD / 'build.log').write_text(result.stdout)
+    log = BUILD / ('build.log' if mdir.name == 'obj' else 'build_%s.log' % mdir.name)
+    log.write_text(result.stdout)
     if result.returncode != 0 or not (mdir / 'Vtb_top').is_file():
         print(result.stdout[-6000:])
-        fail('verilator build failed, see build/top/build.log')
+        fail('verilator build failed, see %s' % log)
     print('built in %.0f s' % (time.time() - started))
     return stubs
 
@@ -108,14 +140,43 @@ def load_scenes():
     return table
 
 
-def scenario_argument(scenario):
-    path = ROOT / 'tests' / 'cases' / 'top' / (scenario + '.toml')
-    return str(path) if path.is_file() else scenario
+def scenario_path(scenario):
+    if scenario.endswith('.toml'):
+        return Path(scenario).resolve()
+    for folder in (ROOT / 'tests' / 'cases' / 'top', ROOT / 'tests' / 'cases' / 'scenes'):
+        if (folder / (scenario + '.toml')).is_file():
+            return folder / (scenario + '.toml')
+    fail('no scenario %s' % scenario)
+
+
+def bench_scenario(scenario):
+    """The scenario file as the bench runs it, with the chips' clock offsets added where it sets none."""
+    source = scenario_path(scenario)
+    text = source.read_text()
+    with open(source, 'rb') as handle:
+        link = tomllib.load(handle).get('link', {})
+    if 'drift_ppm' in link:
+        return source
+    setting = 'drift_ppm = [%s]\n' % ', '.join('%.1f' % value for value in DRIFT_PPM)
+    if link:
+        text, count = re.subn(r'^\[link\][ \t]*\n', lambda match: match.group(0) + setting, text, count=1, flags=re.M)
+        if count != 1:
+            fail('%s has a link table that the bench cannot extend' % source)
+    else:
+        text += '\n[link]\n' + setting
+    target = BUILD / 'scenarios' / source.name
+    target.parent.mkdir(parents=True, exist_ok=True)
+    if not target.is_file() or target.read_text() != text:
+        target.write_text(text)
+    with open(target, 'rb') as handle:
+        if tomllib.load(handle).get('link', {}).get('drift_ppm') != DRIFT_PPM:
+            fail('the clock offsets did not reach %s' % target)
+    return target
 
 
 def generate(scenarios, out=VECTORS, link_file=None):
     for scenario in scenarios:
-        command = [sys.executable, str(ROOT / 'scripts' / 'gen_vectors.py'), scenario_argument(scenario),
+        command = [sys.executable, str(ROOT / 'scripts' / 'gen_vectors.py'), str(bench_scenario(scenario)),
                    '--out', str(out)]
         if link_file:
             command += ['--link-file', str(link_file)]
@@ -146,14 +207,47 @@ def parts_of(scene):
     return parts
 
 
-def run_scene(scene, stubs):
+STORE_KINDS = ('resend', 'hold', 'release', 'read', 'reset_resend')
+
+
+def store_actions(scene, vectors):
+    """The scene's frame store actions as the bench reads them. Each comes at a time after the origin, or a
+    delay after the closure of a position of the first part."""
+    closures = None
+    lines = []
+    for entry in scene.get('store', []):
+        kind = entry.get('kind')
+        if kind not in STORE_KINDS:
+            raise ValueError('store action of kind %r' % kind)
+        if 'after' in entry:
+            if closures is None:
+                closures = closure_times(vectors)
+            key = tuple(entry['after'])
+            if key not in closures:
+                raise ValueError('store action after frame %d position %d, which the scene does not have' % key)
+            at = closures[key] + 1e6 * entry.get('delay_us', 0.0)
+        else:
+            at = 1e6 * entry.get('at_us', 0.0)
+        if kind in ('resend', 'reset_resend'):
+            if entry.get('expect') not in EXPECTATIONS:
+                raise ValueError('resend request with expectation %r' % entry.get('expect'))
+            fields = (kind, entry['frame'], entry['position'], entry['count'], entry['expect'])
+        else:
+            fields = ('hold' if kind != 'read' else 'read', 1 if kind == 'hold' else 0, 0, 0, 'none')
+        lines.append('%d %s %d %d %d %s\n' % ((int(at),) + fields))
+    return ''.join(lines)
+
+
+def run_scene(scene, stubs, binary=None, build_dir=BUILD):
     name = scene['name']
-    out = BUILD / name
+    out = build_dir / name
     if out.exists():
         shutil.rmtree(out)
     out.mkdir(parents=True)
     log = open(out / 'run.log', 'w')
     started = time.time()
+    if binary is None:
+        binary = store_binary(scene.get('store_log2', STORE_LOG2))
 
     def note(text):
         log.write(text + '\n')
@@ -162,13 +256,18 @@ def run_scene(scene, stubs):
     parts = parts_of(scene)
     limit_us = scene.get('limit_us', default_limit_us(parts))
     vectors = VECTORS / parts[0]
+    try:
+        actions = store_actions(scene, vectors)
+    except (ValueError, KeyError) as error:
+        note('store actions: %s' % error)
+        return name, False, 'bad store actions', time.time() - started
     if 'corrupt' in scene:
         # A copy of the vectors with one unreadable line, which the bench must refuse
         vectors = out / 'vectors' / parts[0]
         shutil.copytree(VECTORS / parts[0], vectors)
         with open(vectors / scene['corrupt'], 'a') as handle:
             handle.write('not a record\n')
-    command = [str(BINARY), '+vectors=%s' % vectors, '+out=%s' % out, '+limit_us=%d' % limit_us]
+    command = [str(binary), '+vectors=%s' % vectors, '+out=%s' % out, '+limit_us=%d' % limit_us]
     if 'plant' in scene:
         command.append('+plant=%s' % scene['plant'])
     command += scene.get('plusargs', [])
@@ -176,6 +275,9 @@ def run_scene(scene, stubs):
         command.append('+vectors_b=%s' % (VECTORS / parts[1]))
     if 'reset' in scene:
         command += ['+reset=%s' % scene['reset'], '+reset_at_ns=%d' % int(scene['reset_at_us'] * 1000)]
+    if actions:
+        (out / 'store_actions.txt').write_text(actions)
+        command.append('+store_actions=%s' % (out / 'store_actions.txt'))
     note(' '.join(command))
     try:
         result = subprocess.run(command, cwd=out, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
@@ -206,6 +308,8 @@ def run_scene(scene, stubs):
             if len(fields) == 4:
                 measured.setdefault(int(fields[0]), []).append(' '.join(fields[1:]))
     verdicts = []
+    latencies = []
+    expected_dirs = []
     for index, scenario in enumerate(parts):
         expected = VECTORS / scenario
         estimated = (expected / 'link.txt').read_text().strip() if (expected / 'link.txt').is_file() else ''
@@ -219,8 +323,15 @@ def run_scene(scene, stubs):
                 note(error)
                 return name, False, 'model rerun failed', time.time() - started
             expected = out / 'model' / Path(scenario).stem
+        expected_dirs.append(expected)
+        closures = out / ('closures_part%d.txt' % index)
+        try:
+            write_closures(expected, closures)
+        except ValueError as error:
+            note('closure times of part %d: %s' % (index, error))
+            return name, False, 'no closure times', time.time() - started
         check = [sys.executable, str(BENCH / 'check_results.py'), '--expected', str(expected), '--captured', str(out),
-                 '--part', str(index)]
+                 '--part', str(index), '--closures', str(closures), '--latency-limit-us', str(LATENCY_LIMIT_US)]
         if len(parts) > 1:
             check += ['--split', 'frame' if scene.get('reset') == 'time' else 'arrival']
             if index == 0:
@@ -230,8 +341,24 @@ def run_scene(scene, stubs):
         result = subprocess.run(check, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         note('check of part %d:\n%s' % (index, result.stdout))
         verdicts.append(result.returncode == 0)
+        worst = re.search(r'latency .*: worst ([0-9.]+) us', result.stdout)
+        if worst:
+            latencies.append(worst.group(1))
+
+    # The frame store over the whole scene: memory model, counters, registers and resends
+    check = [sys.executable, str(BENCH / 'check_store.py'), '--captured', str(out), '--expected', str(expected_dirs[0]),
+             '--store-log2', str(scene.get('store_log2', STORE_LOG2))]
+    if len(parts) > 1:
+        check.append('--two-parts')
+    if any(entry.get('kind') == 'reset_resend' for entry in scene.get('store', [])):
+        check.append('--reset-request')
+    result = subprocess.run(check, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    note('check of the frame store:\n%s' % result.stdout)
+    verdicts.append(result.returncode == 0)
     passed = all(verdicts) and bool(verdicts)
-    reason = '' if passed else 'see build/top/%s/run.log' % name
+    reason = ', latency ' + ' and '.join('%s us' % value for value in latencies) if latencies else ''
+    if not passed:
+        reason = 'see %s' % (out / 'run.log')
     if stubs:
         reason = 'stubs in the build (%s), checks %s' % (', '.join(stubs), 'passed' if passed else 'failed')
         passed = False
@@ -240,12 +367,17 @@ def run_scene(scene, stubs):
 
 def run_checker_tests():
     started = time.time()
-    result = subprocess.run([sys.executable, str(BENCH / 'test_check_results.py')], stdout=subprocess.PIPE,
-                            stderr=subprocess.STDOUT, text=True)
     BUILD.mkdir(parents=True, exist_ok=True)
-    (BUILD / 'check_results_tests.log').write_text(result.stdout)
-    ok = result.returncode == 0
-    return 'check_results_self_test', ok, '' if ok else 'see build/top/check_results_tests.log', time.time() - started
+    log = ''
+    ok = True
+    for test in ('test_check_results.py', 'test_check_store.py'):
+        result = subprocess.run([sys.executable, str(BENCH / test)], stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                text=True)
+        log += result.stdout
+        ok = ok and result.returncode == 0
+    (BUILD / 'check_results_tests.log').write_text(log)
+    return 'check_results_self_test', ok, '' if ok else 'see %s' % (BUILD / 'check_results_tests.log'), \
+        time.time() - started
 
 
 def run_host_checks():
@@ -265,7 +397,7 @@ def run_host_checks():
         log += result.stdout
     (out / 'sim.log').write_text(log)
     ok = 'RESULT PASS' in log
-    return name, ok, '' if ok else 'see build/top/host_checks/sim.log', time.time() - started
+    return name, ok, '' if ok else 'see %s' % (out / 'sim.log'), time.time() - started
 
 
 def run_xcheck(plant):
@@ -277,7 +409,8 @@ def run_xcheck(plant):
     if shutil.which('iverilog') is None or shutil.which('vvp') is None:
         return name, False, 'iverilog or vvp not on PATH', 0.0
     files, stubs = source_files([])
-    sources = [str(p) for p in files if p.name not in ('chip_driver.sv', 'eth_host.sv', 'tb_top.sv')]
+    sources = [str(p) for p in files
+               if p.name not in ('bench.vlt', 'sdram_model.sv', 'chip_driver.sv', 'eth_host.sv', 'tb_top.sv')]
     if stubs:
         return name, False, 'units missing for the four-state run: %s' % ', '.join(stubs), 0.0
     command = ['iverilog', '-g2012', '-s', 'tb_xcheck', '-o', str(out / 'tb_xcheck.vvp')]
@@ -294,11 +427,22 @@ def run_xcheck(plant):
     verdict = 'RESULT PASS' in log
     failed = 'RESULT FAIL' in log
     ok = failed if plant else verdict
-    reason = '' if ok else ('planted unknown not caught' if plant else 'see build/top/%s/sim.log' % name)
+    reason = '' if ok else ('planted unknown not caught' if plant else 'see %s' % (out / 'sim.log'))
     return name, ok, reason, time.time() - started
 
 
-def run_many(names, scenes, stubs, jobs, extra=()):
+def run_after(build_job, scene, stubs, binary):
+    """A scene that needs its own build of the bench waits for it."""
+    started = time.time()
+    if build_job is not None:
+        try:
+            build_job.result()
+        except (SystemExit, Exception) as error:
+            return scene['name'], False, 'build failed: %s' % error, time.time() - started
+    return run_scene(scene, stubs, binary)
+
+
+def run_many(names, scenes, stubs, jobs, extra=(), binary=BINARY, builds=None):
     scenarios = sorted({part for name in names for part in parts_of(scenes[name])})
     error = generate(scenarios)
     if error:
@@ -310,11 +454,18 @@ def run_many(names, scenes, stubs, jobs, extra=()):
     passed = 0
     total = 0
     with ThreadPoolExecutor(max_workers=jobs) as pool:
+        pending = {size: pool.submit(task) for size, task in (builds or {}).items()}
         jobs_list = [pool.submit(task) for task in extra]
-        jobs_list += [pool.submit(run_scene, scenes[n], stubs) for n in names]
+        for name in names:
+            size = scenes[name].get('store_log2', STORE_LOG2)
+            jobs_list.append(pool.submit(run_after, pending.get(size), scenes[name], stubs,
+                                         None if binary == BINARY else binary))
         for job in jobs_list:
             name, ok, reason, seconds = job.result()
-            print('%s %s (%.0f s)%s' % ('PASS' if ok else 'FAIL', name, seconds, '' if ok else ': ' + reason), flush=True)
+            if ok:
+                print('PASS %s (%.0f s)%s' % (name, seconds, reason), flush=True)
+            else:
+                print('FAIL %s (%.0f s): %s' % (name, seconds, reason), flush=True)
             passed += ok
             total += 1
     print('%d passed, %d failed' % (passed, total - passed))
@@ -329,7 +480,9 @@ def main():
     parser.add_argument('--jobs', type=int, default=max(1, (os.cpu_count() or 2) - 1))
     parser.add_argument('--no-build', action='store_true', help='use the binary that is there')
     parser.add_argument('--trace', action='store_true',
-                        help='build build/top/obj_trace/Vtb_top with FST tracing (+trace=FILE +trace_from_us=N)')
+                        help='build obj_trace/Vtb_top with FST tracing (+trace=FILE +trace_from_us=N)')
+    parser.add_argument('--words', action='store_true',
+                        help='inject the words behind the IDDRX2F instead of driving the pins')
     arguments = parser.parse_args()
 
     scenes = load_scenes()
@@ -338,7 +491,7 @@ def main():
             print('%-16s %-8s %s' % (scene['name'], scene['set'], ' + '.join(parts_of(scene))))
         return 0
     if arguments.action == 'build':
-        build(arguments.stub, arguments.jobs, arguments.trace)
+        build(arguments.stub, arguments.jobs, arguments.trace, arguments.words)
         return 0
     if arguments.trace:
         fail('a traced binary is run by hand, see the testbench notes')
@@ -351,14 +504,22 @@ def main():
     else:
         wanted = 'ci' if arguments.action == 'test' else 'long'
         names = [name for name, scene in scenes.items() if scene['set'] == wanted]
-    if arguments.no_build and BINARY.is_file():
+    binary = WORD_BINARY if arguments.words else BINARY
+    sizes = sorted({scenes[name].get('store_log2', STORE_LOG2) for name in names} - {STORE_LOG2})
+    if arguments.words and sizes:
+        fail('word mode has no build with a smaller frame store')
+    if arguments.no_build and binary.is_file():
         stubs = (BUILD / 'stubs.txt').read_text().split() if (BUILD / 'stubs.txt').is_file() else []
     else:
-        stubs = build(arguments.stub, arguments.jobs)
+        stubs = build(arguments.stub, arguments.jobs, words=arguments.words)
+    builds = {}
+    for size in sizes:
+        if not (arguments.no_build and store_binary(size).is_file()):
+            builds[size] = lambda size=size: build(arguments.stub, max(1, arguments.jobs // 2), store_log2=size)
     extra = []
     if arguments.action == 'test':
         extra = [run_checker_tests, run_host_checks, lambda: run_xcheck(False), lambda: run_xcheck(True)]
-    return run_many(names, scenes, stubs, arguments.jobs, extra)
+    return run_many(names, scenes, stubs, arguments.jobs, extra, binary, builds)
 
 
 if __name__ == '__main__':

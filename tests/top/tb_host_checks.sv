@@ -95,7 +95,7 @@ module tb_host_checks;
     function automatic bytes_t result_payload(input int count, input int carried);
         bytes_t payload;
         put(payload, fault == "result_magic" ? 16'h5053 : 16'h5052, 2);
-        put(payload, fault == "result_type" ? 8'd1 : 8'd0, 1);
+        put(payload, fault == "result_type" ? 8'd2 : 8'd0, 1);
         put(payload, count, 1);
         // The host keeps no sequence from a packet it stops reading early.
         put(payload, result_sequence + (fault == "result_sequence" ? 32'd1 : 32'd0), 4);
@@ -109,6 +109,43 @@ module tb_host_checks;
             put(payload, 64'(index), 8);
         end
         if (fault == "result_short") payload = payload[0:19];
+        return payload;
+    endfunction
+
+    // A resend packet with `count` results, or an end packet when count is zero
+    logic [31:0] resend_sequence = 32'd0;
+
+    function automatic bytes_t resend_payload(input int count, input int carried);
+        bytes_t payload;
+        put(payload, 16'h5052, 2);
+        put(payload, 8'd1, 1);
+        put(payload, count, 1);
+        put(payload, resend_sequence + (fault == "resend_sequence" ? 32'd1 : 32'd0), 4);
+        if (fault == "resend_sequence") resend_sequence += 2;
+        else if (fault != "resend_size") resend_sequence++;
+        put(payload, 16'd3, 2);
+        if (count == 0) put(payload, fault == "resend_end_flags" ? 16'h0000 : 16'h0100, 2);
+        else put(payload, fault == "resend_flags" ? 16'h0100 : 16'h0000, 2);
+        put(payload, 32'd100, 4);
+        for (int index = 0; index < carried; index++) begin
+            put(payload, 64'h0123_4567_89AB_CDEF, 8);
+            put(payload, 64'(index), 8);
+        end
+        return payload;
+    endfunction
+
+    function automatic bytes_t resend_reply(input int tag, input logic [7:0] status);
+        bytes_t payload;
+        put(payload, 16'h5053, 2);
+        put(payload, 8'h83, 1);
+        put(payload, tag, 1);
+        put(payload, 16'h0000, 2);
+        put(payload, status, 1);
+        put(payload, 8'h00, 1);
+        put(payload, fault == "resend_echo" ? 16'd4 : 16'd3, 2);
+        put(payload, 16'h0000, 2);
+        put(payload, 32'd100, 4);
+        put(payload, 32'd20, 4);
         return payload;
     endfunction
 
@@ -174,6 +211,35 @@ module tb_host_checks;
         expect_message(name, message, errors_before);
     endtask
 
+    task automatic resend_case(input string name, input string message, input int count = 2, input int carried = 2);
+        int errors_before = host.errors;
+        fault = name;
+        host.last_error = "";
+        send(frame_of(resend_payload(count, carried), 1));
+        #20000;
+        expect_message(name, message, errors_before);
+    endtask
+
+    // A resend request answered by the bench, with the reply spoilt in one field
+    task automatic resend_request_case(input string name, input string message, input logic [7:0] status,
+                                       input bit answered_by_bench = 1'b1);
+        int errors_before = host.errors;
+        int tag = host.next_tag;
+        logic [7:0] answer;
+        longint sent;
+        longint answered;
+        bit ok;
+        fault = name;
+        host.last_error = "";
+        host.reply_timeout = 30_000_000;
+        if (answered_by_bench)
+            fork
+                #5_000_000 send(frame_of(resend_reply(tag, status), 0));
+            join_none
+        host.resend_request(16'd3, 32'd100, 32'd20, answer, ok, sent, answered);
+        expect_message(name, message, errors_before);
+    endtask
+
     // A register access whose reply the bench makes up, spoilt in one field.
     task automatic access_case(input string name, input string message, input int count, input logic [31:0] address,
                                input logic [7:0] status, input bit answer = 1'b1);
@@ -223,12 +289,19 @@ module tb_host_checks;
         result_case("result_port", "result packet to port");
         result_case("result_short", "result packet of 20 bytes");
         result_case("result_magic", "result magic");
-        result_case("result_type", "only live packets");
+        result_case("result_type", "result packet type 2");
         result_case("result_count", "result packet with 89 results", 89, 89);
         result_case("result_size", "bytes for 3 results", 3, 2);
         result_case("result_zero", "bytes 10 and 11");
         result_case("result_sequence", "live packet sequence");
         result_case("gap", "inter-frame gap");
+        resend_case("resend_good", "");
+        resend_case("resend_end_good", "", 0, 0);
+        resend_case("resend_sequence", "resend packet sequence");
+        resend_case("resend_flags", "byte 10 of a resend packet with results");
+        resend_case("resend_end_flags", "byte 10 of a resend end packet", 0, 0);
+        resend_case("resend_size", "resend packet of 32 bytes for 2 results", 2, 1);
+        resend_case("resend_count", "resend packet with 89 results", 89, 89);
         begin
             automatic int errors_before = host.errors;
             fault = "reply_entries";
@@ -242,6 +315,10 @@ module tb_host_checks;
         access_case("access_count", "entries for 1", 2, 32'h0000_0000, 8'd0);
         access_case("access_status", "answered with status 1", 1, 32'h0000_0000, 8'd1);
         access_case("access_timeout", "no reply to request", 1, 32'h0000_0000, 8'd0, 1'b0);
+        resend_request_case("resend_reply_good", "", 8'd1);
+        resend_request_case("resend_echo", "does not repeat its request", 8'd0);
+        resend_request_case("resend_status", "with status 3", 8'd3);
+        resend_request_case("resend_timeout", "no reply to resend request", 8'd0, 1'b0);
         $display("RESULT %s: %0d of %0d cases", failures == 0 ? "PASS" : "FAIL", cases - failures, cases);
         $finish;
     end

@@ -3,7 +3,10 @@
 `ifndef TIME_COUNT
 `define TIME_COUNT dut.timebase.count
 `endif
-module tb_top;
+module tb_top #(
+    parameter STORE_LOG2              = 21,
+    parameter SDRAM_READ_FALLING_EDGE = 0           // the bench's pins are ideal, so its builds set 1
+);
 
     localparam real    TICK_PS   = 1562.5;
     localparam longint TIME_MASK = (64'd1 << 36) - 1;
@@ -22,6 +25,9 @@ module tb_top;
     localparam logic [31:0] T0_LOAD_HIGH = 32'h0184;
     localparam logic [31:0] LINK_DOWN_STAMP = 32'h0140;
     localparam logic [31:0] LINK_UP_STAMP   = 32'h0160;
+    localparam logic [31:0] STORE_WRITE_POSITION = 32'h0188;
+    localparam logic [31:0] STORE_OLDEST         = 32'h018C;
+    localparam logic [31:0] STORE_CONTROL        = 32'h0190;
 
     // CLOCK AND BOARD RESET
     logic ref_clk = 1'b0;
@@ -45,7 +51,7 @@ module tb_top;
     wire [3:0]  sdram_dqm;
     tri  [31:0] sdram_dq;
 
-    pothos_stem_top dut (
+    pothos_stem_top #(.STORE_LOG2(STORE_LOG2), .SDRAM_READ_FALLING_EDGE(SDRAM_READ_FALLING_EDGE)) dut (
         .chip0_clk_p(chip_clk[0]), .chip0_data_p(chip_data[0]),
         .chip1_clk_p(chip_clk[1]), .chip1_data_p(chip_data[1]),
         .chip2_clk_p(chip_clk[2]), .chip2_data_p(chip_data[2]),
@@ -71,6 +77,35 @@ module tb_top;
         .eth_txc(eth_txc), .eth_tx_ctl(eth_tx_ctl), .eth_txd(eth_txd)
     );
 
+    // SDRAM
+    // The model stops the simulation with $fatal on every timing or protocol rule that it sees at its pins.
+    sdram_model memory (
+        .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n), .cas_n(sdram_cas_n),
+        .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm), .dq(sdram_dq)
+    );
+
+    // WORD MODE
+    // Long runs can inject the words behind the IDDRX2F. rx_clk and the IDDRX2F outputs of each chip are
+    // forced from its driver, the pins stay quiet, and the delay line taps have no effect.
+`ifdef WORD_INJECT
+    localparam bit WORD_MODE = 1'b1;
+
+    // The drivers' own variables are forced in, because Verilator does not follow an element of an
+    // unpacked net array on the right of a force.
+    initial begin
+        force dut.path[0].rx_clk = chip0.word_clk;
+        force dut.path[0].rx_bits = chip0.word_bits;
+        force dut.path[1].rx_clk = chip1.word_clk;
+        force dut.path[1].rx_bits = chip1.word_bits;
+        force dut.path[2].rx_clk = chip2.word_clk;
+        force dut.path[2].rx_bits = chip2.word_bits;
+        force dut.path[3].rx_clk = chip3.word_clk;
+        force dut.path[3].rx_bits = chip3.word_bits;
+    end
+`else
+    localparam bit WORD_MODE = 1'b0;
+`endif
+
     // BENCH STATE
     int     errors = 0;
     string  plant = "";             // a check made to fail on purpose
@@ -79,6 +114,7 @@ module tb_top;
     int     summary_fd = 0;
     int     part = 0;
     longint origin_sim = 0;        // simulation time of the scene's origin tick
+    longint origin_of_part [2] = '{-1, -1};
     longint origin_tick = 0;
     bit     scene_running = 0;
     bit     finished = 0;
@@ -375,6 +411,7 @@ module tb_top;
         end
         origin_tick = scene.origin;
         origin_sim = edge_time + ahead * 6250;
+        origin_of_part[part] = origin_sim;
         $display("%0t ps: origin tick %0d at %0d ps", $time, origin_tick, origin_sim);
     endtask
 
@@ -528,6 +565,171 @@ module tb_top;
             end
     end
 
+    // FRAME STORE
+    // store.txt holds what the checker needs to rebuild the store: every result offered to it in order, its
+    // ready level, the SDRAM reset, each read of the writer position, each hold and each resend request.
+    typedef struct {
+        longint at_ps;              // after the origin
+        string  kind;               // resend, hold, read or reset_resend
+        longint frame;              // the value written for a hold
+        longint position;
+        longint count;
+        string  outcome;            // what the scene means the answer to be
+    } store_action_t;
+
+    store_action_t store_actions [$];
+    int     store_fd = 0;
+    longint merged = 0;             // results offered to the store since power-up
+    bit     actions_done = 1;
+    int     resends_accepted = 0;
+    longint stop_act [$];           // when each stop of the running part acts
+
+    always @(posedge dut.core_clk)
+        if (dut.result_valid) begin
+            if (store_fd != 0)
+                $fwrite(store_fd, "merge %0d %0d %0d %0d\n", $time, merged, dut.result_frame, dut.result_position);
+            merged++;
+        end
+
+    always @(dut.store_ready)
+        if (store_fd != 0) $fwrite(store_fd, "ready %0d %0d %0d\n", $time, dut.store_ready, merged);
+
+    always @(dut.sdram_rst)
+        if (store_fd != 0) $fwrite(store_fd, "sdram_reset %0d %0d %0d\n", $time, dut.sdram_rst, merged);
+
+    always @(dut.store_hold)
+        if (store_fd != 0) $fwrite(store_fd, "store_hold %0d %0d %0d\n", $time, dut.store_hold, merged);
+
+    function automatic bit read_actions(input string file_name);
+        int fd = $fopen(file_name, "r");
+        string line;
+        bit ok = 1;
+        if (fd == 0) begin
+            $display("ERROR cannot open %s", file_name);
+            return 0;
+        end
+        while ($fgets(line, fd) != 0) begin
+            store_action_t action;
+            if ($sscanf(line, "%d %s %d %d %d %s", action.at_ps, action.kind, action.frame, action.position,
+                        action.count, action.outcome) != 6 ||
+                (action.kind != "resend" && action.kind != "hold" && action.kind != "read" &&
+                 action.kind != "reset_resend")) begin
+                $display("ERROR unparsed line in %s: %s", file_name, line);
+                ok = 0;
+            end else
+                store_actions.push_back(action);
+        end
+        $fclose(fd);
+        return ok;
+    endfunction
+
+    // Writer position, oldest position and STATUS in one request. The value is sampled between the two times.
+    task automatic read_store(input string why);
+        logic [31:0] addresses [$];
+        logic [31:0] values [$];
+        longint sent = $time;
+        addresses = '{STORE_WRITE_POSITION, STORE_OLDEST, STATUS};
+        read_list(addresses, values);
+        if (values.size() == 3 && store_fd != 0)
+            $fwrite(store_fd, "read %0d %0d %0d %0d %08h %s\n", sent, $time, values[0], values[1], values[2], why);
+    endtask
+
+    task automatic send_resend(input int index, input store_action_t action);
+        logic [7:0] status;
+        bit     ok;
+        longint sent;
+        longint answered;
+        host.resend_request(16'(action.frame), 32'(action.position), 32'(action.count), status, ok, sent, answered);
+        if (!ok) begin
+            fail($sformatf("resend request %0d was not answered", index));
+            return;
+        end
+        if (status == 8'd0) resends_accepted++;
+        if (store_fd != 0)
+            $fwrite(store_fd, "request %0d %0d %0d %0d %0d %0d %0d %s\n", index, sent, answered, action.frame,
+                    action.position, action.count, status, action.outcome);
+    endtask
+
+    // Actions keep clear of the 40 us of quiet port before a stop, so that its command latency is the measured one.
+    task automatic wait_for_stops();
+        bit near = 1;
+        while (near) begin
+            near = 0;
+            foreach (stop_act[index])
+                if ($time > stop_act[index] - 60 * US && $time < stop_act[index] + 10 * US) near = 1;
+            if (near) #(1 * US);
+        end
+    endtask
+
+    task automatic run_actions();
+        foreach (store_actions[index]) begin
+            automatic store_action_t action = store_actions[index];
+            automatic longint at = origin_sim + action.at_ps;
+            if (action.kind == "reset_resend") continue;
+            if (at > $time) #(at - $time);
+            wait_for_stops();
+            after_end_reads();
+            if (action.kind == "hold") begin
+                longint sent = $time;
+                write_one(STORE_CONTROL, 32'(action.frame));
+                if (store_fd != 0) $fwrite(store_fd, "hold %0d %0d %0d\n", sent, $time, action.frame);
+            end else if (action.kind == "read")
+                read_store("action");
+            else begin
+                // Only a request meant to meet a running resend goes before the last one has ended
+                if (action.outcome != "busy")
+                    for (int step = 0; step < 3000 && host.resend_ends < longint'(resends_accepted); step++)
+                        #(1 * US);
+                after_end_reads();
+                read_store("before");
+                send_resend(index, action);
+                after_end_reads();
+                read_store("after");
+            end
+        end
+        actions_done = 1;
+    endtask
+
+    // Every end packet is followed by a read of the writer position, which bounds the cut from above. The
+    // action runner lets these reads go first, since the host's lock is not fair.
+    int end_reads = 0;
+
+    always @(host.resend_ends)
+        if (scene_running) begin
+            end_reads++;
+            fork
+                begin
+                    read_store("end");
+                    end_reads--;
+                end
+            join_none
+        end
+
+    task automatic after_end_reads();
+        while (end_reads != 0) #(100_000);
+    endtask
+
+    // The reset scene's request waits at the store's port when the SDRAM reset ends.
+    bit sdram_release_watch = 0;
+
+    always @(posedge dut.sdram_clk_int)
+        if (sdram_release_watch && !dut.sdram_rst) begin
+            sdram_release_watch = 0;
+            if (!dut.resend_request_valid || plant == "reset_request")
+                fail("no resend request waited at the store in the first cycle after the SDRAM reset");
+            else if (store_fd != 0)
+                $fwrite(store_fd, "first_cycle %0d\n", $time);
+        end
+
+    // No request is taken once the store's side has been in reset for longer than its synchronizer.
+    int sdram_reset_cycles = 0;
+
+    always @(posedge dut.eth_tx_clk) begin
+        if (dut.resend_request_valid && dut.resend_request_ready && (sdram_reset_cycles > 4 || plant == "reset_take"))
+            fail("the store took a resend request during the SDRAM reset");
+        sdram_reset_cycles = dut.sdram_rst ? sdram_reset_cycles + 1 : 0;
+    end
+
     // RESETS IN TRAFFIC
     // A port must not take a transfer while its domain is in reset.
     for (genvar chip = 0; chip < 4; chip++) begin : reset_watch
@@ -562,7 +764,31 @@ module tb_top;
             write_one(COMMAND, 32'h0000_0100);
             reset_released = $time;
         end else if (reset_domain == "sdram") begin
+            int request = -1;
+            foreach (store_actions[index])
+                if (store_actions[index].kind == "reset_resend") request = index;
+            // With a request to place, the reset is held by a force from its rise until the request waits at
+            // the store's port, and released just after an sdram_clk edge.
+            if (request >= 0)
+                fork
+                    begin
+                        @(posedge dut.sdram_rst);
+                        force dut.sdram_rst = 1'b1;
+                    end
+                join_none
+            read_store("reset");
             write_one(COMMAND, 32'h0000_0400);
+            if (request >= 0) begin
+                for (int step = 0; step < 100 && dut.sdram_rst !== 1'b1; step++) #(100_000);
+                if (dut.sdram_rst !== 1'b1) fail("COMMAND bit 10 did not reset the SDRAM domain");
+                fork
+                    send_resend(request, store_actions[request]);
+                join_none
+                for (int step = 0; step < 400 && dut.resend_request_valid !== 1'b1; step++) #(100_000);
+                repeat (8) @(posedge dut.sdram_clk_int);
+                sdram_release_watch = 1;
+                #1 release dut.sdram_rst;
+            end
             reset_released = $time;
         end else if (reset_domain == "time") begin
             longint release_edge;
@@ -586,6 +812,7 @@ module tb_top;
             if (rxc_edge % 2 == 0) rxc_edge++;
             host.tolerate_bad = 1'b1;
             host.live_sequence_known = 1'b0;
+            host.resend_sequence_known = 1'b0;
             force dut.eth_rst = 1'b1;
             force dut.eth_rx_rst = 1'b1;
             // The eth_clk side leaves reset first, as the receive reset follows it through its own
@@ -715,10 +942,15 @@ module tb_top;
 
         expected_markers = {};
         stops = {};
+        stop_act = {};
         foreach (scene.markers[index]) begin
             marker_t marker = scene.markers[index];
             if (cut_ps >= 0 && marker.pin_ps > cut_ps) continue;
-            if (marker.kind == "stop") stops.push_back(marker);
+            if (marker.kind == "stop") begin
+                stops.push_back(marker);
+                stop_act.push_back(origin_sim + longint'(real'((after_origin(marker.earliest) +
+                                                               after_origin(marker.latest)) / 2) * TICK_PS));
+            end
             else begin
                 expected_markers.push_back(marker);
                 add_rise(marker.kind == "frame", origin_sim + marker.pin_ps);
@@ -734,6 +966,12 @@ module tb_top;
                 send_stop(stop);
             join_none
         end
+        if (part == 0 && store_actions.size() != 0) begin
+            actions_done = 0;
+            fork
+                run_actions();
+            join_none
+        end
 
         end_time = origin_sim + (cut_ps >= 0 ? cut_ps : scene.end_ps);
         if (end_time > $time) #(end_time - $time);
@@ -745,6 +983,13 @@ module tb_top;
             #(1 * US);
             waited += US;
         end
+
+        // Store actions, and the resends that they started, end before the readout
+        waited = 0;
+        while (cut_ps < 0 && (!actions_done || host.resend_ends < longint'(resends_accepted)) && waited < 2000 * US) begin
+            #(1 * US);
+            waited += US;
+        end
     endtask
 
     // READOUT
@@ -753,11 +998,11 @@ module tb_top;
         logic [31:0] values [$];
         int fd;
         for (int chip = 0; chip < 4; chip++)
-            for (int counter = 0; counter < 12; counter++) begin
+            for (int counter = 0; counter < 13; counter++) begin
                 addresses.push_back(32'h0200 + 32'(128 * chip + 8 * counter));
                 addresses.push_back(32'h0204 + 32'(128 * chip + 8 * counter));
             end
-        for (int counter = 0; counter < 8; counter++) begin
+        for (int counter = 0; counter < 15; counter++) begin
             addresses.push_back(32'h0400 + 32'(8 * counter));
             addresses.push_back(32'h0404 + 32'(8 * counter));
         end
@@ -798,6 +1043,43 @@ module tb_top;
         $fclose(fd);
     endtask
 
+    // CROSSING FILL LEVELS
+    // The highest fill of each burst buffer and crossing FIFO, read from its own pointers while neither side
+    // is held in reset. The burst buffer count includes the words of a block that is not committed yet.
+    int burst_fill [4] = '{0, 0, 0, 0};
+    int report_fill [4] = '{0, 0, 0, 0};
+    int result_fill = 0;
+    int marker_fill = 0;
+
+    for (genvar chip = 0; chip < 4; chip++) begin : fill_watch
+        always @(posedge dut.path[chip].rx_clk) begin
+            automatic logic [10:0] burst = dut.path[chip].link.burst_buffer.wr_binary -
+                                           dut.path[chip].link.burst_buffer.rd_binary;
+            automatic logic [4:0] report = dut.path[chip].link.report_fifo.wr_binary -
+                                           dut.path[chip].link.report_fifo.rd_binary;
+            if (!dut.path[chip].link.burst_buffer.wr_hold && !dut.path[chip].link.burst_buffer.rd_hold &&
+                int'(burst) > burst_fill[chip])
+                burst_fill[chip] = int'(burst);
+            if (!dut.path[chip].link.report_fifo.wr_hold && !dut.path[chip].link.report_fifo.rd_hold &&
+                int'(report) > report_fill[chip])
+                report_fill[chip] = int'(report);
+
+            // A report that finds its FIFO full is lost without a count
+            if (dut.path[chip].link.report_in_valid && !dut.core_rst &&
+                (!dut.path[chip].link.report_write_ready || plant == "report_lost"))
+                fail($sformatf("chip %0d lost a link report at a full FIFO", chip));
+        end
+    end
+
+    always @(posedge dut.core_clk) begin
+        automatic logic [4:0] result = dut.eth.result_fifo.wr_binary - dut.eth.result_fifo.rd_binary;
+        automatic logic [4:0] marker = dut.timebase.marker_fifo.wr_binary - dut.timebase.marker_fifo.rd_binary;
+        if (!dut.eth.result_fifo.wr_hold && !dut.eth.result_fifo.rd_hold && int'(result) > result_fill)
+            result_fill = int'(result);
+        if (!dut.timebase.marker_fifo.wr_hold && !dut.timebase.marker_fifo.rd_hold && int'(marker) > marker_fill)
+            marker_fill = int'(marker);
+    end
+
     // SUMMARY
     task automatic finish(input string verdict);
         int total = total_errors();
@@ -815,9 +1097,24 @@ module tb_top;
             $fwrite(summary_fd, "reset %s %0d %0d\n", reset_domain == "" ? "none" : reset_domain, reset_time,
                     reset_released);
             $fwrite(summary_fd, "frame_offset %0d\n", frame_offset);
+            $fwrite(summary_fd, "origin_ps %0d %0d\n", origin_of_part[0], origin_of_part[1]);
+            $fwrite(summary_fd, "burst_fill %0d %0d %0d %0d\n", burst_fill[0], burst_fill[1], burst_fill[2],
+                    burst_fill[3]);
+            $fwrite(summary_fd, "report_fill %0d %0d %0d %0d\n", report_fill[0], report_fill[1], report_fill[2],
+                    report_fill[3]);
+            $fwrite(summary_fd, "result_fill %0d\n", result_fill);
+            $fwrite(summary_fd, "marker_fill %0d\n", marker_fill);
             $fwrite(summary_fd, "sim_time_ps %0d\n", $time);
+            $fwrite(summary_fd, "sdram_model %0d %0d %0d %0d\n", memory.initializations, memory.refresh_count,
+                    memory.refresh_interval_max, memory.beat_count);
+            $fwrite(summary_fd, "merged %0d\n", merged);
+            $fwrite(summary_fd, "resends %0d %0d %0d\n", host.resend_packets, host.resend_results, host.resend_ends);
             $fclose(summary_fd);
         end
+        if (store_fd != 0) $fclose(store_fd);
+        store_fd = 0;
+        $display("sdram model: %0d power-up sequences, %0d refreshes, longest interval %0d ps, %0d data words",
+                 memory.initializations, memory.refresh_count, memory.refresh_interval_max, memory.beat_count);
         $display("RESULT %s: %0d errors, %0d results in %0d packets", total == 0 && verdict == "complete" ? "PASS" : "FAIL",
                  total, host.results_received, host.result_packets);
         $finish;
@@ -864,10 +1161,17 @@ module tb_top;
         string  directory_a;
         automatic string  directory_b = "";
         automatic longint reset_ns = -1;
+        string  actions_file;
         bit     two_parts;
         logic [31:0] value;
 
         if (!$value$plusargs("out=%s", out_dir)) out_dir = ".";
+        store_fd = $fopen({out_dir, "/store.txt"}, "w");
+        if (store_fd == 0) fail("cannot write store.txt");
+        if ($value$plusargs("store_actions=%s", actions_file) && !read_actions(actions_file)) begin
+            fail({"cannot read the store actions in ", actions_file});
+            finish("error");
+        end
         if (!$value$plusargs("vectors=%s", directory_a)) begin
             fail("no +vectors= folder");
             finish("error");
@@ -898,6 +1202,10 @@ module tb_top;
         host.open_files(out_dir);
 
         // Power-up: idle blocks on every link while the PLLs lock and the links train
+        chip0.word_mode = WORD_MODE;
+        chip1.word_mode = WORD_MODE;
+        chip2.word_mode = WORD_MODE;
+        chip3.word_mode = WORD_MODE;
         chip0.load({directory_a, "/chip0.txt"}, 0);
         chip1.load({directory_a, "/chip1.txt"}, 0);
         chip2.load({directory_a, "/chip2.txt"}, 0);
@@ -960,6 +1268,7 @@ module tb_top;
         if (expected_markers.size() != 0 || plant == "markers_missing")
             fail($sformatf("%0d markers never reached the scan unit", expected_markers.size()));
 
+        read_store("final");
         read_counters("counters.txt");
         read_final_stamps();
         write_links();

@@ -1,3 +1,4 @@
+import os
 import shutil
 import subprocess
 import sys
@@ -6,7 +7,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 CHECK = ROOT / 'tests' / 'top' / 'check_results.py'
-WORK = ROOT / 'build' / 'top' / 'check_tests'
+WORK = ROOT / 'build' / os.environ.get('TOP_BUILD', 'top') / 'check_tests'
 
 COUNTER_NAMES = ('events', 'too_late', 'early', 'masked', 'outside', 'binned', 'late_after_closure',
                  'slot_overrun', 'crc_failed', 'malformed', 'link_down', 'taint_merged')
@@ -40,13 +41,17 @@ class Case:
         for number, name in enumerate(GLOBAL_NAMES):
             self.counters[0x400 + 8 * number] = [name, results if name == 'retired' else number, 0]
         self.captured_counters = {address: entry[1] for address, entry in self.counters.items()}
-        self.captured_counters.update({0x420: 0, 0x428: 1, 0x430: 0, 0x438: 0})
-        self.captured_results = [[0, frame, position, data, 1000 * (index + 1)]
+        self.captured_counters.update({0x420: 0, 0x428: 1, 0x430: 0, 0x438: 0, 0x440: 0})
+        self.captured_counters.update({0x260 + 0x80 * lane: 0 for lane in range(4)})
+        self.captured_results = [[0, frame, position, data, 1000 * (index + 1), 1000 * (index + 1) - 100]
                                   for index, frame, position, data, _ in self.results]
         self.packets = ['%d 0 0 0 0 %d' % (5000, results)]
         self.summary = {'end': 'complete', 'errors': '0', 'results': str(results), 'result_packets': '1',
                         'reply_packets': '5', 'cut_frames': '0', 'reset': 'none -1 -1', 'frame_offset': '0',
-                        'sim_time_ps': '100000'}
+                        'origin_ps': '200 -1', 'burst_fill': '300 280 310 290', 'report_fill': '1 1 1 1',
+                        'result_fill': '2', 'marker_fill': '1', 'sim_time_ps': '100000'}
+        # Each position closes 600 ps after the origin time of 200 ps, ahead of its last byte
+        self.closures = {(frame, position): 600.0 for _, frame, position, _, _ in self.results}
 
     def write(self):
         (self.expected / 'expected_results.txt').write_text(''.join(
@@ -56,7 +61,9 @@ class Case:
             '%04x %s %d %d\n' % (address, name, value, tolerance)
             for address, (name, value, tolerance) in sorted(self.counters.items())))
         (self.captured / 'results.txt').write_text(''.join(
-            '%d %d %d %032x %d\n' % tuple(entry) for entry in self.captured_results))
+            '%d %d %d %032x %d %d\n' % tuple(entry) for entry in self.captured_results))
+        (self.captured / 'closures.txt').write_text(''.join(
+            '%d %d %.1f\n' % (frame, position, time) for (frame, position), time in self.closures.items()))
         (self.captured / 'counters.txt').write_text(''.join(
             '%04x %d\n' % item for item in sorted(self.captured_counters.items())))
         (self.captured / 'packets.txt').write_text(''.join(line + '\n' for line in self.packets))
@@ -98,7 +105,7 @@ class CheckResultsTest(unittest.TestCase):
 
     def test_extra_result(self):
         case = Case('extra_result')
-        case.captured_results.append([0, 0, 6, result_data(6), 9000])
+        case.captured_results.append([0, 0, 6, result_data(6), 9000, 8900])
         self.assert_fails(case, '7 results received, 6 expected')
 
     def test_results_out_of_order(self):
@@ -156,6 +163,84 @@ class CheckResultsTest(unittest.TestCase):
         del case.captured_counters[0x3D8]
         self.assert_fails(case, 'was not read')
 
+    def test_latency_within_limit(self):
+        case = Case('latency')
+        case.captured_results[5][5] = 200 + 600 + 999_000_000
+        self.assert_passes(case, '--closures', str(case.captured / 'closures.txt'))
+
+    def test_latency_above_limit(self):
+        case = Case('latency_high')
+        case.captured_results[5][5] = 200 + 600 + 1_000_001_000
+        self.assert_fails(case, 'frame 0 position 5 left 1000.0 us after its position closed',
+                          '--closures', str(case.captured / 'closures.txt'))
+
+    def test_latency_with_own_limit(self):
+        case = Case('latency_limit')
+        self.assert_fails(case, 'above 0.0001 us', '--closures', str(case.captured / 'closures.txt'),
+                          '--latency-limit-us', '0.0001')
+
+    def test_result_before_closure(self):
+        case = Case('before_closure')
+        case.closures[(0, 3)] = 5000.0
+        self.assert_fails(case, 'frame 0 position 3 left', '--closures', str(case.captured / 'closures.txt'))
+
+    def test_closure_missing(self):
+        case = Case('closure_missing')
+        del case.closures[(0, 4)]
+        self.assert_fails(case, 'no closure time for frame 0 position 4', '--closures',
+                          str(case.captured / 'closures.txt'))
+
+    def test_latency_needs_origin(self):
+        case = Case('latency_origin')
+        case.summary['origin_ps'] = '-1 -1'
+        self.assert_fails(case, 'no origin time for part 0', '--closures', str(case.captured / 'closures.txt'))
+
+    def test_latency_of_second_part(self):
+        case = Case('latency_part', results=4)
+        case.summary['origin_ps'] = '200 100'
+        case.summary['frame_offset'] = '5'
+        for entry in case.captured_results:
+            entry[1] += 5
+        case.packets = ['5000 1 8 5 0 4']
+        case.closures = {(frame, position): 1000.0 for _, frame, position, _, _ in case.results}
+        self.assert_fails(case, 'before its position closed', '--part', '1', '--split', 'frame',
+                          '--closures', str(case.captured / 'closures.txt'))
+
+    def test_latency_after_reset_not_measured(self):
+        case = Case('latency_prefix')
+        case.summary['reset'] = 'core 3500 3600'
+        case.captured_results[4][5] = 5_000_000_000
+        self.assert_passes(case, '--mode', 'prefix', '--counters', 'none',
+                           '--closures', str(case.captured / 'closures.txt'))
+
+    def test_unparsed_closure_line(self):
+        case = Case('closure_line').write()
+        with open(case.captured / 'closures.txt', 'a') as handle:
+            handle.write('0 9\n')
+        code, text = case.check('--closures', str(case.captured / 'closures.txt'))
+        self.assertNotEqual(code, 0)
+        self.assertIn('expected FRAME POSITION CLOSE_PS', text)
+
+    def test_burst_buffer_overflow(self):
+        case = Case('overflow')
+        case.captured_counters[0x2E0] = 1
+        self.assert_fails(case, 'chip 1 dropped 1 blocks at a full burst buffer')
+
+    def test_overflow_counter_not_read(self):
+        case = Case('overflow_missing')
+        del case.captured_counters[0x3E0]
+        self.assert_fails(case, 'counter 03e0 was not read')
+
+    def test_merge_out_of_step(self):
+        case = Case('out_of_step')
+        case.captured_counters[0x440] = 2
+        self.assert_fails(case, 'merge inputs out of step 2 times')
+
+    def test_fill_levels_missing(self):
+        case = Case('fill_missing')
+        del case.summary['burst_fill']
+        self.assert_fails(case, 'lacks the burst_fill line')
+
     def test_results_dropped(self):
         case = Case('dropped')
         case.captured_counters[0x420] = 1
@@ -198,7 +283,7 @@ class CheckResultsTest(unittest.TestCase):
     def test_unparsed_result_line(self):
         case = Case('unparsed').write()
         with open(case.captured / 'results.txt', 'a') as handle:
-            handle.write('0 0 7 zz 1\n')
+            handle.write('0 0 7 zz 1 1\n')
         code, text = case.check()
         self.assertNotEqual(code, 0)
         self.assertIn('cannot read', text)
@@ -266,7 +351,7 @@ class CheckResultsTest(unittest.TestCase):
         case.summary['frame_offset'] = '5'
         for entry in case.captured_results:
             entry[1] += 5
-        case.captured_results.insert(0, [0, 3, 0, result_data(40), 10])
+        case.captured_results.insert(0, [0, 3, 0, result_data(40), 10, 5])
         case.packets = ['4000 1 7 3 0 1', '5000 1 8 5 0 4']
         case.captured_counters[0x428] = 2
         self.assert_passes(case, '--part', '1', '--split', 'frame')

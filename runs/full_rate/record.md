@@ -1,0 +1,84 @@
+# Full-length runs at the stated rates
+
+Command: `make full-rate` (`scripts/run_full_rate.py --record runs/full_rate`),
+RTL of commit 7ed1bb8 with the bench of this change, three simulations side by
+side on a machine shared with other work. The figures of each run are in the
+`.txt` files beside this record, as the script wrote them.
+
+The runs inject the words behind the IDDRX2F (word mode of the testbench
+notes). A whole frame bit by bit runs at about 14 us of simulated time a
+second, which is about 4.1 hours for the 211 ms of a frame, against 58
+minutes in word mode. The pins were therefore run bit by bit on a band of 32
+lines of the peak scenario and on the whole 50 us scenario instead. Every
+chip's clock runs at its own offset (+100, -100, +50, -50 ppm), and every run
+is checked as a CI scene is: every result bit for bit against the model,
+every counter, the latency from closure and the buffer fills.
+
+## Results
+
+| Run | Scan | Events | Per chip (M/s) | Results on the pins | Worst latency | Wall time | Verdict |
+|---|---|---|---|---|---|---|---|
+| full_rate_peak, words | 1024 x 1024 at 200 ns, 210.7 ms | 50.07 M, 237.6 M/s | 59.4, 59.4, 59.4, 59.4 | 4.976 M/s, 79.6 MB/s | 101.8 us | 3,473 s | pass |
+| full_rate_uneven, words | 1024 x 1024 at 200 ns, 210.7 ms | 42.15 M, 200.0 M/s | 54.3, 54.8, 45.2, 45.6 | 4.976 M/s, 79.6 MB/s | 101.8 us | 3,401 s | pass |
+| full_rate_50us, words | 32 x 8 at 50 us, 14.9 ms | 3.13 M, 209.9 M/s | 52.4 to 52.6 | 0.017 M/s | 101.8 us | 243 s | pass |
+| full_rate_peak, 32 lines, pins | 1024 x 32 at 200 ns, 6.6 ms | 1.57 M, 237.9 M/s | 59.3 to 59.6 | 4.979 M/s, 79.7 MB/s | 101.8 us | 515 s | pass |
+| full_rate_50us, pins | 32 x 8 at 50 us, 14.9 ms | 3.13 M, 209.9 M/s | 52.4 to 52.6 | 0.017 M/s | 101.8 us | 1,181 s | pass |
+
+The simulated times are 211.5 ms for the frames and 15.6 ms for the 50 us
+runs, 0.7 ms more than the scan for power-up, training, setup and readout.
+Word mode ran at 61 to 64 us of simulated time a second, the pins at 13 to
+14. The bit-level runs were `scripts/run_full_rate.py full_rate_peak --lines
+32 --bits` and `scripts/run_full_rate.py full_rate_50us --bits`.
+
+* Every one of the 1,048,576 results of each frame matched the model bit for
+  bit, and every counter matched. Blocks dropped at a full burst buffer,
+  results and requests dropped by the Ethernet unit and merge inputs out of
+  step all read zero. The model counts no event as too late, late after
+  closure or a slot overrun.
+* Each burst buffer held at most 258 of its 1,024 words, about one block
+  waiting for its CRC word. The lanes take a word a core_clk
+  cycle (90 M/s) against 59.8 M/s, so nothing else builds up. The report,
+  result and marker FIFOs held at most one entry.
+* The pins carry 4.976 M results/s over the frame, which is the scan's own
+  rate of 1,024 positions a 205.8 us line. Within a line the rate runs from
+  4.92 to 5.10 M/s as the packets of 88 results leave.
+* The worst latency, 101.8 us, belongs to the last packet of each run, which
+  leaves on the 100 us flush timer.
+* In the 50 us run the burst positions held up to 13,824 events in one lane
+  (of the specification's 15,000), and their results saturate as the model
+  says.
+
+## Loads
+
+The peak load is 59.4 M events/s a chip, not 59.8 M/s. The generator sends
+Poisson events, and a link loaded at its full 59.76 M words/s (less at
++100 ppm) builds an unbounded queue, whose events would turn too late. At
+59.4 M/s the busiest link runs at 99.6%. The 200 M/s frame puts a disc 1.5 px
+off the chips' common corner, towards chips 0 and 1, and a deflection of
+0.5 px moves it over the scan. The 50 us run has a 300 us flyback without
+events after each line, so that each line's burst drains from the chip's
+link before the next line starts.
+
+## First attempt
+
+The first 50 us run failed. Its frame marker came 150 us before the first
+line (half the 300 us frame flyback), 140 us before the origin and therefore
+before the bench had started the scene:
+
+    ERROR 294600000 ps: marker at 196898438 ps is already past
+    counter lane0.outside is 780573, expected 0
+
+The scenario now has a 2 us frame flyback, and the run, made again alone,
+passed.
+
+## Not covered
+
+* The frames ran in word mode only, so the pins, the edge clocks and training
+  on a real eye were not exercised at length. The bit-level band of 32 lines
+  and the whole 50 us run cover them at the same rates.
+* The model needs 14.1 GB and about three minutes for the vectors of a whole
+  frame at the peak rate.
+* The runs used the RTL of 7ed1bb8, before the frame store joined the top
+  level, so no SDRAM write or resend ran beside the live results. They have
+  to be made again on the RTL with the frame store and the bench's SDRAM
+  model.
