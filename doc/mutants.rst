@@ -289,6 +289,11 @@ cores. It took 10 min 41 s and ended with 18 caught, 0 survived, 0 line gone,
 1 equivalent and 1 not built, so the run passed. An earlier run of m001 to
 m017 took 10 min 56 s, with the same verdicts and m016 surviving.
 
+In the CI run of commit 31bc829 (a clean clone, 739 s beside the other CI
+steps) the table ended with 17 caught, 0 survived, 1 line gone, 1 equivalent
+and 1 not built. The line of m013 in ``eth_frame_rx.v`` was rewritten by the
+resend change, so m013 left the run; m020 keeps a row in the Ethernet unit.
+
 .. list-table::
    :header-rows: 1
 

@@ -8,8 +8,8 @@ import time
 
 # name, command, time limit in seconds
 STEPS = [
-    ("planted faults", "python3 scripts/mutants.py run", 900),
-    ("top-level testbench", "make -C tests/top test", 1500),
+    ("planted faults", "python3 scripts/mutants.py run", 1200),
+    ("top-level testbench", "make -C tests/top test", 2400),
     ("synthesis packed for the device", "make pack", 1500),
     ("eth unit tests", "make -C tests/eth test", 900),
     ("sdram unit tests and model checks", "make -C tests/sdram test", 900),

@@ -279,9 +279,12 @@ def run_scene(scene, stubs, binary=None, build_dir=BUILD):
         (out / 'store_actions.txt').write_text(actions)
         command.append('+store_actions=%s' % (out / 'store_actions.txt'))
     note(' '.join(command))
+    # The wall limit only catches a hung simulation. It is generous because CI runs the scenes beside five other
+    # steps on the same cores.
+    wall_limit = scene.get('wall_s', max(1500, limit_us // 4))
     try:
         result = subprocess.run(command, cwd=out, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                                timeout=scene.get('wall_s', max(600, limit_us // 4)))
+                                timeout=wall_limit)
         (out / 'sim.log').write_text(result.stdout)
         note('simulation exit %d after %.0f s' % (result.returncode, time.time() - started))
         if result.returncode != 0:
@@ -289,7 +292,7 @@ def run_scene(scene, stubs, binary=None, build_dir=BUILD):
     except subprocess.TimeoutExpired as expired:
         (out / 'sim.log').write_text((expired.stdout or b'').decode(errors='replace') if isinstance(expired.stdout, bytes)
                                      else (expired.stdout or ''))
-        note('simulation killed after %d s of wall time' % scene.get('wall_s', max(600, limit_us // 4)))
+        note('simulation killed after %d s of wall time' % wall_limit)
         return name, False, 'wall time limit', time.time() - started
 
     # A planted fault passes only when the bench stops on the check that it was planted in

@@ -5,7 +5,8 @@ LFE5U-85F-8BG554. Four detector chips send clustered electron events over 32
 LVDS pairs. The image bins each event into its scan position, corrects the
 elliptical distortion, accumulates count, sums and ring counts, merges the
 four lanes, divides, removes the descan, rotates, and sends each 16-byte
-result over gigabit Ethernet.
+result over gigabit Ethernet, with a copy in an SDR SDRAM frame store that
+serves resend requests.
 
 ## Documents
 
@@ -16,8 +17,9 @@ result over gigabit Ethernet.
 | `doc/pinout.rst` | bank and pin plan, PCLK, GPLL and edge-clock use |
 | `doc/clocks.rst` | clock and reset plan, list of crossings |
 | `doc/design_review.rst` | design review findings, fixes and the test or run that covers each |
-| `doc/rx.rst`, `lane.rst`, `acc.rst`, `scan.rst`, `merge.rst`, `eth.rst` | unit notes |
-| `doc/model.rst`, `doc/rumur.rst`, `doc/testbench.rst`, `doc/primitives.rst`, `doc/mutants.rst` | model, model checking, testbench, primitive models, planted faults |
+| `doc/rx.rst`, `lane.rst`, `acc.rst`, `scan.rst`, `merge.rst`, `sdram.rst`, `eth.rst`, `ctrl.rst` | unit notes; the SDRAM note holds the SDRAM I/O budget |
+| `doc/io_timing.rst` | timing budgets of the pins that nextpnr does not time |
+| `doc/model.rst`, `doc/rumur.rst`, `doc/testbench.rst`, `doc/primitives.rst`, `doc/sdram_model.rst`, `doc/mutants.rst` | model, model checking, testbench, primitive models, SDRAM model, planted faults |
 
 ## Layout
 
@@ -25,10 +27,11 @@ result over gigabit Ethernet.
 |---|---|
 | `rtl/` | Verilog RTL, one folder per unit, `rtl/top` for the top level and I/O cells |
 | `sim/primitives/` | simulation models of the ECP5 I/O and clock primitives |
+| `sim/sdram_model.sv` | SDRAM model that stops on every timing or protocol violation |
 | `model/` | bit-exact model, double-precision reference, scene generator (Python, NumPy) |
 | `formal/rumur/` | Rumur models of the slot protocol and the accumulator pipeline |
 | `constraints/` | LPF and the frozen pin table |
-| `flow/` | synthesis script and lint waivers |
+| `flow/` | synthesis script, lint waivers, the SDRAM unit's out-of-context flow |
 | `tests/` | unit testbenches, model tests, top-level testbench; inputs in `tests/cases/` |
 | `runs/` | figures and short records of the runs that decided something |
 
@@ -47,57 +50,68 @@ It runs the checks side by side and ends with one `N passed, N failed` line.
 
 | Target | What it does |
 |---|---|
-| `make ci` | pin check, primitive models, unit tests, model tests, planted faults, lint, top-level testbench, synthesis packed for the device |
+| `make ci` | pin and hold checks, primitive models, unit tests, SDRAM model checks, model tests, planted faults, lint, top-level testbench, synthesis packed for the device |
 | `make lint` | Verilator lint of the whole design |
 | `make synth` | synthesis of the whole design (`synth_ecp5 -nowidelut`) |
 | `make pack` | synthesis and `nextpnr-ecp5 --pack-only` with the LPF |
 | `make pnr SEED=n` | place and route, fails when a clock misses |
-| `make pnr-explore SEED=n` | place and route that writes its reports even when a clock misses |
+| `make pnr-explore SEED=n` | exploratory place and route with `--timing-allow-fail`, never used for figures |
+| `make pnr-release` | release place and route: seeds 1 to 4 side by side without allow-fail, one summary of all four, fails unless seed 1 and one other meet every clock and hold |
 | `make model` | both Rumur models (outside CI, needs the Debian package rumur) |
 | `make full-frame` | one 1024 x 1024 frame at 200 ns through the model |
+| `make full-rate` | whole frames at the stated rates through the top-level testbench (outside CI, hours) |
 | `make ooc` | out-of-context place and route of every unit, three seeds each |
 | `make pnr-explore-seeds` | the whole design on seeds 1 to 4 side by side |
 | `make coverage` | line coverage of the RTL under the top-level testbench |
-| `make results` | every result above from a clean checkout, about two hours on 15 cores |
+| `make results` | every result above from a clean checkout, about five hours on 15 cores |
 
 Each unit has its own `make -C tests/<unit> test` and `ooc` target.
 
 ## Status
 
-Figures below come from commit 9271b44 for place and route and from the
-commits named in each run record under `runs/`. They were made on the tools
+Place and route figures come from commit 8b9f13e (`runs/pnr/run4.md`), the
+others from the commits named in each record under `runs/` and from the CI
+run of the commit that carries this README. They were made with the tools
 listed above; nothing has run on hardware.
 
 | Requirement | State | Figure and where it comes from |
 |---|---|---|
-| every clock met on the committed seed and one of three others, all four reported | met on seeds 1 to 4 for the netlist of 9271b44 | core_clk 95.1, 95.3, 92.2 and 92.0 MHz against 90, time_clk 161.4, 169.4, 169.3 and 185.9 against 160, all others with more margin (`runs/pnr/run2.md`); later RTL changes in the receive unit were not routed again |
-| hold met | not checked | nextpnr 0.11.1 gives no hold analysis for ECP5 |
+| every clock met on the committed seed and one of three others, all four reported, no allow-fail | met | `make pnr-release`, commit 8b9f13e: all four seeds meet every clock, core_clk 99.77, 90.51, 98.75 and 99.21 MHz against 90, time_clk 213.13, 180.21, 213.72 and 202.72 against 160, sdram_clk 116.7 to 122.1 against 100, rx_clk 139.5 to 161.7 against 120, eth_tx_clk 142.3 to 155.9 against 125 (`runs/pnr/run4.md`) |
+| hold met | met between registers of one clock | no hold violation on any of the four seeds; the check fires on a planted case in CI; pins, edge-clocked receive groups and PLL phases rest on budgets with assumed figures (`doc/io_timing.rst`, `doc/sdram.rst`) |
 | every port with pin and I/O standard | met | 116 port bits on 153 balls, 14 checks against the Trellis package data (`scripts/check_lpf.py`) |
-| every crossing listed, synchronized and bounded in routed delays | met | 171 crossing nets, 48 with a bound, all met (`runs/pnr/run2.md`, `doc/clocks.rst`) |
-| RTL matches the model bit for bit | met on every scene | 9 CI scenes and 14 longer scenes pass every result and counter, with the undecided band of the specification |
+| every crossing listed, synchronized and bounded in routed delays | met | 201 crossing groups, all 56 with a bound met on seed 1 of the fourth run, frame store crossings included (`doc/clocks.rst`) |
+| RTL matches the model bit for bit | met on every scene | the top-level CI list (scenes with resets, faults, frame store and drifting clocks, bench self-checks and planted bench faults) passes in CI; the long list passed on earlier commits (`doc/testbench.rst`) |
 | model within 1/256 pixel of the double-precision reference | met | worst 0.00152 px on a full 1024 x 1024 frame, 0.00096 px over the 15 scenes (`runs/model/full_frame.txt`) |
 | too-late events counted, never binned | met | model tests and the `late_199_201` scene, late-after-closure counter zero |
 | retrain within 1 ms | met in the rx unit bench | relock 38 to 75 us after detection; budget 391 to 778 us (`doc/specification.rst`) |
-| results within 1 ms of closure | met by construction, not measured end to end | 0.72 us merge latency, 100 us packet flush |
-| 200 M events/s sustained | not shown | lanes take one event per cycle at 90 MHz (peak-rate scene at 60 M words/s per chip for a few hundred positions); no full-length run at the rated rate |
+| results within 1 ms of closure | met in every top-level scene | worst 101.8 us from a position's closure to its last byte on the RGMII pins, the 100 us flush of the last packet, at peak rate and with a resend running (`doc/testbench.rst`) |
+| 200 M events/s sustained | met in word-injection runs | whole 1024 x 1024 frames at 200 ns: 237.6 M events/s (four chips at 59.4 M/s) and 200 M/s spread as a diffraction disc, every result bit-exact, no event lost, 4.976 M results/s on the RGMII pins; 50 us dwell with 13,824 events in one position and lane; pins driven bit by bit on 32 lines and on the 50 us run (`runs/full_rate/record.md`: the two whole frames on commit 8b9f13e with the frame store written and checked, the 50 us and bit-level runs on 7ed1bb8, before the store) |
+| drifting clocks | met in CI | chip clocks at +100, -100, +50 and -50 ppm and the PHY clock offset in every scene; burst buffers at most 259 of 1,024 words |
+| SDRAM frame store and resend | met | controller, 2^21-result store and resend reader; both ports saturated the SDRAM moves 324 MB/s (80.9%) against 280 MB/s; SDRAM model checks 75 passed, unit bench 29 passed, 13 planted RTL faults caught (`doc/sdram.rst`); top-level scenes `store_readback`, `store_overtake`, `store_hold` and `reset_sdram` in CI, `store_peak_long` (2.58 M resent results/s beside peak live load) in the long list |
 | Rumur models of the slot protocol and accumulator pipeline | met | 21.8 M states in about a minute, 498 k states in 11 s, 14 broken variants rejected (`make model`) |
-| planted faults caught by CI | met | 8 of 8 drawn faults caught (`tests/cases/mutants/table.csv`) |
-| bitstream packs | met | 2.27 MB from the seed 1 configuration, not committed |
-| line coverage of 90% | met on five scenes | 92.0% of Verilator's line points under rtl/ (`runs/coverage.txt`) |
-| netlist smoke test, full-length Verilator runs, four-state run of the whole design | not done | a four-state Icarus run covers the top level with quiet pins only |
-| SDRAM frame store and resend | not built | pins and I/O registers are in place; resend requests are answered "not supported" |
+| planted faults caught by CI | met | 20 rows over every unit, the pins and a clock frequency; in the CI run of 31bc829 17 caught, none survived, one equivalent and one unbuilt row listed, and one row (m013) left the run because the resend change rewrote its line (`doc/mutants.rst`) |
+| bitstream packs | met | 2,280,061 bytes from the seed 1 configuration of the fourth run, not committed |
+| line coverage of 90% | met | 94.8% of Verilator's line points under rtl/ (1,679 of 1,772; rtl/sdram 97.9%) over the CI list with the reset and store scenes, `store_hold` left out of that run (`runs/coverage.txt`) |
+| netlist smoke test, four-state run of the whole design with traffic, fifth ring | not done | a four-state Icarus run covers the top level with quiet pins only |
 
-Resources in the second place and route: 35,950 LUT4 (43%), 35,802 flip-flops,
-147 of 208 block RAMs, 57 of 156 multipliers. CI (`make ci`) took 7.4 minutes from a clean clone with an empty HOME,
-17 steps passed, six side by side.
+Resources in the fourth place and route: 39,648 LUT4 (47%), 39,808
+flip-flops, 152 of 208 block RAMs, 57 of 156 multipliers; per unit in
+`runs/pnr/run4.md`. CI (`make ci`) took 14.0 minutes (839 s) from a clean
+clone of commit 31bc829 with an empty HOME, 18 steps passed, six side by
+side; the top-level testbench ran 50 items.
 
 ## Known issues
 
-* The SDRAM controller, the frame store and the resend reader are not built.
-  Design review cases 5 and 6 have no test yet.
 * The requirements put the SDRAM on the bottom of the board. The bottom banks
   have 27 user pins against 56, so the SDRAM shares the top banks with the PHY
   (design review case 10). The board team has to accept this.
+* The SDRAM part is not named yet. Its figures, the PHY's and the detector
+  head's are assumptions, and the I/O budgets that use them leave 0.8 ns of
+  setup margin on the SDRAM read capture at the slow corner.
+* The simulations drive the SDRAM pins without delay and capture reads on the
+  falling edge (`SDRAM_READ_FALLING_EDGE = 1`). The board setting, a
+  rising-edge capture behind 80 DELAYF taps, rests on the budget in
+  `doc/sdram.rst` only.
 * Chips 0 and 2 each put one data pair in the partner bank of their side, so
   that nextpnr 0.11.1 gives the second chip of each side the second edge clock
   and divider. This relies on the order in which that nextpnr promotes edge
@@ -107,19 +121,43 @@ Resources in the second place and route: 35,950 LUT4 (43%), 35,802 flip-flops,
   (`doc/primitives.rst`). The receive path is tested against these models
   only.
 * A lost pair that comes back in the middle of the power-up sweep can leave a
-  poor centre tap, and a later retrain can then take longer than 1 ms.
-* time_clk keeps 0.06 ns of slack on seed 1; the time base also misses
-  213 MHz out of context on one seed of three.
-* Hold timing is not checked.
-* Block RAM use is 147 of 208 against the plan's 130 to 140, and the register
-  file (about 3,000 LUTs against 2,000), the scan unit (about 4,300 logic cells
-  against 1,500) and the Ethernet unit's transmit header are over their
-  estimates.
+  poor centre tap, and a later retrain can then take longer than 1 ms. The
+  receive unit's minimum eye of 12 taps leaves no margin against the assumed
+  drift in `doc/io_timing.rst`.
+* nextpnr checks hold only between registers of one clock and takes the
+  global clock network as free of skew.
+* core_clk keeps 0.06 ns of slack on seed 2 of the fourth run, in the
+  accumulator's forwarding select, whose flip-flop was placed across the die
+  from the bank it steers. Seed 3 took 95 minutes to route, so a release run
+  of four seeds takes about two hours.
+* The scan unit misses its out-of-context target of 120 MHz (113.8 to
+  115.4 MHz on three seeds), because the merged-window clip puts two 36-bit
+  comparisons in series before the taint list write. The whole design meets
+  core_clk on it.
+* A time_clk reset closes every open position at once. Up to 1,100 results
+  then reach the MAC's 16-entry queue faster than the wire drains it, and the
+  excess is dropped and counted at 0x0420.
+* The receive unit's report FIFO drops a report without counting it when it
+  is full; the top-level testbench fails on such a loss outside a core reset.
+* The frame store serves only the newest segment of a frame and the latest
+  512 frame numbers, as the specification says; older data still in the ring
+  is refused.
+* Block RAM use is 152 of 208 against the plan's 130 to 140. The receive unit
+  (about 14,900 logic cells for four links against 7,200 LUTs), the scan unit,
+  the register file and the Ethernet unit are over their estimates, and the
+  lanes and accumulators well under theirs.
 * The Rumur models are cut down: one faulting lane, one event per position in
   the slot model, two slots and no saturation in the pipeline model
-  (`doc/rumur.rst`).
-* Release items not done yet: the netlist smoke test, full-length runs at the
-  rated rate, the four-state run of the whole design with traffic, and the
-  fifth ring.
-* The drawn planted faults point at line numbers; an edit above a drawn line
-  makes its row stale, which fails CI until the table gets a new draw.
+  (`doc/rumur.rst`). The frame store's request rules were not model-checked.
+* The full-length runs inject words behind the IDDRX2F; the pins were driven
+  bit by bit only on a band of 32 lines and on the 50 us run, because a whole
+  frame bit by bit takes about four hours. The peak load is 59.4 M events/s a
+  chip, 99.6% of the link, because Poisson events at the full 59.8 M/s build
+  a queue without bound.
+* Release items not done yet: the netlist smoke test, the four-state run of
+  the whole design with traffic, and the fifth ring.
+* A planted fault whose line has moved is found again by the line's text.
+  Where that text repeats in the file the nearest copy is taken, which need
+  not be the drawn statement, and a row whose line is gone leaves the run
+  until a new draw replaces it. Three of the top-level testbench's faults are
+  caught by Verilator warnings in its build rather than by a compared result.

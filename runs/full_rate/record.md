@@ -1,5 +1,26 @@
 # Full-length runs at the stated rates
 
+## Runs with the frame store, commit 8b9f13e
+
+`TOP_BUILD=full_rate_rerun scripts/run_full_rate.py full_rate_peak
+full_rate_uneven --jobs 2`, RTL of commit 8b9f13e with the SDRAM model on the
+pins, beside a place and route of four seeds on the same machine. Both whole
+frames pass again: every one of the 1,048,576 results bit for bit, every
+counter, no event lost, and the frame store checked by the same rules as the
+CI scenes. The SDRAM model saw one power-up sequence, 28,052 refreshes with
+the longest interval 7.570 us, and 4,194,304 data words written, four for
+each result, with no violation.
+
+| Run | Events | Results on the pins | Worst latency | Wall time | Verdict |
+|---|---|---|---|---|---|
+| full_rate_peak, words | 50.07 M, 237.6 M/s | 4.976 M/s, 79.6 MB/s | 101.8 us | 5,130 s | pass |
+| full_rate_uneven, words | 42.15 M, 200.0 M/s | 4.976 M/s, 79.6 MB/s | 101.8 us | 5,161 s | pass |
+
+Figures: `full_rate_peak_8b9f13e.txt`, `full_rate_uneven_8b9f13e.txt`. The
+50 us run and the bit-level bands below were not repeated with the store.
+
+## First runs, commit 7ed1bb8, before the frame store
+
 Command: `make full-rate` (`scripts/run_full_rate.py --record runs/full_rate`),
 RTL of commit 7ed1bb8 with the bench of this change, three simulations side by
 side on a machine shared with other work. The figures of each run are in the
