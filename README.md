@@ -142,6 +142,12 @@ side; the top-level testbench ran 50 items.
 * The frame store serves only the newest segment of a frame and the latest
   512 frame numbers, as the specification says; older data still in the ring
   is refused.
+* The resend rate was measured only beside peak live load (2.58 M results/s,
+  41 MB/s, in `store_peak_long`). Wire speed with no live load, a resend
+  stopped by an SDRAM reset and an Ethernet reset during a resend were not
+  run at the top level. The Ethernet unit bench covers both from its side
+  (a resend packet left open by a store reset, eth resets in mid-resend) and
+  the SDRAM unit bench an eth reset in mid-resend.
 * Block RAM use is 152 of 208 against the plan's 130 to 140. The receive unit
   (about 14,900 logic cells for four links against 7,200 LUTs), the scan unit,
   the register file and the Ethernet unit are over their estimates, and the
