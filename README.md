@@ -96,8 +96,8 @@ listed above; nothing has run on hardware.
 
 Resources in the fourth place and route: 39,648 LUT4 (47%), 39,808
 flip-flops, 152 of 208 block RAMs, 57 of 156 multipliers; per unit in
-`runs/pnr/run4.md`. CI (`make ci`) took 14.0 minutes (839 s) from a clean
-clone of commit 31bc829 with an empty HOME, 18 steps passed, six side by
+`runs/pnr/run4.md`. CI (`make ci`) took 13.4 minutes (806 s) from a clean
+clone of commit 33fabc3 with an empty HOME, 18 steps passed, six side by
 side; the top-level testbench ran 50 items.
 
 ## Known issues
