@@ -164,6 +164,27 @@ ring clear, when the time base comes back, and when ``now`` has run more than
 one ring (2^18 ticks) ahead of it. A restart forgets the lines that existed
 before it, so buckets after a time-base loss never point at old lines.
 
+The writer's clock enables depend on four time tests. The due test
+(``now`` - 384 - b >= 0) is a single sign test. Each of the other three is
+made of sign tests on differences that run in parallel, so no zero test
+follows a carry chain on that path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Sign tests
+   * - line start n reached, n - b <= 0
+     - n - b < 0 or n - b - 1 < 0
+   * - marker start h inside or before the bucket, h - b < 128
+     - h - b < 0 or (h - 128) - b < 0
+   * - more than one ring behind, given b is due
+     - (``now`` - 384 - 2^18) - b >= 0
+
+The values h - 128 and ``now`` - 384 - 2^18 are registered in the same
+cycles as h and ``now`` - 384. Each row gives exactly the result of the
+single difference it replaced, for every pair of 36-bit values.
+
 Closure
 ~~~~~~~
 
@@ -209,6 +230,41 @@ fullness is judged with that lag. A window written in the cycle before its
 entry is read is skipped for that candidate. Both lags are far inside the
 margins of the specification, which keeps every window at least L away from
 the positions it meets.
+
+A window offered at the ports in cycle c is registered at the end of c and
+written to the list at the end of c + 1, merged or not. The clip of a merged
+start uses ``now`` of cycle c, so the stored start is never older than
+``now`` - H - 1 of that cycle. The clip used to follow the choice of the
+older start, which put two 36-bit carry chains in series in front of the RAM
+write and held the unit at 114 MHz out of context. Both starts are now
+compared with ``now`` - H - 1 in the same cycle as they are compared with
+each other, and the first comparison only picks which clip decision applies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrival older than newest
+     - Stale start
+     - Stored start
+   * - yes
+     - arrival before ``now`` - H - 1
+     - ``now`` - H - 1
+   * - yes
+     - no
+     - arrival
+   * - no
+     - newest before ``now`` - H - 1
+     - ``now`` - H - 1
+   * - no
+     - no
+     - newest
+
+This was a change of structure only. No stage was added, so a window is
+visible to the read port exactly as early as before, and the 16 core_clk
+cycles by which the receive unit delays the drop of its level after a relock
+window still cover one pass of the list with the same margin. A window that
+arrives in the cycle after another is merged with the result of that merge,
+because the newest window's registers are loaded by the same write.
 
 Windows are taken only while ``time_valid`` is high. While it is low the
 lists are empty.
@@ -271,12 +327,13 @@ until the frame is aborted or its last line has been over for 1024 ticks.
 Verification
 ------------
 
-``make test`` in ``tests/scan`` runs lint and synthesis of both units, the 17
-scan cases under Verilator (5 of them also under Icarus), the time base
+``make test`` in ``tests/scan`` runs lint and synthesis of both units, the 18
+scan cases under Verilator (6 of them also under Icarus), the time base
 testbench and a testbench of both units together under both simulators, a
-comparison of the line tables with the project model on 11 cases, a
-self-test of the checker on 15 corrupted logs and 25 faults planted in copies
-of the RTL. The latest run gave 90 passed, 0 failed in about a minute.
+comparison of the line tables with the project model on 12 cases, a
+self-test of the checker on 17 corrupted logs and 30 faults planted in copies
+of the RTL. The latest run gave 100 passed, 0 failed in about six minutes on
+four cores.
 ``make quick`` leaves out the 1.2 M-cycle sequence wrap case.
 
 The scan testbench drives the unit from a stimulus file in
@@ -286,7 +343,11 @@ and compares them with the log. Retirement is checked to come after
 ``now`` - e_p >= W and within a slot or two of it, bucket entries to be
 written no earlier than b + 384 and at most 256 ticks later. Incomplete flags
 are compared exactly where the taint list and link level were steady for 20
-cycles before the retirement, and otherwise only bounded. The cases are:
+cycles before the retirement, and otherwise only bounded. After each merge
+the testbench also logs the newest window as the taint list stores it, and
+the checker requires it to equal the union of the two windows with its start
+moved up to ``now`` - H - 1 of the cycle the window was offered. The cases
+are:
 
 .. list-table::
    :header-rows: 1
@@ -317,6 +378,10 @@ cycles before the retirement, and otherwise only bounded. The cases are:
      - windows that just meet or just miss, link down level
    * - taint_overflow
      - ten windows in one lane, two merged
+   * - taint_merge
+     - full lists on all four lanes filled 4 cycles apart, 17 merges 4 cycles
+       and 1 cycle apart, merged starts one tick below, at and above
+       ``now`` - H - 1, each row of the clip table
    * - taint_idle
      - windows made while idle and dropped, then time run past the wrap
    * - link_wrap
@@ -342,7 +407,8 @@ frame carry all four incomplete flags.
 Resources and timing
 --------------------
 
-Out of context, three seeds each (figures in ``runs/ooc``):
+Out of context, three seeds each (``make ooc`` in ``tests/scan``, figures in
+``runs/ooc``):
 
 .. list-table::
    :header-rows: 1
@@ -355,9 +421,9 @@ Out of context, three seeds each (figures in ``runs/ooc``):
      - Block RAM
    * - scan
      - 120 MHz
-     - 125.5, 121.5, 126.5
-     - 4260 and 72 RAM write cells
-     - 2580
+     - 128.5, 131.0, 129.6
+     - 5062 and 72 RAM write cells
+     - 2638
      - 4
    * - timebase
      - 213 MHz
@@ -369,15 +435,23 @@ Out of context, three seeds each (figures in ``runs/ooc``):
 Open points
 -----------
 
-* The scan unit uses about 4,300 logic cells and 4 block RAMs against the
+* The scan unit uses about 5,100 logic cells and 4 block RAMs against the
   requirements' estimate of 1,500 LUTs and 2 block RAMs. The 36-bit taint
-  comparisons (five per lane) and the 36-bit line starts take most of it.
+  comparisons (seven per lane) and the 36-bit line starts take most of it.
 * The time base's worst path out of context is the count's own 34-bit
   increment. Next comes the full flag of the shared ``async_fifo`` through
   its write accept into the marker queue's next state.
-* The scan passes 120 MHz on all seeds but with 1.5 % margin on one. Its
-  worst path runs from the marker at the FIFO head through the bucket
-  writer's start comparison to the writer's clock enables.
+* The scan passes 120 MHz on all three seeds with at least 7 % margin. Its
+  worst paths are the bucket writer's line fetch request into the table's
+  read collision test, the marker head test into the writer's clock enables,
+  and the line table's unregistered block RAM output into the 24-bit
+  subtraction that rebuilds a line start.
+* No scan case places a marker at the FIFO head with its start exactly 127
+  or 128 ticks after the bucket being written, nor lets the writer fall
+  between half a ring and a ring behind. A fault of one tick in the head
+  test or of half a ring in the far test passes every case. Both tests were
+  proved equal to their earlier form with Yosys ``equiv_induct``, which is
+  not part of ``make test``.
 * ``MARKER_DELAY`` depends on the IDDRX1F latency, which the project's
   primitive model and the vendor's documentation must confirm.
 * The bucket writer relies on markers reaching the scan within 256 ticks of

@@ -69,6 +69,7 @@ module scan #(
     localparam [35:0] GLITCH    = GLITCH_TICKS;
     localparam [35:0] SETTLED   = 1024;         // longer than any marker latency
     localparam [35:0] RING_SPAN = 36'd262144;   // 2048 buckets of 128 ticks
+    localparam [35:0] FAR_DELAY = DUE_DELAY + RING_SPAN;
 
     localparam [2:0] MP_IDLE   = 3'd0;
     localparam [2:0] MP_CHECK  = 3'd1;
@@ -91,6 +92,7 @@ module scan #(
     // INPUT REGISTERS
     reg [35:0] now_q;
     reg [35:0] now_due;          // now - BUCKET_DELAY
+    reg [35:0] now_far;          // now - BUCKET_DELAY - RING_SPAN
     reg [35:0] now_hold;         // now - H - 1
     reg [35:0] now_closed;       // now - W
     reg [35:0] last_good_now;
@@ -99,6 +101,7 @@ module scan #(
     always @(posedge clk) begin
         now_q     <= now;
         now_due   <= now - DUE_DELAY;
+        now_far   <= now - FAR_DELAY;
         now_hold  <= now - HOLD_NEXT;
         now_closed <= now - CLOSURE;
         link_up_q <= link_up;
@@ -531,6 +534,7 @@ module scan #(
     reg  [35:0] bucket_start;         // b
     reg         bucket_resync;
     reg  [35:0] head_start;           // marker at the FIFO head, plus offset
+    reg  [35:0] head_early;           // head_start - 128
     reg         head_fresh;
     reg  [15:0] bucket_line;
     reg         bucket_line_known;
@@ -543,16 +547,18 @@ module scan #(
     reg         time_ok_q;
     reg         clear_done_q;
 
-    wire [35:0] bucket_lag       = now_due - bucket_start;
-    wire        bucket_due       = !negative(bucket_lag);
-    wire        bucket_far       = bucket_due && bucket_lag >= RING_SPAN;
+    // Each range test below is split into sign tests of differences that run
+    // in parallel. A zero or magnitude test behind a carry chain here kept the
+    // writer's clock enables from meeting 120 MHz.
+    wire        bucket_due       = !negative(now_due - bucket_start);
+    wire        bucket_far       = bucket_due && !negative(now_far - bucket_start);
     wire [35:0] next_gap         = bucket_next_start - bucket_start;
-    wire        next_started     = negative(next_gap) || next_gap == 36'd0;
+    wire        next_started     = negative(next_gap) || negative(bucket_next_start + ~bucket_start);
     wire        next_inside      = next_gap[35:7] == 29'd0;
     wire        line_passed      = bucket_line_expired || !negative(bucket_start - bucket_line_end);
     wire        next_exists      = bucket_next_index != line_count;
-    wire [35:0] head_gap         = head_start - bucket_start;
-    wire        head_blocks      = marker_valid && (!head_fresh || negative(head_gap) || head_gap[35:7] == 29'd0);
+    wire        head_blocks      = marker_valid && (!head_fresh || negative(head_start - bucket_start)
+                                                    || negative(head_early - bucket_start));
     wire        process_blocks   = (mp_state == MP_CHECK || mp_state == MP_ACT) && mp_kind == KIND_LINE;
     wire        bucket_running   = clear_done && time_ok && !bucket_resync;
     wire        bucket_need_line = bucket_running && next_exists && !bucket_next_loaded;
@@ -569,6 +575,7 @@ module scan #(
             bucket_start        <= 36'd0;
             bucket_resync       <= 1'b1;
             head_start          <= 36'd0;
+            head_early          <= 36'd0;
             head_fresh          <= 1'b0;
             bucket_line         <= 16'd0;
             bucket_line_known   <= 1'b0;
@@ -587,6 +594,7 @@ module scan #(
             // A marker is tested against the bucket from its second cycle at
             // the FIFO head on, and blocks the bucket writer until then.
             head_start <= marker_stamp + {20'd0, offset};
+            head_early <= marker_stamp + {20'd0, offset} - 36'd128;
             head_fresh <= marker_valid && !marker_take;
 
             if (bucket_fetch)
@@ -890,12 +898,16 @@ module scan #(
             wire        drop       = read_valid && !negative(now_hold - read_end)
                                      && !(write && write_address == slot_q);
             wire        full       = &present;
-            wire [35:0] union_first = negative(arrive_start - newest_start) ? arrive_start : newest_start;
-            // A merged window keeps its oldest start, so a link that keeps failing single blocks would
-            // let the start fall behind until the difference wraps. No unretired position can meet a
-            // window before now - H, so the start is clipped there.
-            wire [35:0] union_start = negative(union_first - now_hold) ? now_hold : union_first;
-            wire [35:0] union_end   = negative(newest_end - arrive_end) ? arrive_end : newest_end;
+            // A merged window keeps its oldest start, so the start of a list that stays full would
+            // fall behind until its difference wraps. It is clipped to now - H - 1, before which no
+            // unretired position can lie. Both starts are compared with that bound alongside the
+            // choice between them, so only one carry chain sits in front of the list write.
+            wire        arrive_older = negative(arrive_start - newest_start);
+            wire        arrive_stale = negative(arrive_start - now_hold);
+            wire        newest_stale = negative(newest_start - now_hold);
+            wire        union_stale  = arrive_older ? arrive_stale : newest_stale;
+            wire [35:0] union_start  = union_stale ? now_hold : arrive_older ? arrive_start : newest_start;
+            wire [35:0] union_end    = negative(newest_end - arrive_end) ? arrive_end : newest_end;
 
             assign taint_meet[lane] = read_valid && candidate_valid
                                       && negative(read_start - candidate_end)

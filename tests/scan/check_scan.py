@@ -10,6 +10,7 @@ from scan_golden import (BUCKET, BUCKET_DUE, H, LIST_SIZE, MASK, W, ScanModel, b
 CONFIG, ENABLE, ABORT, SET_NOW, TIME_VALID, ACC_READY, RESET, MARKER, TAINT, LINK = range(1, 11)
 FINISH, PROBE = 12, 13
 LOG_BUCKET, LOG_LINE, LOG_RETIRE, LOG_POSITION, LOG_COUNT, LOG_STATUS, LOG_POP, LOG_PROBE, LOG_READY = range(1, 10)
+LOG_MERGED = 10
 
 CLEAR = 2048
 RETIRE_SPACING = 8
@@ -49,7 +50,7 @@ def read_stimulus(path):
 
 
 def read_log(path):
-    log = {kind: [] for kind in range(1, 10)}
+    log = {kind: [] for kind in range(1, 11)}
     with open(path) as handle:
         for text in handle:
             try:
@@ -344,6 +345,7 @@ class Checker:
         clear_array = t.time_valid == 0
         self.taint_history = [[] for _ in range(4)]
         self.merged = [0, 0, 0, 0]
+        self.merges = []
         self.ambiguous_merges = []
         arrivals = sorted((e[0], e[2], e[3], e[4]) for e in self.events if e[1] == TAINT)
         alive = [[] for _ in range(4)]     # [start, end, since, drop]
@@ -372,7 +374,8 @@ class Checker:
             if len(kept) == LIST_SIZE:
                 newest = kept[-1]
                 self.taint_history[lane].append((newest[0], newest[1], newest[2], cycle))
-                merged_window = union((start, end), (newest[0], newest[1]))
+                merged_window = union((start, end), (newest[0], newest[1]), int(t.now[cycle]))
+                self.merges.append((cycle + 1, lane, merged_window[0], merged_window[1]))
                 kept[-1] = [merged_window[0], merged_window[1], cycle,
                             drop_cycle(cycle, merged_window[1]), clear_cycle(cycle)]
                 self.merged[lane] += 1
@@ -492,6 +495,21 @@ class Checker:
             points.append((c, min(count, len(epoch_lines))))
         return points
 
+    # MERGED WINDOWS
+    # The testbench logs the stored window in the cycle after each merge.
+    def check_merged(self):
+        logged = sorted((entry[0], entry[3], entry[4], entry[5]) for entry in self.log[LOG_MERGED])
+        expected = sorted(self.merges)
+        clipped = 0
+        for want in expected:
+            self.check("merged", want in logged, "lane %d merge at cycle %d not stored as [%d, %d]; stored %s" % (
+                want[1], want[0], want[2], want[3], [e for e in logged if e[0] == want[0] and e[1] == want[1]]))
+            bound = (int(self.t.now[want[0] - 1]) - H - 1) & MASK
+            clipped += want[2] == bound
+        self.check("merged", len(logged) == len(expected),
+                   "%d merged windows logged, %d expected" % (len(logged), len(expected)))
+        return "%d merged windows stored exactly, %d of them starting at now - H - 1" % (len(expected), clipped)
+
     # COUNTERS
     def check_counters(self):
         bits = [0] * 8
@@ -528,6 +546,7 @@ class Checker:
         values = dict(frames=self.counts["frames"], aborts=self.counts["aborts"], ignored=self.counts["ignored"],
                       lines=len(self.lines), positions=self.total, truncated=truncated,
                       merged_lane0=self.counts["merged"][0], merged_lane1=self.counts["merged"][1],
+                      merged_lane2=self.counts["merged"][2], merged_lane3=self.counts["merged"][3],
                       resets=len(self.t.reset_starts) - 1, flagged=self.flagged)
         minimums = dict(next_present_min=self.next_present, flagged_min=self.flagged, flushed_min=self.flushed,
                         lines_open_max=self.lines_open())
@@ -568,7 +587,7 @@ class Checker:
             return False
         groups = [("ready", self.check_ready), ("clear", self.check_clear), ("line ring", self.check_line_ring),
                   ("buckets", self.check_buckets), ("retire", self.check_retirement),
-                  ("counters", self.check_counters), ("status", self.check_status),
+                  ("merged", self.check_merged), ("counters", self.check_counters), ("status", self.check_status),
                   ("scenario", self.check_expectations)]
         for group, method in groups:
             try:

@@ -17,9 +17,9 @@ TIMEBASE_RTL = [os.path.join(ROOT, "rtl", "scan", "timebase.v")] + [
     os.path.join(ROOT, "rtl", "common", name) for name in ("async_fifo.v", "sync_bit.v", "reset_handshake.v")]
 CASES = os.path.join(ROOT, "tests", "cases", "scan")
 LONG = {"sequence_wrap"}
-ICARUS_CASES = ["four_columns", "glitch_extra", "taint_edges", "core_reset", "time_glitch"]
+ICARUS_CASES = ["four_columns", "glitch_extra", "taint_edges", "taint_merge", "core_reset", "time_glitch"]
 MODEL_CASES = ["back_to_back", "abort_restart", "four_columns", "offset_flyback", "long_dwell", "truncation",
-               "glitch_extra", "dense_lines", "dense_truncation", "taint_edges", "taint_overflow"]
+               "glitch_extra", "dense_lines", "dense_truncation", "taint_edges", "taint_overflow", "taint_merge"]
 
 # Faults planted in copies of the RTL: name, file, text, replacement
 SCAN_MUTANTS = [
@@ -44,6 +44,15 @@ SCAN_MUTANTS = [
     ("extra_line_taken", "room           = armed || (running && lines_started < n_lines);",
      "room           = armed || (running && lines_started <= n_lines);"),
     ("retire_slot_cut_short", "slot            <= slot + 3'd1;", "slot            <= {1'b0, slot[1:0] + 2'd1};"),
+    ("clip_choice_swapped", "union_stale  = arrive_older ? arrive_stale : newest_stale;",
+     "union_stale  = arrive_older ? newest_stale : arrive_stale;"),
+    ("clip_one_tick_late", "union_stale ? now_hold :", "union_stale ? now_hold + 36'd1 :"),
+    ("newest_never_clipped", "wire        newest_stale = negative(newest_start - now_hold);",
+     "wire        newest_stale = 1'b0;"),
+    ("merge_keeps_old_newest", "newest_start <= write_data[71:36];",
+     "newest_start <= full ? newest_start : write_data[71:36];"),
+    ("line_start_on_bucket_edge_missed", "negative(next_gap) || negative(bucket_next_start + ~bucket_start)",
+     "negative(next_gap)"),
 ]
 
 TIMEBASE_MUTANTS = [
@@ -205,6 +214,34 @@ def self_test(results, build, stimulus, log):
             handle.writelines(log_lines)
         ok, detail = run_checker(bad_stimulus, bad_log)
         results.report(not ok, "checker catches %s: %s" % (name, detail))
+
+
+def merged_self_test(results, build, stimulus, log):
+    folder = os.path.join(build, "corrupt")
+    os.makedirs(folder, exist_ok=True)
+    with open(log) as handle:
+        lines = handle.readlines()
+    hits = [n for n, line in enumerate(lines) if line.split()[2] == "10"]
+    if not hits:
+        results.report(False, "checker self-test: %s holds no merged window" % os.path.basename(log))
+        return
+
+    def start_moved(lines):
+        words = lines[hits[-1]].split()
+        words[4] = str(int(words[4]) + 1)
+        lines[hits[-1]] = " ".join(words) + "\n"
+        return lines
+
+    def missing(lines):
+        del lines[hits[0]]
+        return lines
+
+    for name, change in (("merged window one tick late", start_moved), ("merged window not logged", missing)):
+        bad_log = os.path.join(folder, "bad_merged.log")
+        with open(bad_log, "w") as handle:
+            handle.writelines(change(list(lines)))
+        ok, detail = run_checker(stimulus, bad_log)
+        results.report(not ok and "merged" in detail, "checker catches %s: %s" % (name, detail[:160]))
 
 
 def mutant_sources(build, group, name, sources, text, replacement):
@@ -388,10 +425,12 @@ def main():
 
     # Checks fail on bad input
     self_test(results, build, os.path.join(CASES, "abort_restart.stim"), os.path.join(build, "abort_restart.log"))
+    merged_self_test(results, build, os.path.join(CASES, "taint_merge.stim"), os.path.join(build, "taint_merge.log"))
 
     # Planted faults
-    short = [n for n in ["four_columns", "glitch_extra", "truncation", "taint_edges", "taint_overflow", "core_reset",
-                         "time_glitch", "taint_idle", "abort_restart", "back_to_back"] if n in names]
+    short = [n for n in ["four_columns", "glitch_extra", "truncation", "taint_edges", "taint_overflow", "taint_merge",
+                         "core_reset", "time_glitch", "taint_idle", "abort_restart", "back_to_back",
+                         "dense_truncation"] if n in names]
     with concurrent.futures.ThreadPoolExecutor(max_workers=12) as pool:
         futures = [pool.submit(scan_mutant, build, name, text, replacement, short)
                    for name, text, replacement in SCAN_MUTANTS]

@@ -333,6 +333,76 @@ def taint_overflow():
     return s
 
 
+def taint_merge():
+    s = Scenario("taint_merge", "full lists on all four lanes, merges 4 cycles and 1 cycle apart, starts at now - H - 1")
+    dwell = 128
+    s.config(2200, 16, 48, dwell, 0)
+    s.add(2200, ENABLE, 1)
+    t = s.time(START) + 1000
+    period = 16 * dwell + US
+    end = s.frame(t, 48, period)
+
+    def column(line, number):
+        return t + line * period + number * dwell
+
+    def bound(cycle):
+        return s.now_at(cycle) - H - 1
+
+    # The newest window of each lane starts close to now - H - 1 of the first merge
+    first = s.cycle_at(column(0, 4) + H)
+    h = bound(first)
+    newest = [[h, h + 2000], [h + 1000, h + 3000], [h + 5000, h + 7000], [h + 3000, h + 5000]]
+
+    # Eight windows on every lane, 4 cycles apart
+    fill = s.cycle_at(column(26, 0) + 2000)
+    for i in range(7):
+        for lane in range(4):
+            start = column(20 + i, (3 * lane + i) % 16) + 10
+            s.taint(fill + 4 * i, lane, start, start + 20)
+    for lane in range(4):
+        s.taint(fill + 28, lane, newest[lane][0], newest[lane][1])
+
+    # Merges as (cycle, lane, start, end), in the order they reach each lane
+    merges = [
+        (first, 0, column(17, 2) + 10, column(17, 2) + 30),         # newest starts exactly at the bound
+        (first + 4, 0, column(17, 9) + 10, column(17, 9) + 30),     # newest clipped, arrival newer
+        (first + 8, 0, bound(first + 8) - 1, column(18, 1)),        # both older than the bound
+        (first + 9, 0, column(18, 6), column(18, 6) + 20),          # arrives while the last one is written
+        (first, 1, h - 1, column(17, 12) + 30),                     # arrival one tick below the bound
+        (first + 4, 1, column(18, 0) + 10, column(18, 0) + 30),     # newest clipped, arrival newer
+        (first + 8, 1, bound(first + 8), column(18, 4)),            # arrival exactly at the bound
+        (first, 2, h + 10, column(17, 5) + 30),                     # arrival older, not clipped
+        (first + 1, 2, h + 20, column(17, 0)),                      # newest from the cycle before wins
+        (first + 2, 2, bound(first + 2) - 1, column(17, 1)),        # clipped while the last is written
+        (first + 3, 2, column(18, 8), column(18, 8) + 20),          # newest clipped the cycle before
+        (first + 4, 2, column(18, 10) + 10, column(18, 10) + 30),
+        (first + 8, 2, bound(first + 8) + 1, column(18, 12)),
+        (first, 3, h + 1, column(17, 14) + 30),
+        (first + 4, 3, bound(first + 4), column(18, 2) + 30),
+        (first + 8, 3, bound(first + 8) - 1, column(18, 3) + 30),
+        (first + 12, 3, column(18, 14) + 10, column(18, 14) + 30),
+    ]
+    seen = set()
+    for cycle, lane, start, stop in merges:
+        s.taint(cycle, lane, start, stop)
+        old = newest[lane]
+        limit = bound(cycle)
+        arrive_older = start < old[0]
+        union_start = min(start, old[0])
+        seen.add(("arrival" if arrive_older else "newest", union_start < limit))
+        seen.add(("bound", union_start - limit))
+        newest[lane] = [max(union_start, limit), max(stop, old[1])]
+    wanted = {("arrival", True), ("arrival", False), ("newest", True), ("newest", False),
+              ("bound", 0), ("bound", -1)}
+    if not wanted <= seen:
+        raise ValueError("taint_merge: merges miss %s" % sorted(wanted - seen))
+
+    s.add(s.cycle_at(end), ENABLE, 0)
+    s.finish(s.cycle_at(end + W + 3000))
+    s.expect.update(frames=1, merged_lane0=4, merged_lane1=3, merged_lane2=6, merged_lane3=4)
+    return s
+
+
 def taint_idle():
     s = Scenario("taint_idle", "windows made while idle are dropped, then time runs past the wrap")
     dwell = 128
@@ -456,7 +526,7 @@ def time_glitch():
 
 CASES = [back_to_back, abort_restart, four_columns, offset_flyback, long_dwell, truncation,
          glitch_extra, dense_lines, dense_truncation, sequence_wrap, taint_edges, taint_overflow,
-         taint_idle, link_wrap, core_reset, time_reset, time_glitch]
+         taint_merge, taint_idle, link_wrap, core_reset, time_reset, time_glitch]
 
 
 def main():

@@ -162,9 +162,13 @@ def meets(window_start, window_end, end, dwell):
     return sdiff(window_start, end) < 0 and sdiff(window_end, (end - dwell) & MASK) >= 0
 
 
-def union(a, b):
+def union(a, b, now):
+    """Merged window, its start moved up to now - H - 1 when older."""
     start = a[0] if sdiff(a[0], b[0]) < 0 else b[0]
     end = a[1] if sdiff(a[1], b[1]) > 0 else b[1]
+    bound = (now - H - 1) & MASK
+    if sdiff(start, bound) < 0:
+        start = bound
     return (start, end)
 
 

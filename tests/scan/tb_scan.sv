@@ -26,6 +26,7 @@ module tb_scan;
     localparam LOG_POP      = 7;
     localparam LOG_PROBE    = 8;
     localparam LOG_READY    = 9;
+    localparam LOG_MERGED   = 10;
 
     reg clk = 1'b0;
     reg rst = 1'b1;
@@ -255,6 +256,19 @@ module tb_scan;
             if (count_retired || count_frame || count_abort || count_marker_ignored || |count_taint_merged)
                 $fwrite(log_file, "%0d %0d %0d %0d %0d %0d %0d\n", cycle, now, LOG_COUNT,
                         {count_taint_merged, count_marker_ignored, count_abort, count_frame, count_retired}, 0, 0, 0);
+            // The merged window as stored, read from inside the taint list
+            if (count_taint_merged[0])
+                $fwrite(log_file, "%0d %0d %0d %0d %0d %0d %0d\n", cycle, now, LOG_MERGED, 0,
+                        dut.taint_list[0].newest_start, dut.taint_list[0].newest_end, 0);
+            if (count_taint_merged[1])
+                $fwrite(log_file, "%0d %0d %0d %0d %0d %0d %0d\n", cycle, now, LOG_MERGED, 1,
+                        dut.taint_list[1].newest_start, dut.taint_list[1].newest_end, 0);
+            if (count_taint_merged[2])
+                $fwrite(log_file, "%0d %0d %0d %0d %0d %0d %0d\n", cycle, now, LOG_MERGED, 2,
+                        dut.taint_list[2].newest_start, dut.taint_list[2].newest_end, 0);
+            if (count_taint_merged[3])
+                $fwrite(log_file, "%0d %0d %0d %0d %0d %0d %0d\n", cycle, now, LOG_MERGED, 3,
+                        dut.taint_list[3].newest_start, dut.taint_list[3].newest_end, 0);
             if (active != last_active || busy != last_busy)
                 $fwrite(log_file, "%0d %0d %0d %0d %0d %0d %0d\n", cycle, now, LOG_STATUS, active, busy, 0, 0);
             if (probe_pending)
