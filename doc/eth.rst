@@ -31,6 +31,9 @@ crossings to sdram_clk.
    * - ``eth_bridge_core``
      - core_clk
      - one register bus access per request taken from the crossing
+   * - ``eth_result_queue``
+     - eth_clk
+     - holds up to 2,048 results from the crossing in block RAM
    * - ``eth_packetizer``
      - eth_clk
      - gathers results into packets in a ring of 256 results
@@ -254,10 +257,17 @@ address.
 Results and packets
 -------------------
 
-Results cross to eth_clk through a FIFO of 16 results. A result that the FIFO
-cannot take, because it is full or because its eth side is in reset or still
-restarting after one, gives a pulse on ``count_result_dropped``. Results
+Results cross to eth_clk through a FIFO of 16 results and wait in a queue of
+2,048 results in block RAM in front of the packetizer. The crossing's read
+side moves a result into the queue in every cycle in which it holds one, so
+the crossing fills only behind a full queue. A result that the crossing
+cannot take, because the queue is full or because its eth side is in reset or
+still restarting after one, gives a pulse on ``count_result_dropped``. Results
 offered while ``core_rst`` is high are ignored and not counted.
+
+The queue reads its RAM only while its output register is empty, so the
+RAM's read enable comes from registers. A result needs three cycles from the
+queue to the packetizer, which takes one every five cycles at most.
 
 The packetizer takes one result every five cycles at most, writes it as four
 32-bit words into a ring of 256 results (two block RAMs) and keeps one packet
@@ -353,9 +363,41 @@ An ARP reply goes to the requester's MAC address and is 42 bytes padded to
 At the peak of 5 M results/s the wire is 68 % busy. A full packet takes 1,490
 byte times including preamble and gap, so the wire carries at most 7.38 M
 results/s. Resends get the rest, 2.38 M results/s (38 MB/s) at peak live load
-and 7.38 M results/s on an idle wire. When the merge delivers one result every
-8 core_clk cycles (11.25 M/s) for a while, the ring and the FIFO absorb the
-excess for about 70 us before results are dropped and counted.
+and 7.38 M results/s on an idle wire.
+
+Result queue
+------------
+
+The merge sends a result every 8 core_clk cycles (11.25 M/s) at most, faster
+than the wire. It does so only in bursts, and the largest is the flush after a
+time-base loss, when the scan unit retires every open position at once. The
+specification's section Rates and budgets derives its size, at most 1,615
+results, and the backlog, at most 903 results with 256 already waiting. The
+queue of 2,048 holds the whole flush even if the wire sent nothing meanwhile,
+so no result is dropped in any scan whose lines are not cut short.
+
+We chose a queue over backpressure into the merge and the retirement, for
+these reasons:
+
+* The merge runs in fixed slots and has no stall. A ready would need credits
+  over its 56-cycle pipeline and over the registered record buses.
+* Closure depends only on the time base. Holding retire commands back would
+  delay retirement beyond R, which the taint windows and the late-after-closure
+  check rely on.
+* The frame store takes the same results and never waits, so the merge would
+  still need a ready from the Ethernet unit alone.
+* The queue is a single-clock FIFO on eth_clk between the existing crossing
+  and the packetizer. No other unit changes.
+
+The cost is 19 block RAMs (2,048 x 9 bits each for the 164-bit entries), which
+takes the image from 152 to 171 of 208, and about 200 flip-flops for the
+output register and the pointers. A queue of 1,024 (10 block RAMs) would hold
+the derived backlog of 903 with 40% margin, but only while the wire drains it.
+
+A queued result can wait 2,320 / 7.38 M/s = 314 us, and a partial packet
+leaves 100 us after the packetizer took its first result, so the 1 ms limit
+holds. The 100 us count starts in the packetizer, not when the result left
+the merge.
 
 PHY management
 --------------
@@ -375,13 +417,13 @@ Resets
      - Effect
    * - eth (``eth_rst``, and ``eth_rx_rst`` that follows it)
      - Every frame in progress stops at once, so a frame on the wire is cut
-       and fails its FCS at the host. Queued packets, the open packets, waiting
-       requests and replies are dropped, and so is a resend request that
-       waits for its status. Results offered until the crossing has restarted
-       are counted as dropped. Resend items are not taken during the reset and
-       are taken from its first cycle after. The eth registers keep their
-       values. Both packet sequence numbers and the IP identification restart
-       at zero.
+       and fails its FCS at the host. Queued results and packets, the open
+       packets, waiting requests and replies are dropped, and so is a resend
+       request that waits for its status. Results offered until the crossing
+       has restarted are counted as dropped. Resend items are not taken
+       during the reset and are taken from its first cycle after. The eth
+       registers keep their values. Both packet sequence numbers and the IP
+       identification restart at zero.
    * - core (``core_rst``)
      - Results offered during the reset are ignored. Results already queued
        are sent and a register access in progress completes, because the core
@@ -427,7 +469,7 @@ Verification
 ------------
 
 ``make -C tests/eth test`` builds the testbench under Verilator and Icarus and
-runs ten scenarios in each. The testbench drives the RGMII pins through the
+runs eleven scenarios in each. The testbench drives the RGMII pins through the
 top level's ``rgmii_io`` and the simulation models of IDDRX1F and ODDRX1F, with
 a PHY clock 500 ppm faster than eth_clk. It captures every transmitted frame
 on the pins. A core register model with random ready and latency stands in for
@@ -463,7 +505,13 @@ tests/eth quick`` runs the Verilator half without the long frame.
      - a core reset in mid-stream, a result offered in the first cycle after
        it, a register request during it
    * - ``overload``
-     - 3,000 results at one per 89 ns, more than the wire carries
+     - 8,000 results at one per 89 ns, more than the wire and the queue
+       take, so results must be dropped and counted
+   * - ``burst``
+     - 500 results at 5 M/s, then the specification's largest flush (1,615
+       results, each exactly 8 core_clk cycles after the one before) with a
+       resend running and a register request waiting, then a new frame at
+       5 M/s; no result may be dropped
 
 The checker requires, among other things, a correct preamble, FCS, IPv4
 header and checksum, lengths, ports, zero padding and a gap of 12 bytes on
@@ -476,13 +524,20 @@ the three counters, the PHY reset release, no unknown output after reset in
 Icarus, and identical frames from both simulators.
 
 Each check was seen to fail on a bad input. ``run_tests.py`` changes a passing
-log in 22 ways, one for each group of checks, and requires the checker to
-report that group's failure. It also builds 13 copies of the RTL with one
+log in 25 ways, one for each group of checks, and requires the checker to
+report that group's failure. It also builds 14 copies of the RTL with one
 fault each (a short gap, no padding, a checksum word missing, replies ahead of
 live packets, no FCS check, any IP address, a third slot, 0x011C answered,
 no flush, frame change ignored, drops in reset not counted, a receiver that
-starts by discarding, a counter pulse in reset), and each must fail its
-scenario. The lint is run once on a copy with an unused signal.
+starts by discarding, a counter pulse in reset, a result queue of 16), and
+each must fail its scenario.
+
+Behind a backlog the packetizer takes a result later than it left the merge,
+and the 100 us of a partial packet count from that take. The checker bounds
+the take by the end of the packet two ahead, which must have left the ring of
+256 first, and applies the same bound to resend items. The three log changes
+added with the queue remove the drops of ``overload``, shift one offer of the
+burst by a cycle, and hold the last live packet of ``burst`` back by 30 us. The lint is run once on a copy with an unused signal.
 
 A stand-in for the SDRAM unit's eth-side ports sits in the testbench. It takes
 resend requests with a pseudo-random ready, never while the store is held in
@@ -544,7 +599,10 @@ position off by one, no resend flush, resend sequence kept over reset, status
 lost, frame from bytes 10-11, long resend requests taken, a stale status
 answering the next request.
 
-Last full run: 106 passed, 0 failed, 5.7 minutes with three jobs. Not run in
+Last full run: 113 passed, 0 failed, 11.5 minutes with one job. In ``burst``
+at most 787 results waited at once and no result was dropped, and the same
+scenario on the former crossing of 16 without the queue dropped 502 of its
+3,115 results. Not run in
 this bench: the unit against the real SDRAM unit (the top-level testbench does
 that), an SDRAM reset while a request waits for its status, the store's answer
 timing, an overflow of the receive skid buffer and a full packet queue.
@@ -553,14 +611,27 @@ Implementation
 --------------
 
 Out of context on the LFE5U-85F-8BG554 at 167 MHz, three seeds, eth_clk
-reaches 169.6 to 177.4 MHz, eth_rx_clk 238.8 to 259.8 MHz and core_clk 210.6
-to 224.5 MHz. The unit uses about 2,650 LUT4, 310 carry cells, 120 distributed
-RAM cells, 3,850 flip-flops and 5 of its 8 budgeted block RAMs. The resend
-path added about 340 LUT4, 650 flip-flops and the two block RAMs of its ring.
-The run and its history are in ``runs/ooc/eth_top.txt``.
+reaches 164.1, 174.7 and 159.4 MHz with the result queue (``make -C tests/eth
+ooc``), so two seeds miss the 167 MHz target. eth_rx_clk reaches 231.4 to
+240.3 MHz and core_clk 189.6 to 234.2 MHz. Before the queue eth_clk reached
+169.6 to 177.4 MHz. The failing paths are older logic that the 19 block RAMs
+of the queue spread further apart: the transmitter's byte select after the
+frame kind, and the receiver's own-MAC compare. The header load was already
+rebuilt as an AND-OR of one-hot registers with a registered enable, which
+took the first attempt (163.1, 168.1 and 160.9 MHz) to the figures above.
+
+The unit uses about 2,810 LUT4, 330 carry cells, 120 distributed RAM cells,
+4,060 flip-flops and 24 block RAMs against a budget of 8. The queue takes 19
+of them. The resend path added about 340 LUT4, 650 flip-flops and the two
+block RAMs of its ring. The run and its history are in
+``runs/ooc/eth_top.txt``.
 
 Open points
 -----------
+
+* eth_clk misses 167 MHz out of context on seeds 1 and 3 (164.1 and
+  159.4 MHz) since the result queue was added. The receiver's own-MAC compare
+  and the transmitter's byte select are the next paths to split.
 
 * The control unit has no counters at 0x0428, 0x0430 and 0x0438 yet, and the
   top level does not connect ``eth_por`` or the three counter pulses.

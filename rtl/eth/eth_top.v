@@ -5,7 +5,8 @@
 /* verilator lint_off SYNCASYNCNET */
 module eth_top #(
     parameter PHY_RESET_CYCLES = 1250000,           // 10 ms of eth_clk
-    parameter FLUSH_CYCLES     = 12500              // 100 us of eth_clk
+    parameter FLUSH_CYCLES     = 12500,             // 100 us of eth_clk
+    parameter QUEUE_LOG2       = 11                 // result queue of 2,048 in block RAM
 ) (
     input  wire         eth_clk,
     input  wire         eth_rst,
@@ -218,11 +219,16 @@ module eth_top #(
         .reg_resp_status(reg_resp_status)
     );
 
-    // RESULT CROSSING
-    // A result that the FIFO cannot take, because it is full or the eth side is in reset, is
-    // counted here. Results already queued when the eth reset starts are lost with the packets.
+    // RESULT CROSSING AND QUEUE
+    // A result that the crossing cannot take, because the eth side is in reset or the queue behind
+    // it is full, is counted here. Results already queued when the eth reset starts are lost with
+    // the packets. The queue holds every position that a time-base loss can flush at once, so it
+    // never fills while the eth side runs.
     wire         result_accept = result_valid && !core_rst;
     wire         result_fifo_ready;
+    wire         queue_valid;
+    wire         queue_ready;
+    wire [163:0] queue_data;
     wire         packet_result_valid;
     wire         packet_result_ready;
     wire [163:0] packet_result_data;
@@ -235,7 +241,13 @@ module eth_top #(
         .wr_valid(result_accept), .wr_ready(result_fifo_ready),
         .wr_data({result_frame, result_position, result_data}),
         .rd_clk(eth_clk), .rd_rst(eth_rst),
-        .rd_valid(packet_result_valid), .rd_ready(packet_result_ready), .rd_data(packet_result_data)
+        .rd_valid(queue_valid), .rd_ready(queue_ready), .rd_data(queue_data)
+    );
+
+    eth_result_queue #(.WIDTH(164), .DEPTH_LOG2(QUEUE_LOG2)) result_queue (
+        .clk(eth_clk), .rst(eth_rst),
+        .in_valid(queue_valid), .in_ready(queue_ready), .in_data(queue_data),
+        .out_valid(packet_result_valid), .out_ready(packet_result_ready), .out_data(packet_result_data)
     );
 
     // PACKETS AND TRANSMIT

@@ -140,6 +140,12 @@ module eth_tx (
     reg  [5:0]   count;
     reg  [5:0]   header_last;
     reg  [463:0] header;
+    reg          load_live;                       // one-hot kind, high in SELECT only
+    reg          load_reply;
+    reg          load_resend;
+    reg          load_arp;
+    reg          header_shift;                    // high in HEADER
+    reg          header_enable;                   // high in SELECT and HEADER
     reg  [5:0]   length;                          // bytes after the SFD, saturating
     reg          has_payload;
     reg  [5:0]   fetch_count;                     // header byte before the one that reads the first word
@@ -208,6 +214,16 @@ module eth_tx (
     reg  [1:0] a_fcs_index;
     reg  [7:0] a_byte;
 
+    // NEXT FRAME
+    reg  [1:0] choice;
+    wire       start = live_valid || reply_valid || arp_valid || resend_valid;
+
+    always @(*) begin
+        choice = live_valid ? LIVE : (reply_valid ? REPLY : ARP);
+        if (!live_valid && !reply_valid && !arp_valid)
+            choice = RESEND;
+    end
+
     wire [5:0] length_next = (length == 6'd63) ? length : length + 6'd1;
     wire       short_frame = (length_next < MIN_LENGTH);
 
@@ -236,10 +252,8 @@ module eth_tx (
                     count         <= 6'd0;
                     length        <= 6'd0;
                     byte_in_word  <= 2'd0;
-                    kind          <= live_valid ? LIVE : (reply_valid ? REPLY : ARP);
-                    if (!live_valid && !reply_valid && !arp_valid)
-                        kind <= RESEND;
-                    if (live_valid || reply_valid || arp_valid || resend_valid)
+                    kind          <= choice;
+                    if (start)
                         state <= SELECT;
                 end
 
@@ -247,7 +261,6 @@ module eth_tx (
                     state <= PREAMBLE;
                     case (kind)
                         LIVE: begin
-                            header        <= live_header;
                             header_last   <= 6'd57;
                             fetch_count   <= 6'd53;
                             has_payload   <= 1'b1;
@@ -258,7 +271,6 @@ module eth_tx (
                             live_sequence <= live_sequence + 32'd1;
                         end
                         REPLY: begin
-                            header        <= reply_header;
                             header_last   <= 6'd49;
                             fetch_count   <= 6'd45;
                             has_payload   <= 1'b1;
@@ -268,7 +280,6 @@ module eth_tx (
                             ip_id         <= ip_id + 16'd1;
                         end
                         RESEND: begin
-                            header          <= resend_header;
                             header_last     <= 6'd57;
                             fetch_count     <= 6'd53;
                             has_payload     <= (resend_count != 7'd0);
@@ -279,7 +290,6 @@ module eth_tx (
                             resend_sequence <= resend_sequence + 32'd1;
                         end
                         default: begin
-                            header        <= arp_header;
                             header_last   <= 6'd41;
                             fetch_count   <= 6'd37;
                             has_payload   <= 1'b0;
@@ -311,7 +321,6 @@ module eth_tx (
                         a_byte <= checksum[7:0];
                     else
                         a_byte <= header[463:456];
-                    header <= header << 8;
                     length <= length_next;
                     count  <= count + 6'd1;
                     if (count == header_last) begin
@@ -378,6 +387,28 @@ module eth_tx (
             end
         end
     end
+
+    // HEADER LOAD AND SHIFT
+    // The load is an AND-OR of one-hot registers and the enable is a register of its own, so the
+    // state decode never steers the 464 data or enable inputs through a chain of multiplexers.
+    wire idle_start = !rst && state == IDLE && start;
+
+    always @(posedge clk) begin
+        load_live     <= idle_start && choice == LIVE;
+        load_reply    <= idle_start && choice == REPLY;
+        load_resend   <= idle_start && choice == RESEND;
+        load_arp      <= idle_start && choice == ARP;
+        header_shift  <= !rst && ((state == PREAMBLE && count == 6'd7) ||
+                                  (state == HEADER && count != header_last));
+        header_enable <= !rst && ((state == PREAMBLE && count == 6'd7) ||
+                                  (state == HEADER && count != header_last) || idle_start);
+    end
+
+    always @(posedge clk)
+        if (header_enable)
+            header <= ({464{load_live}} & live_header) | ({464{load_reply}} & reply_header) |
+                      ({464{load_resend}} & resend_header) | ({464{load_arp}} & arp_header) |
+                      ({464{header_shift}} & (header << 8));
 
     // FCS AND OUTPUT REGISTERS
     reg  [31:0] crc;

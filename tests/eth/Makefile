@@ -2,7 +2,7 @@ PYTHON ?= python3
 ROOT   := ../..
 BUILD  := $(ROOT)/build/eth
 RTL    := $(addprefix $(ROOT)/rtl/eth/,eth_top.v eth_rgmii_rx.v eth_frame_rx.v eth_bridge.v eth_bridge_core.v \
-          eth_packetizer.v eth_resend_packetizer.v eth_tx.v eth_ram.v eth_crc32_byte.v) \
+          eth_packetizer.v eth_resend_packetizer.v eth_tx.v eth_ram.v eth_crc32_byte.v eth_result_queue.v) \
           $(addprefix $(ROOT)/rtl/common/,async_fifo.v reset_handshake.v sync_bit.v reset_sync.v)
 SEEDS  := 1 2 3
 

@@ -252,8 +252,25 @@ def core_reset(scenario, parameters):
 
 
 def overload(scenario, parameters):
+    # Long enough at about 11.24 M/s to fill the queue, so results are dropped and counted.
     time = scenario.result_run(10, 89, 14, 0, parameters["results"])
     scenario.notes["drops_allowed"] = True
+    scenario.notes["drops_expected"] = True
+    scenario.event(time + 500, END)
+
+
+def burst(scenario, parameters):
+    # Live results at the peak rate, then the flush after a time-base loss: every open position of
+    # the frame at the merge's fastest rate, with a resend and a register request in the way. A new
+    # frame at the peak rate follows once its first positions can close.
+    time = scenario.result_run(10, 200, 90, 0, 500)
+    scenario.request(95, 3, resend=(91, 0, 400), status=(10, 0))
+    scenario.item_run(100, 91, 0, 400)
+    scenario.end_marker(100, 91, 400)
+    scenario.request(time + 20, 1, [(0x0010, 0), (0x0100, 0)])
+    for index in range(parameters["results"]):
+        scenario.result(time + index * 0.08, 90, 500 + index, flags=2)
+    time = scenario.result_run(time + 230, 200, 92, 0, 1000)
     scenario.event(time + 300, END)
 
 
@@ -382,7 +399,8 @@ def resend_reset(scenario, parameters):
 
 SCENARIOS = {"protocol": protocol, "packets": packets, "frame_change": frame_change, "eth_reset": eth_reset,
              "core_reset": core_reset, "overload": overload, "resend_requests": resend_requests,
-             "resend_packets": resend_packets, "resend_priority": resend_priority, "resend_reset": resend_reset}
+             "resend_packets": resend_packets, "resend_priority": resend_priority, "resend_reset": resend_reset,
+             "burst": burst}
 
 
 def main():

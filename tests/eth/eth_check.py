@@ -16,6 +16,8 @@ FLUSH = 100 * US
 FLUSH_MARGIN = US // 2              # crossing and pop latency around the flush time
 PRIORITY_MARGIN = US // 2
 MAX_FRAME_TIME = 13 * US            # longest frame on the wire plus its gap
+TAKE_MARGIN = 4 * US                # one packet of takes at one per five cycles, and the queue's pipeline
+BURST_SPACING = 8                   # core cycles between results offered at the merge's fastest rate
 RESULT_DEADLINE = 1000 * US
 RESET_DROP_WINDOW = 3 * US          # crossing handshake after an eth reset ends
 IDLE_LIMIT = US                     # longest idle wire allowed while a resend packet waits
@@ -561,6 +563,9 @@ class Checker:
                     not self.log.in_eth_reset(offers[index]["time"] + CORE_CYCLE, RESET_DROP_WINDOW):
                 self.fail(f"result {index} dropped at {offers[index]['time'] / US:.3f} us outside an eth reset")
 
+        if self.notes.get("drops_expected") and not dropped:
+            self.fail("no result dropped although the scenario overfills the queue")
+
         # Packet contents
         delivered = []
         packets = []
@@ -652,6 +657,7 @@ class Checker:
     def check_packet_rules(self, packets, offers, dropped):
         closes = []
         previous_end = None
+        ends = []
         for entry in packets:
             frame = entry["frame"]
             indices = entry["indices"]
@@ -667,8 +673,13 @@ class Checker:
             reset_near = any(start - US <= reset <= (offers[following]["time"] if following is not None
                                                      else frame.start) + US
                              for reset, _ in self.log.eth_resets)
+            # Behind a backlog the packetizer takes a result later than it was offered, but no later than
+            # the packet two ahead of its own has left the ring of 256 results.
+            freed = ends[-2] + TAKE_MARGIN if len(ends) >= 2 else 0
+            taken_by = max(start, freed)
             if len(indices) == PACKET_RESULTS:
                 close = offers[last]["time"]
+                close_late = max(close, freed)
             else:
                 consecutive = following is not None and \
                     offers[following]["frame"] == offers[last]["frame"] and \
@@ -678,8 +689,11 @@ class Checker:
                               f"{(offers[following]['time'] - start) / US:.2f} us after its first")
                 if following is not None and not consecutive:
                     close = min(offers[following]["time"], start + FLUSH)
+                    close_late = min(max(offers[following]["time"], ends[-1] + TAKE_MARGIN if ends else 0),
+                                     taken_by + FLUSH)
                 else:
                     close = start + FLUSH
+                    close_late = taken_by + FLUSH
             for index in indices:
                 if offers[index]["time"] > start + FLUSH + FLUSH_MARGIN:
                     self.fail(f"{frame.where}: result {index} joined a packet more than 100 us after its first")
@@ -688,12 +702,13 @@ class Checker:
                 if frame.start < close - FLUSH_MARGIN:
                     self.fail(f"{frame.where}: packet sent at {frame.start / US:.3f} us before it closed at "
                               f"{close / US:.3f} us")
-                limit = max(close, previous_end or 0) + MAX_FRAME_TIME
+                limit = max(close_late, previous_end or 0) + MAX_FRAME_TIME
                 if frame.start > limit:
-                    self.fail(f"{frame.where}: packet closed at {close / US:.3f} us waited until "
+                    self.fail(f"{frame.where}: packet closed at {close_late / US:.3f} us waited until "
                               f"{frame.start / US:.3f} us")
-                closes.append((close, frame.start))
+                closes.append((close_late, frame.start))
             previous_end = frame.end
+            ends.append(frame.end)
 
         # Live results go first: no other frame starts while a closed packet waits.
         self.live_closes = closes
@@ -805,7 +820,9 @@ class Checker:
 
     def check_resend_rules(self, packets, items):
         """A resend packet closes at 88 results, at an item that does not follow its last result, at the end
-        marker, or 100 us after its first result was taken, and then waits only for other frames."""
+        marker, or 100 us after its first result was taken, and then waits only for other frames. An item taken
+        while the ring is full waits in the packetizer until the packet two ahead of its own has left."""
+        ends = []
         for entry in packets:
             frame = entry["frame"]
             first = entry["first"]
@@ -814,25 +831,31 @@ class Checker:
             start = items[first]["time"]
             after = items[last + 1] if count and last + 1 < len(items) else None
             reset_near = any(start - US <= reset <= frame.start + US for reset, _ in self.log.eth_resets)
+            freed = ends[-2] + TAKE_MARGIN if len(ends) >= 2 else 0
+            start_late = max(start, freed)
             if count == 0:
                 close_early = items[first]["offered"]
                 close_late = items[first]["time"]
             elif count == PACKET_RESULTS:
-                close_early = close_late = items[last]["time"]
+                close_early = items[last]["time"]
+                close_late = max(close_early, freed)
             else:
                 follows = after is not None and not after["end"] and after["frame"] == items[last]["frame"] and \
                     after["position"] == items[last]["position"] + 1
-                if follows and after["time"] < start + FLUSH - FLUSH_MARGIN and not reset_near:
+                after_late = max(after["time"], ends[-1] + TAKE_MARGIN if ends else 0) if after else None
+                if follows and after_late < start + FLUSH - FLUSH_MARGIN and not reset_near:
                     self.fail(f"{frame.where}: resend packet of {count} closed before the next result, taken "
                               f"{(after['time'] - start) / US:.2f} us after its first")
                 if after is not None and not follows:
                     close_early = min(after["offered"], start + FLUSH - FLUSH_MARGIN)
-                    close_late = min(after["time"], start + FLUSH + FLUSH_MARGIN)
+                    close_late = min(after_late, start_late + FLUSH + FLUSH_MARGIN)
                 else:
                     close_early = start + FLUSH - FLUSH_MARGIN
-                    close_late = start + FLUSH + FLUSH_MARGIN
-            if count and items[last]["time"] > start + FLUSH + FLUSH_MARGIN:
+                    close_late = start_late + FLUSH + FLUSH_MARGIN
+            if count and items[last]["time"] > start_late + FLUSH + FLUSH_MARGIN:
                 self.fail(f"{frame.where}: resend result joined a packet more than 100 us after its first")
+            if count:
+                ends.append(frame.end)
             if reset_near:
                 continue
             if frame.start < close_early:
@@ -886,6 +909,15 @@ class Checker:
             sampled = [level for time, level in self.log.first if start is not None and time > start]
             if not sampled or sampled[0] != 1:
                 self.fail(f"request {number} did not reach the unit in its first cycle out of reset")
+        for index, result in enumerate(self.expect["results"]):
+            if index == 0 or index >= len(self.log.offers) or not result[1] & 2 or \
+                    not self.expect["results"][index - 1][1] & 2:
+                continue
+            spacing = self.log.offers[index]["cycle"] - self.log.offers[index - 1]["cycle"]
+            if spacing != BURST_SPACING:
+                self.fail(f"result {index} offered {spacing} core cycles after the one before, "
+                          f"expected {BURST_SPACING}")
+                break
         flagged_results = [index for index, result in enumerate(self.expect["results"]) if result[1] & 1]
         for index in flagged_results:
             if index >= len(self.log.offers):
@@ -997,6 +1029,14 @@ def plant(log, name):
         body = bytearray(live[2]["data"][8:-4])
         body[42 + 7] ^= 0x04
         rebuild(live[2], bytes(body))
+    elif name == "overload_drops":
+        log.drops.clear()
+    elif name == "burst_spacing":
+        log.offers[1000]["cycle"] += 1
+    elif name == "burst_wait":
+        frame = live[-1]
+        frame["start"] += 30 * US
+        frame["end"] += 30 * US
     elif name == "deadline":
         for captured in live[-1:]:
             captured["end"] += 1000 * US

@@ -12,15 +12,16 @@ BUILD = os.path.join(ROOT, "build", "eth")
 RTL = os.path.join(ROOT, "rtl", "eth")
 CASES = os.path.join(ROOT, "tests", "cases", "eth", "scenarios.json")
 RTL_NAMES = ["eth_top.v", "eth_rgmii_rx.v", "eth_frame_rx.v", "eth_bridge.v", "eth_bridge_core.v",
-             "eth_packetizer.v", "eth_resend_packetizer.v", "eth_tx.v", "eth_ram.v", "eth_crc32_byte.v"]
+             "eth_packetizer.v", "eth_resend_packetizer.v", "eth_tx.v", "eth_ram.v", "eth_crc32_byte.v",
+             "eth_result_queue.v"]
 COMMON = [os.path.join(ROOT, "rtl", "common", name)
           for name in ("async_fifo.v", "reset_handshake.v", "sync_bit.v", "reset_sync.v")]
 BENCH = [os.path.join(ROOT, "rtl", "top", "rgmii_io.v"), os.path.join(ROOT, "sim", "primitives", "IDDRX1F.v"),
          os.path.join(ROOT, "sim", "primitives", "ODDRX1F.v"), os.path.join(HERE, "tb_eth.sv")]
 SCENARIOS = ["protocol", "packets", "eth_reset", "core_reset", "overload", "resend_requests", "resend_packets",
-             "resend_priority", "resend_reset", "frame_change"]
+             "resend_priority", "resend_reset", "burst", "frame_change"]
 SHORT = ["protocol", "packets", "eth_reset", "core_reset", "overload", "resend_requests", "resend_packets",
-         "resend_priority", "resend_reset"]
+         "resend_priority", "resend_reset", "burst"]
 TIME_LIMIT = 900
 
 # Faults planted in the log before checking: name, scenario, and the failure that must be reported.
@@ -59,7 +60,10 @@ PLANTS = [("fcs", "protocol", "bad FCS"), ("ip_checksum", "protocol", "IP header
           ("resend_item_changed", "resend_packets", "does not follow the items taken"),
           ("resend_item_missing", "resend_packets", "resend items taken of"),
           ("resend_header", "resend_packets", "resend packet header"),
-          ("resend_never_sent", "resend_packets", "never sent")]
+          ("resend_never_sent", "resend_packets", "never sent"),
+          ("overload_drops", "overload", "no result dropped"),
+          ("burst_spacing", "burst", "core cycles after the one before"),
+          ("burst_wait", "burst", "waited until")]
 
 # Faults planted in copies of the RTL: name, file, text, replacement, scenario.
 MUTANTS = [
@@ -67,8 +71,8 @@ MUTANTS = [
     ("no padding of the last byte", "eth_tx.v", "MIN_LENGTH   = 6'd60;", "MIN_LENGTH   = 6'd59;", "protocol"),
     ("checksum misses a word", "eth_tx.v", "{live_total, ip_id, local_ip, host_ip}",
      "{live_total, 16'd0, local_ip, host_ip}", "protocol"),
-    ("replies ahead of live packets", "eth_tx.v", "kind          <= live_valid ? LIVE : (reply_valid ? REPLY : ARP);",
-     "kind          <= reply_valid ? REPLY : (live_valid ? LIVE : ARP);", "packets"),
+    ("replies ahead of live packets", "eth_tx.v", "choice = live_valid ? LIVE : (reply_valid ? REPLY : ARP);",
+     "choice = reply_valid ? REPLY : (live_valid ? LIVE : ARP);", "packets"),
     ("FCS not checked", "eth_frame_rx.v", "end_good   <= (crc == CRC_RESIDUE) && !byte_error;",
      "end_good   <= !byte_error;", "protocol"),
     ("any IP address accepted", "eth_frame_rx.v", "ip_destination_ok <= (recent[31:0] == local_ip);",
@@ -89,11 +93,11 @@ MUTANTS = [
     ("counter pulse in reset", "eth_top.v", "            event_pulse <= 3'd0;",
      "            event_pulse <= event_sync ^ event_seen;", "eth_reset"),
     ("resend packets ahead of live packets", "eth_tx.v",
-     "                    if (!live_valid && !reply_valid && !arp_valid)\n                        kind <= RESEND;",
-     "                    if (resend_valid)\n                        kind <= RESEND;", "resend_priority"),
+     "        if (!live_valid && !reply_valid && !arp_valid)\n            choice = RESEND;",
+     "        if (resend_valid)\n            choice = RESEND;", "resend_priority"),
     ("resend packets ahead of replies", "eth_tx.v",
-     "                    if (!live_valid && !reply_valid && !arp_valid)\n                        kind <= RESEND;",
-     "                    if (!live_valid && resend_valid)\n                        kind <= RESEND;", "resend_priority"),
+     "        if (!live_valid && !reply_valid && !arp_valid)\n            choice = RESEND;",
+     "        if (!live_valid && resend_valid)\n            choice = RESEND;", "resend_priority"),
     ("end packet flag bits swapped", "eth_tx.v", "resend_frame, 6'd0, resend_flags, 8'h00",
      "resend_frame, 6'd0, resend_flags[0], resend_flags[1], 8'h00", "resend_packets"),
     ("resend packets of 87 results", "eth_resend_packetizer.v", "(open_count == FULL_COUNT - 7'd1)",
@@ -111,6 +115,8 @@ MUTANTS = [
      "assign resend_status_ready     = !rst && state == RESEND_STATUS;", "resend_reset"),
     ("long resend requests taken", "eth_frame_rx.v", "(resend_ok && udp_length == 16'd28)",
      "(resend_ok && udp_length >= 16'd28)", "resend_requests"),
+    ("result queue of 16", "eth_top.v", "parameter QUEUE_LOG2       = 11", "parameter QUEUE_LOG2       = 4",
+     "burst"),
 ]
 
 

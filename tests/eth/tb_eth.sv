@@ -254,7 +254,8 @@ module tb_eth;
 
     // RESULT SOURCE
     // Flag 1 offers the result in the first core cycle after the core reset ends, that is with the
-    // edge that clears the last stage of the reset synchronizer.
+    // edge that clears the last stage of the reset synchronizer. Flag 2 offers it at its time but no
+    // sooner than eight core cycles after the result before, the merge's fastest rate.
     integer    result_time_ns;
     integer    result_flags;
     reg [31:0] result_word [0:3];
@@ -264,6 +265,7 @@ module tb_eth;
     reg        results_done   = 1'b0;
     reg        core_rst_seen  = 1'b1;
     integer    core_cycle     = 0;
+    integer    offer_cycle    = 0;
 
     task automatic read_result;
         begin
@@ -282,7 +284,9 @@ module tb_eth;
         core_rst_seen <= core_rst;
         result_valid  <= 1'b0;
         if (result_pending && (result_flags[0] ? (core_reset.chain == 3'b100)
-                                               : ($time >= 64'd1000 * result_time_ns))) begin
+                                               : ($time >= 64'd1000 * result_time_ns &&
+                                                  (!result_flags[1] || core_cycle + 1 >= offer_cycle + 8)))) begin
+            offer_cycle     <= core_cycle + 1;
             result_valid    <= 1'b1;
             result_frame    <= next_frame;
             result_position <= next_position;
