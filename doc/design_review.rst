@@ -62,8 +62,8 @@ in the README list it.
        searches a common bit shift and a few taps with all pairs together,
        and finds the block boundary with a sliding-window CRC.
      - rx unit test of a dropped clock, a lost pair and a CRC run, with the
-       detection-to-lock time printed (38 to 75 us after detection); the
-       retrain budget in the specification (391 to 778 us)
+       detection-to-lock time printed (25.9 to 41.0 us after detection); the
+       retrain budget in the specification (27 to 356 us)
    * - 5
      - Frames stored in halves f mod 2. A small frame is overwritten 120 us
        after its last result, and 80 MB/s of resends cannot pass the wire at

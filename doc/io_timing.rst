@@ -138,11 +138,11 @@ training and the drift of the sampling point after it.
 
 With the expected eye the window keeps about 0.4 ns on each side. A pair that
 trains with the smallest eye the training accepts has no margin against the
-assumed drift. It would then lose CRC blocks and retrain, and the retrain only
-tries two taps (50 ps) either side of the stored centre before it falls back
-to the full sweep. A threshold of about 24 taps (600 ps) would leave 137 ps of
-margin at the smallest accepted eye. That is a change to the receive unit and
-waits for the real drift figure.
+assumed drift. It would then lose CRC blocks and retrain, and the retrain
+tries up to eight taps (200 ps) either side of the stored centre, which keeps
+such a link running near the edge of its eye. A threshold of about 24 taps
+(600 ps) would leave 137 ps of margin at the smallest accepted eye. That is
+a change to the receive unit and waits for the real drift figure.
 
 The sweep looks at 64 words per tap, which is 512 bits per pair. An edge that
 occurs less often than about once in 512 bits is not seen, so the measured eye

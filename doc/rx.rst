@@ -20,7 +20,8 @@ forwarded clock must be seen from a clock that still runs.
      - ECLKSYNCB, CLKDIVF (DIV 2.0), 8 DELAYF and 8 IDDRX2F
    * - ``rx_gearing``
      - rx_clk
-     - bit history per pair, word assembly, arrival stamp
+     - bit history per pair, word assembly, arrival stamp, sync pattern at
+       all eight common shifts
    * - ``rx_phase_monitor``
      - rx_clk
      - checks each pair's byte against the rotations of 0x1D
@@ -29,7 +30,8 @@ forwarded clock must be seen from a clock that still runs.
      - CRC-32C of the last 255 words at every word
    * - ``rx_block_checker``
      - rx_clk
-     - boundary search, block check, late and early marks, buffer commit
+     - shift search, boundary search, block check, late and early marks,
+       buffer commit
    * - ``commit_fifo``
      - both
      - burst buffer, 1024 x 66, readable only up to the last commit
@@ -114,11 +116,18 @@ offset (0 to 15) in the history, and word bit 8j + p is bit j of pair p's
 byte, so pair p carries bits 56+p down to p, most significant first.
 
 The offset of pair p is its base phase plus a common shift (0 to 7). The
-base phases come from the power-up training. The common shift is found by
-the CRC search after every clock restart, because a restart of the divider
-can move the word phase of all pairs together. Shifting all pairs by eight
-bits only moves the word boundary by one word, which the CRC search absorbs,
-so eight values of the shift cover every case.
+base phases come from the power-up training. The common shift is found again
+after every tap load, because a restart of the divider can move the word
+phase of all pairs together. Shifting all pairs by eight bits only moves the
+word boundary by one word, which the CRC search absorbs, so eight values of
+the shift cover every case.
+
+The gearing keeps rows 0 to 6 of the previous word beside the current one.
+Row i of the word at common shift s is then row i + s of this pair of words,
+so the upper halves at all eight shifts are fixed slices of 15 rows. Each is
+compared with the sync pattern 0x1ACFFC1D one cycle after the word, which
+gives the mask ``align_match``. Rows 8 to 14 are only valid once two words
+have been assembled with the same offsets.
 
 Power-up training
 -----------------
@@ -126,12 +135,20 @@ Power-up training
 After ``train_rst`` the controller restarts the clocks, loads every delay to
 tap 0 and sweeps all 128 taps. The eight pairs are swept together. At each
 tap the phase monitor looks at 64 words. A pair is steady at that tap when
-every byte that matches a rotation of 0x1D matches the same rotation and at
-most one byte matches none (the CRC word of a block). For each pair the
-controller keeps the longest run of steady taps with one rotation. When
-every pair has a run of at least 12 taps, it stores the tap in the middle
-of the run and the run's rotation. The training then starts the same
-candidate search as a retrain, with the stored taps.
+all but at most two of its bytes match one rotation of 0x1D. Two are
+allowed because the CRC word of a block straddles two bytes at any rotation
+but zero. For each pair the controller keeps the longest run of steady taps
+with one rotation.
+
+A sweep is accepted when every pair has a run of at least 12 taps and half
+of every run, rounded down, is within 3 taps of the same figure in the sweep
+before. Otherwise the sweep is repeated, so at least two sweeps are needed. A
+pair that comes back in the middle of a sweep shows only the part of its eye
+after its return, and the next sweep then disagrees. We compare widths, not
+centres, because a pair can have two eyes of equal length one bit apart, and
+a sweep may pick either of them with its own rotation. The controller then
+stores the tap in the middle of each run and the run's rotation, and starts
+the same candidate search as a retrain.
 
 The rotation k of a pair is the bit offset that frames its byte. We take
 each pair's phase within four bits of pair 0, which is exact as long as no
@@ -140,23 +157,32 @@ two pairs are more than four bit times apart after their delays (skew of
 are then moved down together so the smallest is zero, which leaves the
 absolute word phase to the shift search.
 
-The power-up training has no time limit. In simulation the link is up
-230 us after ``train_rst`` falls (sweep of 128 x 1.4 us, one tap load and
-the shift search). A sweep that finds no steady run on some pair starts
-again from the clock restart.
+The power-up training needs idle words and has no time limit. In simulation
+the link is up 393 us after ``train_rst`` falls (two sweeps of 128 x 1.45 us,
+one tap load and the candidate search). A sweep that finds no steady run on
+some pair starts again from the clock restart. A power-up training whose
+search fails three passes in a row sweeps again. Once the link has locked,
+it never sweeps again until the next ``train_rst``.
 
 Lock rule
 ---------
 
-After every change of offsets the CRC window and the boundary search start
-again. The window must first hold 255 words. A word whose upper half is
-0x1ACFFC1D and whose lower half equals the CRC of the 255 words before it
-is a candidate CRC word. The link locks when a second candidate follows
-exactly 256 words after the first. U is the arrival stamp of that second
-CRC word, and the block that starts with the next word is the first one
-accepted. A candidate setting is rejected when the window has seen 256 full
-positions (word 510) without a first match, or when the word 256 after the
-first match does not match.
+Every candidate starts with the shift search. The controller sends the base
+offsets with a common shift of zero, and the checker watches ``align_match``.
+It skips the first four words, which may still come from the old offsets,
+and reports the lowest shift of the first word that matches. With no match
+by word 263 it reports a rejection. The sync word comes every 256 words, so
+a working setting always shows it.
+
+The controller then sends the base offsets plus the found shift, and the CRC
+window and the boundary search start again. The window must first hold 255
+words. A word whose upper half is 0x1ACFFC1D and whose lower half equals the
+CRC of the 255 words before it is a candidate CRC word. The link locks when
+a second candidate follows exactly 256 words after the first. U is the
+arrival stamp of that second CRC word, and the block that starts with the
+next word is the first one accepted. A candidate setting is rejected when
+the window has seen 256 full positions (word 510) without a first match, or
+when the word 256 after the first match does not match.
 
 The window CRC uses the linearity of the CRC with a zero initial value.
 With A the step over one word of zeros and C(n) the CRC of word n alone,
@@ -164,6 +190,11 @@ S(n) = A S(n-1) + C(n) + A^255 C(n-255). The contributions C are kept in a
 256-entry block RAM ring, so the word that leaves the window is never
 recomputed. Each of the three matrices is a constant table, and every
 output bit is one XOR reduction.
+
+A shift report travels as a lock report with status 1 and the shift in its
+low three bits, so no report kind was added. The controller takes it only
+while it waits for a shift, and a boundary lock (status 0) only while it
+waits for a lock.
 
 Block check and burst buffer
 ----------------------------
@@ -246,7 +277,8 @@ Failure detection
      - ``retrain_request``
      - one cycle
    * - rx side silent during training
-     - no report within 2,048 (measure) or 8,192 (search) core_clk cycles
+     - no report within 2,048 (measure) or 8,192 (shift or boundary
+       search) core_clk cycles
      - restart of the clocks, link already down
 
 D is ``now`` in the cycle the core declares the link down. A block that
@@ -277,38 +309,137 @@ needs, restores the stored taps and searches candidates:
 #. Release ``eclk_stop`` (32 cycles), then ``rx_reset_request``.
 #. Wait for four toggles of the rx_clk activity bit, at most 4,096 cycles,
    else start again at step 1. Then settle for 128 cycles.
-#. For each tap offset 0, +1, -1, +2, -2 (clamped to 0 to 127), load every
-   delay and step each pair to its stored tap plus the offset. For each
-   shift, starting from the last one that locked, send the offsets and wait
-   for a lock or a rejection.
-#. On a lock, store the taps and the shift and raise ``link_up``. After
-   three passes without a lock, fall back to the power-up training.
+#. For each tap offset 0, +2, -2, +4, -4, +6, -6, +8, -8 (clamped to 0 to
+   127), load every delay and step each pair to its stored tap plus the
+   offset. Search the common shift, and if one is found, search the block
+   boundary at that shift.
+#. On a lock, raise ``link_up``. The stored taps stay as the power-up
+   training left them. After the last offset, start again at step 1, for
+   as long as the fault lasts.
+
+We chose this over the earlier search, which tried all eight shifts at five
+tap offsets (40 candidates of up to 511 words) and fell back to the
+power-up sweep after three passes:
+
+* The sync pattern names the common shift directly, so a tap offset costs
+  one boundary search instead of eight. This pays for a wider tap grid
+  (+-8 taps against +-2) in half the time of the old pass.
+* The sync pattern and the CRC both travel in every block, so the retrain
+  works under full event traffic. The sweep needs idle words and cannot
+  serve as a bounded fallback.
+* The taps that lock are not stored. A fault that clears while an outer
+  offset is being tried would otherwise move the stored taps by up to 8,
+  and repeated faults could walk them to the edge of the eye.
+
+The cost is 64 LUT4, 42 CCU2C and 159 flip-flops per link (``rx_link``
+alone, ``synth_ecp5 -nowidelut``: 2,861 to 2,925 LUT4, 353 to 395 CCU2C,
+3,002 to 3,161 flip-flops, block RAM unchanged). Most of it is the eight
+sync compares with the rows of the previous word, the width check between
+sweeps and the registered rotation match of the phase monitor, which keeps
+rx_clk above its target.
+
+The step times follow from core_clk (11.1 ns) and the word time (16.7 ns).
+The command to the rx side and the report back take about 0.3 us together.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
+     - Derivation
      - Time
-   * - clock restart and rx reset release (about 250 cycles)
-     - 2.8 us
-   * - tap load (8 cycles and 127 steps of 4 cycles)
+   * - clock restart and settle
+     - 96 cycles, four activity toggles (about 0.35 us), 128 cycles
+     - 2.9 us
+   * - tap load
+     - 9 cycles and 127 steps of 4 cycles
      - 5.7 us
-   * - rejected candidate (511 words and 0.35 us of command and report)
-     - 8.9 us
-   * - accepted candidate (767 words and 0.35 us)
+   * - shift search, found or rejected
+     - at most 263 words, command and report
+     - 4.7 us
+   * - boundary search rejected
+     - 511 words, command and report
+     - 8.8 us
+   * - boundary search locked
+     - at most 767 words, command and report
      - 13.1 us
-   * - pass with every candidate rejected, 2.8 + 5 x 5.7 + 40 x 8.9
-     - 387 us (385.6 us measured)
-   * - detection to lock, fault gone at detection, 2.8 + 5 x 5.7 + 39 x 8.9 + 13.1
-     - 391 us
-   * - fault to lock after four failed blocks, 17.1 + 391
-     - 408 us
-   * - fault that clears during a pass, rest of that pass and the next
-     - at most 778 us after it clears
+   * - relock window and ``link_up``
+     - taint output and 16 cycles
+     - 0.2 us
+   * - offset rejected at the shift search
+     - 5.7 + 4.7
+     - 10.4 us
+   * - offset rejected at the boundary search
+     - 5.7 + 4.7 + 8.8
+     - 19.2 us
+   * - offset that locks
+     - 5.7 + 4.7 + 13.1 + 0.2
+     - 23.7 us
+   * - pass without a lock
+     - 2.9 + 9 x 19.2
+     - 176 us
 
-Every figure is under 1 ms. In simulation the relocks took 38 to 75 us from
-detection, except after the 600 us pair loss, and 21 to 73 us after the
-fault cleared.
+Each case of the specification's retrain budget follows from these. The
+last column is what the rx unit bench measured. The runs marked as our own
+stimulus used a copy of the bench that can shift the skew of the pairs in
+mid-stream, and are not part of ``make -C tests/rx test``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Derivation
+     - Bound
+     - Measured
+   * - fault gone at detection
+     - 2.9 + 23.7
+     - 27 us
+     - 25.9 to 26.0 us (four bad blocks, lost pair of 30 us, rx reset,
+       retrain command)
+   * - detected by four failed blocks, from the first failed block
+     - 17.1 + 27
+     - 44 us
+     - 43.1 us (25.9 us after detection, which came 17.2 us after the
+       first bad block began)
+   * - fault that clears in the middle of a search pass
+     - 176 + 2.9 + 8 x 19.2 + 23.7
+     - 356 us
+     - 21.8 us after a lost pair of 600 us; 13.2 us after 150 blocks with
+       bad CRCs (own stimulus, passes of 158.1 us with every offset reaching
+       the boundary search)
+   * - tap drift beyond +-2 taps
+     - 2.9 + 8 x 19.2 + 23.7
+     - 181 us
+     - 77.0 us for a drift of 1,025 ps on all pairs, locked at +6 taps with
+       a new shift; 60.0 us for -1,000 ps on one pair, locked at +4 (own
+       stimulus)
+   * - pair back in the middle of the power-up sweep, later fault
+     - as the first row, because the stored taps are those of two sweeps
+       that agree
+     - 27 us
+     - 25.9 us after four bad blocks, pair 3 back 90 us into the first
+       sweep (own stimulus). The first sweep saw 43 taps for pair 3 and
+       the next two 74, and the stored taps equal those of a clean power-up.
+       With pair 3 lost during the second sweep, four sweeps were needed
+       and pair 3 was stored at tap 67. With the width check forced to
+       pass it was stored at tap 79.
+   * - forwarded clock returns with a different common shift
+     - at most 96 cycles to the next release, then as the first row, since
+       the shift search finds any shift in one candidate
+     - 27 us
+     - 21.7 us after the clock returned, for gaps of 7.3, 11.1 and 3.9 us
+       with the shift moving from 3 to 1 (own stimulus); 17.5 us and
+       21.7 us after the two 20 us gaps of the bench
+   * - dead forwarded clock
+     - detection as in the table above, then as the previous row
+     - 27 us
+     - 0.73 us to detection
+
+The worst case is 356 us, against 1 ms. The bounds assume that every
+pair's eye is at least 12 taps wide, so that some offset of the grid lies
+within one tap of the drifted centre for a common drift of up to 9 taps.
+The bench's eyes are about 74 taps wide, and there the grid also recovers
+drifts that cross into the next bit, since the shift search follows the new
+bit phase.
 
 Resets
 ------
@@ -425,9 +556,15 @@ Open points
 * The lower bound of the stamp spread assumes that the time base's Gray
   count is at most 10 ticks behind the count it stands for. A slower time
   base needs a larger ``STAMP_ADJUST``.
-* A lost pair that returns in the middle of a power-up sweep may leave a
-  short run for that pair and a poor centre tap. The following retrains
-  then fail until the next full sweep.
+* A drift of one pair alone by half a bit or more changes its bit phase
+  against the other pairs. No common shift or tap offset can then lock,
+  and the passes repeat until ``train_rst``, which the top level asserts
+  only at power-up.
+* A retrain that locks at an outer offset, because the fault cleared while
+  that offset was tried, keeps that tap with less margin until the next
+  retrain.
+* The sweep takes a pair as steady with up to two odd bytes in 64, so an
+  eye edge with a lower error rate than that counts as open.
 * The phase unwrapping assumes less than four bit times between pairs
   after their delays.
 * Events committed but not yet read are lost on an rx reset. They arrived

@@ -120,31 +120,61 @@ Receive path
 Gearing, training and retrain are described in the receive unit note. What
 the rest of the design sees, and the time budget of a retrain, are fixed here.
 
-Power-up training sweeps every DELAYF tap of every pair on idle words, needs
-an eye of at least 12 taps per pair, and stores each pair's centre tap and bit
-phase. It has no time limit. A retrain restores the stored taps and phases and
-tries five tap offsets (0, +1, -1, +2, -2) with all pairs stepped together,
-each with the eight common bit shifts that a clock restart can cause. A
-candidate locks when two CRC words exactly 256 words apart match the sliding
-window, and is rejected at word 510 without a match. The budget against the
-1 ms limit is:
+Power-up training sweeps every DELAYF tap of every pair on idle words and
+needs an eye of at least 12 taps per pair. It sweeps again until two
+consecutive sweeps agree on every pair's eye width to within 3 taps of half
+the width, and then stores each pair's centre tap and bit phase. Power-up
+training needs idle words and has no time limit. A retrain keeps these taps
+and never stores the taps at which it locked.
+
+A retrain works under any traffic. It restores the stored taps and phases and
+tries nine tap offsets (0, +2, -2, +4, -4, +6, -6, +8, -8) with all pairs
+stepped together. At each offset the common bit shift that a clock restart
+can cause is found directly, by comparing the word at all eight shifts with
+the sync pattern 0x1ACFFC1D of the CRC word. The offset is rejected when no
+shift matches within 263 words. Otherwise the matching shift is tried, and it
+locks when two CRC words exactly 256 words apart match the sliding window. It
+is rejected at word 510 without a match. A pass without a lock restarts the
+clocks and starts the next pass, for as long as the fault lasts. A retrain
+never falls back to the power-up training.
+
+Retrain time runs from detection, or from the moment the fault clears if that
+is later, to the rise of ``link_up``. The budget against the 1 ms limit is:
 
 .. list-table::
    :header-rows: 1
 
    * - Case
-     - Detection to lock
+     - Time runs from
+     - Bound
    * - fault gone at detection
-     - 391 us
-   * - detected by four failed blocks, from the fault
-     - 408 us
+     - detection
+     - 27 us
+   * - detected by four failed blocks
+     - start of the first failed block
+     - 44 us
    * - fault that clears in the middle of a search pass
-     - 778 us
+     - fault clears
+     - 356 us
+   * - tap drift beyond +-2 taps (common drift up to 9 taps)
+     - detection
+     - 181 us
+   * - pair back in the middle of the power-up sweep, later fault
+     - detection of the later fault
+     - 27 us
+   * - forwarded clock returns with a different common shift
+     - clock returns
+     - 27 us
+   * - dead forwarded clock
+     - clock returns (detection 0.81 us after it stops)
+     - 27 us
 
-Three failed passes fall back to the full sweep, which has no bound. A lost
-pair that comes back in the middle of the power-up sweep can leave a poor
-centre tap, and a later retrain can then exceed 1 ms. This stays a known
-issue.
+The worst case is 356 us. A pass takes at most 176 us, so a fault that clears
+just after a pass has begun costs the rest of that pass and one more pass up
+to its last offset. The bounds assume eyes of at least 12 taps, and for the
+drift case a drift common to all pairs. A drift of one pair alone by half a
+bit or more changes that pair's bit phase, which only the power-up training
+can find again.
 
 Arrival stamp and lateness
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -176,6 +206,24 @@ The burst buffer holds a block until its CRC word has checked, so no word of
 a failed block reaches the lane. Each failed block is reported to the scan
 unit as a taint window [A_first - 128,000, A_crc], where A_first is the
 arrival stamp of its first word and A_crc that of its CRC word.
+
+Block reports reach the training controller on core_clk through a 16-entry
+FIFO. A link writes at most one block report per 256 words (4.27 us). The
+controller takes a good-block report at once and a failed-block report
+within 13 core_clk cycles (the gap of three cycles after the last window,
+then at most a link-down and a relock window of four cycles each, then the
+report), and its pointers cross in at most 10 cycles of either clock. So at
+most one block report is in the FIFO at a time, and a lock, fail or measure
+report is only written while no block reports flow. The FIFO is reset with
+the rx side and, on the core side, only at power-up. The register in front of
+the FIFO must still never lose a window. When a failed-block report meets a
+full FIFO, the register keeps it and folds every later failed-block window
+into it, with the earliest first stamp and the latest last stamp. The folded
+blocks count once, as a block dropped for a full burst buffer when every one
+of them failed for that reason and as a CRC error otherwise. A good-block report gives
+way to any other, since the controller reads nothing from it. A lock, fail or
+measure report that meets a held failed-block report is dropped and found
+again by the training controller's time-outs.
 
 The link is declared down when the forwarded clock stops (no rx_clk edge
 seen by core_clk for 64 core_clk cycles) or after four consecutive failed
@@ -625,11 +673,25 @@ Result and packets
 
 Results leave in sequence order in UDP packets of at most 88 results. Every
 packet holds consecutive positions of one frame. A packet is sent when it
-holds 88 results, when its oldest result has waited 100 us, when the next
-result belongs to another frame, or when the next result's position does not
-follow the last one. The header carries the frame number and the first
+holds 88 results, 100 us after the packetizer took its first result, when the
+next result belongs to another frame, or when the next result's position does
+not follow the last one. The header carries the frame number and the first
 position, from which the host numbers the results. The packet layout is in
 the interface document.
+
+The merge has no ready, so the Ethernet unit queues what the wire cannot take
+at once. It holds up to 2,048 results in a queue and 256 in its packet ring,
+which is more than every position that the core can have open (see Rates and
+budgets). Every result that reaches the unit while its eth side runs is
+therefore sent. A result is dropped, and counted at 0x0420, only when it
+arrives while the eth side is in reset or restarting after one, or when
+closure outruns the wire for longer than the queue covers. The second case
+needs lines cut short by their next marker at the minimum dwell and is
+outside the scans that the rates below assume.
+
+A queued result waits at most 2,320 results / 7.38 M/s = 314 us for the wire,
+one resend frame (12 us) and the 100 us of a partial packet, so every result
+leaves well within 1 ms of its closure.
 
 Frame store
 -----------
@@ -674,6 +736,22 @@ is in reset or still runs its power-up sequence. While ``STORE_CONTROL`` bit 0
 is set the store takes no result and issues no write, so every result is
 dropped, and results queued before it wait until the bit is cleared. A
 dropped result does not advance w.
+
+The flush after a time-base loss (see Resets) sends results at 11.25 M/s,
+180 MB/s of writes. With no resend running the writer keeps up, because it
+has the bus alone and needs one burst of four cycles per result. While a
+resend runs the two clients share the bus in batches of 8 bursts, and the
+writer gets at least 10.0 M results/s (half of 80.1%, with a row change at
+every switch). The resend reads only while the Ethernet unit takes its items.
+During the flush live packets hold the wire, so the reader stops after at
+most about 370 results (the Ethernet unit's resend ring of 256, its crossing
+of 16, the reader's buffer of 8 and one packet that was leaving). In that
+time the writer falls about 46 results behind, against an input FIFO and
+head register of 18. A resend that starts during the flush, or shortly
+before it, can therefore drop up to about 30 flushed results from the store.
+They are counted at 0x0448 and end the frame's segment, so a later request
+for the frame's earlier positions is refused. The live results are not
+affected.
 
 Resend requests
 ~~~~~~~~~~~~~~~
@@ -826,10 +904,16 @@ normally.
        their values. Sequence, line and frame counters restart at zero.
    * - time_clk
      - stops the time base until the next T0. Marker stamps are not taken.
-       The core treats the time base as invalid and aborts the frame.
+       The core treats the time base as invalid and aborts the frame at the
+       last valid ``now``. Every position that was open is then closed and
+       retired in sequence order, one per 8 core_clk cycles, with all four
+       incomplete flags set, so its result carries the incomplete flag (and
+       the empty flag when it holds no event). Each of these results leaves
+       on the wire like any other, none is dropped, and the frame store
+       writes them as described under Frame store.
    * - eth_clk
-     - drops queued packets and counts the results dropped while the MAC was
-       in reset.
+     - drops queued packets and results and counts the results that arrive
+       while the eth side is in reset or restarting after one.
    * - sdram_clk
      - empties the frame store and stops a running resend (see Frame store).
        Results are dropped and resend requests refused until the SDRAM has
@@ -862,6 +946,15 @@ Rates and budgets
    * - Ethernet at peak
      - 85 MB/s of 125 MB/s
      - 56,819 packets/s of 1,490 bytes on the wire
+   * - Ethernet at most
+     - 7.38 M results/s
+     - 88 results per 1,490 byte times
+   * - flush after a time-base loss
+     - 1,615 results at 11.25 M/s
+     - (W + R + dwell + offset) / dwell, one per 8 core_clk cycles
+   * - results waiting at most
+     - about 900 of 2,320
+     - see below
    * - resend rate left at peak
      - 38 MB/s of results
      - (125 - 85) MB/s x 1,408 / 1,490
@@ -872,6 +965,36 @@ Rates and budgets
 The requirements ask for 80 MB/s of resends in the SDRAM budget. The memory
 can serve that, but at peak live load the wire leaves only 38 MB/s for
 resends. Live results have priority, so resends at peak run at that rate.
+
+In normal operation positions close as they end, at most 5 M/s, which the
+wire carries. The largest burst comes from a time-base loss, which retires every
+open position at the retire rate. A position is open from its line's marker
+until it retires, and the abort keeps the columns that start no later than
+F + offset. The flush therefore holds the positions that end after
+F - W - R and start no later than F + offset. Their starts are at least one
+dwell apart, so there are at most (W + R + dwell + offset) / dwell of them,
+with dwell = 128 ticks and offset = 65,535 ticks:
+
+  (140,800 + 200 + 128 + 65,535) / 128 = 1,614.6, so 1,615 positions
+
+and 1,103 with a zero offset. They all fit the 2,048 slots. The flush takes
+1,615 x 8 / 90 MHz = 143.6 us. The Ethernet unit holds the results already
+waiting, at most the 256 of its packet ring, because at 5 M/s the ring never
+fills. The wire may finish one resend frame (11.9 us) and then sends live
+packets without a break, at least 11 packets of 88 before the flush ends. The
+most results waiting are
+
+  256 + 1,615 - 11 x 88 = 903
+
+against a capacity of 2,320 (queue 2,048, ring 256, crossing 16). Even a wire
+that sent nothing during the flush would leave room, since 256 + 1,615 =
+1,871. A line that the next marker cuts can add one position to the count.
+Lines cut at every marker at the minimum dwell double the rate and exceed the
+2,048 slots, which such a scan overruns in any case.
+
+The new frame after T0 cannot close a position before W has passed, which is
+after the flush has ended. The queue then drains at the 2.38 M/s that the
+wire leaves above peak live load.
 
 The requirements put the SDRAM on the bottom of the board at 3.3 V. The
 bottom edge of the CABGA554 has bank 4 and bank 8, whose user pins (the

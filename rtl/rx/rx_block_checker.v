@@ -7,6 +7,9 @@ module rx_block_checker #(
     input  wire        rst,
     input  wire        command_valid,
     input  wire        command_search,  // 1 search for the boundary, 0 stay down
+    input  wire        command_align,   // find the common shift, before command_search
+    input  wire        align_valid,
+    input  wire [7:0]  align_match,
     input  wire        in_valid,
     input  wire [63:0] in_word,
     input  wire [35:0] in_stamp,
@@ -27,6 +30,7 @@ module rx_block_checker #(
     localparam [1:0] MODE_DOWN   = 2'd0;
     localparam [1:0] MODE_SEARCH = 2'd1;
     localparam [1:0] MODE_LOCKED = 2'd2;
+    localparam [1:0] MODE_ALIGN  = 2'd3;
 
     localparam [1:0] REPORT_BLOCK = 2'd0;
     localparam [1:0] REPORT_LOCK  = 2'd1;
@@ -36,6 +40,14 @@ module rx_block_checker #(
     localparam [1:0] BLOCK_CRC      = 2'd1;
     localparam [1:0] BLOCK_OVERFLOW = 2'd2;
     localparam [1:0] BLOCK_LOST     = 2'd3;
+
+    localparam [1:0] LOCK_BOUNDARY  = 2'd0;
+    localparam [1:0] LOCK_SHIFT     = 2'd1;
+
+    // The first matches after a command come from words assembled with the
+    // old offsets, so they are skipped. A sync word then shows within 256.
+    localparam [9:0] ALIGN_SKIP  = 10'd4;
+    localparam [9:0] ALIGN_WORDS = 10'd263;
 
     // STAGE A: DECODE AND LATENESS DIFFERENCE
     reg        valid_a;
@@ -77,18 +89,32 @@ module rx_block_checker #(
 
     assign locked = mode == MODE_LOCKED;
 
+    // SHIFT SEARCH
+    wire       align_found = armed_words >= ALIGN_SKIP && align_match != 8'd0;
+    reg  [2:0] align_shift;
+
+    always @(*) begin
+        align_shift = 3'd0;
+        for (int shift = 7; shift >= 0; shift = shift - 1)
+            if (align_match[shift])
+                align_shift = shift[2:0];
+    end
+
     // REPORT AND BUFFER DATA
     // The data registers load on every word, only the valid pulses decide.
     wire [1:0] block_status = !crc_word_a ? (failures == 3'd3 ? BLOCK_LOST : BLOCK_CRC) :
                               overflow    ? BLOCK_OVERFLOW : BLOCK_GOOD;
 
     always @(posedge clk) begin
-        if (valid_a) begin
+        if (mode == MODE_ALIGN) begin
+            if (align_valid)
+                report_data <= align_found ? {REPORT_LOCK, LOCK_SHIFT, 69'd0, align_shift} : {REPORT_FAIL, 2'd0, 72'd0};
+        end else if (valid_a) begin
             fifo_data <= {is_event && late, is_event && early, word_a};
             if (mode == MODE_LOCKED)
                 report_data <= {REPORT_BLOCK, block_status, first_stamp, stamp_a};
             else if (crc_word_a && first_seen)
-                report_data <= {REPORT_LOCK, 2'd0, 36'd0, stamp_a};
+                report_data <= {REPORT_LOCK, LOCK_BOUNDARY, 36'd0, stamp_a};
             else
                 report_data <= {REPORT_FAIL, 2'd0, 72'd0};
         end
@@ -118,11 +144,19 @@ module rx_block_checker #(
                 overflow <= 1'b1;
 
             if (command_valid) begin
-                mode          <= command_search ? MODE_SEARCH : MODE_DOWN;
+                mode          <= command_align ? MODE_ALIGN : command_search ? MODE_SEARCH : MODE_DOWN;
                 armed_words   <= 10'd0;
                 first_seen    <= 1'b0;
                 since_first   <= 9'd0;
                 fifo_rollback <= 1'b1;
+            end else if (mode == MODE_ALIGN) begin
+                if (align_valid) begin
+                    armed_words <= armed_words + 10'd1;
+                    if (align_found || armed_words == ALIGN_WORDS) begin
+                        mode         <= MODE_DOWN;
+                        report_valid <= 1'b1;
+                    end
+                end
             end else if (valid_a) begin
                 case (mode)
                     MODE_SEARCH: begin

@@ -11,7 +11,9 @@ module rx_gearing #(
     output reg  [63:0] word,
     output reg  [35:0] stamp,
     output reg         probe_valid,  // same strobe, bytes at offset zero
-    output reg  [63:0] probe_bytes
+    output reg  [63:0] probe_bytes,
+    output reg         align_valid,  // one cycle after word_valid
+    output reg  [7:0]  align_match   // bit s: the sync pattern sits at common shift s
 );
 
     // BIT HISTORY
@@ -85,6 +87,29 @@ module rx_gearing #(
                 stamp       <= time_adjusted;
                 probe_bytes <= offset_zero;
             end
+        end
+    end
+
+    // SYNC PATTERN AT EVERY SHIFT
+    // A common shift s takes every pair s bits further back, so row i of the
+    // shifted word is row i + s of the last two words. Rows 8 to 15 come from
+    // the word before, which must have been assembled with the same offsets.
+    localparam [31:0] SYNC = 32'h1acffc1d;
+
+    reg  [55:0]  previous_rows;
+    wire [119:0] rows = {previous_rows, word};
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            previous_rows <= 56'd0;
+            align_valid   <= 1'b0;
+            align_match   <= 8'd0;
+        end else begin
+            if (strobe)
+                previous_rows <= word[55:0];
+            align_valid <= word_valid;
+            for (int shift = 0; shift < 8; shift = shift + 1)
+                align_match[shift] <= rows[8*shift + 32 +: 32] == SYNC;
         end
     end
 

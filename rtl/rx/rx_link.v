@@ -65,11 +65,13 @@ module rx_link #(
     wire        command_toggle;
     wire        command_search;
     wire        command_measure;
+    wire        command_align;
     wire [31:0] command_offsets;
     wire        command_toggle_sync;
     reg         command_toggle_seen;
     reg         command_pulse;
     reg         command_pulse_search;
+    reg         command_pulse_align;
     reg         measure_start;
     reg  [31:0] offsets;
 
@@ -85,6 +87,7 @@ module rx_link #(
             command_toggle_seen  <= 1'b0;
             command_pulse        <= 1'b0;
             command_pulse_search <= 1'b0;
+            command_pulse_align  <= 1'b0;
             measure_start        <= 1'b0;
             offsets              <= 32'd0;
         end else begin
@@ -94,6 +97,7 @@ module rx_link #(
             if (command_toggle_sync != command_toggle_seen) begin
                 command_pulse        <= 1'b1;
                 command_pulse_search <= command_search;
+                command_pulse_align  <= command_align;
                 measure_start        <= command_measure;
                 offsets              <= command_offsets;
             end
@@ -106,6 +110,8 @@ module rx_link #(
     wire [35:0] stamp;
     wire        probe_valid;
     wire [63:0] probe_bytes;
+    wire        align_valid;
+    wire [7:0]  align_match;
 
     rx_gearing #(.STAMP_ADJUST(STAMP_ADJUST)) gearing (
         .clk         (rx_clk),
@@ -117,7 +123,9 @@ module rx_link #(
         .word        (word),
         .stamp       (stamp),
         .probe_valid (probe_valid),
-        .probe_bytes (probe_bytes)
+        .probe_bytes (probe_bytes),
+        .align_valid (align_valid),
+        .align_match (align_match)
     );
 
     // SLIDING-WINDOW CRC
@@ -156,6 +164,9 @@ module rx_link #(
         .rst            (rx_rst),
         .command_valid  (command_pulse),
         .command_search (command_pulse_search),
+        .command_align  (command_pulse_align),
+        .align_valid    (align_valid),
+        .align_match    (align_match),
         .in_valid       (checked_valid),
         .in_word        (checked_word),
         .in_stamp       (checked_stamp),
@@ -186,33 +197,31 @@ module rx_link #(
     );
 
     // REPORTS TO CORE_CLK
-    // A report that finds the FIFO full is lost. That happens only while the
-    // core side is held in reset, and the link level covers a lost link.
-    /* verilator lint_off UNUSEDSIGNAL */
+    // The core side takes a report within a few cycles, so the FIFO holds one or two. Should it
+    // ever fill, the register in front folds failed-block windows so that no window is lost.
+    wire        report_write_valid;
     wire        report_write_ready;
-    /* verilator lint_on UNUSEDSIGNAL */
+    wire [75:0] report_write_data;
     wire        report_valid;
     wire        report_ready;
     wire [75:0] report_data;
-    reg         report_in_valid;
-    reg  [75:0] report_in;
 
-    always @(posedge rx_clk or posedge rx_rst) begin
-        if (rx_rst) begin
-            report_in_valid <= 1'b0;
-            report_in       <= 76'd0;
-        end else begin
-            report_in_valid <= measure_done || block_report_valid;
-            report_in       <= measure_done ? {2'd3, 2'd0, 40'd0, measure_result} : block_report_data;
-        end
-    end
+    rx_report_merge report_register (
+        .clk       (rx_clk),
+        .rst       (rx_rst),
+        .in_valid  (measure_done || block_report_valid),
+        .in_data   (measure_done ? {2'd3, 2'd0, 40'd0, measure_result} : block_report_data),
+        .out_valid (report_write_valid),
+        .out_ready (report_write_ready),
+        .out_data  (report_write_data)
+    );
 
     async_fifo #(.WIDTH(76), .DEPTH_LOG2(4)) report_fifo (
         .wr_clk   (rx_clk),
         .wr_rst   (rx_rst),
-        .wr_valid (report_in_valid),
+        .wr_valid (report_write_valid),
         .wr_ready (report_write_ready),
-        .wr_data  (report_in),
+        .wr_data  (report_write_data),
         .rd_clk   (core_clk),
         .rd_rst   (train_rst),
         .rd_valid (report_valid),
@@ -311,6 +320,7 @@ module rx_link #(
         .command_toggle   (command_toggle),
         .command_search   (command_search),
         .command_measure  (command_measure),
+        .command_align    (command_align),
         .command_offsets  (command_offsets),
         .eclk_stop        (eclk_stop),
         .clkdiv_rst       (clkdiv_rst),

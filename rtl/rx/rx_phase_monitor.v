@@ -33,13 +33,32 @@ module rx_phase_monitor #(
         end
     end
 
+    // The match is registered before the tally to keep the compare of every
+    // rotation out of the tally's enable path.
+    reg       sample_valid;
+    reg [7:0] sample_matched;
+    reg [2:0] sample_rotation [0:7];
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            sample_valid <= 1'b0;
+        else
+            sample_valid <= probe_valid;
+    end
+
+    always @(posedge clk) begin
+        sample_matched <= matched;
+        for (int pair = 0; pair < 8; pair = pair + 1)
+            sample_rotation[pair] <= rotation[pair];
+    end
+
     // TALLY
-    // One missing match per window is allowed for the CRC word of a block.
+    // Two bytes per window may differ from the first rotation seen, because
+    // the CRC word of a block straddles two bytes at any rotation but zero.
     reg        running;
     reg        finishing;
     reg [6:0]  remaining;
     reg [7:0]  seen;
-    reg [7:0]  conflict;
     reg [1:0]  misses [0:7];
     reg [2:0]  first_rotation [0:7];
 
@@ -49,7 +68,6 @@ module rx_phase_monitor #(
             finishing <= 1'b0;
             remaining <= 7'd0;
             seen      <= 8'd0;
-            conflict  <= 8'd0;
             done      <= 1'b0;
             result    <= 32'd0;
             for (int pair = 0; pair < 8; pair = pair + 1) begin
@@ -63,20 +81,17 @@ module rx_phase_monitor #(
                 running   <= 1'b1;
                 remaining <= SAMPLES[6:0];
                 seen      <= 8'd0;
-                conflict  <= 8'd0;
                 for (int pair = 0; pair < 8; pair = pair + 1)
                     misses[pair] <= 2'd0;
-            end else if (running && probe_valid) begin
+            end else if (running && sample_valid) begin
                 remaining <= remaining - 7'd1;
                 for (int pair = 0; pair < 8; pair = pair + 1) begin
-                    if (!matched[pair]) begin
-                        if (misses[pair] != 2'd3)
-                            misses[pair] <= misses[pair] + 2'd1;
-                    end else if (!seen[pair]) begin
+                    if (sample_matched[pair] && !seen[pair]) begin
                         seen[pair]           <= 1'b1;
-                        first_rotation[pair] <= rotation[pair];
-                    end else if (rotation[pair] != first_rotation[pair])
-                        conflict[pair] <= 1'b1;
+                        first_rotation[pair] <= sample_rotation[pair];
+                    end else if ((!sample_matched[pair] || sample_rotation[pair] != first_rotation[pair])
+                                 && misses[pair] != 2'd3)
+                        misses[pair] <= misses[pair] + 2'd1;
                 end
                 if (remaining == 7'd1) begin
                     running   <= 1'b0;
@@ -86,7 +101,7 @@ module rx_phase_monitor #(
 
             if (finishing)
                 for (int pair = 0; pair < 8; pair = pair + 1)
-                    result[4*pair +: 4] <= {seen[pair] && !conflict[pair] && misses[pair] < 2'd2,
+                    result[4*pair +: 4] <= {seen[pair] && misses[pair] != 2'd3,
                                             first_rotation[pair]};
         end
     end

@@ -2,8 +2,9 @@
 module rx_train #(
     parameter        DEAD_CYCLES     = 64,
     parameter        MIN_EYE         = 12,      // taps of steady idle byte needed per pair
-    parameter        SEARCH_TAPS     = 2,       // taps searched either side of the stored ones
-    parameter        RETRAIN_PASSES  = 3,       // failed retrains before a full sweep
+    parameter        SEARCH_STEPS    = 4,       // tap offsets searched either side of the stored taps
+    parameter        SEARCH_STEP     = 2,       // taps between searched offsets
+    parameter        POWERUP_PASSES  = 3,       // failed passes before the power-up training sweeps again
     parameter [35:0] WINDOW_BEFORE   = 36'd140800,
     parameter [35:0] RELOCK_BEFORE   = 36'd141440,
     parameter [35:0] BLOCK_BEFORE    = 36'd128000
@@ -24,6 +25,7 @@ module rx_train #(
     output reg         command_toggle,
     output reg         command_search,
     output reg         command_measure,
+    output reg         command_align,
     output reg  [31:0] command_offsets,
 
     output reg         eclk_stop,
@@ -49,6 +51,9 @@ module rx_train #(
     localparam [1:0] REPORT_FAIL    = 2'd2;
     localparam [1:0] REPORT_MEASURE = 2'd3;
 
+    localparam [1:0] LOCK_BOUNDARY  = 2'd0;
+    localparam [1:0] LOCK_SHIFT     = 2'd1;
+
     localparam [1:0] BLOCK_GOOD     = 2'd0;
     localparam [1:0] BLOCK_OVERFLOW = 2'd2;
 
@@ -72,8 +77,10 @@ module rx_train #(
     localparam [4:0] S_UP            = 5'd17;
     localparam [4:0] S_SWEEP_BASE    = 5'd18;
     localparam [4:0] S_SWEEP_APPLY   = 5'd19;
+    localparam [4:0] S_ALIGN         = 5'd20;
+    localparam [4:0] S_ALIGN_WAIT    = 5'd21;
 
-    localparam [2:0] LAST_DELTA = 3'd2 * SEARCH_TAPS[2:0];
+    localparam [3:0] LAST_DELTA = 4'd2 * SEARCH_STEPS[3:0];
 
     // Taps only ever increase after a load, so the direction stays fixed.
     assign delay_direction = 8'h00;
@@ -129,12 +136,14 @@ module rx_train #(
     reg  [12:0] timer;
     reg  [2:0]  activity_edges;
     reg         full_training;
+    reg         trained;             // locked once since the power-up reset
+    reg         eyes_held;           // previous_half holds the eyes of the sweep before
     reg  [1:0]  failed_passes;
     reg  [6:0]  step;
     reg  [6:0]  sweep_tap;
-    reg  [2:0]  delta_index;
-    reg  [2:0]  shift_index;
-    reg  [2:0]  shift_found;
+    reg  [3:0]  delta_index;
+    reg  signed [5:0] delta;
+    reg  [2:0]  shift;
     reg         locked_seen;
 
     reg  [6:0]  target_tap  [0:7];
@@ -150,22 +159,24 @@ module rx_train #(
     reg  [6:0]  best_start  [0:7];
     reg  [7:0]  best_length [0:7];
     reg  [2:0]  best_rotation[0:7];
+    reg  [6:0]  previous_half [0:7];  // half eye of each pair in the sweep before
 
     // CANDIDATE ARITHMETIC
-    // Deltas run 0, +1, -1, +2, -2 and so on, clamped to the delay range.
-    wire signed [3:0] delta = delta_index == 3'd0 ? 4'sd0 :
-                              delta_index[0] ? $signed({1'b0, delta_index + 3'd1} >> 1) :
-                                               -$signed({1'b0, delta_index} >> 1);
-    wire [2:0] shift = shift_found + shift_index;
+    // Offsets run 0, +STEP, -STEP, +2 STEP, -2 STEP and so on, clamped to the
+    // delay range. The offset steps in its own register beside delta_index,
+    // so only one adder lies between it and the target taps.
+    wire signed [5:0] delta_next = delta[5] || delta == 6'sd0 ? SEARCH_STEP[5:0] - delta : -delta;
 
     reg [8:0] shifted_tap;
     reg [6:0] delta_tap [0:7];
     reg [2:0] relative  [0:7];
     reg [7:0] eye_ok;
+    reg [7:0] half_step;
+    reg [7:0] sweeps_agree;          // half eyes of the last two sweeps within 3 taps
 
     always @(*) begin
         for (int pair = 0; pair < 8; pair = pair + 1) begin
-            shifted_tap = {2'b00, stored_tap[pair]} + {{5{delta[3]}}, delta};
+            shifted_tap = {2'b00, stored_tap[pair]} + {{3{delta[5]}}, delta};
             if (shifted_tap[8])
                 delta_tap[pair] = 7'd0;
             else if (shifted_tap[7])
@@ -174,7 +185,19 @@ module rx_train #(
                 delta_tap[pair] = shifted_tap[6:0];
             relative[pair] = best_rotation[pair] - best_rotation[0] + 3'd4;
             eye_ok[pair] = best_length[pair] >= MIN_EYE[7:0];
+            half_step = {1'b0, best_length[pair][7:1]} - {1'b0, previous_half[pair]};
+            sweeps_agree[pair] = half_step[7:2] == 6'd0 || (half_step[7:2] == 6'h3f && half_step[1:0] != 2'd0);
         end
+    end
+
+    // Both checks are registered, so the sweep is judged in the second cycle
+    // of S_SWEEP_DONE, after the last run update.
+    reg sweep_eyes_ok;
+    reg sweep_agrees;
+
+    always @(posedge clk) begin
+        sweep_eyes_ok <= &eye_ok;
+        sweep_agrees  <= &sweeps_agree;
     end
 
     // Runs of one steady rotation per pair, kept while the sweep goes on.
@@ -228,16 +251,19 @@ module rx_train #(
             timer            <= 13'd0;
             activity_edges   <= 3'd0;
             full_training    <= 1'b1;
+            trained          <= 1'b0;
+            eyes_held        <= 1'b0;
             failed_passes    <= 2'd0;
             step             <= 7'd0;
             sweep_tap        <= 7'd0;
-            delta_index      <= 3'd0;
-            shift_index      <= 3'd0;
-            shift_found      <= 3'd0;
+            delta_index      <= 4'd0;
+            delta            <= 6'sd0;
+            shift            <= 3'd0;
             locked_seen      <= 1'b0;
             command_toggle   <= 1'b0;
             command_search   <= 1'b0;
             command_measure  <= 1'b0;
+            command_align    <= 1'b0;
             command_offsets  <= 32'd0;
             eclk_stop        <= 1'b1;
             clkdiv_rst       <= 1'b1;
@@ -256,6 +282,7 @@ module rx_train #(
                 stored_tap[pair]    <= 7'd0;
                 base_offset[pair]   <= 3'd0;
                 relative_kept[pair] <= 3'd0;
+                previous_half[pair] <= 7'd0;
             end
         end else begin
             timer      <= timer + 13'd1;
@@ -277,6 +304,7 @@ module rx_train #(
                         command_toggle  <= ~command_toggle;
                         command_search  <= 1'b0;
                         command_measure <= 1'b0;
+                        command_align   <= 1'b0;
                     end
                     if (timer == 13'd31) begin
                         state <= S_DIVIDER;
@@ -318,8 +346,8 @@ module rx_train #(
                     if (timer == 13'd127) begin
                         timer       <= 13'd0;
                         step        <= 7'd0;
-                        delta_index <= 3'd0;
-                        shift_index <= 3'd0;
+                        delta_index <= 4'd0;
+                        delta       <= 6'sd0;
                         state       <= S_LOAD;
                         if (full_training) begin
                             after_taps <= S_MEASURE;
@@ -327,7 +355,7 @@ module rx_train #(
                             for (int pair = 0; pair < 8; pair = pair + 1)
                                 target_tap[pair] <= 7'd0;
                         end else begin
-                            after_taps <= S_SEARCH;
+                            after_taps <= S_ALIGN;
                             for (int pair = 0; pair < 8; pair = pair + 1)
                                 target_tap[pair] <= stored_tap[pair];
                         end
@@ -381,6 +409,7 @@ module rx_train #(
                         command_toggle  <= ~command_toggle;
                         command_search  <= 1'b0;
                         command_measure <= 1'b1;
+                        command_align   <= 1'b0;
                         state           <= S_MEASURE_WAIT;
                         timer           <= 13'd0;
                     end
@@ -413,21 +442,35 @@ module rx_train #(
                     end
                 end
 
-                // Each pair's phase is taken within four bits of pair 0, then
-                // all are moved down so the smallest offset is zero.
+                // A pair that comes back in the middle of a sweep shows only
+                // part of its eye, so the sweep repeats until two in a row
+                // agree on every eye width. Widths are compared, not centres,
+                // because two eyes one bit apart can be equally long.
                 S_SWEEP_DONE: begin
-                    timer        <= 13'd0;
                     relative_min <= 3'd7;
                     scan_pair    <= 3'd0;
-                    if (&eye_ok) begin
-                        for (int pair = 0; pair < 8; pair = pair + 1) begin
-                            stored_tap[pair]    <= best_start[pair] + best_length[pair][7:1];
-                            relative_kept[pair] <= relative[pair];
-                        end
-                        state <= S_SWEEP_BASE;
-                    end else
-                        state <= S_STOP;
+                    if (timer == 13'd1) begin
+                        timer     <= 13'd0;
+                        eyes_held <= sweep_eyes_ok;
+                        if (sweep_eyes_ok) begin
+                            for (int pair = 0; pair < 8; pair = pair + 1) begin
+                                stored_tap[pair]    <= best_start[pair] + best_length[pair][7:1];
+                                previous_half[pair] <= best_length[pair][7:1];
+                                relative_kept[pair] <= relative[pair];
+                            end
+                            if (eyes_held && sweep_agrees)
+                                state <= S_SWEEP_BASE;
+                            else begin
+                                sweep_tap <= 7'd0;
+                                state     <= S_LOAD;
+                            end
+                        end else
+                            state <= S_STOP;
+                    end
                 end
+
+                // Each pair's phase is taken within four bits of pair 0, then
+                // all are moved down so the smallest offset is zero.
 
                 S_SWEEP_BASE: begin
                     if (relative_kept[scan_pair] < relative_min)
@@ -442,17 +485,35 @@ module rx_train #(
                         base_offset[pair] <= relative_kept[pair] - relative_min;
                     full_training <= 1'b0;
                     failed_passes <= 2'd0;
-                    shift_found   <= 3'd0;
                     state         <= S_CANDIDATE;
                 end
 
                 // CANDIDATE SEARCH
+                // Every tap offset gets the common shift from the sync pattern
+                // and then one boundary search at that shift. A pass without a
+                // lock restarts the clocks and starts again. Only a power-up
+                // training that never locked goes back to the sweep. The taps
+                // that lock are not stored, so the stored centres cannot walk
+                // away when a fault happens to clear during an outer offset.
                 S_CANDIDATE: begin
                     for (int pair = 0; pair < 8; pair = pair + 1)
                         target_tap[pair] <= delta_tap[pair];
-                    after_taps <= S_SEARCH;
+                    after_taps <= S_ALIGN;
                     state      <= S_LOAD;
                     timer      <= 13'd0;
+                end
+
+                S_ALIGN: begin
+                    if (timer == 13'd15) begin
+                        command_toggle  <= ~command_toggle;
+                        command_search  <= 1'b0;
+                        command_measure <= 1'b0;
+                        command_align   <= 1'b1;
+                        for (int pair = 0; pair < 8; pair = pair + 1)
+                            command_offsets[4*pair +: 4] <= {1'b0, base_offset[pair]};
+                        state <= S_ALIGN_WAIT;
+                        timer <= 13'd0;
+                    end
                 end
 
                 S_SEARCH: begin
@@ -460,6 +521,7 @@ module rx_train #(
                         command_toggle  <= ~command_toggle;
                         command_search  <= 1'b1;
                         command_measure <= 1'b0;
+                        command_align   <= 1'b0;
                         for (int pair = 0; pair < 8; pair = pair + 1)
                             command_offsets[4*pair +: 4] <= {1'b0, base_offset[pair]} + {1'b0, shift};
                         state <= S_SEARCH_WAIT;
@@ -467,11 +529,15 @@ module rx_train #(
                     end
                 end
 
-                S_SEARCH_WAIT: begin
-                    if (report_take && report_kind == REPORT_LOCK) begin
-                        for (int pair = 0; pair < 8; pair = pair + 1)
-                            stored_tap[pair] <= target_tap[pair];
-                        shift_found   <= shift;
+                S_ALIGN_WAIT, S_SEARCH_WAIT: begin
+                    if (report_take && report_kind == REPORT_LOCK && report_status == LOCK_SHIFT
+                            && state == S_ALIGN_WAIT) begin
+                        shift <= report_held[2:0];
+                        state <= S_SEARCH;
+                        timer <= 13'd0;
+                    end else if (report_take && report_kind == REPORT_LOCK && report_status == LOCK_BOUNDARY
+                            && state == S_SEARCH_WAIT) begin
+                        trained       <= 1'b1;
                         failed_passes <= 2'd0;
                         link_up_stamp <= report_last;
                         going_up      <= 1'b1;
@@ -479,17 +545,16 @@ module rx_train #(
                         state         <= S_UP;
                         timer         <= 13'd0;
                     end else if (report_take && report_kind == REPORT_FAIL) begin
-                        timer       <= 13'd0;
-                        shift_index <= shift_index + 3'd1;
-                        if (shift_index != 3'd7)
-                            state <= S_SEARCH;
-                        else if (delta_index != LAST_DELTA) begin
-                            delta_index <= delta_index + 3'd1;
+                        timer <= 13'd0;
+                        if (delta_index != LAST_DELTA) begin
+                            delta_index <= delta_index + 4'd1;
+                            delta       <= delta_next;
                             state       <= S_CANDIDATE;
                         end else begin
-                            if (failed_passes == RETRAIN_PASSES[1:0] - 2'd1)
+                            if (!trained && failed_passes == POWERUP_PASSES[1:0] - 2'd1) begin
                                 full_training <= 1'b1;
-                            else
+                                eyes_held  <= 1'b0;
+                            end else
                                 failed_passes <= failed_passes + 2'd1;
                             state <= S_STOP;
                         end

@@ -83,7 +83,7 @@ listed above; nothing has run on hardware.
 | RTL matches the model bit for bit | met on every scene | the top-level CI list (scenes with resets, faults, frame store and drifting clocks, bench self-checks and planted bench faults) passes in CI; the long list passed on earlier commits (`doc/testbench.rst`) |
 | model within 1/256 pixel of the double-precision reference | met | worst 0.00152 px on a full 1024 x 1024 frame, 0.00096 px over the 15 scenes (`runs/model/full_frame.txt`) |
 | too-late events counted, never binned | met | model tests and the `late_199_201` scene, late-after-closure counter zero |
-| retrain within 1 ms | met in the rx unit bench | relock 38 to 75 us after detection; budget 391 to 778 us (`doc/specification.rst`) |
+| retrain within 1 ms | met in the rx unit bench | relock 25.9 to 41.0 us after detection; budget 27 to 356 us (`doc/specification.rst`) |
 | results within 1 ms of closure | met in every top-level scene | worst 101.8 us from a position's closure to its last byte on the RGMII pins, the 100 us flush of the last packet, at peak rate and with a resend running (`doc/testbench.rst`) |
 | 200 M events/s sustained | met in word-injection runs | whole 1024 x 1024 frames at 200 ns: 237.6 M events/s (four chips at 59.4 M/s) and 200 M/s spread as a diffraction disc, every result bit-exact, no event lost, 4.976 M results/s on the RGMII pins; 50 us dwell with 13,824 events in one position and lane; pins driven bit by bit on 32 lines and on the 50 us run (`runs/full_rate/record.md`: the two whole frames on commit 8b9f13e with the frame store written and checked, the 50 us and bit-level runs on 7ed1bb8, before the store) |
 | drifting clocks | met in CI | chip clocks at +100, -100, +50 and -50 ppm and the PHY clock offset in every scene; burst buffers at most 259 of 1,024 words |
@@ -120,10 +120,9 @@ side; the top-level testbench ran 50 items.
   documents; their latencies and the DELAYF step are assumptions
   (`doc/primitives.rst`). The receive path is tested against these models
   only.
-* A lost pair that comes back in the middle of the power-up sweep can leave a
-  poor centre tap, and a later retrain can then take longer than 1 ms. The
-  receive unit's minimum eye of 12 taps leaves no margin against the assumed
-  drift in `doc/io_timing.rst`.
+* The receive unit's minimum eye of 12 taps leaves no margin against the
+  assumed drift in `doc/io_timing.rst`. A drift of one pair alone by half a
+  bit or more is found again only by the power-up training (`doc/rx.rst`).
 * nextpnr checks hold only between registers of one clock and takes the
   global clock network as free of skew.
 * core_clk keeps 0.06 ns of slack on seed 2 of the fourth run, in the
