@@ -94,14 +94,37 @@ Sites and banks of every port are in the pinout document and the LPF.
      - sdram_clk
      - SDR SDRAM data, I/O registers
 
+The pins behave as follows:
+
+* ``reset_n`` low, or any of the three PLLs out of lock, is the power-up
+  reset of every clock domain. It is asserted asynchronously and released
+  synchronously in each domain once ``reset_n`` is high and all PLLs are
+  locked. Every later use of "power-up" in this document means this reset.
+* ``t0_p`` is low except for a pulse of four time_clk cycles (25 ns) after
+  each ``COMMAND`` bit 0. The time base holds the ``T0_LOAD`` value in the
+  first cycle of the pulse.
+* The markers are sampled on both edges of time_clk (every 3.125 ns), so a
+  marker must stay high for at least one sample and low for one before the
+  next edge. A pin that is high when the power-up reset ends gives no marker
+  until it has been seen low. Markers are not taken before the first T0 has
+  completed, nor during any later T0.
+* ``led[k]`` equals ``STATUS`` bit k.
+* ``eth_mdc`` stays low and ``eth_mdio`` is released, so the PHY runs from
+  its strap settings. ``eth_rst_n`` stays low for 10 ms after every power-up
+  reset (an assumption until the PHY data sheet is known) and is not touched
+  by soft resets.
+* ``eth_tx_ctl`` is low during an eth reset and between frames.
+* The SDRAM pins follow the power-up sequence and the rules of the
+  specification's SDRAM section after every SDRAM reset.
+
 Host protocol
 -------------
 
-The image answers ARP requests for its own IPv4 address and drops every
-other frame that is not IPv4 UDP to its own address and control port. Frames
-with a bad FCS are dropped and counted. It never sends ARP requests, so the
-host's MAC and IP address and its result port are registers. UDP checksums
-are sent as zero and not checked on receipt.
+The image answers ARP requests for its own IPv4 address and takes IPv4 UDP
+frames to its own MAC address, its own IPv4 address and the control port. It
+drops every other frame. It never sends ARP requests, so the host's MAC and
+IP address and its result port are registers. UDP checksums are sent as zero
+and not checked on receipt.
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +156,7 @@ Result packet
    * - 3
      - number of results n (1 to 88; 0 in the end packet of a resend)
    * - 4-7
-     - packet sequence number, counted separately for live and resend packets
+     - packet sequence number
    * - 8-9
      - frame number
    * - 10
@@ -148,6 +171,14 @@ Result packet
      - n results of 16 bytes, consecutive positions
 
 A full packet is a 1,424-byte UDP payload and 1,490 bytes on the wire.
+
+Live and resend packets have a sequence number each. The first packet of
+each kind after an eth reset carries 0, every further packet of that kind
+carries one more, and the number wraps at 2^32. End packets count as resend
+packets. The frame number is the scan's 16-bit frame counter, which wraps at
+65,536 and restarts at zero after a core reset. Positions have 20 bits, and
+bytes 12-15 hold 0x00100000 only in the end packet of a resend that reached
+position 0xFFFFF.
 
 Register request and reply
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -170,98 +201,349 @@ Register request and reply
    * - 8 + 8 k
      - entry k: byte address (4 bytes), data (4 bytes)
 
-The reply has the same layout. In each entry of the reply the top byte of the
-address field holds the status (0 done, 1 no such register, 2 busy, 3 read
-only) and the data field holds the value read, or the value written.
-Entries are executed in order, each before the next. A request with a bad
-magic, opcode or length is dropped and counted.
+A read or write reply has the same layout and length as its request. Bytes 6-7
+of a request are not checked, and the reply sends them as zero. In each entry of
+the reply the top byte of the address field holds the status of the table
+below, and the other three bytes repeat bits 23:0 of the address as sent. The
+data field holds the value read (zero when the status is 1), or for a write
+the data as the request sent it, whatever the status. Entries are executed in
+order, each before the next.
 
-A resend request (opcode 3) carries, instead of entries, the frame number
-(bytes 8-9), the first position (bytes 12-15) and the number of results
-(bytes 16-19). The reply repeats the request and carries a status in byte 6:
-0 accepted, 1 refused (range not held in the frame store), 2 busy (another
-resend is running). Status 3 is not used. The rules that decide the status
-are in the specification's Frame store section. An accepted resend sends its
-results in resend packets to ``HOST_IP`` and ``HOST_PORT``, like live
-results, and ends with an end packet. The end packet has no results, bit 0 of
-byte 10 set and the first position not sent in bytes 12-15, so the host
-knows where the resend stopped.
+.. list-table:: Entry status
+   :header-rows: 1
 
-Acceptance rules
-~~~~~~~~~~~~~~~~
+   * - Status
+     - Meaning
+     - Given to
+   * - 0
+     - done
+     - every access that was carried out
+   * - 1
+     - no such register
+     - an address with any of bits 31:16 set, or one that no row of the
+       register and counter tables names (0x011C, lane counters 13 to 15 and
+       global counters from 15 on included), read or written
+   * - 2
+     - busy
+     - a write to a configuration register (C) while ``STATUS`` bit 5 is set
+   * - 3
+     - read only
+     - a write to a read-only register (R) or a counter
 
-* A read or write request has 1 to 32 entries and a UDP payload of exactly
-  8 + 8 n bytes. A resend request has exactly 20 bytes. Anything else is
-  dropped and counted.
+A write with status 1, 2 or 3 changes nothing.
+
+A resend request (opcode 3) has a 20-byte payload and no entries. It is
+decided by the frame store under the rules of the specification's Frame store
+section.
+
+.. list-table:: Resend request and reply
+   :header-rows: 1
+
+   * - Bytes
+     - Request
+     - Reply
+   * - 0-3
+     - magic, opcode 3, tag
+     - magic, 0x83, the tag
+   * - 4-5
+     - not checked
+     - as in the request
+   * - 6
+     - not checked
+     - status: 0 accepted, 1 refused (range not held in the frame store),
+       2 busy (another resend is running)
+   * - 7
+     - not checked
+     - zero
+   * - 8-9
+     - frame number f
+     - as in the request
+   * - 10-11
+     - not used
+     - as in the request
+   * - 12-15
+     - first position p
+     - as in the request
+   * - 16-19
+     - number of results n
+     - as in the request
+
+Status 3 is not used. An accepted resend sends its results in resend packets
+to ``HOST_IP`` and ``HOST_PORT``, like live results, and ends with an end
+packet. The end packet has no results, bit 0 of byte 10 set and the first
+position not sent in bytes 12-15, so the host knows where the resend stopped.
+Resent results have no latency limit. They take the wire that live results,
+replies and ARP replies leave.
+
+Received frames
+~~~~~~~~~~~~~~~
+
+A frame is the bytes after the SFD up to the end of RX_DV, FCS included.
+Every frame that is not taken below is dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Outcome
+     - Counted at
+   * - bad FCS, RX_ER on any byte, or cut short (any length)
+     - dropped
+     - 0x0430
+   * - good FCS and shorter than 64 bytes, or 2,048 bytes or longer
+     - dropped
+     - no count
+   * - RX_DV whose bytes before the SFD (0xD5) are not all 0x55
+     - ignored up to the end of RX_DV
+     - no count
+   * - ARP request (hardware type 1, protocol 0x0800, lengths 6 and 4,
+       operation 1) to the broadcast or the own MAC address, with the target
+       IP ``LOCAL_IP``
+     - ARP reply, unless one is already waiting
+     - no count
+   * - IPv4 to the own MAC with version 4 and header length 5, the
+       more-fragments flag and the fragment offset zero, a valid header
+       checksum, protocol UDP, destination ``LOCAL_IP``, destination port
+       21328, a UDP length equal to the IP total length minus 20, an IP total
+       length of at least 28, and a frame long enough for that total length
+     - taken as a request, see below
+     - no count
+   * - any other IPv4, ARP or other frame
+     - dropped
+     - no count
+
+Source addresses and ports, the type of service, the don't-fragment flag and
+the TTL are not checked. Bytes after the IP total length (Ethernet padding)
+are ignored. A frame taken as a request is then checked as follows:
+
+* A read or write request has opcode 1 or 2, 1 to 32 entries and a UDP
+  payload of exactly 8 + 8 n bytes. A resend request has opcode 3 and a UDP
+  payload of exactly 20 bytes.
+* The magic must be 0x5053. An opcode byte with bit 7 set is not a request.
+* A request that fails these checks is dropped and counted at 0x0438, and so
+  is a well-formed request that finds two requests already held.
+
+Requests are handled as follows:
+
 * An address with any of bits 31:16 set is answered with status 1 and not
   accessed. Address bits 1:0 are ignored.
-* IPv4 frames are taken only with a 20-byte header, no fragmentation, a valid
-  header checksum and a UDP length equal to the IP total length minus 20.
-  ARP requests are taken when sent to the broadcast or the image's own MAC
-  address. Frames shorter than 64 bytes are dropped without a count. RX_ER
-  and frames cut short count as FCS errors.
-* Frames leave with the don't-fragment flag and a TTL of 64. The packet
-  sequence number and the IP identification restart at zero after every
-  Ethernet reset.
+* Addresses 0x0100 to 0x011F are the eth-domain registers. They are handled
+  in the Ethernet unit and never reach the core.
+
+Sent frames
+~~~~~~~~~~~
+
+* IPv4 frames leave with the don't-fragment flag, a TTL of 64, a type of
+  service of zero and a UDP checksum of zero.
+* One IP identification counts every IPv4 frame sent, restarts at zero after
+  every eth reset and wraps at 2^16. ARP replies do not use it.
+* Frames shorter than 60 bytes before the FCS are padded with zeros, which the
+  IP and UDP lengths do not include. At least 12 idle byte times separate
+  frames.
+* Result and resend packets go to ``HOST_MAC``, ``HOST_IP`` and
+  ``HOST_PORT`` from ``LOCAL_MAC``, ``LOCAL_IP`` and port 21329. A reply goes
+  to the source MAC, IP address and port of its request from ``LOCAL_MAC``,
+  ``LOCAL_IP`` and port 21328. An ARP reply goes to the sender hardware
+  address of the ARP request.
+* Every address and port is taken from the registers when the frame starts.
 * The 100 us flush is measured from the moment the packetizer takes the first
-  result of a packet.
-* A reply is built when it is sent, so a request that writes ``LOCAL_IP`` or
-  the local MAC address is answered from the new address.
-* ``eth_rst_n`` stays low for 10 ms after power-up (an assumption until the
-  PHY data sheet is known) and is not touched by soft resets.
+  result of a packet. Behind a backlog that take comes later than the moment
+  the result left the merge.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
-* Two register requests: executed one at a time in arrival order. Up to two
-  requests wait in the receive buffer, a third is dropped and counted.
-* A repeated register request is executed again. Reads have no side effects
-  except the latch of a 48-bit counter's upper half, and command bits act
-  again, so a host that repeats requests should use writes that can be
-  repeated.
-* A register write during a scan: configuration registers are refused with
-  status 2 while ``STATUS`` bit 5 (scan busy) is set, and keep their values.
-  An unmapped address inside the configuration range answers 1 whether the
-  scan is busy or not. Command registers are always taken. Counters are read
-  only and answer 3 to a write.
-* Two resend requests: the second is answered busy while the first runs. A
-  resend runs from its acceptance until the store has queued its end packet.
-* A resend request and the writer: the request is decided against the writer
-  position of one sdram_clk edge. A result written after that edge is not
-  part of the answer, even if it closes the requested range, so the request
-  is refused.
-* The reply to an accepted resend request and the resend's first packets
-  can leave in either order.
-* A resend against the writer: every SDRAM read is checked against the writes
-  already issued, so a resend that the writer overtakes is cut short and its
-  end packet has bit 1 of byte 10 set and says from which position.
-* A resend and an SDRAM reset: the resend stops without its end packet. A
-  request during the reset waits until the reset ends; a request in the
-  power-up sequence that follows is refused.
-* Live results, register replies, ARP replies and resend packets: sent in
-  that order of priority, and a frame already on the wire is never
-  interrupted. Only one
-  ARP reply can wait; a second ARP request meanwhile is ignored.
-* A core reset alone leaves register accesses and queued results in the
-  Ethernet unit alone. An Ethernet reset drops queued packets; results that
-  the crossing cannot take while it is in reset are counted at 0x0420.
+Requests that meet in no row below act independently, and the order of their
+effects is free.
+
+.. list-table:: Register requests
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - two register requests
+     - Executed one at a time in arrival order, and answered in that order.
+       A request holds its place from its arrival until its reply has left,
+       so up to two can be held. A third that arrives meanwhile is dropped
+       and counted at 0x0438.
+   * - two entries of one request on the same address
+     - Executed in order. The later write wins, and a read after a write
+       returns the value written, as the field keeps it.
+   * - a repeated request
+     - Executed again. Reads have no side effects except the latch of a
+       counter's high word, and command bits and ``MASK_DATA`` writes act
+       again, so a host that repeats requests should use writes that can be
+       repeated.
+   * - a configuration write during a scan
+     - Refused with status 2 while ``STATUS`` bit 5 (scan busy) is set, and
+       the register keeps its value. An unmapped address inside the
+       configuration range (0x0014 to 0x00C4) answers 1 whether the scan is
+       busy or not. Command, RW and eth registers are always taken. Counters
+       and R registers answer 3 to a write.
+   * - ``SCAN_CONTROL`` bit 0 and a configuration write in one request
+     - Setting bit 0 sets ``STATUS`` bit 5 before the next entry runs, so a
+       configuration write after it in the same request is refused.
+   * - a counter low word and its high word
+     - One latch serves every counter. A high-word read returns the high word
+       of the last low-word read of any counter (zero after power-up), so the
+       two reads belong next to each other in one request.
+   * - a stamp's low and high word
+     - Not latched. A stamp that changes between the two reads gives a mixed
+       value, so a host reads the low word again and repeats when it changed.
+   * - a counter read and ``COMMAND`` bit 2
+     - No read returns a count from before the clear. Reads during the clear
+       return zero, and pulses during it may or may not count.
+   * - a write to ``LOCAL_IP`` or ``LOCAL_MAC_*``
+     - Frames are compared with the address of the moment they arrive, so a
+       frame that arrives during the write may be taken or dropped. The reply
+       to the write is built when it is sent, so it leaves from the new
+       address.
+   * - a write to ``HOST_*`` and queued packets
+     - Every live or resend packet that starts after the write goes to the
+       new host, also when its results were queued before.
+
+.. list-table:: Commands and resets
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - several ``COMMAND`` bits in one write
+     - They act in the same core_clk cycle. Where the order matters, they are
+       written in separate entries.
+   * - eth soft reset (``COMMAND`` bit 9) and its own request
+     - The reset reaches the Ethernet unit before the reply, so the request
+       that wrote it is never answered. Its later entries and a request
+       waiting behind it are not executed.
+   * - a request during an eth reset
+     - Frames that arrive during the reset are lost without a count. Waiting
+       requests and replies are dropped. An access that has reached the core
+       completes there, but its reply is lost. A frame whose preamble starts
+       in the first receive cycle after the reset is received normally.
+   * - an eth reset and frames on the wire
+     - A frame on the wire is cut, so the host sees a bad FCS. Queued live
+       and resend packets are dropped.
+   * - core soft reset (``COMMAND`` bit 8) and register requests
+     - Register accesses, including the one that wrote the bit, are answered
+       normally, and no register changes. Configuration writes are refused
+       at least until the slots have been cleared (``STATUS`` bits 5 and 7,
+       about 23 us).
+   * - a core reset and results
+     - Positions that were open are never sent. Results already in the
+       Ethernet unit and the frame store are sent and written. The frame
+       number restarts at zero.
+   * - T0 (``COMMAND`` bit 0) while a scan runs
+     - T0 makes the time base invalid for 16 time_clk cycles, which the core
+       takes as a time-base loss. The frame is aborted and every open
+       position is flushed with its incomplete flag, as the specification's
+       Resets section says for a time_clk reset.
+   * - retrain (``COMMAND`` bits 7:4) and the link
+     - Acts only on a link that is up. It takes the link down as a link-down
+       event (counted, stamped, positions flagged) and retrains it. It is
+       ignored while the link is down or training.
+   * - ``SCAN_CONTROL`` bit 0 written to 0
+     - When it was 1, a stop like ``COMMAND`` bit 1. Otherwise nothing
+       happens.
+
+.. list-table:: Resends
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - two resend requests
+     - The second is answered busy while the first runs. A resend runs from
+       its acceptance until the store has queued its end packet.
+   * - a resend request and the previous resend's end packet
+     - A request can be accepted while the previous end packet still waits.
+       The previous resend's packets, its end packet and the new resend's
+       packets leave in that order. The reply to the new request can leave
+       before the previous end packet.
+   * - a resend request and the writer
+     - The request is decided against the writer position of one sdram_clk
+       edge. A result written after that edge is not part of the answer,
+       even if it closes the requested range, so the request is refused.
+   * - the reply to an accepted request and its packets
+     - They can leave in either order.
+   * - a resend against the writer
+     - Every SDRAM read is checked against the writes already issued, so a
+       resend that the writer overtakes is cut short. Its end packet has bit 1
+       of byte 10 set and says from which position.
+   * - a resend and an SDRAM reset
+     - The resend stops without its end packet. Results already read may
+       still leave, and a packet left open leaves by the 100 us flush.
+   * - a resend request during an SDRAM reset
+     - It waits until the reset ends and is then refused, as is a request in
+       the power-up sequence that follows (``STATUS`` bit 9 low, about
+       200 us).
+   * - a resend and an eth reset
+     - Queued resend packets, and the items that wait in the crossing or
+       reach it during the reset, are dropped. The host sees a gap, and the
+       end packet can be lost with them. The resend runs on, and later
+       requests are answered busy until it ends.
+   * - a resend request and an eth reset
+     - A request that was passed to the store before the reset may still be
+       decided and run. Its reply is lost.
+   * - a resend and ``STORE_CONTROL`` bit 0
+     - The resend reads on while the store is held.
+   * - a resend request after a core reset
+     - Frame numbers restart at zero, and a request reaches the newest
+       segment stored for its frame number.
+
+.. list-table:: Transmit order
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - live results, register replies, ARP replies and resend packets
+     - Sent in that order of priority. Within each kind the order is kept.
+       A frame already on the wire is never interrupted, except by an eth
+       reset.
+   * - an ARP request while an ARP reply waits
+     - The second request is ignored. Only one ARP reply can wait.
+   * - an ARP request during a resend
+     - The ARP reply leaves after the live packets and replies that wait,
+       and ahead of the next resend packet.
+   * - a reply and result packets
+     - A reply says nothing about results. Results closed before an access
+       can leave after its reply.
+   * - a core reset and the Ethernet unit
+     - Register accesses and queued results in the Ethernet unit are not
+       touched.
+   * - an eth reset and results
+     - Queued packets and results are dropped. Results offered while the eth
+       side is in reset, or while its crossing restarts after one (well under
+       1 us), are counted at 0x0420.
+   * - results from the merge and a full wire
+     - The Ethernet unit queues up to 2,048 results behind its packet ring of
+       256 and sends every one of them, including the whole flush after a
+       time-base loss. Results are never dropped for want of room in a scan
+       whose lines are not cut short.
 
 Registers
 ---------
 
-Registers are 32 bits wide at byte addresses that are multiples of 4.
-Signed fields are written as 32-bit two's complement and read back sign
-extended. The pixel mask has no defined contents after power-up, so the host
-writes all of it (2,048 words per chip) before the first scan.
-Configuration registers (C) can be written only while the scan is idle.
-Command registers (W1) act on a written 1 and read as zero. Counters are 48
-bits; reading the low word latches the high word of the same value, which is
-read at the next address. A counter includes every pulse that came more than
-136 core_clk cycles before the read (272 in the first 272 cycles after a
-clear or a power-up reset), and none after its response. Pulses during a clear
-may or may not count; every later pulse counts, and no read returns a count
-from before the clear. Every register resets only at power-up, except where the reset
-column says otherwise.
+Registers are 32 bits wide at byte addresses that are multiples of 4. A
+write keeps the bits of the field and drops the others, and a read returns
+the field with the unused bits zero. Signed fields are written as 32-bit two's
+complement and read back sign extended, so a value outside the field's range
+is cut to the field. The image does not check the ranges in the table. A
+value outside them is kept as written, and what the scan then does is not
+defined, so a testbench never writes one.
+
+The pixel mask has no defined contents after power-up, so the host writes all
+of it (2,048 words per chip) before the first scan. The mask cannot be read
+back.
+
+Configuration registers (C) can be written only while ``STATUS`` bit 5 is
+clear. Command registers (W1) act on a written 1 and read as zero, and their
+other bits are ignored. Every register resets only at power-up, except where
+the reset column says otherwise, and soft resets change no RW, C or W1
+register and no counter. Registers marked live show the state of their inputs
+at the read.
+
+``STATUS`` bit 5 (scan busy) is set while ``SCAN_CONTROL`` bit 0 is set,
+while a frame is armed or running, until every opened position has retired
+after a stop or a frame's end (about 220 us), during a core reset and the
+slot clear after it, and from power-up until that clear has ended.
 
 .. list-table::
    :header-rows: 1
@@ -287,12 +569,12 @@ column says otherwise.
    * - 0x0008
      - ``STATUS``
      - R
-     - 0
+     - live
      - core
-     - 3:0 link up per chip, 4 scan active, 5 scan busy, 6 PLL locks,
-       7 slots and bucket rings being cleared after a core reset, 8 time
-       base valid, 9 store ready (SDRAM initialized and the store taking
-       results), 10 resend running
+     - 3:0 link up per chip, 4 scan active, 5 scan busy, 6 PLL locks (reads
+       1), 7 slots and bucket rings being cleared after a core reset or
+       power-up, 8 time base valid, 9 store ready (SDRAM initialized and the
+       store taking results), 10 resend running
    * - 0x000C
      - ``COMMAND``
      - W1
@@ -305,25 +587,25 @@ column says otherwise.
      - RW
      - 0
      - core
-     - 0 enable; writing 0 while a frame runs aborts it
+     - 0 enable; writing 0 when it was 1 stops the scan
    * - 0x0014
      - ``N_COLS``
      - C
      - 256
      - core
-     - 1 to 1024
+     - 1 to 1024, field 10:0
    * - 0x0018
      - ``N_LINES``
      - C
      - 256
      - core
-     - 1 to 1024
+     - 1 to 1024, field 10:0
    * - 0x001C
      - ``DWELL``
      - C
      - 128
      - core
-     - ticks, 128 to 32,000
+     - ticks, 128 to 32,000, field 14:0
    * - 0x0020
      - ``OFFSET``
      - C
@@ -389,7 +671,8 @@ column says otherwise.
      - C
      - 0
      - core
-     - 12:11 chip, 10:0 word; advances after each ``MASK_DATA`` write
+     - 12:11 chip, 10:0 word of the next ``MASK_DATA`` write, which advances
+       it; reads back that next word
    * - 0x00C4
      - ``MASK_DATA``
      - C
@@ -427,21 +710,22 @@ column says otherwise.
      - RW
      - 21330
      - eth
-     - destination UDP port of result packets
+     - destination UDP port of result packets, field 15:0
    * - 0x0180, 0x0184
      - ``T0_LOAD_LOW``, ``T0_LOAD_HIGH``
      - RW
      - 0
      - core
-     - 36-bit value that T0 loads into the time base; zero in operation,
-       set by testbenches to place the time wrap inside a short scan
+     - 36-bit value that T0 loads into the time base, bits 31:0 and 35:32;
+       zero in operation, set by testbenches to place the time wrap inside a
+       short scan. The time base ignores bits 1:0, which read back as written
    * - 0x0188
      - ``STORE_WRITE_POSITION``
      - R
      - 0
      - sdram
-     - writer position w, the results written to the frame store since its
-       last reset
+     - writer position w modulo 2^32, the results written to the frame store
+       since its last reset; 0 while the SDRAM domain is in reset
    * - 0x018C
      - ``STORE_OLDEST``
      - R
@@ -460,21 +744,82 @@ column says otherwise.
      - R
      - 0
      - core
-     - 36-bit stamp D of the last link-down of chip k, low word then high
+     - 36-bit stamp D of the last link-down of chip k, bits 31:0, then
+       bits 35:32 at the next address
    * - 0x0160 + 8 k
      - ``LINK_UP_STAMP`` k
      - R
      - 0
      - core
-     - 36-bit stamp U of the last relock of chip k
+     - 36-bit stamp U of the last relock of chip k, as above
+
+The eth registers belong to the eth power-up reset and keep their values over
+an eth soft reset. ``STATUS`` bits 9 and 10 and the two store registers come
+from the sdram domain through synchronizers and lag it by a few core_clk
+cycles.
+
+Commands
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Command
+     - What it does
+   * - 0
+     - T0
+     - pulses ``t0_p`` and loads ``T0_LOAD`` into the time base; ``STATUS``
+       bit 8 is low for about 100 ns meanwhile, and stays low from power-up
+       until the first T0
+   * - 1
+     - abort scan
+     - stops the running frame as the specification's Frames section says;
+       the scan stays enabled
+   * - 2
+     - clear counters
+     - zeroes every counter of the tables below
+   * - 7:4
+     - retrain chip k
+     - takes the link of chip k down and retrains it (see Where requests
+       meet)
+   * - 8
+     - core soft reset
+     - resets the core domain for about 0.2 us, then the slots are cleared
+       for 23 us
+   * - 9
+     - eth soft reset
+     - resets the Ethernet unit for about 0.15 us
+   * - 10
+     - sdram soft reset
+     - resets the SDRAM domain for about 0.2 us, then the SDRAM runs its
+       200 us power-up sequence
+
+The time_clk domain has no soft reset. The specification's Resets section
+gives what each reset does.
 
 Counters
 ~~~~~~~~
 
 Counters start at 0x0200 and take 8 bytes each. Lane counters are at
 0x0200 + 0x80 k + 8 n for chip k and counter n. Global counters start at
-0x0400. All are in the core domain except where noted; ``COMMAND`` bit 2
-clears them all.
+0x0400. All are in the core domain except where noted.
+
+Counters are 48 bits wide, never saturate and wrap at 2^48. The low word is
+at the counter's address and bits 47:32 at the next one. Reading the low word
+latches the high word of the same value, which the next read of any high
+word returns. ``COMMAND`` bit 2 clears them all. Only that command and a
+power-up reset clear them, and no soft reset does.
+
+A counter includes every pulse that came more than 136 core_clk cycles before
+the read (272 in the first 272 cycles after a clear or a power-up reset), and
+none after its response. Pulses during a clear may or may not count; every
+later pulse counts, and no read returns a count from before the clear. Seen
+at the pins, a read includes every event more than 2 us before the read
+request arrived, and more than 4 us before it when a clear or a power-up reset
+came within the last 4 us. Events of the eth and sdram domains are within
+these bounds. For a lane counter the event is the word's arrival at the pins,
+and the specification's closure bound L (20 us) is added.
 
 .. list-table::
    :header-rows: 1
@@ -508,6 +853,12 @@ clears them all.
    * - 12
      - blocks dropped because the burst buffer was full
 
+Failed blocks are counted as they are reported. Failed blocks that are folded
+into one report while the report FIFO is full (the specification, section
+Blocks and faults) count once, at counter 12 when every one of them was
+dropped for a full burst buffer and at counter 8 otherwise. Blocks dropped
+while the link is down or retraining are not counted.
+
 .. list-table::
    :header-rows: 1
 
@@ -516,15 +867,19 @@ clears them all.
    * - 0x0400
      - positions retired
    * - 0x0408
-     - frames started
+     - frames started (at the first line of a frame)
    * - 0x0410
-     - frames aborted
+     - frames aborted (a stop, a frame marker or a time-base loss that cut a
+       running frame short)
    * - 0x0418
-     - line markers ignored (extra or glitch)
+     - line markers ignored (extra or glitch), counted only while the scan is
+       enabled, the time base valid and the slots cleared
    * - 0x0420
-     - results dropped while the MAC was in reset
+     - results dropped by the Ethernet unit, offered while its eth side is in
+       reset or restarting after one, or while its queue of 2,048 is full
+       (results above the wire's 7.38 M/s for at least 530 us)
    * - 0x0428
-     - result packets sent
+     - live result packets sent (resend and end packets not included)
    * - 0x0430
      - frames received with a bad FCS, RX_ER or cut short
    * - 0x0438
@@ -532,8 +887,8 @@ clears them all.
    * - 0x0440
      - merge inputs out of step (must stay zero)
    * - 0x0448
-     - results dropped by the frame store (input FIFO full, writes held or
-       SDRAM in reset)
+     - results dropped by the frame store (input FIFO full, writes held, or
+       SDRAM in reset or its power-up sequence)
    * - 0x0450
      - resend requests accepted
    * - 0x0458
@@ -544,3 +899,9 @@ clears them all.
      - resends cut short by the writer
    * - 0x0470
      - SDRAM refresh intervals above 7.8125 us (must stay zero)
+
+Counters 0x0428 to 0x0438 count events of the eth domain and stop counting
+while it is in reset. Counters 0x0450 to 0x0470 count events of the sdram
+domain and stop counting while it is in reset. Counters 0x0420 and 0x0448 are
+counted where the results are offered, so they go on counting through those
+resets.
