@@ -6,10 +6,16 @@ RTL    := $(addprefix $(ROOT)/rtl/common/,sync_bit.v reset_handshake.v gray_sync
           rx_train.v rx_link.v)
 SEEDS  := 1 2 3
 
-.PHONY: test synth ooc
+.PHONY: test cases synth ooc
 
+# Both suites run even when the first fails, and either failure fails the target.
 test:
-	$(PYTHON) run_tests.py
+	$(PYTHON) run_tests.py; units=$$?; $(PYTHON) run_cases.py --jobs 4; cases=$$?; \
+	    test $$units -eq 0 && test $$cases -eq 0
+
+# Report merge and retrain cases alone, ONLY=merge or ONLY=retrain, into RX_CASES_BUILD when set.
+cases:
+	$(PYTHON) run_cases.py --jobs 4 $(if $(ONLY),--only $(ONLY))
 
 synth:
 	mkdir -p $(BUILD)
