@@ -96,7 +96,7 @@ def check_for(path):
 
 
 def ci_commands():
-    return {command for _, command, _ in STEPS}
+    return {step[1] for step in STEPS}
 
 
 def ci_scenes():
@@ -124,7 +124,7 @@ def ci_step(check):
 
 def ci_limit(check):
     step = ci_step(check)
-    return next(limit for _, command, limit in STEPS if command == step)
+    return next(step_row[2] for step_row in STEPS if step_row[1] == step)
 
 
 def tracked_files(root):
