@@ -89,119 +89,243 @@ is in the resets section of the specification.
 Crossings
 ---------
 
-Every crossing is one of the kinds below. A level goes through a two-flop
-``sync_bit``. A counter goes through ``gray_sync`` as a Gray code that changes
-one bit at a time. A stream goes through ``async_fifo`` or ``commit_fifo``
-with Gray pointers. One bus, the commit pointer of the burst buffer, jumps
-by a whole block and is therefore held stable and passed with a toggle
-handshake. Configuration values that cross are written only while the
-consumer is idle and are taken by the consumer after a synchronized command,
-which is stated for each below.
+Every signal that leaves its clock domain passes one of the structures below.
+Each class is listed once with the reason it is safe and the bound, if any,
+that its routed delay must meet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Structure
+     - Why it is safe
+     - Bound on the routed delay
+   * - Gray count
+     - counter in Gray code through ``gray_sync``, or the pointer of an
+       ``async_fifo`` or ``commit_fifo`` through three flops
+     - one bit changes per source cycle, so a sample is the old or the new
+       value
+     - skew between bits below one source period
+   * - held value
+     - bus that stays still from a cycle before its toggle or request level
+       changes until the answer, sampled after that change has passed a
+       synchronizer
+     - the bus is sampled at least two destination cycles after the toggle
+       reached the first flop
+     - delay below two destination periods
+   * - load value
+     - ``T0_LOAD``, loaded into the time base 8 time_clk cycles after the
+       synchronized toggle
+     - as a held value, with a longer wait
+     - delay below eight destination periods
+   * - reset synchronizer
+     - ``reset_sync``, three flops with asynchronous set
+     - assertion needs no clock, release comes out of the chain in step with
+       the destination clock
+     - none
+   * - level
+     - one status bit through ``sync_bit``
+     - the bit holds for many destination cycles and every consumer accepts a
+       few cycles of lag
+     - none
+   * - clock activity
+     - bit 3 of a free-running rx_clk counter through ``sync_bit``
+     - each level lasts eight rx_clk cycles (67 ns, six core_clk cycles) and
+       the training controller only counts its changes
+     - none
+   * - toggle
+     - one bit that flips once per event, through ``sync_bit`` or the
+       three-flop publish and acknowledge chains of ``commit_fifo``
+     - the next flip comes only after the last one has been seen, or events
+       are spaced wider than the synchronizer (stated per row below)
+     - none
+   * - four-phase handshake
+     - request and acknowledge levels of ``reset_handshake`` and of the
+       resend request, each through ``sync_bit``
+     - a level does not change until the other side has answered
+     - none
+   * - I/O cell control
+     - DELAYF ``LOADN`` and ``MOVE``, the IDDRX2F reset, ECLKSYNCB ``STOP``
+       and the CLKDIVF reset, each straight from one training controller
+       register
+     - the cells take them asynchronously, pulses last at least two core_clk
+       cycles, and the IDDRX2F and CLKDIVF resets are released while the edge
+       clock is stopped
+     - none
+
+The crossings of the design, by class:
 
 .. list-table::
    :header-rows: 1
 
    * - Signal
      - From, to
-     - Kind
-     - Bound that the routed delay must meet
+     - Class
+     - Notes
    * - ``time_gray``
      - time_clk to rx_clk k, core_clk
      - Gray count
-     - skew between bits below one time_clk period (6.25 ns)
-   * - marker stamps
-     - time_clk to core_clk
-     - ``async_fifo`` in the time base
-     - Gray pointer skew below one source period
-   * - ``t0_toggle``
-     - core_clk to time_clk
-     - ``sync_bit``
-     - none (level)
-   * - ``T0_LOAD``
-     - core_clk to time_clk
-     - held value, loaded 8 time_clk cycles after the synchronized toggle
-     - written before ``COMMAND`` bit 0; delay below eight time_clk periods
-   * - ``time_valid``
-     - time_clk to core_clk
-     - ``sync_bit``
-     - none (level)
-   * - event words
-     - rx_clk k to core_clk
-     - ``commit_fifo``, commit pointer held with a toggle handshake
-     - commit pointer delay below two core_clk periods
-   * - bit phases and search commands of the training controller
-     - core_clk to rx_clk k
-     - held values, taken after a toggle through ``sync_bit``
-     - delay below two rx_clk periods
-   * - taint reports
-     - rx_clk k to core_clk
-     - ``async_fifo``
-     - Gray pointer skew below one source period
-   * - ``rx_reset_request``
-     - core_clk to rx_clk k
-     - ``reset_sync``
-     - none (reset)
-   * - DELAYF moves and loads, ECLKSYNCB stop, CLKDIVF reset
-     - core_clk to the I/O cells
-     - levels and pulses of at least two core_clk cycles
-     - none, the cells take them asynchronously
-   * - received bytes
-     - eth_rx_clk to eth_clk
-     - ``async_fifo``, 16 entries
-     - Gray pointer skew below one source period
-   * - register requests and responses
-     - eth_clk and core_clk both ways
-     - ``async_fifo``, 4 entries each
-     - as above
-   * - results
-     - core_clk to eth_clk
-     - ``async_fifo``, 16 entries
-     - as above
-   * - Ethernet counter events
-     - eth_clk to core_clk
-     - one toggle per counter through ``sync_bit``
-     - events at least a minimum frame apart
-   * - eth and sdram soft resets
-     - core_clk to eth_clk, sdram_clk
-     - toggle through ``sync_bit``
-     - none (level)
-   * - store results
-     - core_clk to sdram_clk
-     - ``async_fifo``, 16 entries
-     - Gray pointer skew below one source period
-   * - ``store_hold``
-     - core_clk to sdram_clk
-     - ``sync_bit``
-     - none (level)
-   * - store ready, resend running, SDRAM side out of reset
-     - sdram_clk to core_clk, eth_clk
-     - ``sync_bit``
-     - none (level)
+     - 34 bits
+   * - FIFO pointers of the marker, taint report, received byte, register
+       request and response, result, store result and resend FIFOs and of
+       the burst buffer
+     - both ways across each FIFO
+     - Gray count
+     - bounded by the source clock
    * - store writer position
      - sdram_clk to core_clk
-     - ``gray_sync``, shown as zero while the SDRAM side is in reset
-     - skew between bits below one sdram_clk period (10 ns)
-   * - store counter events
-     - sdram_clk to core_clk
-     - one toggle per counter through ``sync_bit``
-     - events at least eight sdram_clk cycles apart
-   * - resend request level and answers
-     - eth_clk to sdram_clk, sdram_clk to eth_clk
-     - ``sync_bit``, one request level and three answer lines
-     - none (level)
+     - Gray count
+     - shown as zero while the SDRAM side is in reset
+   * - burst buffer commit pointer
+     - rx_clk k to core_clk
+     - held value
+     - jumps by a whole block, so it is passed with the publish toggle
+   * - bit phases, offsets, search and measure commands of the training
+       controller
+     - core_clk to rx_clk k
+     - held value
+     - taken on the change of the command toggle
    * - resend request fields
      - eth_clk to sdram_clk
-     - held value, written a cycle before the request level rises and held
-       until the answer
-     - delay below two sdram_clk periods
-   * - resent results and end markers
-     - sdram_clk to eth_clk
-     - ``async_fifo``, 16 entries
-     - Gray pointer skew below one source period
+     - held value
+     - written a cycle before the request level rises, held until the answer
+   * - ``T0_LOAD``
+     - core_clk to time_clk
+     - load value
+     - written before ``COMMAND`` bit 0
+   * - board reset and PLL locks
+     - pins to every power-up ``reset_sync``
+     - reset synchronizer
+     -
+   * - ``eth_rst``
+     - eth_clk to core_clk, eth_rx_clk
+     - reset synchronizer
+     - core side of the eth crossings and ``eth_rx_rst``
+   * - ``rx_reset_request``
+     - core_clk to rx_clk k
+     - reset synchronizer
+     - held while the forwarded clock is restarted
+   * - ``time_valid``
+     - time_clk to core_clk
+     - level
+     -
+   * - link locked
+     - rx_clk k to core_clk
+     - level
+     -
+   * - ``store_hold``
+     - core_clk to sdram_clk
+     - level
+     -
+   * - store ready, resend running, SDRAM side out of reset
+     - sdram_clk to core_clk, eth_clk
+     - level
+     - out of reset also masks the position and the event toggles
+   * - rx_clk activity
+     - rx_clk k to core_clk
+     - clock activity
+     -
+   * - ``t0_toggle``
+     - core_clk to time_clk
+     - toggle
+     - one per ``COMMAND`` write
+   * - training command toggle
+     - core_clk to rx_clk k
+     - toggle
+     - three flops, next command after the reply
+   * - eth and sdram soft resets
+     - core_clk to eth_clk, sdram_clk
+     - toggle
+     - one per ``COMMAND`` write, stretched to 16 cycles behind the
+       synchronizer
+   * - Ethernet counter events
+     - eth_clk to core_clk
+     - toggle
+     - at least a minimum frame apart
+   * - store counter events
+     - sdram_clk to core_clk
+     - toggle
+     - at least eight sdram_clk cycles apart
+   * - burst buffer publish and acknowledge
+     - rx_clk k and core_clk both ways
+     - toggle
+     - a new publish waits for the acknowledge
+   * - reset requests and acknowledges of every FIFO
+     - both ways across each FIFO
+     - four-phase handshake
+     -
+   * - resend request level and three answer lines
+     - eth_clk to sdram_clk, sdram_clk to eth_clk
+     - four-phase handshake
+     -
+   * - DELAYF moves and loads, IDDRX2F reset, ECLKSYNCB stop, CLKDIVF reset
+     - core_clk to the I/O and clock cells of chip k
+     - I/O cell control
+     -
 
-nextpnr does not time paths between unrelated clocks, so these are checked
-by their structure here and their routed delays are read from the routed
-netlist by ``scripts/crossing_report.py``. It lists every net whose driver and
-load sit in different domains, classifies it by the table above and checks
-the bound. The routed figures are in the place and route record under
-``runs/``.
+The FIFO memories are written on one clock and read on the other. nextpnr
+times a read from its read address on the read clock, in distributed and in
+block RAM alike, so these paths are not seen as crossings. A word is read only
+after its write pointer has passed the three-flop Gray synchronizer, which
+covers them.
+
+Routed check
+------------
+
+nextpnr does not time paths between unrelated clocks, so the crossings are
+checked by their structure here and their routed delays are read from the
+routed report by ``scripts/crossing_report.py``. It takes every net whose
+driver and load sit in different clock domains, or whose driver is
+asynchronous, and matches each load against a fixed set of rules. A rule names
+the class, the destination cell, its pin and, for held values, resets and
+I/O cells, the driving register. A synchronizer matches only when its first
+flop is fed straight from a register. The script prints every group of loads
+with its class, and with its bound or its reason. It fails when a bound is
+missed or when a load matches no rule, so a new crossing needs a rule and a
+row above first. Loads on output pins are counted and left to the I/O timing
+budgets.
+
+The bound is checked against the routed delay of the last net into the
+destination flop. Where logic sits in front of that flop (the measure command
+and ``T0_LOAD``), the cell delays and the nets before it are not included.
+Every such bound is at least 16 ns against a last net below 5 ns.
+
+On seed 1 of the fourth release place and route the report lists 218 groups
+(``python3 scripts/crossing_report.py`` on that seed's ``report.json``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Groups
+     - Worst figure against its bound
+   * - Gray count
+     - 32
+     - skew 0.86 ns against 6.25 ns (``time_gray`` into rx_clk 1)
+   * - held value
+     - 24
+     - delay 3.05 ns against 16.67 ns (measure command of chip 3)
+   * - load value
+     - 1
+     - delay 4.31 ns against 50.00 ns
+   * - reset synchronizer
+     - 20
+     -
+   * - level
+     - 10
+     -
+   * - clock activity
+     - 4
+     -
+   * - toggle
+     - 23
+     -
+   * - four-phase handshake
+     - 64
+     -
+   * - I/O cell control
+     - 40
+     -
+
+Every bound is met and every group has a class. 37 loads on output pins are
+left to the I/O budgets.

@@ -7,11 +7,72 @@ the paths between registers inside the FPGA, setup and hold, but it stops at
 the I/O cell. Each of these interfaces therefore has a budget here, worked
 from the pins to the first register.
 
-The ECP5 data sheet's I/O timing figures for speed grade 8, the PHY's data
-sheet and the detector head's documentation have not been entered yet.
-Figures marked *assumed* stand for one of those numbers. They are placeholders that show how much each term may be
-before a budget breaks, and every one of them must be replaced by the real
-figure before the board is released.
+The figures of the I/O registers and buffers are taken from the Project
+Trellis timing data for speed grade 8, as installed with nextpnr-ecp5 0.11.1
+(its ``speed_8`` cell data). That data has no figures for the clock
+network, the DELAYF taps or the PLLs. Those terms, and the figures of the
+PHY, the detector head, the scan generator and the board, are marked
+*assumed*. They are placeholders that show how much each term may be before
+a budget breaks, and every one of them must be replaced by the real figure
+before the board is released.
+
+Device figures
+--------------
+
+The Trellis data gives three values for each figure, which differ by at most
+a fifth here. We quote the range from the smallest to the largest. It has
+no separate fast corner, so a budget that needs one says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Figure
+     - ns
+   * - IDDRX2F
+     - data setup and hold against the edge clock
+     - 0.284 and 0.098
+   * - IDDRX1F
+     - data setup and hold against its clock
+     - 0.305 and 0.197
+   * - ODDRX1F
+     - clock to output
+     - 0.739 to 0.743
+   * - LVDS buffer
+     - pad to input, output to pad
+     - 0.437, 0.957 to 0.959
+   * - LVCMOS33 buffer
+     - pad to input, output to pad
+     - 0.921 to 0.970, 1.819 to 2.193
+
+Summary
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+     - Worst margin
+   * - detector receive groups
+     - below
+     - 363 ps either side with the expected eye, -13 ps with the smallest eye
+       the training accepts
+   * - RGMII receive
+     - below
+     - 0.02 ns (setup side)
+   * - RGMII transmit
+     - below
+     - 0.1 ns (clock lag against the largest skew the PHY takes)
+   * - SDRAM
+     - the SDRAM unit note, section I/O timing
+     - given there
+   * - scan markers and T0
+     - below
+     - 96 ns on the marker pulse width, 1.7 ticks on the T0 time agreement
+   * - static pins
+     - none needed, see the last section
+     -
 
 What place and route checks
 ---------------------------
@@ -65,8 +126,10 @@ Detector receive groups
 Each chip forwards a 240 MHz clock with its eight data pairs, so a bit lasts
 one half period (unit interval 2,083 ps at 480 Mb/s). The clock goes from its
 PCLK pin through ECLKSYNCB onto the bank's edge clock, and CLKDIVF divides it
-by two into rx_clk. Every data pair passes a DELAYF of 128 taps of 25 ps
-(3.2 ns) into an IDDRX2F. The power-up training sweeps the taps on idle
+by two into rx_clk. Every data pair passes a DELAYF of 128 taps into an
+IDDRX2F. We take a tap as 25 ps *(assumed, the nominal step that the
+project uses throughout)*, 3.2 ns for the whole line, and allow it 30% either
+way as the SDRAM unit note does. The power-up training sweeps the taps on idle
 words, needs a steady run of at least 12 taps per pair and sets each pair to
 the middle of its run. The receive unit note describes the training.
 
@@ -88,10 +151,25 @@ sampling window:
 
 Any sampling point within a bit is reached with at most one unit interval of
 delay, and which bit is taken is fixed later by the bit phase and the word
-alignment. The range of 3,200 ps therefore covers every static offset. It
-also shows the sweep at least one whole eye as long as the eye is narrower
-than 3,200 - 2,083 = 1,117 ps. A wider eye may be cut by an end of the range,
-which moves the chosen centre but still leaves it inside the eye.
+alignment. The range therefore covers every static offset as long as it is at
+least one unit interval long, even with the shortest taps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Window
+     - Required
+     - Margin
+   * - delay range against one bit
+     - 128 x 17.5 ps = 2,240 ps (taps 30% short)
+     - 2,083 ps
+     - 157 ps
+
+With nominal taps the sweep also shows at least one whole eye as long as the
+eye is narrower than 3,200 - 2,083 = 1,117 ps. A wider eye may be cut by an
+end of the range, which moves the chosen centre but still leaves it inside
+the eye.
 
 Sampling window
 ~~~~~~~~~~~~~~~
@@ -115,13 +193,12 @@ training and the drift of the sampling point after it.
    * - forwarded clock jitter against the data
      - 150
      - *assumed*, stands for the same transmitter's clock output
-   * - IDDRX2F setup plus hold aperture
-     - 300
-     - *assumed*, stands for the data sheet's input setup and hold of the x2
-       gearing with the clock centred by a delay
+   * - IDDRX2F setup plus hold
+     - 382
+     - Trellis, 284 + 98
    * - eye at the register
-     - 1,133
-     - 2,083 - 500 - 150 - 300
+     - 1,051
+     - 2,083 - 500 - 150 - 382
    * - centre error of the training
      - 13
      - half a tap
@@ -129,14 +206,24 @@ training and the drift of the sampling point after it.
      - 150
      - *assumed*, stands for the DELAYF and I/O path variation with
        temperature and voltage, which the primitive models leave out
-   * - margin either side of the centre, expected eye
-     - 404
-     - 1,133 / 2 - 13 - 150
-   * - margin either side of the centre, smallest accepted eye (12 taps)
-     - -13
-     - 300 / 2 - 13 - 150
 
-With the expected eye the window keeps about 0.4 ns on each side. A pair that
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Window either side of the centre
+     - Required
+     - Margin
+   * - expected eye
+     - 1,051 / 2 = 525 ps
+     - 13 + 150 = 163 ps
+     - 363 ps
+   * - smallest eye the training accepts (12 taps)
+     - 300 / 2 = 150 ps
+     - 163 ps
+     - -13 ps
+
+With the expected eye the window keeps about 0.36 ns on each side. A pair that
 trains with the smallest eye the training accepts has no margin against the
 assumed drift. It would then lose CRC blocks and retrain, and the retrain
 tries up to eight taps (200 ps) either side of the stored centre, which keeps
@@ -164,7 +251,8 @@ RGMII receive
 RXC enters on PCLKT0_0 and drives eth_rx_clk on the global network. RXD and
 RX_CTL go straight into IDDRX1F registers on that clock, without a delay
 line. At the pins the registers therefore sample S after each RXC edge, where
-S is the clock path to the IDDRX1F less the data path to it.
+S is the clock path to the IDDRX1F less the data path to it. The PHY must be
+strapped with its receive clock delay off, so its data changes with RXC.
 
 .. list-table::
    :header-rows: 1
@@ -174,43 +262,61 @@ S is the clock path to the IDDRX1F less the data path to it.
      - Source
    * - RXC half period
      - 4.0
-     - 125 MHz, DDR
-   * - RXC pin to IDDRX1F clock through the primary clock network
-     - 2.0 to 3.5
-     - *assumed*, stands for the data sheet's PCLK pin to I/O register clock
-       delay over process, voltage and temperature
-   * - RXD pin to IDDRX1F data input
-     - 0.5 to 1.0
-     - *assumed*, stands for the input buffer and the path into the I/O cell
-   * - S
-     - 1.0 to 3.0
-     - difference of the two rows above
-   * - IDDRX1F setup and hold at the pins
-     - 0.2 and 0.2
-     - *assumed*, stands for the data sheet's generic DDR input figures
+     - RGMII v2.0, 125 MHz at 1000 Mb/s
+   * - PHY output skew between RXC and RXD, clock delay off
+     - 0.5 either way
+     - RGMII v2.0, TskewT
+   * - data valid either side of RXC, PHY clock delay on
+     - 1.2
+     - RGMII v2.0, TsetupT and TholdT
    * - board skew between RXC and RXD
      - 0.1 either way
      - *assumed*, matched traces
-   * - PHY output skew between RXC and RXD, clock delay off
-     - 0.5 either way
-     - *assumed*, stands for the PHY data sheet, RGMII figure without delay
-   * - data valid either side of RXC, PHY clock delay on
-     - 1.2
-     - *assumed*, stands for the PHY data sheet, RGMII figure with delay
+   * - RXC pin to IDDRX1F clock through the primary clock network
+     - 2.0 to 3.5
+     - *assumed*, stands for the data sheet's PCLK pin to I/O register clock
+       delay, of which the input buffer is 0.92 to 0.97 (Trellis)
+   * - RXD pin to IDDRX1F data input
+     - 0.92 to 1.07
+     - input buffer 0.92 to 0.97 (Trellis), plus 0 to 0.1 *assumed* for the
+       path inside the I/O cell
+   * - S
+     - 0.93 to 2.58
+     - difference of the two rows above
+   * - IDDRX1F setup and hold
+     - 0.31 and 0.20
+     - Trellis
 
-With the PHY's receive clock delay off, the data launched at an RXC edge is
-valid from 0.5 + 0.1 = 0.6 ns to 4.0 - 0.6 = 3.4 ns after that edge at the
-FPGA pins. The registers need S - 0.2 >= 0.6 and S + 0.2 <= 3.4, so S must lie
-between 0.8 and 3.2 ns. The assumed S of 1.0 to 3.0 ns leaves 0.2 ns at each
-end. The rising edge sample Q0 then holds the nibble and RX_DV sent with the
-rising edge, which is the pairing the Ethernet unit expects.
+With the clock delay off, the data launched at an RXC edge is valid from
+0.5 + 0.1 = 0.6 ns to 4.0 - 0.6 = 3.4 ns after that edge at the FPGA pins.
+The registers need S - 0.31 >= 0.6 and S + 0.20 <= 3.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Window
+     - Required
+     - Margin
+   * - setup, earliest S
+     - S >= 0.93
+     - S >= 0.91
+     - 0.02 ns
+   * - hold, latest S
+     - S <= 2.58
+     - S <= 3.20
+     - 0.62 ns
+
+The rising edge sample Q0 then holds the nibble and RX_DV sent with the
+rising edge, which is the pairing the Ethernet unit expects. The setup side
+keeps only 0.02 ns and rests on the assumed 2.0 ns minimum clock insertion. A
+DELAYF on the data inputs would move S the wrong way on that side, so a
+shortfall there needs a different capture scheme rather than a setting.
 
 With the PHY's receive clock delay on, the data is valid only 1.2 ns either
-side of each RXC edge, and S would have to lie between -0.9 and 0.9 ns. The
-assumed clock insertion puts S far outside that window. The PHY must
-therefore be strapped with its receive clock delay off. Should the real S
-come out above 3.2 ns, a DELAYF on each RGMII input can add up to 3.2 ns to
-the data path and move the window back.
+side of each RXC edge, and S would have to lie between -0.9 and 1.0 ns. The
+assumed clock insertion puts S outside that window, which is why the delay
+must be off.
 
 RGMII transmit
 --------------
@@ -219,7 +325,9 @@ TXD and TX_CTL leave through ODDRX1F registers on eth_tx_clk (PLL C CLKOP).
 TXC leaves through an ODDRX1F with D0 = 1 and D1 = 0 on the 90 degree copy
 (PLL C CLKOS), so each TXC edge reaches the pins 2.0 ns after the data
 changes. The PHY's own transmit clock delay must be strapped off, or TXC
-would move by another quarter period and land on the next data change.
+would move by another quarter period and land on the next data change. The
+PHY then takes the data as an RGMII receiver whose clock is delayed outside
+it, with the skew limits below.
 
 .. list-table::
    :header-rows: 1
@@ -230,6 +338,9 @@ would move by another quarter period and land on the next data change.
    * - data change to TXC edge, nominal
      - 2.0
      - PLL C phase, 1.25 VCO periods of 1.6 ns
+   * - ODDRX1F and output buffer, on TXC and on the data alike
+     - 0.74 + 1.82 to 2.19
+     - Trellis, common to both paths, so only their mismatch counts
    * - clock to pin difference between the two ODDRX1F clocks
      - 0.3 either way
      - *assumed*, stands for the skew between two global clocks at the I/O
@@ -237,25 +348,53 @@ would move by another quarter period and land on the next data change.
    * - phase error between CLKOP and CLKOS
      - 0.1 either way
      - *assumed*, stands for the data sheet's PLL output phase error
-   * - duty cycle error of eth_tx_clk, shortens one half period
+   * - duty cycle error of eth_tx_clk and of the TXC copy, shortens one half
+       period
      - 0.2
      - *assumed*, stands for the data sheet's PLL output duty cycle
    * - board skew between TXC and TXD
      - 0.1 either way
      - *assumed*, matched traces
-   * - setup at the PHY pins
-     - 1.5
-     - 2.0 - 0.3 - 0.1 - 0.1
-   * - hold at the PHY pins
-     - 1.3
-     - 4.0 - 0.2 - 2.0 - 0.3 - 0.1 - 0.1
-   * - PHY setup and hold requirement
+   * - TXC lag behind the data at the PHY pins
+     - 1.5 to 2.5
+     - 2.0 - 0.3 - 0.1 - 0.1 to 2.0 + 0.3 + 0.1 + 0.1
+   * - data skew the PHY takes, clock delay off
+     - 1.0 to 2.6
+     - RGMII v2.0, TskewR
+   * - PHY setup and hold
      - 1.0 and 1.0
-     - *assumed*, stands for the PHY data sheet, RGMII receiver figures
-       without internal delay
-   * - margin
-     - 0.5 setup, 0.3 hold
-     -
+     - RGMII v2.0, TsetupR and TholdR
+   * - TXC duty cycle at 1000 Mb/s
+     - 45% to 55%
+     - RGMII v2.0, Duty_G
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Window
+     - Required
+     - Margin
+   * - shortest TXC lag
+     - 1.5 ns
+     - TskewR >= 1.0 ns
+     - 0.5 ns
+   * - longest TXC lag
+     - 2.5 ns
+     - TskewR <= 2.6 ns
+     - 0.1 ns
+   * - setup at the PHY pins
+     - 1.5 ns
+     - 1.0 ns
+     - 0.5 ns
+   * - hold at the PHY pins
+     - 4.0 - 0.2 - 2.5 = 1.3 ns
+     - 1.0 ns
+     - 0.3 ns
+   * - TXC high or low time
+     - 4.0 - 0.2 = 3.8 ns
+     - 45% of 8 ns = 3.6 ns
+     - 0.2 ns
 
 PLL output phases
 -----------------
@@ -311,9 +450,10 @@ the variable part is left.
    * - Term
      - ns
      - Source
-   * - time_clk edge to the T0 pin (clock network, ODDRX1F, LVDS driver)
-     - 3 to 5
-     - *assumed*, stands for the data sheet's output register figures
+   * - time_clk edge to the T0 pin
+     - 3.0 to 5.0
+     - clock network 1.3 to 3.3 *assumed*, ODDRX1F 0.74 and LVDS driver 0.96
+       (Trellis)
    * - cable to the detector head
      - 10
      - *assumed*, 2 m, constant
@@ -322,10 +462,17 @@ the variable part is left.
      - *assumed*, stands for the detector head's T0 input
    * - marker pin to the IDDRX1F against time_clk at the I/O cell
      - -1 to 1
-     - *assumed*, stands for the data sheet's input register figures
+     - *assumed*, stands for the time_clk insertion against the input buffer
+       of 0.92 to 0.97 (Trellis)
    * - marker sampling interval
      - 3.1
      - two ticks
+   * - IDDRX1F setup plus hold
+     - 0.51
+     - Trellis, 0.31 + 0.20
+   * - marker high and low time at the pins
+     - 100
+     - *assumed*, stands for the scan generator's output
    * - variable part, T0
      - 3.6
      - 2 + 1.6
@@ -336,31 +483,74 @@ the variable part is left.
      - 8.7
      - 5.6 ticks, 4.4% of the shortest dwell of 200 ns
 
-The T0 part of 2.3 ticks agrees with the specification's assumption that the
-two time bases match to within a few ticks after T0.
-
 A marker pulse is seen only when the pin is high in one sample and low in an
 earlier one, so its high and its low time must each last at least one
-sampling interval plus the aperture of the input register, 3.1 + 0.5 = 3.6 ns
-(*assumed* aperture). The marker inputs are asynchronous. The first IDDRX1F
-stage can go metastable and is registered once more before use, as the scan
-unit note describes. The resolution time left there is not analysed.
+sampling interval plus the setup and hold of the input register. The
+specification only asks that the two time bases agree to within a few ticks
+after T0. We take that as four ticks (6.25 ns) *(assumed)*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Window
+     - Required
+     - Margin
+   * - marker high or low time
+     - 100 ns
+     - 3.1 + 0.51 = 3.6 ns
+     - 96 ns
+   * - T0 time agreement
+     - 3.6 ns variable (2.3 ticks)
+     - 6.25 ns (4 ticks)
+     - 2.6 ns (1.7 ticks)
+   * - T0 pulse seen by the detector
+     - 25 ns
+     - one tick, 1.6 ns
+     - 23 ns
+
+The marker inputs are asynchronous. The first IDDRX1F stage can go
+metastable and is registered once more before use, as the scan unit note
+describes. The resolution time left there is not analysed.
 
 SDRAM
 -----
 
-The SDRAM budget is in the SDRAM unit note.
+The SDRAM budget is in the SDRAM unit note, section I/O timing. It uses the
+same Trellis figures and gives the setup and hold of commands and write data
+at the memory, the turn-on and turn-off of the DQ drivers, the read capture
+at both corners and the bus turnaround, each with its margin.
+
+Static pins
+-----------
+
+These pins need no budget, each for the reason given:
+
+* ``led[3:0]`` show ``STATUS`` bits, static levels read by eye.
+* ``eth_mdc`` is held low and ``eth_mdio`` is released, so the management
+  interface never toggles.
+* ``eth_rst_n`` is a register level that changes once, 10 ms after the
+  power-up reset ends. Only its length matters, and that is the PHY data
+  sheet's figure (an assumption in the Ethernet unit note).
+* ``reset_n`` enters the ``reset_sync`` of every domain, which asserts
+  asynchronously and releases in step with each clock. Any low level resets
+  the image, so the board must keep the pin free of glitches.
+* ``ref_clk`` (40 MHz) clocks only the three PLLs, and no data is timed
+  against it. Its jitter and duty cycle must meet the data sheet's PLL input
+  figures, which have not been entered.
 
 Open points
 -----------
 
 * Every *assumed* figure above must come from the ECP5 data sheet for speed
-  grade 8, the PHY data sheet and the detector head's documentation.
+  grade 8, the PHY data sheet, the detector head's documentation and the
+  scan generator's.
 * The PHY straps must set the receive clock delay off and the transmit clock
   delay off. The Ethernet unit note only says that the PHY runs from its
   straps.
-* The RGMII receive budget depends on the clock insertion S, which no tool in
-  the flow reports.
+* The RGMII receive budget keeps 0.02 ns on its setup side and depends on
+  the clock insertion S, which no tool in the flow reports.
+* The RGMII transmit lag keeps 0.1 ns against the largest skew the PHY takes.
 * The training accepts an eye of 12 taps, which leaves no margin against the
   assumed drift.
 * The skew of the primary clock network is not in place and route's hold
