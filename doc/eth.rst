@@ -150,7 +150,12 @@ reset therefore arrives whole.
 
 The frame receiver checks the FCS against the CRC-32 residue over the whole
 frame and captures the header fields at fixed byte positions. One cycle after
-the last byte it copies its flags, and one cycle later it acts on them.
+the last byte it copies its flags, and one cycle later it acts on them. Every
+compare wider than a byte is made as the byte arrives, one cycle before the
+field is stored, and the own MAC and IPv4 addresses are compared in halves of
+24 and 16 bits. A frame that arrives during a write of ``LOCAL_MAC_*`` or
+``LOCAL_IP`` can therefore meet one half of each address, and it may be taken
+or dropped, as the interface allows.
 
 .. list-table:: What a received frame does
    :header-rows: 1
@@ -330,10 +335,16 @@ The transmitter picks the next frame when the previous one has ended and the
 gap has passed: a waiting live packet first, then a register reply, then an ARP
 reply, then a resend packet. A frame is never interrupted for another, so a
 live packet can wait for one resend frame (1,490 byte times at most). The
-headers are built in one 58-byte shift register at the start of the frame, and
-the payload words are read from a packetizer's ring or the slot RAM four cycles
-before they are needed. Frames shorter than 60 bytes are padded with zeros, the
-FCS follows, and at least 12 idle byte times separate frames.
+four valid inputs are registered before the choice, so a frame starts one
+eth_clk cycle (8 ns) after its source's valid rises on an idle wire. A frame
+that waits for the wire still follows the previous one after exactly 12 byte
+times. The headers are built in one 58-byte shift register at the start of the
+frame. The IPv4 header checksum is ORed into its zero field in the register
+during the shift after header byte 4, so every header byte is sent from the
+top of the register. The payload words are read from a packetizer's ring or
+the slot RAM four cycles before they are needed. Frames shorter than 60 bytes
+are padded with zeros, the FCS follows, and at least 12 idle byte times
+separate frames.
 
 .. list-table:: Header fields sent
    :header-rows: 1
@@ -488,7 +499,9 @@ tests/eth quick`` runs the Verilator half without the long frame.
        10 to 32 entries over every status, bad FCS, RX_ER, another IP, another
        MAC, bad header checksum, IP options, a fragment, another port, bad
        magic, opcode and lengths, a resend request, three requests back to
-       back (the third dropped), ``LOCAL_IP`` moved and restored, replies
+       back (the third dropped), ``LOCAL_IP`` moved and restored, a MAC, an
+       IP and an ARP target that differ from the own ones in the upper half
+       only, ARP requests to a near-broadcast MAC and to the own MAC, replies
        waiting behind live packets
    * - ``packets``
      - full packets, a position gap, a frame change, the 100 us flush, results
@@ -599,7 +612,15 @@ position off by one, no resend flush, resend sequence kept over reset, status
 lost, frame from bytes 10-11, long resend requests taken, a stale status
 answering the next request.
 
-Last full run: 113 passed, 0 failed, 11.5 minutes with one job. In ``burst``
+Four more RTL faults cover the logic that was split for timing: the own MAC
+compared in its lower half only, the ARP target compared in its lower half
+only, the checksum ORed into the header a byte late, and a result queue whose
+full flag never rises (``overload``). The first two are caught only by the
+``protocol`` frames whose address differs from the own one in its upper half
+alone.
+
+Last full run: 117 passed, 0 failed, 7.6 minutes with four jobs on a shared
+machine (``run_tests.py --jobs 4``). In ``burst``
 at most 787 results waited at once and no result was dropped, and the same
 scenario on the former crossing of 16 without the queue dropped 502 of its
 3,115 results. Not run in
@@ -610,28 +631,53 @@ timing, an overflow of the receive skid buffer and a full packet queue.
 Implementation
 --------------
 
-Out of context on the LFE5U-85F-8BG554 at 167 MHz, three seeds, eth_clk
-reaches 164.1, 174.7 and 159.4 MHz with the result queue (``make -C tests/eth
-ooc``), so two seeds miss the 167 MHz target. eth_rx_clk reaches 231.4 to
-240.3 MHz and core_clk 189.6 to 234.2 MHz. Before the queue eth_clk reached
-169.6 to 177.4 MHz. The failing paths are older logic that the 19 block RAMs
-of the queue spread further apart: the transmitter's byte select after the
-frame kind, and the receiver's own-MAC compare. The header load was already
-rebuilt as an AND-OR of one-hot registers with a registered enable, which
-took the first attempt (163.1, 168.1 and 160.9 MHz) to the figures above.
+Out of context on the LFE5U-85F-8BG554, three seeds, eth_clk reaches 182.9,
+190.6 and 188.6 MHz against its target of 167 MHz (``make -C tests/eth ooc``,
+which sets eth_clk and eth_rx_clk to 167 MHz and core_clk to 120 MHz).
+eth_rx_clk reaches 223.3 to 261.4 MHz and core_clk 164.9 to 219.0 MHz. With
+the queue and before the work below, eth_clk reached 164.1, 174.7 and
+159.4 MHz.
 
-The unit uses about 2,810 LUT4, 330 carry cells, 120 distributed RAM cells,
-4,060 flip-flops and 24 block RAMs against a budget of 8. The queue takes 19
+The queue's block RAMs spread the older logic further apart, so we took the
+decodes out of the paths that failed:
+
+* The IPv4 header checksum is ORed into the header register, so the byte sent
+  no longer depends on the frame kind and the byte count.
+* The receiver makes every compare wider than a byte on the incoming byte, one
+  cycle before the field stage stores it, with the own addresses in halves.
+  The header checksum adder takes registered word flags in place of a decode
+  of the byte index, and the UDP length is compared with the IP total length
+  minus 20, registered at byte 18.
+* The transmitter registers the four valid inputs before its choice.
+* The result queue decodes its stored and full flags from the level before
+  the update, so the crossing's valid no longer passes the level's carry
+  chain.
+
+Only the third change is seen at the ports. A frame starts one eth_clk cycle
+(8 ns) later when its source becomes valid on an idle wire, and frames that
+wait keep the gap of 12 byte times, so the wire rate is unchanged. The
+specification's wait of 314 + 12 + 100 us leaves 574 us of the 1 ms limit, so
+the extra cycle does not matter there. The transmit order and the reply rules
+of the interface are kept, because all four valids are delayed alike. We ran
+the eleven scenarios on the RTL before and after and compared the logs. With
+the valid registers bypassed, the logs were identical. With them, every frame
+carried the same bytes and started exactly 8 ns later, except frames that an
+eth reset cut one byte earlier and ``overload``, which offers more than the
+wire can take. There one more result of 8,000 was dropped (564), one packet
+was shorter and one frame started 16 ns later.
+
+Two seeds now end on the block RAM clock-to-output (4.26 ns) into the fabric
+register behind it, which bounds the unit near 190 MHz. Seed 1 ends on the
+live packetizer's take decision (5.47 ns).
+
+The unit uses about 2,790 LUT4, 330 carry cells, 120 distributed RAM cells,
+4,100 flip-flops and 24 block RAMs against a budget of 8. The queue takes 19
 of them. The resend path added about 340 LUT4, 650 flip-flops and the two
 block RAMs of its ring. The run and its history are in
 ``runs/ooc/eth_top.txt``.
 
 Open points
 -----------
-
-* eth_clk misses 167 MHz out of context on seeds 1 and 3 (164.1 and
-  159.4 MHz) since the result queue was added. The receiver's own-MAC compare
-  and the transmitter's byte select are the next paths to split.
 
 * The control unit has no counters at 0x0428, 0x0430 and 0x0438 yet, and the
   top level does not connect ``eth_por`` or the three counter pulses.

@@ -71,8 +71,48 @@ module eth_frame_rx (
         end
     end
 
+    // COMPARES
+    // Wide compares are made on the bytes that recent is about to hold, and the field stage only
+    // stores the flags. The own-MAC compare in one piece had seven LUT levels after its decode.
+    reg         mac_high_match;         // recent[23:0] equals bits 47:24 of the own MAC
+    reg         mac_low_match;
+    reg         mac_ones_match;
+    reg         ip_high_match;          // recent[15:0] equals bits 31:16 of the own IP
+    reg         ip_low_match;
+    reg         type_arp_match;
+    reg         type_ip_match;
+    reg         arp_head_match;
+    reg         arp_operation_match;
+    reg         fragment_match;
+    reg         port_match;
+    reg         magic_match;
+    reg         checksum_word;          // byte_index odd, 15 to 33
+    reg         checksum_first;         // byte_index 15
+
+    wire [31:0] recent_next = {recent[23:0], in_byte};
+
+    always @(posedge clk)
+        if (byte_valid) begin
+            mac_high_match      <= (recent_next[23:0] == local_mac[47:24]);
+            mac_low_match       <= (recent_next[23:0] == local_mac[23:0]);
+            mac_ones_match      <= (recent_next[23:0] == 24'hFF_FFFF);
+            ip_high_match       <= (recent_next[15:0] == local_ip[31:16]);
+            ip_low_match        <= (recent_next[15:0] == local_ip[15:0]);
+            type_arp_match      <= (recent_next[15:0] == 16'h0806);
+            type_ip_match       <= (recent_next[15:0] == 16'h0800);
+            arp_head_match      <= (recent_next == 32'h0001_0800);
+            arp_operation_match <= (recent_next == 32'h0604_0001);
+            fragment_match      <= (recent_next[13:0] == 14'd0);
+            port_match          <= (recent_next[15:0] == CONTROL_PORT);
+            magic_match         <= (recent_next[15:0] == 16'h5053);
+            checksum_word       <= !in_first && next_index[0] && next_index >= 11'd15 && next_index <= 11'd33;
+            checksum_first      <= !in_first && next_index == 11'd15;
+        end
+
     // FIELD STAGE
     reg        in_frame;
+    reg        mac_local_high;
+    reg        mac_broadcast_high;
     reg        mac_local;
     reg        mac_broadcast;
     reg        type_arp;
@@ -94,10 +134,12 @@ module eth_frame_rx (
     reg        ip_checksum_ok;
     reg [47:0] source_mac;
     reg [31:0] source_ip;
+    reg        ip_destination_high;
     reg        ip_destination_ok;
     reg [15:0] source_port;
     reg        port_ok;
     reg [15:0] udp_length;
+    reg [15:0] udp_expected;                // IP total length minus the IP header
     reg        udp_length_ok;
     reg        magic_ok;
     reg [7:0]  opcode;
@@ -145,44 +187,54 @@ module eth_frame_rx (
                 in_frame <= 1'b0;
 
             case (byte_index)
+                11'd2: begin
+                    mac_local_high     <= mac_high_match;
+                    mac_broadcast_high <= mac_ones_match;
+                end
                 11'd5: begin
-                    mac_local     <= (recent == local_mac);
-                    mac_broadcast <= (recent == 48'hFFFF_FFFF_FFFF);
+                    mac_local     <= mac_local_high && mac_low_match;
+                    mac_broadcast <= mac_broadcast_high && mac_ones_match;
                 end
                 11'd11: source_mac <= recent;
                 11'd13: begin
-                    type_arp <= (recent[15:0] == 16'h0806);
-                    type_ip  <= (recent[15:0] == 16'h0800);
+                    type_arp <= type_arp_match;
+                    type_ip  <= type_ip_match;
                 end
                 11'd17: begin
-                    arp_head_ok   <= (recent[31:0] == 32'h0001_0800);
+                    arp_head_ok   <= arp_head_match;
                     ip_version_ok <= (recent[31:24] == 8'h45);
                     ip_total      <= recent[15:0];
                 end
-                11'd18: ip_end <= {1'b0, ip_total} + 17'd18;
+                11'd18: begin
+                    ip_end       <= {1'b0, ip_total} + 17'd18;
+                    udp_expected <= ip_total - 16'd20;
+                end
                 11'd21: begin
-                    arp_operation_ok <= (recent[31:0] == 32'h0604_0001);
-                    ip_fragment_ok   <= (recent[13:0] == 14'd0);
+                    arp_operation_ok <= arp_operation_match;
+                    ip_fragment_ok   <= fragment_match;
                 end
                 11'd23: ip_udp <= (recent[7:0] == 8'h11);
                 11'd27: arp_sender_mac <= recent;
                 11'd29: source_ip <= recent[31:0];
-                11'd31: arp_sender_ip <= recent[31:0];
-                11'd33: ip_destination_ok <= (recent[31:0] == local_ip);
+                11'd31: begin
+                    arp_sender_ip       <= recent[31:0];
+                    ip_destination_high <= ip_high_match;
+                end
+                11'd33: ip_destination_ok <= ip_destination_high && ip_low_match;
                 11'd34: ip_checksum_ok <= (sum_fold == 17'h0FFFF);
                 11'd35: source_port <= recent[15:0];
-                11'd37: port_ok <= (recent[15:0] == CONTROL_PORT);
+                11'd37: port_ok <= port_match;
                 11'd39: begin
                     udp_length      <= recent[15:0];
-                    arp_target_high <= (recent[15:0] == local_ip[31:16]);
+                    arp_target_high <= ip_high_match;
                 end
-                11'd40: udp_length_ok <= (udp_length + 16'd20 == ip_total);
-                11'd41: arp_target_ok <= arp_target_high && (recent[15:0] == local_ip[15:0]);
+                11'd40: udp_length_ok <= (udp_length == udp_expected);
+                11'd41: arp_target_ok <= arp_target_high && ip_low_match;
                 11'd42: begin
                     slot_claimed     <= slot_available;
                     slot_claim_index <= slot_index;
                 end
-                11'd43: magic_ok <= (recent[15:0] == 16'h5053);
+                11'd43: magic_ok <= magic_match;
                 11'd44: opcode <= recent[7:0];
                 11'd45: tag <= recent[7:0];
                 11'd47: entries <= recent[15:0];
@@ -197,8 +249,8 @@ module eth_frame_rx (
             endcase
 
             // Header checksum over bytes 14 to 33, one 16-bit word per odd index.
-            if (byte_index[0] && byte_index >= 11'd15 && byte_index <= 11'd33)
-                ip_sum <= (byte_index == 11'd15 ? 20'd0 : ip_sum) + {4'd0, recent[15:0]};
+            if (checksum_word)
+                ip_sum <= (checksum_first ? 20'd0 : ip_sum) + {4'd0, recent[15:0]};
 
             // The word test is made a byte ahead because the write enable fans out to 39 registers.
             if (payload_word_end && slot_claimed) begin

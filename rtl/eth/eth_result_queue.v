@@ -21,6 +21,7 @@ module eth_result_queue #(
     reg  [DEPTH_LOG2-1:0] read_index;
     reg  [DEPTH_LOG2:0]   level;                     // results in the RAM
     reg                   stored;                    // level above zero
+    reg                   full;                      // level at DEPTH
     reg                   fetching;                  // read issued, data in the RAM output register
 
     // A read is issued only while the output is empty, so the RAM enable comes from registers alone.
@@ -29,6 +30,11 @@ module eth_result_queue #(
     wire                  pop  = stored && !fetching && !out_valid;
     wire [DEPTH_LOG2:0]   level_next = level + {{DEPTH_LOG2{1'b0}}, push} - {{DEPTH_LOG2{1'b0}}, pop};
 
+    // The flags are decoded from the level before the update and not from level_next, to keep the
+    // crossing's valid out of the carry chain.
+    wire                  level_one  = (level == 1);
+    wire                  level_last = (level == DEPTH - 1);
+
     // POINTERS AND FLAGS
     always @(posedge clk) begin
         if (rst) begin
@@ -36,6 +42,7 @@ module eth_result_queue #(
             read_index  <= {DEPTH_LOG2{1'b0}};
             level       <= {(DEPTH_LOG2 + 1){1'b0}};
             stored      <= 1'b0;
+            full        <= 1'b0;
             in_ready    <= 1'b0;
             fetching    <= 1'b0;
             out_valid   <= 1'b0;
@@ -45,8 +52,9 @@ module eth_result_queue #(
             if (pop)
                 read_index <= read_index + 1'b1;
             level    <= level_next;
-            stored   <= level_next != {(DEPTH_LOG2 + 1){1'b0}};
-            in_ready <= level_next != DEPTH;
+            stored   <= push || (stored && !(level_one && pop));
+            full     <= !pop && (full || (level_last && push));
+            in_ready <= pop || !(full || (level_last && push));
             fetching <= pop;
             if (fetching)
                 out_valid <= 1'b1;

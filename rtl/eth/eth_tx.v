@@ -146,6 +146,7 @@ module eth_tx (
     reg          load_arp;
     reg          header_shift;                    // high in HEADER
     reg          header_enable;                   // high in SELECT and HEADER
+    reg          load_checksum;                   // high while header byte 4 of an IPv4 frame is sent
     reg  [5:0]   length;                          // bytes after the SFD, saturating
     reg          has_payload;
     reg  [5:0]   fetch_count;                     // header byte before the one that reads the first word
@@ -198,7 +199,7 @@ module eth_tx (
 
     // IP HEADER CHECKSUM
     // The six variable words are added during the preamble, then the sum stays still and the
-    // folding registers settle long before byte 24 of the header.
+    // folding registers settle before header byte 0, four cycles before the checksum is loaded.
     always @(posedge clk) begin
         checksum_sum   <= (state == SELECT) ? 19'h0C511 : checksum_sum + {3'd0, checksum_words[95:80]};
         checksum_words <= (state == SELECT) ? checksum_source : {checksum_words[79:0], 16'd0};
@@ -215,12 +216,26 @@ module eth_tx (
     reg  [7:0] a_byte;
 
     // NEXT FRAME
+    // The four valid inputs are pointer compares in other blocks, so they are registered before
+    // the choice. A source holds its valid until its done pulse and the gap lasts ten cycles, so the
+    // copies are never stale in IDLE. A frame starts one cycle later than its valid.
+    reg        live_waiting;
+    reg        reply_waiting;
+    reg        arp_waiting;
+    reg        resend_waiting;
     reg  [1:0] choice;
-    wire       start = live_valid || reply_valid || arp_valid || resend_valid;
+    wire       start = live_waiting || reply_waiting || arp_waiting || resend_waiting;
+
+    always @(posedge clk) begin
+        live_waiting   <= !rst && live_valid;
+        reply_waiting  <= !rst && reply_valid;
+        arp_waiting    <= !rst && arp_valid;
+        resend_waiting <= !rst && resend_valid;
+    end
 
     always @(*) begin
-        choice = live_valid ? LIVE : (reply_valid ? REPLY : ARP);
-        if (!live_valid && !reply_valid && !arp_valid)
+        choice = live_waiting ? LIVE : (reply_waiting ? REPLY : ARP);
+        if (!live_waiting && !reply_waiting && !arp_waiting)
             choice = RESEND;
     end
 
@@ -315,12 +330,7 @@ module eth_tx (
 
                 HEADER: begin
                     a_data <= 1'b1;
-                    if (is_ip && count == 6'd24)
-                        a_byte <= checksum[15:8];
-                    else if (is_ip && count == 6'd25)
-                        a_byte <= checksum[7:0];
-                    else
-                        a_byte <= header[463:456];
+                    a_byte <= header[463:456];
                     length <= length_next;
                     count  <= count + 6'd1;
                     if (count == header_last) begin
@@ -398,17 +408,21 @@ module eth_tx (
         load_reply    <= idle_start && choice == REPLY;
         load_resend   <= idle_start && choice == RESEND;
         load_arp      <= idle_start && choice == ARP;
+        load_checksum <= !rst && is_ip && state == HEADER && count == 6'd3;
         header_shift  <= !rst && ((state == PREAMBLE && count == 6'd7) ||
                                   (state == HEADER && count != header_last));
         header_enable <= !rst && ((state == PREAMBLE && count == 6'd7) ||
                                   (state == HEADER && count != header_last) || idle_start);
     end
 
+    // The checksum is ORed into its zero field during the shift after header byte 4, so the byte
+    // sent is always the top of the register and never depends on the kind or the count.
     always @(posedge clk)
         if (header_enable)
             header <= ({464{load_live}} & live_header) | ({464{load_reply}} & reply_header) |
                       ({464{load_resend}} & resend_header) | ({464{load_arp}} & arp_header) |
-                      ({464{header_shift}} & (header << 8));
+                      ({464{header_shift}} & (header << 8)) |
+                      ({464{load_checksum}} & {152'd0, checksum, 296'd0});
 
     // FCS AND OUTPUT REGISTERS
     reg  [31:0] crc;

@@ -22,13 +22,14 @@ synth:
 	yosys -q -l $(BUILD)/yosys.log -p "read_slang $(RTL) --top eth_top; \
 	    synth_ecp5 -nowidelut -top eth_top -json $(BUILD)/eth_top.json; stat"
 
-# One seed per core. nextpnr fails when a seed misses 167 MHz on either clock.
+# One seed per core. ooc_clocks.py gives each clock its own target, and nextpnr fails when a seed
+# misses one of them.
 ooc: synth
 	rm -f $(BUILD)/nextpnr_*.log $(BUILD)/eth_top_report_*.json
 	pids=""; \
 	for seed in $(SEEDS); do \
 	    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $(BUILD)/eth_top.json --out-of-context \
-	        --placer static --freq 167 --seed $$seed --threads 1 \
+	        --placer static --pre-pack ooc_clocks.py --seed $$seed --threads 1 \
 	        --report $(BUILD)/eth_top_report_$$seed.json -l $(BUILD)/nextpnr_$$seed.log > /dev/null 2>&1 & \
 	    pids="$$pids $$!"; \
 	done; \

@@ -67,8 +67,9 @@ class Scenario:
                    "mac": HOST_MAC, "ip": HOST_IP, "port": HOST_SOURCE_PORT}
         self.frame(time_us, data, outcome, flags, request, "request")
 
-    def arp(self, time_us, target_ip, outcome):
-        data = ethernet(BROADCAST, mac_bytes(HOST_MAC), 0x0806, arp_request(mac_bytes(HOST_MAC), HOST_IP, target_ip))
+    def arp(self, time_us, target_ip, outcome, destination_mac=None):
+        destination = BROADCAST if destination_mac is None else mac_bytes(destination_mac)
+        data = ethernet(destination, mac_bytes(HOST_MAC), 0x0806, arp_request(mac_bytes(HOST_MAC), HOST_IP, target_ip))
         self.frame(time_us, data, outcome, request={"mac": HOST_MAC, "ip": HOST_IP}, kind="arp")
 
     # RESULTS
@@ -181,6 +182,14 @@ def protocol(scenario, parameters):
     scenario.local_ip = LOCAL_IP
 
     scenario.request(220, 1, [(0x0100 + 4 * (index % 8), 0) for index in range(32)])
+
+    # Addresses that differ from the own ones in their upper half only, as the receiver compares
+    # each half on its own. The near-broadcast MAC ends in the own MAC's lower half.
+    scenario.request(225, 1, read_one, outcome="none", destination_mac=0x0300_0000_0001)
+    scenario.request(228, 1, read_one, outcome="none", destination_ip=0xC0A9_010A)
+    scenario.arp(231, 0xC0A9_010A, "none")
+    scenario.arp(234, LOCAL_IP, "none", destination_mac=0xFFFF_FF00_0001)
+    scenario.arp(237, LOCAL_IP, "arp_reply", destination_mac=LOCAL_MAC)
 
     # Live results with register requests in between, so replies wait behind live packets.
     end = scenario.result_run(240, 200, 1, 0, parameters["results"])
