@@ -1,11 +1,13 @@
-Slot protocol and accumulator pipeline models
-==============================================
+Slot protocol, accumulator pipeline and frame store models
+==========================================================
 
-Two Rumur models check the parts of the design where the order of messages
+Three Rumur models check the parts of the design where the order of messages
 and pipeline writes decides whether a result is right. The first treats the
 slot protocol as messages between the links, the lanes, the accumulator banks,
 the scan unit and the merge. The second follows one accumulator bank cycle by
-cycle, with its block RAM, pipeline registers and forwarding registers. Both
+cycle, with its block RAM, pipeline registers and forwarding registers. The
+third treats resend requests as messages between the Ethernet unit and the
+frame store, with the writer, the reader and the resets of both domains. All
 are written at the smallest size at which requests collide.
 
 The models live in ``formal/rumur``. The Makefile there translates each model
@@ -20,11 +22,13 @@ states explored and the run time. Build products go to ``build/rumur``.
    * - Target
      - Runs
    * - ``make -C formal/rumur all``
-     - both models
+     - all three models
    * - ``slot``
      - the slot protocol model, ``slot_protocol.m``
    * - ``pipeline``
      - the accumulator pipeline model, ``acc_pipeline.m``
+   * - ``store``
+     - the frame store model, ``frame_store.m``
    * - ``bad``
      - every broken variant in ``bad/``, each of which must stop on its
        expected message
@@ -64,16 +68,30 @@ scheduling.
      - 130,367,312
      - 91 s
      - no error
+   * - ``store``
+     - 3,626,234
+     - 17,820,522
+     - 15 to 20 s
+     - no error, 8 cover properties hit
    * - ``make -j8 bad``
      - 14 variants
      -
      - about 3 min
+     - all rejected with the expected message
+   * - ``make -j4 bad`` with the frame store variants, load average near 40
+     - 19 variants
+     -
+     - 224 s
      - all rejected with the expected message
    * - ``selftest``
      -
      -
      - 100 s
      - every check failed on its bad input
+
+With a load average near 40 on the machine, ``make -C formal/rumur all`` took
+5 min 26 s, of which the slot model alone took 275 s against its limit of
+300 s, the pipeline model 26 s and the frame store model 16 s.
 
 We also ran an earlier form of the slot model, with 38.6 million states, with
 Rumur's liveness check for "closure goes on". The search finished in 96 s, but
@@ -289,6 +307,126 @@ a retire and a closed event held for a retire. An overrun event leaves A in
 the cycle in which it is offered, so no state shows one and it has no cover
 property.
 
+Frame store model
+-----------------
+
+Size
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Model
+     - Design
+   * - store
+     - 2 results
+     - 2^21 results
+   * - positions per frame
+     - 2
+     - 2^20
+   * - frame numbers
+     - 2, symmetric
+     - 2^16
+   * - frame table
+     - 1 entry for both frame numbers
+     - 512 entries, frame number mod 512
+   * - writes after each SDRAM reset
+     - at most 4
+     - unbounded, w modulo 2^32
+   * - results asked for, n
+     - 1 or 2
+     - 0 to 2^32 - 1
+   * - read buffer
+     - 1 result
+     - 8 results
+   * - item crossing and resend packetizer
+     - 1 item
+     - 16 items and a ring of 256 results
+   * - SDRAM resets, Ethernet resets
+     - 2 each
+     - any number
+
+With 2 results in the store a third write overtakes the oldest, and a fourth
+can overtake a resend of the table entry. With one table entry both frame
+numbers share it, so every segment end replaces the entry of the other frame.
+
+Contents
+~~~~~~~~
+
+* The writer writes a result of either frame number at either position. It
+  keeps the segment being written and moves a segment that ends into the
+  table. No write is issued while the reader decides a request. The writer
+  position counts from zero after each SDRAM reset and reaches at most 4, so
+  it never wraps, and the memory holds the frame and position of each write.
+* The Ethernet unit raises the level with a request, takes the first answer
+  that reaches it, lowers the level and takes no new request until the
+  answer lines read zero again.
+* The reader takes a request when it sees the level high. It answers busy or
+  refused at once, or decides it in a second step against the held writer,
+  and keeps the answer until it sees the level low. An accepted resend reads
+  one result at a time into its buffer, applies the overtake check before
+  each read, hands results and then the end marker to the crossing, and stops
+  running when the end marker is in the crossing.
+* The level and the answer cross in rules of their own, so each side can see
+  an old value of the other for any number of steps.
+* An SDRAM reset is one step. It empties the memory, the segment, the table,
+  the reader and the crossing, and the power-up sequence ends in a later
+  rule. An Ethernet reset lowers the level, clears the answer lines and
+  empties the crossing. The request fields keep their values, as their
+  registers do.
+* The host reads the items that leave the crossing.
+
+The model has no clock, so two waits of the design are conditions of rules:
+
+* after an SDRAM reset the reader looks at the level only when the answer
+  lines at the Ethernet unit read zero and the level it sees is current
+  (15 sdram_clk cycles in the design);
+* after an Ethernet reset the Ethernet unit takes a request only when the
+  reader has no decision in progress, has seen the level low and has
+  withdrawn its answer, and the answer lines read zero (16 eth_clk cycles and
+  the answer lines in the design).
+
+Properties
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - How the model checks it
+   * - order
+     - At the host the results of a resend follow each other by position, the
+       end marker comes last and carries the first position not sent, and the
+       first item of a resend comes only after the end marker of the one
+       before. A reset of either domain clears the host's view, because the
+       host sees a gap there.
+   * - one resend
+     - A request is never accepted while a resend runs.
+   * - answers
+     - The Ethernet unit takes only an answer decided for its current request,
+       told apart by a ghost request identity. It leaves its waiting state
+       only by taking an answer, so no request gets two.
+   * - data
+     - Each resent result is the one the writer wrote for its frame and
+       position, so a read that the writer has overtaken is caught. The
+       reader never reads a writer position that was not written after the
+       last SDRAM reset.
+   * - cut flag
+     - An end marker without the cut flag is at the end of the requested
+       range, and one with the flag is before it.
+   * - deadlock
+     - Rumur's default deadlock detection. Writes and resets are limited, so
+       once they are spent only the request path and the reader can move, and
+       a state in which a request can never be answered has no way out. The
+       host can always ask again, so a working request path never stops.
+
+Cover properties show that the search reaches a resend cut by the writer, a
+busy answer, a refusal during the power-up sequence, an accepted resend of
+the table entry, a request accepted while the previous end marker waits in
+the crossing, a decision after an Ethernet reset, a resend that runs on after
+an Ethernet reset and a resend stopped by an SDRAM reset.
+
 Broken variants
 ---------------
 
@@ -383,6 +521,38 @@ counterexample should become the RTL test named in the last column.
      - deadlock once lane 0 stays down for good (202,324 states)
      - top level, a chip's clock dies for good mid-frame, results keep coming
        within 1 ms of closure
+   * - ``store_overtake_completed``
+     - the overtake check counts writes completed, one behind the writes
+       issued
+     - two results written, a resend of the first accepted, a third write
+       issued, and the read of the first returns the third (45,036 states)
+     - SDRAM unit testbench, ``overtake``, and its planted fault that moves
+       the check one result late
+   * - ``store_accept_while_running``
+     - the reader never answers busy
+     - a request abandoned by an Ethernet reset is accepted, and the next
+       request is accepted while its resend runs (123,717 states)
+     - SDRAM unit testbench, ``readback``, and its planted fault that drops
+       the busy rule
+   * - ``store_reset_keeps_segments``
+     - an SDRAM reset keeps the segment and the table
+     - one result written, an SDRAM reset, a request for its frame accepted
+       and a read beyond the writer (52,511 states)
+     - SDRAM unit testbench, ``sdram_reset``, requests for frames written
+       before the reset refused
+   * - ``store_short_restart_wait``
+     - after its reset the Ethernet unit waits only for the answer lines
+     - a request taken by the reader, an Ethernet reset, the unit restarts
+       before the reader answers, and the next request takes that answer
+       (22,728 states)
+     - SDRAM unit testbench, ``restart_wait``, and its planted fault that
+       shortens the wait by 8 cycles
+   * - ``store_reset_drops_request``
+     - the reader ignores a level that is high when its wait after an SDRAM
+       reset ends
+     - deadlock, the request waits for ever (77,846 states)
+     - SDRAM unit testbench, ``sdram_reset``, a request waiting through the
+       reset and refused after it
 
 An inferred block RAM in simulation returns the old or the new word on a
 collision, never the undefined word of the device. The bank testbench must
@@ -414,6 +584,35 @@ The rest of the specification held in the model. W = 200 us + L is enough and
 needed for positions retired during an outage, and closure never waits for a
 link.
 
+The frame store model found no error in the design as specified, once the
+two waits of the handshake were written as conditions. Each rests on timing
+that the model cannot see:
+
+* The Ethernet unit's wait after its own reset must outlast a decision that
+  the store started just before the level fell. Without it the next request
+  takes the old answer (``store_short_restart_wait``). The SDRAM unit
+  testbench sweeps the reset over every eth_clk cycle of a decision
+  (``restart_wait``). It passes with the design's 16 cycles and with 11, and
+  fails with 10 (a settle count of 9 instead of 15), so the margin is five
+  eth_clk cycles with ideal synchronizers.
+* The store's wait of 15 sdram_clk cycles after its own reset must outlast
+  the fall of an answer that the reset cleared at the Ethernet unit. Without
+  it an answer taken there is followed by a second decision of the same
+  request, and the next request takes that second answer. An earlier form of
+  the model without the wait stopped on this after 15,957 states.
+
+Reading the RTL beside the model gave two more points, which the
+specification now states:
+
+* The writer position and both tests against it are modular in 32 bits.
+  After 2^32 results (14.3 min at the peak) a table entry that has stayed in
+  place, or a resend that has waited that long, passes its test again with
+  overwritten results. The model counts writer positions from zero after each
+  SDRAM reset and never wraps them.
+* An SDRAM reset empties the item crossing, so the end marker of a resend
+  that had already ended in the store can be lost, not only that of a
+  running resend.
+
 Decisions
 ---------
 
@@ -437,6 +636,15 @@ record them.
 * The timing bounds of the time step rule are assumptions of the closure
   argument and belong to the L budget. A failed CRC block or a dead link must
   be reported within L of the block's first word.
+* A request that meets an SDRAM reset keeps its level and is decided after
+  the reset, where it is refused.
+* A request abandoned by an Ethernet reset may still be decided and run. Its
+  status is lost, and the host sees its packets without a reply.
+* A resend runs until its end marker is in the crossing, so a new request can
+  be accepted while that marker waits, and the marker still leaves first.
+* The end marker may be lost to a reset of either domain.
+* The overtake check counts writes issued, whether or not their burst is
+  complete.
 
 What the models leave out
 -------------------------
@@ -468,6 +676,24 @@ The pipeline model:
 * offers events only from one below the pointer to two above it;
 * stops at the capture in M, so the record's path to the merge is not
   modelled.
+
+The frame store model:
+
+* has a store of 2 results, 2 positions, 2 frame numbers that share one
+  table entry, and at most 4 writes after each SDRAM reset, so the 32-bit
+  wrap of the writer position is left out;
+* asks for 1 or 2 results only, so the refusal of n = 0 is not explored;
+* reads and decides in single steps, with a read buffer and a crossing of one
+  entry each, and has no packetizer, flush timer or transmit priority;
+* takes each SDRAM reset as one step, with no window in which the Ethernet
+  unit sees the store in reset, and leaves out ``STORE_CONTROL`` bit 0, write
+  FIFO overflow, core resets and refresh;
+* holds the two waits of the handshake as conditions of rules, so their
+  margins in time are not checked here. The SDRAM unit testbench sweeps the
+  Ethernet unit's wait (``restart_wait``), and the store's wait after its own
+  reset is met only by the requests of ``sdram_reset``, without a sweep;
+* allows 2 resets of each domain, and checks deadlock freedom by deadlock
+  detection once writes and resets are spent, not by a liveness proof.
 
 Accumulator pipeline (text for the specification)
 --------------------------------------------------

@@ -208,7 +208,10 @@ the bounds that follow.
 
 A request is decided against the writer positions seen between its handshake
 and its status, and its status must be one that the golden gives for one of
-them. Every request also carries the rule that the scenario meant to reach,
+them. A status belongs to the last request taken before it, and a request
+without one passes only when an Ethernet reset came before the next request.
+Such an abandoned request may still have been decided, so each counter may
+show one more pulse for each of them. Every request also carries the rule that the scenario meant to reach,
 and the golden must find that rule. An accepted resend must deliver its
 positions in order with the exact data of the result that the golden placed
 there, then an end marker. A cut end marker must come from a writer that has
@@ -252,13 +255,18 @@ port low in either reset) and ``store_oldest`` are checked as well.
    * - ``efficiency``
      - a resend at full speed against a result in every core_clk cycle,
        data beats per SDRAM cycle over 100 us; below 70% fails
+   * - ``restart_wait``
+     - 32 Ethernet resets, placed 0 to 31 eth_clk cycles after a request for
+       a frame that was never written, each followed at once by a request
+       that must be accepted, so that a refusal left over from the abandoned
+       request fails it
 
 ``make -C tests/sdram test`` runs the model tests and these scenarios, then
-plants 21 faults in the logs of the scenarios that passed, one for each group
+plants 22 faults in the logs of the scenarios that passed, one for each group
 of checks, and requires the checker to report each. ``make -C tests/sdram
 long`` runs the efficiency measurement over 2 ms after 32,768 results, and
 ``full_ring``, in which two frames of 2^20 results fill the full store, a
 third overwrites the first while a slow resend of it runs, and the refusal
 boundary is checked on every row of the memory. ``make -C tests/sdram
-mutants`` builds 13 copies of the RTL with one fault each and runs the
+mutants`` builds 14 copies of the RTL with one fault each and runs the
 scenario that must catch it.

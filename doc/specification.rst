@@ -123,18 +123,30 @@ the rest of the design sees, and the time budget of a retrain, are fixed here.
 Power-up training sweeps every DELAYF tap of every pair on idle words and
 needs an eye of at least 12 taps per pair. It sweeps again until two
 consecutive sweeps agree on every pair's eye width to within 3 taps of half
-the width, and then stores each pair's centre tap and bit phase. Power-up
-training needs idle words and has no time limit. A retrain keeps these taps
-and never stores the taps at which it locked.
+the width, and then stores each pair's centre tap and bit phase. The centre
+is the middle of the pair's longest steady run. When that run is cut by tap
+0 or tap 127, the centre is placed half the longest uncut run of any pair
+from its inner edge, because the middle of the visible part lies closer to
+the end of the delay range. Power-up training needs idle words and has no
+time limit. A retrain keeps these taps and never stores the taps at which it
+locked.
 
 A retrain works under any traffic. It restores the stored taps and phases and
-tries nine tap offsets (0, +2, -2, +4, -4, +6, -6, +8, -8) with all pairs
-stepped together. At each offset the common bit shift that a clock restart
-can cause is found directly, by comparing the word at all eight shifts with
-the sync pattern 0x1ACFFC1D of the CRC word. The offset is rejected when no
-shift matches within 263 words. Otherwise the matching shift is tried, and it
-locks when two CRC words exactly 256 words apart match the sliding window. It
-is rejected at word 510 without a match. A pass without a lock restarts the
+tries tap offsets with all pairs stepped together. At each offset the common
+bit shift that a clock restart can cause is found directly, by comparing the
+word at all eight shifts with the sync pattern 0x1ACFFC1D of the CRC word.
+The offset is rejected when no shift matches within 263 words. Otherwise the
+matching shift is tried, and it locks when two CRC words exactly 256 words
+apart match the sliding window. It is rejected at word 510 without a match.
+
+Offset 0 is tried first, and the link comes up when it locks. Otherwise the
+offsets +2, -2, +4, -4, +6, -6, +8 and -8 are probed. A probe that locks
+accepts no block and leaves the link down. Probing ends after the last
+offset, or as soon as offsets on both sides of 0 have locked. The retrain
+then tries one more offset: -8 or +8 when the offsets that locked reach that
+end of the grid and not the other, else the middle of the lowest and the
+highest. The link then lands near the centre of the drifted eye, not at the
+first offset that locks at its edge. A pass without a lock restarts the
 clocks and starts the next pass, for as long as the fault lasts. A retrain
 never falls back to the power-up training.
 
@@ -155,10 +167,10 @@ is later, to the rise of ``link_up``. The budget against the 1 ms limit is:
      - 44 us
    * - fault that clears in the middle of a search pass
      - fault clears
-     - 356 us
+     - 463 us
    * - tap drift beyond +-2 taps (common drift up to 9 taps)
      - detection
-     - 181 us
+     - 234 us
    * - pair back in the middle of the power-up sweep, later fault
      - detection of the later fault
      - 27 us
@@ -169,12 +181,21 @@ is later, to the rise of ``link_up``. The budget against the 1 ms limit is:
      - clock returns (detection 0.81 us after it stops)
      - 27 us
 
-The worst case is 356 us. A pass takes at most 176 us, so a fault that clears
-just after a pass has begun costs the rest of that pass and one more pass up
-to its last offset. The bounds assume eyes of at least 12 taps, and for the
-drift case a drift common to all pairs. A drift of one pair alone by half a
-bit or more changes that pair's bit phase, which only the power-up training
-can find again.
+The worst case is 463 us. A pass whose probes lock takes at most 234 us
+(offset 0 rejected, eight probes that lock and the last try), and 229 us
+when the last try fails. A fault that clears just after a pass has begun
+costs the rest of that pass and one more pass. A drift of one pair alone by
+half a bit or more changes that pair's bit phase, which only the power-up
+training can find again.
+
+The bounds assume eyes of at least 12 taps, stored within one tap of their
+centres, and for the drift case a drift common to all pairs of up to 9
+taps. Such an eye samples without error within 5 taps of its centre, so an
+offset locks when it lies within 4 taps of the drifted centre. Offset 0
+locks for a drift of up to 4 taps. For a drift of 5 to 9 taps at least two
+probes lock, the outer one among them, and the link lands at most 3 taps
+from the drifted centre. A cut eye is stored within one tap of its centre
+when it is within 2 taps as wide as the longest uncut run.
 
 Arrival stamp and lateness
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -791,7 +812,43 @@ host sees a gap in its results, and the next request is answered busy until
 the resend ends. A reset of the SDRAM domain empties the store (w = 0, every
 segment forgotten) and stops a running resend without its end marker. Resend packets
 already handed to the Ethernet unit still leave, the last of them after the
-100 us flush.
+100 us flush. The SDRAM reset also empties the item crossing to the Ethernet
+unit, so the end marker of a resend that had already ended in the store can
+be lost as well. The host must therefore expect a resend to end without its
+end marker after a reset of either domain.
+
+The Ethernet unit hands a request to the store as a level and holds its
+fields while the level is high. The store answers on one of three lines and
+holds the answer until the level falls. These rules give every request that
+is not abandoned exactly one status, and keep each status with its own
+request:
+
+* A request that meets an SDRAM reset keeps its level high. The store looks
+  at the level again 15 sdram_clk cycles after the reset and refuses the
+  request, because the store is not ready. An answer that the reset cleared
+  can still reach the Ethernet unit and be taken as the status, and the wait
+  lets the level of that request fall before the store looks again.
+* An Ethernet reset abandons a request that waits for its status. When the
+  store has already taken the request, it still decides it, and an accepted
+  resend runs and sends its packets, but no reply reaches the host. A host
+  that gets no reply should ask again and read a busy status as this case.
+* After an Ethernet reset the Ethernet unit takes no request for 16 eth_clk
+  cycles and until the three answer lines read zero. The wait must outlast a
+  decision that the store started just before the level fell, the fall of
+  its answer and both crossings, or that answer would be taken as the status
+  of the next request. The margin is small. The SDRAM unit testbench
+  (scenario ``restart_wait``, ``make -C tests/sdram unit``) passes with a
+  wait of 11 cycles and fails with 10, and one more cycle in each of the two
+  synchronizers leaves about 20 ns of the 40 ns left there.
+
+The age test and the overtake test compare 32-bit writer positions modulo
+2^32. They are exact while fewer than 2^32 results (14.3 min at the peak of
+5 M results/s) have been written since the position they test. A table entry
+that has stayed in place that long passes the age test again, and so does a
+resend that has waited that long for the Ethernet unit, and both would send
+overwritten results under the old frame number. This is a limit of the
+specification. A host should not ask for a frame that was written more than
+2^21 results ago, because the store no longer holds it in any case.
 
 SDRAM
 ~~~~~

@@ -10,11 +10,12 @@ COMPILE := cc -O2 -mcx16
 
 SLOT_BAD := $(sort $(basename $(notdir $(wildcard $(VARIANTS)/slot_*.sed))))
 PIPELINE_BAD := $(sort $(basename $(notdir $(wildcard $(VARIANTS)/pipeline_*.sed))))
+STORE_BAD := $(sort $(basename $(notdir $(wildcard $(VARIANTS)/store_*.sed))))
 
-.PHONY: all slot pipeline bad selftest
+.PHONY: all slot pipeline store bad selftest
 .SECONDARY:
 
-all: slot pipeline
+all: slot pipeline store
 
 # MODELS
 # A run passes only when the verifier exits cleanly, says so, and finishes
@@ -39,6 +40,9 @@ slot: $(BUILD)/slot_protocol
 pipeline: $(BUILD)/acc_pipeline
 	$(call verify,acc_pipeline)
 
+store: $(BUILD)/frame_store
+	$(call verify,frame_store)
+
 $(BUILD)/%.c: $(SOURCE)%.m
 	@mkdir -p $(BUILD)
 	$(RUMUR) --output $@ $<
@@ -50,10 +54,11 @@ $(BUILD)/%: $(BUILD)/%.c
 # Each script in bad/ breaks one rule of its model. The variant counts as
 # rejected only when its verifier runs and stops on the message in the
 # matching .expect file. A script that no longer changes its model fails.
-bad: $(addprefix reject-,$(SLOT_BAD) $(PIPELINE_BAD))
+bad: $(addprefix reject-,$(SLOT_BAD) $(PIPELINE_BAD) $(STORE_BAD))
 	@test -n "$(SLOT_BAD)" || { echo "bad: no variant of the slot protocol"; exit 1; }
 	@test -n "$(PIPELINE_BAD)" || { echo "bad: no variant of the accumulator pipeline"; exit 1; }
-	@echo "bad: all $(words $(SLOT_BAD) $(PIPELINE_BAD)) variants rejected"
+	@test -n "$(STORE_BAD)" || { echo "bad: no variant of the frame store"; exit 1; }
+	@echo "bad: all $(words $(SLOT_BAD) $(PIPELINE_BAD) $(STORE_BAD)) variants rejected"
 
 $(BUILD)/bad/slot_%.m: $(SOURCE)slot_protocol.m $(VARIANTS)/slot_%.sed
 	@mkdir -p $(BUILD)/bad
@@ -64,6 +69,11 @@ $(BUILD)/bad/pipeline_%.m: $(SOURCE)acc_pipeline.m $(VARIANTS)/pipeline_%.sed
 	@mkdir -p $(BUILD)/bad
 	sed -f $(VARIANTS)/pipeline_$*.sed $< > $@
 	@if cmp -s $< $@; then echo "pipeline_$*: script changes nothing"; rm -f $@; exit 1; fi
+
+$(BUILD)/bad/store_%.m: $(SOURCE)frame_store.m $(VARIANTS)/store_%.sed
+	@mkdir -p $(BUILD)/bad
+	sed -f $(VARIANTS)/store_$*.sed $< > $@
+	@if cmp -s $< $@; then echo "store_$*: script changes nothing"; rm -f $@; exit 1; fi
 
 # One thread, so that the first error found does not depend on scheduling.
 $(BUILD)/bad/%.c: $(BUILD)/bad/%.m
@@ -90,4 +100,5 @@ selftest:
 	! $(MAKE) --no-print-directory -k VARIANTS=$(VARIANTS)/harmless BUILD=$(BUILD)/selftest bad > $(BUILD)/selftest/bad.log 2>&1
 	grep -q "pipeline_comment: not rejected" $(BUILD)/selftest/bad.log
 	grep -q "slot_nothing: script changes nothing" $(BUILD)/selftest/bad.log
+	grep -q "store_nothing: script changes nothing" $(BUILD)/selftest/bad.log
 	@echo "selftest: every check failed on its bad input"

@@ -17,7 +17,8 @@ COMMON = sorted(glob.glob(os.path.join(ROOT, "rtl", "common", "*.v")))
 BENCH = [os.path.join(ROOT, "sim", "primitives", "ODDRX1F.v"), os.path.join(ROOT, "sim", "primitives", "IDDRX1F.v"),
          os.path.join(ROOT, "sim", "primitives", "DELAYF.v"),
          os.path.join(ROOT, "sim", "sdram_model.sv"), os.path.join(HERE, "tb_sdram.sv")]
-SHORT = ["readback", "hold_drop", "aliasing", "overtake", "sdram_reset", "eth_reset", "core_reset", "efficiency"]
+SHORT = ["readback", "hold_drop", "aliasing", "overtake", "sdram_reset", "eth_reset", "core_reset", "efficiency",
+         "restart_wait"]
 LONG = ["efficiency_long", "full_ring"]
 JOBS = 3
 
@@ -56,6 +57,8 @@ MUTANTS = [
     ("requests taken while the SDRAM side is in reset", "sdram/sdram_unit.v",
      "assign resend_request_ready = eth_state == ETH_IDLE && alive_eth && !eth_rst;",
      "assign resend_request_ready = eth_state == ETH_IDLE && !eth_rst;", ["sdram_reset"]),
+    ("request side restarts 8 cycles early", "sdram/sdram_unit.v", "eth_settle    <= 4'd15;",
+     "eth_settle    <= 4'd7;", ["restart_wait"]),
     ("DQ drivers off a cycle early", "top/sdram_io.v",
      "data_drive          <= write_enable || write_enable_staged;",
      "data_drive          <= write_enable;", ["readback"]),
@@ -144,6 +147,7 @@ PLANTS = [
     ("end marker twice", "readback", lambda lines, expect: (lines.insert(
         next(i for i, line in enumerate(lines) if is_end_item(line)), next(line for line in lines if is_end_item(line)))
         or True), "outside every accepted resend"),
+    ("status lost", "readback", delete_first(lines_of("S")), "has 0 statuses"),
     ("status", "readback", change_first(lambda line: line.startswith("S ") and line.split()[2] == "1",
                                         lambda line: field(line, 2, lambda v: 2)), "the golden gives"),
     ("intent", "readback", change_intent, "the scenario meant"),

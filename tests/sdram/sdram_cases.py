@@ -429,9 +429,28 @@ def efficiency(scenario, parameters):
     scenario.wait_ends(2)
 
 
+def restart_wait(scenario, parameters):
+    """An eth reset in each eth_clk cycle of a decision, and a request as soon as the eth side takes one."""
+    scenario.ready()
+    scenario.run(200, 18, 44, 0)
+    scenario.settle()
+    scenario.core_op(SIGNAL, 1)
+
+    # Frame 45 is never written, so the abandoned request runs the whole decision and is refused. A
+    # refusal taken as the status of the next request fails that request, which must be accepted.
+    scenario.eth_op(WAIT, 1)
+    for delay in range(parameters["steps"]):
+        scenario.request(45, 0, 1, "frame not found", wait=False)
+        if delay:
+            scenario.eth_op(DELAY, delay)
+        scenario.eth_op(ETH_RESET, 1)
+        scenario.request(44, delay, 1, "held")
+        scenario.eth_op(WAIT_IDLE)
+
+
 SCENARIOS = {"readback": readback, "hold_drop": hold_drop, "aliasing": aliasing, "overtake": overtake,
              "full_ring": full_ring, "sdram_reset": sdram_reset, "eth_reset": eth_reset, "core_reset": core_reset,
-             "efficiency": efficiency}
+             "efficiency": efficiency, "restart_wait": restart_wait}
 
 
 def main():

@@ -117,6 +117,7 @@ class Checker:
         self.log2 = self.expect["store_log2"]
         self.failures = []
         self.notes = []
+        self.abandoned = 0
 
     def fail(self, message):
         self.failures.append(message)
@@ -388,19 +389,40 @@ class Checker:
             return {True}
         return {True, False}
 
+    def pair_statuses(self):
+        """Each status falls between its own request and the next one. A request without a status is
+        abandoned, which only an eth reset before the next request may do."""
+        run = self.run
+        eth_resets = [t for t, v in run.resets["eth"] if v == 1]
+        pairs = []
+        self.abandoned = 0
+        for number, request in enumerate(run.requests):
+            following = run.requests[number + 1][0] if number + 1 < len(run.requests) else float("inf")
+            statuses = [status for status in run.statuses if request[0] <= status[0] < following]
+            if len(statuses) == 1:
+                pairs.append((number, request, statuses[0]))
+            elif not statuses and any(request[0] <= t < following for t in eth_resets):
+                self.abandoned += 1
+            else:
+                self.fail(f"request {number} at {request[0] / US:.1f} us has {len(statuses)} statuses")
+        if run.statuses and (not run.requests or run.statuses[0][0] < run.requests[0][0]):
+            self.fail(f"status at {run.statuses[0][0] / US:.1f} us before any request")
+        return pairs
+
     def check_requests(self):
         run = self.run
         intents = self.expect["intents"]
         if len(run.requests) != len(intents):
             self.fail(f"{len(run.requests)} requests taken, the scenario makes {len(intents)}")
-        if len(run.statuses) != len(run.requests):
-            self.fail(f"{len(run.statuses)} statuses for {len(run.requests)} requests")
-        pairs = list(zip(run.requests, run.statuses))
+        pairs = self.pair_statuses()
+        if len(run.statuses) + self.abandoned != len(run.requests):
+            self.fail(f"{len(run.statuses)} statuses for {len(run.requests)} requests, "
+                      f"{self.abandoned} abandoned by an eth reset")
 
         # resends in the order the unit accepted them
         accepted = []
         eth_resets = [t for t, v in run.resets["eth"] if v == 1]
-        for (t_request, frame, position, count), (t_status, status) in pairs:
+        for _, (t_request, frame, position, count), (t_status, status) in pairs:
             if status == ACCEPTED:
                 tolerant = self.expect["eth_reset_tolerant"]
                 accepted.append({"t_request": t_request, "t_status": t_status, "frame": frame,
@@ -418,7 +440,7 @@ class Checker:
         accepted_index = 0
         self.cuts = 0
         self.status_counts = {ACCEPTED: 0, REFUSED: 0, BUSY: 0}
-        for number, ((t_request, frame, position, count), (t_status, status)) in enumerate(pairs):
+        for number, (t_request, frame, position, count), (t_status, status) in pairs:
             intent = intents[number] if number < len(intents) else None
             label = f"request {number} (frame {frame}, p {position}, n {count}) at {t_request / US:.1f} us"
             self.status_counts[status] = self.status_counts.get(status, 0) + 1
@@ -550,11 +572,16 @@ class Checker:
         counters = self.run.counters
         statuses = self.run.statuses
         loose = any(self.near_core_reset(t) for t, _ in statuses)
+        # An abandoned request may still have been decided, of any kind.
+        extra = 0
         for name, code in (("accepted", ACCEPTED), ("refused", REFUSED), ("busy", BUSY)):
             pulses = len(counters.get(name, []))
             expected = sum(1 for _, status in statuses if status == code)
-            if pulses != expected and not (loose and pulses <= expected):
+            extra += max(0, pulses - expected)
+            if not expected <= pulses <= expected + self.abandoned and not (loose and pulses <= expected):
                 self.fail(f"count_resend_{name}: {pulses} pulses for {expected} statuses")
+        if extra > self.abandoned:
+            self.fail(f"{extra} decisions without a status for {self.abandoned} abandoned requests")
         pulses = len(counters.get("cut", []))
         if pulses != self.cuts and not (loose and pulses <= self.cuts):
             self.fail(f"count_resend_cut: {pulses} pulses for {self.cuts} cut resends")

@@ -1,0 +1,1 @@
+/^rule "reader takes a request"$/,/^end;$/s/^  if running then$/  if false then/

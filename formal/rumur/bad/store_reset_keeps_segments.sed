@@ -1,0 +1,3 @@
+/^rule "SDRAM reset"$/,/^end;$/{
+/^  forget_segments();$/d
+}
