@@ -489,12 +489,45 @@ shifts with X.
 Across both corners the rising edge three cycles after e meets the window
 with the 80 taps, and the falling edge meets it at neither corner. On the
 board we therefore take Q0 of IDDRX1F, the rising-edge sample, which the cell
-shows one cycle later. With ideal pins, as in our simulations, only the
-falling edge two and a half cycles after e is inside the window. ``sdram_io``
-then takes Q1 and registers it once more, so that both settings put word 0
-on ``read_data`` in the same cycle. The controller's command register leads e
-by two cycles (its own register and the fabric stage), so word 0 is on
-``read_data`` six cycles after the READ was in the command register.
+shows one cycle later. With ideal pins, as in the SDRAM unit testbench, only
+the falling edge two and a half cycles after e is inside the window.
+``sdram_io`` then takes Q1 and registers it once more, so that both settings
+put word 0 on ``read_data`` in the same cycle. The controller's command
+register leads e by two cycles (its own register and the fabric stage), so
+word 0 is on ``read_data`` six cycles after the READ was in the command
+register.
+
+The top-level testbench runs the board's setting, the rising edge behind 80
+taps, in every scene. Its board model delays each pin by the figures above at
+the slow or the fast corner, and the DELAYF model then steps 32.5 or 17.5 ps
+a tap. The memory clock is moved by the duty cycle error and the other
+outputs by the pin skew, each in the sense that narrows the read window at
+that corner. Every read word must meet the IDDRX1F's setup and hold at one
+capture edge. The least margins seen in the top-level runs
+(``make -C tests/top test``) were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Scenes
+     - Setup, hold at the IDDRX1F
+   * - slow corner, 80 taps
+     - ``store_readback``, ``reset_sdram`` and every scene that names no
+       corner
+     - 1.10, 5.40 ns
+   * - fast corner, 80 taps
+     - ``store_hold``, ``store_overtake``
+     - 5.06, 1.44 ns
+   * - fast corner, no taps
+     - ``plant_read_hold``, which must fail
+     - hold 0.04 ns against 0.20 ns
+
+Less the IDDRX1F's own 0.31 ns setup and 0.20 ns hold, this leaves 0.79 ns
+at the slow corner and 1.24 ns at the fast corner, as the budget gives. The
+falling-edge setting is left only in the SDRAM unit testbench, which connects
+``sdram_io`` to the SDRAM model directly. It tests the controller and the
+frame store rather than the pins, and nothing in it needs ideal pins.
 
 Bus turnaround
 ~~~~~~~~~~~~~~
@@ -563,8 +596,10 @@ Open points
   read window leaves 0.8 ns of setup margin at the slow corner, so the DELAYF
   setting must be checked on the board, and a calibration of the tap setting
   would remove the dependence on the assumed spread.
-* The simulations run with ideal pins and the falling-edge capture, so the
-  board's capture setting is covered by this budget only.
+* The top-level testbench checks the board's read capture with the figures
+  of this budget at two corners, so it confirms the arithmetic but not the
+  assumed figures. It takes one delay per pin and corner, with no spread
+  between the DQ lines and no jitter.
 * ``resend_data`` carries a 20-bit position. The end marker of a resend that
   ends at position 2^20 shows position 0 without ``cut``, which no other
   resend can end with, and the Ethernet unit reads it as 2^20.

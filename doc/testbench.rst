@@ -43,6 +43,9 @@ four-state run under Icarus checks the outputs for unknown values.
      - width warnings waived for the SDRAM model
    * - ``sim/sdram_model.sv``
      - the SDRAM at its pins, our own model (SDRAM model note)
+   * - ``sim/sdram_board.sv``
+     - pad and trace delays between the FPGA and the SDRAM model, read
+       capture and bus turnaround checks
    * - ``tests/top/stubs/``
      - behavioural stand-ins for the time base, an accumulator bank, the merge
        and the eth unit, used only when asked for
@@ -55,6 +58,14 @@ four-state run under Icarus checks the outputs for unknown values.
      - full-length runs at the stated rates
    * - ``scripts/coverage.py``
      - line coverage of the RTL over the CI scenes
+   * - ``tests/fourstate/``
+     - four-state runs of the whole image with traffic and resets under
+       Icarus: bench, detector links, PHY and host, runner
+   * - ``tests/netlist/``
+     - smoke test of the synthesized netlist: bench, models of DP16KD and
+       MULT18X18D, runner
+   * - ``tests/cases/netlist/smoke.toml``
+     - the netlist smoke test's scenario
 
 Running
 -------
@@ -85,11 +96,10 @@ The binary is built with ``verilator --binary --timing -O2 -CFLAGS -O2``,
 ``--timescale-override 1ps/1ps`` and ``--x-initial 0``. Zero initial values
 match the ECP5 after configuration, where every register and block RAM
 starts at zero. One warning is switched off. ``ZERODLY`` is raised for every
-delay that the bench computes at run time from the vector files, where zero
-is a legal value. A unit whose module is not in ``rtl/`` is replaced by its
-stub, and the build records which stubs it used. Every build sets
-``SDRAM_READ_FALLING_EDGE`` to 1, and a scene that names a smaller frame
-store gets a build of its own (see Frame store).
+delay that the bench computes at run time from the vector files or the SDRAM
+corner, where zero is a legal value. A unit whose module is not in ``rtl/`` is replaced by its
+stub, and the build records which stubs it used. A scene that names a
+smaller frame store gets a build of its own (see Frame store).
 
 A scene runs at about 10 to 20 us of simulated time per second, and a CI
 scene takes one to three minutes on one core. The whole CI list, 50 items,
@@ -254,7 +264,8 @@ is held in reset, and writes the highest value to ``summary.txt``. A link
 report that meets a full FIFO outside a core reset fails the scene, because
 the receive unit drops it without a count. Blocks dropped at a full burst
 buffer (lane counter 12), results and requests dropped by the eth unit and
-merge inputs out of step must all read zero at the end.
+merge inputs out of step must all read zero at the end. ``report_fifo`` shows
+the highest fill of the four report FIFOs on its PASS line.
 
 Link events
 -----------
@@ -318,6 +329,22 @@ comes first, with four times the setup time, and the configuration follows
 once the scan is idle. The second part's counters are cleared before it runs
 and compared in full.
 
+``reset_time_peak`` stops the time base 400 us after the origin of a scan at
+200 ns dwell, 58 M events/s a chip and the largest offset (65,535 ticks).
+At that moment 1,567 positions are open: those that end within W + R before
+the reset and those that start no later than the reset plus the offset. The
+specification's bound is 1,615 for lines without flyback. The first part is
+checked with ``--closed-by-reset``:
+
+* every position that starts no later than the reset plus the offset and has
+  not closed leaves exactly once, in sequence order, with the incomplete flag;
+* its last byte leaves within 1 ms of the reset, and the worst time goes on
+  the PASS line;
+* counter 0x0420 reads zero. The bench reads it in the second part once
+  ``STATUS`` shows the scan idle, before T0 and the counter clear.
+
+Positions that start or close within 1 us of the reset may fall either way.
+
 Comparison
 ----------
 
@@ -338,6 +365,10 @@ did not end normally or reported errors.
 * Blocks dropped at a full burst buffer and merge inputs out of step must be
   zero.
 * Every result's latency lies between 0 and 1 ms, as above.
+* With ``--touched-flagged``, every position that holds an event of a failed
+  block carries the incomplete flag. The failed blocks are found in the chip
+  files by their CRC, and the events are placed by the reference's own scan
+  rules, so this check does not use the model's taint windows.
 
 .. list-table:: Comparison modes
    :header-rows: 1
@@ -369,10 +400,77 @@ complete power-up sequence, no refresh, or a refresh interval above
 7.8125 us. Width warnings of the model, which is written for both
 simulators, are waived for that file alone in ``tests/top/bench.vlt``.
 
-The bench's pins have no delay, so every build sets
-``SDRAM_READ_FALLING_EDGE`` to 1 with ``-G``, the falling-edge capture that
-the SDRAM unit note prescribes for ideal pins. The board's rising-edge
-capture is covered only by the read capture budget in the SDRAM unit note.
+SDRAM pins
+~~~~~~~~~~
+
+The image runs with the board's read capture, the rising edge behind 80
+DELAYF taps, so no build overrides ``SDRAM_READ_FALLING_EDGE``. The board
+model between the FPGA's pins and the SDRAM model delays every pin with the
+figures of the I/O timing budget in the SDRAM unit note, at the corner that
+``+sdram_corner`` names. At the start the bench writes that corner's DELAYF
+step into the 32 DQ delay cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Slow (default)
+     - Fast
+   * - memory clock: ODDRX1F and output buffer, trace, duty cycle error
+     - 2.93 + 0.6 + 0.2 ns
+     - 1.61 + 0.3 - 0.2 ns
+   * - commands, address, masks and write data: the same path with the pin
+       skew in place of the duty cycle error
+     - 2.93 + 0.6 + 0.7 ns
+     - 1.61 + 0.3 - 0.7 ns
+   * - DQ output enable to the pads, then the trace
+     - 8.1 + 0.6 ns
+     - 3.3 + 0.3 ns
+   * - read data: trace, input buffer, DELAYF
+     - 0.6 + 0.97 ns + 32.5 ps a tap
+     - 0.3 + 0.53 ns + 17.5 ps a tap
+
+Both signs are chosen to narrow the read window. The commands then keep
+4.5 ns of setup and hold at the memory, where the budget takes 4.1 ns with
+the skew and the duty cycle error in the worse sense together. The SDRAM model
+checks tIS, tIH and bus contention on the delayed pins. The board model
+reports through the bench's error count:
+
+* a read word that does not meet the IDDRX1F's setup (0.31 ns) or hold
+  (0.20 ns) at its capture edge, or meets no capture edge at all. The word is
+  valid from tAC after one memory clock edge to tOH after the next, and
+  reaches the IDDRX1F after the trace, the input buffer and the taps;
+* the FPGA driving DQ while the memory's data still arrives at its pads, or
+  while the memory drives its own pins.
+
+``ideal`` sets every delay to zero and the step to 25 ps, for a build with
+the falling-edge capture. ``+sdram_dq_taps=N`` loads N taps into the DQ delay
+cells at the start, which stands for a build with ``DQ_DELAY_TAPS`` = N. At
+the end the board prints the read words checked and the least setup and hold.
+
+.. list-table:: Corners
+   :header-rows: 1
+
+   * - Scenes
+     - Corner
+   * - store_readback, reset_sdram
+     - slow
+   * - store_hold, store_overtake
+     - fast
+   * - plant_read_hold
+     - fast with 0 taps, must fail on the hold
+   * - every other scene
+     - slow, by default
+
+The hold check fails in ``plant_read_hold``. The setup check (110 taps at the
+slow corner), a word that meets no capture edge (the ``ideal`` corner with
+the rising-edge capture) and both contention checks were each made to fail
+once by hand, outside CI. The first two ran in this bench, the contention
+checks in a scratch testbench that drives the board model alone.
+
+Run side by side on one machine against a build with ideal pins, the board
+model added 2% to the CPU time of ``store_readback`` and 5% to that of
+``peak_rate``.
 
 What the bench records
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -476,6 +574,34 @@ specification's Frame store section, and knows nothing of the RTL.
   resend runs for certain and clear while none can run.
 * Counters 0x0450, 0x0458 and 0x0460 must equal the answers accepted, refused
   and busy, 0x0468 the cut end packets, and 0x0470 must be zero.
+* A resend that an SDRAM reset stops has no end packet, and the scene must
+  expect ``stopped``. Its packets are those that leave before the next
+  accepted request. Its positions run in order from the first, each bit for
+  bit, and its last packet leaves no later than 130 us after the reset (the
+  100 us flush and one packet behind live ones).
+* A resend that an eth reset meets misses one run of positions when the scene
+  expects ``gap``, and only then. The last result before the run must leave
+  no later than 20 us after the reset ends, and the first one after it after
+  the reset begins.
+
+Resend rate
+~~~~~~~~~~~
+
+A full resend packet of 88 results takes 1,490 byte times of 8 ns on the
+wire, preamble and gap included, so the wire carries at most 7.38 M results/s
+(118 MB/s of results). With no live load the store reads far faster, and the
+packets should follow each other without a gap. ``check_store.py
+--resend-rate F`` measures every complete resend without a gap during which
+no live packet left, from the last byte of its first result to that of the
+result k x 88 later (k full packets). It fails below F times the wire's
+figure, and when no resend qualifies.
+
+The scenes use F = 0.9 (6.64 M results/s). Register replies go ahead of
+resend packets, and the bench reads the store registers around its requests.
+Such a reply is 98 byte times (three entries), 6.6% of a packet time, and
+the bench sends at most one of them in a packet time. A resend that loses
+more than a tenth of the wire, for instance by waiting for the reader
+between packets, fails.
 
 Smaller stores
 ~~~~~~~~~~~~~~
@@ -536,13 +662,36 @@ Frame store scenes
      - long
      - store_overtake_long, ``STORE_LOG2`` = 12
      - as store_overtake with 4,096-result frames
+   * - resend_idle
+     - CI
+     - resend_idle
+     - a 33 x 16 frame (six full live packets) resent whole once its last live
+       packet has left, with the rate measured
+   * - resend_idle_long
+     - long
+     - resend_idle_long
+     - a 256 x 256 frame resent whole 100 us after its last closure, with the
+       rate measured. The resend takes 8.9 ms, so ``+resend_wait_us`` lets the
+       bench wait up to 10 ms for it, where 2 ms is the default.
+   * - resend_sdram_reset
+     - CI
+     - resend_sdram_reset
+     - a 33 x 16 frame resent at live load and stopped by an SDRAM reset 40 us
+       later, a request refused in the power-up sequence, positions 300 to 527
+       of frame 3 resent once the store is ready again, with the rate measured
+   * - resend_eth_reset
+     - CI
+     - resend_eth_reset
+     - a 33 x 32 frame resent at live load and met by an eth reset 43 us
+       later (a gap), a request answered busy after the reset, half of the
+       next frame resent, with the rate measured
 
 ``store_peak`` and its long form scan 64 x 16 positions at 200 ns with 400 ns
 of line flyback, 4.86 M results/s during the frame, so the live results take
 the wire as at peak load. The latency of every live result is checked in
 these scenes as in every other, while the resends run.
 
-The checker's own cases are in ``test_check_store.py``, 26 of them, run with
+The checker's own cases are in ``test_check_store.py``, 37 of them, run with
 the comparison cases in CI. Each breaks one thing in a small passing log: a
 resent result against the model and against the live copy, an end packet
 without the cut, a refused range served, a missing end packet, a skipped
@@ -550,7 +699,12 @@ position, the model's line and its refreshes, each counter, the writer
 position, ``STORE_OLDEST``, both ``STATUS`` bits, a scene whose rule is not
 the one the rules give, a cut before the writer passed, a missing cut, a hold
 that drops at once, a busy answer where the resend had ended, an unparsed
-line, the power-up wait and the missing first-cycle request. The bench's own
+line, the power-up wait and the missing first-cycle request. Eleven more take
+the resets and the rate: a gap that the scene expects and one it does not, a
+gap away from the eth reset, a missing gap, a resend that an SDRAM reset
+stops and one that ends instead, a stopped resend whose packets leave after
+the flush or that has no reset, and a resend at the wire's rate, one below
+the limit and one that met live packets. The bench's own
 two checks have the planted scenes ``plant_reset_request`` and
 ``plant_reset_take``, and the host's checks of resend packets and replies
 have eleven cases in ``tb_host_checks.sv``.
@@ -593,13 +747,11 @@ self-test for the former reading now has to fail.
 
 Not covered here:
 
-* a resend stopped by an SDRAM reset, and an eth reset during a resend, which
-  the SDRAM and eth unit testbenches cover;
 * a hold together with an SDRAM reset in one scene, which the checker does
   not take;
 * the latency of resent results, for which the documents set no limit;
-* the resend of a whole 1024 x 1024 frame at peak live load, which needs a
-  full-length run.
+* the resend of a whole 1024 x 1024 frame, at peak live load or with none,
+  which needs a full-length run. The long list resends a 256 x 256 frame.
 
 Scenes
 ------
@@ -650,11 +802,35 @@ Scenes
      - store_peak
      - a resend overtaken by the writer in a store of 2^10 results, busy,
        latency while the resend runs
+   * - report_fifo
+     - report_fifo
+     - runs of three failed blocks with one good block between, on all four
+       chips at once at 58 M events/s, taint lists merging, every touched
+       position flagged, report FIFO fill on the PASS line
+   * - retrain_mid_pass
+     - retrain_mid_pass
+     - a lost pair on chip 2 that clears in the middle of a search pass,
+       detection to lock and fault clear to lock on the PASS line, both under
+       1 ms, the other chips without a link event
+   * - reset_time_peak
+     - reset_time_peak, reset_second
+     - time reset at peak load with 1,567 positions open, each sent flagged,
+       none dropped, worst time from the reset on the PASS line
+   * - resend_idle
+     - resend_idle
+     - a whole frame resent with no live load, rate against the wire
+   * - resend_sdram_reset
+     - resend_sdram_reset
+     - an SDRAM reset while a resend runs, the next request served
+   * - resend_eth_reset
+     - resend_eth_reset
+     - an eth reset while a resend runs, busy until it ends, the next request
+       served
 
 ``make long`` runs every other scenario of ``tests/cases/scenes`` (dropped
 clock with retrain and lost pair, link down across the wrap, 48 x 48 frames,
 long lines at 50 us, the saturating burst, CRC failures while idle, and the
-rest), ``full_mask``, which writes all 8,192 mask words, and the two long
+rest), ``full_mask``, which writes all 8,192 mask words, and the three long
 frame store scenes. The scenes of the set ``full`` belong to the full-length
 runs below.
 
@@ -777,11 +953,16 @@ repeated with an output forced unknown.
      - a link report that meets a full FIFO
    * - plant_time_limit
      - the simulation time limit of a scene
+   * - plant_read_hold
+     - read capture hold at the IDDRX1F, with 0 taps at the fast corner
 
 The latency check and the zero counters of the buffers are exercised in
 ``test_check_results.py`` (a result 1 ms after closure, a result before
 closure, a missing closure time, a missing origin, an overflow and an
-out-of-step count).
+out-of-step count), and so are the checks of touched and reset-closed
+positions (a touched position without the flag, vectors without a failed
+block, and a position that a time reset closed missing, without the flag,
+1 ms late, or counted as dropped).
 
 Four-state run
 --------------
@@ -791,6 +972,166 @@ reset with all inputs quiet except the reference and RXC. No control output
 may be unknown or floating, TXD may not be unknown while TX_CTL is high, and
 the inouts may float but not be driven unknown. The run prints a note when
 TXD is unknown while TX_CTL is low.
+
+Four-state run with traffic
+---------------------------
+
+``tests/fourstate/run.py`` runs the whole image under Icarus with every
+register and block RAM starting unknown, ``sim/sdram_model.sv`` on the SDRAM
+pins, a detector driver of its own on each link (``link_source.v``) and a PHY
+and host of its own (``rgmii_host.v``). The Verilator bench's drivers are not
+used, because Icarus 13 rejects their queues, structs and static variables.
+
+Each link sends idle blocks from 2 us, bit by bit at 480 Mb/s with bits of
+2,083 and 2,084 ps (80 ppm slow) and no pair skew. Once its LED is lit, half
+of its payload words are events at random pixels. An event's time lies 150 us
+before its last bit, and 2 us after the core reset. The scan (32 x 32
+positions at 200 ns, 1 us flyback) starts during training, so results leave
+soon after the links come up. Two simulations start from the same power-up
+and run side by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - After the power-up reset
+   * - ``traffic_rx_eth``
+     - a register write and read, live results and SDRAM writes, a resend of
+       positions 0 to 15 of frame 0 with its 16 results and end packet, the
+       rx reset of chip 1 (``rx_reset_request`` forced for 2 us) until the
+       link is up again, the eth reset (as in Resets) with a register read at
+       once
+   * - ``core_time_sdram``
+     - a register write and read, live results and SDRAM writes, the core
+       reset (``COMMAND`` bit 8) and a new frame, the time reset (as in
+       Resets) and a new T0, the SDRAM reset (``COMMAND`` bit 10) and 20 us
+       more
+
+After each reset the run waits for a live packet and an SDRAM write, except
+after the core and SDRAM resets. There the next result would come only when a
+position of the new frame closes, or when the memory has run its power-up
+sequence again, both later than the run goes.
+
+Every output and inout of ``pothos_stem_top`` is checked, the 70 bits that the
+pin plan places. An output is checked while the reset of its own domain is
+low, so that a domain's reset excuses only its own pins. A change of a control
+output is judged 1 ps after it, once the other outputs of the same edge have
+settled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Checked
+     - Governing reset
+   * - ``t0_p``
+     - every change
+     - ``time_rst``
+   * - ``led[3:0]``
+     - every change
+     - ``core_rst``
+   * - ``eth_txc``, ``eth_tx_ctl``, ``eth_mdc``, ``eth_mdio`` (with the pin's
+       pull-up), ``eth_rst_n``
+     - every change
+     - ``eth_rst``
+   * - ``eth_txd[3:0]``
+     - both TXC edges while TX_CTL is high
+     - ``eth_rst``
+   * - ``sdram_clk``, ``sdram_cke``, ``sdram_cs_n``, ``sdram_ras_n``,
+       ``sdram_cas_n``, ``sdram_we_n``, ``sdram_dqm[3:0]`` and the DQ output
+       enable (``data_drive`` of ``sdram_io``)
+     - every change
+     - ``sdram_rst``
+   * - ``sdram_ba[1:0]``, ``sdram_a[11:0]``
+     - each rising memory clock with a command other than NOP
+     - ``sdram_rst``
+   * - ``sdram_dq[31:0]``
+     - each rising memory clock: no unknown bit while the enable is high, and
+       no unknown line while it is low, which would be a clash
+     - ``sdram_rst``
+
+A run fails on an unknown output, on a phase without its live packet, SDRAM
+write or resend, on links that are not up 600 us after power-up or not up
+again 300 us after the rx reset, on a register access without its answer, on
+a bad frame from the image, on an output group that was never checked, on a
+chip that sent no events, and at its time limit. A third simulation copies
+``rtl/`` into the build folder, removes the power-up reset of the PHY reset
+flag (``phy_reset_done`` in ``eth_top.v``) and must stop on an unknown
+``eth_rst_n``. It runs 30 us.
+
+Both runs passed with no unknown output on the RTL of commit ef88150
+(``python3 tests/fourstate/run.py``, the three simulations side by side on a
+loaded machine, 8.0 minutes of wall time, 11.5 CPU minutes). Icarus ran at about 1 us of simulated time per CPU
+second, and the links came up at 395 us, so power-up takes most of each run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated
+     - Seen on the pins
+     - Wall time
+   * - ``traffic_rx_eth``
+     - 488 us
+     - 10 live packets (880 results), 16 resent results and the end packet,
+       1,002 SDRAM writes and 16 reads, chip 1 down 2 us after its rx reset
+       and up again 22 us later
+     - 478 s
+   * - ``core_time_sdram``
+     - 489 us
+     - 8 live packets (673 results), 704 SDRAM writes, a live packet and
+       SDRAM writes after the time reset
+     - 475 s
+   * - ``planted_register``
+     - 30 us
+     - ``eth_rst_n`` unknown from 1.76 us, when the eth reset ends
+     - 46 s
+
+TXD was unknown while TX_CTL was low in 1,298 samples of each run, which the
+check allows, since TXD is data there.
+
+Not covered by these runs:
+
+* the SDRAM's power-up sequence after its own reset, and results after the
+  core reset, both later than the runs go;
+* an access in the first cycle after each reset other than eth, pair skew
+  and drifting chip clocks, which the Verilator bench covers;
+* reads of unwritten block RAM that reach no output, since only the pins are
+  checked.
+
+Netlist smoke test
+------------------
+
+``tests/netlist/run.py`` writes a Verilog netlist from the JSON that ``make
+synth`` leaves in ``build/synth/`` (``yosys write_verilog -noattr``, in its own
+build folder), and builds it under Verilator with ``tb_netlist.sv``, the chip
+driver, the host, the SDRAM model and the primitive models of
+``sim/primitives``. The ECP5 cells come from the Yosys installation as they
+are (``common_sim.vh`` and ``ccu2c_sim.vh`` from its ``ecp5`` folder,
+``simcells.v`` for the tristate buffers). Yosys 0.69 ships DP16KD and
+MULT18X18D only as black boxes, so ``tests/netlist/cells/`` models the
+modes that ``synth_ecp5`` gives this design: block RAM with both ports of one
+width (9, 18, or 36 bits as a write and a read port), no output register and
+chip select 0, and multipliers with every register bypassed. Any other mode
+stops the simulation.
+
+The scene ``tests/cases/netlist/smoke.toml`` is one 24 x 11 frame at 200 ns,
+264 positions that fill three packets, with 20 M events/s per chip, masked
+pixels, the ellipse, the descan and the rotation. The bench follows the scene
+sequence above up to the readout, places the origin from one change of the
+time base count (``timebase.count``, which keeps its name in the netlist), and
+writes the files that ``check_results.py`` reads. Every result is compared bit
+for bit, every counter and every latency as in a CI scene. Stops, resets and
+resends are left out: a stop needs the command latency that only the RTL bench
+measures inside, and the netlist keeps the board's rising-edge SDRAM read
+capture, which the ideal pins here cannot meet. The buffer fills are not
+visible and are written as zero.
+
+``--rtl`` runs the same bench on the RTL, and ``--plant lut`` inverts the
+INIT of a LUT4 behind result bit 110 (com_x bit 2) in a copy of the netlist.
+In CI the step starts once the synthesis step has passed.
+
+NETLIST_FIGURES
 
 Last run
 --------
@@ -840,16 +1181,72 @@ in the reset scenes.
   buffer while the core side was in reset. That part's counters are not
   compared.
 
+The scenes for the report FIFO, the retrain, the time reset at peak load and
+the resends were run later on the RTL of commit f1e34db, the six CI scenes
+four side by side with ``run_scenes.py run`` and ``resend_idle_long`` alone
+in word mode. The CI list as a whole was not run again on that RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scene
+     - Result
+     - Figures
+   * - report_fifo
+     - pass, 286 s
+     - 18 failed blocks on every chip in six runs of three, 10 windows merged
+       in every lane, 11 positions touched and all flagged, report FIFO fill 1
+       of 16 on every chip
+   * - retrain_mid_pass
+     - pass, 322 s
+     - pair back 163.0 us after detection, detection to lock 183.4 us, fault
+       clear to lock 20.5 us, no link event on chips 0, 1 and 3
+   * - reset_time_peak
+     - pass, 378 s
+     - 1,559 positions closed by the reset (and the boundary ones), all sent
+       flagged, the last byte at most 300.6 us after the reset, 0x0420 zero
+   * - resend_idle
+     - pass, 300 s
+     - 7.383 M results/s over five packets, the wire's figure
+   * - resend_sdram_reset
+     - pass, 281 s
+     - resend stopped after 345 results, its last packet 98.8 us after the
+       reset, 7.383 M results/s for the range served afterwards
+   * - resend_eth_reset
+     - pass, 344 s, run alone
+     - 240 resent positions and 129 live results lost to the eth reset, the
+       next request answered busy, 7.383 M results/s for the half frame
+       served afterwards
+   * - resend_idle_long
+     - pass, 1,398 s in word mode
+     - 65,536 results at 7.383 M results/s over 744 packets
+
+Power-up training took 1,330 us in these runs, where it took 272 us before,
+because the sweep now repeats until two sweeps agree. Every scene is
+therefore about 1 ms longer, and the six CI scenes took 1,911 CPU seconds
+together.
+
 What the bench does not check
 -----------------------------
 
 * Timing of the pins. Every primitive model samples ideally, so setup, hold
   and the edge clock's real delay are left to the static timing of the
   routed design.
-* Timing at the SDRAM pins. The model judges them as if the FPGA's pins
-  changed at its clock edges, and the read capture runs on the falling edge.
+* The SDRAM pins beyond the budget's figures. The board model takes one
+  delay per pin and corner, with no spread between the DQ lines, no jitter
+  and the two corners never mixed, while the bus turnaround budget in the
+  SDRAM unit note combines the memory's latest turn-off with our earliest
+  turn-on.
 * ARP, MDIO and frames that the image must drop (bad FCS, other addresses, a
   third waiting request). The eth unit's own tests cover them.
+* The retrain's worst time. Every tap offset sees a clean eye in the
+  primitive models, so ``retrain_mid_pass`` locks at the first offset tried
+  after the pair returns, far below the specification's bound for a fault
+  that clears in the middle of a pass.
+* The register that folds failed-block windows in front of a full report
+  FIFO. The specification derives at most one block report in the FIFO, and
+  ``report_fifo`` saw one at most at the highest rate of failed blocks below
+  the link-down rule, so no scene reaches the fold.
 * The latency of resent results, and of results after a core or time reset,
   whose positions close by the reset rather than by the time base.
 * The first-cycle access in the core domain is not placed on an exact cycle.

@@ -30,11 +30,13 @@ module DELAYF #(
     reg [6:0] tap;
     reg       move_raised;                 // toggles when MOVE reaches 1
     reg       move_taken;                  // follows move_raised when a fall steps the tap
+    real      tap_delay_ps;                // a testbench may set the step of its timing corner
 
     initial begin
         tap         = LOAD_VALUE;
         move_raised = 1'b0;
         move_taken  = 1'b0;
+        tap_delay_ps = TAP_DELAY_PS;
     end
 
     // Only a fall from a real high steps the tap, so the unknown-to-low change at time zero
@@ -74,7 +76,7 @@ module DELAYF #(
 
     always begin
         fork
-            launch(A, tap * TAP_DELAY_PS);
+            launch(A, $rtoi(tap * tap_delay_ps + 0.5));
         join_none
         @(A);
     end

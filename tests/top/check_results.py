@@ -2,6 +2,15 @@ import argparse
 import sys
 from pathlib import Path
 
+import numpy as np
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / 'model'))
+
+from stemmodel import link, reference  # noqa: E402
+from stemmodel.config import config_from_writes  # noqa: E402
+from stemmodel.constants import PAYLOAD_WORDS, TICK_PS, TIME_MASK, W, WORDS_PER_BLOCK, signed_difference  # noqa: E402
+
 # Bits left open by the model's undecided field: 1 the incomplete flag, 2 the count, rings and center of mass
 INCOMPLETE_OPEN = 1
 COUNT_OPEN = 2
@@ -17,6 +26,9 @@ MERGE_OUT_OF_STEP = 0x0440
 
 # Blocks dropped at a full burst buffer, lane counter 12 of each chip
 BUFFER_OVERFLOW = [0x0260 + 0x80 * chip for chip in range(4)]
+
+# Positions that start or close this close to a reset may fall on either side of it
+RESET_MARGIN_PS = 1_000_000
 
 # Depths of the burst buffer and the crossing FIFOs whose fill the bench reports
 FILL_DEPTHS = {'burst_fill': 1024, 'report_fill': 16, 'result_fill': 16, 'marker_fill': 16}
@@ -109,6 +121,129 @@ def read_counters(path):
             raise CheckError('%s:%d: expected ADDR VALUE' % (path, number))
         counters[parse_int(fields[0], path, number, 16)] = parse_int(fields[1], path, number)
     return counters
+
+
+def touched_positions(vectors):
+    """Positions that an event word of a failed block belongs to, found from the chip files and the marker
+    stamps alone, without the model's taint windows. Returns the positions and the failed blocks per chip."""
+    timing = {}
+    for number, fields in read_lines(vectors / 'timing.txt'):
+        if len(fields) == 2:
+            timing[fields[0]] = fields[1]
+    if 'origin' not in timing or 'end_stamp' not in timing:
+        raise CheckError('%s lacks the origin or the end' % (vectors / 'timing.txt'))
+    origin = parse_int(timing['origin'], 'timing.txt', 0)
+    end_time = origin + signed_difference(parse_int(timing['end_stamp'], 'timing.txt', 0), origin)
+    writes = [(parse_int(fields[0], 'regs.txt', number, 16), parse_int(fields[1], 'regs.txt', number, 16))
+              for number, fields in read_lines(vectors / 'regs.txt')]
+    config = config_from_writes(writes)
+    markers = []
+    for number, fields in read_lines(vectors / 'markers.txt'):
+        stamp = parse_int(fields[2], 'markers.txt', number)
+        markers.append((origin + signed_difference(stamp, origin), fields[1]))
+
+    times = []
+    failed = []
+    for chip in range(4):
+        path = vectors / ('chip%d.txt' % chip)
+        words = np.array([parse_int(fields[1], path, number, 16) for number, fields in read_lines(path)],
+                         dtype=np.uint64)
+        if len(words) % WORDS_PER_BLOCK:
+            raise CheckError('%s does not hold whole blocks, so its failed blocks cannot be found' % path)
+        grid = words.reshape(-1, WORDS_PER_BLOCK)
+        bad = grid[:, PAYLOAD_WORDS] != link.crc_words(grid[:, :PAYLOAD_WORDS])
+        failed.append(int(bad.sum()))
+        payload = grid[bad, :PAYLOAD_WORDS].ravel()
+        events = payload[link.word_kind(payload) == link.KIND_EVENT]
+        stamps = (events & np.uint64(TIME_MASK)).astype(np.int64)
+        times.append(origin + signed_difference(stamps, origin))
+    times = np.concatenate(times) if times else np.zeros(0, dtype=np.int64)
+    assigned = reference.assign_positions(times, markers, config, end_time)
+    inside = assigned['position'] >= 0
+    touched = set(zip(assigned['frame'][inside].tolist(), assigned['position'][inside].tolist()))
+    return touched, failed
+
+
+def check_touched(vectors, captured, problems):
+    """Every position touched by a failed block leaves with its incomplete flag set."""
+    touched, failed = touched_positions(vectors)
+    if not any(failed):
+        problems.append('no failed block in the vectors, so no touched position was checked')
+        return
+    seen = {(frame, position): data for frame, position, data, _, _ in captured}
+    unflagged = sorted(key for key in touched if key in seen and not seen[key] & INCOMPLETE_BITS)
+    absent = sorted(key for key in touched if key not in seen)
+    for frame, position in unflagged[:10]:
+        problems.append('frame %d position %d, touched by a failed block, left without the incomplete flag'
+                        % (frame, position))
+    if len(unflagged) > 10:
+        problems.append('%d more touched positions without the incomplete flag' % (len(unflagged) - 10))
+    for frame, position in absent[:10]:
+        problems.append('frame %d position %d, touched by a failed block, has no result' % (frame, position))
+    print('  failed blocks per chip %s, %d positions touched, %d of them flagged incomplete' % (
+        ' '.join(map(str, failed)), len(touched), len(touched) - len(unflagged) - len(absent)))
+
+
+def check_closed_by_reset(expected_dir, expected, captured, closures, origin_ps, reset_ps, counters_path, limit_us,
+                          problems):
+    """A time reset closes every position that had started and not yet closed. Each leaves once, flagged
+    incomplete, within the limit of the reset, and none is counted as dropped."""
+    writes = [(parse_int(fields[0], 'regs.txt', number, 16), parse_int(fields[1], 'regs.txt', number, 16))
+              for number, fields in read_lines(expected_dir / 'regs.txt')]
+    config = config_from_writes(writes)
+    dwell_ps = config.dwell * TICK_PS
+    reset_after = reset_ps - origin_ps
+
+    # The abort keeps the columns that start no later than the reset plus the offset
+    last_start = reset_after + config.offset * TICK_PS
+    seen = {}
+    for frame, position, data, _, last_byte in captured:
+        if (frame, position) in seen:
+            problems.append('frame %d position %d left twice' % (frame, position))
+        seen[(frame, position)] = (data, last_byte)
+
+    closed = 0
+    worst = None
+    for frame, position, _, _ in expected:
+        key = (frame, position)
+        close = closures.get(key)
+        if close is None:
+            problems.append('no closure time for frame %d position %d' % key)
+            continue
+        start = close - W * TICK_PS - dwell_ps
+        if close <= reset_after - RESET_MARGIN_PS:
+            continue
+        if start > last_start + RESET_MARGIN_PS:
+            if key in seen:
+                problems.append('frame %d position %d left, but the reset came before it started' % key)
+            continue
+        if key not in seen:
+            if start <= last_start - RESET_MARGIN_PS:
+                problems.append('frame %d position %d, closed by the reset, never left' % key)
+            continue
+        data, last_byte = seen[key]
+        if close < reset_after + RESET_MARGIN_PS:
+            continue
+        closed += 1
+        if not data & INCOMPLETE_BITS:
+            problems.append('frame %d position %d, closed by the reset, left without the incomplete flag' % key)
+        latency = (last_byte - reset_ps) / 1e6
+        if worst is None or latency > worst:
+            worst = latency
+        if latency > limit_us:
+            problems.append('frame %d position %d left %.1f us after the reset, above %g us' % (key + (latency,
+                                                                                                     limit_us)))
+    if not closed:
+        problems.append('no position was closed by the reset')
+        return
+
+    counters = read_counters(counters_path)
+    if RESULTS_DROPPED not in counters:
+        problems.append('counter %04x was not read after the reset' % RESULTS_DROPPED)
+    elif counters[RESULTS_DROPPED] != 0:
+        problems.append('%d results counted as dropped after the reset' % counters[RESULTS_DROPPED])
+    print('  closed by the reset: %d positions, worst latency %.1f us from the reset, %s results dropped' % (
+        closed, worst, counters.get(RESULTS_DROPPED, 'no count of')))
 
 
 def describe(frame, position, data):
@@ -219,6 +354,10 @@ def main():
     parser.add_argument('--closures', help='closure times of the part\'s positions ("FRAME POSITION CLOSE_PS")')
     parser.add_argument('--latency-limit-us', type=float, default=1000.0,
                         help='longest time from a position\'s closure to its result\'s last byte')
+    parser.add_argument('--touched-flagged', action='store_true',
+                        help='check that every position touched by a failed block is flagged incomplete')
+    parser.add_argument('--closed-by-reset', action='store_true',
+                        help='check every position that a time reset closes (first part of a two-part scene)')
     arguments = parser.parse_args()
 
     expected_dir = Path(arguments.expected)
@@ -247,6 +386,8 @@ def main():
         if arguments.mode == 'prefix' and reset_time < 0:
             problems.append('prefix comparison without a reset time in the summary')
         checked = compare_results(expected, captured, arguments.mode, reset_time, problems)
+        if arguments.touched_flagged:
+            check_touched(expected_dir, captured, problems)
         if arguments.mode == 'prefix' and checked == 0:
             problems.append('no result left the first part before the reset')
 
@@ -261,6 +402,13 @@ def main():
                 before = reset_time if arguments.mode == 'prefix' else -1
                 if check_latency(captured, closures, origin_ps, arguments.latency_limit_us, before, problems) is None:
                     problems.append('no result to measure the latency on')
+                if arguments.closed_by_reset:
+                    if reset_time < 0:
+                        problems.append('no reset time in the summary')
+                    else:
+                        check_closed_by_reset(expected_dir, expected, captured, closures, origin_ps, reset_time,
+                                              captured_dir / 'counters_reset.txt', arguments.latency_limit_us,
+                                              problems)
 
         fills = []
         for key, depth in FILL_DEPTHS.items():

@@ -26,6 +26,13 @@ HOLD_EDGE = 2
 # Tolerance of STORE_OLDEST against STORE_WRITE_POSITION read a few cycles earlier in the same request
 OLDEST_SLACK = 16
 
+# Resend packets of a resend stopped by an SDRAM reset still leave up to the 100 us flush after it, plus one
+# packet behind live ones on the wire
+STOP_DRAIN_PS = 130 * US
+
+# Results a second that the wire carries in full resend packets: 88 results in 1,490 bytes at 8 ns a byte
+WIRE_RESULTS_PER_S = 88 / (1490 * 8e-9)
+
 DROPPED = 0x0448
 ACCEPTED = 0x0450
 REFUSED = 0x0458
@@ -33,8 +40,9 @@ BUSY = 0x0460
 CUT = 0x0468
 REFRESH_LATE = 0x0470
 
-STATUS_OF = {'accepted': 0, 'busy': 2}
-EXPECTATIONS = ('accepted', 'cut', 'busy', 'refused-not-ready', 'refused-count', 'refused-range',
+# An accepted resend may be cut by the writer, stopped by an SDRAM reset or lose a run of packets to an eth reset
+STATUS_OF = {'accepted': 0, 'cut': 0, 'stopped': 0, 'gap': 0, 'busy': 2}
+EXPECTATIONS = ('accepted', 'cut', 'stopped', 'gap', 'busy', 'refused-not-ready', 'refused-count', 'refused-range',
                 'refused-not-found', 'refused-below', 'refused-beyond', 'refused-overwritten')
 
 Segment = namedtuple('Segment', 'frame first start length')
@@ -361,15 +369,27 @@ class Checker:
     def span(epochs, epoch):
         return epochs[epoch][0], epochs[epoch + 1][0] if epoch + 1 < len(epochs) else float('inf')
 
-    def runs(self, packets, accepted):
-        """Resend packets split by their end packets, one run per accepted request."""
+    def runs(self, packets, accepted, resets):
+        """Resend packets split by their end packets, one run per accepted request. A resend that an SDRAM
+        reset stopped has no end packet, and its run ends before the next accepted request is sent."""
+
+        def stopped(index, until):
+            return any(accepted[index].sent < time < until for time in resets)
+
         runs = []
         current = []
         for packet in packets:
+            while len(runs) + 1 < len(accepted) and packet.time > accepted[len(runs) + 1].sent and \
+                    stopped(len(runs), accepted[len(runs) + 1].sent):
+                runs.append(current)
+                current = []
             current.append(packet)
             if packet.count == 0:
                 runs.append(current)
                 current = []
+        while len(runs) < len(accepted) and stopped(len(runs), float('inf')):
+            runs.append(current)
+            current = []
         if current:
             self.problem('%d resend packets after the last end packet' % len(current))
         if len(runs) != len(accepted):
@@ -390,6 +410,8 @@ class Checker:
         if index >= len(runs):
             return {True}
         run = runs[index]
+        if not run or run[-1].count != 0:
+            return {True, False}
         end_time = run[-1].time
         if end_time < request_start:
             return {False}
@@ -432,7 +454,7 @@ class Checker:
             if request.status not in allowed:
                 self.problem('%s answered %d, the rules allow %s (%s)' % (label, request.status, allowed,
                                                                          ', '.join(sorted(outcomes))))
-            wanted = 'accepted' if request.expect == 'cut' else request.expect
+            wanted = 'accepted' if status_of(request.expect) == 0 else request.expect
             if outcomes != {wanted}:
                 self.problem('%s is not decided by the scene as meant: %s expected, the rules give %s between '
                              'writer positions %d and %d' % (label, wanted, ', '.join(sorted(outcomes)), low, high))
@@ -441,6 +463,11 @@ class Checker:
         for request, run in zip(accepted, runs):
             label = 'resend %d (frame %d, positions %d + %d)' % (request.index, request.frame, request.position,
                                                                   request.count)
+            if not run or run[-1].count != 0:
+                self.check_stopped(label, request, run, resets, model, live)
+                continue
+            if request.expect == 'stopped':
+                self.problem('%s ended with its end packet, the scene expects it stopped by an SDRAM reset' % label)
             end = run[-1]
             sent = [item for packet in run[:-1] for item in packet.results]
             for packet in run[:-1]:
@@ -460,27 +487,8 @@ class Checker:
                 self.problem('%s: %s, the scene expects %s' % (label, 'cut short' if cut else 'not cut',
                                                               'a cut' if request.expect == 'cut' else 'none'))
             positions = [item[0] for item in sent]
-            if positions != list(range(request.position, end.first)):
-                self.problem('%s: positions %s sent before the end packet at %d' % (
-                    label, summarize(positions), end.first))
-            wrong = 0
-            for position, data, _ in sent:
-                key = (request.frame, position)
-                reference = model.get(key)
-                copies = live.get(key, [])
-                text = None
-                if reference is None:
-                    text = 'position %d is not a result of the scene' % position
-                elif data & reference[1] != reference[0] & reference[1]:
-                    text = 'position %d resent as %032x, the model has %032x' % (position, data, reference[0])
-                elif copies and copies[-1] != data:
-                    text = 'position %d resent as %032x, sent live as %032x' % (position, data, copies[-1])
-                if text:
-                    if wrong < 5:
-                        self.problem('%s: %s' % (label, text))
-                    wrong += 1
-            if wrong > 5:
-                self.problem('%s: %d more resent results differ' % (label, wrong - 5))
+            missing = self.gap(label, request, positions, list(range(request.position, end.first)), sent)
+            self.compare_sent(label, request, sent, model, live)
             if cut:
                 epoch = max(number for number, (time, _) in enumerate(epochs) if time <= request.sent)
                 after = [read.write for read in log.reads if read.sent > end.time]
@@ -500,9 +508,101 @@ class Checker:
             rate = ''
             if len(sent) > 1 and sent[-1][2] > sent[0][2]:
                 rate = ', %.2f M results/s on the wire' % ((len(sent) - 1) / (sent[-1][2] - sent[0][2]) * 1e6)
-            self.notes.append('%s: %d results, %s at position %d%s' % (label, len(sent), 'cut' if cut else 'ended',
-                                                                       end.first, rate))
+            self.notes.append('%s: %d results%s, %s at position %d%s' % (
+                label, len(sent), ' and a gap of %d' % missing if missing else '', 'cut' if cut else 'ended',
+                end.first, rate))
         return cut_count
+
+    def compare_sent(self, label, request, sent, model, live):
+        """Each resent result against the model and against the live copy that the host received."""
+        wrong = 0
+        for position, data, _ in sent:
+            key = (request.frame, position)
+            reference = model.get(key)
+            copies = live.get(key, [])
+            text = None
+            if reference is None:
+                text = 'position %d is not a result of the scene' % position
+            elif data & reference[1] != reference[0] & reference[1]:
+                text = 'position %d resent as %032x, the model has %032x' % (position, data, reference[0])
+            elif copies and copies[-1] != data:
+                text = 'position %d resent as %032x, sent live as %032x' % (position, data, copies[-1])
+            if text:
+                if wrong < 5:
+                    self.problem('%s: %s' % (label, text))
+                wrong += 1
+        if wrong > 5:
+            self.problem('%s: %d more resent results differ' % (label, wrong - 5))
+
+    def gap(self, label, request, positions, wanted, sent):
+        """Positions in order from the first. A resend that an eth reset met may miss one run of them, whose
+        neighbours left the wire either side of the reset. Returns the number missing."""
+        if positions == wanted:
+            if request.expect == 'gap':
+                self.problem('%s: no position missing, the scene expects a gap from the eth reset' % label)
+            return 0
+        head = 0
+        while head < len(positions) and positions[head] == wanted[head]:
+            head += 1
+        missing = len(wanted) - len(positions)
+        if request.expect != 'gap' or missing <= 0 or positions[head:] != wanted[head + missing:]:
+            self.problem('%s: positions %s sent before the end packet at %d' % (
+                label, summarize(positions), wanted[-1] + 1 if wanted else request.position))
+            return 0
+        reset = self.eth_reset
+        before = sent[head - 1][2] if head else None
+        after = sent[head][2] if head < len(sent) else None
+        if reset is None or (before is not None and before > reset[1] + 20 * US) or \
+                (after is not None and after < reset[0]):
+            self.problem('%s: positions %d to %d missing away from an eth reset' % (
+                label, wanted[head], wanted[head + missing - 1]))
+        return missing
+
+    def check_stopped(self, label, request, run, resets, model, live):
+        """A resend that an SDRAM reset stopped: no end packet, a run of positions in order from the first,
+        each bit for bit, and nothing later than the flush after the reset."""
+        if request.expect != 'stopped':
+            self.problem('%s has no end packet' % label)
+        reset = [time for time in resets if time > request.sent]
+        sent = [item for packet in run for item in packet.results]
+        positions = [item[0] for item in sent]
+        if positions != list(range(request.position, request.position + len(positions))):
+            self.problem('%s: positions %s sent before the SDRAM reset stopped it' % (label, summarize(positions)))
+        if len(positions) >= request.count:
+            self.problem('%s: every position was sent, so the SDRAM reset did not stop it' % label)
+        self.compare_sent(label, request, sent, model, live)
+        if run and run[-1].time > reset[0] + STOP_DRAIN_PS:
+            self.problem('%s: resend packet %.1f us after the SDRAM reset that stopped it' % (
+                label, (run[-1].time - reset[0]) / 1e6))
+        self.notes.append('%s: stopped by the SDRAM reset after %d results, the last %.1f us after it' % (
+            label, len(positions), (run[-1].time - reset[0]) / 1e6 if run else 0.0))
+
+    def check_rate(self, accepted, runs, live_times):
+        """Rate of every complete resend that met no live packet, against the wire's figure."""
+        limit = self.arguments.resend_rate * WIRE_RESULTS_PER_S
+        measured = []
+        for request, run in zip(accepted, runs):
+            if not run or run[-1].count != 0 or request.expect == 'gap':
+                continue
+            sent = [item for packet in run[:-1] for item in packet.results]
+            periods = (len(sent) - 1) // 88
+            if periods < 2:
+                continue
+            first, last = sent[0][2], sent[88 * periods][2]
+            if any(first <= time <= last for time in live_times):
+                continue
+            rate = 88 * periods / ((last - first) * 1e-12)
+            measured.append(rate)
+            self.notes.append('resend %d: %.3f M results/s with no live load, over %d packets' % (
+                request.index, rate / 1e6, periods))
+            if rate < limit:
+                self.problem('resend %d ran at %.3f M results/s, below %.0f%% of the wire\'s %.3f M/s' % (
+                    request.index, rate / 1e6, 100 * self.arguments.resend_rate, WIRE_RESULTS_PER_S / 1e6))
+        if not measured:
+            self.problem('no resend of two full packets or more ran without live load, so no rate was measured')
+        else:
+            print('resend rate %.3f M results/s, wire %.3f M/s, limit %.3f M/s' % (
+                min(measured) / 1e6, WIRE_RESULTS_PER_S / 1e6, limit / 1e6))
 
     def check_counters(self, log, counters, cut_count, two_parts):
         if counters.get(REFRESH_LATE, -1) != 0:
@@ -580,8 +680,14 @@ class Checker:
         model = read_model(Path(self.arguments.expected) / 'expected_results.txt')
         live = read_live(folder / 'results.txt')
         accepted = [request for request in log.requests if request.status == 0]
-        runs = self.runs(packets, accepted)
+        self.eth_reset = None
+        if summary.get('reset', ['none'])[0] == 'eth' and len(summary['reset']) == 3:
+            self.eth_reset = (number(summary['reset'][1], 'summary.txt'), number(summary['reset'][2], 'summary.txt'))
+        runs = self.runs(packets, accepted, [time for time, _ in epochs[1:]])
         cut_count = self.check_requests(log, epochs, stores, accepted, runs, model, live)
+        if self.arguments.resend_rate:
+            live_times = [number(fields[0], 'packets.txt') for _, fields in lines_of(folder / 'packets.txt', (6,))]
+            self.check_rate(accepted, runs, live_times)
         self.check_reads(log, epochs, accepted, runs)
         self.check_counters(log, counters, cut_count, self.arguments.two_parts)
         if len(epochs) > 1 or self.arguments.reset_request:
@@ -603,6 +709,8 @@ def main():
     parser.add_argument('--two-parts', action='store_true')
     parser.add_argument('--reset-request', action='store_true',
                         help='the scene places a request in the first cycle after an SDRAM reset')
+    parser.add_argument('--resend-rate', type=float, default=0.0,
+                        help='least share of the wire\'s result rate for a resend with no live load')
     arguments = parser.parse_args()
     checker = Checker(arguments)
     try:

@@ -22,6 +22,7 @@ VECTORS = BUILD / 'vectors'
 BINARY = BUILD / 'obj' / 'Vtb_top'
 WORD_BINARY = BUILD / 'obj_words' / 'Vtb_top'
 SDRAM_MODEL = ROOT / 'sim' / 'sdram_model.sv'
+SDRAM_BOARD = ROOT / 'sim' / 'sdram_board.sv'
 STORE_LOG2 = 21
 
 # Units that may not have landed yet, with the file that defines each in the design
@@ -39,14 +40,18 @@ UNITS = {
 # Warnings switched off for the bench build, each for a reason given in the testbench notes
 WAIVERS = ['-Wno-ZERODLY']
 
-# The bench's SDRAM pins have no delay, so sdram_io must capture reads on the falling edge. The board's
-# setting is covered by the budget in the SDRAM unit note only.
-PARAMETERS = ['-GSDRAM_READ_FALLING_EDGE=1']
+# sdram_io keeps the board's read capture, since the bench delays the SDRAM pins as the board does
+PARAMETERS = []
 
 # Offset of each chip's forwarded clock from the shared reference, for every scenario that sets none
 DRIFT_PPM = [100.0, -100.0, 50.0, -50.0]
 
 LATENCY_LIMIT_US = 1000.0
+
+# Power-up training repeats its sweep until two sweeps agree, which took 1.33 ms in the bench
+POWER_UP_US = 1500
+RETRAIN_LIMIT_US = 1000.0
+TICKS_PER_US = 640
 
 
 def fail(text):
@@ -62,7 +67,7 @@ def source_files(forced_stubs):
     """Design, primitive models and bench, with a stub for every unit whose module is not in rtl/."""
     design = sorted((ROOT / 'rtl').glob('*/*.v'))
     primitives = sorted((ROOT / 'sim' / 'primitives').glob('*.v'))
-    if not design or not primitives or not SDRAM_MODEL.is_file():
+    if not design or not primitives or not SDRAM_MODEL.is_file() or not SDRAM_BOARD.is_file():
         fail('no design, primitive models or SDRAM model found')
     defined = {}
     for path in design:
@@ -81,7 +86,8 @@ def source_files(forced_stubs):
                 if owner in design:
                     fail('%s defines %s beside other modules, cannot replace it by the stub' % (owner, unit))
     files = design + primitives + [BENCH / 'stubs' / (unit + '.v') for unit in stubs]
-    files += [BENCH / 'bench.vlt', SDRAM_MODEL, BENCH / 'chip_driver.sv', BENCH / 'eth_host.sv', BENCH / 'tb_top.sv']
+    files += [BENCH / 'bench.vlt', SDRAM_MODEL, SDRAM_BOARD, BENCH / 'chip_driver.sv', BENCH / 'eth_host.sv',
+              BENCH / 'tb_top.sv']
     return files, stubs
 
 
@@ -188,7 +194,7 @@ def generate(scenarios, out=VECTORS, link_file=None):
 
 def default_limit_us(parts):
     """Power-up and training, setup before the origin and the packet flush, plus the scene itself."""
-    limit = 0
+    limit = POWER_UP_US
     for part in parts:
         timing = VECTORS / part / 'timing.txt'
         end_ps = 0
@@ -238,6 +244,45 @@ def store_actions(scene, vectors):
     return ''.join(lines)
 
 
+def retrain_times(scene, out, vectors):
+    """Detection to lock and fault clear to lock of the scene's one retrain, from the measured stamps. Returns the
+    text for the PASS line and the problems."""
+    chip = scene['retrain_chip']
+    with open(scenario_path(scene['scenario']), 'rb') as handle:
+        case = tomllib.load(handle)
+    faults = [item for kind in ('lost_pair', 'dropped_clock') for item in case.get(kind, [])
+              if item.get('chip') == chip and 'duration_us' in item]
+    if len(faults) != 1:
+        return '', ['the scenario has %d faults that clear on chip %d, the scene measures one' % (len(faults), chip)]
+    clear_us = faults[0]['time_us'] + faults[0]['duration_us']
+    origin = None
+    for line in (vectors / 'timing.txt').read_text().splitlines():
+        if line.startswith('origin '):
+            origin = int(line.split()[1])
+    events = {}
+    measured = out / 'links_measured.txt'
+    for line in (measured.read_text().splitlines() if measured.is_file() else []):
+        fields = line.split()
+        if len(fields) == 4 and fields[0] == '0':
+            events.setdefault(int(fields[1]), []).append((fields[2], int(fields[3])))
+    problems = ['chip %d had link events %s, only chip %d retrains' % (other, events[other], chip)
+                for other in sorted(events) if other != chip]
+    kinds = [kind for kind, _ in events.get(chip, [])]
+    if origin is None or kinds != ['down', 'up']:
+        return '', problems + ['chip %d link events %s, expected one down and one up' % (chip, kinds)]
+    down, up = (stamp for _, stamp in events[chip])
+    wrap = 1 << 36
+    lock_us = ((up - down) % wrap) / TICKS_PER_US
+    clear_to_lock_us = ((up - origin) % wrap) / TICKS_PER_US - clear_us
+    into_search_us = clear_us - ((down - origin) % wrap) / TICKS_PER_US
+    for name, value in (('detection to lock', lock_us), ('fault clear to lock', clear_to_lock_us)):
+        if not 0 < value <= RETRAIN_LIMIT_US:
+            problems.append('chip %d %s %.1f us, outside 0 to %g us' % (chip, name, value, RETRAIN_LIMIT_US))
+    text = ', chip %d detection to lock %.1f us, fault clear to lock %.1f us (cleared %.1f us after detection)' % (
+        chip, lock_us, clear_to_lock_us, into_search_us)
+    return text, problems
+
+
 def run_scene(scene, stubs, binary=None, build_dir=BUILD):
     name = scene['name']
     out = build_dir / name
@@ -275,6 +320,8 @@ def run_scene(scene, stubs, binary=None, build_dir=BUILD):
         command.append('+vectors_b=%s' % (VECTORS / parts[1]))
     if 'reset' in scene:
         command += ['+reset=%s' % scene['reset'], '+reset_at_ns=%d' % int(scene['reset_at_us'] * 1000)]
+    if scene.get('closed_by_reset'):
+        command.append('+dropped_before_t0')
     if actions:
         (out / 'store_actions.txt').write_text(actions)
         command.append('+store_actions=%s' % (out / 'store_actions.txt'))
@@ -313,6 +360,7 @@ def run_scene(scene, stubs, binary=None, build_dir=BUILD):
     verdicts = []
     latencies = []
     expected_dirs = []
+    extras = []
     for index, scenario in enumerate(parts):
         expected = VECTORS / scenario
         estimated = (expected / 'link.txt').read_text().strip() if (expected / 'link.txt').is_file() else ''
@@ -341,12 +389,28 @@ def run_scene(scene, stubs, binary=None, build_dir=BUILD):
                 check += ['--mode', 'prefix', '--counters', 'none']
         elif scene.get('reset') == 'eth':
             check += ['--mode', 'gap']
+        if index == 0 and scene.get('touched_flagged'):
+            check.append('--touched-flagged')
+        if index == 0 and scene.get('closed_by_reset'):
+            check.append('--closed-by-reset')
         result = subprocess.run(check, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         note('check of part %d:\n%s' % (index, result.stdout))
         verdicts.append(result.returncode == 0)
         worst = re.search(r'latency .*: worst ([0-9.]+) us', result.stdout)
         if worst:
             latencies.append(worst.group(1))
+        if 'report_fill' in scene.get('pass_line', []):
+            fill = re.search(r'report ([0-9 ]+) of 16', result.stdout)
+            extras.append(', report FIFO fill %s of 16' % (fill.group(1).replace(' ', '/') if fill else 'not seen'))
+        reset_closed = re.search(r'closed by the reset: (.*)', result.stdout)
+        if reset_closed:
+            extras.append(', ' + reset_closed.group(1))
+
+    if 'retrain_chip' in scene:
+        text, problems = retrain_times(scene, out, expected_dirs[0] if expected_dirs else vectors)
+        note('retrain: %s\n%s' % (text, '\n'.join(problems)))
+        verdicts.append(not problems and bool(text))
+        extras.append(text)
 
     # The frame store over the whole scene: memory model, counters, registers and resends
     check = [sys.executable, str(BENCH / 'check_store.py'), '--captured', str(out), '--expected', str(expected_dirs[0]),
@@ -355,11 +419,17 @@ def run_scene(scene, stubs, binary=None, build_dir=BUILD):
         check.append('--two-parts')
     if any(entry.get('kind') == 'reset_resend' for entry in scene.get('store', [])):
         check.append('--reset-request')
+    if 'resend_rate' in scene:
+        check += ['--resend-rate', str(scene['resend_rate'])]
     result = subprocess.run(check, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     note('check of the frame store:\n%s' % result.stdout)
     verdicts.append(result.returncode == 0)
+    rate = re.search(r'^resend rate (.*)$', result.stdout, re.M)
+    if rate:
+        extras.append(', resend rate ' + rate.group(1))
     passed = all(verdicts) and bool(verdicts)
     reason = ', latency ' + ' and '.join('%s us' % value for value in latencies) if latencies else ''
+    reason += ''.join(extras)
     if not passed:
         reason = 'see %s' % (out / 'run.log')
     if stubs:

@@ -5,7 +5,7 @@
 `endif
 module tb_top #(
     parameter STORE_LOG2              = 21,
-    parameter SDRAM_READ_FALLING_EDGE = 0           // the bench's pins are ideal, so its builds set 1
+    parameter SDRAM_READ_FALLING_EDGE = 0
 );
 
     localparam real    TICK_PS   = 1562.5;
@@ -79,10 +79,50 @@ module tb_top #(
 
     // SDRAM
     // The model stops the simulation with $fatal on every timing or protocol rule that it sees at its pins.
-    sdram_model memory (
-        .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n), .cas_n(sdram_cas_n),
-        .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm), .dq(sdram_dq)
+    // The board between them delays every pin as the I/O timing budget does at the corner of +sdram_corner.
+    wire        memory_clk, memory_cke, memory_cs_n, memory_ras_n, memory_cas_n, memory_we_n;
+    wire [1:0]  memory_ba;
+    wire [11:0] memory_a;
+    wire [3:0]  memory_dqm;
+    tri  [31:0] memory_dq;
+    wire [31:0] sdram_dq_out;
+
+    for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : sdram_dq_pin
+        assign sdram_dq_out[bit_index] = dut.sdram.data_register[bit_index].data_out;
+
+        // The corner's delay step, and a tap setting other than the build's, go into every DQ delay cell
+        // once the cells have loaded their own.
+        initial begin
+            #1;
+            dut.sdram.data_register[bit_index].input_delay.tap_delay_ps = board.tap_step;
+            if (board.tap_override >= 0) dut.sdram.data_register[bit_index].input_delay.tap = 7'(board.tap_override);
+        end
+    end
+
+    sdram_board #(.READ_FALLING_EDGE(SDRAM_READ_FALLING_EDGE)) board (
+        .fpga_clock(dut.sdram_clk_int), .fpga_memory_clock(sdram_clk),
+        .fpga_control({sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm}),
+        .fpga_dq_out(sdram_dq_out), .fpga_dq_enable(dut.sdram.data_drive), .fpga_dq(sdram_dq),
+        .dq_taps(dut.sdram.data_register[0].input_delay.tap),
+        .memory_clock(memory_clk),
+        .memory_control({memory_cke, memory_cs_n, memory_ras_n, memory_cas_n, memory_we_n, memory_ba, memory_a,
+                         memory_dqm}),
+        .memory_dq(memory_dq), .memory_drive(memory.drive), .memory_reading(memory.active_current),
+        .memory_access(memory.T_AC), .memory_hold(memory.T_OH)
     );
+
+    sdram_model memory (
+        .clk(memory_clk), .cke(memory_cke), .cs_n(memory_cs_n), .ras_n(memory_ras_n), .cas_n(memory_cas_n),
+        .we_n(memory_we_n), .ba(memory_ba), .a(memory_a), .dqm(memory_dqm), .dq(memory_dq)
+    );
+
+    // Board errors count as the bench's
+    int board_errors = 0;
+    always @(board.errors)
+        while (board_errors < board.errors) begin
+            board_errors++;
+            fail(board.message);
+        end
 
     // WORD MODE
     // Long runs can inject the words behind the IDDRX2F. rx_clk and the IDDRX2F outputs of each chip are
@@ -582,6 +622,7 @@ module tb_top #(
     longint merged = 0;             // results offered to the store since power-up
     bit     actions_done = 1;
     int     resends_accepted = 0;
+    longint resends_stopped = 0;    // accepted resends that an SDRAM reset stopped before their end packet
     longint stop_act [$];           // when each stop of the running part acts
 
     always @(posedge dut.core_clk)
@@ -678,7 +719,8 @@ module tb_top #(
             else begin
                 // Only a request meant to meet a running resend goes before the last one has ended
                 if (action.outcome != "busy")
-                    for (int step = 0; step < 3000 && host.resend_ends < longint'(resends_accepted); step++)
+                    for (int step = 0; step < 3000 && host.resend_ends + resends_stopped < longint'(resends_accepted);
+                         step++)
                         #(1 * US);
                 after_end_reads();
                 read_store("before");
@@ -778,6 +820,10 @@ module tb_top #(
                 join_none
             read_store("reset");
             write_one(COMMAND, 32'h0000_0400);
+
+            // A resend that runs now ends without its end packet
+            if (host.resend_ends + resends_stopped < longint'(resends_accepted))
+                resends_stopped = longint'(resends_accepted) - host.resend_ends;
             if (request >= 0) begin
                 for (int step = 0; step < 100 && dut.sdram_rst !== 1'b1; step++) #(100_000);
                 if (dut.sdram_rst !== 1'b1) fail("COMMAND bit 10 did not reset the SDRAM domain");
@@ -875,6 +921,7 @@ module tb_top #(
     end
 
     longint part_results_start = 0;
+    longint resend_wait_us = 2000;  // longest wait for the last resend after the scene's end
 
     task automatic run_part(input scene_t scene, input longint cut_ps);
         logic [31:0] scan_control;
@@ -886,6 +933,15 @@ module tb_top #(
 
         write_one(SCAN_CONTROL, 32'd0);
         read_one(STATUS, status);
+
+        // The positions that a time reset closed have all retired before the first part's drop count is read
+        if (part == 1 && $test$plusargs("dropped_before_t0")) begin
+            for (int attempt = 0; attempt < 100 && status[5]; attempt++) begin
+                #(2 * US);
+                read_one(STATUS, status);
+            end
+            read_dropped("counters_reset.txt");
+        end
         if (!status[5] && plant != "scan_busy") begin
             configure(scene, scan_control);
             configured = 1;
@@ -986,7 +1042,9 @@ module tb_top #(
 
         // Store actions, and the resends that they started, end before the readout
         waited = 0;
-        while (cut_ps < 0 && (!actions_done || host.resend_ends < longint'(resends_accepted)) && waited < 2000 * US) begin
+        void'($value$plusargs("resend_wait_us=%d", resend_wait_us));
+        while (cut_ps < 0 && (!actions_done || host.resend_ends + resends_stopped < longint'(resends_accepted)) &&
+               waited < resend_wait_us * US) begin
             #(1 * US);
             waited += US;
         end
@@ -1014,6 +1072,22 @@ module tb_top #(
         end
         for (int index = 0; index + 1 < values.size() && index + 1 < addresses.size(); index += 2)
             $fwrite(fd, "%04h %0d\n", addresses[index][15:0], {values[index + 1][15:0], values[index]});
+        $fclose(fd);
+    endtask
+
+    task automatic read_dropped(input string file_name);
+        logic [31:0] addresses [$];
+        logic [31:0] values [$];
+        int fd;
+        addresses = '{32'h0420, 32'h0424};
+        read_list(addresses, values);
+        fd = 0;
+        if (values.size() == 2) fd = $fopen({out_dir, "/", file_name}, "w");
+        if (fd == 0) begin
+            fail({"cannot read counter 0420 into ", file_name});
+            return;
+        end
+        $fwrite(fd, "0420 %0d\n", {values[1][15:0], values[0]});
         $fclose(fd);
     endtask
 
@@ -1064,10 +1138,11 @@ module tb_top #(
                 int'(report) > report_fill[chip])
                 report_fill[chip] = int'(report);
 
-            // A report that finds its FIFO full is lost without a count
-            if (dut.path[chip].link.report_in_valid && !dut.core_rst &&
+            // The specification bounds the fill well below the depth, so a report that waits on
+            // a full FIFO is a fault even though the register in front folds windows
+            if (dut.path[chip].link.report_write_valid && !dut.core_rst &&
                 (!dut.path[chip].link.report_write_ready || plant == "report_lost"))
-                fail($sformatf("chip %0d lost a link report at a full FIFO", chip));
+                fail($sformatf("chip %0d held a link report at a full FIFO", chip));
         end
     end
 
@@ -1108,7 +1183,8 @@ module tb_top #(
             $fwrite(summary_fd, "sdram_model %0d %0d %0d %0d\n", memory.initializations, memory.refresh_count,
                     memory.refresh_interval_max, memory.beat_count);
             $fwrite(summary_fd, "merged %0d\n", merged);
-            $fwrite(summary_fd, "resends %0d %0d %0d\n", host.resend_packets, host.resend_results, host.resend_ends);
+            $fwrite(summary_fd, "resends %0d %0d %0d %0d\n", host.resend_packets, host.resend_results, host.resend_ends,
+                    resends_stopped);
             $fclose(summary_fd);
         end
         if (store_fd != 0) $fclose(store_fd);

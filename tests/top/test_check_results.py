@@ -5,7 +5,16 @@ import sys
 import unittest
 from pathlib import Path
 
+import numpy as np
+
 ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / 'model'))
+
+from stemmodel import link  # noqa: E402
+from stemmodel.config import Config  # noqa: E402
+
+US = 1_000_000
+
 CHECK = ROOT / 'tests' / 'top' / 'check_results.py'
 WORK = ROOT / 'build' / os.environ.get('TOP_BUILD', 'top') / 'check_tests'
 
@@ -362,6 +371,95 @@ class CheckResultsTest(unittest.TestCase):
         for entry in case.captured_results:
             entry[1] += 6
         self.assert_fails(case, 'result', '--part', '1', '--split', 'frame')
+
+    # A failed block on chip 0 holds one event of position 2, which the passing case flags incomplete
+    def touched_case(self, name, position):
+        case = Case(name)
+        config = Config(n_cols=6, n_lines=1, dwell=128)
+        (case.expected / 'regs.txt').write_text(''.join('%04x %08x\n' % item for item in config.register_writes()))
+        (case.expected / 'timing.txt').write_text('origin 0\nend_stamp 400000\nend_ps 600000000\n')
+        (case.expected / 'markers.txt').write_text('0 frame 1000\n1000 line 2000\n')
+        for chip in range(4):
+            payload = np.full((2, 255), link.IDLE_WORD, dtype=np.uint64)
+            if chip == 0:
+                payload[0, 7] = link.event_word(100, 200, 2000 + 128 * position + 5)
+            crc = link.crc_words(payload) ^ np.array([1 if chip == 0 else 0, 0], dtype=np.uint64)
+            words = np.concatenate([payload, crc[:, None]], axis=1).ravel()
+            (case.expected / ('chip%d.txt' % chip)).write_text(''.join(
+                '%d %016x\n' % (1000 * index, word) for index, word in enumerate(words.tolist())))
+        return case.write()
+
+    def test_touched_flagged(self):
+        self.assert_passes(self.touched_case('touched_flagged', 2), '--touched-flagged')
+
+    def test_touched_not_flagged(self):
+        self.assert_fails(self.touched_case('touched_not_flagged', 3), 'touched by a failed block',
+                          '--touched-flagged')
+
+    def test_touched_without_failed_block(self):
+        case = self.touched_case('touched_none', 2)
+        for chip in range(4):
+            path = case.expected / ('chip%d.txt' % chip)
+            lines = path.read_text().splitlines()
+            payload = np.array([[int(line.split()[1], 16) for line in lines[block * 256:block * 256 + 255]]
+                                for block in range(2)], dtype=np.uint64)
+            for block, crc in enumerate(link.crc_words(payload).tolist()):
+                lines[block * 256 + 255] = '%d %016x' % (1000 * (block * 256 + 255), crc)
+            path.write_text(''.join(line + '\n' for line in lines))
+        self.assert_fails(case, 'no failed block', '--touched-flagged')
+
+    # Positions of 5 us close 225 to 250 us after the origin. A time reset at 237 us closes positions 3 to 5,
+    # which leave flagged incomplete 50 us after it.
+    def reset_case(self, name):
+        case = Case(name)
+        config = Config(n_cols=6, n_lines=1, dwell=3200)
+        (case.expected / 'regs.txt').write_text(''.join('%04x %08x\n' % item for item in config.register_writes()))
+        case.summary['reset'] = 'time %d %d' % (237 * US, 238 * US)
+        case.summary['origin_ps'] = '0 -1'
+        case.closures = {(0, position): (225 + 5 * position) * US for position in range(6)}
+        for entry in case.captured_results:
+            if entry[2] >= 3:
+                entry[3] |= 1
+                entry[4] = entry[5] = 287 * US + entry[2]
+            else:
+                entry[4] = entry[5] = (227 + 5 * entry[2]) * US
+        (case.captured / 'counters_reset.txt').write_text('0420 0\n')
+        return case
+
+    def check_reset_case(self, case, message=None):
+        options = ('--mode', 'prefix', '--counters', 'none', '--closures', str(case.captured / 'closures.txt'),
+                   '--closed-by-reset')
+        if message is None:
+            self.assert_passes(case, *options)
+        else:
+            self.assert_fails(case, message, *options)
+
+    def test_closed_by_reset(self):
+        self.check_reset_case(self.reset_case('closed_by_reset'))
+
+    def test_closed_by_reset_missing(self):
+        case = self.reset_case('closed_by_reset_missing')
+        del case.captured_results[4]
+        self.check_reset_case(case, 'frame 0 position 4, closed by the reset, never left')
+
+    def test_closed_by_reset_not_flagged(self):
+        case = self.reset_case('closed_by_reset_flag')
+        case.captured_results[4][3] &= ~1
+        self.check_reset_case(case, 'frame 0 position 4, closed by the reset, left without the incomplete flag')
+
+    def test_closed_by_reset_late(self):
+        case = self.reset_case('closed_by_reset_late')
+        case.captured_results[5][4] = case.captured_results[5][5] = 1240 * US
+        self.check_reset_case(case, 'frame 0 position 5 left 1003.0 us after the reset')
+
+    def test_closed_by_reset_dropped(self):
+        case = self.reset_case('closed_by_reset_dropped')
+        case.write()
+        (case.captured / 'counters_reset.txt').write_text('0420 3\n')
+        code, text = case.check('--mode', 'prefix', '--counters', 'none', '--closures',
+                                str(case.captured / 'closures.txt'), '--closed-by-reset')
+        self.assertNotEqual(code, 0, text)
+        self.assertIn('3 results counted as dropped after the reset', text)
 
 
 if __name__ == '__main__':

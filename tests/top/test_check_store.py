@@ -44,6 +44,7 @@ class Case:
                         [211 * US, 1, 0, 30, 0, 1, []]]
         self.counters = {0x448: 0, 0x450: 1, 0x458: 1, 0x460: 0, 0x468: 0, 0x470: 0}
         self.summary = {'end': 'complete', 'sdram_model': '1 40 7560000 800', 'merged': str(len(self.keys))}
+        self.live_packets = []
 
     def write(self):
         lines = list(self.events)
@@ -68,6 +69,8 @@ class Case:
             for index, (frame, position) in enumerate(self.keys)))
         (self.folder / 'counters.txt').write_text(''.join('%04x %d\n' % item for item in sorted(self.counters.items())))
         (self.folder / 'summary.txt').write_text(''.join('%s %s\n' % item for item in self.summary.items()))
+        (self.folder / 'packets.txt').write_text(''.join('%d 0 %d 0 0 88\n' % (time, index)
+                                                         for index, time in enumerate(self.live_packets)))
         return self
 
     def check(self, *options):
@@ -249,6 +252,104 @@ class CheckStoreTest(unittest.TestCase):
 
     def test_first_cycle_request_missing(self):
         self.assertFails(Case('first_cycle'), 'no request waited at the store', '--reset-request')
+
+    # An eth reset at 209 us drops positions 15 to 19 of the resend
+    def gap_case(self, name):
+        case = Case(name)
+        case.requests[0][7] = 'gap'
+        case.summary['reset'] = 'eth %d %d' % (209 * US, 209 * US + 300_000)
+        case.packets = [[208 * US, 0, 0, 10, 5, 0, [(10 + index, case.data[(0, 10 + index)], 208 * US)
+                                                     for index in range(5)]],
+                        [210 * US, 0, 0, 20, 10, 0, [(20 + index, case.data[(0, 20 + index)], 210 * US)
+                                                      for index in range(10)]],
+                        [211 * US, 1, 0, 30, 0, 1, []]]
+        return case
+
+    def test_gap_at_eth_reset(self):
+        self.assertPasses(self.gap_case('gap'))
+
+    def test_gap_expected(self):
+        case = Case('gap_expected')
+        case.requests[0][7] = 'gap'
+        case.summary['reset'] = 'eth %d %d' % (209 * US, 209 * US + 300_000)
+        self.assertFails(case, 'no position missing, the scene expects a gap')
+
+    def test_gap_away_from_eth_reset(self):
+        case = self.gap_case('gap_away')
+        case.summary['reset'] = 'eth %d %d' % (150 * US, 150 * US + 300_000)
+        self.assertFails(case, 'positions 15 to 19 missing away from an eth reset')
+
+    def test_gap_without_eth_reset(self):
+        case = self.gap_case('gap_no_reset')
+        case.requests[0][7] = 'accepted'
+        self.assertFails(case, 'positions 10 to 29 (15) sent before the end packet')
+
+    # An SDRAM reset at 205 us stops the resend after ten results, and the store stays empty
+    def stopped_case(self, name):
+        case = Case(name)
+        case.requests[0][7] = 'stopped'
+        case.requests[1][7] = 'refused-not-ready'
+        case.events += ['sdram_reset %d 1 200' % (205 * US), 'ready %d 0 200' % (205 * US + 100_000),
+                        'sdram_reset %d 0 200' % (205 * US + 500_000), 'ready %d 1 200' % (406 * US)]
+        case.reads = [(190 * US, 192 * US, 200, 0, 0x37F, 'before'), (202 * US, 204 * US, 200, 0, 0x37F, 'after'),
+                      (215 * US, 217 * US, 0, 0, 0x17F, 'before'), (225 * US, 227 * US, 0, 0, 0x17F, 'after'),
+                      (450 * US, 452 * US, 0, 0, 0x37F, 'final')]
+        case.packets = [[230 * US, 0, 0, 10, 10, 0, [(10 + index, case.data[(0, 10 + index)], 230 * US)
+                                                      for index in range(10)]]]
+        case.summary['sdram_model'] = '2 40 7560000 800'
+        return case
+
+    def test_stopped_by_sdram_reset(self):
+        self.assertPasses(self.stopped_case('stopped'))
+
+    def test_stopped_expected(self):
+        case = self.stopped_case('stopped_expected')
+        case.packets[0][4] = 9
+        case.packets[0][6] = case.packets[0][6][:9]
+        case.packets.append([231 * US, 1, 0, 19, 0, 1, []])
+        self.assertFails(case, 'ended with its end packet, the scene expects it stopped')
+
+    def test_stopped_packet_after_flush(self):
+        case = self.stopped_case('stopped_late')
+        case.packets[0][0] = 340 * US
+        self.assertFails(case, 'resend packet 135.0 us after the SDRAM reset')
+
+    def test_stopped_without_reset(self):
+        case = Case('stopped_no_reset')
+        del case.packets[1]
+        case.requests[0][7] = 'stopped'
+        self.assertFails(case, '0 end packets for 1 accepted resend requests')
+
+    # Frame 0 of 300 results resent whole in three full packets and one of 36, 11.92 us apart
+    def rate_case(self, name, period_us=11.92):
+        case = Case(name)
+        case.keys = [(0, position) for position in range(300)]
+        case.merge_times = [100 * US + 200_000 * index for index in range(300)]
+        case.data = {key: result_data(*key) for key in case.keys}
+        case.summary['merged'] = '300'
+        case.reads = [read[:2] + (300,) + read[3:] for read in case.reads]
+        case.requests = [[0, 198 * US, 200 * US, 0, 0, 300, 0, 'accepted']]
+        case.counters[0x458] = 0
+        case.packets = []
+        for packet in range(4):
+            start = 210 * US + int(packet * period_us * US)
+            positions = range(88 * packet, min(88 * packet + 88, 300))
+            case.packets.append([start, packet, 0, positions[0], len(positions), 0,
+                                 [(position, case.data[(0, position)], start + 128_000 * (position - positions[0]))
+                                  for position in positions]])
+        case.packets.append([start + 10 * US, 4, 0, 300, 0, 1, []])
+        return case
+
+    def test_rate_at_wire_speed(self):
+        self.assertPasses(self.rate_case('rate'), '--resend-rate', '0.9')
+
+    def test_rate_below_limit(self):
+        self.assertFails(self.rate_case('rate_slow', 15.0), 'below 90% of the wire', '--resend-rate', '0.9')
+
+    def test_rate_with_live_load_only(self):
+        case = self.rate_case('rate_live')
+        case.live_packets = [220 * US]
+        self.assertFails(case, 'no resend of two full packets or more ran without live load', '--resend-rate', '0.9')
 
 
 if __name__ == '__main__':
