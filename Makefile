@@ -1,6 +1,8 @@
 PYTHON   ?= python3
 DEVICE   := --85k --package CABGA554 --speed 8
 LPF      := constraints/pothos_stem.lpf
+FLOORPLAN ?= flow/floorplan.py
+FLOORPLAN_OPTION = $(if $(FLOORPLAN),--pre-place $(FLOORPLAN))
 SEED     ?= 1
 PNR_OPTIONS ?=
 RTL      := $(sort $(shell find rtl -name '*.v'))
@@ -34,10 +36,10 @@ pack: synth
 # PLACE AND ROUTE
 pnr: synth
 	mkdir -p build/pnr/seed$(SEED)
-	$(PYTHON) scripts/run_stage.py pnr_seed$(SEED) --inputs build/synth/pothos_stem.json $(LPF) \
+	$(PYTHON) scripts/run_stage.py pnr_seed$(SEED) --inputs build/synth/pothos_stem.json $(LPF) $(FLOORPLAN) \
 	    --outputs build/pnr/seed$(SEED)/report.json -- \
 	    nextpnr-ecp5 $(DEVICE) --json build/synth/pothos_stem.json --lpf $(LPF) \
-	    --placer static --seed $(SEED) \
+	    --placer static --seed $(SEED) $(FLOORPLAN_OPTION) \
 	    --report build/pnr/seed$(SEED)/report.json --detailed-timing-report \
 	    --write build/pnr/seed$(SEED)/routed.json --textcfg build/pnr/seed$(SEED)/pothos_stem.config \
 	    --log build/pnr/seed$(SEED)/nextpnr.log
@@ -60,11 +62,11 @@ pnr-explore-%:
 # Each seed stage keeps nextpnr's exit status rather than failing on it, so a seed that misses
 # timing still reaches the summary and is not run again while its inputs stay the same. A crash
 # or a kill leaves no stamp.
-RELEASE_DIR     := build/pnr_release
+RELEASE_DIR     ?= build/pnr_release
 RELEASE_SEEDS   := 1 2 3 4
-RELEASE_NETLIST := build/synth/pothos_stem.json
+RELEASE_NETLIST ?= build/synth/pothos_stem.json
 
-release_nextpnr = nextpnr-ecp5 -q $(DEVICE) --json $(RELEASE_NETLIST) --lpf $(LPF) --placer static --seed $(1) \
+release_nextpnr = nextpnr-ecp5 -q $(DEVICE) --json $(RELEASE_NETLIST) --lpf $(LPF) --placer static --seed $(1) $(FLOORPLAN_OPTION) \
     --report $(RELEASE_DIR)/seed$(1)/report.json --detailed-timing-report \
     --write $(RELEASE_DIR)/seed$(1)/routed.json --textcfg $(RELEASE_DIR)/seed$(1)/pothos_stem.config \
     --log $(RELEASE_DIR)/seed$(1)/nextpnr.log
@@ -77,11 +79,11 @@ pnr-release: synth
 
 pnr-release-seed-%:
 	mkdir -p $(RELEASE_DIR)/seed$*
-	$(PYTHON) scripts/run_stage.py pnr_release_seed$* --inputs $(RELEASE_NETLIST) $(LPF) \
+	$(PYTHON) scripts/run_stage.py pnr_release_seed$* --inputs $(RELEASE_NETLIST) $(LPF) $(FLOORPLAN) \
 	    --outputs $(RELEASE_DIR)/seed$*/nextpnr.log $(RELEASE_DIR)/seed$*/exit_status -- \
 	    sh -c 'rm -f $(RELEASE_DIR)/seed$*/exit_status; \
 	        echo "$(call release_nextpnr,$*)" > $(RELEASE_DIR)/seed$*/command.txt; \
-	        $(call release_nextpnr,$*); status=$$?; \
+	        $(call release_nextpnr,$*) > $(RELEASE_DIR)/seed$*/floorplan.txt; status=$$?; \
 	        echo $$status > $(RELEASE_DIR)/seed$*/exit_status; test $$status -le 1'
 
 # OUT OF CONTEXT TIMING OF EVERY UNIT
@@ -94,7 +96,13 @@ coverage:
 	$(PYTHON) scripts/coverage.py
 
 # EVERY RESULT UNDER runs/, FROM A CLEAN CHECKOUT
-results: ci model full-frame full-rate ooc coverage pnr-release
+# The Rumur models run first beside synthesis only, because each model has a time limit and the
+# slot model needs most of it on a loaded machine. Synthesis goes first so that CI's pack step and
+# the release place and route find one netlist instead of writing it twice at once.
+RESULTS_JOBS ?= 7
+results:
+	$(MAKE) -j2 model synth
+	$(MAKE) -k -j$(RESULTS_JOBS) ci full-frame full-rate ooc coverage pnr-release
 
 # FORMAL AND MODEL RUNS
 model:
