@@ -1013,10 +1013,11 @@ position of the new frame closes, or when the memory has run its power-up
 sequence again, both later than the run goes.
 
 Every output and inout of ``pothos_stem_top`` is checked, the 70 bits that the
-pin plan places. An output is checked while the reset of its own domain is
-low, so that a domain's reset excuses only its own pins. A change of a control
-output is judged 1 ps after it, once the other outputs of the same edge have
-settled.
+pin plan places. The runner compares its list with the ports of the top level
+and the pins of the LPF first, and fails on any difference. An output is
+checked while the reset of its own domain is low, so that a domain's reset
+excuses only its own pins. A change of a control output is judged 1 ps after
+it, once the other outputs of the same edge have settled.
 
 .. list-table::
    :header-rows: 1
@@ -1061,8 +1062,9 @@ flag (``phy_reset_done`` in ``eth_top.v``) and must stop on an unknown
 
 Both runs passed with no unknown output on the RTL of commit ef88150
 (``python3 tests/fourstate/run.py``, the three simulations side by side on a
-loaded machine, 8.0 minutes of wall time, 11.5 CPU minutes). Icarus ran at about 1 us of simulated time per CPU
-second, and the links came up at 395 us, so power-up takes most of each run.
+loaded machine, 8.0 minutes of wall time, 11.5 CPU minutes). Icarus ran at
+about 1 us of simulated time per CPU second, and the links came up at 395 us,
+so power-up takes most of each run.
 
 .. list-table::
    :header-rows: 1
@@ -1131,7 +1133,41 @@ visible and are written as zero.
 INIT of a LUT4 behind result bit 110 (com_x bit 2) in a copy of the netlist.
 In CI the step starts once the synthesis step has passed.
 
-NETLIST_FIGURES
+The last run passed on a netlist synthesized from commit ef88150
+(``python3 tests/netlist/run.py``): all 264 results bit for bit, every counter
+within the model's tolerance, worst latency 23.2 us. It took 22 minutes of
+wall time on a loaded machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+   * - vectors and model
+     - 1 s
+   * - ``write_verilog``
+     - 14 s
+   * - Verilator build: elaboration 19 s, conversion 324 s, C++ 321 s on four
+       jobs
+     - 733 s
+   * - simulation of 1,785 us at 3.1 us/s
+     - 579 s
+
+Verilator turns the 71,000 cells into 177 MB of C++, so the build takes most
+of the time, and the code that runs once is compiled without optimization.
+Of the simulated time, 1,330 us pass before all four links are up, because
+chip 2 trains for about 1 ms longer than the others. ``tb_top.sv`` shows the
+same 1,330 us in ``back_to_back`` on the RTL of commit e589d8f, against 272 us
+before commit a37a62c changed the receive unit's training. The same bench on
+the RTL (``--rtl``) passed at 8.3 us/s after a build of 94 s. The step
+therefore runs far beyond 8 minutes, and in CI it starts only once synthesis
+has passed.
+
+The planted fault was run once by hand on the same netlist (``--plant lut``,
+21 minutes): the LUT4 ``merge.rotate.clamped_x_TRELLIS_FF_Q_DI_LUT4_D_Z_LUT4_Z_1``
+got INIT 0xCC0F for 0x33F0, and the comparison failed with all 264 results
+differing from the model, the ten that it lists in bit 110 only. It is not
+part of CI, because it needs a second build.
 
 Last run
 --------

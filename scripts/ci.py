@@ -6,11 +6,13 @@ import subprocess
 import sys
 import time
 
-# name, command, time limit in seconds
+# name, command, time limit in seconds, and the step that must pass before it starts
 STEPS = [
     ("planted faults", "python3 scripts/mutants.py run", 1200),
     ("top-level testbench", "make -C tests/top test", 2400),
     ("synthesis packed for the device", "make pack", 1500),
+    ("netlist smoke test", "python3 tests/netlist/run.py", 1800, "synthesis packed for the device"),
+    ("four-state runs", "python3 tests/fourstate/run.py", 1500),
     ("eth unit tests", "make -C tests/eth test", 900),
     ("sdram unit tests and model checks", "make -C tests/sdram test", 900),
     ("pin plan check", "python3 scripts/check_lpf.py constraints/pothos_stem.lpf", 120),
@@ -50,6 +52,22 @@ def run(name, command, limit, log_dir):
     return ok, "\n".join(lines)
 
 
+def follow(pool, first, name, command, limit, log_dir):
+    """A step that starts when the one before it has passed, so that it takes no worker while it waits."""
+    result = concurrent.futures.Future()
+
+    def start(done):
+        ok, text = done.result()
+        if not ok:
+            result.set_result((False, f"FAIL {name} (0 s) not started, a step it needs failed"))
+            return
+        job = pool.submit(run, name, command, limit, log_dir)
+        job.add_done_callback(lambda finished: result.set_result(finished.result()))
+
+    first.add_done_callback(start)
+    return result
+
+
 def main():
     only = sys.argv[1:]
     log_dir = os.path.join("build", "ci")
@@ -58,8 +76,13 @@ def main():
     passed = failed = 0
     start = time.monotonic()
     with concurrent.futures.ThreadPoolExecutor(max_workers=PARALLEL) as pool:
-        futures = [pool.submit(run, name, command, limit, log_dir) for name, command, limit in steps]
-        for future in futures:
+        started = {}
+        for name, command, limit, *before in steps:
+            if before and before[0] in started:
+                started[name] = follow(pool, started[before[0]], name, command, limit, log_dir)
+            else:
+                started[name] = pool.submit(run, name, command, limit, log_dir)
+        for future in started.values():
             ok, text = future.result()
             print(text, flush=True)
             if ok:
