@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work, by
 readings of normal operation, limits and error cases, and budgets. A second
 reading of the plan added cases 12 to 17. Cases 18 to 20 were found while the
 design was built, and cases 21 to 26 in the design and bring-up of the frame
-store. Each row gives the failing case,
+store. Cases 27 to 35 come from a reading of the design before its release.
+Each row gives the failing case,
 its severity, the fix or the reason for none, and the test or run that
 covers it. A row whose test does not exist yet says so, and the known issues
 in the README list it.
@@ -62,8 +63,9 @@ in the README list it.
        searches a common bit shift and a few taps with all pairs together,
        and finds the block boundary with a sliding-window CRC.
      - rx unit test of a dropped clock, a lost pair and a CRC run, with the
-       detection-to-lock time printed (25.9 to 41.0 us after detection); the
-       retrain budget in the specification (27 to 356 us)
+       detection-to-lock time printed; one rx bench case per row of the
+       specification's retrain budget (27 to 463 us), each failing above
+       1 ms; see also case 28
    * - 5
      - Frames stored in halves f mod 2. A small frame is overwritten 120 us
        after its last result, and 80 MB/s of resends cannot pass the wire at
@@ -270,3 +272,100 @@ in the README list it.
        so every request gets exactly one status.
      - SDRAM unit scenario ``sdram_reset``; top-level scene ``reset_sdram``
        (a request held at the store through the end of the reset)
+   * - 27
+     - A run of CRC failures while the training controller waits to send a
+       window could fill the 16-entry report FIFO, and a report that found it
+       full was dropped without a count. Its block's taint window never
+       reached the scan unit, so a position could leave short without its
+       incomplete flag.
+     - high
+     - The specification derives at most one block report in the FIFO. The
+       register in front of it keeps a report that meets a full FIFO and
+       folds every later failed-block window into it, so no window is lost.
+     - rx unit bench of the report register (random FIFO stalls up to 18,000
+       cycles, three planted faults); top-level scene ``report_fifo`` (runs
+       of three failed blocks on all four chips, every touched position
+       flagged, fill printed); planted fault m021
+   * - 28
+     - A retrain could exceed 1 ms: three failed passes fell back to the
+       unbounded power-up sweep, and a pair back in the middle of the
+       power-up sweep could leave a poor centre tap. The centre of a run cut
+       by tap 0 was also off by up to 6 taps, so a 9-tap drift with a 12-tap
+       eye never relocked.
+     - high
+     - The common shift is found from the CRC word's sync half at all eight
+       shifts at once, passes over nine tap offsets repeat while the fault
+       lasts, power-up sweeps repeat until two agree, cut runs take their
+       centre from the widest whole run, and offsets other than 0 are probed
+       before one is kept. Budget 27 to 463 us.
+     - rx bench cases ``retrain/*`` (fault gone at detection, four failed
+       blocks, fault clearing mid-pass, drift of 9 taps with 12- and 15-tap
+       eyes, pair back mid power-up, clock back with another shift, dead
+       clock), each failing above 1 ms; top-level scene ``retrain_mid_pass``
+   * - 29
+     - A time_clk reset closes up to 1,615 positions at 11.25 M/s, faster
+       than the wire drains them, and the 16-entry result crossing dropped
+       the excess, leaving holes in the frame and the frame store.
+     - high
+     - A 2,048-result queue on eth_clk behind the crossing; the worst backlog
+       is 903 with the wire running and 1,871 without.
+     - eth unit scenario ``burst`` (drops 502 on the old RTL); top-level
+       scene ``reset_time_peak`` (every closed position sent and flagged,
+       0x0420 zero)
+   * - 30
+     - The power-up sweep took a straddled CRC byte that matched the idle byte
+       at a wrong rotation as the pair's rotation, so every later byte of
+       that tap counted as a miss and split the pair's run. In the top-level
+       bench the sweeps then disagreed for 1.3 ms.
+     - medium
+     - The phase monitor takes a pair's rotation from two bytes in a row
+       that agree.
+     - top-level bench: links up 401 us after power-up (1,330 us before);
+       rx unit bench power-up and retrain cases
+   * - 31
+     - Resends were run at the top level only beside peak live load: no run
+       at wire speed with no live load, none with an SDRAM or Ethernet reset
+       in the middle of a resend.
+     - medium
+     - No design change.
+     - top-level scenes ``resend_idle`` (7.383 M results/s, the wire's rate),
+       ``resend_sdram_reset`` and ``resend_eth_reset``, and
+       ``resend_idle_long`` in the long list
+   * - 32
+     - The frame store's request rules (one request at a time, busy, the
+       writer overtaking a resend, cut and refused ranges, the end marker,
+       resets meeting a request) were never model-checked.
+     - medium
+     - Rumur model of the request and answer messages with the writer and
+       both resets. It found that the Ethernet side's wait after its reset
+       holds by five cycles only; the specification states the decisions.
+     - ``make model`` (frame store model, five broken variants rejected);
+       SDRAM unit scenario ``restart_wait`` (fails with a wait of 10 cycles)
+   * - 33
+     - The rate runs used 59.4 M events/s a chip, below the link's own peak
+       of 59.77 M/s in which every word slot carries an event.
+     - medium
+     - No design change.
+     - ``make full-rate`` run ``full_rate_link_peak`` (every slot of all four
+       links filled, chip clocks at their ppm offsets)
+   * - 34
+     - Every simulation captured SDRAM reads on the falling edge with ideal
+       pins, while the image ships the rising-edge capture behind 80 DELAYF
+       taps, which no simulation ran.
+     - medium
+     - The top-level bench puts the I/O budget's pin delays between the
+       image and the memory at the slow or fast corner and checks the
+       IDDRX1F setup and hold of every read word.
+     - top-level scenes with the SDRAM at the slow corner (least setup
+       1.10 ns) and the fast corner (least hold 1.44 ns); ``plant_read_hold``
+       (0 taps) must fail on hold
+   * - 35
+     - The accumulator's forwarding select of lane 0 was placed 107 columns
+       from the bank it steers, leaving 0.06 ns of core_clk slack, and the
+       receive logic spread over the lower half of the die.
+     - medium
+     - Each chip's block RAMs and multipliers are held in the quadrant beside
+       its pins (floorplan).
+     - place and route of the same netlist with and without the floorplan on
+       four seeds (worst core_clk 90.51 to 93.86 MHz, longest net on a
+       worst core_clk path 54 columns)

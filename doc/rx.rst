@@ -37,7 +37,7 @@ forwarded clock must be seen from a clock that still runs.
      - burst buffer, 1024 x 66, readable only up to the last commit
    * - ``async_fifo``
      - both
-     - reports from rx_clk to core_clk, 16 x 76
+     - reports from rx_clk to core_clk, 16 x 76, full flag one entry early
    * - ``rx_train``
      - core_clk
      - sweep, retrain, dead clock detector, link state, taint windows
@@ -146,9 +146,25 @@ before. Otherwise the sweep is repeated, so at least two sweeps are needed. A
 pair that comes back in the middle of a sweep shows only the part of its eye
 after its return, and the next sweep then disagrees. We compare widths, not
 centres, because a pair can have two eyes of equal length one bit apart, and
-a sweep may pick either of them with its own rotation. The controller then
-stores the tap in the middle of each run and the run's rotation, and starts
-the same candidate search as a retrain.
+a sweep may pick either of them with its own rotation.
+
+The controller then stores a centre tap and a rotation per pair, and starts
+the same candidate search as a retrain. The centre is the middle of the
+pair's longest run. A run that starts at tap 0 or lasts to tap 127 is cut by
+the delay range, and its middle lies closer to the end of the range than the
+eye centre. For a cut run the centre is set half the longest uncut run of
+any pair away from the run's inner edge. The eight pairs share the clock,
+the receiver and the jitter, so their eyes are close in width. The longest
+uncut run is found one pair per cycle while the phases are taken, and the
+centres are then set one pair per cycle from a registered copy of the
+pair's run. This ends the sweep seven core_clk cycles later and keeps a
+single centre calculation, with no wide compare in a core_clk path. A pair that shows a whole eye keeps
+it, since a cut run of the same pair is never longer.
+
+In the rx unit bench pair 1 shows only taps 0 to 61 and 71 to 127 at 120 ps
+of jitter. Its eye centre from the skew is tap 25, the middle of the cut
+run was tap 31, and the stored tap is now 25. Pair 4 went from 35 to 34
+against 33.3, and the other six pairs are unchanged.
 
 The rotation k of a pair is the bit offset that frames its byte. We take
 each pair's phase within four bits of pair 0, which is exact as long as no
@@ -309,13 +325,22 @@ needs, restores the stored taps and searches candidates:
 #. Release ``eclk_stop`` (32 cycles), then ``rx_reset_request``.
 #. Wait for four toggles of the rx_clk activity bit, at most 4,096 cycles,
    else start again at step 1. Then settle for 128 cycles.
-#. For each tap offset 0, +2, -2, +4, -4, +6, -6, +8, -8 (clamped to 0 to
-   127), load every delay and step each pair to its stored tap plus the
-   offset. Search the common shift, and if one is found, search the block
-   boundary at that shift.
+#. Try tap offset 0. Load every delay and step each pair to its stored tap
+   plus the offset (clamped to 0 to 127). Search the common shift, and if
+   one is found, search the block boundary at that shift. On a lock, go to
+   the last step.
+#. Otherwise probe the offsets +2, -2, +4, -4, +6, -6, +8, -8 in turn in
+   the same way. A probe that finds the boundary reports it and stays down,
+   so no block is accepted, and the controller keeps the lowest and the
+   highest offset that locked. Probing stops early once offsets on both
+   sides of 0 have locked, because the eye then still holds the stored taps.
+#. If any probe locked, try one more offset as in the first of these steps:
+   the outer offset (+8 or -8) when the locked offsets reach that end of the
+   grid and not the other, else the middle of the lowest and highest. After
+   a failed try, or with no probe locked, start again at step 1, for as long
+   as the fault lasts.
 #. On a lock, raise ``link_up``. The stored taps stay as the power-up
-   training left them. After the last offset, start again at step 1, for
-   as long as the fault lasts.
+   training left them.
 
 We chose this over the earlier search, which tried all eight shifts at five
 tap offsets (40 candidates of up to 511 words) and fell back to the
@@ -330,13 +355,33 @@ power-up sweep after three passes:
 * The taps that lock are not stored. A fault that clears while an outer
   offset is being tried would otherwise move the stored taps by up to 8,
   and repeated faults could walk them to the edge of the eye.
+* Offsets other than 0 are probed before one is taken. A retrain that
+  stopped at the first offset to lock would land at the edge of a narrow
+  eye that faces the old centre. With a 12-tap eye and a drift of 9 taps
+  that was offset -4, five taps from the new centre, and the same drift
+  back then left the link up at the opposite edge.
 
 The cost is 64 LUT4, 42 CCU2C and 159 flip-flops per link (``rx_link``
 alone, ``synth_ecp5 -nowidelut``: 2,861 to 2,925 LUT4, 353 to 395 CCU2C,
 3,002 to 3,161 flip-flops, block RAM unchanged). Most of it is the eight
 sync compares with the rows of the previous word, the width check between
 sweeps and the registered rotation match of the phase monitor, which keeps
-rx_clk above its target.
+rx_clk above its target. The centres of cut runs and the probes add 147
+LUT4, 2 CCU2C and 52 flip-flops more (2,938 to 3,085 LUT4, 395 to 397
+CCU2C, 3,161 to 3,213 flip-flops, with ``rx_report_merge``). Eight centre
+calculations side by side had cost 320 LUT4 and 154 CCU2C.
+
+Out of context (``make -C tests/rx ooc``, seeds 1 to 3) rx_clk reaches
+188.0, 170.4 and 180.2 MHz against 160, and core_clk 138.1, 142.8 and
+137.8 MHz against 120. The worst rx_clk paths are the burst buffer's write
+pointer, the Gray decode of the time base and the CRC window, and the worst
+core_clk path runs through the controller's state decode into the enables of
+the sweep's run registers. The report FIFO (``async_fifo`` with ``EARLY_FULL``)
+registers its full flag from the pointers of the cycle before and raises it
+while one entry is still free. Its Gray compare then no longer lies in front
+of the report register's hold enable, which had been the failing rx_clk path.
+The FIFO holds 15 reports instead of 16. The core side takes each within a
+few cycles, and the block checker writes at most one per block.
 
 The step times follow from core_clk (11.1 ns) and the word time (16.7 ns).
 The command to the rx side and the report back take about 0.3 us together.
@@ -371,17 +416,25 @@ The command to the rx side and the report back take about 0.3 us together.
    * - offset rejected at the boundary search
      - 5.7 + 4.7 + 8.8
      - 19.2 us
+   * - probe that locks
+     - 5.7 + 4.7 + 13.1
+     - 23.5 us
    * - offset that locks
      - 5.7 + 4.7 + 13.1 + 0.2
      - 23.7 us
    * - pass without a lock
      - 2.9 + 9 x 19.2
      - 176 us
+   * - pass whose last try fails
+     - 2.9 + 19.2 + 8 x 23.5 + 19.2
+     - 229 us
+   * - pass that locks after probes
+     - 2.9 + 19.2 + 8 x 23.5 + 23.7
+     - 234 us
 
 Each case of the specification's retrain budget follows from these. The
-last column is what the rx unit bench measured. The runs marked as our own
-stimulus used a copy of the bench that can shift the skew of the pairs in
-mid-stream, and are not part of ``make -C tests/rx test``.
+last column is what the retrain cases of ``make -C tests/rx test`` measured
+(one case per row, from ``tests/cases/rx/retrain``).
 
 .. list-table::
    :header-rows: 1
@@ -393,53 +446,47 @@ mid-stream, and are not part of ``make -C tests/rx test``.
    * - fault gone at detection
      - 2.9 + 23.7
      - 27 us
-     - 25.9 to 26.0 us (four bad blocks, lost pair of 30 us, rx reset,
-       retrain command)
+     - 25.9 to 26.0 us (retrain command, four bad blocks)
    * - detected by four failed blocks, from the first failed block
      - 17.1 + 27
      - 44 us
-     - 43.1 us (25.9 us after detection, which came 17.2 us after the
-       first bad block began)
+     - 43.1 us (25.9 us after detection)
    * - fault that clears in the middle of a search pass
-     - 176 + 2.9 + 8 x 19.2 + 23.7
-     - 356 us
-     - 21.8 us after a lost pair of 600 us; 13.2 us after 150 blocks with
-       bad CRCs (own stimulus, passes of 158.1 us with every offset reaching
-       the boundary search)
+     - 229 + 234
+     - 463 us
+     - 8.9 to 64.4 us after a lost pair of 25 to 1,300 us or 8 to 45
+       corrupted blocks; 21.7 to 166.9 us with a 15-tap eye and a drift of
+       9 taps either way under corrupted blocks
    * - tap drift beyond +-2 taps
-     - 2.9 + 8 x 19.2 + 23.7
-     - 181 us
-     - 77.0 us for a drift of 1,025 ps on all pairs, locked at +6 taps with
-       a new shift; 60.0 us for -1,000 ps on one pair, locked at +4 (own
-       stimulus)
+     - one pass that locks after probes
+     - 234 us
+     - 149.7 us for +9 taps with a 12-tap eye, 175.3 us with a 15-tap eye,
+       locked at -8 both times. The drift back by 9 taps then fails the
+       link and relocks at offset 0 in 25.9 us.
    * - pair back in the middle of the power-up sweep, later fault
      - as the first row, because the stored taps are those of two sweeps
        that agree
      - 27 us
-     - 25.9 us after four bad blocks, pair 3 back 90 us into the first
-       sweep (own stimulus). The first sweep saw 43 taps for pair 3 and
-       the next two 74, and the stored taps equal those of a clean power-up.
-       With pair 3 lost during the second sweep, four sweeps were needed
-       and pair 3 was stored at tap 67. With the width check forced to
-       pass it was stored at tap 79.
+     - 25.9 to 26.0 us, pair 3 lost for 105 us in the first sweep
    * - forwarded clock returns with a different common shift
      - at most 96 cycles to the next release, then as the first row, since
        the shift search finds any shift in one candidate
      - 27 us
-     - 21.7 us after the clock returned, for gaps of 7.3, 11.1 and 3.9 us
-       with the shift moving from 3 to 1 (own stimulus); 17.5 us and
-       21.7 us after the two 20 us gaps of the bench
+     - 21.7 to 21.8 us after the clock returned 1, 3 and 6 bits later
    * - dead forwarded clock
      - detection as in the table above, then as the previous row
      - 27 us
-     - 0.73 us to detection
+     - 21.7 us after clock gaps of 300 and 700 us, 0.73 us to detection
 
-The worst case is 356 us, against 1 ms. The bounds assume that every
-pair's eye is at least 12 taps wide, so that some offset of the grid lies
-within one tap of the drifted centre for a common drift of up to 9 taps.
-The bench's eyes are about 74 taps wide, and there the grid also recovers
-drifts that cross into the next bit, since the shift search follows the new
-bit phase.
+The worst case is 463 us, against 1 ms. It is a pass whose last try fails
+while the fault clears, then a pass that locks only after its probes. The
+bounds assume that every pair's eye is at least 12 taps wide and that its
+stored tap lies within one tap of the centre. Offset 0 then locks for a
+common drift of up to 4 taps, and for a drift of 5 to 9 taps the probes
+lock at least at the outer offset on the side of the drift, which leaves
+the link at most 3 taps from the drifted centre. The bench's power-up eyes
+are about 74 taps wide, and there the grid also recovers drifts that cross
+into the next bit, since the shift search follows the new bit phase.
 
 Resets
 ------
@@ -496,8 +543,10 @@ These blocks in ``rtl/common`` are shared with the other units.
        ``rst``, ``gray_in``, ``gray_out``, ``binary_out``. The binary value
        is registered, three cycles after the input with two stages.
    * - ``async_fifo``
-     - Gray pointer FIFO (``WIDTH``, ``DEPTH_LOG2`` of at least 2), first
-       word fall through with a registered output
+     - Gray pointer FIFO (``WIDTH``, ``DEPTH_LOG2`` of at least 2,
+       ``EARLY_FULL``), first word fall through with a registered output.
+       With ``EARLY_FULL`` set the full flag is a register that rises one
+       entry early.
    * - ``commit_fifo``
      - as ``async_fifo`` with ``wr_commit`` and ``wr_rollback``. A write in
        the cycle of a commit or rollback belongs to the next block.
@@ -518,9 +567,11 @@ reset.
 Verification
 ------------
 
-``make -C tests/rx test`` runs 22 checks and prints one line per check.
-All 22 pass. Half of them plant a fault and pass only when the testbench
-reports the failure itself.
+``make -C tests/rx test`` runs two suites, 22 unit checks and 15 case
+checks, and prints one line per check. All 37 pass. Seventeen of them plant a
+fault and pass only when the testbench reports the failure itself. The case
+suite alone runs with ``make -C tests/rx cases`` (``ONLY=merge`` or
+``ONLY=retrain``).
 
 * Lint with ``verilator --lint-only -Wall`` of ``rtl/common``, ``rtl/rx``
   and ``rx_phy``, without warnings.
@@ -544,6 +595,24 @@ reports the failure itself.
   and a retrain command. It checks the order and marks of every event,
   that blocks arrive whole or not at all, the taint windows, the counters,
   the detection and relock times and the stamp spread.
+* ``rx_report_merge`` alone under Verilator (three seeds) and Icarus, with
+  a random FIFO ready that stalls for up to 18,000 cycles. Every
+  failed-block window must be covered by one folded window that keeps the
+  earliest first stamp and the latest last stamp, and every other report
+  must pass in order. Three planted faults (a fold that keeps the newer
+  first stamp, a window dropped at a full FIFO, CRC failures folded as an
+  overflow) must each be caught on every seed.
+* Nine retrain cases, one or more per row of the retrain budget, each a
+  bit-level run of ``rx_phy`` and ``rx_link`` written by
+  ``tests/rx/retrain_stream.py`` from ``tests/cases/rx/retrain``. Every
+  listed fault must bring the link down, and the link must lock again
+  within 1 ms of detection, or of the moment the fault cleared if that is
+  later. The faults are lost pairs of 25 us to 1.3 ms, runs of corrupted
+  blocks, retrain commands, dead clocks, clocks that return with another
+  common shift, a pair lost in the first power-up sweep and common drifts
+  of 9 taps either way with eyes narrowed to 12 and 15 taps. A pair lost
+  for 1.1 ms that the checker is not told about is planted in one case and
+  must fail it.
 
 Not run: Icarus for the bit-level testbench (it uses SystemVerilog that
 Icarus does not support), silicon, and any check of the real IDDRX2F and
@@ -560,9 +629,16 @@ Open points
   against the other pairs. No common shift or tap offset can then lock,
   and the passes repeat until ``train_rst``, which the top level asserts
   only at power-up.
-* A retrain that locks at an outer offset, because the fault cleared while
-  that offset was tried, keeps that tap with less margin until the next
-  retrain.
+* A fault that clears while the probes run leaves the earlier probes
+  failed, so the offset taken is the middle of the later ones only and can
+  lie off the eye centre until the next retrain.
+* A cut run takes its eye width from the longest uncut run of the other
+  pairs. When every pair's longest run is cut, the middle of the cut run
+  is stored as before and can lie several taps off the eye centre.
+* A retrain after a drift keeps the link down for up to 234 us (150 to
+  175 us measured) where the first offset to lock took at most 181 us. A
+  fault that clears while the probes run costs the probes left, 64.4 us
+  after a lost pair cleared against 21.8 us before.
 * The sweep takes a pair as steady with up to two odd bytes in 64, so an
   eye edge with a lower error rate than that counts as open.
 * The phase unwrapping assumes less than four bit times between pairs

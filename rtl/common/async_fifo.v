@@ -1,7 +1,8 @@
 // Asynchronous FIFO with Gray-coded pointers and a reset handshake between the two sides.
 module async_fifo #(
     parameter WIDTH      = 72,
-    parameter DEPTH_LOG2 = 4
+    parameter DEPTH_LOG2 = 4,
+    parameter EARLY_FULL = 0        // 1 registers the full flag, one entry early
 ) (
     input  wire             wr_clk,
     input  wire             wr_rst,
@@ -57,9 +58,20 @@ module async_fifo #(
     reg  [POINTER-1:0] wr_gray;
     (* async_reg = "true" *) reg [POINTER-1:0] rd_gray_meta, rd_gray_mid, rd_gray_sync;
 
-    wire               wr_full   = (wr_gray == {~rd_gray_sync[POINTER-1:POINTER-2], rd_gray_sync[POINTER-3:0]});
+    wire [POINTER-1:0] wr_limit  = {~rd_gray_sync[POINTER-1:POINTER-2], rd_gray_sync[POINTER-3:0]};
     wire               wr_accept = wr_valid && wr_ready;
     wire [POINTER-1:0] wr_binary_next = wr_binary + 1'b1;
+    wire [POINTER-1:0] wr_gray_next   = wr_binary_next ^ (wr_binary_next >> 1);
+
+    // The early flag is registered from this cycle's pointers and is raised while one entry
+    // is still free, so it also covers a write in this cycle. This keeps the compare of the
+    // synchronized pointer out of the path behind wr_ready, at the cost of one entry.
+    reg  wr_full_early;
+
+    always @(posedge wr_clk)
+        wr_full_early <= wr_gray == wr_limit || wr_gray_next == wr_limit;
+
+    wire wr_full = EARLY_FULL ? wr_full_early : wr_gray == wr_limit;
 
     assign wr_ready = !wr_hold && !wr_full;
 
@@ -69,7 +81,7 @@ module async_fifo #(
             wr_gray   <= {POINTER{1'b0}};
         end else if (wr_accept) begin
             wr_binary <= wr_binary_next;
-            wr_gray   <= wr_binary_next ^ (wr_binary_next >> 1);
+            wr_gray   <= wr_gray_next;
         end
     end
 

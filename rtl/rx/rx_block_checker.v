@@ -7,7 +7,7 @@ module rx_block_checker #(
     input  wire        rst,
     input  wire        command_valid,
     input  wire        command_search,  // 1 search for the boundary, 0 stay down
-    input  wire        command_align,   // find the common shift, before command_search
+    input  wire        command_align,   // find the common shift, or with command_search a probe
     input  wire        align_valid,
     input  wire [7:0]  align_match,
     input  wire        in_valid,
@@ -86,6 +86,7 @@ module rx_block_checker #(
     reg [35:0] first_stamp;
     reg [2:0]  failures;            // consecutive failed blocks
     reg        overflow;
+    reg        probe;               // report the boundary and stay down
 
     assign locked = mode == MODE_LOCKED;
 
@@ -130,6 +131,7 @@ module rx_block_checker #(
             first_stamp   <= 36'd0;
             failures      <= 3'd0;
             overflow      <= 1'b0;
+            probe         <= 1'b0;
             fifo_valid    <= 1'b0;
             fifo_commit   <= 1'b0;
             fifo_rollback <= 1'b0;
@@ -144,7 +146,8 @@ module rx_block_checker #(
                 overflow <= 1'b1;
 
             if (command_valid) begin
-                mode          <= command_align ? MODE_ALIGN : command_search ? MODE_SEARCH : MODE_DOWN;
+                mode          <= command_search ? MODE_SEARCH : command_align ? MODE_ALIGN : MODE_DOWN;
+                probe         <= command_search && command_align;
                 armed_words   <= 10'd0;
                 first_seen    <= 1'b0;
                 since_first   <= 9'd0;
@@ -165,7 +168,9 @@ module rx_block_checker #(
                             since_first <= since_first + 9'd1;
                             if (since_first == 9'd255) begin
                                 report_valid <= 1'b1;
-                                if (crc_word_a) begin
+                                if (crc_word_a && probe)
+                                    mode <= MODE_DOWN;
+                                else if (crc_word_a) begin
                                     mode     <= MODE_LOCKED;
                                     position <= 8'd0;
                                     failures <= 3'd0;

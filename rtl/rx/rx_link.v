@@ -216,7 +216,7 @@ module rx_link #(
         .out_data  (report_write_data)
     );
 
-    async_fifo #(.WIDTH(76), .DEPTH_LOG2(4)) report_fifo (
+    async_fifo #(.WIDTH(76), .DEPTH_LOG2(4), .EARLY_FULL(1)) report_fifo (
         .wr_clk   (rx_clk),
         .wr_rst   (rx_rst),
         .wr_valid (report_write_valid),

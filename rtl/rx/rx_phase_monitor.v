@@ -53,8 +53,13 @@ module rx_phase_monitor #(
     end
 
     // TALLY
-    // Two bytes per window may differ from the first rotation seen, because
-    // the CRC word of a block straddles two bytes at any rotation but zero.
+    // Two bytes per window may differ from the pair's rotation, because the
+    // CRC word of a block straddles two bytes at any rotation but zero. The
+    // rotation is taken from two bytes in a row that agree, since one of
+    // those straddled bytes can match the idle byte at a wrong rotation, and
+    // taken from it alone it made every later byte a miss.
+    reg [7:0]  last_matched;
+    reg [2:0]  last_rotation [0:7];
     reg        running;
     reg        finishing;
     reg [6:0]  remaining;
@@ -70,25 +75,34 @@ module rx_phase_monitor #(
             seen      <= 8'd0;
             done      <= 1'b0;
             result    <= 32'd0;
+            last_matched <= 8'd0;
             for (int pair = 0; pair < 8; pair = pair + 1) begin
                 misses[pair]         <= 2'd0;
                 first_rotation[pair] <= 3'd0;
+                last_rotation[pair]  <= 3'd0;
             end
         end else begin
             done      <= finishing;
             finishing <= 1'b0;
             if (start) begin
-                running   <= 1'b1;
-                remaining <= SAMPLES[6:0];
-                seen      <= 8'd0;
+                running      <= 1'b1;
+                remaining    <= SAMPLES[6:0];
+                seen         <= 8'd0;
+                last_matched <= 8'd0;
                 for (int pair = 0; pair < 8; pair = pair + 1)
                     misses[pair] <= 2'd0;
             end else if (running && sample_valid) begin
-                remaining <= remaining - 7'd1;
+                remaining    <= remaining - 7'd1;
+                last_matched <= sample_matched;
                 for (int pair = 0; pair < 8; pair = pair + 1) begin
-                    if (sample_matched[pair] && !seen[pair]) begin
-                        seen[pair]           <= 1'b1;
-                        first_rotation[pair] <= sample_rotation[pair];
+                    last_rotation[pair] <= sample_rotation[pair];
+                    if (!seen[pair]) begin
+                        if (sample_matched[pair] && last_matched[pair]
+                            && sample_rotation[pair] == last_rotation[pair]) begin
+                            seen[pair]           <= 1'b1;
+                            first_rotation[pair] <= sample_rotation[pair];
+                        end else if (!sample_matched[pair] && misses[pair] != 2'd3)
+                            misses[pair] <= misses[pair] + 2'd1;
                     end else if ((!sample_matched[pair] || sample_rotation[pair] != first_rotation[pair])
                                  && misses[pair] != 2'd3)
                         misses[pair] <= misses[pair] + 2'd1;

@@ -79,6 +79,7 @@ module rx_train #(
     localparam [4:0] S_SWEEP_APPLY   = 5'd19;
     localparam [4:0] S_ALIGN         = 5'd20;
     localparam [4:0] S_ALIGN_WAIT    = 5'd21;
+    localparam [4:0] S_NEXT          = 5'd22;
 
     localparam [3:0] LAST_DELTA = 4'd2 * SEARCH_STEPS[3:0];
 
@@ -145,6 +146,10 @@ module rx_train #(
     reg  signed [5:0] delta;
     reg  [2:0]  shift;
     reg         locked_seen;
+    reg         final_try;           // the offset chosen from this pass's probes
+    reg         probe_locked;        // some probe of this pass locked
+    reg  signed [5:0] lock_low;      // lowest and highest offset that locked
+    reg  signed [5:0] lock_high;
 
     reg  [6:0]  target_tap  [0:7];
     reg  [6:0]  stored_tap  [0:7];
@@ -167,6 +172,31 @@ module rx_train #(
     // so only one adder lies between it and the target taps.
     wire signed [5:0] delta_next = delta[5] || delta == 6'sd0 ? SEARCH_STEP[5:0] - delta : -delta;
 
+    // PROBES
+    // Once offset 0 has failed, the other offsets are only probed. A probe
+    // that finds the boundary reports it and stays down, so no block is
+    // accepted. The pass then tries one more offset, the middle of those
+    // that locked, or the outer offset when they reach one end of the grid
+    // only, because the eye may go on past it. Stopping at the first probe
+    // that locks would leave a narrow eye at its edge after a drift.
+    localparam signed [5:0] GRID_EDGE = SEARCH_STEP * SEARCH_STEPS;
+
+    wire probing = delta_index != 4'd0 && !final_try;
+    wire boundary_report = report_take && report_kind == REPORT_LOCK && report_status == LOCK_BOUNDARY
+                           && state == S_SEARCH_WAIT;
+    wire probe_lock = boundary_report && probing;
+
+    // The range of locked offsets is registered first and judged in S_NEXT,
+    // to keep its compares out of the state decision.
+    wire signed [5:0] lock_middle = (lock_low + lock_high) >>> 1;
+    wire signed [5:0] chosen      = lock_low == -GRID_EDGE && lock_high != GRID_EDGE ? -GRID_EDGE :
+                                    lock_high == GRID_EDGE && lock_low != -GRID_EDGE ? GRID_EDGE :
+                                    lock_middle;
+
+    // Probes that lock on both sides of the stored taps end the pass early,
+    // since the eye then still holds the stored taps with room either way.
+    wire both_sides = probe_locked && lock_low < 6'sd0 && lock_high > 6'sd0;
+
     reg [8:0] shifted_tap;
     reg [6:0] delta_tap [0:7];
     reg [2:0] relative  [0:7];
@@ -188,6 +218,47 @@ module rx_train #(
             half_step = {1'b0, best_length[pair][7:1]} - {1'b0, previous_half[pair]};
             sweeps_agree[pair] = half_step[7:2] == 6'd0 || (half_step[7:2] == 6'h3f && half_step[1:0] != 2'd0);
         end
+    end
+
+    // EYE CENTRES
+    // A run that starts at tap 0 or lasts to tap 127 is cut by the delay
+    // range, so its middle is not the centre of its eye. Its centre is set
+    // half the widest whole run of any pair from its inner edge. The widest
+    // run is found one pair per cycle in S_SWEEP_BASE, and the centres are
+    // then set one pair per cycle in S_SWEEP_APPLY.
+    reg  [7:0] eye_width;
+    reg  [7:0] eye_larger_half;     // eye_width minus its lower half
+
+    // One pair's run is registered with its cut flags. scan_pair runs one
+    // pair ahead of pick_pair, so both states see a new pair every cycle.
+    reg  [2:0] pick_pair;
+    reg  [6:0] pick_start;
+    reg  [7:0] pick_length;
+    reg        pick_cut_low;
+    reg        pick_cut_high;
+
+    always @(posedge clk) begin
+        pick_pair     <= scan_pair;
+        pick_start    <= best_start[scan_pair];
+        pick_length   <= best_length[scan_pair];
+        pick_cut_low  <= best_start[scan_pair] == 7'd0;
+        pick_cut_high <= {1'b0, best_start[scan_pair]} + best_length[scan_pair] == 8'd128;
+    end
+
+    wire [2:0] pick_relative = relative_kept[pick_pair];
+    wire       pick_cut      = pick_cut_low || pick_cut_high;
+    wire       pick_narrow   = eye_width > pick_length;
+    wire [8:0] centre_low    = {1'b0, pick_length} - {1'b0, eye_larger_half};
+    wire [8:0] centre_high   = {2'b00, pick_start} + {2'b00, eye_width[7:1]};
+    reg  [6:0] centre;
+
+    always @(*) begin
+        if (pick_cut_low && !pick_cut_high && pick_narrow)
+            centre = centre_low[8] ? 7'd0 : centre_low[7] ? 7'd127 : centre_low[6:0];
+        else if (pick_cut_high && !pick_cut_low && pick_narrow)
+            centre = centre_high[8:7] != 2'd0 ? 7'd127 : centre_high[6:0];
+        else
+            centre = pick_start + pick_length[7:1];
     end
 
     // Both checks are registered, so the sweep is judged in the second cycle
@@ -260,6 +331,10 @@ module rx_train #(
             delta            <= 6'sd0;
             shift            <= 3'd0;
             locked_seen      <= 1'b0;
+            final_try        <= 1'b0;
+            probe_locked     <= 1'b0;
+            lock_low         <= 6'sd0;
+            lock_high        <= 6'sd0;
             command_toggle   <= 1'b0;
             command_search   <= 1'b0;
             command_measure  <= 1'b0;
@@ -276,6 +351,8 @@ module rx_train #(
             going_down       <= 1'b0;
             going_up         <= 1'b0;
             relative_min     <= 3'd7;
+            eye_width        <= 8'd0;
+            eye_larger_half  <= 8'd0;
             scan_pair        <= 3'd0;
             for (int pair = 0; pair < 8; pair = pair + 1) begin
                 target_tap[pair]    <= 7'd0;
@@ -344,11 +421,13 @@ module rx_train #(
 
                 S_SETTLE: begin
                     if (timer == 13'd127) begin
-                        timer       <= 13'd0;
-                        step        <= 7'd0;
-                        delta_index <= 4'd0;
-                        delta       <= 6'sd0;
-                        state       <= S_LOAD;
+                        timer        <= 13'd0;
+                        step         <= 7'd0;
+                        delta_index  <= 4'd0;
+                        delta        <= 6'sd0;
+                        final_try    <= 1'b0;
+                        probe_locked <= 1'b0;
+                        state        <= S_LOAD;
                         if (full_training) begin
                             after_taps <= S_MEASURE;
                             sweep_tap  <= 7'd0;
@@ -447,14 +526,15 @@ module rx_train #(
                 // agree on every eye width. Widths are compared, not centres,
                 // because two eyes one bit apart can be equally long.
                 S_SWEEP_DONE: begin
-                    relative_min <= 3'd7;
-                    scan_pair    <= 3'd0;
+                    relative_min    <= 3'd7;
+                    eye_width       <= 8'd0;
+                    eye_larger_half <= 8'd0;
+                    scan_pair       <= timer == 13'd1 ? 3'd1 : 3'd0;
                     if (timer == 13'd1) begin
                         timer     <= 13'd0;
                         eyes_held <= sweep_eyes_ok;
                         if (sweep_eyes_ok) begin
                             for (int pair = 0; pair < 8; pair = pair + 1) begin
-                                stored_tap[pair]    <= best_start[pair] + best_length[pair][7:1];
                                 previous_half[pair] <= best_length[pair][7:1];
                                 relative_kept[pair] <= relative[pair];
                             end
@@ -473,19 +553,26 @@ module rx_train #(
                 // all are moved down so the smallest offset is zero.
 
                 S_SWEEP_BASE: begin
-                    if (relative_kept[scan_pair] < relative_min)
-                        relative_min <= relative_kept[scan_pair];
+                    if (pick_relative < relative_min)
+                        relative_min <= pick_relative;
+                    if (!pick_cut && pick_length > eye_width) begin
+                        eye_width       <= pick_length;
+                        eye_larger_half <= pick_length - {1'b0, pick_length[7:1]};
+                    end
                     scan_pair <= scan_pair + 3'd1;
-                    if (scan_pair == 3'd7)
+                    if (pick_pair == 3'd7)
                         state <= S_SWEEP_APPLY;
                 end
 
                 S_SWEEP_APPLY: begin
-                    for (int pair = 0; pair < 8; pair = pair + 1)
-                        base_offset[pair] <= relative_kept[pair] - relative_min;
-                    full_training <= 1'b0;
-                    failed_passes <= 2'd0;
-                    state         <= S_CANDIDATE;
+                    base_offset[pick_pair] <= pick_relative - relative_min;
+                    stored_tap[pick_pair]  <= centre;
+                    scan_pair              <= scan_pair + 3'd1;
+                    if (pick_pair == 3'd7) begin
+                        full_training <= 1'b0;
+                        failed_passes <= 2'd0;
+                        state         <= S_CANDIDATE;
+                    end
                 end
 
                 // CANDIDATE SEARCH
@@ -521,7 +608,7 @@ module rx_train #(
                         command_toggle  <= ~command_toggle;
                         command_search  <= 1'b1;
                         command_measure <= 1'b0;
-                        command_align   <= 1'b0;
+                        command_align   <= probing;  // with search set, a probe
                         for (int pair = 0; pair < 8; pair = pair + 1)
                             command_offsets[4*pair +: 4] <= {1'b0, base_offset[pair]} + {1'b0, shift};
                         state <= S_SEARCH_WAIT;
@@ -535,8 +622,7 @@ module rx_train #(
                         shift <= report_held[2:0];
                         state <= S_SEARCH;
                         timer <= 13'd0;
-                    end else if (report_take && report_kind == REPORT_LOCK && report_status == LOCK_BOUNDARY
-                            && state == S_SEARCH_WAIT) begin
+                    end else if (boundary_report && !probing) begin
                         trained       <= 1'b1;
                         failed_passes <= 2'd0;
                         link_up_stamp <= report_last;
@@ -544,23 +630,39 @@ module rx_train #(
                         locked_seen   <= 1'b0;
                         state         <= S_UP;
                         timer         <= 13'd0;
-                    end else if (report_take && report_kind == REPORT_FAIL) begin
+                    end else if (probe_lock || (report_take && report_kind == REPORT_FAIL)) begin
                         timer <= 13'd0;
-                        if (delta_index != LAST_DELTA) begin
-                            delta_index <= delta_index + 4'd1;
-                            delta       <= delta_next;
-                            state       <= S_CANDIDATE;
-                        end else begin
-                            if (!trained && failed_passes == POWERUP_PASSES[1:0] - 2'd1) begin
-                                full_training <= 1'b1;
-                                eyes_held  <= 1'b0;
-                            end else
-                                failed_passes <= failed_passes + 2'd1;
-                            state <= S_STOP;
+                        state <= S_NEXT;
+                        if (probe_lock) begin
+                            probe_locked <= 1'b1;
+                            if (!probe_locked || delta < lock_low)
+                                lock_low <= delta;
+                            if (!probe_locked || delta > lock_high)
+                                lock_high <= delta;
                         end
                     end else if (timer == 13'd8191 || clock_dead) begin
                         state <= S_STOP;
                         timer <= 13'd0;
+                    end
+                end
+
+                S_NEXT: begin
+                    timer <= 13'd0;
+                    if (!final_try && delta_index != LAST_DELTA && !both_sides) begin
+                        delta_index <= delta_index + 4'd1;
+                        delta       <= delta_next;
+                        state       <= S_CANDIDATE;
+                    end else if (!final_try && probe_locked) begin
+                        final_try <= 1'b1;
+                        delta     <= chosen;
+                        state     <= S_CANDIDATE;
+                    end else begin
+                        if (!trained && failed_passes == POWERUP_PASSES[1:0] - 2'd1) begin
+                            full_training <= 1'b1;
+                            eyes_held     <= 1'b0;
+                        end else
+                            failed_passes <= failed_passes + 2'd1;
+                        state <= S_STOP;
                     end
                 end
 

@@ -3,7 +3,7 @@ ROOT   := ../..
 BUILD  := $(ROOT)/build/rx
 RTL    := $(addprefix $(ROOT)/rtl/common/,sync_bit.v reset_handshake.v gray_sync.v async_fifo.v commit_fifo.v) \
           $(addprefix $(ROOT)/rtl/rx/,rx_gearing.v rx_crc_window.v rx_block_checker.v rx_phase_monitor.v \
-          rx_train.v rx_link.v)
+          rx_train.v rx_link.v rx_report_merge.v)
 SEEDS  := 1 2 3
 
 .PHONY: test cases synth ooc

@@ -164,6 +164,7 @@ def main():
     builds = {
         "fifo_async": ("tb_fifo", fifo_sources, ["-GCOMMIT=0"]),
         "fifo_async_fault": ("tb_fifo", fifo_sources, ["-GCOMMIT=0", "+define+PLANT_FAULT"]),
+        "fifo_early": ("tb_fifo", fifo_sources, ["-GCOMMIT=0", "-GEARLY_FULL=1"]),
         "fifo_commit": ("tb_fifo", fifo_sources, ["-GCOMMIT=1"]),
         "fifo_commit_fault": ("tb_fifo", fifo_sources, ["-GCOMMIT=1", "+define+PLANT_FAULT"]),
         "fifo_commit_rollback": ("tb_fifo", fifo_sources, ["-GCOMMIT=1", "+define+PLANT_ROLLBACK"]),
@@ -199,6 +200,8 @@ def main():
         ("stream generator self-test catches a planted CRC error", lambda: test_generator("generator_planted", True)),
         ("async_fifo with resets (Verilator)",
          lambda: simulate(binaries["fifo_async"], [], log("fifo_async"), True)),
+        ("async_fifo with the early full flag, as the report FIFO (Verilator)",
+         lambda: simulate(binaries["fifo_early"], [], log("fifo_early"), True)),
         ("async_fifo catches a side that never clears (Verilator)",
          lambda: simulate(binaries["fifo_async_fault"], [], log("fifo_async_fault"), False)),
         ("commit_fifo with resets (Verilator)",

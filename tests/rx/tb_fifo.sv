@@ -4,6 +4,7 @@ module tb_fifo;
 
     parameter COMMIT = 0;
     parameter DEPTH_LOG2 = 4;
+    parameter EARLY_FULL = 0;
 
     // CLOCKS AND RESETS
     reg wr_clk = 0, rd_clk = 0;
@@ -28,7 +29,7 @@ module tb_fifo;
                 .rd_clk(rd_clk), .rd_rst(rd_rst), .rd_valid(rd_valid), .rd_ready(rd_ready),
                 .rd_data(rd_data));
         end else begin : dut_select
-            async_fifo #(.WIDTH(32), .DEPTH_LOG2(DEPTH_LOG2)) dut (
+            async_fifo #(.WIDTH(32), .DEPTH_LOG2(DEPTH_LOG2), .EARLY_FULL(EARLY_FULL)) dut (
                 .wr_clk(wr_clk), .wr_rst(wr_rst), .wr_valid(wr_valid), .wr_ready(wr_ready),
                 .wr_data(wr_data),
                 .rd_clk(rd_clk), .rd_rst(rd_rst), .rd_valid(rd_valid), .rd_ready(rd_ready),
