@@ -206,6 +206,14 @@ the floor of the pin time of the word's last bit. Events whose lateness falls
 within G of a threshold are replaced by idle words, and failed blocks are
 chosen so that their window edges stay clear of every position boundary.
 
+With ``link.fill_every_slot`` the links are filled instead. Every payload word
+of each chip from its first event to its last carries an event, at the link's
+own rate with its drift, and the rate per chip is not used. We take the
+detector's queue as never empty and never growing, so each event is stamped
+its drawn latency before the start of its word, and it lands on the part of
+the beam disc that falls on its chip. Bursts, placed and malformed words and
+an idle rate below 1 need free words, so the option refuses them.
+
 Scenario files are TOML. Times are given from T0, which is tick
 ``start_tick`` (or 2^36 minus ``wrap_at_us``, rounded down to 4 ticks).
 
@@ -262,6 +270,9 @@ Scenario files are TOML. Times are given from T0, which is tick
    * - ``link.drift_ppm``, ``phase_ns``, ``relock_us``
      - per chip, 100
      - word clock drift, first word time, relock estimate
+   * - ``link.fill_every_slot``
+     - false
+     - an event in every payload word, see above
    * - ``[[placed]]``
      - none
      - chip, time_us, lateness_us, slot ``first`` or ``last``, backlog

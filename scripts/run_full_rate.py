@@ -14,14 +14,18 @@ sys.path.insert(0, str(ROOT / 'model'))
 sys.path.insert(0, str(ROOT / 'tests' / 'top'))
 
 import run_scenes  # noqa: E402
-from stemmodel import model, scene  # noqa: E402
-from stemmodel.constants import TICK_PS  # noqa: E402
+from stemmodel import link, model, scene  # noqa: E402
+from stemmodel.constants import PAYLOAD_WORDS, TICK_PS, WORDS_PER_BLOCK  # noqa: E402
 from stemmodel.model import STATUS_BINNED  # noqa: E402
 
-SCENARIOS = ['full_rate_peak', 'full_rate_uneven', 'full_rate_50us']
+SCENARIOS = ['full_rate_peak', 'full_rate_uneven', 'full_rate_50us', 'full_rate_link_peak']
 
 # Counters of the model that must stay zero, because each means an event lost for lack of room
 NO_LOSS = ('too_late', 'late_after_closure', 'slot_overrun')
+
+# Highest fills the bench writes to summary.txt, with the depth of each
+FILLS = (('burst_fill', 'burst buffer', 1024), ('report_fill', 'report FIFO', 16), ('result_fill', 'result FIFO', 16),
+         ('marker_fill', 'marker FIFO', 16))
 
 
 def cut_scenario(name, lines):
@@ -36,6 +40,21 @@ def cut_scenario(name, lines):
     target.parent.mkdir(parents=True, exist_ok=True)
     target.write_text(text)
     return target
+
+
+def gaps(chip):
+    """Words between the first and the last event of a chip's stream that carry no event, CRC words aside. A
+    word missing from the stream (stopped clock) counts as well."""
+    kinds = chip.words >> np.uint64(62)
+    events = np.flatnonzero(kinds == link.KIND_EVENT)
+    if len(events) == 0:
+        return 0, 0
+    first, last = int(events[0]), int(events[-1])
+    index = chip.index[first:last + 1]
+    payload = index % WORDS_PER_BLOCK < PAYLOAD_WORDS
+    missing = int(index[-1] - index[0] + 1 - len(index))
+    empty = int(np.sum(payload & (kinds[first:last + 1] != link.KIND_EVENT)))
+    return empty + missing, len(index)
 
 
 def generate(name, lines):
@@ -61,7 +80,8 @@ def generate(name, lines):
         lane_events=[counters['events'] for counters in output.lane_counters],
         losses={key: sum(counters[key] for counters in output.lane_counters) for key in NO_LOSS},
         largest=largest, results=len(output.results), generate_s=time.time() - started,
-        lines=stimulus.config.n_lines, cols=stimulus.config.n_cols, dwell=stimulus.config.dwell)
+        lines=stimulus.config.n_lines, cols=stimulus.config.n_cols, dwell=stimulus.config.dwell,
+        gaps=[gaps(chip) for chip in stimulus.chips], every_slot=bool(case.data['link']['fill_every_slot']))
     return case.name, figures
 
 
@@ -79,12 +99,30 @@ def pin_rates(out, cols):
     return overall, min(per_line), max(per_line)
 
 
-def report(name, figures, verdict, reason, wall_s, words):
+def read_summary(name):
     out = run_scenes.BUILD / name
     summary = {}
     for line in (out / 'summary.txt').read_text().splitlines() if (out / 'summary.txt').is_file() else []:
         fields = line.split()
-        summary[fields[0]] = fields[1:]
+        if fields:
+            summary[fields[0]] = fields[1:]
+    return summary
+
+
+def fill_text(summary):
+    """The highest fills as the bench wrote them, or None when one is missing."""
+    parts = []
+    for key, label, depth in FILLS:
+        values = summary.get(key)
+        if not values or not all(value.isdigit() for value in values):
+            return None
+        parts.append('%s %s of %d' % (label, ', '.join(values), depth))
+    return ', '.join(parts)
+
+
+def report(name, figures, verdict, reason, wall_s, words):
+    out = run_scenes.BUILD / name
+    summary = read_summary(name)
     checked = (out / 'run.log').read_text() if (out / 'run.log').is_file() else ''
     rates = pin_rates(out, figures['cols']) if (out / 'results.txt').is_file() else None
     sim_s = int(summary.get('sim_time_ps', ['0'])[0]) * 1e-12
@@ -105,6 +143,9 @@ def report(name, figures, verdict, reason, wall_s, words):
         'largest lane     %d events in one position and lane' % figures['largest'],
         'model losses     %s' % ', '.join('%s %d' % item for item in figures['losses'].items()),
         'results          %d' % figures['results'],
+        'idle words       %s between the first and last event of each chip, CRC words aside (%s words)' % (
+            ', '.join(str(gap) for gap, _ in figures['gaps']), ', '.join(str(span) for _, span in figures['gaps'])),
+        'highest fills    %s' % (fill_text(summary) or 'not in summary.txt'),
     ]
     if rates:
         lines.append('results on pins %.3f M/s (%.1f MB/s) over all lines but the last, %.3f to %.3f M/s '
@@ -120,10 +161,10 @@ def report(name, figures, verdict, reason, wall_s, words):
 
 def main():
     parser = argparse.ArgumentParser(description='Full-length runs of the top-level testbench at the stated rates.')
-    parser.add_argument('names', nargs='*', default=SCENARIOS, help='scenarios (default: all three)')
+    parser.add_argument('names', nargs='*', default=SCENARIOS, help='scenarios (default: all four)')
     parser.add_argument('--lines', type=int, help='run only the first lines of each frame')
     parser.add_argument('--bits', action='store_true', help='drive the pins bit by bit instead of injecting words')
-    parser.add_argument('--jobs', type=int, default=3, help='simulations side by side')
+    parser.add_argument('--jobs', type=int, default=4, help='simulations side by side')
     parser.add_argument('--record', help='folder that gets a copy of each figures file')
     arguments = parser.parse_args()
 
@@ -136,7 +177,7 @@ def main():
                                                                 figures['results']), flush=True)
 
     words = not arguments.bits
-    stubs = run_scenes.build([], 8, words=words)
+    stubs = run_scenes.build([], 4, words=words)
     binary = run_scenes.WORD_BINARY if words else run_scenes.BINARY
 
     def one(name):
@@ -146,6 +187,10 @@ def main():
         losses = [key for key, count in figures['losses'].items() if count]
         if losses:
             verdict, reason = False, 'the model loses events: ' + ', '.join(losses)
+        if figures['every_slot'] and any(gap for gap, _ in figures['gaps']):
+            verdict, reason = False, 'idle words between events on a link that must be full'
+        if fill_text(read_summary(name)) is None:
+            verdict, reason = False, 'no buffer fills in summary.txt'
         return name, verdict, report(name, figures, verdict, reason, seconds, words)
 
     failed = 0

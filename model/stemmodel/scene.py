@@ -33,7 +33,7 @@ DEFAULTS = {
     },
     'latency': {'min_ns': 1100.0, 'mean_ns': 2000.0, 'band': [], 'early_fraction': 0.0},
     'link': {'drift_ppm': [40.0, -70.0, 100.0, -100.0], 'phase_ns': [0.0, 4.1, 9.3, 13.7],
-             'relock_us': 100.0},
+             'relock_us': 100.0, 'fill_every_slot': False},
     'config': {
         'center_eighths': None, 'ring_radii_px': [[0, 5], [5, 10], [10, 20], [20, 40]],
         'chip_orient': [0, 3, 6, 5], 'chip_offset': [[0, 0], [2048, 0], [0, 2048], [2048, 2048]],
@@ -94,6 +94,12 @@ def load_case(path):
     data = _merge(DEFAULTS, raw, path.name)
     if float(data['latency']['min_ns']) < 1100.0:
         raise ValueError("%s: latency.min_ns must be at least 1 us plus the guard band" % path.name)
+    if data['link']['fill_every_slot']:
+        taken = [key for key in ('placed', 'malformed') if data[key]]
+        taken += ['beam.burst'] if data['beam']['burst'] else []
+        taken += ['beam.idle_rate_fraction'] if float(data['beam']['idle_rate_fraction']) != 1.0 else []
+        if taken:
+            raise ValueError("%s: link.fill_every_slot leaves no slot for %s" % (path.name, ', '.join(taken)))
     return Case(name=path.stem, data=data, path=str(path))
 
 
@@ -430,11 +436,59 @@ def generate(case, seed=None):
     scan_end = int(positions['end'].max()) if len(positions['end']) else origin + ticks(data['lead_us'] * 1000.0)
     end_time = (scan_end + W + ticks(data['tail_us'] * 1000.0) + 3) & ~3
 
-    # Events along the whole run
-    beam = data['beam']
-    rate = 4 * float(beam['rate_per_chip_mhz']) * 1e6 * TICK_PS * 1e-12
     first_time = origin + ticks(1000.0)
     last_time = scan_end + ticks(2000.0)
+    filled = bool(data['link']['fill_every_slot'])
+    if not filled:
+        times, chip, x, y, latency = _beam_events(case, config, rng, lines, positions, first_time, last_time)
+
+    chips = []
+    truth_parts = []
+    link_events = []
+    failed_blocks = []
+    malformed = []
+    for k in range(4):
+        if filled:
+            timeline = LinkTimeline(k, case, origin, end_time)
+            times_k, x_k, y_k, latency_k, word_k = _slot_events(k, case, config, rng, timeline, first_time,
+                                                                 last_time, lines, positions)
+        else:
+            mine = np.flatnonzero(chip == k)
+            times_k, x_k, y_k, latency_k, word_k = times[mine], x[mine], y[mine], latency[mine], None
+        stream, part, events_k, failed_k, malformed_k = _chip_stream(
+            k, case, config, rng, origin, end_time, times_k, x_k, y_k, latency_k, lines, positions, word_k)
+        chips.append(stream)
+        truth_parts.append(part)
+        link_events.append(events_k)
+        failed_blocks.append(failed_k)
+        malformed.append(malformed_k)
+
+    truth_events = {key: np.concatenate([part[key] for part in truth_parts]) for key in truth_parts[0]}
+    where = _locate(truth_events['time'], lines, positions, config)
+    truth_events['sequence'] = where
+    for key in ('frame', 'line', 'column', 'position'):
+        truth_events[key] = _position_field(positions, key, where, -1)
+    truth_events['masked'] = config.mask[truth_events['chip'], 256 * (truth_events['y'] >> 3)
+                                         + (truth_events['x'] >> 3)]
+    delay = truth_events['arrival'] - truth_events['time']
+    truth_events['too_late'] = truth_events['sent'] & (delay > LATE)
+    truth_events['early'] = truth_events['sent'] & (delay < EARLY)
+    truth_events['binnable'] = (truth_events['sent'] & ~truth_events['lost'] & ~truth_events['failed_block']
+                                & ~truth_events['too_late'] & ~truth_events['early']
+                                & ~truth_events['masked'] & (where >= 0))
+
+    stimulus = Stimulus(config=config, markers=markers, chips=chips, end_time=end_time, origin=origin)
+    truth = Truth(events=truth_events, lines=lines, positions=positions, link_events=link_events,
+                  failed_blocks=failed_blocks, malformed=malformed, stops=stops, origin=origin,
+                  end_time=end_time)
+    return stimulus, truth
+
+
+def _beam_events(case, config, rng, lines, positions, first_time, last_time):
+    """Poisson events over the whole run, each on the chip where it lands, with bursts and latencies."""
+    data = case.data
+    beam = data['beam']
+    rate = 4 * float(beam['rate_per_chip_mhz']) * 1e6 * TICK_PS * 1e-12
     total = rng.poisson(rate * (last_time - first_time))
     times = np.sort(rng.integers(first_time, last_time, total))
     where = _locate(times, lines, positions, config)
@@ -471,42 +525,47 @@ def generate(case, seed=None):
 
     latency = _latency(case, len(times), rng)
     latency[bursting] = ticks(float(data['latency']['min_ns']))
+    return times, chip, x, y, latency
 
-    chips = []
-    truth_parts = []
-    link_events = []
-    failed_blocks = []
-    malformed = []
-    for k in range(4):
-        mine = np.flatnonzero(chip == k)
-        stream, part, events_k, failed_k, malformed_k = _chip_stream(
-            k, case, config, rng, origin, end_time, times[mine], x[mine], y[mine], latency[mine],
-            lines, positions)
-        chips.append(stream)
-        truth_parts.append(part)
-        link_events.append(events_k)
-        failed_blocks.append(failed_k)
-        malformed.append(malformed_k)
 
-    truth_events = {key: np.concatenate([part[key] for part in truth_parts]) for key in truth_parts[0]}
-    where = _locate(truth_events['time'], lines, positions, config)
-    truth_events['sequence'] = where
-    for key in ('frame', 'line', 'column', 'position'):
-        truth_events[key] = _position_field(positions, key, where, -1)
-    truth_events['masked'] = config.mask[truth_events['chip'], 256 * (truth_events['y'] >> 3)
-                                         + (truth_events['x'] >> 3)]
-    delay = truth_events['arrival'] - truth_events['time']
-    truth_events['too_late'] = truth_events['sent'] & (delay > LATE)
-    truth_events['early'] = truth_events['sent'] & (delay < EARLY)
-    truth_events['binnable'] = (truth_events['sent'] & ~truth_events['lost'] & ~truth_events['failed_block']
-                                & ~truth_events['too_late'] & ~truth_events['early']
-                                & ~truth_events['masked'] & (where >= 0))
+def _slot_events(chip, case, config, rng, timeline, first_time, last_time, lines, positions):
+    """Events that fill every payload word of a link from the first event to the last.
 
-    stimulus = Stimulus(config=config, markers=markers, chips=chips, end_time=end_time, origin=origin)
-    truth = Truth(events=truth_events, lines=lines, positions=positions, link_events=link_events,
-                  failed_blocks=failed_blocks, malformed=malformed, stops=stops, origin=origin,
-                  end_time=end_time)
-    return stimulus, truth
+    The detector's queue never runs empty at this load, so each event waits for its word. Its time is the
+    word's start less a latency drawn as for Poisson events, and it lands on the part of the beam disc that
+    falls on this chip."""
+    slots = np.flatnonzero(np.arange(timeline.count) % WORDS_PER_BLOCK < PAYLOAD_WORDS)
+    latency = _latency(case, len(slots), rng)
+    times = np.floor(timeline.start_ticks(slots) - latency).astype(np.int64)
+
+    # One unbroken run of words, with every time from first_time up to last_time
+    before = np.flatnonzero(times < first_time)
+    after = np.flatnonzero(times >= last_time)
+    first = int(before[-1]) + 1 if len(before) else 0
+    last = int(after[after >= first][0]) if np.any(after >= first) else len(slots)
+    slots, latency, times = slots[first:last], latency[first:last], times[first:last]
+
+    # Landing points on this chip
+    where = _locate(times, lines, positions, config)
+    line = _position_field(positions, 'line', where, 0)
+    column = _position_field(positions, 'column', where, 0)
+    mean_x, mean_y = _pattern_center(case, config, line.astype(np.float64), column.astype(np.float64))
+    x = np.zeros(len(times), dtype=np.int64)
+    y = np.zeros(len(times), dtype=np.int64)
+    waiting = np.arange(len(times))
+    for _ in range(400):
+        if len(waiting) == 0:
+            break
+        u, v = _to_detector(mean_x[waiting], mean_y[waiting], float(case.data['beam']['radius_px']), config, rng)
+        owner, chip_x, chip_y = _chip_of(u, v, config)
+        hit = owner == chip
+        x[waiting[hit]] = chip_x[hit]
+        y[waiting[hit]] = chip_y[hit]
+        waiting = waiting[~hit]
+    if len(waiting):
+        raise ValueError("%s: the beam disc hardly reaches chip %d, %d of its words found no landing point"
+                         % (case.name, chip, len(waiting)))
+    return times, x, y, latency, slots
 
 
 def _position_field(positions, key, where, missing):
@@ -541,12 +600,12 @@ def _pattern_point(case, config, positions, time, chip, lines, rng):
     return int(x), int(y)
 
 
-def _chip_stream(chip, case, config, rng, origin, end_time, times, x, y, latency, lines, positions):
+def _chip_stream(chip, case, config, rng, origin, end_time, times, x, y, latency, lines, positions, word_of=None):
     data = case.data
     timeline = LinkTimeline(chip, case, origin, end_time)
     count = timeline.count
-    ready = times + latency
-    word_of = _schedule(ready, timeline)
+    if word_of is None:
+        word_of = _schedule(times + latency, timeline)
 
     # Events that would fall in a guard band are replaced by idle words
     sent = word_of < count
