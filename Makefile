@@ -99,10 +99,21 @@ coverage:
 # The Rumur models run first beside synthesis only, because each model has a time limit and the
 # slot model needs most of it on a loaded machine. Synthesis goes first so that CI's pack step and
 # the release place and route find one netlist instead of writing it twice at once.
+# Each step writes build/results/<step>.log and one line of exit status and wall time to
+# build/results/times.txt.
 RESULTS_JOBS ?= 7
 results:
-	$(MAKE) -j2 model synth
-	$(MAKE) -k -j$(RESULTS_JOBS) ci full-frame full-rate ooc coverage pnr-release
+	mkdir -p build/results
+	rm -f build/results/times.txt
+	-$(MAKE) -k -j2 results-model results-synth
+	-$(MAKE) -k -j$(RESULTS_JOBS) results-ci results-full-frame results-full-rate results-ooc results-coverage \
+	    results-pnr-release
+	cat build/results/times.txt
+	! grep -v ' status 0 ' build/results/times.txt
+
+results-%:
+	@start=$$(date +%s); $(MAKE) $* > build/results/$*.log 2>&1; status=$$?; \
+	    echo "$* status $$status wall $$(( $$(date +%s) - start )) s" >> build/results/times.txt; exit $$status
 
 # FORMAL AND MODEL RUNS
 model:

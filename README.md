@@ -16,6 +16,7 @@ serves resend requests.
 | `doc/interface.rst` | top-level ports, host protocol, register map, where requests meet |
 | `doc/pinout.rst` | bank and pin plan, PCLK, GPLL and edge-clock use |
 | `doc/clocks.rst` | clock and reset plan, list of crossings |
+| `doc/floorplan.rst` | fixed sites, where each unit sits and the constraints that hold it |
 | `doc/design_review.rst` | design review findings, fixes and the test or run that covers each |
 | `doc/rx.rst`, `lane.rst`, `acc.rst`, `scan.rst`, `merge.rst`, `sdram.rst`, `eth.rst`, `ctrl.rst` | unit notes; the SDRAM note holds the SDRAM I/O budget |
 | `doc/io_timing.rst` | timing budgets of the pins that nextpnr does not time |
@@ -50,20 +51,20 @@ It runs the checks side by side and ends with one `N passed, N failed` line.
 
 | Target | What it does |
 |---|---|
-| `make ci` | pin and hold checks, primitive models, unit tests, SDRAM model checks, model tests, planted faults, lint, top-level testbench, synthesis packed for the device |
+| `make ci` | pin and hold checks, primitive models, unit tests, SDRAM model checks, model tests, planted faults, lint, top-level testbench, four-state runs, synthesis packed for the device and the smoke test on its netlist |
 | `make lint` | Verilator lint of the whole design |
 | `make synth` | synthesis of the whole design (`synth_ecp5 -nowidelut`) |
 | `make pack` | synthesis and `nextpnr-ecp5 --pack-only` with the LPF |
 | `make pnr SEED=n` | place and route, fails when a clock misses |
 | `make pnr-explore SEED=n` | exploratory place and route with `--timing-allow-fail`, never used for figures |
-| `make pnr-release` | release place and route: seeds 1 to 4 side by side without allow-fail, one summary of all four, fails unless seed 1 and one other meet every clock and hold |
-| `make model` | both Rumur models (outside CI, needs the Debian package rumur) |
+| `make pnr-release` | release place and route with the floorplan: seeds 1 to 4 side by side without allow-fail, one summary of all four, fails unless seed 1 and one other meet every clock and hold |
+| `make model` | the three Rumur models and their broken variants (outside CI, needs the Debian package rumur) |
 | `make full-frame` | one 1024 x 1024 frame at 200 ns through the model |
 | `make full-rate` | whole frames at the stated rates through the top-level testbench (outside CI, hours) |
 | `make ooc` | out-of-context place and route of every unit, three seeds each |
 | `make pnr-explore-seeds` | the whole design on seeds 1 to 4 side by side |
 | `make coverage` | line coverage of the RTL under the top-level testbench |
-| `make results` | every result above from a clean checkout, about five hours on 15 cores |
+| `make results` | every result above from a clean checkout: Rumur models and synthesis first, then the rest side by side; each step's log and wall time in `build/results` |
 
 Each unit has its own `make -C tests/<unit> test` and `ooc` target.
 
@@ -106,61 +107,67 @@ side; the top-level testbench ran 50 items.
   have 27 user pins against 56, so the SDRAM shares the top banks with the PHY
   (design review case 10). The board team has to accept this.
 * The SDRAM part is not named yet. Its figures, the PHY's and the detector
-  head's are assumptions, and the I/O budgets that use them leave 0.8 ns of
-  setup margin on the SDRAM read capture at the slow corner.
-* The simulations drive the SDRAM pins without delay and capture reads on the
-  falling edge (`SDRAM_READ_FALLING_EDGE = 1`). The board setting, a
-  rising-edge capture behind 80 DELAYF taps, rests on the budget in
-  `doc/sdram.rst` only.
+  head's are assumptions. The I/O budgets that use them leave 0.8 ns of setup
+  margin on the SDRAM read capture at the slow corner, 0.02 ns of setup on the
+  RGMII receive side (on an assumed clock insertion of 2.0 ns) and -13 ps on
+  an LVDS pair with the smallest eye the training accepts (12 taps)
+  (`doc/io_timing.rst`, `doc/sdram.rst`).
+* The top-level bench runs the board's SDRAM read capture (rising edge
+  behind 80 DELAYF taps) with the I/O budget's assumed pin delays, one per
+  pin, at the slow or fast corner per scene. The SDRAM unit bench still uses
+  ideal pins and the falling-edge setting.
 * Chips 0 and 2 each put one data pair in the partner bank of their side, so
   that nextpnr 0.11.1 gives the second chip of each side the second edge clock
-  and divider. This relies on the order in which that nextpnr promotes edge
-  clocks.
+  and divider. nextpnr ignores a BEL attribute on these cells, so the sites
+  cannot be locked; `flow/floorplan.py` checks them before placement and stops
+  the run when they differ (`doc/floorplan.rst`).
 * The primitive simulation models were written without the complete vendor
   documents; their latencies and the DELAYF step are assumptions
   (`doc/primitives.rst`). The receive path is tested against these models
-  only.
-* The receive unit's minimum eye of 12 taps leaves no margin against the
-  assumed drift in `doc/io_timing.rst`. A drift of one pair alone by half a
-  bit or more is found again only by the power-up training (`doc/rx.rst`).
+  only. Yosys ships no simulation model of DP16KD and MULT18X18D, so the
+  netlist smoke test uses our own models of the modes the netlist uses.
+* A retrain recovers a common drift of up to 9 taps. A drift of one pair
+  alone by half a bit or more is found again only by the power-up training,
+  and a lock at an outer tap offset keeps less margin until the next
+  retrain. The worst retrain of the budget (463 us) is derived; the longest
+  measured is 298.8 us after detection (`doc/rx.rst`).
 * nextpnr checks hold only between registers of one clock and takes the
   global clock network as free of skew.
-* core_clk keeps 0.06 ns of slack on seed 2 of the fourth run, in the
-  accumulator's forwarding select, whose flip-flop was placed across the die
-  from the bank it steers. Seed 3 took 95 minutes to route, so a release run
-  of four seeds takes about two hours.
-* The scan unit misses its out-of-context target of 120 MHz (113.8 to
-  115.4 MHz on three seeds), because the merged-window clip puts two 36-bit
-  comparisons in series before the taint list write. The whole design meets
-  core_clk on it.
-* A time_clk reset closes every open position at once. Up to 1,100 results
-  then reach the MAC's 16-entry queue faster than the wire drains it, and the
-  excess is dropped and counted at 0x0420.
-* The receive unit's report FIFO drops a report without counting it when it
-  is full; the top-level testbench fails on such a loss outside a core reset.
 * The frame store serves only the newest segment of a frame and the latest
   512 frame numbers, as the specification says; older data still in the ring
-  is refused.
-* The resend rate was measured only beside peak live load (2.58 M results/s,
-  41 MB/s, in `store_peak_long`). Wire speed with no live load, a resend
-  stopped by an SDRAM reset and an Ethernet reset during a resend were not
-  run at the top level. The Ethernet unit bench covers both from its side
-  (a resend packet left open by a store reset, eth resets in mid-resend) and
-  the SDRAM unit bench an eth reset in mid-resend.
-* Block RAM use is 152 of 208 against the plan's 130 to 140. The receive unit
-  (about 14,900 logic cells for four links against 7,200 LUTs), the scan unit,
-  the register file and the Ethernet unit are over their estimates, and the
+  is refused. The 32-bit writer position wraps after 2^32 results (about
+  14.3 minutes at peak), after which a stale frame table entry or a resend
+  stalled for 2^32 writes could pass the store's checks; the specification
+  states this as a limit.
+* A resend request cut off by an Ethernet reset can still be accepted and
+  run without a reply, and an Ethernet soft reset written over Ethernet is
+  never answered (`doc/interface.rst`). Both store registers read 0 during a
+  core reset, and `STORE_OLDEST` reads 0 for 2^21 results after the writer
+  position wraps. The stamp words are not latched, so a host must read them
+  as the interface document says. The register file does not range-check
+  `N_COLS`, `N_LINES` and `DWELL`.
+* While a resend runs, a time-base flush can drop up to about 30 results from
+  the frame store (counted at 0x0448), by arithmetic; not simulated. Lines cut
+  short at the minimum dwell can close positions faster than the wire for long
+  enough to fill the Ethernet queue; such results are dropped and counted at
+  0x0420.
+* Block RAM use is 171 of 208 against the plan's 130 to 140; the Ethernet
+  unit's 2,048-result queue takes 19. The receive unit, the scan unit, the
+  register file and the Ethernet unit are over their LUT estimates, and the
   lanes and accumulators well under theirs.
-* The Rumur models are cut down: one faulting lane, one event per position in
-  the slot model, two slots and no saturation in the pipeline model
-  (`doc/rumur.rst`). The frame store's request rules were not model-checked.
+* The Rumur models are cut down (`doc/rumur.rst`): one faulting lane and one
+  event per position in the slot model, two slots in the pipeline model, one
+  tracked resend, four writes and two resets of each domain in the frame
+  store model. The slot model needs about 275 s of its 300 s limit on a
+  loaded machine, so `make results` runs the models before anything else.
 * The full-length runs inject words behind the IDDRX2F; the pins were driven
   bit by bit only on a band of 32 lines and on the 50 us run, because a whole
-  frame bit by bit takes about four hours. The peak load is 59.4 M events/s a
-  chip, 99.6% of the link, because Poisson events at the full 59.8 M/s build
-  a queue without bound.
-* Release items not done yet: the netlist smoke test, the four-state run of
-  the whole design with traffic, and the fifth ring.
+  frame bit by bit takes about four hours.
+* The netlist smoke test covers traffic, register reads and results; no
+  stops, resets or resends run on the netlist. Two faults planted in the scan
+  unit's bucket writer pass every simulation case and are covered only by a
+  one-off equivalence run (`doc/scan.rst`).
+* The fifth ring is not started; it follows the release.
 * A planted fault whose line has moved is found again by the line's text.
   Where that text repeats in the file the nearest copy is taken, which need
   not be the drawn statement, and a row whose line is gone leaves the run
