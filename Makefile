@@ -7,7 +7,7 @@ SEED     ?= 1
 PNR_OPTIONS ?=
 RTL      := $(sort $(shell find rtl -name '*.v'))
 
-.PHONY: ci lint synth pack pnr pnr-seeds pnr-explore pnr-explore-seeds ooc coverage results model full-frame full-rate clean
+.PHONY: ci lint synth pack pnr pnr-seeds pnr-explore pnr-explore-seeds ooc coverage results model full-frame full-rate clean bitstream
 
 ci:
 	$(PYTHON) scripts/ci.py
@@ -86,6 +86,11 @@ pnr-release-seed-%:
 	        $(call release_nextpnr,$*) > $(RELEASE_DIR)/seed$*/floorplan.txt; status=$$?; \
 	        echo $$status > $(RELEASE_DIR)/seed$*/exit_status; test $$status -le 1'
 
+# BITSTREAM OF THE COMMITTED SEED, NOT COMMITTED
+bitstream:
+	ecppack $(RELEASE_DIR)/seed1/pothos_stem.config $(RELEASE_DIR)/seed1/pothos_stem.bit
+	ls -l $(RELEASE_DIR)/seed1/pothos_stem.bit
+
 # OUT OF CONTEXT TIMING OF EVERY UNIT
 ooc:
 	for unit in rx lane acc scan merge eth ctrl; do $(MAKE) -C tests/$$unit ooc || exit 1; done
@@ -108,6 +113,7 @@ results:
 	-$(MAKE) -k -j2 results-model results-synth
 	-$(MAKE) -k -j$(RESULTS_JOBS) results-ci results-full-frame results-full-rate results-ooc results-coverage \
 	    results-pnr-release
+	-$(MAKE) results-bitstream
 	cat build/results/times.txt
 	! grep -v ' status 0 ' build/results/times.txt
 

@@ -228,23 +228,24 @@ a failed block reaches the lane. Each failed block is reported to the scan
 unit as a taint window [A_first - 128,000, A_crc], where A_first is the
 arrival stamp of its first word and A_crc that of its CRC word.
 
-Block reports reach the training controller on core_clk through a 16-entry
-FIFO. A link writes at most one block report per 256 words (4.27 us). The
-controller takes a good-block report at once and a failed-block report
-within 13 core_clk cycles (the gap of three cycles after the last window,
-then at most a link-down and a relock window of four cycles each, then the
-report), and its pointers cross in at most 10 cycles of either clock. So at
-most one block report is in the FIFO at a time, and a lock, fail or measure
-report is only written while no block reports flow. The FIFO is reset with
-the rx side and, on the core side, only at power-up. The register in front of
-the FIFO must still never lose a window. When a failed-block report meets a
-full FIFO, the register keeps it and folds every later failed-block window
-into it, with the earliest first stamp and the latest last stamp. The folded
-blocks count once, as a block dropped for a full burst buffer when every one
-of them failed for that reason and as a CRC error otherwise. A good-block report gives
-way to any other, since the controller reads nothing from it. A lock, fail or
-measure report that meets a held failed-block report is dropped and found
-again by the training controller's time-outs.
+Block reports reach the training controller on core_clk through a FIFO of 16
+entries, whose full flag rises one entry early, so it holds 15. A link writes
+at most one block report per 256 words (4.27 us). The controller takes a
+good-block report at once and a failed-block report within 13 core_clk cycles
+(the gap of three cycles after the last window, then at most a link-down and a
+relock window of four cycles each, then the report), and its pointers cross in
+at most 10 cycles of either clock. So at most one block report is in the FIFO
+at a time, and a lock, fail or measure report is only written while no block
+reports flow. The FIFO is reset with the rx side and, on the core side, only
+at power-up. The register in front of the FIFO must still never lose a window.
+When a failed-block report meets a full FIFO, the register keeps it and folds
+every later failed-block window into it, with the earliest first stamp and the
+latest last stamp. The folded blocks count once, as a block dropped for a full
+burst buffer when every one of them failed for that reason and as a CRC error
+otherwise. A good-block report gives way to any other, since the controller
+reads nothing from it. A lock, fail or measure report that meets a held
+failed-block report is dropped and found again by the training controller's
+time-outs.
 
 The link is declared down when the forwarded clock stops (no rx_clk edge
 seen by core_clk for 64 core_clk cycles) or after four consecutive failed

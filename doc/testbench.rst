@@ -837,7 +837,7 @@ runs below.
 Full-length runs
 ----------------
 
-``make full-rate`` runs three scenarios of ``tests/cases/top`` through
+``make full-rate`` runs four scenarios of ``tests/cases/top`` through
 ``scripts/run_full_rate.py``, outside CI, and copies each run's figures to
 ``runs/full_rate/``. Each is checked like any scene (every result bit for bit,
 every counter, the latency and the buffers), and the run also fails when the
@@ -862,10 +862,16 @@ since each of those would be an event lost for lack of room.
      - 32 x 8 at 50 us, 300 us flyback without events
      - every link near its peak, and a burst of 10,800 more events on one
        chip in the last column of each line
+   * - full_rate_link_peak
+     - 1024 x 1024 at 200 ns
+     - every payload word of every link carries an event, 59.76 to 59.77 M/s
+       a chip at the chips' own clock offsets, disc on the common corner
 
 The generator sends Poisson events, so a link loaded at its full 59.76 M
 words/s would build a queue without bound and its events would turn too
-late. The peak run therefore stays at 99.6% of the busiest link. Its disc is
+late. The peak run therefore stays at 99.6% of the busiest link, and the
+link-peak run fills every word slot instead, with each event stamped a
+detector latency before its word leaves (model note). Its disc is
 moved 0.06 px off the corner, because the rounding of the landing points
 otherwise gives chip 3 25.2% of the events and chip 0 24.8%. In the 50 us run the
 burst lane holds about 13,800 events for one position, and its last event

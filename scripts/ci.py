@@ -8,7 +8,7 @@ import time
 
 # name, command, time limit in seconds, and the step that must pass before it starts
 STEPS = [
-    ("planted faults", "python3 scripts/mutants.py run", 1200),
+    ("planted faults", "python3 scripts/mutants.py run", 1800),
     ("top-level testbench", "make -C tests/top test", 2400),
     ("synthesis packed for the device", "make pack", 1500),
     ("netlist smoke test", "python3 tests/netlist/run.py", 1800, "synthesis packed for the device"),

@@ -58,7 +58,8 @@ It runs the checks side by side and ends with one `N passed, N failed` line.
 | `make pnr SEED=n` | place and route, fails when a clock misses |
 | `make pnr-explore SEED=n` | exploratory place and route with `--timing-allow-fail`, never used for figures |
 | `make pnr-release` | release place and route with the floorplan: seeds 1 to 4 side by side without allow-fail, one summary of all four, fails unless seed 1 and one other meet every clock and hold |
-| `make model` | the three Rumur models and their broken variants (outside CI, needs the Debian package rumur) |
+| `make bitstream` | `ecppack` of seed 1 of the release place and route (the bitstream is not committed) |
+| `make model` | the three Rumur models (outside CI, needs the Debian package rumur); `make -C formal/rumur bad selftest` runs their broken variants |
 | `make full-frame` | one 1024 x 1024 frame at 200 ns through the model |
 | `make full-rate` | whole frames at the stated rates through the top-level testbench (outside CI, hours) |
 | `make ooc` | out-of-context place and route of every unit, three seeds each |

@@ -1,5 +1,61 @@
 # Full-length runs at the stated rates
 
+## Every word slot full
+
+The scenario full_rate_link_peak fills every payload word of all four links
+from the first event to the last, which is the detector head at its peak
+(the generator's option `fill_every_slot`, in the model notes, section Scene
+generator). Each link runs at its own clock offset (+100, -100, +50, -50
+ppm), so the chips carry 59.76 to 59.77 M events/s and 239.1 M/s in all,
+against 59.4 M/s a chip in full_rate_peak. Each event is stamped its drawn latency (at least
+1.1 us, 2 us on average) before the start of its word, and it lands on its
+chip's part of a 20 px disc on the chips' common corner, moved 0.5 px by the
+deflection over the scan.
+
+The whole frame ran with `scripts/run_full_rate.py full_rate_link_peak --jobs
+1` in word mode, beside other work on the same machine. The bench was built
+from the checkout after commit f1e34db, with changes to the Ethernet and
+receive units still in the tree. Commits ec6d575 and fecb964 changed both
+units after that build, so a band of 32 lines (`--lines 32`) was run again on
+e5f5e81, the commit that holds the scenario and these units.
+
+| Run | Events | Results on the pins | Worst latency | Highest fills | Wall time | Verdict |
+|---|---|---|---|---|---|---|
+| whole frame, 1024 x 1024 at 200 ns | 50.38 M, 239.1 M/s | 4.976 M/s, 79.6 MB/s | 101.8 us | burst buffer 258 of 1,024, FIFOs 1 of 16 | 6,478 s | pass |
+| 32 lines, same build | 1.58 M, 239.3 M/s | 4.979 M/s, 79.7 MB/s | 101.8 us | burst buffer 258 of 1,024, FIFOs 1 of 16 | 229 s | pass |
+| 32 lines, e5f5e81 | 1.58 M, 239.3 M/s | 4.979 M/s, 79.7 MB/s | 101.8 us | burst buffer 258 of 1,024, FIFOs 1 of 16 | 159 s | pass |
+
+Figures: `full_rate_link_peak.txt` and `full_rate_link_peak_32_lines_e5f5e81.txt`.
+
+* No chip sent an idle word between its first and last event, CRC words
+  aside, over 12.64 M words a chip. The lanes took 12,594,064, 12,596,497,
+  12,594,742 and 12,595,925 events, as many as the model expects, so every
+  event word reached its lane.
+* Every one of the 1,048,576 results matched the model bit for bit, and every
+  counter matched. Blocks dropped at a full burst buffer, results dropped by
+  the Ethernet unit or the frame store, requests dropped, merge inputs out of
+  step and long refresh intervals all read zero. The model counts no event as
+  too late, early, late after closure or a slot overrun.
+* Each burst buffer held at most 258 of its 1,024 words, as at 59.4 M/s. The
+  lanes take 90 M words/s, so the last 0.4 M events/s a chip do not build up.
+  The report, result and marker FIFOs held at most one entry. The largest
+  lane held 32 events in one position.
+* The frame store was written and checked. The SDRAM model saw one power-up
+  sequence, 28,072 refreshes with the longest interval 7.570 us, and
+  4,194,304 data words, four for each result.
+* The simulation ran at 32.7 us of simulated time a second. The vectors and
+  model took 225 s, the largest process 13.1 GB, and the script 1 h 55 min
+  in all.
+
+Not covered:
+
+* The whole frame has not run on the RTL of e5f5e81, only its first 32 lines.
+* The idle words are counted in the words that the chip driver plays, not at
+  its output. The driver sends them one for one at their own times.
+* The pins were not driven bit by bit at this load.
+* The bench records no fill of the Ethernet unit's result queue (2,048
+  results), only the crossing FIFOs and the burst buffers.
+
 ## Runs with the frame store, commit 8b9f13e
 
 `TOP_BUILD=full_rate_rerun scripts/run_full_rate.py full_rate_peak
