@@ -294,6 +294,14 @@ steps) the table ended with 17 caught, 0 survived, 1 line gone, 1 equivalent
 and 1 not built. The line of m013 in ``eth_frame_rx.v`` was rewritten by the
 resend change, so m013 left the run; m020 keeps a row in the Ethernet unit.
 
+Row m021 was drawn in the receive unit's report register when that register
+was added, and committed before its first run. In the release run of commit
+e5f5e81 the table ended with 18 caught, 0 survived, 1 line gone (m013), 1
+equivalent (m016) and 1 not built (m018). That step ran out of its 1,200 s
+limit beside the other release steps after every row was decided, and took
+824 s alone on the same clone, so the limit is now 1,800 s. The clean-clone
+CI of commit cf40cdc ran it in 1,293 s beside the other CI steps.
+
 .. list-table::
    :header-rows: 1
 
@@ -430,6 +438,13 @@ resend change, so m013 left the run; m020 keeps a row in the Ethernet unit.
      - top scenes
      - caught, both scenes failed, register reads answered with status 3
        (152 s)
+   * - m021
+     - rx
+     - constant-off-by-one
+     - the report register's held report one bit narrower
+     - rx
+     - caught in the release run, the rx suite failed, first its lint with
+       five warnings (400 s)
 
 m016 is equivalent. ``ENCLKOS2`` only enables the CLKOS2 output of the
 Ethernet PLL, which is unconnected and disabled by ``CLKOS2_ENABLE``, so no
@@ -449,13 +464,11 @@ Open points
   compared result. m012 passed every merge case and was caught by lint alone.
   m010 would most likely pass every scene as well, because a wider slot
   register or a narrower all-zero reset value changes no bit that is read.
-* The run takes 10 to 11 minutes on a loaded machine with three jobs, and the
-  sum of the row times is about 32 minutes. CI runs it beside five other
-  steps, and we have not measured a whole CI run with this table. A run with
-  four jobs would be shorter where the machine has the cores.
+* The run takes 14 to 22 minutes on a loaded machine with three jobs. It is
+  the longest CI step, and the rx rows run the whole rx suite.
 * A row of the top-level testbench that hangs in simulation is stopped by the
-  bench's own wall limit of 600 s, which would take the run past the step's
-  limit of 900 s.
+  bench's own wall limit, which can take the run close to the step's limit
+  of 1,800 s.
 * The accumulator unit test fails on one of its own planted faults when the
   path of the checkout is longer than 33 characters, because its testbench
   holds file names in 128 characters and cannot open that fault's log. That is one reason why acc rows use the

@@ -129,7 +129,7 @@ Scene sequence
    first edge a few nanoseconds after the others.
 #. The bench reads ``ID`` until the register path answers, then reads
    ``STATUS`` every 20 us until all four links are up, the PLLs lock and the
-   slot clear is over. Power-up training takes about 270 us.
+   slot clear is over. Power-up training takes about 400 us.
 #. ``SCAN_CONTROL`` is written 0. While the scan is idle the configuration of
    ``regs.txt`` is written and read back. Every configuration register must
    read what was written.
@@ -1161,13 +1161,13 @@ wall time on a loaded machine:
 
 Verilator turns the 71,000 cells into 177 MB of C++, so the build takes most
 of the time, and the code that runs once is compiled without optimization.
-Of the simulated time, 1,330 us pass before all four links are up, because
-chip 2 trains for about 1 ms longer than the others. ``tb_top.sv`` shows the
-same 1,330 us in ``back_to_back`` on the RTL of commit e589d8f, against 272 us
-before commit a37a62c changed the receive unit's training. The same bench on
-the RTL (``--rtl``) passed at 8.3 us/s after a build of 94 s. The step
-therefore runs far beyond 8 minutes, and in CI it starts only once synthesis
-has passed.
+The figures above come from a netlist of commit ef88150, on which the links
+came up only after 1,330 us (chip 2 repeated its power-up sweep until a fault
+of the phase monitor, since fixed, let two sweeps agree). On the release
+commit e5f5e81 the links are up after about 400 us, 856 us are simulated in
+all, and the step took 916 s in CI beside the other release steps. The same
+bench on the RTL (``--rtl``) passed at 8.3 us/s after a build of 94 s. In CI
+the step starts only once synthesis has passed.
 
 The planted fault was run once by hand on the same netlist (``--plant lut``,
 21 minutes): the LUT4 ``merge.rotate.clamped_x_TRELLIS_FF_Q_DI_LUT4_D_Z_LUT4_Z_1``
@@ -1263,10 +1263,10 @@ in word mode. The CI list as a whole was not run again on that RTL.
      - pass, 1,398 s in word mode
      - 65,536 results at 7.383 M results/s over 744 packets
 
-Power-up training took 1,330 us in these runs, where it took 272 us before,
-because the sweep now repeats until two sweeps agree. Every scene is
-therefore about 1 ms longer, and the six CI scenes took 1,911 CPU seconds
-together.
+Power-up training took 1,330 us in these runs, because a fault of the
+phase monitor made chip 2's sweeps disagree. With the fault fixed the links
+are up after about 400 us (release run, commit e5f5e81), and the six scenes
+took 2 to 7 minutes each in the coverage run of that commit.
 
 What the bench does not check
 -----------------------------

@@ -48,7 +48,8 @@ DRIFT_PPM = [100.0, -100.0, 50.0, -50.0]
 
 LATENCY_LIMIT_US = 1000.0
 
-# Power-up training repeats its sweep until two sweeps agree, which took 1.33 ms in the bench
+# Power-up training repeats its sweep until two sweeps agree, about 400 us in the bench; the
+# limit leaves room for repeated sweeps
 POWER_UP_US = 1500
 RETRAIN_LIMIT_US = 1000.0
 TICKS_PER_US = 640
