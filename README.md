@@ -71,36 +71,48 @@ Each unit has its own `make -C tests/<unit> test` and `ooc` target.
 
 ## Status
 
-Place and route figures come from commit 8b9f13e (`runs/pnr/run4.md`), the
-others from the commits named in each record under `runs/` and from the CI
-run of the commit that carries this README. They were made with the tools
-listed above; nothing has run on hardware.
+The figures come from the release run of commit e5f5e81 (`make results` from
+a clean checkout, `runs/release-1.0.md`), except where a row names another
+run. They were made with the tools listed above; nothing has run on
+hardware.
+
+### Release 1.0
+
+Commit e5f5e81 is the release. Every target below is met or listed in the
+known issues; the release run's own misses were two time limits that struck
+under load (the planted-fault step in CI and one broken Rumur variant), and
+both passed when run again alone on the same clone.
 
 | Requirement | State | Figure and where it comes from |
 |---|---|---|
-| every clock met on the committed seed and one of three others, all four reported, no allow-fail | met | `make pnr-release`, commit 8b9f13e: all four seeds meet every clock, core_clk 99.77, 90.51, 98.75 and 99.21 MHz against 90, time_clk 213.13, 180.21, 213.72 and 202.72 against 160, sdram_clk 116.7 to 122.1 against 100, rx_clk 139.5 to 161.7 against 120, eth_tx_clk 142.3 to 155.9 against 125 (`runs/pnr/run4.md`) |
-| hold met | met between registers of one clock | no hold violation on any of the four seeds; the check fires on a planted case in CI; pins, edge-clocked receive groups and PLL phases rest on budgets with assumed figures (`doc/io_timing.rst`, `doc/sdram.rst`) |
+| every clock met on the committed seed and one of three others, all four reported, no allow-fail | met | `make pnr-release` with the floorplan: all four seeds meet every clock and hold, core_clk 95.98, 102.18, 100.21 and 98.03 MHz against 90, time_clk 196.89, 172.98, 178.86 and 170.50 against 160, sdram_clk 113.8 to 118.8 against 100, rx_clk 139.2 to 163.4 against 120, eth_tx_clk 135.5 to 151.4 and eth_rx_clk 179.5 to 199.5 against 125 (`runs/release-1.0.md`) |
+| hold met | met between registers of one clock | no hold violation on any seed that finished; pins, edge-clocked receive groups and PLL phases rest on budgets with assumed figures (`doc/io_timing.rst`, `doc/sdram.rst`) |
 | every port with pin and I/O standard | met | 116 port bits on 153 balls, 14 checks against the Trellis package data (`scripts/check_lpf.py`) |
-| every crossing listed, synchronized and bounded in routed delays | met | 201 crossing groups, all 56 with a bound met on seed 1 of the fourth run, frame store crossings included (`doc/clocks.rst`) |
-| RTL matches the model bit for bit | met on every scene | the top-level CI list (scenes with resets, faults, frame store and drifting clocks, bench self-checks and planted bench faults) passes in CI; the long list passed on earlier commits (`doc/testbench.rst`) |
-| model within 1/256 pixel of the double-precision reference | met | worst 0.00152 px on a full 1024 x 1024 frame, 0.00096 px over the 15 scenes (`runs/model/full_frame.txt`) |
+| every crossing listed, synchronized and bounded in routed delays | met | 219 crossing groups on seed 1, 58 bounded and met, the other 161 each with the class that needs no bound, none without a class (`doc/clocks.rst`) |
+| each external interface has a timing budget, assumed figures marked | met | LVDS, RGMII both ways, SDRAM, markers and T0; LEDs, MDIO, PHY reset, reset_n and the reference need none (`doc/io_timing.rst`, `doc/sdram.rst`) |
+| RTL matches the model bit for bit | met on every scene | top-level CI list 57 passed, 0 failed (scenes with resets, faults, frame store, resends, drifting clocks, bench self-checks and planted bench faults) |
+| model within 1/256 pixel of the double-precision reference | met | worst 0.001521 px on a full 1024 x 1024 frame (`make full-frame`) |
 | too-late events counted, never binned | met | model tests and the `late_199_201` scene, late-after-closure counter zero |
-| retrain within 1 ms | met in the rx unit bench | relock 25.9 to 41.0 us after detection; budget 27 to 356 us (`doc/specification.rst`) |
-| results within 1 ms of closure | met in every top-level scene | worst 101.8 us from a position's closure to its last byte on the RGMII pins, the 100 us flush of the last packet, at peak rate and with a resend running (`doc/testbench.rst`) |
-| 200 M events/s sustained | met in word-injection runs | whole 1024 x 1024 frames at 200 ns: 237.6 M events/s (four chips at 59.4 M/s) and 200 M/s spread as a diffraction disc, every result bit-exact, no event lost, 4.976 M results/s on the RGMII pins; 50 us dwell with 13,824 events in one position and lane; pins driven bit by bit on 32 lines and on the 50 us run (`runs/full_rate/record.md`: the two whole frames on commit 8b9f13e with the frame store written and checked, the 50 us and bit-level runs on 7ed1bb8, before the store) |
-| drifting clocks | met in CI | chip clocks at +100, -100, +50 and -50 ppm and the PHY clock offset in every scene; burst buffers at most 259 of 1,024 words |
-| SDRAM frame store and resend | met | controller, 2^21-result store and resend reader; both ports saturated the SDRAM moves 324 MB/s (80.9%) against 280 MB/s; SDRAM model checks 75 passed, unit bench 29 passed, 13 planted RTL faults caught (`doc/sdram.rst`); top-level scenes `store_readback`, `store_overtake`, `store_hold` and `reset_sdram` in CI, `store_peak_long` (2.58 M resent results/s beside peak live load) in the long list |
-| Rumur models of the slot protocol and accumulator pipeline | met | 21.8 M states in about a minute, 498 k states in 11 s, 14 broken variants rejected (`make model`) |
-| planted faults caught by CI | met | 20 rows over every unit, the pins and a clock frequency; in the CI run of 31bc829 17 caught, none survived, one equivalent and one unbuilt row listed, and one row (m013) left the run because the resend change rewrote its line (`doc/mutants.rst`) |
-| bitstream packs | met | 2,280,061 bytes from the seed 1 configuration of the fourth run, not committed |
-| line coverage of 90% | met | 94.8% of Verilator's line points under rtl/ (1,679 of 1,772; rtl/sdram 97.9%) over the CI list with the reset and store scenes, `store_hold` left out of that run (`runs/coverage.txt`) |
-| netlist smoke test, four-state run of the whole design with traffic, fifth ring | not done | a four-state Icarus run covers the top level with quiet pins only |
+| retrain within 1 ms | met | budget 27 to 463 us (`doc/specification.rst`); rx bench cases 21.7 to 298.8 us after detection, each failing above 1 ms; `retrain_mid_pass` 226.1 us from detection at the top level |
+| results within 1 ms of closure | met in every top-level scene | worst 101.8 us from a position's closure to its last byte on the RGMII pins; after a time_clk reset at peak load, 1,559 positions closed at once, all sent and flagged, worst 300.6 us from the reset, none dropped (`reset_time_peak`) |
+| 200 M events/s sustained | met in word-injection runs | whole 1024 x 1024 frames at 200 ns, every result bit-exact, every drop counter zero, the frame store written and checked, 4.976 M results/s (79.6 MB/s) on the RGMII pins: every word slot of all four links full (239.1 M events/s, 59.8 a chip at the chips' ppm offsets, 0 idle words), 237.6 M/s Poisson, 200 M/s uneven; 50 us dwell with 13,824 events in one position and lane (`runs/release-1.0.md`); pins driven bit by bit on 32 lines and the 50 us run on commit 7ed1bb8 only (`runs/full_rate/record.md`) |
+| no position silently short | met | a failed-block window is never lost (report register, `report_fifo` scene with every touched position flagged) |
+| drifting clocks | met in CI | chip clocks at +100, -100, +50 and -50 ppm and the PHY clock offset in every scene; burst buffers at most 258 of 1,024 words |
+| SDRAM frame store and resend | met | SDRAM model checks, unit bench and the top-level scenes with the board's read capture at two corners (least setup 1.10 ns, hold 1.44 ns at the IDDRX1F); resends at the wire's 7.383 M results/s with no live load, stopped by an SDRAM reset, gapped by an Ethernet reset, next request served |
+| Rumur models | met | slot protocol 21.8 M states in 62 s, accumulator pipeline 498 k in 7 s, frame store 3.6 M in 4 s; 19 broken variants rejected (by hand on the release clone, 420 s) |
+| planted faults caught by CI | met | 21 rows; 18 caught, none survived, one equivalent, one unbuilt, one line gone (`doc/mutants.rst`) |
+| testbench covers 90% of the RTL's lines | met | 95.2% (1,772 of 1,862 line points) over the 18 CI scenes (`runs/coverage.txt`) |
+| smoke test on the synthesized netlist | met | 264 results bit-exact on the netlist with the Yosys cell models, in CI |
+| four-state run shows no unknown control output after reset | met | two Icarus runs with traffic and every domain's reset, 0 unknown outputs on 18 ports, in CI |
+| bitstream packs | met | 2,324,103 bytes from seed 1 of the release run, not committed |
+| fifth ring | not started | follows the release |
 
-Resources in the fourth place and route: 39,648 LUT4 (47%), 39,808
-flip-flops, 152 of 208 block RAMs, 57 of 156 multipliers; per unit in
-`runs/pnr/run4.md`. CI (`make ci`) took 13.4 minutes (806 s) from a clean
-clone of commit 33fabc3 with an empty HOME, 18 steps passed, six side by
-side; the top-level testbench ran 50 items.
+Resources on seed 1 of the release run: 41,627 LUT4 (50%), 41,114
+flip-flops, 171 of 208 block RAMs, 57 of 156 multipliers; per unit in
+`runs/release-1.0.md`. CI (`make ci`) took 28.6 minutes (1,715 s) from a
+clean clone of commit cf40cdc with an empty HOME, 20 steps passed, six side
+by side, beside the release place and route and the full-rate runs on the
+same machine.
 
 ## Known issues
 

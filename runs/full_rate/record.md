@@ -1,5 +1,17 @@
 # Full-length runs at the stated rates
 
+## Release run, commit e5f5e81
+
+`make full-rate` in the release run (`runs/release-1.0.md`), four runs side
+by side in word mode on the release commit: full_rate_link_peak (239.1 M
+events/s, every word slot full), full_rate_peak (237.6 M/s), full_rate_uneven
+(200.0 M/s) and full_rate_50us all passed, every result bit for bit, the
+frame store checked, 4.976 M results/s on the pins, burst buffers at most 258
+of 1,024, 7,158 to 7,171 s each for the frames. The figures files
+`full_rate_peak.txt`, `full_rate_uneven.txt`, `full_rate_50us.txt` and
+`full_rate_link_peak.txt` now hold this run; the figures of the earlier runs
+below are in the history of those files at the commits named.
+
 ## Every word slot full
 
 The scenario full_rate_link_peak fills every payload word of all four links
