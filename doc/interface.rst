@@ -229,8 +229,14 @@ order, each before the next.
    * - 3
      - read only
      - a write to a read-only register (R) or a counter
+   * - 4
+     - out of range
+     - a write to ``N_COLS``, ``N_LINES``, ``DWELL`` or ``OFFSET`` whose
+       32-bit value lies outside the register's range, while the scan is not
+       busy
 
-A write with status 1, 2 or 3 changes nothing.
+A write with status 1, 2, 3 or 4 changes nothing. Status 2 comes before
+status 4, so a write during a scan answers 2 whatever its value.
 
 A resend request (opcode 3) has a 20-byte payload and no entries. It is
 decided by the frame store under the rules of the specification's Frame store
@@ -563,9 +569,10 @@ slot clear after it, and from power-up until that clear has ended.
    * - 0x0004
      - ``VERSION``
      - R
-     - 0x00010000
+     - 0x00010001
      - core
-     - format version
+     - format version, 0x00010000 for the image without the
+       segmented-detector mode
    * - 0x0008
      - ``STATUS``
      - R
@@ -593,25 +600,25 @@ slot clear after it, and from power-up until that clear has ended.
      - C
      - 256
      - core
-     - 1 to 1024, field 10:0
+     - 1 to 1024, field 10:0, other values answer 4
    * - 0x0018
      - ``N_LINES``
      - C
      - 256
      - core
-     - 1 to 1024, field 10:0
+     - 1 to 1024, field 10:0, other values answer 4
    * - 0x001C
      - ``DWELL``
      - C
      - 128
      - core
-     - ticks, 128 to 32,000, field 14:0
+     - ticks, 128 to 32,000, field 14:0, other values answer 4
    * - 0x0020
      - ``OFFSET``
      - C
      - 0
      - core
-     - ticks, 0 to 65,535
+     - ticks, 0 to 65,535, field 15:0, other values answer 4
    * - 0x0024, 0x0028
      - ``CENTER_X``, ``CENTER_Y``
      - C
@@ -624,6 +631,13 @@ slot clear after it, and from power-up until that clear has ended.
      - 65536, 0, 0, 65536
      - core
      - signed 18 bits, 2^-16
+   * - 0x003C
+     - ``DETECTOR_MODE``
+     - C
+     - 0
+     - core
+     - 0 segmented-detector mode (ring 4 counts), the other bits read as
+       zero
    * - 0x0040 .. 0x004C
      - ``RING_INNER0`` .. ``3``
      - C
@@ -654,6 +668,18 @@ slot clear after it, and from power-up until that clear has ended.
      - 65536, 0
      - core
      - signed 18 bits, 2^-16
+   * - 0x0098
+     - ``RING_INNER4``
+     - C
+     - 0
+     - core
+     - 32 bits, eighth pixels squared, ring 4 of the segmented-detector mode
+   * - 0x009C
+     - ``RING_OUTER4``
+     - C
+     - 0
+     - core
+     - 32 bits
    * - 0x00A0 .. 0x00AC
      - ``CHIP_ORIENT0`` .. ``3``
      - C

@@ -510,8 +510,10 @@ Each lane maps the chip coordinate (x, y) to the corrected coordinate
    below 2^21.
 #. Rings. Xr = X >> 6 and Yr = Y >> 6 (eighth pixels, floor) and
    R2 = Xr^2 + Yr^2. Ring k (0 to 3) counts the event when
-   ring_inner[k] <= R2 < ring_outer[k], with 32-bit unsigned bounds. Rings may
-   overlap.
+   ring_inner[k] <= R2 < ring_outer[k], with 32-bit unsigned bounds. Ring 4
+   counts it when the segmented-detector mode is on and
+   ring_inner[4] <= R2 < ring_outer[4]. With the mode off ring 4 never counts.
+   Rings may overlap, ring 4 included.
 
 Accumulator record
 ------------------
@@ -528,7 +530,7 @@ Accumulator record
    * - sum_x, sum_y
      - 32 each, signed
      - saturate at -2^31 and 2^31 - 1
-   * - ring[0..3]
+   * - ring[0..4]
      - 14 each
      - saturate at 16,383
    * - saturated
@@ -539,8 +541,8 @@ Sums saturate per event, in the order in which the lane takes the events.
 The coalescing register and the forwarding of the pipeline give the same
 result as adding the events one at a time to the stored record.
 
-The record is 137 bits, held in 144 bits of block RAM (eight 18-bit columns,
-2048 slots in two 1024-deep rows). Slot = sequence number mod 2048. An event
+The record is 151 bits, held in 162 bits of block RAM (nine 18-bit columns,
+2048 slots in two 1024-deep rows, 18 DP16KD a bank). Slot = sequence number mod 2048. An event
 whose sequence number s, compared with the oldest unretired number r of the
 bank, gives (s - r) mod 2^16 read as signed below zero has found its position
 already retired (the late-after-closure error). At 2048 or more it finds its
@@ -605,6 +607,21 @@ the registers that move into W+1 and W+2, and keeps only the choice between W
 and that early pick in M. The operand is the same in every cycle. The rule
 was model-checked before the RTL was written (see the Rumur note).
 
+Segmented-detector mode
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The segmented-detector mode adds a fifth annular ring. The mode bit and the
+two ring 4 bounds are configuration registers, so a write to them is refused
+while the scan is busy. Busy holds until every opened position has retired,
+so no event of a frame, late or not, is classified under a mode or bounds
+written after that frame. A frame therefore runs under one setting from its
+first event to its last result.
+
+With the mode off, every record, result, counter and result packet is the
+one that the image without the mode gives for the same events, bit for bit.
+The ring 4 field of each record and result is then zero. Only the
+``VERSION`` register and reads of the three new addresses differ.
+
 Merge and result arithmetic
 ---------------------------
 
@@ -613,7 +630,8 @@ the scan unit's position data (frame, position in frame, line, column and the
 four incomplete flags).
 
 #. Sums. N = sum of the four counts (up to 18 bits), Sx and Sy the sums of
-   the lane sums (34 bits, signed), ring sums R0 to R3.
+   the lane sums (34 bits, signed), ring sums R0 to R4. R4 is taken from
+   the records whatever the mode is at the time of the merge.
 #. Division. With N > 0, the center of mass in 1/4096 pixel is
    Cx = floor((16 * Sx + N) / (2 * N)), and Cy likewise. This is the quotient
    8 Sx / N rounded half up.
@@ -631,7 +649,9 @@ four incomplete flags).
 
 The result's count and ring fields are the sums clamped to 16,383. The
 saturated flag is set when any lane record is saturated, a count or ring
-clamps, or a com value clamps.
+clamps (ring 4 included), or a com value clamps. A ring never counts more
+events than the count field, so a ring 4 clamp never comes without a count
+clamp.
 
 Accuracy budget
 ~~~~~~~~~~~~~~~
@@ -689,7 +709,7 @@ Result and packets
    * - 73:60, 59:46, 45:32, 31:18
      - ring 0 to ring 3 counts, saturating
    * - 17:4
-     - ring 4, zero until the segmented-detector mode
+     - ring 4 count, saturating, zero with the segmented-detector mode off
    * - 3:0
      - flags: bit 0 incomplete, bit 1 empty, bit 2 saturated, bit 3 zero
 
