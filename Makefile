@@ -32,6 +32,7 @@ pack: synth
 	$(PYTHON) scripts/run_stage.py pack --inputs build/synth/pothos_stem.json $(LPF) -- \
 	    nextpnr-ecp5 $(DEVICE) --json build/synth/pothos_stem.json --lpf $(LPF) --pack-only \
 	    --log build/synth/pack.log
+	$(PYTHON) scripts/check_clocks.py build/synth/pack.log --lpf $(LPF)
 
 # PLACE AND ROUTE
 pnr: synth
@@ -43,6 +44,7 @@ pnr: synth
 	    --report build/pnr/seed$(SEED)/report.json --detailed-timing-report \
 	    --write build/pnr/seed$(SEED)/routed.json --textcfg build/pnr/seed$(SEED)/pothos_stem.config \
 	    --log build/pnr/seed$(SEED)/nextpnr.log
+	$(PYTHON) scripts/check_clocks.py build/pnr/seed$(SEED)/nextpnr.log --lpf $(LPF)
 
 pnr-seeds:
 	$(MAKE) synth

@@ -266,12 +266,13 @@ IOBUF PORT "led[2]" IO_TYPE=LVCMOS33;
 IOBUF PORT "led[3]" IO_TYPE=LVCMOS33;
 
 # INTERNAL CLOCKS
-# nextpnr also derives these from the PLL and divider settings and warns where
-# the two disagree.
-FREQUENCY NET "chip0_rx_clk" 120 MHZ;
-FREQUENCY NET "chip1_rx_clk" 120 MHZ;
-FREQUENCY NET "chip2_rx_clk" 120 MHZ;
-FREQUENCY NET "chip3_rx_clk" 120 MHZ;
+# Net names as synthesis leaves them. nextpnr skips a line whose net does not
+# exist with only a warning, so scripts/check_clocks.py fails every pack and
+# place-and-route run on such a line.
+FREQUENCY NET "path[0].rx_clk" 120 MHZ;
+FREQUENCY NET "path[1].rx_clk" 120 MHZ;
+FREQUENCY NET "path[2].rx_clk" 120 MHZ;
+FREQUENCY NET "path[3].rx_clk" 120 MHZ;
 FREQUENCY NET "core_clk" 90 MHZ;
 FREQUENCY NET "time_clk" 160 MHZ;
 FREQUENCY NET "sdram_clk_int" 100 MHZ;

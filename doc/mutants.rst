@@ -273,6 +273,7 @@ Every row was drawn before it was run, with these commands:
     python3 scripts/mutants.py draw --count 1 --seed 12 --files 'rtl/top/*.v'
     python3 scripts/mutants.py draw --count 1 --seed 13 --files 'rtl/top/*.v'
     python3 scripts/mutants.py draw --count 1 --seed 14 --files 'rtl/eth/*.v'
+    python3 scripts/mutants.py draw --count 1 --seed 22 --files constraints/pothos_stem.lpf --operator frequency-change --check 'make pack'
 
 Seeds 12 and 13 replace m016, which is equivalent, and m018, which does not
 build. Seed 14 adds a second Ethernet row, because the line of m013 is being
@@ -293,6 +294,14 @@ In the CI run of commit 31bc829 (a clean clone, 739 s beside the other CI
 steps) the table ended with 17 caught, 0 survived, 1 line gone, 1 equivalent
 and 1 not built. The line of m013 in ``eth_frame_rx.v`` was rewritten by the
 resend change, so m013 left the run; m020 keeps a row in the Ethernet unit.
+
+The line of m017 (``chip1_rx_clk``) named a net that does not exist, so
+nextpnr skipped it and only the text check of the LPF saw the fault. The line
+now names ``path[1].rx_clk`` and m017 leaves the run as a line gone. Seed 22
+draws a frequency row whose check is ``make pack``, which runs nextpnr on the
+netlist with the changed LPF and fails when ``scripts/check_clocks.py`` finds a
+clock that nextpnr constrained away from the clock plan. ``--check`` names a
+CI step that runs in place of the file's own check.
 
 Row m021 was drawn in the receive unit's report register when that register
 was added, and committed before its first run. In the release run of commit

@@ -199,26 +199,36 @@ I/O standards
 Clock constraints
 -----------------
 
-================  =====  ===
-Clock             Kind   MHz
-================  =====  ===
-chip0..3_clk_p    port   240
-ref_clk           port   40
-eth_rxc           port   125
-chip0..3_rx_clk   net    120
-core_clk          net    90
-time_clk          net    160
-sdram_clk_int     net    100
-eth_tx_clk        net    125
-eth_rx_clk        net    125
-================  =====  ===
+==================  =====  ===
+Clock               Kind   MHz
+==================  =====  ===
+chip0..3_clk_p      port   240
+ref_clk             port   40
+eth_rxc             port   125
+path[0..3].rx_clk   net    120
+core_clk            net    90
+time_clk            net    160
+sdram_clk_int       net    100
+eth_tx_clk          net    125
+eth_rx_clk          net    125
+==================  =====  ===
 
-The net lines name clock nets that the top level must create with exactly
-these names. nextpnr ignores a line whose net does not exist and only warns.
-It derives the frequency of PLL outputs from the PLL parameters anyway, and
-does the same through CLKDIVF, ECLKSYNCB and DCCA. Where a net line and a
-derived figure disagree, nextpnr keeps the net line and warns, so the lines
-act as a cross-check of the PLL settings.
+The net lines use the names that synthesis leaves on the clock nets. The
+divided receive clocks keep the hierarchical name of the generate block
+(``path[k].rx_clk``). nextpnr skips a line whose net does not exist with only a
+warning, and times the net at the frequency it derives from the PLL, CLKDIVF
+or ECLKSYNCB settings instead. Release 1.0 named the receive clocks
+``chipk_rx_clk``, which no net carries, so its four lines were skipped and the
+receive clocks were timed only at their derived 120 MHz.
+
+``scripts/check_clocks.py`` reads the clock constraints from the nextpnr log
+and fails the run when a line of the LPF was skipped or applied at another
+frequency, when any clock nextpnr constrains or derives differs from the clock
+plan, or when a clock of the plan has no constraint. ``make pack`` and
+``make pnr`` run it on their logs, and the release report on the log of every
+seed. ``tests/scripts/test_check_clocks.py`` runs it on excerpts of real logs
+in ``tests/cases/clocks``, among them the log of a pack with the release 1.0
+lines, which must fail on all four.
 
 Checking the plan
 -----------------

@@ -77,10 +77,10 @@ PORT_CLOCKS = {
 }
 
 NET_CLOCKS = {
-    "chip0_rx_clk": 120.0,
-    "chip1_rx_clk": 120.0,
-    "chip2_rx_clk": 120.0,
-    "chip3_rx_clk": 120.0,
+    "path[0].rx_clk": 120.0,
+    "path[1].rx_clk": 120.0,
+    "path[2].rx_clk": 120.0,
+    "path[3].rx_clk": 120.0,
     "core_clk": 90.0,
     "time_clk": 160.0,
     "sdram_clk_int": 100.0,

@@ -548,7 +548,7 @@ def command_draw(arguments):
             raise InputError(f"{file} is not tracked by git, so no run would see it")
         if kind_of(file) is None:
             raise InputError(f"{file}: no operators for this kind of file")
-        check = check_for(file)
+        check = getattr(arguments, "check", None) or check_for(file)
         if check is None:
             raise InputError(f"{file}: no check is named for this file")
         if ci_step(check) is None:
@@ -585,7 +585,8 @@ def command_draw(arguments):
         drawn.append({
             "id": f"m{number:03d}", "file": file, "line": str(line), "original": original,
             "operator": chosen, "replacement": original[:start] + new + original[end:],
-            "check": check_for(file), "seed": str(arguments.seed), "status": "", "reason": "",
+            "check": getattr(arguments, "check", None) or check_for(file), "seed": str(arguments.seed),
+            "status": "", "reason": "",
         })
 
     # Append only. Rows already in the table are never written again.
@@ -808,6 +809,7 @@ def main():
     draw.add_argument("--seed", type=int, required=True)
     draw.add_argument("--files", nargs="+", required=True, metavar="GLOB")
     draw.add_argument("--operator", help="draw only lines that this operator applies to")
+    draw.add_argument("--check", help="a CI step that runs in place of the file's own check")
     draw.add_argument("--table", default=str(TABLE))
 
     run = commands.add_parser("run", help="build each fault in a copy and expect its check to fail")

@@ -7,6 +7,7 @@ import os
 import re
 import sys
 
+import check_clocks
 from placement_png import unit_of
 
 # clock net -> required MHz
@@ -154,9 +155,16 @@ def judge_run(folder, targets, release):
     if match:
         run["seed"] = int(match.group(1))
 
+    # A run of another design (own targets) is checked against its own LPF only.
+    whole_design = targets == TARGETS
+    lpf_path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "constraints", "pothos_stem.lpf")
+    if not whole_design:
+        lpf_path = None
     command_path = os.path.join(folder, "command.txt")
     if os.path.isfile(command_path):
         command = open(command_path).read().split()
+        if "--lpf" in command and command.index("--lpf") + 1 < len(command):
+            lpf_path = command[command.index("--lpf") + 1]
         bad = [option for option in command if option in FORBIDDEN_OPTIONS]
         if bad:
             run["reasons"].append("forbidden option " + " ".join(bad))
@@ -180,8 +188,16 @@ def judge_run(folder, targets, release):
     if not os.path.isfile(log_path):
         run["reasons"].append("no nextpnr.log")
         return run
+    log_text = open(log_path, errors="replace").read()
     try:
-        figures = parse_log(open(log_path, errors="replace").read())
+        lpf_text = open(lpf_path).read() if lpf_path else None
+    except OSError as error:
+        run["reasons"].append(f"clock constraints not checked: {error}")
+    else:
+        run["reasons"] += [f"clock constraint: {problem}"
+                           for problem in check_clocks.problems(log_text, lpf_text, plan=whole_design)]
+    try:
+        figures = parse_log(log_text)
     except UnparsedLog as error:
         run["reasons"].append(f"unparsed log: {error}")
         return run

@@ -269,10 +269,10 @@ IOBUF PORT "led[3]" IO_TYPE=LVCMOS33;
 # INTERNAL CLOCKS
 # nextpnr also derives these from the PLL and divider settings and warns where
 # the two disagree.
-FREQUENCY NET "chip0_rx_clk" 120 MHZ;
-FREQUENCY NET "chip1_rx_clk" 120 MHZ;
-FREQUENCY NET "chip2_rx_clk" 120 MHZ;
-FREQUENCY NET "chip3_rx_clk" 120 MHZ;
+FREQUENCY NET "path[0].rx_clk" 120 MHZ;
+FREQUENCY NET "path[1].rx_clk" 120 MHZ;
+FREQUENCY NET "path[2].rx_clk" 120 MHZ;
+FREQUENCY NET "path[3].rx_clk" 120 MHZ;
 FREQUENCY NET "core_clk" 90 MHZ;
 FREQUENCY NET "time_clk" 160 MHZ;
 FREQUENCY NET "sdram_clk_int" 100 MHZ;
