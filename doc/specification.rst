@@ -541,8 +541,8 @@ Sums saturate per event, in the order in which the lane takes the events.
 The coalescing register and the forwarding of the pipeline give the same
 result as adding the events one at a time to the stored record.
 
-The record is 151 bits, held in 162 bits of block RAM (nine 18-bit columns,
-2048 slots in two 1024-deep rows, 18 DP16KD a bank). Slot = sequence number mod 2048. An event
+The record is 151 bits, held in 153 bits of block RAM (seventeen DP16KD of
+2048 x 9 bits a bank, one slot per address). Slot = sequence number mod 2048. An event
 whose sequence number s, compared with the oldest unretired number r of the
 bank, gives (s - r) mod 2^16 read as signed below zero has found its position
 already retired (the late-after-closure error). At 2048 or more it finds its

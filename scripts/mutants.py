@@ -525,6 +525,18 @@ def check_row(row, where, identities):
 
 
 # DRAW
+def changed_lines(file, since):
+    """Line numbers of the working file that differ from the file at commit since."""
+    result = subprocess.run(["git", "diff", "-U0", since, "--", file], cwd=REPO, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise InputError(f"git diff {since} -- {file}: {result.stderr.strip()}")
+    lines = set()
+    for hunk in re.finditer(r"^@@ -\S+ \+(\d+)(?:,(\d+))? @@", result.stdout, re.M):
+        start, count = int(hunk.group(1)), int(hunk.group(2) or 1)
+        lines.update(range(start, start + count))
+    return lines
+
+
 def command_draw(arguments):
     table = Path(arguments.table)
     rows = read_table(table) if table.exists() else []
@@ -564,11 +576,20 @@ def command_draw(arguments):
                                  row["original"])
             if found is not None:
                 taken.add((row["file"], found))
+    since = getattr(arguments, "changed_since", None)
+    match = getattr(arguments, "match", None)
     candidates = []
     for file in sorted(files):
+        changed = changed_lines(file, since) if since else None
+        text = (REPO / file).read_text().split("\n")
         for number, sites in sorted(sites_for_file(file).items()):
-            if (file, number) not in taken and (operator is None or operator in sites):
-                candidates.append((file, number, sites))
+            if (file, number) in taken or (operator is not None and operator not in sites):
+                continue
+            if changed is not None and number not in changed:
+                continue
+            if match is not None and match not in text[number - 1]:
+                continue
+            candidates.append((file, number, sites))
     if len(candidates) < arguments.count:
         raise InputError(f"only {len(candidates)} lines can take a new fault")
 
@@ -810,6 +831,8 @@ def main():
     draw.add_argument("--files", nargs="+", required=True, metavar="GLOB")
     draw.add_argument("--operator", help="draw only lines that this operator applies to")
     draw.add_argument("--check", help="a CI step that runs in place of the file's own check")
+    draw.add_argument("--changed-since", metavar="COMMIT", help="draw only lines added or changed since COMMIT")
+    draw.add_argument("--match", metavar="TEXT", help="draw only lines that contain TEXT")
     draw.add_argument("--table", default=str(TABLE))
 
     run = commands.add_parser("run", help="build each fault in a copy and expect its check to fail")
