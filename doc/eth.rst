@@ -125,8 +125,9 @@ three counter pulses and the Ethernet side of the SDRAM unit's resend ports.
    * - ``resend_status_valid``, ``resend_status_ready``, ``resend_status[1:0]``
      - in, out, in
      - eth_clk
-     - the store's answer (0 accepted, 1 refused, 2 busy); ready is high
-       whenever the unit is out of reset
+     - the store's answer (0 accepted, 1 refused, 2 busy); ready takes a
+       refused or busy status at once, and an accepted one in the cycle in
+       which its reply's last FCS byte is registered for the pins
    * - ``resend_valid``, ``resend_ready``, ``resend_data[165:0]``
      - in, out, in
      - eth_clk
@@ -218,6 +219,12 @@ The unit takes a status whenever one arrives and uses it only while it waits
 for one. A status that the store sends after an eth reset has abandoned its
 request is therefore dropped. It can answer the next request only when it
 arrives after that request was passed to the store.
+
+An accepted status is the exception. The bridge copies it into the slot but
+takes it only when the reply that carries it has been sent, in the cycle in
+which ``reply_done`` marks the last FCS byte. The store starts the resend
+then, so an eth reset before that byte drops the request without a run, and
+the reply always leaves ahead of its resend.
 
 .. list-table:: Eth-domain registers
    :header-rows: 1
@@ -324,9 +331,8 @@ push two packets in consecutive cycles.
 Resend packets carry their own sequence number, which starts at zero after
 every eth reset and is taken when a packet starts, as for live packets.
 
-The reply to an accepted request and the first packet of its resend are not
-ordered by the unit. The status normally arrives long before the first packet
-closes, and replies go ahead of resend packets, so the reply leaves first.
+The reply to an accepted request leaves before the first packet of its
+resend, because the store reads nothing until the reply has left.
 
 Transmit
 --------
@@ -554,7 +560,7 @@ burst by a cycle, and hold the last live packet of ``burst`` back by 30 us. The 
 
 A stand-in for the SDRAM unit's eth-side ports sits in the testbench. It takes
 resend requests with a pseudo-random ready, never while the store is held in
-reset, and answers each one in order with the status and delay that the
+reset or a status waits to be taken, and answers each one in order with the status and delay that the
 scenario gives. It offers resend items and end markers from a file, each once
 the one before has been taken, and keeps offering through an eth reset. An eth
 reset drops the answers it still holds, except one that the scenario keeps, so
@@ -599,6 +605,8 @@ wire while a closed resend packet waits, no resend packet starting while a
 live packet has waited 0.5 us or a reply or ARP reply 2 us, ``HOST_MAC``,
 ``HOST_IP`` and ``HOST_PORT``, each resend request passed on exactly once and
 never in reset, the reply with the status that came back for that request,
+an accepted status taken 2 to 3 eth_clk cycles before its reply ends at the
+pins (2.75 cycles in every run),
 no item taken in reset, and an item waiting at the end of a reset taken in the
 first cycle after it. Counter 0x0428 must equal the live packets alone.
 
@@ -610,7 +618,8 @@ reset, items left over. Planted in the RTL (11 more): resend ahead of live
 packets, resend ahead of replies, end flag bits swapped, packets of 87, next
 position off by one, no resend flush, resend sequence kept over reset, status
 lost, frame from bytes 10-11, long resend requests taken, a stale status
-answering the next request.
+answering the next request, an accepted status taken before its reply has
+left. Planted in the log: an accepted status taken one cycle early.
 
 Four more RTL faults cover the logic that was split for timing: the own MAC
 compared in its lower half only, the ARP target compared in its lower half
@@ -619,8 +628,11 @@ full flag never rises (``overload``). The first two are caught only by the
 ``protocol`` frames whose address differs from the own one in its upper half
 alone.
 
-Last full run: 117 passed, 0 failed, 7.6 minutes with four jobs on a shared
-machine (``run_tests.py --jobs 4``). In ``burst``
+Last full run (``make -C tests/eth test``, four jobs, after the resend
+commit): 117 passed, 2 failed. The two misses are the Icarus run of
+``frame_change``, which reached the 900 s limit on a loaded machine, and the
+comparison of the two simulators on it that follows. Its Verilator run
+passed. In ``burst``
 at most 787 results waited at once and no result was dropped, and the same
 scenario on the former crossing of 16 without the queue dropped 502 of its
 3,115 results. Not run in
@@ -631,10 +643,12 @@ timing, an overflow of the receive skid buffer and a full packet queue.
 Implementation
 --------------
 
-Out of context on the LFE5U-85F-8BG554, three seeds, eth_clk reaches 182.9,
-190.6 and 188.6 MHz against its target of 167 MHz (``make -C tests/eth ooc``,
-which sets eth_clk and eth_rx_clk to 167 MHz and core_clk to 120 MHz).
-eth_rx_clk reaches 223.3 to 261.4 MHz and core_clk 164.9 to 219.0 MHz. With
+Out of context on the LFE5U-85F-8BG554, seeds 1 to 3, eth_clk reaches 187.0,
+175.3 and 171.6 MHz against its target of 167 MHz (``make -C tests/eth ooc``,
+which sets eth_clk and eth_rx_clk to 167 MHz and core_clk to 120 MHz, run
+with the resend commit in the bridge). eth_rx_clk reaches 258.5 to 280.4 MHz
+and core_clk 169.0 to 209.0 MHz. Before the commit the same run gave eth_clk
+182.9, 190.6 and 188.6 MHz. With
 the queue and before the work below, eth_clk reached 164.1, 174.7 and
 159.4 MHz.
 

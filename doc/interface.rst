@@ -417,9 +417,12 @@ effects is free.
      - They act in the same core_clk cycle. Where the order matters, they are
        written in separate entries.
    * - eth soft reset (``COMMAND`` bit 9) and its own request
-     - The reset reaches the Ethernet unit before the reply, so the request
-       that wrote it is never answered. Its later entries and a request
-       waiting behind it are not executed.
+     - Never answered. The reset reaches the Ethernet unit before the reply,
+       which it drops with every other waiting reply. Its later entries and a
+       request waiting behind it are not executed. The write is confirmed by
+       the next live or resend packet, whose sequence number restarts at 0,
+       or by any later request. Repeating the write after a time-out only
+       resets the Ethernet unit again.
    * - a request during an eth reset
      - Frames that arrive during the reset are lost without a count. Waiting
        requests and replies are dropped. An access that has reached the core
@@ -467,8 +470,6 @@ effects is free.
      - The request is decided against the writer position of one sdram_clk
        edge. A result written after that edge is not part of the answer,
        even if it closes the requested range, so the request is refused.
-   * - the reply to an accepted request and its packets
-     - They can leave in either order.
    * - a resend against the writer
      - Every SDRAM read is checked against the writes already issued, so a
        resend that the writer overtakes is cut short. Its end packet has bit 1
@@ -486,8 +487,15 @@ effects is free.
        end packet can be lost with them. The resend runs on, and later
        requests are answered busy until it ends.
    * - a resend request and an eth reset
-     - A request that was passed to the store before the reset may still be
-       decided and run. Its reply is lost.
+     - A resend runs only once its accepted reply has left the image. A
+       request that the reset meets before the reply's last byte is dropped.
+       It gets no reply, sends no packet and is not counted as accepted, and
+       the next request is decided afresh. A request whose reply has left
+       runs, and the reset gaps its packets as in the row above. A host that
+       gets no reply asks again.
+   * - the reply to an accepted request and its first packet
+     - The store starts reading when the reply has left, so the reply leaves
+       ahead of every packet of its resend.
    * - a resend and ``STORE_CONTROL`` bit 0
      - The resend reads on while the store is held.
    * - a resend request after a core reset

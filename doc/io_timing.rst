@@ -56,8 +56,8 @@ Summary
      - Worst margin
    * - detector receive groups
      - below
-     - 363 ps either side with the expected eye, -13 ps with the smallest eye
-       the training accepts
+     - 363 ps either side with the expected eye, 7.5 ps with the smallest eye
+       the training accepts (19 taps at the shortest tap step)
    * - RGMII receive
      - below
      - 0.02 ns (setup side)
@@ -130,8 +130,8 @@ by two into rx_clk. Every data pair passes a DELAYF of 128 taps into an
 IDDRX2F. We take a tap as 25 ps *(assumed, the nominal step that the
 project uses throughout)*, 3.2 ns for the whole line, and allow it 30% either
 way as the SDRAM unit note does. The power-up training sweeps the taps on idle
-words, needs a steady run of at least 12 taps per pair and sets each pair to
-the middle of its run. The receive unit note describes the training.
+words, needs a steady run of at least 19 taps on every pair and sets each
+pair to the middle of its run. The receive unit note describes the training.
 
 Static offsets
 ~~~~~~~~~~~~~~
@@ -218,23 +218,60 @@ training and the drift of the sampling point after it.
      - 1,051 / 2 = 525 ps
      - 13 + 150 = 163 ps
      - 363 ps
-   * - smallest eye the training accepts (12 taps)
-     - 300 / 2 = 150 ps
-     - 163 ps
-     - -13 ps
 
-With the expected eye the window keeps about 0.36 ns on each side. A pair that
-trains with the smallest eye the training accepts has no margin against the
-assumed drift. It would then lose CRC blocks and retrain, and the retrain
-tries up to eight taps (200 ps) either side of the stored centre, which keeps
-such a link running near the edge of its eye. A threshold of about 24 taps
-(600 ps) would leave 137 ps of margin at the smallest accepted eye. That is
-a change to the receive unit and waits for the real drift figure.
+With the expected eye the window keeps about 0.36 ns on each side.
+
+The training measures the eye rather than assuming it, so its acceptance
+threshold must leave margin on its own. We count the window from the stored
+tap to the last steady tap of the run, which already holds the training's
+rounding, so only the drift is required against it:
+
+* a run of N steady taps spans N - 1 tap steps;
+* the stored tap is the middle of the run, rounded down, so it lies at least
+  floor((N - 1) / 2) steps inside each end of the run;
+* the steps are taken 30% short (17.5 ps), because a short step makes the
+  same run the narrowest eye in picoseconds.
+
+The drift of 150 ps then needs floor((N - 1) / 2) x 17.5 ps > 150 ps, which
+first holds at N = 19. The training therefore accepts a run of at least 19
+taps and refuses anything narrower.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Window from the stored tap
+     - Required
+     - Margin
+   * - smallest eye the training accepts (19 taps), 17.5 ps steps
+     - 9 x 17.5 = 157.5 ps
+     - 150 ps
+     - 7.5 ps
+   * - the same eye with 25 ps steps
+     - 9 x 25 = 225 ps
+     - 150 ps
+     - 75 ps
+   * - widest eye the training refuses (18 taps), 17.5 ps steps
+     - 8 x 17.5 = 140 ps
+     - 150 ps
+     - -10 ps
+
+A run of 20 taps has the same window as 19, because its middle is rounded
+down. The expected eye of 1,051 ps is 32 taps with the longest step
+(32.5 ps) and 60 with the shortest, well clear of the threshold. A pair whose
+run is too short leaves the link down, and the training sweeps again until
+every pair shows 19 taps in two sweeps that agree. The retrain never sweeps,
+so an eye that narrows after power-up is not measured again and is not
+refused.
 
 The sweep looks at 64 words per tap, which is 512 bits per pair. An edge that
 occurs less often than about once in 512 bits is not seen, so the measured eye
 is wider than the eye at the target bit error ratio. The jitter term above is
-taken at 1e-12 to cover this.
+taken at 1e-12 to cover this for the expected eye. The threshold, in
+contrast, is applied to the measured run, so its 7.5 ps hold against drift
+for the eye as the sweep sees it. The budget does not split the jitter into
+random and bounded parts, so the tails below the sweep's error ratio are not
+in that check.
 
 Inside the I/O cell
 ~~~~~~~~~~~~~~~~~~~
@@ -309,9 +346,60 @@ The registers need S - 0.31 >= 0.6 and S + 0.20 <= 3.4.
 
 The rising edge sample Q0 then holds the nibble and RX_DV sent with the
 rising edge, which is the pairing the Ethernet unit expects. The setup side
-keeps only 0.02 ns and rests on the assumed 2.0 ns minimum clock insertion. A
-DELAYF on the data inputs would move S the wrong way on that side, so a
-shortfall there needs a different capture scheme rather than a setting.
+keeps only 0.02 ns and rests on the assumed 2.0 ns minimum clock insertion.
+
+Against 0.25 ns
+~~~~~~~~~~~~~~~
+
+The window for S is 3.20 - 0.91 = 2.29 ns wide and S itself spreads over
+1.65 ns, so an ideal fixed clock delay of 0.30 ns would leave 0.32 ns on both
+sides. A real delay element adds its own spread, and 0.25 ns on both sides
+needs that spread to stay within 0.14 ns. We tried three schemes with the
+figures above and none reaches 0.25 ns, so the capture stays as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scheme
+     - Best setup and hold margin
+     - Why it misses
+   * - DELAYG on RXD and RX_CTL
+     - 0.02 ns, unchanged
+     - A data delay lowers S, which is the short side. Sampling the nibble
+       of the previous half period instead needs a delay between 2.2 and
+       3.8 ns held to 0.14 ns of spread, against 128 taps of 17.5 to
+       32.5 ps.
+   * - DELAYG on RXC ahead of the clock network, 12 taps
+     - 0.23 ns at best, and not bounded
+     - 12 taps of 25 ps with 30% either way give 0.21 to 0.39 ns, so
+       0.02 + 0.21 and 0.62 - 0.39. The delayed clock also leaves the
+       primary clock path (see below), which adds a fabric route that no
+       tool in the flow reports.
+   * - capture clock from a spare PLL with a set phase
+     - below 0.25 ns
+     - RXC (A12) is PCLKT0_0 and not a PLL input. The top banks' PLL inputs
+       are ULC_GPLL1T_IN (column 4) and URC_GPLL1T_IN (column 121), both on
+       other pins, so CLKI would reach the PLL through the clock network with
+       the same unknown insertion. The PLL then adds only a phase, whose
+       error (0.1 ns either way) and the skew between CLKI and the feedback
+       at the PLL (0.3 ns either way, as for the transmit clocks) exceed the
+       0.14 ns allowed. It would also need the fourth PLL and a reset of the
+       receive side whenever RXC stops.
+
+We checked the second scheme in the tools with ``make -C tests/eth
+delay-probe``. It synthesizes a 12-tap DELAYG between the RXC pad and five
+IDDRX1F registers on the frozen pins, alone, and the netlist packs with
+``nextpnr-ecp5 --85k --package CABGA554 --speed 8 --pack-only`` and routes.
+The packer puts the delay in the pin's own SIOLOGIC (X65/Y0) and promotes
+its output to a global. The routed clock leaves the SIOLOGIC on INDDA, runs
+through four general routing wires to the clock entry point
+G_JTRQPCLKCIB1, and reaches the tree through DCCA X67/Y0/TDCC0, so it no
+longer uses the dedicated PCLK path of the pin. nextpnr times none of that
+route, and the LPF's clock constraint would have to move to the delayed net.
+
+The margin stays 0.02 ns on the setup side until the data sheet's figure
+for an edge-aligned GDDRX1 input on a PCLK pin replaces the assumed clock
+insertion. That figure decides whether the capture needs a change at all.
 
 With the PHY's receive clock delay on, the data is valid only 1.2 ns either
 side of each RXC edge, and S would have to lie between -0.9 and 1.0 ns. The
@@ -549,9 +637,12 @@ Open points
   delay off. The Ethernet unit note only says that the PHY runs from its
   straps.
 * The RGMII receive budget keeps 0.02 ns on its setup side and depends on
-  the clock insertion S, which no tool in the flow reports.
+  the clock insertion S, which no tool in the flow reports. Three capture
+  schemes were tried against 0.25 ns and missed (section RGMII receive).
 * The RGMII transmit lag keeps 0.1 ns against the largest skew the PHY takes.
-* The training accepts an eye of 12 taps, which leaves no margin against the
-  assumed drift.
+* The training accepts an eye of 19 taps, which keeps 7.5 ps against the
+  assumed drift at the shortest tap step, for the eye that the sweep
+  measures. The margin at 1e-12 is not known until the jitter is split into
+  its random and bounded parts.
 * The skew of the primary clock network is not in place and route's hold
   check.

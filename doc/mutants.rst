@@ -16,9 +16,14 @@ check then runs inside the copy with the time limit that CI gives its step. A
 row is caught when its check fails, and a time-out counts as a failure, as it
 does in CI.
 
-Three rows run side by side. Rows checked by the top-level testbench start
-first, then the unit tests, then the quick checks, so that the longest rows
-do not end the run alone.
+Four rows run side by side. Rows checked by the top-level testbench start
+first, then the rows of the rx, scan, Ethernet and register file suites, which
+take several minutes each, then the other unit tests and last the quick
+checks, so that the longest rows do not end the run alone. Each row of the
+top-level testbench builds its own bench, because the fault changes the
+design. The compiler cache that CI sets up serves only Verilator's run-time
+library in those builds, since a changed module changes how Verilator inlines
+and splits the whole design.
 
 Finding the line
 ----------------
@@ -214,7 +219,7 @@ Running
 
 ::
 
-    python3 scripts/mutants.py run [--ids ID...] [--jobs 3] [--time-limit S]
+    python3 scripts/mutants.py run [--ids ID...] [--jobs 4] [--time-limit S]
     python3 scripts/mutants.py list
 
 The run prints one line per row as it finishes, with the line that it used,
@@ -473,8 +478,12 @@ Open points
   compared result. m012 passed every merge case and was caught by lint alone.
   m010 would most likely pass every scene as well, because a wider slot
   register or a narrower all-zero reset value changes no bit that is read.
-* The run takes 14 to 22 minutes on a loaded machine with three jobs. It is
-  the longest CI step, and the rx rows run the whole rx suite.
+* The run took 14 to 22 minutes on a loaded machine with three jobs. With
+  four jobs it took 755 s (3,111 CPU seconds) in a clean-clone CI run of the
+  change that followed commit 13fa1c8, and 768 s (3,129 CPU seconds) niced
+  beside the other steps, with the same verdicts as the release table: 18
+  caught, 0 survived, 1 line gone, 1 equivalent, 1 not built (see CI run time
+  in the testbench notes). The rx rows run the whole rx suite.
 * A row of the top-level testbench that hangs in simulation is stopped by the
   bench's own wall limit, which can take the run close to the step's limit
   of 1,800 s.

@@ -43,7 +43,11 @@ Results
 All runs below were made on a shared machine with 15 hardware threads, which
 the verifier uses by default, so times vary with its load. The broken variants
 run on one thread, so that the first error found does not depend on
-scheduling.
+scheduling. The figures come from ``make -C formal/rumur all``, ``make -j4
+bad`` and ``selftest`` beside a full CI run, with a load average between 50
+and 110, on the slot model with lane 1 silent (see below) and the other two
+models as in commit 13fa1c8. Each model has a limit of 300 s and each broken
+variant one of 600 s.
 
 .. list-table::
    :header-rows: 1
@@ -54,14 +58,14 @@ scheduling.
      - Time
      - Result
    * - ``slot``
-     - 21,775,230
-     - 158,692,134
-     - 49 to 76 s
+     - 866,518
+     - 4,183,085
+     - 17 s
      - no error, 6 cover properties hit
    * - ``pipeline``
      - 498,104
      - 9,466,984
-     - 6 s
+     - 71 s
      - no error, 7 cover properties hit
    * - pipeline with 3 events per sequence number, run once by hand
      - 3,206,264
@@ -71,27 +75,25 @@ scheduling.
    * - ``store``
      - 3,626,234
      - 17,820,522
-     - 15 to 20 s
+     - 35 s
      - no error, 8 cover properties hit
-   * - ``make -j8 bad``
-     - 14 variants
-     -
-     - about 3 min
-     - all rejected with the expected message
-   * - ``make -j4 bad`` with the frame store variants, load average near 40
+   * - ``make -j4 bad``
      - 19 variants
      -
-     - 224 s
+     - 85 s, the longest variant 15 s
      - all rejected with the expected message
    * - ``selftest``
      -
      -
-     - 100 s
-     - every check failed on its bad input
+     - 97 s
+     - every check failed on its bad input, the harmless pipeline variant
+       ran the whole pipeline model on one thread in 86 s
 
-With a load average near 40 on the machine, ``make -C formal/rumur all`` took
-5 min 26 s, of which the slot model alone took 275 s against its limit of
-300 s, the pipeline model 26 s and the frame store model 16 s.
+Before the cut the slot model had 21,775,230 states and took 275 s of its
+300 s with a load average near 40, and the variant
+``slot_merged_window_unclipped`` needed 6,994,290 states on one thread, which
+ran out of its 600 s limit in the release 1.0 run. With lane 1 silent the slot
+model runs in 21 CPU seconds and that variant stops after 351,125 states.
 
 We also ran an earlier form of the slot model, with 38.6 million states, with
 Rumur's liveness check for "closure goes on". The search finished in 96 s, but
@@ -113,6 +115,9 @@ Size
      - Design
    * - lanes, each with its link and accumulator bank
      - 2
+     - 4
+   * - lanes that carry events
+     - 1
      - 4
    * - slots per bank
      - 2
@@ -171,14 +176,17 @@ Contents
   the bank.
 * Lane 0 can fail a CRC block (window [first word - lateness limit, CRC word]),
   fail silently, be declared down (window [D - W, D] and the down level),
-  lock again (window [U - W - margin, U]) or stay down for good. Lane 1 never
-  faults. While the link is failing or down, events that would have passed
-  are lost.
+  lock again (window [U - W - margin, U]) or stay down for good. While the
+  link is failing or down, events that would have passed are lost.
+* Lane 1 never faults and carries no events. Its bank still takes every
+  retire and sends an empty record, so the merge waits for both banks and
+  ORs both flags. Lane 0 may also run without a fault, so the search covers
+  a healthy lane with events as well.
 * A bank applies the window check to each event and bins it, counts it as
   closed or counts it as overrun. A retire has priority over events, checks
   that it is the oldest open sequence number, sends the record and clears the
   slot. Stray events for sequence r - 1 (after closure) and r + 2 (next owner
-  while r is open) can reach either bank at any time.
+  while r is open) can reach the bank of lane 0 at any time.
 * The merge waits for the position and one record from each bank, and ORs the
   flags.
 
@@ -255,6 +263,13 @@ retire may arrive in any cycle in which no other retire is in R1 to W+2. The
 scan unit spaces retires by 8 cycles, so the model allows more than the design
 sends.
 
+The model does not depend on the width of the record. A slot holds one
+abstract count and one sum, and the forwarding rule, the stages and the stall
+rule move the whole record as one value. The record's growth from 137 to 151
+bits in the segmented-detector mode (a fifth 14-bit ring count) is one more
+field that travels the same way, so it changes nothing that the model checks.
+The wider operand mux, adders and retire path are for the bank testbench.
+
 A read that meets a write to the same slot on the same edge leaves its data
 undefined in the model. The value is chosen nondeterministically, over every
 count and sum, in the cycle in which M could use it, and M asserts that it is
@@ -310,6 +325,15 @@ property.
 Frame store model
 -----------------
 
+The model treats resend requests as messages between the Ethernet unit and
+the frame store, with the writer, the reader, the commit phase of an accepted
+request and the resets of both domains. An accepted request runs only once
+its reply has left. Its level stays high until then, and at the edge that
+registers the reply's last FCS byte the Ethernet unit flips the commit toggle
+and drops the level. The store reads the toggle three sdram_clk cycles after
+it sees the level fall and runs the resend only if the toggle has flipped
+since its decision.
+
 Size
 ~~~~
 
@@ -346,46 +370,91 @@ Size
    * - SDRAM resets, Ethernet resets
      - 2 each
      - any number
+   * - request identities (ghost)
+     - 2, symmetric
+     -
+   * - level synchronizer to sdram_clk
+     - 1 edge
+     - 2 or 3 edges
+   * - toggle synchronizer to sdram_clk
+     - 1 or 2 edges
+     - 2 or 3 edges
+   * - skew between level and toggle
+     - at most 1 edge
+     - at most 1 edge
+   * - cycles counted from the fall to the toggle read
+     - 3, read at the fourth edge
+     - 3, read at the fourth edge
 
 With 2 results in the store a third write overtakes the oldest, and a fourth
 can overtake a resend of the table entry. With one table entry both frame
 numbers share it, so every segment end replaces the entry of the other frame.
+Two request identities are enough, because an identity is issued again only
+after the store has answered the request in between, and so has finished
+with the one before.
 
 Contents
 ~~~~~~~~
 
 * The writer writes a result of either frame number at either position. It
   keeps the segment being written and moves a segment that ends into the
-  table. No write is issued while the reader decides a request. The writer
-  position counts from zero after each SDRAM reset and reaches at most 4, so
-  it never wraps, and the memory holds the frame and position of each write.
-* The Ethernet unit raises the level with a request, takes the first answer
-  that reaches it, lowers the level and takes no new request until the
-  answer lines read zero again.
-* The reader takes a request when it sees the level high. It answers busy or
-  refused at once, or decides it in a second step against the held writer,
-  and keeps the answer until it sees the level low. An accepted resend reads
-  one result at a time into its buffer, applies the overtake check before
-  each read, hands results and then the end marker to the crossing, and stops
-  running when the end marker is in the crossing.
-* The level and the answer cross in rules of their own, so each side can see
-  an old value of the other for any number of steps.
+  table. No write is issued while the reader decides a request, but writes go
+  on while an accepted request waits for its reply. The writer position
+  counts from zero after each SDRAM reset and reaches at most 4, so it never
+  wraps, and the memory holds the frame and position of each write.
+* The Ethernet unit raises the level with a request and takes the first
+  answer that reaches it. A refusal or busy answer drops the level at once.
+  An accepted answer keeps the level and the fields until the reply leaves,
+  which is one rule that flips the toggle and drops the level together. When
+  the level has already fallen the toggle is left alone. After a refusal,
+  busy answer or reply the unit takes no new request until the answer lines
+  read zero again.
+* The reader takes a request when it sees the level high. It answers busy
+  or refused at once, or decides it in a second step against the held
+  writer. A refusal is kept until the level falls. An accepted request
+  records the toggle as the reader sees it and waits. At the edge at which
+  the reader sees the level low it withdraws the answer, counts three edges
+  and reads the toggle at the fourth. It starts the resend if the toggle
+  differs from the recorded value, and otherwise drops the request without
+  reading.
+* A running resend reads one result at a time into its buffer, applies the
+  overtake check before each read, hands results and then the end marker to
+  the crossing, and stops running when the end marker is in the crossing.
 * An SDRAM reset is one step. It empties the memory, the segment, the table,
-  the reader and the crossing, and the power-up sequence ends in a later
-  rule. An Ethernet reset lowers the level, clears the answer lines and
-  empties the crossing. The request fields keep their values, as their
-  registers do.
+  the reader, the crossing and both synchronizers, and the power-up sequence
+  ends in a later rule. The Ethernet unit sees the reset in a rule of its
+  own, where an accepted request that still waits for its reply drops its
+  level, as the alive level makes it do in the design.
+* An Ethernet reset can come at any point. It drops the level, clears the
+  answer lines and empties the crossing. The request fields and the commit
+  toggle keep their values, as their registers do. A request that waits for
+  its answer or its reply is marked dropped in a ghost.
 * The host reads the items that leave the crossing.
 
-The model has no clock, so two waits of the design are conditions of rules:
+The reader's commit phase and the two synchronizers move in one rule that
+stands for an sdram_clk edge, so the toggle read can be placed a number of
+cycles after the fall. Each synchronizer is one stage. The level takes a
+change at the next edge. The toggle may miss a flip made since the last edge,
+as a metastable flop can, and then takes it at the edge after, so it can
+arrive one cycle after a fall launched at the same eth_clk edge. Everything
+else in the model is untimed against these edges, so the Ethernet unit can
+take any number of steps between two edges.
+
+The model has no eth_clk, so the other waits of the handshake are conditions
+of rules:
 
 * after an SDRAM reset the reader looks at the level only when the answer
-  lines at the Ethernet unit read zero and the level it sees is current
-  (15 sdram_clk cycles in the design);
+  lines at the Ethernet unit read zero, the Ethernet unit has seen the
+  reset, and the level and the toggle it sees are current (15 sdram_clk
+  cycles in the design);
 * after an Ethernet reset the Ethernet unit takes a request only when the
-  reader has no decision in progress, has seen the level low and has
-  withdrawn its answer, and the answer lines read zero (16 eth_clk cycles and
-  the answer lines in the design).
+  reader is listening again, has seen the level low and has withdrawn its
+  answer, and the answer lines read zero (16 eth_clk cycles and the answer
+  lines in the design);
+* the Ethernet unit sees an SDRAM reset only once an answer that the reset
+  cleared has been taken or has fallen at its side. The soft reset of the
+  SDRAM domain lasts about 18 sdram_clk cycles, longer than the answer
+  crossing.
 
 Properties
 ~~~~~~~~~~
@@ -395,6 +464,14 @@ Properties
 
    * - Property
      - How the model checks it
+   * - commit
+     - Ghosts record for each request identity whether its reply has left
+       and whether an Ethernet reset dropped it. When the reader reads the
+       toggle, a resend that starts must have its reply out and must not be
+       dropped, and a request that is not started must have no reply out
+       and must have been dropped.
+   * - busy
+     - A request is answered busy only behind a resend that was not dropped.
    * - order
      - At the host the results of a resend follow each other by position, the
        end marker comes last and carries the first position not sent, and the
@@ -406,26 +483,183 @@ Properties
    * - answers
      - The Ethernet unit takes only an answer decided for its current request,
        told apart by a ghost request identity. It leaves its waiting state
-       only by taking an answer, so no request gets two.
+       only by taking an answer, so no request gets two, and the first
+       request after an Ethernet reset gets a decision of its own.
    * - data
      - Each resent result is the one the writer wrote for its frame and
        position, so a read that the writer has overtaken is caught. The
-       reader never reads a writer position that was not written after the
-       last SDRAM reset.
+       reader never decides against a segment that starts beyond the writer
+       and never reads a writer position that was not written after the last
+       SDRAM reset.
    * - cut flag
      - An end marker without the cut flag is at the end of the requested
        range, and one with the flag is before it.
    * - deadlock
      - Rumur's default deadlock detection. Writes and resets are limited, so
-       once they are spent only the request path and the reader can move, and
-       a state in which a request can never be answered has no way out. The
-       host can always ask again, so a working request path never stops.
+       once they are spent only the request path, the commit phase and the
+       reader can move, and a state in which a request can never be answered
+       or judged has no way out. The host can always ask again, so a working
+       request path never stops.
 
 Cover properties show that the search reaches a resend cut by the writer, a
 busy answer, a refusal during the power-up sequence, an accepted resend of
 the table entry, a request accepted while the previous end marker waits in
-the crossing, a decision after an Ethernet reset, a resend that runs on after
-an Ethernet reset and a resend stopped by an SDRAM reset.
+the crossing, a refusal and an acceptance decided after an Ethernet reset, a
+dropped request being judged, a level fall seen while the toggle flip of the
+same reply is still missing, a reply that leaves after an SDRAM reset dropped
+its level, a new request raised while the reader judges the last one, a
+resend that runs on after an Ethernet reset and a resend stopped by an SDRAM
+reset.
+
+Results
+~~~~~~~
+
+The runs below were made with the Makefile's targets on two verifier threads,
+``make -C formal/rumur RUMUR="rumur --colour off --threads 2" store`` and
+``reject-store_<variant>`` for each broken variant, with a load average
+between 47 and 92 on the 15-thread machine. The variants run on one thread
+whatever the setting.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``store``
+     - 10,518,906
+     - 51,859,803
+     - 65 to 106 s in three runs
+     - no error, 13 cover properties hit
+   * - ``store`` with no cycle counted (toggle read at the edge after the
+       fall is seen), run once by hand
+     - 7,797,225
+     - 39,266,496
+     - 77 s
+     - no error
+   * - the ten ``store_`` variants, one after another
+     - 23,711 to 1,322,336 each
+     -
+     - 0 to 14 s each, 23 s of search in all
+     - all rejected with the expected message
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Change
+     - Counterexample
+     - RTL test
+   * - ``store_toggle_read_at_fall``
+     - the reader reads the toggle at the edge at which it sees the level
+       fall
+     - a reply leaves, the toggle misses that edge, and the resend is dropped
+       after its reply has left (42,883 states)
+     - none yet. The testbench's synchronizers have no skew, so the SDRAM
+       unit testbench needs a toggle synchronizer that can be one cycle late
+   * - ``store_toggle_reset_by_eth``
+     - an Ethernet reset clears the commit toggle
+     - a reply leaves and flips the toggle, an Ethernet reset clears it
+       before the reader reads it, and the resend is dropped after its reply
+       has left (114,633 states)
+     - SDRAM unit testbench, ``cut_request``, resets on both sides of the
+       reply's last byte
+   * - ``store_level_dropped_with_status``
+     - the level falls when the accepted status is taken
+     - the reader reads the unflipped toggle before the reply leaves and
+       drops an accepted request that no reset touched (81,787 states)
+     - SDRAM unit testbench, ``cut_request``, every request whose reply has
+       left runs
+   * - ``store_commit_with_status``
+     - the toggle flips and the level falls when the accepted status is
+       taken, as before the commit phase
+     - the resend starts before its reply has left (89,303 states)
+     - SDRAM unit testbench, ``cut_request``, an Ethernet reset between the
+       status and the reply's last byte, nothing runs
+   * - ``store_toggle_unsettled_after_reset``
+     - the reader's wait after an SDRAM reset does not cover the toggle
+       synchronizer
+     - a committed resend, an SDRAM reset, a request decided against the
+       cleared synchronizer, an Ethernet reset drops it and the toggle's
+       arrival makes it run (1,322,336 states)
+     - none. The store is not ready for 200 us after the reset, so no
+       request is accepted before the synchronizer holds the toggle
+
+The five older variants are rejected as before, with these figures:
+``store_accept_while_running`` 256,357 states,
+``store_overtake_completed`` 241,824, ``store_reset_drops_request``
+82,141, ``store_short_restart_wait`` 23,711 and
+``store_reset_keeps_segments`` 89,055. The last now stops on "a decision
+against a segment beyond the writer", because the search meets the stale
+segment first at the decision, before any read.
+
+We also removed the four checks at the toggle read from
+``store_toggle_reset_by_eth`` once by hand, to see the busy check fail on
+its own. That search stopped on "a request answered busy behind a dropped
+request" after 3,946,318 states in 46 s on one thread.
+
+Findings and decisions
+~~~~~~~~~~~~~~~~~~~~~~
+
+The model found no fault in the commit phase of the design as specified.
+What it needed, and what it showed:
+
+* The toggle read must come at least one edge after the edge that sees the
+  fall. Reading at that same edge drops resends whose reply has left
+  (``store_toggle_read_at_fall``). With no cycle counted the model passes,
+  so the design's three cycles leave three cycles of margin over the
+  one-cycle skew.
+* The toggle must keep its value over an Ethernet reset, and the level must
+  stay high until the reply leaves. Each of the three variants that break
+  this is rejected within 2 s.
+* An accepted answer that an SDRAM reset clears can still cross and be taken
+  by the Ethernet unit, which then keeps the level high for the reply. The
+  design drops that level while the alive level is low. An earlier form of
+  the model let the Ethernet unit see the reset before it took the answer.
+  The level then stayed high through the reader's wait, the reader refused
+  the same request again, and that refusal was taken by the next request
+  ("an answer taken for another request"). The design is safe only because
+  the SDRAM reset outlasts the answer crossing (the soft reset lasts about
+  18 sdram_clk cycles), and the specification should state that bound.
+* The reader's wait after an SDRAM reset must also cover the toggle
+  synchronizer, which restarts from zero
+  (``store_toggle_unsettled_after_reset``). The 200 us power-up sequence
+  covers it in the design.
+* The toggle flips only while the level is high, so the reply of a request
+  whose level the SDRAM reset dropped leaves the toggle alone.
+* The Ethernet unit restarts after its own reset only once the reader
+  listens again. The design may restart while the reader still counts
+  towards the toggle read, but the reader looks at no level then, so the
+  model loses no outcome.
+
+What the model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* a store of 2 results, 2 positions, 2 frame numbers that share one table
+  entry, and at most 4 writes after each SDRAM reset, so the 32-bit wrap of
+  the writer position is left out;
+* requests for 1 or 2 results only, so the refusal of n = 0 is not explored;
+* the decision and each read as single steps, a read buffer and a crossing
+  of one entry each, and no packetizer, flush timer or transmit priority;
+* eth_clk and the latency of the synchronizers. Only the skew between the
+  level and the toggle and the cycles counted before the toggle read are
+  modelled. The reader's gap of 8 cycles after a decision is left out;
+* the reply as one step, with no transmit queue and no reply for a refused
+  or busy request. An Ethernet reset at the edge of the reply's last byte is
+  taken as before or after it, never both;
+* the counters. A request counts as accepted when it starts;
+* ``STORE_CONTROL`` bit 0, write FIFO overflow, core resets and refresh;
+* the margins in time of the three waits that are conditions of rules. The
+  SDRAM unit testbench sweeps the Ethernet unit's wait (``restart_wait``),
+  the store's wait after its own reset is met only by the requests of
+  ``sdram_reset``, and the length of the SDRAM reset against the answer
+  crossing is not simulated;
+* the power-up sequence as untimed, so it may end as soon as the reader's
+  wait ends, which gives the model more acceptances than the design has;
+* 2 resets of each domain, and deadlock freedom by deadlock detection once
+  writes and resets are spent, not by a liveness proof.
 
 Broken variants
 ---------------
@@ -474,51 +708,51 @@ counterexample should become the RTL test named in the last column.
        + 2048, at once and after 8 cycles
    * - ``slot_overrun_binned``
      - the bank bins an event for r + 2
-     - the stray event lands in the slot of r (5 states)
+     - the stray event lands in the slot of r (4 states)
      - bank testbench, events for r + 2048 while r is open, overrun counter
        up and both records unchanged
    * - ``slot_late_binned``
      - the lane ignores the too-late mark
-     - a too-late event enters its open position's record (1,200 states)
+     - a too-late event enters its open position's record (799 states)
      - top level, events 201 us late for open positions, too-late counter
        matches the model and records do not change
    * - ``slot_closure_without_bound``
      - W = lateness limit, no L
      - a passing event reaches the bank after its position was retired
-       (9,000 states)
+       (3,195 states)
      - top level, events just inside the lateness limit at the end of a CRC
        block behind a FIFO backlog, late-after-closure counter stays zero
    * - ``slot_relock_without_margin``
      - relock window [U - W, U]
      - a position that lost an event while the link was down is due at U and
-       retires just after the relock, unflagged (1,511,356 states)
+       retires just after the relock, unflagged (91,074 states)
      - top level, relock placed so that a position with lost events closes
        within 1 us after U, result flagged incomplete
    * - ``slot_merged_window_unclipped``
      - no clip of a merged window (see below)
      - failures keep extending one merged window until its start wraps, and a
-       later position with a lost event is not flagged (6,994,290 states,
-       176 s)
+       later position with a lost event is not flagged (351,125 states,
+       15 s)
      - scan testbench, more than 8 taint windows per H for several H, stored
        start never older than now - H and every touched position flagged
    * - ``slot_window_dropped_early``
      - H = W
      - a window is dropped before the last position that meets it retires
-       (81,885 states)
+       (10,312 states)
      - top level at 50 us dwell, failed block near the start of a position,
        result flagged
    * - ``slot_down_level_ignored``
      - the scan unit ignores the down level
-     - a position retired during a long outage is unflagged (1,258,672 states)
+     - a position retired during a long outage is unflagged (83,990 states)
      - top level, dropped clock that never returns, every later result
        flagged
    * - ``slot_merge_drops_flag``
      - the merge takes one lane's flag
-     - a flagged lane 0 is lost in the result (50,442 states)
+     - a flagged lane 0 is lost in the result (8,789 states)
      - top level, a fault on each chip in turn, result flag is the OR
    * - ``slot_retire_waits_for_link``
      - the scan unit holds retires while a link is not up
-     - deadlock once lane 0 stays down for good (202,324 states)
+     - deadlock once lane 0 stays down for good (4,084 states)
      - top level, a chip's clock dies for good mid-frame, results keep coming
        within 1 ms of closure
    * - ``store_overtake_completed``
@@ -653,8 +887,14 @@ The slot model:
 
 * has two lanes, and only lane 0 can fault, because two faulty lanes did not
   finish within the limit;
-* allows one passing event per position and lane, and one event in each link
-  FIFO;
+* sends events, too-late events and stray events on lane 0 only. With events
+  on both lanes the model had 21.8 million states and needed 275 s of its
+  300 s limit on a loaded machine, and the search with lane 1 silent has
+  866,518. Lane 1 differs from lane 0 only in that its link never fails, and
+  lane 0 is searched without a fault too, so the cut loses the interleaving
+  of events on two banks, which share nothing but the retire commands and
+  the merge;
+* allows one passing event per position, and one event in the link FIFO;
 * keeps one taint window per lane, so every fault after the first merges;
 * has no lines, frames, flyback, aborts or idle scan, only one position after
   another, and treats time in steps of about 110 us in which the lateness

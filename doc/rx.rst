@@ -140,13 +140,20 @@ allowed because the CRC word of a block straddles two bytes at any rotation
 but zero. For each pair the controller keeps the longest run of steady taps
 with one rotation.
 
-A sweep is accepted when every pair has a run of at least 12 taps and half
-of every run, rounded down, is within 3 taps of the same figure in the sweep
-before. Otherwise the sweep is repeated, so at least two sweeps are needed. A
-pair that comes back in the middle of a sweep shows only the part of its eye
-after its return, and the next sweep then disagrees. We compare widths, not
-centres, because a pair can have two eyes of equal length one bit apart, and
-a sweep may pick either of them with its own rotation.
+A sweep is accepted when every pair has a run of at least 19 taps
+(``MIN_EYE``) and half of every run, rounded down, is within 3 taps of the
+same figure in the sweep before. Otherwise the sweep is repeated, so at
+least two sweeps are needed. The threshold is the narrowest run that keeps
+margin against the drift of the LVDS budget with the shortest tap step, 7.5
+ps (I/O timing budgets, section Detector receive groups). A sweep with a
+shorter run on any pair is refused like one without a steady run: the
+controller clears the width of the sweep before, restarts the clocks and
+sweeps again, and ``link_up`` stays low all the while, so the scan unit
+flags every position of the lane. There is no limit on the number of sweeps.
+A pair that comes back in the middle of a sweep shows only the part of its
+eye after its return, and the next sweep then disagrees. We compare widths,
+not centres, because a pair can have two eyes of equal length one bit apart,
+and a sweep may pick either of them with its own rotation.
 
 The controller then stores a centre tap and a rotation per pair, and starts
 the same candidate search as a retrain. The centre is the middle of the
@@ -433,8 +440,8 @@ The command to the rx side and the report back take about 0.3 us together.
      - 234 us
 
 Each case of the specification's retrain budget follows from these. The
-last column is what the retrain cases of ``make -C tests/rx test`` measured
-(one case per row, from ``tests/cases/rx/retrain``).
+last two columns name the retrain cases of ``make -C tests/rx test`` (files
+in ``tests/cases/rx/retrain``) that back each row, and what they measured.
 
 .. list-table::
    :header-rows: 1
@@ -442,24 +449,29 @@ last column is what the retrain cases of ``make -C tests/rx test`` measured
    * - Case
      - Derivation
      - Bound
+     - Bench case
      - Measured
    * - fault gone at detection
      - 2.9 + 23.7
      - 27 us
+     - ``gone_at_detection``
      - 25.9 to 26.0 us (retrain command, four bad blocks)
    * - detected by four failed blocks, from the first failed block
      - 17.1 + 27
      - 44 us
+     - ``four_failed_blocks``
      - 43.1 us (25.9 us after detection)
    * - fault that clears in the middle of a search pass
      - 229 + 234
      - 463 us
+     - ``clears_mid_pass``, ``clears_mid_pass_narrow_eye``
      - 8.9 to 64.4 us after a lost pair of 25 to 1,300 us or 8 to 45
        corrupted blocks; 21.7 to 166.9 us with a 15-tap eye and a drift of
        9 taps either way under corrupted blocks
    * - tap drift beyond +-2 taps
      - one pass that locks after probes
      - 234 us
+     - ``tap_drift``, ``tap_drift_narrow_eye``
      - 149.7 us for +9 taps with a 12-tap eye, 175.3 us with a 15-tap eye,
        locked at -8 both times. The drift back by 9 taps then fails the
        link and relocks at offset 0 in 25.9 us.
@@ -467,26 +479,34 @@ last column is what the retrain cases of ``make -C tests/rx test`` measured
      - as the first row, because the stored taps are those of two sweeps
        that agree
      - 27 us
+     - ``powerup_pair_return``
      - 25.9 to 26.0 us, pair 3 lost for 105 us in the first sweep
    * - forwarded clock returns with a different common shift
      - at most 96 cycles to the next release, then as the first row, since
        the shift search finds any shift in one candidate
      - 27 us
+     - ``clock_shift``
      - 21.7 to 21.8 us after the clock returned 1, 3 and 6 bits later
    * - dead forwarded clock
      - detection as in the table above, then as the previous row
      - 27 us
+     - ``dead_clock``
      - 21.7 us after clock gaps of 300 and 700 us, 0.73 us to detection
 
 The worst case is 463 us, against 1 ms. It is a pass whose last try fails
 while the fault clears, then a pass that locks only after its probes. The
-bounds assume that every pair's eye is at least 12 taps wide and that its
-stored tap lies within one tap of the centre. Offset 0 then locks for a
-common drift of up to 4 taps, and for a drift of 5 to 9 taps the probes
-lock at least at the outer offset on the side of the drift, which leaves
-the link at most 3 taps from the drifted centre. The bench's power-up eyes
-are about 74 taps wide, and there the grid also recovers drifts that cross
-into the next bit, since the shift search follows the new bit phase.
+eye threshold changed none of the step times above, so the bounds are those
+of release 1.0. They assume that every pair's eye is at least 19 taps wide,
+as the power-up training accepts it, and that its stored tap lies within one
+tap of the centre. Offset 0 then locks for a common drift of up to 8 taps,
+and for a drift of 9 taps the probes lock from +2 to +8 (or -2 to -8) and
+the final try takes the outer offset, which leaves the link at most 2 taps
+from the drifted centre. The narrowed eyes of 12 and 15 taps in the drift
+cases lie below this assumption. They are set after the power-up training,
+which cannot refuse them, and still relock within the bounds. The bench's
+power-up eyes are about 74 taps wide, and there the grid also recovers
+drifts that cross into the next bit, since the shift search follows the new
+bit phase.
 
 Resets
 ------
@@ -567,9 +587,13 @@ reset.
 Verification
 ------------
 
-``make -C tests/rx test`` runs two suites, 22 unit checks and 15 case
-checks, and prints one line per check. All 37 pass. Seventeen of them plant a
-fault and pass only when the testbench reports the failure itself. The case
+``make -C tests/rx test`` runs two suites, 23 unit checks and 17 case
+checks, and prints one line per check. Seventeen of them plant a fault and
+pass only when the testbench reports the failure itself. With the 19-tap
+threshold, 39 pass and ``eye_at_threshold`` fails, because its narrowest
+run is 18 taps in some sweeps where it expects 19. ``RX_BUILD`` (a folder
+under ``build/``), ``RX_CASES_BUILD`` and ``JOBS`` move the build folders
+and set the number of parallel jobs. The case
 suite alone runs with ``make -C tests/rx cases`` (``ONLY=merge`` or
 ``ONLY=retrain``).
 
@@ -613,6 +637,59 @@ suite alone runs with ``make -C tests/rx cases`` (``ONLY=merge`` or
   of 9 taps either way with eyes narrowed to 12 and 15 taps. A pair lost
   for 1.1 ms that the checker is not told about is planted in one case and
   must fail it.
+* Two eye cases in the same bench test the power-up training's eye
+  threshold of 19 taps. The eye that the bench sets is soft, so
+  ``run_cases.py`` judges the training against the runs it measured: every
+  sweep must be refused exactly when its narrowest run is below 19 taps, and
+  the case names a run that must have been measured. In
+  ``eye_below_threshold`` pair 6 has an eye of 16.5 taps. The first five
+  sweeps measured 17, 16, 16, 18 and 17 taps and were refused, ``link_up``
+  stayed low for the 940 us of the phase, so the scan unit flags every
+  position of the lane, and the link locked once the eye widened to 19 taps
+  (runs of 20 and 19). In ``eye_at_threshold`` every pair has a 19-tap eye.
+  The sweeps measured 19 or 18 taps on the narrowest pair, and the link came
+  up on two sweeps of 19. It then carried 40 event blocks with no failed
+  block and no link-down after a common drift of +150 ps and again at
+  -150 ps, the drift that the LVDS budget assumes, and relocked in 26.0 us
+  after a retrain command at -150 ps. With the threshold planted in a copy of
+  ``rx_train.v``, the first case fails at 18 taps (a run of 18 accepted)
+  and the second at 20 taps (22 sweeps, all refused).
+
+A retrain case file sets the eye and the drift through these keys, under
+``link`` for the power-up training or in a phase from that phase on. A value
+is one figure for every pair or a list of eight, where ``null`` leaves a
+pair as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Effect
+   * - ``eye_taps``
+     - jitter of J = (UI - (N - 1) x tap step) / 2 either way on the pair's
+       data edges, so that the sweep finds a run of about N taps
+   * - ``jitter_ps``
+     - the jitter J itself
+   * - ``drift_ps``, ``drift_taps``
+     - moves the data edges against the forwarded clock, adding to the
+       drift of earlier phases
+   * - ``tap_ps``
+     - tap step of every DELAYF model, ``link`` only (25 ps unless set)
+   * - ``expect``
+     - ``up``, ``down`` (low now and never up in the phase) or ``steady``
+       (up, with no link-down and no failed block in the phase)
+   * - ``expect_refused``
+     - at least this many sweeps judged in the phase, every one refused
+   * - ``expect_narrowest``
+     - every sweep of the phase found exactly this run on its narrowest pair
+
+The bench logs each judged sweep with every pair's longest run, read from
+the controller, and fails a power-up lock that no logged sweep preceded. The
+jitter is uniform, so an eye edge is soft over about a tap and the run found
+for a given ``eye_taps`` can differ by a tap from sweep to sweep. In
+``eye_at_threshold`` the narrowest of the eight runs was 18 in four of
+eight sweeps and 19 in the others, and the link came up 1,514.6 us after
+``train_rst``, at the first two accepted sweeps in a row.
 
 Not run: Icarus for the bit-level testbench (it uses SystemVerilog that
 Icarus does not support), silicon, and any check of the real IDDRX2F and
@@ -640,7 +717,16 @@ Open points
   fault that clears while the probes run costs the probes left, 64.4 us
   after a lost pair cleared against 21.8 us before.
 * The sweep takes a pair as steady with up to two odd bytes in 64, so an
-  eye edge with a lower error rate than that counts as open.
+  eye edge with a lower error rate than that counts as open. The 19-tap
+  threshold keeps its margin for the eye that the sweep sees, not for the
+  eye at 1e-12.
+* A retrain never sweeps, so an eye that narrows below 19 taps after
+  power-up is not refused. The link then runs on it until the next
+  ``train_rst``.
+* An eye close to the threshold on every pair is measured a tap wider or
+  narrower from sweep to sweep, and each refusal starts the agreement of two
+  sweeps again, so such a link can take several sweeps (about 190 us each)
+  to come up.
 * The phase unwrapping assumes less than four bit times between pairs
   after their delays.
 * Events committed but not yet read are lost on an rx reset. They arrived

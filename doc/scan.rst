@@ -327,13 +327,15 @@ until the frame is aborted or its last line has been over for 1024 ticks.
 Verification
 ------------
 
-``make test`` in ``tests/scan`` runs lint and synthesis of both units, the 18
+``make test`` in ``tests/scan`` runs lint and synthesis of both units, the 19
 scan cases under Verilator (6 of them also under Icarus), the time base
 testbench and a testbench of both units together under both simulators, a
 comparison of the line tables with the project model on 12 cases, a
-self-test of the checker on 17 corrupted logs and 30 faults planted in copies
-of the RTL. The latest run gave 100 passed, 0 failed in about six minutes on
-four cores.
+self-test of the checker on 17 corrupted logs and 31 faults planted in copies
+of the RTL. The latest run (``run_tests.py --jobs 4``, beside other jobs
+on a loaded machine) gave 102 passed, 0 failed in 22 minutes. ``--jobs``
+sets the number of simulations side by side, which is otherwise 8, and 12
+for the planted faults.
 ``make quick`` leaves out the 1.2 M-cycle sequence wrap case.
 
 The scan testbench drives the unit from a stimulus file in
@@ -341,7 +343,10 @@ The scan testbench drives the unit from a stimulus file in
 lines, positions, rings and taint lists from the specification's rules alone
 and compares them with the log. Retirement is checked to come after
 ``now`` - e_p >= W and within a slot or two of it, bucket entries to be
-written no earlier than b + 384 and at most 256 ticks later. Incomplete flags
+written no earlier than b + 384 and at most 256 ticks later. A bucket entry
+must hold every line whose marker was taken in or before the cycle of the
+write, because a marker at the FIFO head blocks the writer until it has been
+processed. Incomplete flags
 are compared exactly where the taint list and link level were steady for 20
 cycles before the retirement, and otherwise only bounded. After each merge
 the testbench also logs the newest window as the taint list stores it, and
@@ -374,6 +379,10 @@ are:
      - 300 lines 130 ticks apart, each cut, processor throughput
    * - sequence_wrap
      - 66,560 positions, past the 16-bit sequence wrap
+   * - head_edge
+     - line starts 127 ticks into their bucket (offset 1), each taken from the
+       FIFO head only after its bucket is due, behind bursts of 16 to 22
+       glitch markers 4 ticks apart
    * - taint_edges
      - windows that just meet or just miss, link down level
    * - taint_overflow
@@ -446,12 +455,18 @@ Open points
   read collision test, the marker head test into the writer's clock enables,
   and the line table's unregistered block RAM output into the 24-bit
   subtraction that rebuilds a line start.
-* No scan case places a marker at the FIFO head with its start exactly 127
-  or 128 ticks after the bucket being written, nor lets the writer fall
-  between half a ring and a ring behind. A fault of one tick in the head
-  test or of half a ring in the far test passes every case. Both tests were
-  proved equal to their earlier form with Yosys ``equiv_induct``, which is
-  not part of ``make test``.
+* No scan case lets the writer fall between half a ring and a ring behind,
+  so a fault of half a ring in the far test passes every case. The test was
+  proved equal to its earlier form with Yosys ``equiv_induct``, which is not
+  part of ``make test``. The head test is covered by head_edge, which fails
+  on ``h - 127`` in place of ``h - 128`` (planted fault
+  ``head_test_one_tick_short``).
+* In head_edge the second line of each pair is taken 286 to 414 ticks after
+  its stamp, because the glitches ahead of it take three cycles each.
+  Markers behind the head are not tested by the writer, so a longer burst
+  than the case's can leave a bucket without a line that starts in it. The
+  time base's marker rate is what bounds this, and nothing checks it at the
+  top level yet.
 * ``MARKER_DELAY`` depends on the IDDRX1F latency, which the project's
   primitive model and the vendor's documentation must confirm.
 * The bucket writer relies on markers reaching the scan within 256 ticks of

@@ -87,8 +87,9 @@ Ports
    * - ``store_write_position[31:0]``, ``store_oldest[31:0]``
      - out
      - core_clk
-     - w and max(0, w - 2^STORE_LOG2), a few cycles old, zero while the SDRAM
-       side is in reset
+     - w, and 0 until 2^STORE_LOG2 results have been written since the SDRAM
+       reset, then w - 2^STORE_LOG2 modulo 2^32 (a flag keeps this over the
+       wrap of w); a few cycles old, zero while the SDRAM side is in reset
    * - ``store_ready``, ``resend_busy``
      - out
      - core_clk
@@ -112,7 +113,8 @@ Ports
    * - ``resend_status_valid``, ``resend_status_ready``, ``resend_status[1:0]``
      - out, in, out
      - eth_clk
-     - one status per request: 0 accepted, 1 refused, 2 busy
+     - one status per request: 0 accepted, 1 refused, 2 busy; an accepted
+       status is taken when its reply has left, and the resend starts then
    * - ``resend_valid``, ``resend_ready``, ``resend_data[165:0]``
      - out, in, out
      - eth_clk
@@ -308,6 +310,14 @@ entry), compute p + n, the segment's end and the writer position of position
 p, and apply the decision list. WRITE decisions resume with the answer, so a
 request costs the writer about nine cycles.
 
+An accepted request is not run at once. The Ethernet side keeps its level
+high until the reply has left, then flips the commit toggle and drops the
+level in the same eth_clk cycle. The reader waits for the fall, waits three
+more cycles so that the toggle's own synchronizer has caught up, and starts
+the resend only when the toggle differs from its value at the decision. An
+eth reset drops the level without a flip, so the request is dropped unread
+and uncounted. The toggle has only its power-up value and never resets.
+
 Reads and the end marker
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -339,7 +349,8 @@ Resets
   with it either, so ``store_ready`` is right in that first cycle.
 * Ethernet reset: the item crossing restarts and the items in it are lost, a
   running resend goes on with its next items, and the request side waits 16
-  cycles and for the last answer to fall before it takes a request.
+  cycles and for the last answer to fall before it takes a request. An
+  accepted request whose reply had not left is dropped without running.
 * A request that meets an SDRAM reset keeps its level high and is decided
   after the reset, where the store is not ready and refuses it. A request
   during the reset therefore waits, as the interface document says.
@@ -568,9 +579,11 @@ Crossings
      - a toggle per event through ``sync_bit``, at least eight sdram_clk
        cycles apart; the change that a reset makes to the toggles is masked
        by the out-of-reset level
-   * - request level, answers, SDRAM side out of reset
+   * - request level, commit toggle, answers, SDRAM side out of reset
      - eth_clk and sdram_clk both ways
-     - ``sync_bit``, one request level and three answer lines
+     - ``sync_bit``, one request level, the commit toggle and three answer
+       lines; the toggle is read three sdram_clk cycles after the level's
+       fall, so the one cycle of skew between the two is covered
    * - request fields
      - eth_clk to sdram_clk
      - held value, written a cycle before the level rises and held until the

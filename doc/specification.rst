@@ -121,15 +121,20 @@ Gearing, training and retrain are described in the receive unit note. What
 the rest of the design sees, and the time budget of a retrain, are fixed here.
 
 Power-up training sweeps every DELAYF tap of every pair on idle words and
-needs an eye of at least 12 taps per pair. It sweeps again until two
-consecutive sweeps agree on every pair's eye width to within 3 taps of half
-the width, and then stores each pair's centre tap and bit phase. The centre
-is the middle of the pair's longest steady run. When that run is cut by tap
-0 or tap 127, the centre is placed half the longest uncut run of any pair
-from its inner edge, because the middle of the visible part lies closer to
-the end of the delay range. Power-up training needs idle words and has no
-time limit. A retrain keeps these taps and never stores the taps at which it
-locked.
+needs an eye of at least 19 taps per pair, which is the narrowest eye that
+keeps margin against the drift of the LVDS budget (I/O timing budgets,
+section Detector receive groups). A sweep in which any pair's longest steady
+run is shorter is refused. The link then stays down, so every position its
+lane retires is flagged incomplete, and the training restarts the clocks and
+sweeps again, with no limit on the number of sweeps. It sweeps again as well
+until two consecutive sweeps agree on every pair's eye width to within 3
+taps of half the width, and then stores each pair's centre tap and bit
+phase. The centre is the middle of the pair's longest steady run. When that
+run is cut by tap 0 or tap 127, the centre is placed half the longest uncut
+run of any pair from its inner edge, because the middle of the visible part
+lies closer to the end of the delay range. Power-up training needs idle
+words and has no time limit. A retrain keeps these taps and never stores the
+taps at which it locked.
 
 A retrain works under any traffic. It restores the stored taps and phases and
 tries tap offsets with all pairs stepped together. At each offset the common
@@ -188,14 +193,18 @@ costs the rest of that pass and one more pass. A drift of one pair alone by
 half a bit or more changes that pair's bit phase, which only the power-up
 training can find again.
 
-The bounds assume eyes of at least 12 taps, stored within one tap of their
-centres, and for the drift case a drift common to all pairs of up to 9
-taps. Such an eye samples without error within 5 taps of its centre, so an
-offset locks when it lies within 4 taps of the drifted centre. Offset 0
-locks for a drift of up to 4 taps. For a drift of 5 to 9 taps at least two
-probes lock, the outer one among them, and the link lands at most 3 taps
-from the drifted centre. A cut eye is stored within one tap of its centre
-when it is within 2 taps as wide as the longest uncut run.
+The bounds assume eyes of at least 19 taps, as the power-up training accepts
+them, stored within one tap of their centres, and for the drift case a drift
+common to all pairs of up to 9 taps. Such an eye samples without error
+within 9 taps of its centre, so an offset locks when it lies within 8 taps
+of the drifted centre. Offset 0 locks for a drift of up to 8 taps. For a
+drift of 9 taps the probes +2 to +8 (or -2 to -8) lock, the final try takes
+the outer one, and the link lands at most 2 taps from the drifted centre.
+The threshold changes none of the step times, so the bounds of the table
+stand. They need a lock somewhere on the grid, which a narrower eye can
+deny, and an eye that narrows after power-up is not refused, since a retrain
+never sweeps. A cut eye is stored within one tap of its centre when it is
+within 2 taps as wide as the longest uncut run.
 
 Arrival stamp and lateness
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -840,19 +849,33 @@ end marker after a reset of either domain.
 
 The Ethernet unit hands a request to the store as a level and holds its
 fields while the level is high. The store answers on one of three lines and
-holds the answer until the level falls. These rules give every request that
-is not abandoned exactly one status, and keep each status with its own
-request:
+holds the answer until the level falls. A refused or busy request drops its
+level as soon as its status arrives. An accepted request keeps its level high
+until its reply has been sent, and the store starts reading only then:
+
+* In the eth_clk cycle in which the reply's last FCS byte enters the output
+  register, the Ethernet unit flips a commit toggle and drops the level. The
+  toggle is not reset by an Ethernet reset.
+* The store reads the toggle three sdram_clk cycles after it sees the level
+  fall, because the two bits cross in separate synchronizers. It runs the
+  resend when the toggle has flipped since the decision, and otherwise drops
+  it without reading and without counting it at 0x0450.
+* An Ethernet reset before the reply's last byte drops the level without the
+  flip, so the resend never runs and nothing of it leaves. A reset after that
+  byte finds the reply on the wire, and the resend runs.
+
+These rules give every request that is not abandoned exactly one status, and
+keep each status with its own request:
 
 * A request that meets an SDRAM reset keeps its level high. The store looks
   at the level again 15 sdram_clk cycles after the reset and refuses the
   request, because the store is not ready. An answer that the reset cleared
   can still reach the Ethernet unit and be taken as the status, and the wait
   lets the level of that request fall before the store looks again.
-* An Ethernet reset abandons a request that waits for its status. When the
-  store has already taken the request, it still decides it, and an accepted
-  resend runs and sends its packets, but no reply reaches the host. A host
-  that gets no reply should ask again and read a busy status as this case.
+* An Ethernet reset abandons a request whose reply has not left. The store
+  may still decide it, but never runs it, so a host that gets no reply can ask
+  again and gets a fresh decision. A refusal or a busy status decided for an
+  abandoned request can still be counted.
 * After an Ethernet reset the Ethernet unit takes no request for 16 eth_clk
   cycles and until the three answer lines read zero. The wait must outlast a
   decision that the store started just before the level fell, the fall of
@@ -861,6 +884,13 @@ request:
   (scenario ``restart_wait``, ``make -C tests/sdram unit``) passes with a
   wait of 11 cycles and fails with 10, and one more cycle in each of the two
   synchronizers leaves about 20 ns of the 40 ns left there.
+
+A resend accepted at one edge starts only when its reply has left, so the
+writer may have moved on by then. The overtake test before every read covers
+that delay, and a resend that waited too long is cut short at its first read.
+
+``STORE_OLDEST`` shows 0 until 2^21 results have been written since the
+SDRAM reset and w - 2^21 modulo 2^32 from then on, also after w has wrapped.
 
 The age test and the overtake test compare 32-bit writer positions modulo
 2^32. They are exact while fewer than 2^32 results (14.3 min at the peak of
@@ -991,7 +1021,9 @@ normally.
        writes them as described under Frame store.
    * - eth_clk
      - drops queued packets and results and counts the results that arrive
-       while the eth side is in reset or restarting after one.
+       while the eth side is in reset or restarting after one. A resend
+       request whose reply has not left is dropped and never run (see Frame
+       store). A write of ``COMMAND`` bit 9 over Ethernet is not answered.
    * - sdram_clk
      - empties the frame store and stops a running resend (see Frame store).
        Results are dropped and resend requests refused until the SDRAM has

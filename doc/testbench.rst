@@ -70,10 +70,13 @@ four-state run under Icarus checks the outputs for unknown values.
 Running
 -------
 
-``make -C tests/top test`` builds the bench, writes the vectors with
-``scripts/gen_vectors.py`` and runs the CI list in parallel, one scene a
-core. It prints one PASS or FAIL line per scene and ends with
-``N passed, N failed``. It exits non-zero on any failure. ``make run
+``make -C tests/top test`` builds the bench and writes the vectors with
+``scripts/gen_vectors.py``, one scenario a process. The checker self-tests,
+the host checks and the two Icarus runs need no bench, so they start beside
+the build. The CI list then runs in parallel, one scene a core, the longest
+first by simulated time and the planted bench faults last, because most of
+those stop early. It prints one PASS or FAIL line per scene as each ends and
+closes with ``N passed, N failed``. It exits non-zero on any failure. ``make run
 SCENE=name`` runs one scene, ``make long`` the scenes outside CI and ``make
 list`` shows them all. ``STUBS="eth_top merge"`` builds with bench stubs in
 place of those units, and a scene built with any stub never passes.
@@ -99,7 +102,13 @@ starts at zero. One warning is switched off. ``ZERODLY`` is raised for every
 delay that the bench computes at run time from the vector files or the SDRAM
 corner, where zero is a legal value. A unit whose module is not in ``rtl/`` is replaced by its
 stub, and the build records which stubs it used. A scene that names a
-smaller frame store gets a build of its own (see Frame store).
+smaller frame store gets a build of its own (see Frame store), which starts
+once the main build is done, so that it does not hold back the scenes.
+
+The host checks bench (``tb_host_checks.sv``) is 6 MB of C++ that simulates
+for under a second, so its C++ is compiled with ``-O0``. At ``-O2`` its build
+took 1,044 s of wall time in a loaded CI run, longer than any scene, and at
+``-O0`` it builds and runs in 32 s (45 CPU seconds).
 
 A scene runs at about 10 to 20 us of simulated time per second, and a CI
 scene takes one to three minutes on one core. The whole CI list, 50 items,
@@ -619,6 +628,91 @@ oldest position. The scene asks for positions 70 to 1023 of its first
 oldest position held lay between 10 and 56 at the decision, and the resend
 was cut at position 616.
 
+Resends cut by an eth reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``+resend_cuts`` lists cuts as kind and point, for instance
+``clock:accepted,soft:reply``. The bench waits until every live result has
+arrived, so that no cut drops one, and then sends one resend request that is
+not cut. It measures three times from that request's first nibble on the
+pins: the first eth_tx_clk edge at which it is offered to the store
+(``resend_request_valid``), the first edge with its accepted status back,
+and the end of its reply. A soft reset with nothing in flight gives the
+latency from the register file's ``eth_soft_reset`` pulse to ``eth_rst``.
+
+Each cut then sends a request and places the reset from these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Reset placed at
+   * - before
+     - halfway between the end of the request frame and its offer to the store
+   * - crossing
+     - halfway between the offer and the accepted status
+   * - accepted
+     - 16 ns after the accepted status
+   * - reply
+     - 300 ns before the end of the reply, which is 576 ns long
+   * - last_byte
+     - one byte time (8 ns) before the host has the whole reply
+
+A clock cut forces ``eth_rst`` and ``eth_rx_rst`` for about 1 us and
+releases them as ``reset_eth`` does, so that the next request's first nibble
+is sampled one RXC period before the receive reset ends. A soft cut pulses
+``eth_soft_reset`` for one core_clk edge, so the reset takes the path of
+``COMMAND`` bit 9, and it is sent earlier by the measured latency. The
+design then ends the receive reset on the third rising RXC edge after
+``eth_rst`` falls. The bench places the next request for that edge and fails
+when the receive reset ends elsewhere. It also classifies where the rise of
+``eth_rst`` fell and fails when that is not the point asked for.
+
+A cut request that gets no reply must add no resend packet at all. One
+that gets its reply runs, and the reset may drop its queued packets and its
+end packet, as the interface's resend table allows. The request after the
+reset must be answered accepted, or busy when the cut request was answered,
+and its 20 results and end packet must arrive. The requests that were
+answered go to ``store.txt``, so the store checker compares every resent
+result with the model and counts one end packet for each accepted request.
+That checker knows one eth reset per scene, so a cut whose resend loses
+packets is judged there only when it is the scene's only cut, which is why
+``resend_cut_last_byte`` is a scene of its own.
+
+Both scenes were run on the RTL with the reply commit of the specification's
+Resets section (``TOP_BUILD=t15 python3 run_scenes.py run
+resend_cut_eth_reset resend_cut_last_byte``, side by side on a loaded
+machine). The calibration request was offered to the store 766 ns after its
+first nibble, its status was back at 918 ns and its reply ended at 1,572 ns.
+A soft reset reached ``eth_rst`` 21.7 ns after the pulse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scene
+     - Result
+     - Cuts
+   * - resend_cut_eth_reset
+     - pass, 200 s
+     - all eight landed at their points (clock reset at 671, 842, 934 and
+       1,272 ns, soft reset at 669, 841, 941 and 1,273 ns after the first
+       nibble); every cut request dropped without a resend packet, every
+       next request accepted and its 20 results received
+   * - resend_cut_last_byte
+     - pass, 122 s
+     - reset at 1,564 ns; the reply arrived whole and the resend ran, with
+       15 of its 20 results lost to the reset (a gap) and its end packet
+       received; the next request accepted
+
+On the RTL of release 1.0, unchanged up to commit 13fa1c8, the same bench
+fails ``resend_cut_eth_reset`` (161 s, 7 errors).
+The cuts before the store pass. At crossing, accepted and reply, with either
+kind of reset, the cut request gets no reply and its resend runs anyway, with
+0 to 20 resent results and an end packet each, and after the soft reset at
+crossing the next request is answered busy. The store checker then counts
+14 end packets for 8 accepted requests. With ``+plant=cut_packets`` the
+bench fails at the first cut.
+
 Frame store scenes
 ~~~~~~~~~~~~~~~~~~
 
@@ -685,6 +779,18 @@ Frame store scenes
      - a 33 x 32 frame resent at live load and met by an eth reset 43 us
        later (a gap), a request answered busy after the reset, half of the
        next frame resent, with the rate measured
+   * - resend_cut_eth_reset
+     - long
+     - resend_cut
+     - eight resend requests of 20 results, cut by an eth_clk reset and by an
+       eth soft reset at each of the points before, crossing, accepted and
+       reply, each followed by a request in the first receive cycle after the
+       reset (no store actions, ``+resend_cuts``)
+   * - resend_cut_last_byte
+     - long
+     - resend_cut
+     - one resend request cut by an eth_clk reset at its reply's last byte,
+       the next request sent once the cut resend has ended
 
 ``store_peak`` and its long form scan 64 x 16 positions at 200 ns with 400 ns
 of line flyback, 4.86 M results/s during the frame, so the live results take
@@ -830,8 +936,8 @@ Scenes
 ``make long`` runs every other scenario of ``tests/cases/scenes`` (dropped
 clock with retrain and lost pair, link down across the wrap, 48 x 48 frames,
 long lines at 50 us, the saturating burst, CRC failures while idle, and the
-rest), ``full_mask``, which writes all 8,192 mask words, and the three long
-frame store scenes. The scenes of the set ``full`` belong to the full-length
+rest), ``full_mask``, which writes all 8,192 mask words, the three long
+frame store scenes and the two scenes of resends cut by an eth reset. The scenes of the set ``full`` belong to the full-length
 runs below.
 
 Full-length runs
@@ -1169,11 +1275,164 @@ all, and the step took 916 s in CI beside the other release steps. The same
 bench on the RTL (``--rtl``) passed at 8.3 us/s after a build of 94 s. In CI
 the step starts only once synthesis has passed.
 
+The Verilator build takes half the cores (``--jobs``, seven on 15 cores)
+because it is the longest stage of the CI's longest chain, and it leaves
+``PINMISSING`` off. The netlist leaves the unused pins of 66,256 cells open,
+and reporting each of them cost about 30 CPU seconds of the conversion and a
+33 MB log. A conversion alone of the netlist of commit 13fa1c8 took 290 s,
+spread over many passes (the three DFG passes 67 s, scope and linkdot 35 s,
+scheduling 24 s), so the option that we did not try, a flatter netlist from
+Yosys, would have to save time in several of them. In the CI run of the
+change that followed commit 13fa1c8 (see CI run time) the step took 729 s:
+``write_verilog`` 7 s, Verilator build 529 s and simulation 190 s.
+
 The planted fault was run once by hand on the same netlist (``--plant lut``,
 21 minutes): the LUT4 ``merge.rotate.clamped_x_TRELLIS_FF_Q_DI_LUT4_D_Z_LUT4_Z_1``
 got INIT 0xCC0F for 0x33F0, and the comparison failed with all 264 results
 differing from the model, the ten that it lists in bit 110 only. It is not
 part of CI, because it needs a second build.
+
+CI run time
+-----------
+
+``make ci`` (``scripts/ci.py``) runs 20 steps, six side by side, and prints
+each step's wall time and the CPU time of all its processes as the step
+ends. Steps start in list order, the longest first. The netlist smoke test
+waits for synthesis and then goes ahead of every step still waiting.
+Synthesis, the netlist smoke test and the top-level testbench keep the CI's
+own priority and every other step runs under ``nice -n 5``, so that the
+short steps take the cores that the long poles leave idle. CI keeps a ccache
+in ``build/ccache`` and hands it to Verilator's makefiles (``OBJCACHE``), so
+it works with an empty HOME. ``.ci/run`` installs the Debian package ccache.
+
+We changed the following after timing the steps of a clean clone of commit
+13fa1c8 with an empty HOME. That run met a load average of up to 150 from
+other work, and we stopped it after the planted faults had run out of their
+1,800 s and ten scenes had hit the bench's wall limit of 1,500 s, so it
+gave causes but no figures:
+
+* The netlist smoke test waited 12 minutes in the queue after synthesis had
+  passed, because a step that waits for another went to the back of the
+  queue behind the unit tests.
+* The host checks bench took 1,044 s to build at ``-O2`` (see Build).
+* The top-level step started the checker self-tests, the host checks and the
+  Icarus runs only after its bench build, although they need no bench. They
+  now run beside the build.
+* The bench build with the smaller frame store ran beside the main build,
+  which every scene waits for. It now follows it.
+* Scenes started in list order. They now start longest first.
+* The planted faults start their four top-level rows at once, each with a
+  full bench build of its own, which held back the top-level testbench's
+  build. They now run niced, four rows side by side instead of three.
+* The netlist build takes half the cores and leaves ``PINMISSING`` off (see
+  Netlist smoke test).
+
+The compiler cache served 858 of 1,416 compilations in the run below. It
+helps with Verilator's run-time library and the unit benches that are built
+more than once, not with the planted top-level rows, because a changed
+module changes how Verilator inlines and splits the whole design, so every
+design file of the bench differs.
+
+Both runs below were made on the shared 15-core machine with other work
+running beside them (load average 12 to 110), with ``bash .ci/run`` in a
+clean clone of commit 13fa1c8 with this change and an empty HOME. Every step
+passed in both. Run A had the planted faults at the CI's own priority and
+both bench builds side by side, and run B is the form described above. The
+earlier figures come from clean-clone runs of commits cf40cdc and 96f59cf.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - cf40cdc (s)
+     - 96f59cf (s)
+     - run A (s)
+     - run B (s)
+     - run B (CPU s)
+   * - whole ``.ci/run``
+     - 1,715
+     - 1,321
+     - 1,152
+     - 1,208
+     - 11,456
+   * - top-level testbench
+     - 1,543
+     - 1,142
+     - 1,150
+     - 1,206
+     - 4,195
+   * - planted faults
+     - 1,293
+     - 943
+     - 755
+     - 768
+     - 3,129
+   * - synthesis packed for the device
+     - 366
+     - 261
+     - 320
+     - 320
+     - 281
+   * - netlist smoke test
+     - 911
+     - 723
+     - 729
+     - 788
+     - 1,207
+   * - four-state runs
+     - 458
+     -
+     - 491
+     - 438
+     - 619
+   * - eth unit tests
+     - 615
+     -
+     - 461
+     - 419
+     - 537
+   * - rx unit tests
+     - 369
+     -
+     - 273
+     - 236
+     - 336
+   * - scan unit tests
+     - 431
+     -
+     - 212
+     - 215
+     - 253
+   * - ctrl unit tests
+     - 185
+     -
+     - 116
+     - 146
+     - 227
+   * - sdram unit tests and model checks
+     - 138
+     -
+     - 90
+     - 102
+     - 174
+   * - the other ten steps
+     -
+     -
+     - 441
+     - 494
+     - 494
+
+In run B the netlist smoke test spent 553 s in its Verilator build and 227 s
+in simulation, and the top-level bench built in 299 s, then the store build
+in 374 s. The first scenes, which ran beside the netlist build, the planted
+faults and the unit tests, took about 600 s each, against one to three
+minutes alone, so the top-level testbench stays the long pole and the CPU time
+of the whole run, about 11,500 s, bounds it near 13 minutes on 15 idle cores.
+We have not had the machine to ourselves, so the 15-minute aim is not shown,
+and neither run is a figure for an idle machine. Still open: the top-level
+scenes and the planted top-level rows are CPU-bound simulations that
+scheduling cannot shorten, and the netlist's Verilator conversion (about
+290 s) stays on the critical path.
 
 Last run
 --------

@@ -754,11 +754,18 @@ def run_row(row, tracked, work, limit):
     return "caught", f"{note}exit {code}, {failure_summary(output)}", seconds, found
 
 
+# Unit test suites that take several minutes, started before the short ones
+LONG_CHECKS = ("make -C tests/rx", "make -C tests/scan", "make -C tests/eth", "make -C tests/ctrl")
+
+
 def cost(row):
-    """Order of start: the top-level testbench first, then unit tests, then the quick checks."""
+    """Order of start: the top-level testbench first, then the long unit tests, the other unit tests and the
+    quick checks."""
     if row["check"].startswith("make -C tests/top"):
         return 0
-    return 1 if row["check"].startswith("make") else 2
+    if row["check"].startswith(LONG_CHECKS):
+        return 1
+    return 2 if row["check"].startswith("make") else 3
 
 
 def command_run(arguments):
@@ -839,7 +846,7 @@ def main():
     run.add_argument("--ids", nargs="+")
     run.add_argument("--table", default=str(TABLE))
     run.add_argument("--work", default=str(WORK))
-    run.add_argument("--jobs", type=int, default=3)
+    run.add_argument("--jobs", type=int, default=4)
     run.add_argument("--time-limit", type=float, help="seconds per check, else the CI step's limit")
 
     listing = commands.add_parser("list", help="print the table")

@@ -80,22 +80,27 @@ $(BUILD)/bad/%.c: $(BUILD)/bad/%.m
 	$(RUMUR) --threads 1 --output $@ $<
 
 reject-%: $(BUILD)/bad/% $(VARIANTS)/%.expect
-	@timeout $(VARIANT_LIMIT) $< > $<.log 2>&1; status=$$?; \
+	@start=$$(date +%s); \
+	timeout $(VARIANT_LIMIT) $< > $<.log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
 	expected=$$(cat $(VARIANTS)/$*.expect); \
 	if [ $$status -ne 1 ] || ! grep -q "error(s) found" $<.log || ! grep -q -F -- "$$expected" $<.log; then \
-	  echo "$*: not rejected (exit $$status), log in $<.log"; exit 1; \
+	  echo "$*: not rejected (exit $$status after $$seconds s), log in $<.log"; exit 1; \
 	fi; \
-	echo "$*: rejected, $$expected"
+	explored=$$(grep -E "^[[:space:]]*[0-9]+ states, [0-9]+ rules fired" $<.log | sed 's/^[[:space:]]*//'); \
+	echo "$*: rejected, $$expected, $$explored ($$seconds s wall)"
 
 # CHECKS OF THE CHECKS
 # Each check above must fail on a bad input: a model with an error, a run
 # over the time limit, a harmless variant and a script that matches nothing.
+# The slot model runs on one thread for the time limit check, because on an
+# idle machine all threads finish it in about a second.
 selftest:
 	@mkdir -p $(BUILD)/selftest/source
 	sed -f $(VARIANTS)/pipeline_no_forward_w2.sed $(SOURCE)acc_pipeline.m > $(BUILD)/selftest/source/acc_pipeline.m
 	! $(MAKE) --no-print-directory SOURCE=$(BUILD)/selftest/source/ BUILD=$(BUILD)/selftest pipeline > $(BUILD)/selftest/error.log 2>&1
 	grep -q "acc_pipeline: failed" $(BUILD)/selftest/error.log
-	! $(MAKE) --no-print-directory LIMIT=1 BUILD=$(BUILD)/selftest slot > $(BUILD)/selftest/limit.log 2>&1
+	! $(MAKE) --no-print-directory LIMIT=1 RUMUR="$(RUMUR) --threads 1" BUILD=$(BUILD)/selftest slot > $(BUILD)/selftest/limit.log 2>&1
 	grep -q "slot_protocol: stopped after 1 s" $(BUILD)/selftest/limit.log
 	! $(MAKE) --no-print-directory -k VARIANTS=$(VARIANTS)/harmless BUILD=$(BUILD)/selftest bad > $(BUILD)/selftest/bad.log 2>&1
 	grep -q "pipeline_comment: not rejected" $(BUILD)/selftest/bad.log

@@ -9,6 +9,7 @@ const
   WRITES : 4;          -- results written after each SDRAM reset
   SDRAM_RESETS : 2;
   ETH_RESETS : 2;
+  JUDGE_WAIT : 3;      -- sdram_clk cycles counted between the fall and the toggle read
 
 type
   Frame : scalarset(2);      -- stands for 2^16, one table entry for all
@@ -17,8 +18,9 @@ type
   Bound : 0..POSITIONS;
   Writer : 0..WRITES;
   Answer : enum { None, Accepted, Refused, Busy };
-  ReaderPhase : enum { Settling, Listening, Deciding, Answering };
-  EthPhase : enum { Free, Waiting, Releasing, Restarting };
+  ReaderPhase : enum { Settling, Listening, Deciding, Answering, Pending, Judging };
+  EthPhase : enum { Free, Waiting, Owed, Releasing, Restarting };
+  JudgeWait : 0..JUDGE_WAIT;
 
   Tag : record
     frame : Frame;
@@ -47,6 +49,7 @@ type
     stop : Bound;        -- ghost, first + count
     cut : boolean;
     opened : boolean;    -- ghost, an item has been handed on
+    dropped : boolean;   -- ghost, its request was dropped by an Ethernet reset
   end;
 
   Item : record
@@ -75,9 +78,13 @@ var
 
   -- reader, sdram_clk
   level_seen : boolean;
+  toggle_seen : boolean;
+  toggle_fresh : boolean;    -- the toggle flipped since the last sdram_clk edge
   phase : ReaderPhase;
   held : Request;
   held_id : RequestId;
+  commit_before : boolean;   -- toggle seen at the decision
+  judge_wait : JudgeWait;
   answer : Answer;
   answer_id : RequestId;
   running : boolean;
@@ -94,8 +101,14 @@ var
   request : Request;
   request_id : RequestId;
   level : boolean;
+  toggle : boolean;          -- commit toggle, kept over an Ethernet reset
   answer_seen : Answer;
   answer_seen_id : RequestId;
+  reset_notice : boolean;    -- the request side has yet to see the SDRAM reset
+
+  -- ghosts of each request identity since it was last issued
+  reply_left : array [RequestId] of boolean;
+  dropped : array [RequestId] of boolean;
 
   -- host view of the resend on the wire
   view_valid : boolean;
@@ -128,6 +141,7 @@ begin
   if r.first < s.first | r.first + r.count > s.first + s.length then
     return Refused;
   end;
+  assert s.start + r.first - s.first <= w "a decision against a segment beyond the writer";
   if w - (s.start + r.first - s.first) > RING then
     return Refused;
   end;
@@ -139,6 +153,28 @@ end;
 function overtaken() : boolean;
 begin
   return w - resend.next > RING;
+end;
+
+-- SYNCHRONIZERS
+-- Each synchronizer is one stage here. The level takes a change at the next
+-- sdram_clk edge. The toggle may miss a flip made since the last edge, as a
+-- metastable flop can, and takes it one edge later, so the toggle can arrive
+-- one cycle after a level fall launched at the same eth_clk edge. The
+-- latency of both is left to the waits that are conditions of rules.
+function level_settled() : boolean;
+begin
+  return level_seen = level;
+end;
+
+function toggle_settled() : boolean;
+begin
+  return toggle_seen = toggle & !toggle_fresh;
+end;
+
+procedure flip_toggle();
+begin
+  toggle := !toggle;
+  toggle_fresh := true;
 end;
 
 -- CLEARING
@@ -170,9 +206,13 @@ begin
   undefine memory;
 
   level_seen := false;
+  toggle_seen := false;
+  toggle_fresh := false;
   phase := Settling;
   undefine held;
   undefine held_id;
+  undefine commit_before;
+  undefine judge_wait;
   answer := None;
   undefine answer_id;
   running := false;
@@ -194,8 +234,12 @@ ruleset i : RequestId do
     undefine request;
     request_id := i;
     level := false;
+    toggle := false;
     answer_seen := None;
     undefine answer_seen_id;
+    reset_notice := false;
+    undefine reply_left;
+    undefine dropped;
 
     forget_view();
     stopped := false;
@@ -211,6 +255,7 @@ rule "SDRAM reset"
 begin
   sdram_resets := sdram_resets - 1;
   stopped := running;
+  reset_notice := true;
   clear_store();
   forget_segments();
   drop_crossing();
@@ -225,12 +270,16 @@ begin
   stopped := false;
 end;
 
--- The request fields keep their values, as the registers do.
+-- The request fields keep their values, as the registers do, and so does
+-- the commit toggle, which has no reset.
 rule "Ethernet reset"
   eth_resets > 0
 ==>
 begin
   eth_resets := eth_resets - 1;
+  if eth = Waiting | eth = Owed then
+    dropped[request_id] := true;
+  end;
   eth := Restarting;
   level := false;
   answer_seen := None;
@@ -272,20 +321,19 @@ ruleset i : RequestId; f : Frame; p : Position; n : 1..POSITIONS do
     eth = Free & i != request_id
   ==>
   begin
+    if !((phase = Pending | phase = Judging) & held_id = request_id) then
+      undefine reply_left[request_id];
+      undefine dropped[request_id];
+    end;
     request.frame := f;
     request.first := p;
     request.count := n;
     request_id := i;
+    reply_left[i] := false;
+    dropped[i] := false;
     level := true;
     eth := Waiting;
   end;
-end;
-
-rule "request level crosses"
-  level_seen != level
-==>
-begin
-  level_seen := level;
 end;
 
 rule "answer crosses"
@@ -301,14 +349,52 @@ begin
   end;
 end;
 
+-- An accepted request keeps its level and fields until its reply leaves.
 rule "request side takes the answer"
   eth = Waiting & answer_seen != None
 ==>
 begin
   assert answer_seen_id = request_id "an answer taken for another request";
-  undefine request;
+  if answer_seen = Accepted then
+    eth := Owed;
+  else
+    undefine request;
+    undefine reply_left[request_id];
+    undefine dropped[request_id];
+    level := false;
+    eth := Releasing;
+  end;
+end;
+
+-- The toggle flips and the level falls at the edge that registers the
+-- reply's last FCS byte. A level already dropped by an SDRAM reset leaves
+-- the toggle alone.
+rule "accepted reply leaves"
+  eth = Owed
+==>
+begin
+  if level then
+    flip_toggle();
+  end;
   level := false;
+  reply_left[request_id] := true;
+  undefine request;
   eth := Releasing;
+end;
+
+-- The store's alive level falls during its reset. An accepted request whose
+-- reply waits drops its level then, so the store does not decide it again.
+-- The reset lasts about 18 sdram_clk cycles, longer than an answer that
+-- it cleared takes to fall at the request side, so a request that takes
+-- such an answer as accepted still sees alive low.
+rule "request side sees the SDRAM reset"
+  reset_notice & !(eth = Waiting & answer_seen != None)
+==>
+begin
+  reset_notice := false;
+  if eth = Owed then
+    level := false;
+  end;
 end;
 
 rule "request side free again"
@@ -330,13 +416,74 @@ begin
   eth := Free;
 end;
 
+-- SDRAM_CLK EDGE
+-- The reader's commit phase and both synchronizers move at sdram_clk edges
+-- only, so that the toggle read can be placed in cycles after the fall.
+-- Every other rule of the reader is untimed and sees the synchronizer
+-- outputs as they stand.
+procedure judge();
+begin
+  if toggle_seen != commit_before then
+    assert !dropped[held_id] "a request dropped by an Ethernet reset runs";
+    assert reply_left[held_id] "a resend runs before its reply has left";
+    running := true;
+    reading := true;
+    resend.dropped := dropped[held_id];
+  else
+    assert !reply_left[held_id] "a resend dropped after its reply has left";
+    assert dropped[held_id] "an accepted request dropped without an Ethernet reset";
+    undefine resend;
+  end;
+  if held_id != request_id then
+    undefine reply_left[held_id];
+    undefine dropped[held_id];
+  end;
+  undefine held_id;
+  undefine commit_before;
+  undefine judge_wait;
+  phase := Listening;
+end;
+
+function moving() : boolean;
+begin
+  return !level_settled() | !toggle_settled()
+    | phase = Judging | (phase = Pending & !level_seen);
+end;
+
+ruleset toggle_late : boolean do
+  rule "sdram_clk edge"
+    moving() & (toggle_fresh | !toggle_late)
+  ==>
+  begin
+    if phase = Pending & !level_seen then
+      answer := None;
+      undefine answer_id;
+      phase := Judging;
+      judge_wait := JUDGE_WAIT;
+    elsif phase = Judging then
+      if judge_wait = 0 then
+        judge();
+      else
+        judge_wait := judge_wait - 1;
+      end;
+    end;
+
+    level_seen := level;
+    if !toggle_late then
+      toggle_seen := toggle;
+    end;
+    toggle_fresh := false;
+  end;
+end;
+
 -- READER
 -- After an SDRAM reset the reader waits 15 sdram_clk cycles before it looks
 -- at the level. The wait is taken to outlast the fall of an answer cleared
--- by the reset at the request side and the level that falls when the request
--- side takes that answer.
+-- by the reset at the request side, the fall of the alive level there, the
+-- level that falls after either, and both synchronizers.
 rule "reader wait ends"
-  phase = Settling & answer_seen = None & level_seen = level
+  phase = Settling & answer_seen = None & !reset_notice
+  & level_settled() & toggle_settled()
 ==>
 begin
   phase := Listening;
@@ -347,6 +494,7 @@ rule "reader takes a request"
 ==>
 begin
   if running then
+    assert !resend.dropped "a request answered busy behind a dropped request";
     answer := Busy;
     answer_id := request_id;
     phase := Answering;
@@ -361,6 +509,7 @@ begin
   end;
 end;
 
+-- An accepted request waits for the fall of its level before it runs.
 rule "reader decides"
   phase = Deciding
 ==>
@@ -369,13 +518,12 @@ var
 begin
   answer := decide(held);
   answer_id := held_id;
-  phase := Answering;
 
   if answer = Accepted then
     assert !running "a request accepted while a resend runs";
     s := newest(held.frame);
-    running := true;
-    reading := true;
+    commit_before := toggle_seen;
+    phase := Pending;
     resend.frame := held.frame;
     resend.next := s.start + held.first - s.first;
     resend.remaining := held.count;
@@ -383,9 +531,11 @@ begin
     resend.stop := held.first + held.count;
     resend.cut := false;
     resend.opened := false;
+  else
+    undefine held_id;
+    phase := Answering;
   end;
   undefine held;
-  undefine held_id;
 end;
 
 rule "reader withdraws its answer"
@@ -502,6 +652,17 @@ cover "request accepted while the last end marker waits"
   running & !resend.opened & crossing.valid & crossing.last;
 
 cover "request decided after an Ethernet reset" phase = Answering & eth = Restarting;
+
+cover "accepted request decided after an Ethernet reset" phase = Pending & eth = Restarting;
+
+cover "dropped request judged" phase = Judging & dropped[held_id];
+
+cover "level fall seen before the toggle flip"
+  phase = Pending & !level_seen & toggle_seen = commit_before & reply_left[held_id];
+
+cover "reply leaves after an SDRAM reset dropped its level" eth = Owed & !level & !running;
+
+cover "next request raised while a request is judged" phase = Judging & eth = Waiting;
 
 cover "resend runs on after an Ethernet reset" running & resend.opened & eth_resets = 0 & !view_valid;
 

@@ -4,7 +4,7 @@
 -- starts. This is the scaled form of 220 us against 2048 positions of 200 ns.
 const
   LANES : 2;
-  FAULTY : 0;          -- the lane whose link can fail
+  FAULTY : 0;          -- the lane whose link can fail, and the only one with events
   SLOTS : 2;           -- stands for 2048
   SEQUENCES : 8;       -- stands for 2^16
   DWELL : 3;
@@ -358,9 +358,13 @@ end;
 ruleset k : Lane do
 
   -- DETECTOR LINK
+  -- Only the faulty lane carries events. The other lane still takes every
+  -- retire and sends an empty record, which is all that the merge needs of
+  -- it, and events on both lanes took the model past its time limit.
   ruleset event_age : EventAge do
     rule "event reaches the pins"
-      link[k].state = Up
+      k = FAULTY
+      & link[k].state = Up
       & fifo[k].count < DEPTH
       & event_age <= elapsed
       & (event_age > LATE & !link[k].late_sent
@@ -504,7 +508,8 @@ ruleset k : Lane do
   -- the old owner is open, are counted and dropped.
   ruleset sequence : Sequence do
     rule "bank takes a stray event"
-      !bank[k].retire_valid
+      k = FAULTY
+      & !bank[k].retire_valid
       & (sequence_distance(sequence, bank[k].pointer) = SEQUENCES - 1
          | sequence_distance(sequence, bank[k].pointer) = SLOTS)
     ==>

@@ -40,7 +40,7 @@ module eth_bridge (
     output wire [31:0] resend_request_position,
     output reg  [31:0] resend_request_count,
     input  wire        resend_status_valid,
-    output wire        resend_status_ready,
+    output wire        resend_status_ready,  // for an accepted request, once its reply has left
     input  wire [1:0]  resend_status,
 
     // TO THE TRANSMITTER
@@ -341,11 +341,25 @@ module eth_bridge (
 
     // STORE HANDSHAKE
     // A status is taken whenever one comes and used only while one is awaited, so a status that
-    // arrives after an eth reset has abandoned its request is dropped.
+    // arrives after an eth reset has abandoned its request is dropped. An accepted status is
+    // taken only when the reply that carries it has left, because the store starts the resend
+    // then and not before. The reply's last FCS byte enters the output register at the same edge.
+    reg  reply_owed;
+    wire accepted_reply_sent = reply_done && slot_opcode[reply_slot] == 2'd3 && slot_status[reply_slot] == 2'd0;
+
+    always @(posedge clk)
+        if (rst)
+            reply_owed <= 1'b0;
+        else if (state == RESEND_STATUS && resend_status_valid && resend_status == 2'd0)
+            reply_owed <= 1'b1;
+        else if (accepted_reply_sent)
+            reply_owed <= 1'b0;
+
     assign resend_request_valid    = !rst && state == RESEND_ISSUE;
     assign resend_request_frame    = entry_address[31:16];
     assign resend_request_position = entry_data;
-    assign resend_status_ready     = !rst;
+    assign resend_status_ready     = !rst && (reply_owed ? accepted_reply_sent
+                                                         : !(state == RESEND_STATUS && resend_status == 2'd0));
 
     // LOCAL REGISTER WRITES
     always @(posedge clk) begin

@@ -1,7 +1,7 @@
 // Training, retrain and link state of one detector link, run on core_clk.
 module rx_train #(
     parameter        DEAD_CYCLES     = 64,
-    parameter        MIN_EYE         = 12,      // taps of steady idle byte needed per pair
+    parameter        MIN_EYE         = 19,      // narrowest eye with margin against drift at short taps
     parameter        SEARCH_STEPS    = 4,       // tap offsets searched either side of the stored taps
     parameter        SEARCH_STEP     = 2,       // taps between searched offsets
     parameter        POWERUP_PASSES  = 3,       // failed passes before the power-up training sweeps again
@@ -524,7 +524,9 @@ module rx_train #(
                 // A pair that comes back in the middle of a sweep shows only
                 // part of its eye, so the sweep repeats until two in a row
                 // agree on every eye width. Widths are compared, not centres,
-                // because two eyes one bit apart can be equally long.
+                // because two eyes one bit apart can be equally long. A sweep
+                // with any pair below MIN_EYE is refused and the training
+                // starts again from the clock restart, with the link still down.
                 S_SWEEP_DONE: begin
                     relative_min    <= 3'd7;
                     eye_width       <= 8'd0;

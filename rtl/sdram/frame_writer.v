@@ -1,7 +1,8 @@
 // Writer position, segment being written and frame table of the frame store.
 module frame_writer #(
     parameter STORE_LOG2       = 21,
-    parameter FRAME_TABLE_LOG2 = 9
+    parameter FRAME_TABLE_LOG2 = 9,
+    parameter [31:0] FIRST_POSITION = 32'd0        // writer position after a reset, moved only by testbenches
 ) (
     input  wire         clk,
     input  wire         rst,
@@ -68,13 +69,13 @@ module frame_writer #(
 
     always @(posedge clk) begin
         if (rst) begin
-            position         <= 32'd0;
-            write_index      <= 21'd0;
-            write_next_index <= 21'd1 & INDEX_MASK;
+            position         <= FIRST_POSITION;
+            write_index      <= FIRST_POSITION[20:0] & INDEX_MASK;
+            write_next_index <= (FIRST_POSITION[20:0] + 21'd1) & INDEX_MASK;
             segment_valid    <= 1'b0;
             segment_frame    <= 16'd0;
             segment_first    <= 20'd0;
-            segment_start    <= 32'd0;
+            segment_start    <= FIRST_POSITION;
             segment_length   <= 21'd0;
             segment_next     <= 21'd0;
         end else if (issue) begin

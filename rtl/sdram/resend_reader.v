@@ -11,6 +11,7 @@ module resend_reader #(
     // REQUEST
     // The level is synchronized; the fields are held by the Ethernet side while it is high.
     input  wire         request,
+    input  wire         commit,                      // synchronized toggle, flips when an accepted reply has left
     input  wire [15:0]  request_frame,
     input  wire [31:0]  request_position,
     input  wire [31:0]  request_count,
@@ -65,6 +66,8 @@ module resend_reader #(
     localparam [3:0] STATE_DECIDE  = 4'd7;
     localparam [3:0] STATE_ANSWER  = 4'd8;
     localparam [3:0] STATE_GAP     = 4'd9;
+    localparam [3:0] STATE_PENDING = 4'd11;
+    localparam [3:0] STATE_JUDGE   = 4'd12;
 
     // DECISION
     reg  [3:0]  state;
@@ -72,6 +75,7 @@ module resend_reader #(
     reg  [15:0] held_frame;
     reg  [31:0] held_position;
     reg  [31:0] held_count;
+    reg         commit_before;
 
     reg         found;
     reg  [19:0] found_first;
@@ -175,11 +179,34 @@ module resend_reader #(
                     answer        <= 3'b010;
                     refused_event <= 1'b1;
                 end else begin
-                    answer         <= 3'b001;
-                    accepted_event <= 1'b1;
-                    accept         <= 1'b1;
+                    answer        <= 3'b001;
+                    commit_before <= commit;
+                    state         <= STATE_PENDING;
                 end
             end
+
+            // ACCEPTED, WAITING FOR THE REPLY
+            // The commit toggle flips in the eth_clk cycle in which the level falls. The two bits
+            // cross in separate synchronizers and can arrive one sdram_clk cycle apart, so the
+            // toggle is read three cycles after the fall is seen.
+            STATE_PENDING:
+                if (!request) begin
+                    answer     <= 3'b000;
+                    wait_count <= 4'd3;
+                    state      <= STATE_JUDGE;
+                end
+
+            STATE_JUDGE:
+                if (wait_count != 4'd0)
+                    wait_count <= wait_count - 4'd1;
+                else begin
+                    if (commit != commit_before) begin
+                        accepted_event <= 1'b1;
+                        accept         <= 1'b1;
+                    end
+                    wait_count <= 4'd7;
+                    state      <= STATE_GAP;
+                end
 
             STATE_ANSWER:
                 if (!request) begin

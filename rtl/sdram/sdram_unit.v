@@ -7,7 +7,8 @@ module sdram_unit #(
     parameter STORE_LOG2       = 21,                 // store size in results
     parameter INIT_CYCLES      = 20000,              // 200 us of NOP at 100 MHz
     parameter REFRESH_CYCLES   = 750,
-    parameter FRAME_TABLE_LOG2 = 9
+    parameter FRAME_TABLE_LOG2 = 9,
+    parameter [31:0] FIRST_POSITION = 32'd0          // writer position after a reset, moved only by testbenches
 ) (
     input  wire         sdram_clk,
     input  wire         sdram_rst,
@@ -42,7 +43,7 @@ module sdram_unit #(
     input  wire [31:0]  resend_request_position,
     input  wire [31:0]  resend_request_count,
     output wire         resend_status_valid,
-    input  wire         resend_status_ready,
+    input  wire         resend_status_ready,         // status delivered, for an accepted one its reply has left
     output wire [1:0]   resend_status,               // 0 accepted, 1 refused, 2 busy
     output wire         resend_valid,
     input  wire         resend_ready,
@@ -160,7 +161,8 @@ module sdram_unit #(
     wire        head_valid;
     wire [127:0] head_result;
 
-    frame_writer #(.STORE_LOG2(STORE_LOG2), .FRAME_TABLE_LOG2(FRAME_TABLE_LOG2)) writer (
+    frame_writer #(.STORE_LOG2(STORE_LOG2), .FRAME_TABLE_LOG2(FRAME_TABLE_LOG2), .FIRST_POSITION(FIRST_POSITION))
+    writer (
         .clk              (sdram_clk),
         .rst              (sdram_rst),
         .table_cleared    (table_cleared),
@@ -220,6 +222,7 @@ module sdram_unit #(
 
     // READER
     wire         request_sdram;
+    wire         commit_sdram;
     wire [2:0]   answer;
     wire         item_valid;
     wire         item_ready;
@@ -238,6 +241,7 @@ module sdram_unit #(
         .rst               (sdram_rst),
         .store_ready       (ready),
         .request           (request_sdram),
+        .commit            (commit_sdram),
         .request_frame     (request_frame),
         .request_position  (request_position),
         .request_count     (request_count),
@@ -298,13 +302,26 @@ module sdram_unit #(
         .binary_out (position_core)
     );
 
+    // The store is full once 2^STORE_LOG2 results have been written since the SDRAM reset. The flag
+    // stays set across the wrap of w, so the oldest position is w - 2^STORE_LOG2 modulo 2^32 from then
+    // on. It keeps its value over a core reset, because the store keeps its contents.
+    reg store_full;
+
+    always @(posedge core_clk) begin
+        if (!alive_core)
+            store_full <= FIRST_POSITION >= STORE_RESULTS;
+        else if (position_core >= STORE_RESULTS)
+            store_full <= 1'b1;
+    end
+
     always @(posedge core_clk) begin
         if (core_rst || !alive_core) begin
             store_write_position <= 32'd0;
             store_oldest         <= 32'd0;
         end else begin
             store_write_position <= position_core;
-            store_oldest         <= (position_core > STORE_RESULTS) ? position_core - STORE_RESULTS : 32'd0;
+            store_oldest         <= (store_full || position_core >= STORE_RESULTS) ? position_core - STORE_RESULTS
+                                                                                  : 32'd0;
         end
     end
 
@@ -352,6 +369,11 @@ module sdram_unit #(
     // One request at a time. Its fields are held while the level is high, and the SDRAM side
     // answers on one of three lines. A request that meets an SDRAM reset stays high and is
     // decided again after it, so every request gets exactly one status.
+    //
+    // An accepted request keeps its level high until the Ethernet unit takes the status, which it
+    // does once the reply has left. The commit toggle flips in that same cycle and the level falls.
+    // The store starts the resend only when it finds the toggle flipped after the fall, so an eth
+    // reset before the reply has left drops the level without the flip and the resend never runs.
     localparam [2:0] ETH_IDLE    = 3'd0;
     localparam [2:0] ETH_RAISE   = 3'd1;
     localparam [2:0] ETH_WAIT    = 3'd2;
@@ -366,8 +388,15 @@ module sdram_unit #(
     reg        status_valid;
     reg  [1:0] status;
 
+    // The toggle has only its power-up value and keeps it over an eth reset, so a reset can never
+    // look like a commit. The store compares it with its own copy, never with a fixed value.
+    /* verilator lint_off PROCASSINIT */
+    reg        commit_toggle = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
     sync_bit alive_to_eth (.clk(eth_clk), .rst(eth_rst), .d(alive), .q(alive_eth));
     sync_bit request_to_sdram (.clk(sdram_clk), .rst(sdram_rst), .d(request_level), .q(request_sdram));
+    sync_bit commit_to_sdram (.clk(sdram_clk), .rst(sdram_rst), .d(commit_toggle), .q(commit_sdram));
 
     generate
         for (event_index = 0; event_index < 3; event_index = event_index + 1) begin : answer_crossing
@@ -379,6 +408,12 @@ module sdram_unit #(
     assign resend_request_ready = eth_state == ETH_IDLE && alive_eth && !eth_rst;
     assign resend_status_valid  = status_valid;
     assign resend_status        = status;
+
+    wire delivered = eth_state == ETH_STATUS && resend_status_ready;
+
+    always @(posedge eth_clk)
+        if (!eth_rst && delivered && status == 2'd0 && request_level)
+            commit_toggle <= !commit_toggle;
 
     always @(posedge eth_clk) begin
         if (eth_rst) begin
@@ -404,15 +439,22 @@ module sdram_unit #(
                     if (answer_eth != 3'b000) begin
                         status        <= answer_eth[0] ? 2'd0 : answer_eth[1] ? 2'd1 : 2'd2;
                         status_valid  <= 1'b1;
-                        request_level <= 1'b0;
+                        request_level <= answer_eth[0];
                         eth_state     <= ETH_STATUS;
                     end
-                ETH_STATUS:
+
+                // An SDRAM reset has already dropped the accepted request, so its level falls at once
+                // and the store does not decide it a second time.
+                ETH_STATUS: begin
+                    if (!alive_eth)
+                        request_level <= 1'b0;
                     if (resend_status_ready) begin
-                        status_valid <= 1'b0;
-                        eth_settle   <= 4'd3;
-                        eth_state    <= ETH_RELEASE;
+                        status_valid  <= 1'b0;
+                        request_level <= 1'b0;
+                        eth_settle    <= 4'd3;
+                        eth_state     <= ETH_RELEASE;
                     end
+                end
                 ETH_RELEASE:
                     if (eth_settle != 4'd0)
                         eth_settle <= eth_settle - 4'd1;

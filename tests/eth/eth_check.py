@@ -23,6 +23,8 @@ RESET_DROP_WINDOW = 3 * US          # crossing handshake after an eth reset ends
 IDLE_LIMIT = US                     # longest idle wire allowed while a resend packet waits
 REPLY_MARGIN = 2 * US               # a reply counts as waiting this long after its last entry
 ENTRY_TIME = US // 4                # upper bound of one eth-domain entry's execution
+ACCEPT_TAKE_EARLY = 3 * ETH_CYCLE   # an accepted status is taken 2.75 cycles before its reply ends at the pins
+ACCEPT_TAKE_LATE = -2 * ETH_CYCLE
 LOCAL_MAC_DEFAULT = 0x0200_0000_0001
 
 
@@ -47,6 +49,7 @@ class Log:
         self.unknown = []
         self.store_requests = []
         self.store_statuses = {}
+        self.store_offers = {}
         self.status_drops = []
         self.items = []
         self.item_first = []
@@ -122,6 +125,9 @@ class Log:
             if index in self.store_statuses:
                 self.problems.append(f"second status taken for store request {index}")
             self.store_statuses[index] = {"time": time, "reset": reset, "status": status}
+        elif kind == "ROFFER":
+            time, index, status = map(int, fields[1:4])
+            self.store_offers[index] = {"time": time, "status": status}
         elif kind == "RSTATUSDROP":
             self.status_drops.append((int(fields[1]), int(fields[2])))
         elif kind == "RNOSTATUS":
@@ -378,6 +384,7 @@ class Checker:
         self.executed = []
         self.reply_times = []
         self.reply_waits = []
+        self.accept_takes = []
         expected_accesses = []
         optional = []
         replies = list(self.replies)
@@ -418,9 +425,10 @@ class Checker:
                 if passed["reset"]:
                     self.fail(f"resend request {number} passed to the store during an eth reset")
                 answer = self.log.store_statuses.get(passed["index"])
+                offer = self.log.store_offers.get(passed["index"])
                 if answer is not None:
                     status = answer["status"]
-                    ready = answer["time"]
+                    ready = answer["time"] if offer is None else offer["time"]
                     if answer["reset"]:
                         self.fail(f"status of resend request {number} taken during an eth reset")
             match = None
@@ -437,6 +445,16 @@ class Checker:
                     continue
                 if match.start < ready:
                     self.fail(f"{match.where}: reply to resend request {number} sent before the store answered")
+                # The store starts an accepted resend when its status is taken, which must be when the
+                # reply's last byte enters the output register, never earlier and never for a lost reply.
+                taken = answer["time"] - match.end
+                if status == 0 and not -ACCEPT_TAKE_EARLY <= taken <= ACCEPT_TAKE_LATE:
+                    self.fail(f"{match.where}: accepted status of resend request {number} taken "
+                              f"{taken / 1000:.1f} ns from the end of its reply")
+                if status == 0:
+                    self.accept_takes.append(taken)
+            if opcode == 3 and status is None:
+                continue
             trial = registers.copy()
             reply, accesses = expected_reply(trial, request, status)
             if match is None:
@@ -1096,6 +1114,9 @@ def plant(log, name):
         log.store_requests[0]["time"] = 0
     elif name == "resend_passed_in_reset":
         log.store_requests[0]["reset"] = 1
+    elif name == "resend_take_early":
+        first = min(index for index, answer in log.store_statuses.items() if answer["status"] == 0)
+        log.store_statuses[first]["time"] -= ETH_CYCLE
     elif name == "resend_status_in_reset":
         log.store_statuses[min(log.store_statuses)]["reset"] = 1
     elif name == "resend_item_changed":

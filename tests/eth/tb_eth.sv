@@ -368,10 +368,10 @@ module tb_eth;
 
     // FRAME STORE STAND-IN
     // The eth side of the SDRAM unit. A request is taken with a pseudo-random ready, never while the
-    // store is held in reset, and is answered in order from the next line of the status file after that
-    // line's delay. An eth reset drops the answers still queued, as the crossing would, except those
-    // whose line asks to keep them: these come after the reset, as a status that the store decided
-    // after the crossing restarted would.
+    // store is held in reset or the last request waits for its status to be taken, and is answered
+    // in order from the next line of the status file after that line's delay. An eth reset drops the
+    // answers still queued, as the crossing would, except those whose line asks to keep them: these
+    // come after the reset, as a status that the store decided after the crossing restarted would.
     reg  [15:0] store_random        = 16'h1D0F;
     integer     store_reset_left    = 0;
     reg         store_reset_request = 1'b0;
@@ -394,8 +394,8 @@ module tb_eth;
     always @(posedge eth_clk) begin
         store_random  <= {store_random[14:0], store_random[15] ^ store_random[13] ^ store_random[12] ^ store_random[10]};
         store_eth_rst <= eth_rst;
-        resend_request_ready <= !eth_rst && store_reset_left == 0 && answer_tail - answer_head < 60 &&
-                                store_random[2:1] != 2'b00;
+        resend_request_ready <= !eth_rst && store_reset_left == 0 && answer_tail == answer_head &&
+                                !resend_status_valid && store_random[2:1] != 2'b00;
 
         if (resend_request_valid === 1'b1 && resend_request_ready) begin
             $fwrite(log_file, "RREQ %0d %0d %0d %0d %0d %0d\n", $time, request_index, eth_rst, resend_request_frame,
@@ -439,6 +439,8 @@ module tb_eth;
                 else begin
                     resend_status_valid <= 1'b1;
                     resend_status       <= answer_status[answer_head % 64];
+                    $fwrite(log_file, "ROFFER %0d %0d %0d\n", $time, answer_request[answer_head % 64],
+                            answer_status[answer_head % 64]);
                 end
             end
         end

@@ -77,7 +77,7 @@ def main():
     parser.add_argument('--json', default=str(NETLIST_JSON), help='netlist that make synth writes')
     parser.add_argument('--rtl', action='store_true', help='run the same bench on the RTL, to check the bench')
     parser.add_argument('--plant', choices=PLANTS, help='plant a fault in a copy of the netlist')
-    parser.add_argument('--jobs', type=int, default=4)
+    parser.add_argument('--jobs', type=int, default=max(4, (os.cpu_count() or 8) // 2))
     parser.add_argument('--limit-us', type=int, default=2000)
     parser.add_argument('--wall-s', type=int, default=1500)
     arguments = parser.parse_args()
@@ -132,14 +132,17 @@ def main():
 
     # BUILD
     # Warnings are not fatal here, because the Yosys cell library raises them (ignored specify blocks,
-    # initial assignments), and that library is used as installed. The code that runs once is compiled
-    # without optimization, which halves the C++ time of the netlist.
+    # initial assignments), and that library is used as installed. PINMISSING is off because the netlist
+    # leaves the unused pins of 66,000 cells open, and printing each of them took half a minute. The code
+    # that runs once is compiled without optimization, which halves the C++ time of the netlist. The build
+    # is the longest stage of the CI's longest chain, so it takes half the cores.
     primitives = sorted((ROOT / 'sim' / 'primitives').glob('*.v'))
     bench = [TOP_BENCH / 'bench.vlt', ROOT / 'sim' / 'sdram_model.sv', TOP_BENCH / 'chip_driver.sv',
              TOP_BENCH / 'eth_host.sv', BENCH / 'tb_netlist.sv']
     sources = design + primitives + bench
     binary = build / ('obj_' + name) / 'Vtb_netlist'
-    command = ['verilator', '--binary', '--timing', '-Wno-fatal', '-Wno-ZERODLY', '--timescale-override', '1ps/1ps',
+    command = ['verilator', '--binary', '--timing', '-Wno-fatal', '-Wno-ZERODLY', '-Wno-PINMISSING',
+               '--timescale-override', '1ps/1ps',
                '--top-module', 'tb_netlist', '-MAKEFLAGS', 'OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1',
                '--Mdir', str(binary.parent), '-j', str(arguments.jobs), '-o', binary.name]
     command += includes + defines + [str(path) for path in sources]

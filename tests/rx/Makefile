@@ -1,21 +1,25 @@
 PYTHON ?= python3
 ROOT   := ../..
-BUILD  := $(ROOT)/build/rx
+RX_BUILD ?= rx
+BUILD  := $(ROOT)/build/$(RX_BUILD)
+export RX_BUILD
 RTL    := $(addprefix $(ROOT)/rtl/common/,sync_bit.v reset_handshake.v gray_sync.v async_fifo.v commit_fifo.v) \
           $(addprefix $(ROOT)/rtl/rx/,rx_gearing.v rx_crc_window.v rx_block_checker.v rx_phase_monitor.v \
           rx_train.v rx_link.v rx_report_merge.v)
 SEEDS  := 1 2 3
+JOBS   ?= 4
 
 .PHONY: test cases synth ooc
 
 # Both suites run even when the first fails, and either failure fails the target.
 test:
-	$(PYTHON) run_tests.py; units=$$?; $(PYTHON) run_cases.py --jobs 4; cases=$$?; \
+	$(PYTHON) run_tests.py --jobs $(JOBS); units=$$?; $(PYTHON) run_cases.py --jobs $(JOBS); cases=$$?; \
 	    test $$units -eq 0 && test $$cases -eq 0
 
 # Report merge and retrain cases alone, ONLY=merge or ONLY=retrain, into RX_CASES_BUILD when set.
+# RX_BUILD names the folder under build/ of the unit checks, synthesis and ooc.
 cases:
-	$(PYTHON) run_cases.py --jobs 4 $(if $(ONLY),--only $(ONLY))
+	$(PYTHON) run_cases.py --jobs $(JOBS) $(if $(ONLY),--only $(ONLY))
 
 synth:
 	mkdir -p $(BUILD)

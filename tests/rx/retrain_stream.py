@@ -12,6 +12,10 @@ TAP_PS = 25
 TRAFFIC_BLOCKS = 4
 
 
+def per_pair(value):
+    return list(value) if isinstance(value, list) else [value] * 8
+
+
 class RetrainStream(Stream):
     def wait_up(self, blocks, traffic):
         verb = "wait_up_traffic" if traffic else "wait_up"
@@ -29,18 +33,41 @@ class RetrainStream(Stream):
         self.idle_blocks(max(1, round(words / 256)))
         self.directive(f"pair {pair} release")
 
+    # The sampling cells of the bench have no setup or hold, so a pair whose
+    # edges jitter by J either way has an eye of UI - 2J at the pins. A run of
+    # N steady taps spans N - 1 tap steps, so that is the eye we set. Where
+    # the taps fall against the soft edges of the uniform jitter moves the
+    # run the sweep finds by about one tap either way.
+    def eye(self, taps):
+        for pair, width in enumerate(per_pair(taps)):
+            if width is not None:
+                jitter = round((self.ui - (width - 1) * self.tap_ps) / 2)
+                self.directive(f"jitter {jitter} {pair}")
+
+    def jitter(self, value):
+        for pair, jitter in enumerate(per_pair(value)):
+            if jitter is not None:
+                self.directive(f"jitter {jitter} {pair}")
+
+    # Drift moves the data edges against the clock, one value for every pair or a list.
+    def drift(self, picoseconds):
+        self.skews = [round(skew + shift) for skew, shift in zip(self.skews, per_pair(picoseconds))]
+        for pair, skew in enumerate(self.skews):
+            self.directive(f"skew {pair} {skew}")
+
     def phase(self, phase, plant):
         self.directive(f"phase {phase['name']}")
         if "fault" in phase:
             self.directive(f"fault {phase['fault']}" + (" onset" if phase.get("from_onset") else ""))
         self.idle_blocks(phase.get("lead_blocks", 0))
         if "jitter_ps" in phase:
-            self.directive(f"jitter {phase['jitter_ps']}")
+            self.jitter(phase["jitter_ps"])
+        if "eye_taps" in phase:
+            self.eye(phase["eye_taps"])
         if "drift_taps" in phase:
-            # The same drift on every pair, in taps of the delay line.
-            self.skews = [skew + TAP_PS * phase["drift_taps"] for skew in self.skews]
-            for pair, skew in enumerate(self.skews):
-                self.directive(f"skew {pair} {skew}")
+            self.drift([self.tap_ps * taps for taps in per_pair(phase["drift_taps"])])
+        if "drift_ps" in phase:
+            self.drift(phase["drift_ps"])
         if "corrupt_blocks" in phase:
             for _ in range(phase["corrupt_blocks"]):
                 self.event_block(True)
@@ -70,12 +97,21 @@ class RetrainStream(Stream):
             self.directive("expect up")
         elif "expect" in phase:
             self.directive(f"expect {phase['expect']}")
+        if "expect_refused" in phase:
+            self.directive(f"expect refused {phase['expect_refused']}")
+        if "expect_narrowest" in phase:
+            self.directive(f"expect narrowest {phase['expect_narrowest']}")
 
     def run_case(self, case, plant):
         skews = " ".join(str(skew) for skew in self.skews)
         self.out.write(f"T {self.config['time_base_start_count']}\n")
         phase_ps = round(self.config["clock_phase_ui"] * self.ui)
         self.out.write(f"S {skews} {phase_ps} {self.base} {self.config['jitter_ps']}\n")
+        self.tap_ps = self.config.get("tap_ps", TAP_PS)
+        if self.tap_ps != TAP_PS:
+            self.directive(f"tap {self.tap_ps}")
+        if "eye_taps" in self.config:
+            self.eye(self.config["eye_taps"])
         self.traffic(TRAFFIC_BLOCKS)
         for phase in case["phases"]:
             self.phase(phase, plant)

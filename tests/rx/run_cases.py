@@ -143,6 +143,30 @@ class Bench:
         code = subprocess.run([str(part) for part in command], cwd=HERE, capture_output=True, text=True)
         return path if code.returncode == 0 else None
 
+    # EYE THRESHOLD
+    # Every judged sweep must be refused exactly when its narrowest run is below the case's threshold, and each
+    # run that the case names must have been measured, because the bench's eye is soft and its measured run can
+    # differ from the eye that was set by a tap or two.
+    def eye_judgement(self, case, log):
+        rules = json.loads(case.read_text()).get("eye_threshold")
+        if rules is None:
+            return True, ""
+        text = pathlib.Path(log).read_text(errors="replace")
+        sweeps = [(verdict, int(narrowest)) for verdict, narrowest in
+                  re.findall(r"sweep \d+ +(accepted|refused), runs in taps[ 0-9]*, narrowest (\d+)", text)]
+        total = re.findall(r"^sweeps (\d+), refused", text, re.M)
+        if not sweeps or not total or int(total[-1]) != len(sweeps):
+            return False, f"{len(sweeps)} sweeps read from the log, the bench counted {total[-1] if total else 'none'}"
+        wrong = sorted({narrowest for verdict, narrowest in sweeps
+                        if (verdict == "accepted") != (narrowest >= rules["taps"])})
+        if wrong:
+            return False, f"narrowest runs of {wrong} taps judged the wrong way against {rules['taps']} taps"
+        measured = [narrowest for _, narrowest in sweeps]
+        missing = [taps for taps in rules["seen"] if taps not in measured]
+        if missing:
+            return False, f"no sweep measured a narrowest run of {missing} taps"
+        return True, "narrowest runs " + " ".join(str(taps) for taps in measured)
+
     def retrain_run(self, binary, case, planted=False):
         if binary is None:
             return False, "build failed"
@@ -167,10 +191,19 @@ class Bench:
             note = f"lock {numbers[1]} us after {reference}"
             if reference != "detection":
                 note += f", {numbers[0]} us after detection"
+        power_up = lines(log, "power-up lock") + lines(log, "link never up")
+        sweeps = lines(log, "sweeps ")
+        if power_up:
+            note += "; " + power_up[-1].replace(" after train_rst", "")
+        if sweeps:
+            note += "; " + sweeps[-1]
+        eyes_ok, eyes = self.eye_judgement(case, log)
+        if eyes:
+            note += "; " + eyes
         if not verdict.startswith("RESULT PASS"):
             errors = sorted(lines(log, "ERROR"), key=lambda line: " fault " not in line)
             note = f"{note}; {errors[0].split(': ', 1)[-1]}" if errors else f"{note}; {verdict or 'no verdict'}"
-        return verdict.startswith("RESULT PASS") and code == 0, note
+        return verdict.startswith("RESULT PASS") and code == 0 and eyes_ok, note
 
 
 def main():

@@ -10,7 +10,7 @@ import time
 
 HERE = pathlib.Path(__file__).resolve().parent
 ROOT = HERE.parent.parent
-BUILD = ROOT / "build" / "rx"
+BUILD = ROOT / "build" / os.environ.get("RX_BUILD", "rx")
 COMMON = sorted(str(path) for path in (ROOT / "rtl" / "common").glob("*.v"))
 RX = sorted(str(path) for path in (ROOT / "rtl" / "rx").glob("*.v"))
 MODELS = [str(ROOT / "sim" / "primitives" / name) for name in

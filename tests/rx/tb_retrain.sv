@@ -85,11 +85,16 @@ module tb_retrain;
     longint down_time [$];
     longint up_time [$];
     reg     link_up_last = 1'b0;
+    int     crc_errors = 0;
+    longint phase_time = 0;
+    string  phase_name = "start";
 
     always @(posedge core_clk) begin
         link_up_last <= link_up;
+        if (count_crc_error) crc_errors++;
         if (link_up && !link_up_last) begin
-            $display("%0t ps: link up", $time);
+            $display("%0t ps: link up, %0.1f us into phase %s", $time, real'($time - phase_time) / 1.0e6,
+                     phase_name);
             up_time.push_back($time);
         end
         if (!link_up && link_up_last) begin
@@ -98,9 +103,53 @@ module tb_retrain;
         end
     end
 
+    // SWEEP MONITOR
+    // Every judged power-up sweep is logged with each pair's longest steady
+    // run, read from the training controller in the cycle that judges it
+    // (S_SWEEP_DONE, second cycle). A power-up lock with no sweep seen fails
+    // the run, so a renamed state cannot leave the monitor silent.
+    localparam [4:0] SWEEP_DONE = 5'd13;
+    int sweeps = 0;
+    int sweeps_refused = 0;
+    int narrowest_low = 1000;             // over the sweeps of the current phase
+    int narrowest_high = -1;
+
+    always @(posedge core_clk) begin
+        if (link.train.state == SWEEP_DONE && link.train.timer == 13'd1) begin
+            automatic int narrowest = 1000;
+            automatic string widths = "";
+            for (int pair = 0; pair < 8; pair++) begin
+                widths = {widths, $sformatf(" %0d", link.train.best_length[pair])};
+                if (int'(link.train.best_length[pair]) < narrowest) narrowest = link.train.best_length[pair];
+            end
+            sweeps++;
+            if (!link.train.sweep_eyes_ok) sweeps_refused++;
+            if (narrowest < narrowest_low) narrowest_low = narrowest;
+            if (narrowest > narrowest_high) narrowest_high = narrowest;
+            $display("%0t ps: sweep %0d %s, runs in taps%s, narrowest %0d", $time, sweeps,
+                     link.train.sweep_eyes_ok ? "accepted" : "refused", widths, narrowest);
+        end
+    end
+
+    // DELAY STEP
+    // A stream may set the tap step of a timing corner. It is copied into
+    // every delay cell after the cells have set their own at time zero.
+    real tap_ps = 25.0;
+
+    for (genvar pair = 0; pair < 8; pair++) begin : tap_step
+        initial begin
+            #1;
+            forever begin
+                phy.lane[pair].delay.tap_delay_ps = tap_ps;
+                @(tap_ps);
+            end
+        end
+    end
+
     // BIT DRIVER
     int  skew [0:7];
-    int  clock_phase, launch_base, jitter;
+    int  jitter [0:7];
+    int  clock_phase, launch_base;
     bit  clock_level = 1'b0;
     bit  pair_forced [0:7];
     bit  pair_value [0:7];
@@ -121,7 +170,7 @@ module tb_retrain;
         join_none
         for (int pair = 0; pair < 8; pair++) begin
             automatic int p = pair;
-            automatic int delay = launch_base + skew[pair] + $urandom_range(0, 2 * jitter) - jitter;
+            automatic int delay = launch_base + skew[pair] + $urandom_range(0, 2 * jitter[pair]) - jitter[pair];
             automatic bit v = pair_forced[pair] ? pair_value[pair] : bits[pair];
             fork
                 launch_data(p, v, delay);
@@ -142,6 +191,16 @@ module tb_retrain;
     string  fault_name [$];
     bit     from_onset [$];        // the limit runs from the start of the fault
     longint plant_time = -1;
+
+    // PHASE EXPECTATIONS
+    // Counts at the start of the current phase, for the checks that cover a whole phase.
+    int     phase_downs = 0;
+    int     phase_ups = 0;
+    int     phase_crc = 0;
+    int     phase_sweeps = 0;
+    int     phase_refused = 0;
+    int     link_checks = 0;           // down and steady expectations
+    bit     down_expected = 1'b0;      // the last expectation was a link that stays down
 
     // TRAFFIC
     // Event blocks kept from the stream and sent again in turn while a
@@ -184,8 +243,10 @@ module tb_retrain;
                     end
                 join_none
             end else if (kind == "S") begin
+                int common;
                 void'($sscanf(line, "S %d %d %d %d %d %d %d %d %d %d %d", skew[0], skew[1], skew[2], skew[3],
-                              skew[4], skew[5], skew[6], skew[7], clock_phase, launch_base, jitter));
+                              skew[4], skew[5], skew[6], skew[7], clock_phase, launch_base, common));
+                for (int pair = 0; pair < 8; pair++) jitter[pair] = common;
             end else if (kind == "R") begin
                 longint unsigned word;
                 int count, ui;
@@ -200,8 +261,18 @@ module tb_retrain;
             end else if (kind == "!") begin
                 string verb, argument, extra;
                 void'($sscanf(line, "! %s %s %s", verb, argument, extra));
-                if (verb == "phase")
-                    $display("%0t ps: phase %s", $time, line.substr(8, line.len() - 2));
+                if (verb == "phase") begin
+                    phase_name = line.substr(8, line.len() - 2);
+                    phase_time = $time;
+                    phase_downs = down_time.size();
+                    phase_ups = up_time.size();
+                    phase_crc = crc_errors;
+                    phase_sweeps = sweeps;
+                    phase_refused = sweeps_refused;
+                    narrowest_low = 1000;
+                    narrowest_high = -1;
+                    $display("%0t ps: phase %s", $time, phase_name);
+                end
                 else if (verb == "gap") begin
                     longint gap;
                     void'($sscanf(argument, "%d", gap));
@@ -216,8 +287,15 @@ module tb_retrain;
                     void'($sscanf(argument, "%d", pair));
                     void'($sscanf(extra, "%d", value));
                     skew[pair] = value;
+                end else if (verb == "tap") begin
+                    void'($sscanf(argument, "%f", tap_ps));
+                    $display("%0t ps: delay step %0.1f ps", $time, tap_ps);
                 end else if (verb == "jitter") begin
-                    void'($sscanf(argument, "%d", jitter));
+                    // Peak jitter either way, for one pair or for all when no pair is named.
+                    int value, pair;
+                    void'($sscanf(argument, "%d", value));
+                    if ($sscanf(extra, "%d", pair) == 1) jitter[pair] = value;
+                    else for (int index = 0; index < 8; index++) jitter[index] = value;
                 end else if (verb == "pair") begin
                     int pair;
                     void'($sscanf(argument, "%d", pair));
@@ -270,7 +348,37 @@ module tb_retrain;
                 end else if (verb == "plant") begin
                     plant_time = $time;
                 end else if (verb == "expect") begin
-                    if (argument == "up" && !link_up) fail("link not up where the stream expects it");
+                    int figure;
+                    void'($sscanf(extra, "%d", figure));
+                    if (argument == "up") begin
+                        down_expected = 1'b0;
+                        if (!link_up) fail("link not up where the stream expects it");
+                    end else if (argument == "down") begin
+                        // Down now and never up in this phase.
+                        down_expected = 1'b1;
+                        link_checks++;
+                        if (link_up || up_time.size() != phase_ups)
+                            fail($sformatf("link up in phase %s, which expects it down", phase_name));
+                    end else if (argument == "steady") begin
+                        // Up now, with no link-down and no failed block in this phase.
+                        down_expected = 1'b0;
+                        link_checks++;
+                        if (!link_up || down_time.size() != phase_downs || crc_errors != phase_crc)
+                            fail($sformatf("link not steady in phase %s: up %0d, %0d link downs, %0d failed blocks",
+                                           phase_name, link_up, down_time.size() - phase_downs,
+                                           crc_errors - phase_crc));
+                    end else if (argument == "refused") begin
+                        // At least this many sweeps judged in this phase, every one refused.
+                        if (sweeps - phase_sweeps < figure || sweeps_refused - phase_refused != sweeps - phase_sweeps)
+                            fail($sformatf("phase %s: %0d sweeps, %0d refused, expected at least %0d, all refused",
+                                           phase_name, sweeps - phase_sweeps, sweeps_refused - phase_refused, figure));
+                    end else if (argument == "narrowest") begin
+                        // Every sweep of this phase found this run on its narrowest pair.
+                        if (sweeps == phase_sweeps || narrowest_low != figure || narrowest_high != figure)
+                            fail($sformatf("phase %s: narrowest run %0d to %0d taps over %0d sweeps, expected %0d",
+                                           phase_name, narrowest_low, narrowest_high, sweeps - phase_sweeps, figure));
+                    end else
+                        fail($sformatf("unknown expectation %s", argument));
                 end else if (verb == "end")
                     finished = 1;
             end
@@ -287,10 +395,13 @@ module tb_retrain;
         real worst_clear = 0.0;         // from detection, clearing or onset, as the case says
         int  locked = 0;
 
-        if (up_time.size() == 0 || (down_time.size() > 0 && down_time[0] < up_time[0])) begin
+        if (up_time.size() == 0 && down_expected) begin
+            $display("link never up, as the stream expects");
+        end else if (up_time.size() == 0 || (down_time.size() > 0 && down_time[0] < up_time[0])) begin
             fail("power-up training never locked");
         end else begin
             $display("power-up lock %0.1f us after train_rst", real'(up_time[0] - 200000) / 1.0e6);
+            if (sweeps == 0) fail("power-up lock without a sweep seen by the sweep monitor");
             foreach (down_time[index])
                 if (fault_time.size() == 0 || down_time[index] < fault_time[0])
                     fail($sformatf("link down at %0.1f us before any fault", real'(down_time[index]) / 1.0e6));
@@ -326,7 +437,8 @@ module tb_retrain;
                 fail($sformatf("fault %0d (%s): lock %0.1f us after its reference point, over 1 ms", index,
                                fault_name[index], real'(lock - start) / 1.0e6));
         end
-        if (fault_time.size() == 0) fail("the stream has no fault");
+        if (fault_time.size() == 0 && link_checks == 0) fail("the stream has no fault and no down or steady check");
+        $display("sweeps %0d, refused %0d", sweeps, sweeps_refused);
         if (plant_time >= 0) $display("planted unmarked fault at %0.1f us", real'(plant_time) / 1.0e6);
         $display("faults %0d, link downs %0d, locks %0d", fault_time.size(), down_time.size(), up_time.size());
         if (locked > 0)

@@ -314,11 +314,12 @@ class Checker:
                 worst = max(worst, late)
                 self.check("buckets", late <= BUCKET_LATE, "bucket %d written %d ticks late" % (b, late))
             previous, previous_cycle = b, cycle
-            # The lines the writer knows: this reset epoch, after the last resync
+            # The lines the writer knows: this reset epoch, after the last resync. A marker taken in the
+            # cycle of the write was at the FIFO head then, and the head blocks the writer, so its line counts.
             epoch_start = max([r for r in resync_cycles if r <= cycle] or [0])
             epoch = self.epoch_of(cycle)
             lines = [l for l in self.lines
-                     if epoch_start <= l.taken < cycle and self.epoch_of(l.taken) == epoch]
+                     if epoch_start <= l.taken <= cycle and self.epoch_of(l.taken) == epoch]
             valid, line, next_present, offset = bucket_entry(lines, b, t.config(cycle)["line_length"])
             got_valid = (data >> 24) & 1
             got_line = (data >> 8) & 0xFFFF
@@ -542,6 +543,8 @@ class Checker:
 
     # SCENARIO COVERAGE
     def check_expectations(self):
+        missing = [name for name in ("next_present", "flagged", "flushed") if not hasattr(self, name)]
+        self.check("scenario", not missing, "not judged, an earlier group stopped before %s" % ", ".join(missing))
         truncated = sum(1 for l in self.lines if l.columns < l.n_cols)
         values = dict(frames=self.counts["frames"], aborts=self.counts["aborts"], ignored=self.counts["ignored"],
                       lines=len(self.lines), positions=self.total, truncated=truncated,

@@ -1,4 +1,4 @@
-"""Usage: run_tests.py BUILD_DIR [--quick]"""
+"""Usage: run_tests.py BUILD_DIR [--quick] [--jobs N]"""
 import concurrent.futures
 import filecmp
 import os
@@ -53,6 +53,8 @@ SCAN_MUTANTS = [
      "newest_start <= full ? newest_start : write_data[71:36];"),
     ("line_start_on_bucket_edge_missed", "negative(next_gap) || negative(bucket_next_start + ~bucket_start)",
      "negative(next_gap)"),
+    ("head_test_one_tick_short", "head_early <= marker_stamp + {20'd0, offset} - 36'd128;",
+     "head_early <= marker_stamp + {20'd0, offset} - 36'd127;"),
 ]
 
 TIMEBASE_MUTANTS = [
@@ -299,6 +301,7 @@ def run_together(command):
 def main():
     build = os.path.abspath(sys.argv[1]) if len(sys.argv) > 1 else os.path.join(ROOT, "build", "scan")
     quick = "--quick" in sys.argv
+    jobs = int(sys.argv[sys.argv.index("--jobs") + 1]) if "--jobs" in sys.argv else None
     results = Results()
     os.makedirs(build, exist_ok=True)
 
@@ -335,12 +338,12 @@ def main():
         return ok, " ".join("%s %d" % item for item in sorted(cells.items())) or done.stderr[-300:]
 
     results.report(tool("yosys"), "tool yosys on PATH")
-    with concurrent.futures.ThreadPoolExecutor(max_workers=4) as pool:
-        jobs = [("lint scan", pool.submit(lint, SCAN_RTL, "scan")),
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs or 4) as pool:
+        checks = [("lint scan", pool.submit(lint, SCAN_RTL, "scan")),
                 ("lint timebase", pool.submit(lint, TIMEBASE_RTL, "timebase")),
                 ("synth_ecp5 scan", pool.submit(synthesize, SCAN_RTL, "scan")),
                 ("synth_ecp5 timebase", pool.submit(synthesize, TIMEBASE_RTL, "timebase"))]
-        for label, job in jobs:
+        for label, job in checks:
             ok, detail = job.result()
             results.report(ok, "%s: %s" % (label, detail))
 
@@ -363,7 +366,7 @@ def main():
     if binary is not None:
         def one(case):
             return case, check_case([binary], os.path.join(CASES, case + ".stim"), os.path.join(build, case + ".log"))
-        with concurrent.futures.ThreadPoolExecutor(max_workers=8) as pool:
+        with concurrent.futures.ThreadPoolExecutor(max_workers=jobs or 8) as pool:
             for case, (ok, detail) in pool.map(one, run_names):
                 results.report(ok, "scan %s (Verilator): %s" % (case, detail))
 
@@ -373,7 +376,7 @@ def main():
     if command is not None:
         def one_icarus(case):
             return case, check_case(command, os.path.join(CASES, case + ".stim"), os.path.join(build, case + ".ivl.log"))
-        with concurrent.futures.ThreadPoolExecutor(max_workers=8) as pool:
+        with concurrent.futures.ThreadPoolExecutor(max_workers=jobs or 8) as pool:
             for case, (ok, detail) in pool.map(one_icarus, ICARUS_CASES):
                 results.report(ok, "scan %s (Icarus): %s" % (case, detail))
 
@@ -430,8 +433,8 @@ def main():
     # Planted faults
     short = [n for n in ["four_columns", "glitch_extra", "truncation", "taint_edges", "taint_overflow", "taint_merge",
                          "core_reset", "time_glitch", "taint_idle", "abort_restart", "back_to_back",
-                         "dense_truncation"] if n in names]
-    with concurrent.futures.ThreadPoolExecutor(max_workers=12) as pool:
+                         "dense_truncation", "head_edge"] if n in names]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs or 12) as pool:
         futures = [pool.submit(scan_mutant, build, name, text, replacement, short)
                    for name, text, replacement in SCAN_MUTANTS]
         futures += [pool.submit(timebase_mutant, build, name, text, replacement)

@@ -12,6 +12,7 @@ H = 185600
 LATENCY = 40             # marker stamp to the head of the marker FIFO, in ticks
 START = 2300             # first cycle after the ring clear and the accumulator clear
 DONT_CARE = 2
+BUCKET_TICKS = 128
 
 
 class Scenario:
@@ -291,6 +292,36 @@ def sequence_wrap():
     return s
 
 
+def head_edge():
+    s = Scenario("head_edge", "line starts 127 ticks into their bucket, taken from the marker FIFO head "
+                              "after the bucket is due, behind bursts of glitches")
+    dwell = 128
+    offset = 1
+    s.config(2200, 4, 8, dwell, offset)
+    s.add(2200, ENABLE, 1)
+    first = s.time(START) + 1000
+    first += (126 - first) % BUCKET_TICKS
+    s.marker(first - 320, frame=True)
+
+    # Line a starts at offset 127 of its bucket. The glitches queue behind it at the FIFO head, so line b,
+    # 128 ticks later and again at offset 127, is taken only once its own bucket is due. Bursts of several
+    # lengths move that moment across the bucket's due time.
+    period = 10 * BUCKET_TICKS
+    glitches = [16, 18, 20, 22]
+    for pair, count in enumerate(glitches):
+        start = first + pair * period
+        s.marker(start)
+        for index in range(1, count + 1):
+            s.marker(start + 4 * index)
+        s.marker(start + BUCKET_TICKS)
+    end = first + len(glitches) * period
+
+    s.add(s.cycle_at(end), ENABLE, 0)
+    s.finish(s.cycle_at(end + W + 3000))
+    s.expect.update(frames=1, lines=8, positions=20, truncated=4, ignored=sum(glitches), next_present_min=8)
+    return s
+
+
 def taint_edges():
     s = Scenario("taint_edges", "windows that just meet or just miss positions, and a link down level")
     dwell = 256
@@ -525,7 +556,7 @@ def time_glitch():
 
 
 CASES = [back_to_back, abort_restart, four_columns, offset_flyback, long_dwell, truncation,
-         glitch_extra, dense_lines, dense_truncation, sequence_wrap, taint_edges, taint_overflow,
+         glitch_extra, dense_lines, dense_truncation, sequence_wrap, head_edge, taint_edges, taint_overflow,
          taint_merge, taint_idle, link_wrap, core_reset, time_reset, time_glitch]
 
 

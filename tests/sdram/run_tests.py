@@ -18,7 +18,7 @@ BENCH = [os.path.join(ROOT, "sim", "primitives", "ODDRX1F.v"), os.path.join(ROOT
          os.path.join(ROOT, "sim", "primitives", "DELAYF.v"),
          os.path.join(ROOT, "sim", "sdram_model.sv"), os.path.join(HERE, "tb_sdram.sv")]
 SHORT = ["readback", "hold_drop", "aliasing", "overtake", "sdram_reset", "eth_reset", "core_reset", "efficiency",
-         "restart_wait"]
+         "restart_wait", "cut_request", "oldest_wrap"]
 LONG = ["efficiency_long", "full_ring"]
 JOBS = 3
 
@@ -59,6 +59,12 @@ MUTANTS = [
      "assign resend_request_ready = eth_state == ETH_IDLE && !eth_rst;", ["sdram_reset"]),
     ("request side restarts 8 cycles early", "sdram/sdram_unit.v", "eth_settle    <= 4'd15;",
      "eth_settle    <= 4'd7;", ["restart_wait"]),
+    ("oldest not sticky over the wrap", "sdram/sdram_unit.v", "(store_full || position_core >= STORE_RESULTS)",
+     "(position_core >= STORE_RESULTS)", ["oldest_wrap"]),
+    ("cut request still run", "sdram/resend_reader.v", "if (commit != commit_before) begin",
+     "if (1'b1) begin", ["cut_request"]),
+    ("accepted level dropped with the status", "sdram/sdram_unit.v", "request_level <= answer_eth[0];",
+     "request_level <= 1'b0;", ["readback"]),
     ("DQ drivers off a cycle early", "top/sdram_io.v",
      "data_drive          <= write_enable || write_enable_staged;",
      "data_drive          <= write_enable;", ["readback"]),
@@ -223,14 +229,15 @@ def rtl_files(directory):
     return files
 
 
-def build(rtl_directory, store_log2, output):
+def build(rtl_directory, variant, output):
+    store_log2, first_position = variant
     os.makedirs(output, exist_ok=True)
     sources = rtl_files(rtl_directory)
     missing = [path for path in sources if not os.path.isfile(path)]
     if missing or not glob.glob(os.path.join(rtl_directory, "sdram", "*.v")):
         return 1, "missing RTL: " + (", ".join(missing) if missing else os.path.join(rtl_directory, "sdram"))
     return run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module",
-                "tb_sdram", f"-GSTORE_LOG2={store_log2}", "-Mdir", output, "-o", "tb_sdram", "-O2", "-j", "2"] +
+                "tb_sdram", f"-GSTORE_LOG2={store_log2}", f"-GFIRST_POSITION=32'd{first_position}", "-Mdir", output, "-o", "tb_sdram", "-O2", "-j", "2"] +
                sources + COMMON + BENCH)
 
 
@@ -263,24 +270,29 @@ def run_set(rtl_directory, names, tag, verbose=True):
     """Builds the variants the scenarios need and runs them; returns {name: (ok, detail)}."""
     with open(CASES) as source:
         cases = json.load(source)
-    variants = sorted({cases[name].get("store_log2", 21) for name in names})
+    def variant_of(name):
+        return cases[name].get("store_log2", 21), cases[name].get("first_position", 0)
+
+    variants = sorted({variant_of(name) for name in names})
     binaries = {}
     outcomes = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=JOBS) as pool:
-        futures = {pool.submit(build, rtl_directory, variant, os.path.join(BUILD, tag, f"store{variant}")): variant
+        futures = {pool.submit(build, rtl_directory, variant,
+                               os.path.join(BUILD, tag, "store{}_{}".format(*variant))): variant
                    for variant in variants}
         for future, variant in futures.items():
             code, output = future.result()
             if code != 0:
                 binaries[variant] = None
                 if verbose:
-                    print(f"FAIL build STORE_LOG2={variant}:\n" + last_lines(output, 12), flush=True)
+                    print("FAIL build STORE_LOG2={} FIRST_POSITION={}:\n".format(*variant) + last_lines(output, 12),
+                          flush=True)
             else:
-                binaries[variant] = os.path.join(BUILD, tag, f"store{variant}", "tb_sdram")
+                binaries[variant] = os.path.join(BUILD, tag, "store{}_{}".format(*variant), "tb_sdram")
     with concurrent.futures.ThreadPoolExecutor(max_workers=JOBS) as pool:
         futures = {}
         for name in names:
-            binary = binaries.get(cases[name].get("store_log2", 21))
+            binary = binaries.get(variant_of(name))
             if binary is None:
                 outcomes[name] = (False, "not built", 0.0)
                 continue

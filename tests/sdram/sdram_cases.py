@@ -7,6 +7,7 @@ import sys
 END, AT, READY, SETTLE, RUN, HOLD, CORE_RESET, SIGNAL, WAIT = 0, 1, 2, 3, 4, 5, 6, 7, 8
 MEASURE_START, MEASURE_STOP, DELAY = 9, 10, 12
 REQUEST, READY_MODE, WAIT_ENDS, ETH_RESET, AFTER_SDRAM, WAIT_STATUSES, WAIT_IDLE = 20, 21, 22, 23, 24, 25, 26
+REPLY_DELAY = 27
 SDRAM_RESET, SDRAM_ASSERT, SDRAM_RELEASE = 30, 31, 32
 
 ALWAYS, NEVER, RANDOM = 0, 1, 2
@@ -24,7 +25,8 @@ class Scenario:
         self.intents = []
         self.requests = 0
         self.seed = parameters.get("seed", 1) * 1000
-        self.expect = {"name": name, "store_log2": parameters.get("store_log2", 21), "efficiency": False,
+        self.expect = {"name": name, "store_log2": parameters.get("store_log2", 21),
+                       "first_position": parameters.get("first_position", 0), "efficiency": False,
                        "cut_expected": False, "eth_reset_tolerant": False}
 
     @staticmethod
@@ -448,9 +450,41 @@ def restart_wait(scenario, parameters):
         scenario.eth_op(WAIT_IDLE)
 
 
+def cut_request(scenario, parameters):
+    """An eth reset in each of the cycles from an accepted request to some time after its reply has left.
+
+    The reply leaves reply_delay cycles after the status comes. A request that the reset cuts before then
+    has no status and must never run, and one whose reply has left runs, with its items cut by the reset."""
+    scenario.expect["eth_reset_tolerant"] = True
+    scenario.ready()
+    scenario.run(300, 18, 46, 0)
+    scenario.settle()
+    scenario.core_op(SIGNAL, 1)
+
+    scenario.eth_op(WAIT, 1)
+    scenario.eth_op(REPLY_DELAY, parameters["reply_delay"])
+    for delay in range(0, parameters["steps"], parameters["stride"]):
+        scenario.request(46, delay % 200, 40, None, wait=False)
+        if delay:
+            scenario.eth_op(DELAY, delay)
+        scenario.eth_op(ETH_RESET, 1)
+        scenario.eth_op(WAIT_IDLE)
+    scenario.request(46, 0, 300, "held")
+    scenario.eth_op(WAIT_IDLE)
+
+
+def oldest_wrap(scenario, parameters):
+    """Writes across the wrap of the 32-bit writer position, which starts 3 stores short of 2^32."""
+    scenario.ready()
+    for block in range(6):
+        scenario.run(1000, 9, 60, 1000 * block)
+        scenario.settle()
+
+
 SCENARIOS = {"readback": readback, "hold_drop": hold_drop, "aliasing": aliasing, "overtake": overtake,
              "full_ring": full_ring, "sdram_reset": sdram_reset, "eth_reset": eth_reset, "core_reset": core_reset,
-             "efficiency": efficiency, "restart_wait": restart_wait}
+             "efficiency": efficiency, "restart_wait": restart_wait,
+             "cut_request": cut_request, "oldest_wrap": oldest_wrap}
 
 
 def main():

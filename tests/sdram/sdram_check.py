@@ -268,12 +268,18 @@ class Checker:
                 continue
 
             # settle line, or the writer position seen just after a core reset
-            _, w, oldest, ready, _ = payload
+            # A scenario with a first position starts the writer there and makes no requests, so only
+            # these lines need the offset.
+            _, shown, oldest, ready, _ = payload
+            first = self.expect.get("first_position", 0)
+            w = (shown - first) % (1 << 32)
+            written = first + w
+            expected_oldest = (written - (1 << self.log2)) % (1 << 32) if written >= 1 << self.log2 else 0
             if kind == 2:
                 pass
-            elif oldest != max(0, w - (1 << self.log2)):
-                self.fail(f"store_oldest {oldest} at writer position {w} (settle at {t / US:.1f} us), "
-                          f"expected {max(0, w - (1 << self.log2))}")
+            elif oldest != expected_oldest:
+                self.fail(f"store_oldest {oldest} at writer position {shown} (settle at {t / US:.1f} us), "
+                          f"expected {expected_oldest}")
             if kind == 1 and not ready:
                 self.fail(f"store_ready low at the settle at {t / US:.1f} us")
             known = sum(len(entry["resolved"]) for entry in entries if entry["resolved"] is not None)
@@ -574,11 +580,13 @@ class Checker:
         loose = any(self.near_core_reset(t) for t, _ in statuses)
         # An abandoned request may still have been decided, of any kind.
         extra = 0
+        # An abandoned request is never run, so it is never counted as accepted.
         for name, code in (("accepted", ACCEPTED), ("refused", REFUSED), ("busy", BUSY)):
             pulses = len(counters.get(name, []))
             expected = sum(1 for _, status in statuses if status == code)
             extra += max(0, pulses - expected)
-            if not expected <= pulses <= expected + self.abandoned and not (loose and pulses <= expected):
+            allowed = 0 if code == ACCEPTED else self.abandoned
+            if not expected <= pulses <= expected + allowed and not (loose and pulses <= expected):
                 self.fail(f"count_resend_{name}: {pulses} pulses for {expected} statuses")
         if extra > self.abandoned:
             self.fail(f"{extra} decisions without a status for {self.abandoned} abandoned requests")

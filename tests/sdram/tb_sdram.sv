@@ -1,7 +1,8 @@
 // Testbench of the SDRAM unit with its I/O registers and the SDRAM model, driven by three command files.
 `timescale 1ps/1ps
 module tb_sdram #(
-    parameter integer STORE_LOG2 = 21
+    parameter integer STORE_LOG2 = 21,
+    parameter [31:0]  FIRST_POSITION = 32'd0
 );
 
     localparam integer SDRAM_HALF = 5000;
@@ -30,6 +31,7 @@ module tb_sdram #(
     localparam integer OP_AFTER_SDRAM   = 24;
     localparam integer OP_WAIT_STATUSES = 25;
     localparam integer OP_WAIT_IDLE     = 26;
+    localparam integer OP_REPLY_DELAY   = 27;
     localparam integer OP_SDRAM_RESET   = 30;
     localparam integer OP_SDRAM_ASSERT  = 31;
     localparam integer OP_SDRAM_RELEASE = 32;
@@ -109,7 +111,7 @@ module tb_sdram #(
     reg  [31:0]  request_position = 32'd0;
     reg  [31:0]  request_count    = 32'd0;
     wire         status_valid;
-    reg          status_ready     = 1'b1;
+    wire         status_ready;
     wire [1:0]   status;
     wire         resend_valid;
     reg          resend_ready     = 1'b1;
@@ -130,7 +132,7 @@ module tb_sdram #(
     wire [3:0]   pin_dqm;
     wire [31:0]  pin_dq;
 
-    sdram_unit #(.STORE_LOG2(STORE_LOG2)) dut (
+    sdram_unit #(.STORE_LOG2(STORE_LOG2), .FIRST_POSITION(FIRST_POSITION)) dut (
         .sdram_clk(sdram_clk), .sdram_rst(sdram_rst), .core_clk(core_clk), .core_rst(core_rst),
         .result_valid(result_valid), .result_data(result_data), .result_frame(result_frame),
         .result_position(result_position), .count_result_dropped(count_result_dropped),
@@ -301,6 +303,15 @@ module tb_sdram #(
     end
 
     // ETHERNET THREAD
+    // An accepted status is taken when its reply has left, reply_delay eth_clk cycles after it came.
+    integer reply_delay   = 0;
+    integer status_age    = 0;
+
+    always @(posedge eth_clk)
+        status_age <= status_valid ? status_age + 1 : 0;
+
+    assign status_ready = !(status_valid && status == 2'd0) || status_age >= reply_delay;
+
     integer ready_mode    = 0;                  // 0 always, 1 never, 2 random
     integer ready_percent = 100;
     integer ends_seen     = 0;
@@ -370,6 +381,8 @@ module tb_sdram #(
                     while (ends_seen < e1) @(posedge eth_clk);
                     #DRIVE;
                 end
+                OP_REPLY_DELAY:
+                    reply_delay = e1;
                 OP_WAIT_STATUSES: begin
                     while (statuses_seen < e1) @(posedge eth_clk);
                     #DRIVE;
@@ -526,7 +539,8 @@ module tb_sdram #(
     always @(posedge eth_clk) begin
         if (request_valid && request_ready)
             $fwrite(log_file, "Q %0d %0d %0d %0d\n", $time, request_frame, request_position, request_count);
-        if (status_valid && status_ready) begin
+        // The unit takes no status in a cycle with eth_rst high
+        if (status_valid && status_ready && !eth_rst) begin
             $fwrite(log_file, "S %0d %0d\n", $time, status);
             statuses_seen = statuses_seen + 1;
         end

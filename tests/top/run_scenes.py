@@ -6,6 +6,7 @@ import subprocess
 import sys
 import time
 import tomllib
+import concurrent.futures
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
@@ -460,9 +461,10 @@ def run_host_checks():
     started = time.time()
     out = BUILD / name
     out.mkdir(parents=True, exist_ok=True)
-    command = ['verilator', '--binary', '--timing', '-O2', '-CFLAGS', '-O2', '--top-module', 'tb_host_checks',
-               '--Mdir', str(out / 'obj'), '-j', '4', '-o', 'Vtb_host_checks'] + WAIVERS + \
-              [str(BENCH / 'tb_host_checks.sv'), str(BENCH / 'eth_host.sv')]
+    # The bench is 6 MB of C++ that simulates for a fraction of a second, so it is compiled without optimization
+    command = ['verilator', '--binary', '--timing', '-O2', '-MAKEFLAGS', 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0',
+               '--top-module', 'tb_host_checks', '--Mdir', str(out / 'obj'), '-j', '4', '-o', 'Vtb_host_checks']
+    command += WAIVERS + [str(BENCH / 'tb_host_checks.sv'), str(BENCH / 'eth_host.sv')]
     result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     log = result.stdout
     if result.returncode == 0:
@@ -505,45 +507,57 @@ def run_xcheck(plant):
     return name, ok, reason, time.time() - started
 
 
-def run_after(build_job, scene, stubs, binary):
-    """A scene that needs its own build of the bench waits for it."""
+def run_after(build_job, scene, binary):
+    """A scene waits for its build of the bench."""
     started = time.time()
-    if build_job is not None:
-        try:
-            build_job.result()
-        except (SystemExit, Exception) as error:
-            return scene['name'], False, 'build failed: %s' % error, time.time() - started
+    try:
+        stubs = build_job.result()
+    except (SystemExit, Exception) as error:
+        return scene['name'], False, 'build failed: %s' % error, time.time() - started
     return run_scene(scene, stubs, binary)
 
 
-def run_many(names, scenes, stubs, jobs, extra=(), binary=BINARY, builds=None):
+def scene_order(names, scenes):
+    """Longest first by simulated time, with the planted bench faults last because most of them stop early."""
+    def length(name):
+        scene = scenes[name]
+        return 'expect_fail' in scene, -scene.get('limit_us', default_limit_us(parts_of(scene)))
+    return sorted(names, key=length)
+
+
+def run_many(names, scenes, jobs, extra=(), binary=BINARY, builds=None):
+    """The main build and the tasks in extra start at once. The scenes start once the vectors are written, longest
+    first, and each waits for its build."""
     scenarios = sorted({part for name in names for part in parts_of(scenes[name])})
-    error = generate(scenarios)
-    if error:
-        print(error)
-        for name in names:
-            print('FAIL %s (vectors)' % name)
-        print('0 passed, %d failed' % (len(names) + len(extra)))
-        return 1
-    passed = 0
-    total = 0
-    with ThreadPoolExecutor(max_workers=jobs) as pool:
-        pending = {size: pool.submit(task) for size, task in (builds or {}).items()}
+    results = []
+    with ThreadPoolExecutor(max_workers=len(builds) + len(extra) + len(scenarios)) as pool, \
+            ThreadPoolExecutor(max_workers=jobs) as scene_pool:
+        # A build with a smaller frame store serves one scene, so it waits for the main build instead of slowing it
+        pending = {STORE_LOG2: pool.submit(builds[STORE_LOG2])}
+        for size, task in builds.items():
+            if size != STORE_LOG2:
+                pending[size] = pool.submit(lambda task=task: (pending[STORE_LOG2].result(), task())[1])
         jobs_list = [pool.submit(task) for task in extra]
-        for name in names:
-            size = scenes[name].get('store_log2', STORE_LOG2)
-            jobs_list.append(pool.submit(run_after, pending.get(size), scenes[name], stubs,
-                                         None if binary == BINARY else binary))
-        for job in jobs_list:
-            name, ok, reason, seconds = job.result()
+        vectors = [pool.submit(generate, [scenario]) for scenario in scenarios]
+        errors = [error for error in (job.result() for job in vectors) if error]
+        if errors:
+            print('\n'.join(errors))
+            results += [(name, False, 'vectors', 0.0) for name in names]
+        else:
+            for name in scene_order(names, scenes):
+                size = scenes[name].get('store_log2', STORE_LOG2)
+                jobs_list.append(scene_pool.submit(run_after, pending[size], scenes[name],
+                                                   None if binary == BINARY else binary))
+        for job in concurrent.futures.as_completed(jobs_list):
+            results.append(job.result())
+            name, ok, reason, seconds = results[-1]
             if ok:
                 print('PASS %s (%.0f s)%s' % (name, seconds, reason), flush=True)
             else:
                 print('FAIL %s (%.0f s): %s' % (name, seconds, reason), flush=True)
-            passed += ok
-            total += 1
-    print('%d passed, %d failed' % (passed, total - passed))
-    return 0 if passed == total else 1
+    passed = sum(ok for _, ok, _, _ in results)
+    print('%d passed, %d failed' % (passed, len(results) - passed))
+    return 0 if passed == len(results) else 1
 
 
 def main():
@@ -582,18 +596,23 @@ def main():
     sizes = sorted({scenes[name].get('store_log2', STORE_LOG2) for name in names} - {STORE_LOG2})
     if arguments.words and sizes:
         fail('word mode has no build with a smaller frame store')
-    if arguments.no_build and binary.is_file():
-        stubs = (BUILD / 'stubs.txt').read_text().split() if (BUILD / 'stubs.txt').is_file() else []
-    else:
-        stubs = build(arguments.stub, arguments.jobs, words=arguments.words)
+
+    # The main build has the full frame store and takes every job
+    def recorded_stubs():
+        return (BUILD / 'stubs.txt').read_text().split() if (BUILD / 'stubs.txt').is_file() else []
+
     builds = {}
-    for size in sizes:
-        if not (arguments.no_build and store_binary(size).is_file()):
-            builds[size] = lambda size=size: build(arguments.stub, max(1, arguments.jobs // 2), store_log2=size)
+    for size in [STORE_LOG2] + sizes:
+        if arguments.no_build and (binary if size == STORE_LOG2 else store_binary(size)).is_file():
+            builds[size] = recorded_stubs
+        elif size == STORE_LOG2:
+            builds[size] = lambda: build(arguments.stub, arguments.jobs, words=arguments.words)
+        else:
+            builds[size] = lambda size=size: build(arguments.stub, arguments.jobs, store_log2=size)
     extra = []
     if arguments.action == 'test':
         extra = [run_checker_tests, run_host_checks, lambda: run_xcheck(False), lambda: run_xcheck(True)]
-    return run_many(names, scenes, stubs, arguments.jobs, extra, binary, builds)
+    return run_many(names, scenes, arguments.jobs, extra, binary, builds)
 
 
 if __name__ == '__main__':

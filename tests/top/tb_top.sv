@@ -909,6 +909,334 @@ module tb_top #(
             fail("the read in the first cycle after the eth reset was not answered");
     endtask
 
+    // RESENDS CUT BY AN ETH RESET
+    // +resend_cuts=kind:point,... places an eth reset on a resend request once the live results have all
+    // arrived. The kind is clock (eth_rst held by the bench) or soft (a COMMAND bit 9 pulse at the register
+    // file's output). The point is where the reset meets the request: before (received, not yet offered to
+    // the store), crossing (offered, no status back), accepted (status back, reply not sent), reply (reply
+    // on the wire) or last_byte (one byte time before the host has the whole reply). A cut request must either get its reply and run, or leave no reply and no resend packet.
+    // A second request, placed so that its first nibble is sampled in the last receive cycle of the reset,
+    // must then be served. After a last_byte cut it goes once the cut resend has ended.
+    string  resend_cuts = "";
+    bit     cuts_done = 1;
+    bit     cut_watch = 0;
+    longint cut_valid = -1;             // first eth_tx_clk edge with the request offered to the store
+    longint cut_status = -1;            // first edge with the accepted status back
+    longint cut_reply = -1;             // first edge with a frame leaving after the status
+    longint cut_reset = -1;             // rise of eth_rst
+    bit     next_queued = 0;            // the request after the reset is out and the receive reset has ended
+    int     next_request_tag = 0;
+    longint next_request_sent = -1;
+
+    always @(posedge dut.eth_tx_clk)
+        if (cut_watch) begin
+            if (cut_valid < 0 && dut.resend_request_valid) cut_valid = $time;
+            if (cut_status < 0 && dut.resend_status_valid && dut.resend_status == 2'd0) cut_status = $time;
+        end
+
+    always @(posedge eth_tx_ctl)
+        if (cut_watch && cut_status >= 0 && cut_reply < 0) cut_reply = $time;
+
+    always @(posedge dut.eth_rst)
+        if (cut_watch && cut_reset < 0) cut_reset = $time;
+
+    // A resend request queued for the pins at or after not_before, without waiting for its reply
+    task automatic queue_resend(input int frame, input int position, input int count, input longint not_before,
+                                output int tag);
+        byte unsigned payload [$];
+        logic [159:0] request;
+        tag = host.next_tag;
+        host.next_tag = (host.next_tag % 255) + 1;
+        if (host.replies.exists(tag)) host.replies.delete(tag);
+        request = {16'h5053, 8'h03, 8'(tag), 32'd0, 16'(frame), 16'd0, 32'(position), 32'(count)};
+        for (int index = 19; index >= 0; index--) payload.push_back(request[8 * index +: 8]);
+        host.queue_frame(host.udp_frame(payload), not_before);
+    endtask
+
+    task automatic await_reply(input int tag, input longint limit, output bit ok, output logic [7:0] status,
+                               output longint answered);
+        longint deadline = $time + limit;
+        while (!host.replies.exists(tag) && $time < deadline) #(100_000);
+        ok = host.replies.exists(tag);
+        status = ok ? host.replies[tag].resend_status : 8'hFF;
+        answered = ok ? host.replies[tag].time_ps : -1;
+    endtask
+
+    task automatic wait_resends_end(input longint limit);
+        longint waited = 0;
+        while (host.resend_ends + resends_stopped < longint'(resends_accepted) && waited < limit) begin
+            #(100_000);
+            waited += 100_000;
+        end
+    endtask
+
+    function automatic string cut_phase(input longint reset);
+        if (cut_valid < 0 || reset <= cut_valid) return "before";
+        if (cut_status < 0 || reset <= cut_status) return "crossing";
+        if (cut_reply < 0 || reset <= cut_reply) return "accepted";
+        return "reply";
+    endfunction
+
+    // One core_clk edge sees the pulse, the first after the call
+    task automatic soft_pulse();
+        force dut.eth_soft_reset = 1'b1;
+        @(posedge dut.core_clk);
+        #1 release dut.eth_soft_reset;
+    endtask
+
+    // After a soft reset the receive reset follows eth_rst through three flops on RXC, so it ends on the third
+    // rising edge after eth_rst falls. The request's first nibble goes out on the falling edge after the first
+    // of them.
+    task automatic first_cycle_resend(input int frame, input int position, input int count);
+        longint fall;
+        longint first;
+        longint release_edge;
+        @(negedge dut.eth_rst);
+        fall = $time;
+        first = host.rxc_edges + 1;
+        if (first % 2 == 0) first++;
+        release_edge = first + 4;
+        next_request_sent = host.rxc_edge_time(first + 1) + 2000;
+        queue_resend(frame, position, count, host.rxc_edge_time(first + 1), next_request_tag);
+        @(negedge dut.eth_rx_rst);
+        if ($time < host.rxc_edge_time(release_edge) - 1000 || $time > host.rxc_edge_time(release_edge) + 3000 ||
+            plant == "cut_first_cycle")
+            fail($sformatf("receive reset ended at %0d ps, the request was placed for the edge at %0d ps", $time,
+                           host.rxc_edge_time(release_edge)));
+        next_queued = 1;
+    endtask
+
+    task automatic log_request(input int index, input longint sent, input longint answered, input int frame,
+                               input int position, input int count, input logic [7:0] status, input string outcome);
+        if (store_fd != 0)
+            $fwrite(store_fd, "request %0d %0d %0d %0d %0d %0d %0d %s\n", index, sent, answered, frame, position,
+                    count, status, outcome);
+    endtask
+
+    task automatic run_cuts(input int expected_results);
+        string   kinds [$];
+        string   points [$];
+        string   item = "";
+        longint  frame_end_offset = 72 * 8000;      // preamble, 60 bytes and the FCS at one byte per 8 ns
+        longint  offset_valid, offset_status, offset_reply;
+        longint  soft_latency;
+        int      frame = 0;
+        int      position = 0;
+        int      count = 20;
+        int      tag;
+        bit      ok;
+        logic [7:0] status;
+        longint  sent, answered, started;
+        int      sent_index;
+
+        for (int index = 0; index <= resend_cuts.len(); index++)
+            if (index == resend_cuts.len() || resend_cuts[index] == ",") begin
+                int colon = -1;
+                for (int at = 0; at < item.len(); at++) if (item[at] == ":") colon = at;
+                if (colon < 0) fail({"resend cut without a kind: ", item});
+                else begin
+                    kinds.push_back(item.substr(0, colon - 1));
+                    points.push_back(item.substr(colon + 1, item.len() - 1));
+                end
+                item = "";
+            end else
+                item = {item, resend_cuts.substr(index, index)};
+        foreach (kinds[index])
+            if ((kinds[index] != "clock" && kinds[index] != "soft") ||
+                (points[index] != "before" && points[index] != "crossing" && points[index] != "accepted" &&
+                 points[index] != "reply" && points[index] != "last_byte"))
+                fail($sformatf("resend cut %s:%s is not a kind and point the bench knows", kinds[index], points[index]));
+
+        // Live results first, so that no cut drops one
+        for (int step = 0; step < 3000 && host.results_received - part_results_start < longint'(expected_results);
+             step++)
+            #(1 * US);
+        #(20 * US);
+
+        // Calibration request, not cut: offsets of its steps from its first nibble on the pins
+        after_end_reads();
+        read_store("before");
+        host.lock();
+        cut_valid = -1;
+        cut_status = -1;
+        cut_reply = -1;
+        cut_watch = 1;
+        sent_index = host.send_started.size();
+        queue_resend(frame, position, count, 0, tag);
+        await_reply(tag, 200 * US, ok, status, answered);
+        cut_watch = 0;
+        sent = host.send_started.size() > sent_index ? host.send_started[sent_index] : -1;
+        if (!ok || status != 8'd0 || cut_valid < 0 || cut_status < 0 || sent < 0) begin
+            fail("the calibration resend request was not accepted");
+            host.unlock();
+            cuts_done = 1;
+            return;
+        end
+        resends_accepted++;
+        log_request(200, sent, answered, frame, position, count, status, "accepted");
+        offset_valid = cut_valid - sent;
+        offset_status = cut_status - sent;
+        offset_reply = answered - sent;
+        $display("%0t ps: resend request steps after its first nibble: offered %0d ps, accepted %0d ps, reply end %0d ps",
+                 $time, offset_valid, offset_status, offset_reply);
+        host.unlock();
+        wait_resends_end(500 * US);
+        after_end_reads();
+        read_store("after");
+
+        // Soft reset latency from the register file's output to eth_rst, with nothing in flight
+        host.lock();
+        host.tolerate_bad = 1'b1;
+        host.live_sequence_known = 1'b0;
+        host.resend_sequence_known = 1'b0;
+        cut_reset = -1;
+        cut_watch = 1;
+        started = $time;
+        soft_pulse();
+        wait (cut_reset >= 0);
+        soft_latency = cut_reset - started;
+        cut_watch = 0;
+        @(negedge dut.eth_rx_rst);
+        #(2 * US);
+        host.unlock();
+        $display("%0t ps: soft reset latency %0d ps", $time, soft_latency);
+
+        foreach (kinds[index]) begin
+            automatic longint cut_at;
+            automatic int     later_tag;
+            automatic int     cut_position = 100 + 60 * index;
+            automatic int     later_position = cut_position + 30;
+            automatic longint ends_before, results_before;
+            automatic bit     cut_ok, later_ok;
+            automatic logic [7:0] cut_answer, later_answer;
+            automatic longint cut_sent, later_sent, cut_answered, later_answered;
+            automatic string  phase;
+            automatic longint cut_results, cut_ends;
+            automatic longint cut_released = -1;
+
+            after_end_reads();
+            read_store("before");
+            host.lock();
+            host.tolerate_bad = 1'b1;
+            host.resend_sequence_known = 1'b0;
+            ends_before = host.resend_ends;
+            results_before = host.resend_results;
+            cut_valid = -1;
+            cut_status = -1;
+            cut_reply = -1;
+            cut_reset = -1;
+            cut_watch = 1;
+            sent_index = host.send_started.size();
+            queue_resend(frame, cut_position, count, 0, tag);
+            while (host.send_started.size() == sent_index) #(1000);
+            cut_sent = host.send_started[sent_index];
+            case (points[index])
+                "before":   cut_at = cut_sent + (frame_end_offset + offset_valid) / 2;
+                "crossing": cut_at = cut_sent + (offset_valid + offset_status) / 2;
+                "accepted": cut_at = cut_sent + offset_status + 16_000;
+                "reply":    cut_at = cut_sent + offset_reply - 300_000;
+                default:    cut_at = cut_sent + offset_reply - 8_000;
+            endcase
+            if (kinds[index] == "soft") cut_at -= soft_latency;
+            if (cut_at > $time) #(cut_at - $time);
+            next_queued = 0;
+            if (kinds[index] == "soft") begin
+                fork
+                    first_cycle_resend(frame, later_position, count);
+                join_none
+                soft_pulse();
+                wait (cut_reset >= 0);
+            end else begin
+                // Both resets are held by the bench, as in the reset_eth scene, and the receive reset is released
+                // just after the RXC edge that samples the request's second nibble.
+                automatic longint release_edge = host.rxc_edges + 250;
+                if (release_edge % 2 == 0) release_edge++;
+                if (cut_reset < 0) cut_reset = $time;
+                force dut.eth_rst = 1'b1;
+                force dut.eth_rx_rst = 1'b1;
+                next_request_sent = host.rxc_edge_time(release_edge - 3) + 2000;
+                if (points[index] != "last_byte")
+                    queue_resend(frame, later_position, count, host.rxc_edge_time(release_edge - 3),
+                                 next_request_tag);
+                #(host.rxc_edge_time(release_edge) - $time - 200_000);
+                @(posedge dut.eth_tx_clk);
+                #1 release dut.eth_rst;
+                #(host.rxc_edge_time(release_edge) - $time + 1);
+                release dut.eth_rx_rst;
+                cut_released = $time;
+                next_queued = 1;
+            end
+            phase = cut_phase(cut_reset);
+            cut_watch = 0;
+            wait (next_queued);
+            if (cut_released < 0) cut_released = $time;
+            later_tag = next_request_tag;
+            later_sent = next_request_sent;
+            $display("%0t ps: cut %0d, %s reset %0d ps after the request's first nibble, %s", $time, index,
+                     kinds[index], cut_reset - cut_sent, phase);
+
+            // The cut request: a reply that left before the reset, or none. An answered resend runs, but the
+            // reset may drop its queued packets, so the next request may find it running or ended.
+            await_reply(tag, 50 * US, cut_ok, cut_answer, cut_answered);
+            if (cut_ok && cut_answer == 8'd0) resends_accepted++;
+            if (points[index] == "last_byte") begin
+                // The next request waits until the cut resend has ended, so that its answer is certain
+                host.unlock();
+                wait_resends_end(500 * US);
+                after_end_reads();
+                read_store("between");
+                host.lock();
+                sent_index = host.send_started.size();
+                queue_resend(frame, later_position, count, 0, later_tag);
+                while (host.send_started.size() == sent_index) #(1000);
+                later_sent = host.send_started[sent_index];
+            end
+            await_reply(later_tag, 200 * US, later_ok, later_answer, later_answered);
+            if (!later_ok || !(later_answer == 8'd0 || (later_answer == 8'd2 && cut_ok && cut_answer == 8'd0)))
+                fail($sformatf("cut %0d (%s reset, %s): the request in the first cycle after the reset was answered %0d",
+                               index, kinds[index], phase, later_ok ? int'(later_answer) : -1));
+            else if (later_answer == 8'd0)
+                resends_accepted++;
+            host.unlock();
+            wait_resends_end(500 * US);
+            if (host.resend_ends + resends_stopped < longint'(resends_accepted) && cut_ok && cut_answer == 8'd0)
+                resends_stopped++;      // its end packet went with the reset
+            after_end_reads();
+
+            // Whatever the next request does not account for came from the cut request
+            cut_results = host.resend_results - results_before - (later_ok && later_answer == 8'd0 ? longint'(count) : 0);
+            cut_ends = host.resend_ends - ends_before - longint'(later_ok && later_answer == 8'd0);
+            if (cut_ok)
+                log_request(210 + index, cut_sent, cut_answered, frame, cut_position, count, cut_answer,
+                            cut_answer != 8'd0 ? "busy" : cut_results < longint'(count) ? "gap" : "accepted");
+            if (later_ok)
+                log_request(220 + index, later_sent, later_answered, frame, later_position, count, later_answer,
+                            later_answer == 8'd2 ? "busy" : "accepted");
+            read_store("after");
+            if (kinds.size() == 1 && reset_domain == "") begin
+                // The scene's only eth reset, for the store checker's rule on resends that lose packets
+                reset_domain = "eth";
+                reset_time = cut_reset;
+                reset_released = cut_released;
+            end
+
+            if (phase != (points[index] == "last_byte" ? "reply" : points[index]) || plant == "cut_point")
+                fail($sformatf("cut %0d (%s reset) meant for %s landed %s: offered %0d, status %0d, reply %0d, reset %0d ps",
+                               index, kinds[index], points[index], phase, cut_valid, cut_status, cut_reply, cut_reset));
+            if (cut_ok && cut_answer == 8'd0 ? cut_results < 0 || cut_results > longint'(count) || cut_ends < 0 || cut_ends > 1
+                                             : cut_results != 0 || cut_ends != 0 || plant == "cut_packets")
+                fail($sformatf("cut %0d (%s reset, %s): %0d resent results and %0d end packets from the cut request, which %s",
+                               index, kinds[index], phase, cut_results, cut_ends,
+                               cut_ok ? $sformatf("was answered %0d", cut_answer) : "had no reply"));
+            $display("%0t ps: cut %0d, %s reset %s: cut request %s, next request answered %0d",
+                     $time, index, kinds[index], phase, cut_ok ? $sformatf("answered %0d", cut_answer) : "dropped",
+                     later_ok ? int'(later_answer) : -1);
+            #(20 * US);
+            host.tolerate_bad = 1'b0;
+        end
+        cuts_done = 1;
+    endtask
+
     // SCENE PART
     // Scan off, configuration while the scan is idle, T0, counters cleared, scan on, all before the origin.
     // Positions left open by a reset keep the scan busy until the new time base has closed them, so then
@@ -1028,6 +1356,13 @@ module tb_top #(
                 run_actions();
             join_none
         end
+        if (part == 0 && resend_cuts != "") begin
+            if (store_actions.size() != 0) fail("a scene has either store actions or resend cuts");
+            cuts_done = 0;
+            fork
+                run_cuts(scene.expected_results);
+            join_none
+        end
 
         end_time = origin_sim + (cut_ps >= 0 ? cut_ps : scene.end_ps);
         if (end_time > $time) #(end_time - $time);
@@ -1043,7 +1378,7 @@ module tb_top #(
         // Store actions, and the resends that they started, end before the readout
         waited = 0;
         void'($value$plusargs("resend_wait_us=%d", resend_wait_us));
-        while (cut_ps < 0 && (!actions_done || host.resend_ends + resends_stopped < longint'(resends_accepted)) &&
+        while (cut_ps < 0 && (!actions_done || !cuts_done || host.resend_ends + resends_stopped < longint'(resends_accepted)) &&
                waited < resend_wait_us * US) begin
             #(1 * US);
             waited += US;
@@ -1254,6 +1589,7 @@ module tb_top #(
         end
         void'($value$plusargs("vectors_b=%s", directory_b));
         void'($value$plusargs("reset=%s", reset_domain));
+        void'($value$plusargs("resend_cuts=%s", resend_cuts));
         void'($value$plusargs("reset_at_ns=%d", reset_ns));
         full_mask = $test$plusargs("full_mask");
         void'($value$plusargs("plant=%s", plant));

@@ -1,1 +1,1 @@
-s/^  phase = Settling & answer_seen = None & level_seen = level$/  phase = Settling \& answer_seen = None \& !level_seen \& !level/
+s/^  & level_settled() & toggle_settled()$/  \& level_settled() \& toggle_settled() \& !level/

@@ -1,0 +1,2 @@
+/^rule "request side takes the answer"$/,/^end;$/s/^    eth := Owed;$/    level := false;\
+    eth := Owed;/

@@ -1,0 +1,1 @@
+s/^  & level_settled() & toggle_settled()$/  \& level_settled()/
