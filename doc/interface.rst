@@ -765,7 +765,9 @@ slot clear after it, and from power-up until that clear has ended.
      - R
      - 0
      - sdram
-     - oldest writer position still held, max(0, w - 2^21)
+     - oldest writer position still held: 0 until 2^21 results have been
+       written since the SDRAM reset, then w - 2^21 modulo 2^32, also after w
+       wraps
    * - 0x0190
      - ``STORE_CONTROL``
      - RW
@@ -924,7 +926,8 @@ while the link is down or retraining are not counted.
      - results dropped by the frame store (input FIFO full, writes held, or
        SDRAM in reset or its power-up sequence)
    * - 0x0450
-     - resend requests accepted
+     - resend requests accepted and run (an accepted request dropped by an
+       eth reset before its reply has left is not counted)
    * - 0x0458
      - resend requests refused
    * - 0x0460

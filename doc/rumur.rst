@@ -7,7 +7,8 @@ slot protocol as messages between the links, the lanes, the accumulator banks,
 the scan unit and the merge. The second follows one accumulator bank cycle by
 cycle, with its block RAM, pipeline registers and forwarding registers. The
 third treats resend requests as messages between the Ethernet unit and the
-frame store, with the writer, the reader and the resets of both domains. All
+frame store, with the writer, the reader, the commit phase of an accepted
+request and the resets of both domains. All
 are written at the smallest size at which requests collide.
 
 The models live in ``formal/rumur``. The Makefile there translates each model
@@ -46,7 +47,9 @@ run on one thread, so that the first error found does not depend on
 scheduling. The figures come from ``make -C formal/rumur all``, ``make -j4
 bad`` and ``selftest`` beside a full CI run, with a load average between 50
 and 110, on the slot model with lane 1 silent (see below) and the other two
-models as in commit 13fa1c8. Each model has a limit of 300 s and each broken
+models as in commit 13fa1c8, except the ``store`` row, which comes from the
+frame store model with the commit phase on two verifier threads with a load
+average between 47 and 92. Each model has a limit of 300 s and each broken
 variant one of 600 s.
 
 .. list-table::
@@ -73,12 +76,13 @@ variant one of 600 s.
      - 91 s
      - no error
    * - ``store``
-     - 3,626,234
-     - 17,820,522
-     - 35 s
-     - no error, 8 cover properties hit
+     - 10,518,906
+     - 51,859,803
+     - 65 to 106 s on two threads
+     - no error, 13 cover properties hit
    * - ``make -j4 bad``
-     - 19 variants
+     - 19 variants (before the five commit-phase variants of the frame
+       store model, which are listed in its section)
      -
      - 85 s, the longest variant 15 s
      - all rejected with the expected message
@@ -759,32 +763,36 @@ counterexample should become the RTL test named in the last column.
      - the overtake check counts writes completed, one behind the writes
        issued
      - two results written, a resend of the first accepted, a third write
-       issued, and the read of the first returns the third (45,036 states)
+       issued, and the read of the first returns the third (241,824 states
+       with the commit phase)
      - SDRAM unit testbench, ``overtake``, and its planted fault that moves
        the check one result late
    * - ``store_accept_while_running``
      - the reader never answers busy
      - a request abandoned by an Ethernet reset is accepted, and the next
-       request is accepted while its resend runs (123,717 states)
+       request is accepted while its resend runs (256,357 states with the
+       commit phase)
      - SDRAM unit testbench, ``readback``, and its planted fault that drops
        the busy rule
    * - ``store_reset_keeps_segments``
      - an SDRAM reset keeps the segment and the table
-     - one result written, an SDRAM reset, a request for its frame accepted
-       and a read beyond the writer (52,511 states)
+     - two results written, an SDRAM reset, a request for their frame
+       decided against the kept segment, which starts beyond the writer
+       (89,055 states with the commit phase)
      - SDRAM unit testbench, ``sdram_reset``, requests for frames written
        before the reset refused
    * - ``store_short_restart_wait``
      - after its reset the Ethernet unit waits only for the answer lines
      - a request taken by the reader, an Ethernet reset, the unit restarts
        before the reader answers, and the next request takes that answer
-       (22,728 states)
+       (23,711 states with the commit phase)
      - SDRAM unit testbench, ``restart_wait``, and its planted fault that
        shortens the wait by 8 cycles
    * - ``store_reset_drops_request``
      - the reader ignores a level that is high when its wait after an SDRAM
        reset ends
-     - deadlock, the request waits for ever (77,846 states)
+     - deadlock, the request waits for ever (82,141 states with the commit
+       phase)
      - SDRAM unit testbench, ``sdram_reset``, a request waiting through the
        reset and refused after it
 
@@ -872,8 +880,9 @@ record them.
   be reported within L of the block's first word.
 * A request that meets an SDRAM reset keeps its level and is decided after
   the reset, where it is refused.
-* A request abandoned by an Ethernet reset may still be decided and run. Its
-  status is lost, and the host sees its packets without a reply.
+* A request whose reply has not left when an Ethernet reset comes is dropped
+  and never runs. The store reads the commit toggle at least one sdram_clk
+  edge after the edge at which it sees the level fall.
 * A resend runs until its end marker is in the crossing, so a new request can
   be accepted while that marker waits, and the marker still leaves first.
 * The end marker may be lost to a reset of either domain.
@@ -917,23 +926,7 @@ The pipeline model:
 * stops at the capture in M, so the record's path to the merge is not
   modelled.
 
-The frame store model:
-
-* has a store of 2 results, 2 positions, 2 frame numbers that share one
-  table entry, and at most 4 writes after each SDRAM reset, so the 32-bit
-  wrap of the writer position is left out;
-* asks for 1 or 2 results only, so the refusal of n = 0 is not explored;
-* reads and decides in single steps, with a read buffer and a crossing of one
-  entry each, and has no packetizer, flush timer or transmit priority;
-* takes each SDRAM reset as one step, with no window in which the Ethernet
-  unit sees the store in reset, and leaves out ``STORE_CONTROL`` bit 0, write
-  FIFO overflow, core resets and refresh;
-* holds the two waits of the handshake as conditions of rules, so their
-  margins in time are not checked here. The SDRAM unit testbench sweeps the
-  Ethernet unit's wait (``restart_wait``), and the store's wait after its own
-  reset is met only by the requests of ``sdram_reset``, without a sweep;
-* allows 2 resets of each domain, and checks deadlock freedom by deadlock
-  detection once writes and resets are spent, not by a liveness proof.
+The frame store model's limits are listed in its own section.
 
 Accumulator pipeline (text for the specification)
 --------------------------------------------------

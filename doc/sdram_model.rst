@@ -260,6 +260,13 @@ port low in either reset) and ``store_oldest`` are checked as well.
        a frame that was never written, each followed at once by a request
        that must be accepted, so that a refusal left over from the abandoned
        request fails it
+   * - ``cut_request``
+     - an eth reset in each of 90 cycles across an accepted request whose
+       reply leaves 40 cycles after the status; a request cut before its
+       reply has left never runs
+   * - ``oldest_wrap``
+     - the writer started 3 x 2^10 short of 2^32 with a store of 2^10
+       results, ``store_oldest`` checked on every settle line across the wrap
 
 ``make -C tests/sdram test`` runs the model tests and these scenarios, then
 plants 22 faults in the logs of the scenarios that passed, one for each group

@@ -871,7 +871,13 @@ keep each status with its own request:
   at the level again 15 sdram_clk cycles after the reset and refuses the
   request, because the store is not ready. An answer that the reset cleared
   can still reach the Ethernet unit and be taken as the status, and the wait
-  lets the level of that request fall before the store looks again.
+  lets the level of that request fall before the store looks again. The
+  SDRAM reset must last longer than the answer crossing to the Ethernet unit
+  (about three eth_clk cycles), so that a request that takes an answer cleared
+  by the reset still sees the alive level low and drops its level. The soft
+  reset lasts about 18 sdram_clk cycles. The commit synchronizer restarts from
+  zero with the reset, and no request is accepted before the power-up
+  sequence ends, so the toggle is current at every decision.
 * An Ethernet reset abandons a request whose reply has not left. The store
   may still decide it, but never runs it, so a host that gets no reply can ask
   again and gets a fresh decision. A refusal or a busy status decided for an
