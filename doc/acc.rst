@@ -5,7 +5,7 @@ Each chip has one accumulator bank. It holds the 2048 slots of position
 records for its lane, adds one bin per cycle into the slot of the bin's
 sequence number, and on a retire command sends the slot's record to the merge
 and clears it. Events and retires share one read-modify-write pipeline of
-five stages over a 2048 x 137 block RAM. Records still in flight are
+five stages over a 2048 x 151 block RAM. Records still in flight are
 forwarded, so a run of events on one slot needs no stall.
 
 The record format, the window rule and the saturation rule are those of the
@@ -16,7 +16,9 @@ and the stall rule are those of the pipeline model
 Ports
 -----
 
-The ports are those of the unit interface. No port was added or changed.
+The ports are those of the unit interface. The segmented-detector mode
+widened ``bin_ring`` to five bits and added ``record_ring4``. The bank has no
+mode input, because the lane sends ``bin_ring[4]`` as zero with the mode off.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +30,7 @@ The ports are those of the unit interface. No port was added or changed.
      - in
      - core_clk and its reset
    * - ``bin_valid``, ``bin_ready``, ``bin_seq[15:0]``, ``bin_x[21:0]``,
-       ``bin_y[21:0]``, ``bin_ring[3:0]``
+       ``bin_y[21:0]``, ``bin_ring[4:0]``
      - in, out, in, in, in, in
      - bin stream from the lane, X and Y signed in 1/512 pixel
    * - ``retire_valid``, ``retire_seq[15:0]``
@@ -36,7 +38,7 @@ The ports are those of the unit interface. No port was added or changed.
      - retire command from the scan unit, no ready
    * - ``record_valid``, ``record_seq[15:0]``, ``record_count[15:0]``,
        ``record_sum_x[31:0]``, ``record_sum_y[31:0]``,
-       ``record_ring0`` .. ``3`` [13:0], ``record_saturated``
+       ``record_ring0`` .. ``4`` [13:0], ``record_saturated``
      - out
      - retired record to the merge, no ready, sums signed
    * - ``ready``
@@ -113,8 +115,9 @@ unit sends at most one every 8 cycles.
 Arithmetic
 ~~~~~~~~~~
 
-The record in memory is {saturated, ring3, ring2, ring1, ring0, sum_y, sum_x,
-count}, 137 bits. M adds one event to the operand:
+The record in memory is {saturated, ring4, ring3, ring2, ring1, ring0, sum_y,
+sum_x, count}, 151 bits (bit 150 is the saturated bit). M adds one event to
+the operand:
 
 * The count adds one unless it is 65,535. An event at 65,535 sets the
   saturated bit.
@@ -145,16 +148,31 @@ powers up with the same clear.
 Block RAM
 ---------
 
-Yosys maps the record memory to sixteen DP16KD in the 2048 x 9 configuration,
-so there is no row multiplexer behind the read port. The memory carries the
-``no_rw_check`` attribute, because forwarding covers every collision and
-collision logic would land in the read path. Under the simulation define
+Yosys maps the 2048 x 151 record memory to seventeen DP16KD in the 2048 x 9
+configuration (153 bits, two unused), so there is no row multiplexer behind
+the read port. The specification's Accumulator record counts nine 18-bit
+columns in two 1024-deep rows, which is 18 DP16KD. The 2048 x 9 columns need
+ceil(151 / 9) = 17, one fewer, because a 9-bit column leaves at most eight
+bits unused where two rows of 18-bit columns leave eleven. Release 1.0 used
+sixteen for its 137 bits, so the fifth ring costs one block RAM a bank.
+``make -C tests/acc synth``, and with it ``ooc``, fails unless Yosys maps the
+bank to exactly 17 DP16KD. A copy of the RAM with a distributed-RAM attribute
+made it fail with 0.
+
+The memory carries the ``no_rw_check`` attribute, because forwarding covers
+every collision and collision logic would land in the read path. Under the simulation define
 ``ACC_COLLISION_JUNK`` a colliding read returns random data, as the block RAM
 may, and every testbench run uses it.
 
-Out-of-context timing is in ``runs/ooc/acc_bank.txt``. All three seeds meet
-120 MHz (129 to 141 MHz). The worst paths are the forwarding loop from the
-forward selects through the operand mux and the saturation logic back into W.
+Out-of-context timing (``make -C tests/acc ooc``) is in
+``runs/ooc/acc_bank.txt``. With the 151-bit record all three seeds meet
+120 MHz, at 145.5, 150.0 and 148.7 MHz, against 153.4, 152.0 and 156.1 MHz
+with 137 bits. Two seeds end on the block RAM output into the early W+1 and
+W+2 pick in R2, where the 4.26 ns clock-to-output of the DP16KD is most of
+the path. The third ends on the forwarding loop from the W select through
+the operand mux and the ring limits into the saturated bit of W. The wider
+operand mux needed no change of structure. The bank takes 841 LUT4 and 913
+flops when placed, against 771 and 854.
 
 Verification
 ------------
@@ -177,7 +195,8 @@ after each reset.
 It also measures what each case exercised, such as the cycle distance
 between two operations on one slot, and fails a case that misses its
 coverage items. ``tests/acc/model_agreement.py`` checks the reference against
-the model's accumulator on 139,120 events, four of whose records saturate.
+the model's accumulator on 155,504 events with all five ring bits, four of
+whose records saturate.
 
 .. list-table::
    :header-rows: 1
@@ -217,6 +236,18 @@ the model's accumulator on 139,120 events, four of whose records saturate.
    * - rumur_no_forward_w2, rumur_no_forward_w1, rumur_no_forward_w,
        rumur_oldest_first, rumur_retire_keeps_record, rumur_overrun_binned
      - the counterexamples of the model variants, one directed case each
+   * - ring4_distances, ring4_retire_then_event, ring4_hot
+     - the distances, retire and random cases again with all five ring bits
+       random, so ring 4 meets itself on one slot at distances 1 to 8 and
+       after and before a retire of the slot
+   * - ring4_forwarding
+     - events with ring 4 alone on one slot at distances 1, 2, 3, 4 and 6,
+       then the slot's next owner (2048) taken in the cycle after the
+       retire of 0 and twice more, and 2049 after the retires of 1 to 3
+   * - ring4_saturation
+     - ring 4 exactly at 16,383 without the saturated bit, one event beyond
+       (bit set by ring 4 alone), the bit kept by later events on other
+       rings, and the limit reached while two and three slots take turns
 
 The model variants are the sed scripts in ``formal/rumur/bad``. We took each
 directed case from the error trace of its variant. The model's slot 0 and
@@ -253,7 +284,7 @@ The other slot protocol variants concern the rx unit, the lane, the scan
 unit and the merge, and have no case here. The traces were made with Rumur
 from the committed model and the variant scripts, one thread each.
 
-The runner plants 30 faults in copies of the RTL, among them each bypass
+The runner plants 37 faults in copies of the RTL, among them each bypass
 removed (on a random case and on its counterexample case), the oldest write
 winning, a select compared one stage late, the read address one stage late,
 a retire writing its record back, a bin taken in a retire cycle, half-rate
@@ -261,16 +292,20 @@ acceptance, ``bin_ready`` high in reset, a window twice as wide, late bins
 binned, a pointer that never moves, a missing pulse, sums, counts and rings
 that wrap, a saturated bit that is not sticky, no clear, a clear that writes
 nothing, ``ready`` that never rises and an unknown ``record_valid``, and one
-fault in the reference for the model comparison. It also feeds 34 bad inputs
+fault in the reference for the model comparison. Seven of them are in ring 4:
+a ring 4 that never counts, a record field taken from ring 3, a ring 4 that
+wraps, its limit not sticky, and ring 4 left out of each of the three
+forwards. ring4_forwarding or ring4_saturation catches each. It also feeds 34 bad inputs
 to the bench, the checker and the case generator, such as changed records
 and events, pulses and records during reset, a lost event, out-of-order
 stimuli, a record a cycle early or late, and unparsed or missing files. Each
 must fail with its intended message.
 
-The last run of ``make -C tests/acc test`` gave 106 passed and 0 failed in
-about two minutes. Verilator ran the 18 cases in 945,857 cycles and took
-298,972 bins, of which 286,022 were binned, 8,990 were late after closure and
-3,960 were overruns. Icarus ran the same cases except sequence_wrap.
+The last run of ``make -C tests/acc test`` gave 123 passed and 0 failed in
+152 s on a loaded machine. Verilator ran the 23 cases in 1,145,058 cycles
+and took 448,898 bins, of which 434,623 were binned, 10,120 were late after
+closure and 4,155 were overruns. Icarus ran the same cases except
+sequence_wrap.
 
 Open points
 -----------

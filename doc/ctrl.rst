@@ -5,6 +5,8 @@ The register file (``ctrl``) holds the core-domain registers of the
 interface document, turns command bits into pulses and keeps the event
 counters in ``counter_bank``. It takes one access at a time from the
 Ethernet unit's register bridge and answers it four cycles after the accept.
+The bus is ready again after the response, so the next access is accepted at
+edge 5 at the earliest.
 
 Access pipeline
 ---------------
@@ -18,25 +20,107 @@ response, so the decode is spread over the cycles in between.
    * - Edge after the accept
      - Work
    * - 1
-     - counter block RAM read
+     - counter block RAM read, first level of the read mux, word decode and
+       range checks registered, live inputs sampled, stamp high bits latched
    * - 2
      - counter value registered once more, array write selects registered
    * - 3
-     - read value, refusal and status flags registered
+     - second level of the read mux, refusal and status flags registered
    * - 4
      - response, the write lands and command bits pulse
 
+Release 1.0 decoded the address and selected the read data in one cycle, and
+that path (``pending_address`` to ``read_value_held``, about nine LUT levels)
+was the worst core_clk path of the release, 10.42 ns of 11.11 ns on seed 1.
+The mux is now split in two levels with a register between them:
+
+* The map is cut into blocks of 16 words (address bits 8:6). The first level
+  selects one word of each block by address bits 5:2 and registers the six
+  block values at edge 1, together with a one-hot block select and the hit
+  flag of the word.
+* The second level is an AND-OR of the six block values and the counter word
+  under the registered selects, registered at edge 3. The counter word is the
+  low word from the block RAM or the high-word latch.
+
+Both levels are written as plain index muxes and an AND-OR, never as a chain
+of ``if`` statements, because a priority chain over the whole map became
+about 18 LUT levels in an earlier attempt. The three registers of release 1.1
+(``DETECTOR_MODE``, ``RING_INNER4``, ``RING_OUTER4``) fill holes of blocks 0
+and 2, so they add no level. The response latency is unchanged, and the
+bridge sees the same handshake as before.
+
+``STATUS``, the stamps and the store registers are sampled at edge 1 and the
+counters at the block RAM read of edge 1, so every word of a read shows its
+inputs as they were one cycle after the accept.
+
 The ring, descan and chip registers are written through one-hot selects
 decoded at edge 2, so their write enables come from flip-flops. The scalar
-registers keep their address compare, which is short. The read mux still
-decodes the address and selects the data in one cycle. The bus is ready again
-after the response, so the next access is accepted at edge 5 at the earliest.
+registers keep their address compare, which is short.
 
 Counter pulses are registered once as they enter, because they come from
 every unit on the die. The extra cycle stays inside the 136-cycle bound of
 the interface document. A pulse reaches the counter's block RAM at most 131
 cycles after the edge that samples it, and a read sees the RAM as it was at
 its accept.
+
+Write checks
+------------
+
+A write gets the first status that applies, in this order:
+
+#. 1 when no register answers at the address,
+#. 2 when the address is a configuration word (0x0014 to 0x00C4) and
+   ``scan_busy`` is set at edge 3,
+#. 3 when the register is read only or a counter,
+#. 4 when the address is ``N_COLS``, ``N_LINES``, ``DWELL`` or ``OFFSET``
+   and the whole 32-bit value lies outside the register's range.
+
+The ranges are 1 to 1024 for ``N_COLS`` and ``N_LINES``, 128 to 32,000 for
+``DWELL`` and 0 to 65,535 for ``OFFSET``. The compares run on
+``pending_wdata`` between the accept and edge 1, so they never meet the read
+mux. A refused write changes no register and no output.
+
+The status leaves on ``reg_resp_status``, which is three bits wide so that it
+can carry 4. The bridge puts it unchanged in bits 31:24 of the reply entry's
+address field, so the host reads the byte value 4.
+
+Segmented-detector mode
+-----------------------
+
+``DETECTOR_MODE`` bit 0 drives ``segmented_mode``. ``RING_INNER4`` and
+``RING_OUTER4`` are bits 159:128 of ``ring_inner`` and ``ring_outer``, and
+ring k of 0 to 3 stays at bits 32k+31:32k, so the lower 128 bits are the ports
+of release 1.0. All three are configuration registers, written through the
+same path and refused with status 2 while ``scan_busy`` is set. They read
+back as written, and the other bits of ``DETECTOR_MODE`` read as zero.
+``VERSION`` reads 0x00010001.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Register
+   * - ``segmented_mode``
+     - 1
+     - ``DETECTOR_MODE`` bit 0 (0x003C)
+   * - ``ring_inner``
+     - 160
+     - ``RING_INNER0`` to ``3`` (0x0040 to 0x004C), ``RING_INNER4`` (0x0098)
+   * - ``ring_outer``
+     - 160
+     - ``RING_OUTER0`` to ``3`` (0x0050 to 0x005C), ``RING_OUTER4`` (0x009C)
+
+Stamps
+------
+
+``LINK_DOWN_STAMP`` and ``LINK_UP_STAMP`` are 36 bits wide and read as a low
+word and a high word. Each of the eight stamps has its own 4-bit latch. A read
+of the low word takes bits 35:32 of the same sample into the stamp's latch,
+and a read of the high word returns that latch (zero after power-up). A host
+that reads the low word and then the high word of one stamp therefore gets
+one value, whatever the other stamps and counters read between them. A write
+to a stamp answers 3 and latches nothing.
 
 Frame store registers
 ---------------------
@@ -46,25 +130,81 @@ global counters 9 to 14 are read from core-domain inputs that the frame store
 provides. ``STORE_CONTROL`` bit 0 drives ``store_hold`` and can be written at
 any time.
 
+The register file resets only at power-up, so it answers accesses through a
+core soft reset, and a read of the store registers can meet one. ``COMMAND``
+bit 8 holds ``core_rst`` from the cycle after its response until about 19
+core_clk cycles after it (a 15-cycle count and a three-stage synchronizer).
+Counted through the bridge's states and its two crossings, the next entry of
+the same request is accepted about 15 to 19 cycles after that response, so
+its read can fall inside the reset, depending on the phase of the two clocks.
+This count has not been checked in simulation. The
+frame store unit zeroes both values while ``core_rst`` is set, yet a core
+reset neither empties the store nor changes the writer position. The rule is
+therefore that both registers follow the writer position through a core
+reset and read 0 only while the SDRAM domain is in reset. The zeroing is
+removed in the frame store unit, where the reset is seen, and the register
+file passes its inputs through unchanged.
+
 Configuration to the lanes
 --------------------------
 
 The lanes take their configuration and mask writes through one register
 stage in the top level, so that the register file's own registers stay beside
 its decode and read mux instead of being pulled towards the lanes. A lane
-therefore sees a write one cycle after the scan and the merge do. The stage
-is an ordinary single-cycle path that needs no timing exception. The skew is
-harmless because configuration registers are refused while ``scan_busy`` is
-set, and the write that could enable the scan lands five cycles after the
-response at the earliest.
+therefore sees a write one cycle after the scan and the merge do.
+``segmented_mode`` and ring 4 take the same stage as the other ring bounds.
+The stage is an ordinary single-cycle path that needs no timing exception.
+The skew is harmless because configuration registers are refused while
+``scan_busy`` is set, and the write that could enable the scan lands five
+cycles after the response at the earliest.
 
 Timing
 ------
 
-Out of context on core_clk the unit reaches 128.3, 131.8 and 138.4 MHz on
-seeds 1 to 3 against 120. In the whole design its read mux is still among the
-worst core_clk paths, at about 10.6 ns against 11.1 ns. The figures and their
-causes are in the register file's record under ``runs/ooc``.
+We time the unit out of context on core_clk at 120 MHz, a third above its
+90 MHz, with ``make -C tests/ctrl ooc`` (seeds 1 to 3 side by side). The
+first row is the RTL of commit 13fa1c8, the second the two-level read mux
+with the registers of release 1.1. Cell counts are from the ``stat`` of the
+same synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Seed 1 (MHz)
+     - Seed 2 (MHz)
+     - Seed 3 (MHz)
+     - LUT4
+     - Flip-flops
+   * - one-level read mux (13fa1c8)
+     - 128.29
+     - 131.79
+     - 138.41
+     - 2,518
+     - 2,076
+   * - two-level read mux
+     - 168.38
+     - 164.74
+     - 161.32
+     - 2,254
+     - 2,367
+
+Before the change the worst path of every seed ran from ``pending_address``
+through the read mux into ``read_value_held`` (7.80, 7.59 and 7.23 ns, of
+which 1.66 ns logic). After it, the worst path of seed 1 is the counter
+bank's visit index into a prescaler (5.94 ns), and on seeds 2 and 3 it is the
+first level of the read mux into ``ring_value_held`` and ``chip_value_held``
+(6.07 and 6.20 ns). The second level no longer appears. Most of the 291
+extra flip-flops are the six block values (192) and the ring 4 bounds (64).
+
+No path is given a timing exception. The block values, the decode flags and
+the range checks are held for two or three cycles before they are used, but
+nextpnr times them as single-cycle paths, and they meet that.
+
+The in-place figure of release 1.0 (10.42 ns of 11.11 ns on seed 1) depends
+on placement beside the rest of the image. The release place and route of
+the image has not been run on this change, so the in-place figure after it
+is still open.
 
 Tests
 -----
@@ -207,7 +347,25 @@ Cases
        two clears
    * - busy_unmapped
      - writes to the unmapped words inside the configuration range, busy
-       and idle
+       and idle, and to the 14 unmapped words just above it (0x00C8 to
+       0x00FC). The range has no unmapped word left since ring 4, so only
+       the words above it are written
+   * - ring4_registers
+     - ``VERSION``, ``DETECTOR_MODE`` written with 0, 1 and values with the
+       other bits set, ``RING_INNER4`` and ``RING_OUTER4`` with 0, 1,
+       0x7FFFFFFF, 0x80000000, 0xFFFFFFFF and random values, each read back,
+       then all three refused with status 2 while ``STATUS`` bit 5 is set
+       (with and without bits 4 and 7) and taken once it clears
+   * - range_checks
+     - ``N_COLS``, ``N_LINES``, ``DWELL`` and ``OFFSET`` at each bound, one
+       past each bound, at 0, 0xFFFFFFFF, 0x80000000 and at values whose
+       field alone lies in range, each read back (status 4 leaves the
+       register unchanged), then bounds and values beyond them while busy
+       (status 2 whatever the value)
+   * - reset_new_registers
+     - the mode and ring 4 bounds set, a reset with writes and reads held
+       through it, an access in the first cycle after it, and the three
+       registers back at zero
 
 The preload case writes the counter block RAM through the hierarchical
 path ``dut.counters.memory`` and uses the RTL's slot layout (lane k counter n
@@ -236,7 +394,7 @@ planted again as a fault.
 Planted faults
 --------------
 
-The runner plants 45 faults, one at a time, in copies of the RTL and runs
+The runner plants 58 faults, one at a time, in copies of the RTL and runs
 the cases named with each under Icarus. Every fault must make each of its
 cases fail, and every case must fail on at least one fault. A fault whose
 text no longer occurs exactly once in the RTL is reported as a failure.
@@ -278,25 +436,33 @@ text no longer occurs exactly once in the RTL is reported as a failure.
      - ``t0_load`` and the mask pointer kept over reset, ready during reset,
        a second access taken early
      - reset_restore, reset_ready, back_to_back
+   * - segmented-detector mode
+     - ``VERSION`` of the image without the mode, the mode taken from bit 1,
+       the mode kept over reset, ``RING_INNER4`` read from the outer bound
+       or written at its address, the mode taken while busy
+     - reset_values, ring4_registers, reset_new_registers
+   * - range checks
+     - ``N_COLS`` 0 or 1,025 taken, ``DWELL`` 127 or 32,001 taken,
+       ``OFFSET`` checked on bits 31:17 only, status 4 ahead of status 2,
+       status 4 answered as 0
+     - range_checks
 
 Two faults are caught only through unknown values under Icarus. Without the
 sweep after reset the counter block RAM is never written with a known value,
 and a ``t0_load`` without a reset value is unknown from power-up. The checker
 is also given 17 corrupted logs and one unmet expectation, and rejects each.
 
-The last run gave 138 passed and 0 failed. The 21 cases ran 82,908 cycles
-with 6,671 accesses, 1,512 counter reads, 382 command pulses and 139 mask
-writes on the RTL under Icarus, and the 45 faults were caught in 57 case
-runs.
+The last run gave 172 passed and 0 failed. The 26 cases ran 7,857 accesses,
+1,734 counter reads, 374 command pulses and 139 mask writes on the RTL under
+Icarus, and the 58 faults were caught in 76 case runs. The read mux changed
+in this release, so eight faults of the earlier table were planted again on
+its new text with the same effect.
 
 Not covered
 -----------
 
 * The Ethernet-domain registers at 0x0100 to 0x011F are handled in the
   Ethernet unit and never reach this bus.
-* ``N_COLS``, ``N_LINES``, ``DWELL`` and ``OFFSET`` are written only inside
-  their ranges, since the interface document does not say what a value
-  outside does.
 * A high word read without its low word just before is not checked, and
   neither are the data of reads answered with status 1.
 * Counters near 2^48 and their wrap are not tested.

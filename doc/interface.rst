@@ -377,15 +377,14 @@ effects is free.
        returns the value written, as the field keeps it.
    * - a repeated request
      - Executed again. Reads have no side effects except the latch of a
-       counter's high word, and command bits and ``MASK_DATA`` writes act
-       again, so a host that repeats requests should use writes that can be
-       repeated.
+       counter's or a stamp's high word, and command bits and ``MASK_DATA``
+       writes act again, so a host that repeats requests should use writes
+       that can be repeated.
    * - a configuration write during a scan
      - Refused with status 2 while ``STATUS`` bit 5 (scan busy) is set, and
-       the register keeps its value. An unmapped address inside the
-       configuration range (0x0014 to 0x00C4) answers 1 whether the scan is
-       busy or not. Command, RW and eth registers are always taken. Counters
-       and R registers answer 3 to a write.
+       the register keeps its value. Every word from 0x0014 to 0x00C4 is a
+       configuration register. Command, RW and eth registers are always
+       taken. Counters and R registers answer 3 to a write.
    * - ``SCAN_CONTROL`` bit 0 and a configuration write in one request
      - Setting bit 0 sets ``STATUS`` bit 5 before the next entry runs, so a
        configuration write after it in the same request is refused.
@@ -394,8 +393,11 @@ effects is free.
        of the last low-word read of any counter (zero after power-up), so the
        two reads belong next to each other in one request.
    * - a stamp's low and high word
-     - Not latched. A stamp that changes between the two reads gives a mixed
-       value, so a host reads the low word again and repeats when it changed.
+     - Each stamp has its own latch. Reading the low word latches bits 35:32
+       of the same value, and every read of that stamp's high word returns
+       the latch until the low word is read again (zero after power-up). The
+       two words are therefore one value, even when the stamp changes
+       between the reads or other words are read between them.
    * - a counter read and ``COMMAND`` bit 2
      - No read returns a count from before the clear. Reads during the clear
        return zero, and pulses during it may or may not count.
@@ -539,8 +541,10 @@ Registers are 32 bits wide at byte addresses that are multiples of 4. A
 write keeps the bits of the field and drops the others, and a read returns
 the field with the unused bits zero. Signed fields are written as 32-bit two's
 complement and read back sign extended, so a value outside the field's range
-is cut to the field. The image does not check the ranges in the table. A
-value outside them is kept as written, and what the scan then does is not
+is cut to the field. ``N_COLS``, ``N_LINES``, ``DWELL`` and ``OFFSET`` are
+checked on the whole 32-bit value, and a write outside the range of the table
+answers 4 and changes nothing. The other ranges in the table are not checked.
+A value outside them is kept as written, and what the scan then does is not
 defined, so a testbench never writes one.
 
 The pixel mask has no defined contents after power-up, so the host writes all
@@ -759,7 +763,9 @@ slot clear after it, and from power-up until that clear has ended.
      - 0
      - sdram
      - writer position w modulo 2^32, the results written to the frame store
-       since its last reset; 0 while the SDRAM domain is in reset
+       since its last reset; 0 while the SDRAM domain is in reset. A core
+       reset does not change it, because the store keeps its contents over a
+       core reset and register reads are answered through it
    * - 0x018C
      - ``STORE_OLDEST``
      - R
@@ -767,7 +773,7 @@ slot clear after it, and from power-up until that clear has ended.
      - sdram
      - oldest writer position still held: 0 until 2^21 results have been
        written since the SDRAM reset, then w - 2^21 modulo 2^32, also after w
-       wraps
+       wraps. Follows w through a core reset like ``STORE_WRITE_POSITION``
    * - 0x0190
      - ``STORE_CONTROL``
      - RW
@@ -781,7 +787,7 @@ slot clear after it, and from power-up until that clear has ended.
      - 0
      - core
      - 36-bit stamp D of the last link-down of chip k, bits 31:0, then
-       bits 35:32 at the next address
+       bits 35:32 at the next address, latched by the low-word read
    * - 0x0160 + 8 k
      - ``LINK_UP_STAMP`` k
      - R

@@ -48,14 +48,17 @@ The lane adds one output (``ready``) to the common unit interface.
    * - ``center_x[12:0]``, ``center_y[12:0]``, ``a11`` .. ``a22`` [17:0]
      - in
      - pattern center and ellipse matrix (signed, 2^-16)
-   * - ``ring_inner0`` .. ``3``, ``ring_outer0`` .. ``3`` [31:0]
+   * - ``ring_inner0`` .. ``4``, ``ring_outer0`` .. ``4`` [31:0]
      - in
      - ring bounds in eighth pixels squared
+   * - ``segmented_mode``
+     - in
+     - ring 4 counts only while this is high
    * - ``mask_write``, ``mask_address[10:0]``, ``mask_data[31:0]``
      - in
      - mask word write, bit b of word w is pixel 32 w + b
    * - ``bin_valid``, ``bin_ready``, ``bin_seq[15:0]``, ``bin_x[21:0]``,
-       ``bin_y[21:0]``, ``bin_ring[3:0]``
+       ``bin_y[21:0]``, ``bin_ring[4:0]``
      - out, in, out, out, out, out
      - bin stream to the accumulator bank, X and Y signed in 1/512 pixel
    * - ``count_late``, ``count_early``, ``count_masked``, ``count_outside``
@@ -106,7 +109,7 @@ stage 1 already holds both lookups.
      -
    * - 8
      - estimate x dwell
-     - four ring flags
+     - five ring flags
      -
    * - 9
      - remainder
@@ -209,6 +212,23 @@ intermediate rounding.
 * Xr and Yr are bits 21:6. Each square is at most 2^30 and R2 fits 32 bits
   unsigned.
 
+Rings
+~~~~~
+
+The classifier compares the one R2 of stage 7 with five pairs of bounds and
+registers the five flags at stage 8, so every ring sees the same value and
+ring 4 adds two 32-bit comparators but no multiplier and no stage. Ring 4 is
+the fifth ring of the segmented-detector mode. Its flag is the AND of its
+compare with ``segmented_mode``, so with the mode off ``bin_ring[4]`` is zero
+whatever the ring 4 bounds hold, and the bins are those of the image without
+the mode.
+
+The mode bit and the ring 4 bounds reach the lane through the same register
+stage at the top level as the other bounds. They are configuration
+registers, which the register file refuses to change while the scan is busy,
+so the lane uses them without a guard of its own. Rings may overlap, and an
+empty ring (inner at or above outer) never counts.
+
 Block RAM and multipliers
 -------------------------
 
@@ -235,7 +255,7 @@ Block RAM and multipliers
      -
      -
      - 4
-   * - ring squares
+   * - ring squares, shared by the five rings
      -
      -
      - 2
@@ -334,28 +354,41 @@ of its kind, or generation fails.
      - two resets in mid-traffic, an event offered in the first cycle after
        reset, ring writes ignored while clearing, a write in the first ready
        cycle and a mask write in the first cycle after reset
+   * - ring4_edges, ring4_edges_full_rate
+     - events at R2 equal to inner - 1, inner, outer - 1 and outer of ring 4
+       for 13 bound pairs (among them [0, 1), an empty and an inverted ring),
+       each with the mode on and then off, ring 4 overlapping each of rings 0
+       to 3 in turn, and bounds with bit 31 set. The first runs with
+       back-pressure, the second at one event per cycle
 
 Every check in the testbench, the divider harness and the case generator has
 been seen to fail, and for the intended reason (the runner matches the
-message). The runner plants 13 faults in copies of the RTL, among them a
+message). The runner plants 20 faults in copies of the RTL, among them a
 wrong correction compare, a halved estimate, a swapped drop order, a wrong
 rounding constant, a bucket boundary one tick late, ignored back-pressure,
 events taken while clearing, half-rate acceptance, an unknown reset value and
-a missing line-length guard. It also feeds 19 bad inputs, such as a wrong
+a missing line-length guard. Seven of them are in ring 4 and each is caught by
+ring4_edges: inner - 1 taken, inner left out, outer taken, ring 4 counted with
+the mode off, a signed compare, the bounds of ring 3, and the ring 4 flag lost
+in the skid register. It also feeds 19 bad inputs, such as a wrong
 expected bin or kind, an extra or missing expected event, unparsed lines,
 missing files, file and cycle limits, a scenario without its required events
 and ring entries one tick off.
 
-The last run of ``make -C tests/lane test`` gave 67 passed and 0 failed in
-about a minute. Each simulator ran the 14 cases with 42,717 events, of which
-26,064 were binned. The others were dropped and counted, except the few lost
+The last run of ``make -C tests/lane test`` gave 78 passed and 0 failed in
+165 s on a loaded machine. Each simulator ran the 16 cases with 43,514
+events, of which 26,861 were binned. The others were dropped and counted, except the few lost
 in flight at the two resets. The divider harness checked 100,049,347 quotients
 in the sweep and 47,513,088 in the exhaustive run, all exact.
 ``make -C tests/lane full`` added 365,099,392 exhaustive quotients for 43
 more dwells, also exact.
 
 Out-of-context timing is in ``runs/ooc/lane.txt``. The worst paths are the
-multipliers, register to MULT18X18D to register.
+multipliers, register to MULT18X18D to register. With ring 4 the three seeds
+of ``make -C tests/lane ooc`` reach 161.6, 168.5 and 175.9 MHz against 165.9,
+160.1 and 155.2 MHz before, and the lane takes 1,116 LUT4 and 1,543 flops
+against 1,052 and 1,537, with the same 13 DP16KD and 8 MULT18X18D. The two
+comparators of ring 4 are not on any seed's worst path.
 
 Open points
 -----------

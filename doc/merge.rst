@@ -59,8 +59,8 @@ Ports
      - signed, 32 bits per lane
    * - ``record_rings``
      - in
-     - 224
-     - 56 bits per lane, ring r of lane k at 56k + 14r
+     - 280
+     - 70 bits per lane, ring r of lane k at 70k + 14r
    * - ``record_saturated``
      - in
      - 4
@@ -121,13 +121,16 @@ Each of the five inputs has its own queue of 16 entries in distributed RAM
 not in the same cycle, because the top level gives the record and position
 paths register stages of different depths. The merge takes a position when
 all five queue heads are valid. A queue that is full drops what it is
-offered, and the alignment rule below reports the missing entry.
+offered, and the alignment rule below reports the missing entry. A record
+entry holds 167 bits (sequence number, count, both sums, five rings and the
+saturated bit) and a position entry 76.
 
 With retirement at one position per eight cycles at most, 16 entries cover
 a skew of 15 positions, 120 cycles, between the position and any of its
 records. The top level must stay within that. We chose 16 entries rather
 than 32 because the queues are most of the unit. With 32 entries the unit
-packs to 5,099 LUT4 against the 4,500 of its budget, with 16 to 3,335.
+packs to 5,099 LUT4 against the 4,500 of its budget, with 16 to 3,335 (both
+with the 153-bit entries of release 1.0).
 
 Alignment
 ---------
@@ -215,6 +218,14 @@ Flags and clamps follow the specification. Ring and count sums are clamped
 to 16,383 in slot 0. The saturated flag collects the lane flags, a clamped
 count or ring, and a clamped com of a result that is not empty.
 
+Ring 4, the ring of the segmented-detector mode, is summed and clamped like
+the other four and goes to result bits 17:4. The merge has no mode input and
+takes ring 4 from the records as they come. The mode may change between two
+frames while the merge still holds positions of the first, and gating by the
+live mode bit would then clear or keep ring 4 of those positions depending on
+when they retire. With the mode off the lanes send zero, so the field is zero
+and cannot clamp.
+
 Resets
 ------
 
@@ -227,8 +238,10 @@ taken.
 Resources
 ---------
 
-Out of context at 120 MHz on three seeds the unit reaches 136.0 to 150.3 MHz.
-The run record is ``runs/ooc/merge.txt``.
+Out of context at 120 MHz on three seeds (``make -C tests/merge ooc``) the
+unit with ring 4 reaches 147.6, 148.7 and 139.3 MHz, against 136.0, 150.3 and
+146.9 MHz before. The worst paths are still a register, one MULT18X18D and a
+register. The run record is ``runs/ooc/merge.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -258,12 +271,14 @@ The run record is ``runs/ooc/merge.txt``.
      - about 1,800
      - 0
    * - total, placed
-     - 3,335
-     - 5,106
+     - 3,458
+     - 5,320
      - 24
 
-The block figures come from synthesizing each module alone and do not add up
-exactly to the placed total. The budget is 4,500 LUTs and 26 multipliers. We
+The block figures come from synthesizing each module alone before ring 4 was
+added and do not add up exactly to the placed total. Ring 4 added 123 LUT4
+and 214 flops, most of them in the record queues (48 RAM LUTs) and in the
+ring sums and slot registers. The budget is 4,500 LUTs and 26 multipliers. We
 spent multipliers to save LUTs: every product of the descan has its own
 multiplier, which needs no operand multiplexers. Sharing them over the eight
 cycles of a slot would save about half of those multipliers, but we expect
@@ -277,25 +292,38 @@ Verification
 check, then the totals. The expected values come from ``merge_golden.py``,
 written from the specification in exact Python integers.
 
-* ``tb_merge`` under Verilator and Icarus, 16 cases: basic traffic, hand-picked
+* ``tb_merge`` under Verilator and Icarus, 18 cases: basic traffic, hand-picked
   records (N = 1 with full sums, four lanes of 65,535, empty positions with
   nonzero sums, count and ring sums of 16,383 and 16,384, com at both clamp
   edges), eight random cases of 400 positions over four kinds of
   configuration, two bursts of 300 positions at one per eight cycles, records
   behind and ahead of their position, a queue overflow and a reset in
   mid-traffic. Bursts must leave every result within 72 cycles of its last
-  input, random traffic within 88.
+  input, random traffic within 88. These cases keep ring 4 at zero in every
+  record, as the lanes send it with the mode off.
+* Ring 4 in ``tb_merge``: ``ring4`` sums ring 4 over the four lanes to 16,383
+  and 16,384 and beyond, with the count and the other rings below, at and
+  above their clamps, so that ring 4's own share of the saturated flag shows.
+  Real records never give a ring 4 clamp without a count clamp, but the merge
+  must still flag one. It also puts ring 4 beside a clamped ring 0 to 3 and
+  beside a saturated lane. ``ring4_random`` runs 300 random positions with
+  all five rings. The merge has no mode input, so ring 4 reaches the result
+  whatever the mode is.
+* 26 faults planted in copies of the RTL (22 before ring 4), each of which
+  must make its check fail with the expected message, and
+  ``verilator --lint-only -Wall`` on the RTL. The four of ring 4 are ring 4
+  left out of the result, its clamp left out of the saturated flag, ring 4
+  wrapping instead of clamping, and one lane's ring 4 left out of the sum.
 * ``tb_divider``: 204,559 quotients against Python floor division, every
   divisor from 1 to 1,024 and the edges of 22 more, dividends over the full
   38-bit range (Icarus runs the first 20,000).
 * ``tb_descan`` and ``tb_rotate``: 50,000 vectors each, coefficients and
   trigonometric values at their extremes, and rotations whose terms nearly
   cancel so that large V still gives an unclamped com (Icarus runs 5,000).
-* 22 faults planted in copies of the RTL, each of which must make its check
-  fail with the expected message, and ``verilator --lint-only -Wall`` on the
-  RTL.
 
 ``make -C tests/merge long`` runs the random cases with 4,000 positions each.
+The last run of ``make -C tests/merge test`` gave 80 passed and 0 failed in
+118 s. The long run was not repeated after ring 4 was added.
 
 The unit has not yet run inside the top-level testbench, and the top level
 does not connect ``count_misaligned`` yet.

@@ -62,18 +62,58 @@ The run goes through the units in order.
    scan unit had written by the arrival stamp. The 26-bit line start and the
    16-bit sequence number are used as stored. The accumulator check compares
    the 16-bit sequence number with the oldest position not yet retired at the
-   arrival stamp.
+   arrival stamp. The mask, the geometry and the five ring bits are taken
+   under the configuration held at the arrival stamp (see Host writes). Ring 4
+   is forced to zero with the segmented-detector mode off.
 #. Accumulator. Events are added to their record one at a time in lane
-   order, with every field saturating as specified. Groups whose running sum
-   never leaves the 32-bit range are summed in one step.
+   order, with every field saturating as specified, the five ring counts
+   included. Groups whose running sum never leaves the 32-bit range are
+   summed in one step.
 #. Taint. The list of eight windows per lane is replayed in report order. At
    each report, windows with ``now`` - e > H are dropped first, then the new
    window is appended or, with a full list, merged into the newest entry. At
    retirement time T a position is flagged when D <= T < U for some link-down
    period, or when a window held at T meets its span.
 #. Merge. Sums, division, descan, rotation, clamping and flags follow the
-   merge arithmetic of the specification bit for bit. ``pack`` builds the
-   128-bit result word.
+   merge arithmetic of the specification bit for bit. R4 is the sum of the
+   records' ring 4, whatever the mode is when the position retires, and its
+   clamp sets the saturated flag like the other rings. Descan and rotation
+   are those held at the retirement time. ``pack`` builds the 128-bit result
+   word.
+
+Host writes
+~~~~~~~~~~~
+
+``Stimulus.writes`` lists the host's writes during the run, each a
+``HostWrite`` with its stamp, address and value. The register values of
+``Stimulus.config`` hold from the start, with ``SCAN_CONTROL`` set. The model
+takes ``SCAN_CONTROL`` and the configuration registers (0x0014 to 0x00C4)
+and refuses any other address.
+
+* ``SCAN_CONTROL`` is always taken. Clearing bit 0 while it is set acts as a
+  stop at that stamp, and markers are dropped while bit 0 is clear, neither
+  taken nor counted.
+* A configuration write is refused with status 2 while the scan is busy,
+  which the model takes as bit 0 set or any position opened by then not yet
+  retired. Otherwise a write to ``N_COLS``, ``N_LINES``, ``DWELL`` or
+  ``OFFSET`` outside its range answers 4, and every other write is taken
+  with status 0.
+* The image clears busy up to R = 200 ticks after the model's retirement
+  time, and its stamp of the write is uncertain by G. A write that lands
+  within R + G = 264 ticks after the end of busy is not decided, and the
+  model warns.
+* A write with ``repeat`` set stands for a write that the testbench repeats
+  from its stamp on until the first reply that accepts it. Its acceptance
+  lies from the end of busy to 264 ticks later, and the new setting is taken
+  to hold from the end of that band. Every event that reaches the lane
+  within G of the band is classified under both settings, and the model
+  warns when the outcome differs.
+
+Each accepted write starts a new configuration. Because no position is open
+when a write is taken, every event of a frame, late ones included, is
+classified under one setting, and the merge of the frame uses that setting
+too. ``ModelOutput.replies`` gives, per write, the status and the band
+(earliest and latest stamp) in which the image must take it.
 
 Outputs
 ~~~~~~~
@@ -95,6 +135,8 @@ Outputs
      - the same results as NumPy arrays, for large runs
    * - ``lane_events``
      - per lane, every event with its status code and sequence number
+   * - ``replies``
+     - per host write, its status and the band in which it is taken
    * - ``warnings``
      - inputs the model cannot reproduce faithfully, empty in a valid test
 
@@ -161,7 +203,10 @@ What the model leaves out
 * Blocks cut short outside a link-down period, which would upset the
   receiver's word alignment. The model drops them and raises a warning.
 * Packets, the frame store, the Ethernet counters and resets of any domain.
-* Changes of configuration within one stimulus.
+* Changes of the scan size and timing (``N_COLS``, ``N_LINES``, ``DWELL``,
+  ``OFFSET``) within one stimulus. The model raises an error on such a
+  write.
+* Commands (``COMMAND``) during the run.
 * The order in which markers and commands reach the scan unit. The model
   takes them in stamp order, which holds when a stop acts at least 256 ticks
   after the previous marker's stamp and before the next one.
@@ -183,6 +228,12 @@ with a separate frame state machine and counts columns by stepping, then
 takes the latest line start at or before each time. It shares no code with
 the model's bucket lookup. ``closure_times`` gives every opened position's
 end and retirement time.
+
+``reference.radius_squared(x, y, chip, config)`` gives the R2 of the lane's
+ring step in double precision. The two shifts of the lane are one floor of a
+division by 2^16, and every value stays below 2^53, so the result is exact.
+``ring_counts_groups`` counts rings 0 to 4 per position from it, ring 4 only
+in the segmented-detector mode.
 
 Scene generator
 ---------------
@@ -213,6 +264,53 @@ detector's queue as never empty and never growing, so each event is stamped
 its drawn latency before the start of its word, and it lands on the part of
 the beam disc that falls on its chip. Bursts, placed and malformed words and
 an idle rate below 1 need free words, so the option refuses them.
+
+Events at exact radii
+~~~~~~~~~~~~~~~~~~~~~
+
+A ``[[beam.at_r2]]`` event reaches an exact R2 of the lane's ring step. The
+generator lists every pair (Xr, Yr) with Xr^2 + Yr^2 = R2 and takes them in
+random order. For each pair it maps the middle of its bin,
+65536 Xr + 32256 and 65536 Yr + 32256, back through the inverse of the
+ellipse matrix, tries the detector coordinates within two eighth pixels of
+that point, and keeps the first one on an unmasked pixel (of the given chip)
+that the model's geometry takes to exactly (Xr, Yr). The event falls at a
+random time in the position and is sent with the smallest latency, like a
+burst. The reference recomputes the R2 of every such event, and the self
+check fails when one differs.
+
+An R2 that is not a sum of two squares cannot be reached, and the generator
+stops with an error. Every value 3 mod 4 is such a case, so inner - 1 of a
+bound 64 r^2 (a whole radius in pixels) never can be reached. We therefore
+give ring 4 bounds as ``config.ring4_r2`` of the form (8r)^2 + 1, for which
+all four edges are sums of two squares: 257 and 57,601 give 256, 257, 57,600
+and 57,601.
+
+Mode switch between frames
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``[[switch]]`` entry writes the given registers between frame
+``after_frame`` and the next one. The generator places these host writes:
+
+#. ``SCAN_CONTROL`` = 0 at ``disable_us`` (default 1) after the frame's last
+   position has ended, so that the frame is not cut.
+#. One write of each register at every ``refused_us`` offset from there
+   (default 10 us), each of which must lie before the end of busy and gets
+   status 2.
+#. The same writes with ``repeat`` set from 2 us before the end of busy, the
+   retirement time of the frame's last position. The testbench repeats each
+   until the first reply that takes it, so the write lands in the first
+   cycle that accepts it.
+#. ``SCAN_CONTROL`` = 1 at ``enable_us`` (default 1) after the band in which
+   the writes are taken.
+
+A marker that falls while the scan is disabled would be dropped, so the
+generator stops with an error in that case. The scan is disabled from
+``disable_us`` after the end of the frame's last position to 220.4 us plus
+``enable_us`` after it, and the frame flyback less the frame lead must exceed
+that. Latency bands up to 400 us (as in ``mode_switch``) keep late and
+too-late events of the first frame arriving around the writes.
+``Truth.configs`` holds the configuration that each frame runs under.
 
 Scenario files are TOML. Times are given from T0, which is tick
 ``start_tick`` (or 2^36 minus ``wrap_at_us``, rounded down to 4 ticks).
@@ -263,6 +361,11 @@ Scenario files are TOML. Times are given from T0, which is tick
    * - ``[[beam.burst]]``
      - none
      - chip, frame, line, column, count, at_px, spread_px
+   * - ``[[beam.at_r2]]``
+     - none
+     - frame, line, column, ``r2`` (list of R2 values) or ``edges`` (a ring
+       number, for its inner - 1, inner, outer - 1 and outer), count per
+       value, chip (any when left out)
    * - ``latency``
      - min 1100 ns, mean 2000 ns
      - exponential latency, ``band`` fractions with uniform ranges in us,
@@ -287,8 +390,16 @@ Scenario files are TOML. Times are given from T0, which is tick
      - chip, time_us, count
    * - ``config``
      - see ``scene.DEFAULTS``
-     - center, ring radii in pixels, chip orientation and offset, masked
-       detector pixels
+     - center, ring radii in pixels (a fifth pair sets ring 4), chip
+       orientation and offset, masked detector pixels
+   * - ``config.detector_mode``, ``config.ring4_r2``
+     - 0, none
+     - segmented-detector mode, ring 4 bounds as register values (eighth
+       pixels squared), which take the place of a fifth radius pair
+   * - ``[[switch]]``
+     - none
+     - after_frame, the new ``detector_mode`` and ``ring4_r2``,
+       ``disable_us``, ``refused_us`` (list), ``enable_us``, see below
    * - ``expect``
      - none
      - clean frames, saturated positions, windows merged, incomplete after a
@@ -335,6 +446,22 @@ Scenario files are TOML. Times are given from T0, which is tick
    * - ``full/frame_1024``
      - the full 1024 x 1024 frame at 200 ns, run by its own script
 
+.. list-table:: Scenarios in ``tests/cases/model``
+   :header-rows: 1
+
+   * - Scenario
+     - Case
+   * - ``ring4_edges``
+     - segmented-detector mode with ring 4 from R2 = 257 to 57,601, which
+       overlaps rings 0 to 3, and events at R2 = 256, 257, 57,600 and 57,601
+       in two positions, one of them all on chip 2
+   * - ``ring4_saturation``
+     - 4,200 events of each chip in one position and in ring 4, so that R4
+       and the count clamp at 16,383
+   * - ``mode_switch``
+     - two 8 x 8 frames, the mode switched on between them with a refused
+       write 10 us after the scan is disabled, and late events up to 400 us
+
 Vector files
 ------------
 
@@ -370,6 +497,12 @@ loaded through ``T0_LOAD``.
    * - ``link.txt``
      - ``CHIP KIND STAMP``
      - expected ``down`` and ``up`` stamps (estimates)
+   * - ``writes.txt``
+     - ``PIN_PS STAMP ADDR VALUE STATUS EARLIEST LATEST``
+     - host writes during the run, only in scenarios that have them. STATUS
+       is the reply, or ``first`` for a write repeated from STAMP on until
+       the first reply that takes it, which must come between the stamps
+       EARLIEST and LATEST
    * - ``expected_results.txt``
      - ``SEQ FRAME POSITION DATA_HEX FLAGS UNDECIDED``
      - one line per result in sequence order, UNDECIDED is 1 when the
@@ -406,19 +539,56 @@ counter against the truth, the position ends against the reference, that
 every position which lost an event to a link fault is flagged incomplete,
 each scenario's own expectations, and the center of mass of every complete
 position against the double-precision reference, within the specification's
-budget of 18.2/8192 pixel. With ``--negative faults`` it also breaks a copy
-of each check's input and fails unless every check catches it.
+budget of 18.2/8192 pixel. It also compares the five ring counts of every
+position that lost no event with ``ring_counts_groups`` under the
+configuration of the position's frame, and the R2 of every event placed at an
+exact radius. Without scenario arguments it runs the files of
+``tests/cases/scenes`` and ``tests/cases/model``. With ``--negative faults``
+it also breaks a copy of each check's input (eight cases) and fails unless
+every check catches it.
+
+Release 1.0 identity
+~~~~~~~~~~~~~~~~~~~~
+
+With the mode off every result, counter and result packet must be what
+release 1.0 gives. ``tests/cases/model/release_1_0_digests.txt`` holds, per
+scenario, digests of the expected results and counters as the vector files
+give them, and of the stimulus (registers without the three new ones,
+markers, stops, every word with its stamps, link events). It was written by
+``tests/model/release_digests.py --root`` on a checkout of commit e5f5e81.
+Every file of ``tests/cases/scenes`` appears as written and with the chip
+clock offsets that the top-level bench adds, every scenario of
+``tests/cases/top`` with those offsets, and the full frame as written.
+The model emits no packets, and the testbench checks the image's packets
+against these results. ``test_release_identity.py`` recomputes each
+digest with the current model. The full frame and the three 1024 x 1024
+full-rate scenarios take one to 7.5 minutes and up to 12 GB each, so they
+are marked slow and run only with ``-m slow``, outside CI.
 
 ``scripts/run_full_frame.py`` runs the full frame through the generator, the
 model and the same checks, and prints the run time and the worst error.
+``--detector-mode 1`` runs it with the segmented-detector mode on and ring 4
+from R2 = 1,601 to 25,601 (5 to 20 pixels) unless ``--ring4-r2`` gives other
+bounds. The report goes to ``build/model/full_frame.txt``, or
+``full_frame_mode1.txt`` with the mode on.
 
 .. list-table:: Latest figures
    :header-rows: 1
 
    * - Run
      - Result
-   * - self check, 15 scenarios
-     - all checks pass, worst error 0.00096 px (7.9/8192)
-   * - full frame, 12.05 M events, 1,048,576 results
-     - model 30 s, generator 23 s, 72 s for the whole script, 6 GB of
-       memory, worst error 0.00152 px (12.5/8192)
+   * - self check with ``--negative faults``, 19 scenarios
+     - all checks pass, 8 of 8 broken inputs caught, worst error
+       0.000960 px (7.86/8192)
+   * - ``make full-frame``, 12.05 M events, 1,048,576 results, mode off
+     - worst error 0.001521 px (12.46/8192), generator 43 s, model 80 s on
+       a loaded machine
+   * - the same with ``--detector-mode 1``
+     - worst error 0.001521 px (12.46/8192), 6,808,045 events in ring 4, ring
+       counts of every complete position equal to the reference
+   * - ``pytest tests/model``
+     - 374 passed, 6 slow tests left out, 67 s
+   * - ``pytest -m slow -k release tests/model/test_release_identity.py``
+     - 4 passed (full frame and three full-rate scenarios), 494 s
+   * - ``release_digests.py`` on commit e5f5e81, four full-size scenarios
+     - 1.0 to 7.5 minutes each, up to 12.1 GB of memory

@@ -932,6 +932,53 @@ Scenes
      - resend_eth_reset
      - an eth reset while a resend runs, busy until it ends, the next request
        served
+   * - ring4_peak
+     - ring4_peak
+     - the segmented-detector mode at 58 M events/s per chip on all four
+       chips, ring 4 overlapping rings 1 to 3
+   * - ring4_saturate
+     - ring4_saturate
+     - 17,000 events of two chips in one 50 us position, all inside ring 4,
+       so ring 4 clamps at 16,383 with the saturated flag
+   * - ring4_edges_on, ring4_edges_off
+     - ring4_edges_on, ring4_edges_off
+     - events at R2 equal to inner - 1, inner, outer - 1 and outer of ring 4
+       on all four chips, ring 4 overlapping rings 1 and 2, with the mode on
+       and with it off (ring 4 zero in every result)
+   * - mode_switch
+     - mode_switch
+     - two 8 x 8 frames, the first with the mode off and the second with
+       it on and new ring 4 bounds, late (up to 199 us) and too-late (up to
+       400 us) events of the first frame, writes of the three registers
+       refused with status 2 at 5, 100 and 210 us into busy, then written
+       again and again until taken
+   * - range_checks
+     - four_columns
+     - ``N_COLS``, ``N_LINES``, ``DWELL`` and ``OFFSET`` written at each bound
+       and one past it before the scan (status 4, value kept), the scene's
+       values written back, bounds and values beyond them refused with status
+       2 during the scan, and the scan run with the scene's values
+
+A scene of the segmented-detector mode names what the model's results must
+show (``+ring4=nonzero``, ``zero``, ``clamped`` or ``switch``, the last for
+ring 4 zero in frame 0 and counted later), and the bench fails before
+power-up when they do not, so a scene cannot pass without its point. The
+model writes the switch's writes to ``writes.txt`` with the status each must
+get, or ``first`` for a write that the bench repeats until it is taken. The
+bench sends a repeated write in requests of 32 entries, back to back, and
+watches the core's register bus. Every entry before busy falls must get
+status 2 and every later one 0, busy must fall inside the model's band (the
+last retirement and R + G after it, with 64 ticks of slack for the sampled
+time base), and the entry that is taken must follow the fall within 4 us,
+with no refusal decided more than 12 core cycles after it. In the last run
+the entry was taken 244 ns after busy fell. The further registers of the
+same switch are then written once and must be taken at once.
+
+The checks of these scenes were each seen to fail once, by hand, on the
+binary of the same build: ``+plant=write_status``, ``write_refused``,
+``busy_band``, ``take_late`` and ``range_status`` stop the bench with
+their message, and a wrong ``+ring4`` expectation on ring4_peak,
+ring4_edges_off and mode_switch stops it before power-up.
 
 ``make long`` runs every other scenario of ``tests/cases/scenes`` (dropped
 clock with retrain and lost pair, link down across the wrap, 48 x 48 frames,
@@ -1099,7 +1146,16 @@ Each link sends idle blocks from 2 us, bit by bit at 480 Mb/s with bits of
 of its payload words are events at random pixels. An event's time lies 150 us
 before its last bit, and 2 us after the core reset. The scan (32 x 32
 positions at 200 ns, 1 us flyback) starts during training, so results leave
-soon after the links come up. Two simulations start from the same power-up
+soon after the links come up. It runs with the segmented-detector mode on and
+ring 4 from 0 to 0xFFFFFFFF, so ring 4 counts every event, and a run fails
+when no result leaves the merge with a ring 4 count. Each run waits up to
+100 us at its end for the first such result, since positions with events
+close about 220 us after the first events. The eth reset waits for a gap on
+the wire, because the host model fails a frame that the reset cuts and the
+three added register writes had moved a frame into the reset. With these
+changes both runs passed with no unknown output (272 and 268 s side by side,
+2 and 7 results with a ring 4 count), and a copy with the mode left off
+stopped on the missing ring 4 count. Two simulations start from the same power-up
 and run side by side:
 
 .. list-table::
@@ -1240,6 +1296,14 @@ resends are left out: a stop needs the command latency that only the RTL bench
 measures inside, and the netlist keeps the board's rising-edge SDRAM read
 capture, which the ideal pins here cannot meet. The buffer fills are not
 visible and are written as zero.
+
+The scene runs with the segmented-detector mode on (ring 4 from R2 1,600
+to 102,400, overlapping rings 1 to 3), so that ring 4 is part of every
+compared result. The bench fails when the scene's register writes leave the
+mode off or when no expected result carries a ring 4 count. With that scene
+the bench passed on the RTL (``--rtl``, 264 results bit for bit, each with a
+ring 4 count), and with the scene of release 1.0 it stopped on the ring 4
+check. It has not yet run on a netlist synthesized with ring 4.
 
 ``--rtl`` runs the same bench on the RTL, and ``--plant lut`` inverts the
 INIT of a LUT4 behind result bit 110 (com_x bit 2) in a copy of the netlist.

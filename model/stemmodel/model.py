@@ -1,9 +1,11 @@
+import copy
 from dataclasses import dataclass, field
 
 import numpy as np
 
 from . import link
-from .config import Config, LANE_COUNTER_NAMES, GLOBAL_COUNTER_NAMES
+from .config import (Config, LANE_COUNTER_NAMES, GLOBAL_COUNTER_NAMES, SCAN_CONTROL, STATUS_OK,
+                     config_from_writes, write_status)
 from .constants import (BUCKET, BUCKETS, BUCKET_WRITE_DELAY, COM_MAX, COM_MIN, COUNT_LIMIT,
                         EARLY, GUARD, HOLD, LATE, LINE_STAMP_BITS, PAYLOAD_WORDS,
                         RECORD_COUNT_LIMIT, RECORD_RING_LIMIT, RETIRE_LAG, SLOTS, SUM_MAX, SUM_MIN,
@@ -19,6 +21,7 @@ STATUS_SLOT_OVERRUN = 6
 
 MARKER_ORDER = {'stop': 0, 'frame': 1, 'line': 2}
 TAINT_LIST = 8
+NEVER = -(1 << 62)
 RELOCK_MARGIN = 640
 
 
@@ -32,12 +35,21 @@ class ChipStream:
 
 
 @dataclass
+class HostWrite:
+    stamp: int
+    address: int
+    value: int
+    repeat: bool = False           # written again from stamp on until the first reply that accepts it
+
+
+@dataclass
 class Stimulus:
     config: Config
     markers: list
     chips: list
     end_time: int
     origin: int = 0
+    writes: list = field(default_factory=list)
 
 
 @dataclass(slots=True)
@@ -71,6 +83,7 @@ class ModelOutput:
     lane_events: list = field(default_factory=list)
     taint_windows: list = field(default_factory=list)
     warnings: list = field(default_factory=list)
+    replies: list = field(default_factory=list)
 
 
 # SCAN UNIT
@@ -152,6 +165,112 @@ def scan_positions(lines, config):
                 line=lines['number'][line_index], column=column,
                 position=lines['number'][line_index] * config.n_cols + column,
                 end=end, retire=retire)
+
+
+# HOST WRITES
+
+def enabled_markers(markers, writes):
+    """Markers taken while SCAN_CONTROL bit 0 is set, with a stop where a write clears it."""
+    changes = sorted((int(w.stamp), w.value & 1) for w in writes if w.address == SCAN_CONTROL)
+    if not changes:
+        return markers
+    stamps = [stamp for stamp, _ in changes]
+    kept = []
+    for stamp, kind in markers:
+        change = int(np.searchsorted(stamps, int(stamp), side='right')) - 1
+        if change < 0 or changes[change][1]:
+            kept.append((stamp, kind))
+    enabled = True
+    for stamp, value in changes:
+        if enabled and not value:
+            kept.append((stamp, 'stop'))
+        enabled = bool(value)
+    return kept
+
+
+def host_writes(stimulus, lines, positions, warnings):
+    """Reply to each host write, and the configuration that holds from each accepted write on.
+
+    The image clears busy when the last opened position has retired, up to R after the model's
+    retirement time, so a write is decided only outside that band. A repeated write is accepted
+    somewhere in the band, and the new setting is taken to hold from its end."""
+    config = stimulus.config
+    phases = [(NEVER, config)]
+    replies = []
+    if not stimulus.writes:
+        return phases, replies
+
+    # Latest retirement among the positions opened by each line marker
+    markers = lines['start'] - config.offset
+    last = lines['base'] + lines['count'] - 1
+    last_retire = np.full(len(last), NEVER, dtype=np.int64)
+    opened = last >= 0
+    last_retire[opened] = positions['retire'][last[opened]]
+    band = RETIRE_LAG + GUARD
+
+    def pending(stamp):
+        line = int(np.searchsorted(markers, stamp, side='right')) - 1
+        return int(last_retire[line]) if line >= 0 else NEVER
+
+    writes = sorted(stimulus.writes, key=lambda item: int(item.stamp))
+    enabled = True
+    for number, write in enumerate(writes):
+        stamp = int(write.stamp)
+        if write.address == SCAN_CONTROL:
+            enabled = bool(write.value & 1)
+            replies.append(dict(write=write, status=STATUS_OK, earliest=stamp, latest=stamp))
+            continue
+        until = pending(stamp)
+        if write.repeat:
+            if enabled:
+                raise ValueError("a write repeated from %d while the scan is enabled is never accepted" % stamp)
+            earliest, latest = max(stamp, until), max(stamp, until + band)
+            following = [int(item.stamp) for item in writes[number + 1:] if item.address == SCAN_CONTROL]
+            if following and following[0] <= latest:
+                warnings.append("write at %d: the scan is enabled again before the write is sure to be taken"
+                                % stamp)
+            status = write_status(write.address, write.value, False)
+        elif enabled or stamp < until:
+            earliest = latest = stamp
+            status = write_status(write.address, write.value, True)
+        else:
+            earliest = latest = stamp
+            status = write_status(write.address, write.value, False)
+            if stamp < until + band:
+                warnings.append("write at %d lies within %d ticks of the end of busy at %d" % (stamp, band, until))
+        replies.append(dict(write=write, status=status, earliest=earliest, latest=latest))
+        if status != STATUS_OK:
+            continue
+
+        setting = config_from_writes([(write.address, write.value & 0xFFFFFFFF)], copy.deepcopy(phases[-1][1]))
+        for name in ('n_cols', 'n_lines', 'dwell', 'offset'):
+            if getattr(setting, name) != getattr(config, name):
+                raise ValueError("the model takes one scan size and timing per stimulus, %s changes at %d"
+                                 % (name, stamp))
+        phases.append((latest, setting))
+    return phases, replies
+
+
+def check_write_bands(events, chip, phases, replies, warnings):
+    """Events that reach the lane while a write may or may not have been taken must not depend on it."""
+    accepted = [reply for reply in replies if reply['status'] == STATUS_OK and reply['write'].address != SCAN_CONTROL]
+    live = (events['status'] != STATUS_TOO_LATE) & (events['status'] != STATUS_EARLY)
+    for reply, (before, after) in zip(accepted, zip(phases[:-1], phases[1:])):
+        near = live & (events['arrival'] >= reply['earliest'] - GUARD) & (events['arrival'] <= reply['latest'] + GUARD)
+        chosen = np.flatnonzero(near)
+        if len(chosen) == 0:
+            continue
+        x, y = events['x'][chosen], events['y'][chosen]
+        first = (masked(x, y, chip, before[1]),) + geometry(x, y, chip, before[1])
+        second = (masked(x, y, chip, after[1]),) + geometry(x, y, chip, after[1])
+        binned = events['status'][chosen] == STATUS_BINNED
+        differ = first[0] != second[0]
+        for part in range(1, 4):
+            change = first[part] != second[part]
+            differ |= binned & (change if change.ndim == 1 else change.any(axis=0))
+        if differ.any():
+            warnings.append("lane %d: %d events near the write at %d depend on whether it was taken"
+                            % (chip, int(differ.sum()), int(reply['write'].stamp)))
 
 
 # RECEIVE PATH
@@ -268,13 +387,30 @@ def geometry(x, y, chip, config):
     xr = big_x >> 6
     yr = big_y >> 6
     r2 = xr * xr + yr * yr
-    rings = np.stack([(r2 >= config.ring_inner[k]) & (r2 < config.ring_outer[k]) for k in range(4)])
+    rings = np.stack([(r2 >= inner) & (r2 < outer) for inner, outer in config.ring_bounds()])
     return big_x, big_y, rings
 
 
 def masked(x, y, chip, config):
     address = 256 * (np.asarray(y, dtype=np.int64) >> 3) + (np.asarray(x, dtype=np.int64) >> 3)
     return np.asarray(config.mask[chip], dtype=bool)[address]
+
+
+def classify(x, y, chip, arrival, phases):
+    """Mask, corrected coordinate and rings under the configuration held at each arrival stamp."""
+    if len(phases) == 1:
+        config = phases[0][1]
+        return (masked(x, y, chip, config),) + geometry(x, y, chip, config)
+    phase = np.searchsorted([stamp for stamp, _ in phases], arrival, side='right') - 1
+    is_masked = np.zeros(len(x), dtype=bool)
+    big_x = np.zeros(len(x), dtype=np.int64)
+    big_y = np.zeros(len(x), dtype=np.int64)
+    rings = np.zeros((5, len(x)), dtype=bool)
+    for number, (_, config) in enumerate(phases):
+        chosen = np.flatnonzero(np.maximum(phase, 0) == number)
+        is_masked[chosen] = masked(x[chosen], y[chosen], chip, config)
+        big_x[chosen], big_y[chosen], rings[:, chosen] = geometry(x[chosen], y[chosen], chip, config)
+    return is_masked, big_x, big_y, rings
 
 
 def lookup_positions(time36, arrival, lines, config):
@@ -312,7 +448,7 @@ def lookup_positions(time36, arrival, lines, config):
     return np.where(known, line, -1), np.where(known, column, -1), np.where(known, sequence16, -1)
 
 
-def lane(stream, chip, config, lines, positions):
+def lane(stream, chip, config, lines, positions, phases=None):
     words = stream['words']
     arrival = stream['arrival']
     kind = link.word_kind(words)
@@ -333,8 +469,7 @@ def lane(stream, chip, config, lines, positions):
     undecided = (np.abs(delay - LATE) <= GUARD) | (np.abs(delay - EARLY) <= GUARD)
 
     # Mask, geometry and position
-    is_masked = masked(x, y, chip, config)
-    big_x, big_y, rings = geometry(x, y, chip, config)
+    is_masked, big_x, big_y, rings = classify(x, y, chip, arrival, phases or [(0, config)])
     line, column, sequence16 = lookup_positions(time36, arrival, lines, config)
     outside = line < 0
 
@@ -381,8 +516,8 @@ def accumulate(events, total):
     count = np.bincount(sequence, minlength=total).astype(np.int64)
     saturated = count > RECORD_COUNT_LIMIT
     count = np.minimum(count, RECORD_COUNT_LIMIT)
-    ring_counts = np.zeros((4, total), dtype=np.int64)
-    for k in range(4):
+    ring_counts = np.zeros((len(rings), total), dtype=np.int64)
+    for k in range(len(rings)):
         ring_counts[k] = np.bincount(sequence, weights=rings[k], minlength=total).astype(np.int64)
         saturated |= ring_counts[k] > RECORD_RING_LIMIT
     ring_counts = np.minimum(ring_counts, RECORD_RING_LIMIT)
@@ -481,7 +616,7 @@ def incomplete_flags(report, positions, retired, config):
 
 # MERGE
 
-def merge(records, positions, retired, config, lane_flags):
+def merge(records, positions, retired, config, lane_flags, phases=None):
     n = sum(r['count'][:retired] for r in records)
     sum_x = sum(r['sum_x'][:retired] for r in records)
     sum_y = sum(r['sum_y'][:retired] for r in records)
@@ -494,17 +629,27 @@ def merge(records, positions, retired, config, lane_flags):
     centre_x = (16 * sum_x + safe_n) // (2 * safe_n)
     centre_y = (16 * sum_y + safe_n) // (2 * safe_n)
 
+    # Descan and rotation held when each position retires
+    phases = phases or [(0, config)]
+    phase = np.searchsorted([stamp for stamp, _ in phases], positions['retire'][:retired], side='left') - 1
+    phase = np.maximum(phase, 0)
+    settings = [item for _, item in phases]
+    descan_x = np.array([item.descan_x for item in settings], dtype=np.int64)[phase].T
+    descan_y = np.array([item.descan_y for item in settings], dtype=np.int64)[phase].T
+    rot_cos = np.array([item.rot_cos for item in settings], dtype=np.int64)[phase]
+    rot_sin = np.array([item.rot_sin for item in settings], dtype=np.int64)[phase]
+
     column = positions['column'][:retired]
     line = positions['line'][:retired]
     descan = []
-    for d in (config.descan_x, config.descan_y):
+    for d in (descan_x, descan_y):
         raw = (d[0] * (1 << 20) + (d[1] * column + d[2] * line) * (1 << 8)
                + d[3] * column * column + d[4] * column * line + d[5] * line * line)
         descan.append((raw + (1 << 19)) >> 20)
     value_x = centre_x - descan[0]
     value_y = centre_y - descan[1]
-    rotated_x = config.rot_cos * value_x - config.rot_sin * value_y
-    rotated_y = config.rot_sin * value_x + config.rot_cos * value_y
+    rotated_x = rot_cos * value_x - rot_sin * value_y
+    rotated_y = rot_sin * value_x + rot_cos * value_y
     com = []
     for rotated in (rotated_x, rotated_y):
         value = (rotated + (1 << 17)) >> 18
@@ -541,15 +686,18 @@ def run(stimulus):
     warnings = []
     end_time = int(stimulus.end_time)
 
-    lines, scan_counters = scan_lines(stimulus.markers, config, end_time)
+    markers = enabled_markers(stimulus.markers, stimulus.writes)
+    lines, scan_counters = scan_lines(markers, config, end_time)
     positions = scan_positions(lines, config)
     retired = int(np.searchsorted(positions['retire'], end_time, side='right'))
+    phases, replies = host_writes(stimulus, lines, positions, warnings)
 
     lane_counters, lane_events, records, lane_flags, lane_loose = [], [], [], [], []
     lane_undecided, lane_touched, taint = [], [], []
     for chip, chip_stream in enumerate(stimulus.chips):
         stream, report = receive(chip_stream, chip, warnings)
-        events, counters = lane(stream, chip, config, lines, positions)
+        events, counters = lane(stream, chip, config, lines, positions, phases)
+        check_write_bands(events, chip, phases, replies, warnings)
         records.append(accumulate(events, retired))
         flag, loose, merged, history = incomplete_flags(report, positions, retired, config)
         counters.update(crc_failed=report['failed'], link_down=report['link_down'], taint_merged=merged)
@@ -569,11 +717,11 @@ def run(stimulus):
     incomplete_undecided = np.any(np.array(lane_loose).reshape(4, retired), axis=0)
     count_undecided = np.any(np.array(lane_touched).reshape(4, retired), axis=0)
     undecided = incomplete_undecided | count_undecided
-    merged = merge(records, positions, retired, config, lane_flags)
+    merged = merge(records, positions, retired, config, lane_flags, phases)
 
     results = []
     for p in range(retired):
-        rings = tuple(int(v) for v in merged['rings'][:, p]) + (0,)
+        rings = tuple(int(v) for v in merged['rings'][:, p])
         data = pack(merged['com_x'][p], merged['com_y'][p], merged['count'][p], rings, merged['flags'][p])
         results.append(Result(seq=int(positions['seq'][p]), frame=int(positions['frame'][p]),
                               position=int(positions['position'][p]), line=int(positions['line'][p]),
@@ -592,4 +740,4 @@ def run(stimulus):
     return ModelOutput(results=results, lane_counters=lane_counters, global_counters=global_counters,
                        lane_undecided=lane_undecided, lines=lines, positions=positions,
                        result_arrays=merged, lane_events=lane_events, taint_windows=taint,
-                       warnings=warnings)
+                       warnings=warnings, replies=replies)

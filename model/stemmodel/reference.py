@@ -82,6 +82,30 @@ def center_of_mass_groups(x, y, chip, group, groups, config, line, column):
     return np.where(empty, 0.0, com_x), np.where(empty, 0.0, com_y), count.astype(np.int64)
 
 
+# RINGS
+
+def radius_squared(x, y, chip, config):
+    """R2 of the lane's ring step, from the corrected coordinate in eighth pixels, floored.
+
+    Every value is an integer below 2^53 and the scale a power of two, so double precision is exact."""
+    u, v = detector_coordinates(x, y, chip, config)
+    du = u - config.center_x
+    dv = v - config.center_y
+    eighth_x = np.floor((config.a11 * du + config.a12 * dv + 512.0) / 65536.0)
+    eighth_y = np.floor((config.a21 * du + config.a22 * dv + 512.0) / 65536.0)
+    return eighth_x * eighth_x + eighth_y * eighth_y
+
+
+def ring_counts_groups(x, y, chip, group, groups, config):
+    """Events of rings 0 to 4 per position; ring 4 counts only in the segmented-detector mode."""
+    r2 = radius_squared(x, y, chip, config)
+    bounds = list(zip(config.ring_inner, config.ring_outer))
+    bounds.append((config.ring_inner4, config.ring_outer4) if config.detector_mode else (1.0, 0.0))
+    counts = [np.bincount(group, weights=((r2 >= inner) & (r2 < outer)).astype(np.float64), minlength=groups)
+              for inner, outer in bounds]
+    return np.array(counts, dtype=np.int64).reshape(5, groups)
+
+
 # POSITIONS FROM MARKER STAMPS
 
 class ReferenceLine:

@@ -7,10 +7,10 @@ from pathlib import Path
 import numpy as np
 
 from . import link
-from .config import Config
-from .constants import (EARLY, GUARD, LATE, PAYLOAD_WORDS, TICK_PS, TIME_BITS, W, WORD_PS,
+from .config import DETECTOR_MODE, RING_INNER4, RING_OUTER4, SCAN_CONTROL, Config, config_from_writes
+from .constants import (EARLY, GUARD, LATE, PAYLOAD_WORDS, RETIRE_LAG, TICK_PS, TIME_BITS, W, WORD_PS,
                         WORDS_PER_BLOCK)
-from .model import ChipStream, Stimulus
+from .model import ChipStream, HostWrite, Stimulus, geometry
 
 DEFAULTS = {
     'seed': 1,
@@ -29,7 +29,7 @@ DEFAULTS = {
         'deflection': {'amplitude_px': [0.0, 0.0], 'periods': [1.0, 1.0]},
         'ellipse': {'ratio': 1.0, 'angle_deg': 0.0},
         'descan': {'x': [0.0] * 6, 'y': [0.0] * 6},
-        'burst': [],
+        'burst': [], 'at_r2': [],
     },
     'latency': {'min_ns': 1100.0, 'mean_ns': 2000.0, 'band': [], 'early_fraction': 0.0},
     'link': {'drift_ppm': [40.0, -70.0, 100.0, -100.0], 'phase_ns': [0.0, 4.1, 9.3, 13.7],
@@ -37,13 +37,14 @@ DEFAULTS = {
     'config': {
         'center_eighths': None, 'ring_radii_px': [[0, 5], [5, 10], [10, 20], [20, 40]],
         'chip_orient': [0, 3, 6, 5], 'chip_offset': [[0, 0], [2048, 0], [0, 2048], [2048, 2048]],
-        'masked_detector_pixels': [],
+        'masked_detector_pixels': [], 'detector_mode': 0, 'ring4_r2': None,
     },
     'placed': [],
     'crc_error': [],
     'dropped_clock': [],
     'lost_pair': [],
     'malformed': [],
+    'switch': [],
     'expect': {'clean_frames': [], 'saturated': [], 'taint_merged': None, 'incomplete_after_us': None},
 }
 
@@ -97,6 +98,7 @@ def load_case(path):
     if data['link']['fill_every_slot']:
         taken = [key for key in ('placed', 'malformed') if data[key]]
         taken += ['beam.burst'] if data['beam']['burst'] else []
+        taken += ['beam.at_r2'] if data['beam']['at_r2'] else []
         taken += ['beam.idle_rate_fraction'] if float(data['beam']['idle_rate_fraction']) != 1.0 else []
         if taken:
             raise ValueError("%s: link.fill_every_slot leaves no slot for %s" % (path.name, ', '.join(taken)))
@@ -114,6 +116,8 @@ class Truth:
     stops: list = field(default_factory=list)
     origin: int = 0
     end_time: int = 0
+    placed: dict = None         # events at exact R2 values: time, chip, x, y, r2
+    configs: dict = None        # configuration each frame runs under
 
 
 # CONFIGURATION
@@ -166,8 +170,16 @@ def build_config(case):
     config.a21, config.a22 = (_signed(65536 * ellipse[1, 0], 18, 'a21'), _signed(65536 * ellipse[1, 1], 18, 'a22'))
 
     radii = settings['ring_radii_px']
-    config.ring_inner = [int(round(64 * r[0] * r[0])) for r in radii]
-    config.ring_outer = [int(round(64 * r[1] * r[1])) for r in radii]
+    if len(radii) not in (4, 5):
+        raise ValueError("%s: config.ring_radii_px needs four or five pairs" % case.name)
+    inner = [int(round(64 * r[0] * r[0])) for r in radii]
+    outer = [int(round(64 * r[1] * r[1])) for r in radii]
+    config.ring_inner, config.ring_outer = inner[:4], outer[:4]
+    if len(radii) == 5:
+        config.ring_inner4, config.ring_outer4 = inner[4], outer[4]
+    if settings['ring4_r2'] is not None:
+        config.ring_inner4, config.ring_outer4 = (int(value) for value in settings['ring4_r2'])
+    config.detector_mode = int(settings['detector_mode'])
 
     scales = [4096.0, 2.0 ** 24, 2.0 ** 24, 2.0 ** 32, 2.0 ** 32, 2.0 ** 32]
     config.descan_x = [_signed(v * s, 24, 'descan_x') for v, s in zip(beam['descan']['x'], scales)]
@@ -187,6 +199,66 @@ def build_config(case):
                 config.mask[chip, 256 * (y >> 3) + (x >> 3)] = True
     config.validate()
     return config
+
+
+# MODE SWITCH
+
+SWITCH_REGISTERS = {'detector_mode': (DETECTOR_MODE,), 'ring4_r2': (RING_INNER4, RING_OUTER4)}
+
+
+def _switch_writes(item):
+    writes = []
+    for key, addresses in SWITCH_REGISTERS.items():
+        if key in item:
+            values = item[key] if isinstance(item[key], list) else [item[key]]
+            writes += list(zip(addresses, (int(value) for value in values)))
+    return writes
+
+
+def frame_config(case, config, frame):
+    """The configuration that a frame runs under, after the switches before it."""
+    setting = config
+    for item in case.data['switch']:
+        if int(item['after_frame']) < frame:
+            setting = config_from_writes(_switch_writes(item), copy.deepcopy(setting))
+    return setting
+
+
+def _host_writes(case, positions, markers):
+    """SCAN_CONTROL and configuration writes of the mode switches between frames.
+
+    Each switch clears SCAN_CONTROL after the frame's last position has ended and tries the new setting
+    while the scan is still busy. From 2 us before the end of busy the setting is written again and again
+    until the first write that is taken, and SCAN_CONTROL is set again after it."""
+    writes = []
+    for item in case.data['switch']:
+        unknown = set(item) - {'after_frame', 'disable_us', 'refused_us', 'enable_us'} - set(SWITCH_REGISTERS)
+        if unknown:
+            raise ValueError("%s: unknown switch keys %s" % (case.name, ', '.join(sorted(unknown))))
+        frame = int(item['after_frame'])
+        chosen = positions['frame'] == frame
+        if not chosen.any():
+            raise ValueError("%s: no frame %d to switch after" % (case.name, frame))
+        last = int(np.flatnonzero(chosen)[-1])
+        disable = even(int(positions['end'][last]) + ticks(float(item.get('disable_us', 1.0)) * 1000.0))
+        busy_end = int(positions['end'][:last + 1].max()) + W
+        registers = _switch_writes(item)
+        writes.append(HostWrite(disable, SCAN_CONTROL, 0))
+        for offset in item.get('refused_us', [10.0]):
+            stamp = disable + ticks(float(offset) * 1000.0)
+            if stamp >= busy_end:
+                raise ValueError("%s: a refused write at %s us lies after the end of busy" % (case.name, offset))
+            writes += [HostWrite(stamp, address, value) for address, value in registers]
+        start = busy_end - ticks(2000.0)
+        writes += [HostWrite(start, address, value, repeat=True) for address, value in registers]
+        enable = busy_end + RETIRE_LAG + GUARD + ticks(float(item.get('enable_us', 1.0)) * 1000.0)
+        writes.append(HostWrite(enable, SCAN_CONTROL, 1))
+        inside = [stamp for stamp, _ in markers if disable <= stamp <= enable]
+        if inside:
+            raise ValueError("%s: a marker at %d falls while the scan is disabled for the switch (%d to %d); "
+                             "lengthen scan.frame_flyback_ns or shorten scan.frame_lead_ns"
+                             % (case.name, inside[0], disable, enable))
+    return writes
 
 
 # SCAN PROGRAM
@@ -439,8 +511,10 @@ def generate(case, seed=None):
     first_time = origin + ticks(1000.0)
     last_time = scan_end + ticks(2000.0)
     filled = bool(data['link']['fill_every_slot'])
+    placed = None
     if not filled:
-        times, chip, x, y, latency = _beam_events(case, config, rng, lines, positions, first_time, last_time)
+        times, chip, x, y, latency, placed = _beam_events(case, config, rng, lines, positions, first_time,
+                                                          last_time)
 
     chips = []
     truth_parts = []
@@ -477,10 +551,13 @@ def generate(case, seed=None):
                                 & ~truth_events['too_late'] & ~truth_events['early']
                                 & ~truth_events['masked'] & (where >= 0))
 
-    stimulus = Stimulus(config=config, markers=markers, chips=chips, end_time=end_time, origin=origin)
+    writes = _host_writes(case, positions, markers)
+    configs = {int(frame): frame_config(case, config, int(frame)) for frame in np.unique(positions['frame'])}
+    stimulus = Stimulus(config=config, markers=markers, chips=chips, end_time=end_time, origin=origin,
+                        writes=writes)
     truth = Truth(events=truth_events, lines=lines, positions=positions, link_events=link_events,
                   failed_blocks=failed_blocks, malformed=malformed, stops=stops, origin=origin,
-                  end_time=end_time)
+                  end_time=end_time, placed=placed, configs=configs)
     return stimulus, truth
 
 
@@ -523,9 +600,81 @@ def _beam_events(case, config, rng, lines, positions, first_time, last_time):
         x = np.concatenate([x, bx])
         y = np.concatenate([y, by])
 
+    # Events at exact radii
+    placed = dict(time=[], chip=[], x=[], y=[], r2=[])
+    for item in beam['at_r2']:
+        target = _find_position(positions, int(item['frame']), int(item['line']), int(item['column']))
+        if 'edges' in item:
+            setting = frame_config(case, config, int(item['frame']))
+            bounds = list(zip(setting.ring_inner, setting.ring_outer)) + [(setting.ring_inner4, setting.ring_outer4)]
+            inner, outer = bounds[int(item['edges'])]
+            values = [inner - 1, inner, outer - 1, outer]
+        else:
+            values = [int(value) for value in item['r2']]
+        for value in values:
+            for _ in range(int(item.get('count', 1))):
+                px, py, pchip = _r2_point(case, config, value, item.get('chip'), rng)
+                placed['time'].append(int(rng.integers(positions['start'][target], positions['end'][target])))
+                placed['chip'].append(pchip)
+                placed['x'].append(px)
+                placed['y'].append(py)
+                placed['r2'].append(value)
+    placed = {key: np.array(value, dtype=np.int64) for key, value in placed.items()}
+    count = len(placed['time'])
+    if count:
+        bursting = np.concatenate([bursting, np.ones(count, dtype=bool)])
+        times = np.concatenate([times, placed['time']])
+        chip = np.concatenate([chip, placed['chip']])
+        x = np.concatenate([x, placed['x']])
+        y = np.concatenate([y, placed['y']])
+
     latency = _latency(case, len(times), rng)
     latency[bursting] = ticks(float(data['latency']['min_ns']))
-    return times, chip, x, y, latency
+    return times, chip, x, y, latency, placed
+
+
+def _squares(target):
+    """Every (Xr, Yr) with Xr^2 + Yr^2 equal to the target."""
+    if target < 0:
+        return np.zeros((0, 2), dtype=np.int64)
+    limit = math.isqrt(target)
+    first = np.arange(-limit, limit + 1, dtype=np.int64)
+    rest = target - first * first
+    second = np.array([math.isqrt(int(value)) for value in rest], dtype=np.int64)
+    exact = second * second == rest
+    pairs = np.concatenate([np.stack([first[exact], second[exact]], axis=1),
+                            np.stack([first[exact & (second > 0)], -second[exact & (second > 0)]], axis=1)])
+    return pairs
+
+
+def _r2_point(case, config, target, wanted_chip, rng):
+    """Chip coordinate of an unmasked pixel whose R2 after the lane geometry is exactly the target.
+
+    Each (Xr, Yr) on the circle is mapped back through the inverse of the ellipse correction, and the
+    integer detector coordinates around that point are tried until one rounds to it."""
+    pairs = _squares(int(target))
+    if len(pairs) == 0:
+        raise ValueError("%s: R2 = %d is not a sum of two squares, so no event can reach it" % (case.name, target))
+    rng.shuffle(pairs)
+    matrix = np.array([[config.a11, config.a12], [config.a21, config.a22]], dtype=np.float64)
+    inverse = np.linalg.inv(matrix)
+    for xr, yr in pairs.tolist():
+        aim = inverse @ np.array([65536.0 * xr + 32256.0, 65536.0 * yr + 32256.0])
+        for step_u in (0, -1, 1, -2, 2):
+            for step_v in (0, -1, 1, -2, 2):
+                u = int(math.floor(aim[0])) + step_u + config.center_x
+                v = int(math.floor(aim[1])) + step_v + config.center_y
+                owner, x, y = _chip_of(np.array([u]), np.array([v]), config)
+                chip = int(owner[0])
+                if chip < 0 or (wanted_chip is not None and chip != int(wanted_chip)):
+                    continue
+                if config.mask[chip, 256 * (int(y[0]) >> 3) + (int(x[0]) >> 3)]:
+                    continue
+                big_x, big_y, _ = geometry(x, y, chip, config)
+                if (int(big_x[0]) >> 6) == xr and (int(big_y[0]) >> 6) == yr:
+                    return int(x[0]), int(y[0]), chip
+    raise ValueError("%s: no unmasked pixel%s reaches R2 = %d" % (
+        case.name, '' if wanted_chip is None else ' of chip %d' % int(wanted_chip), target))
 
 
 def _slot_events(chip, case, config, rng, timeline, first_time, last_time, lines, positions):

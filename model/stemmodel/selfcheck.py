@@ -12,6 +12,7 @@ from .constants import COM_MAX, COUNT_LIMIT, signed_difference
 LIMIT_PX = 1.0 / 256.0
 BUDGET_PX = 18.2 / 8192.0
 SCENES = Path(__file__).resolve().parents[2] / 'tests' / 'cases' / 'scenes'
+MODEL_SCENES = Path(__file__).resolve().parents[2] / 'tests' / 'cases' / 'model'
 
 
 # CHECKS
@@ -212,6 +213,38 @@ def check_center_of_mass(stimulus, truth, output):
     return failures
 
 
+def check_rings(stimulus, truth, output):
+    """Ring counts of every position that lost no event against R2 in double precision, under the
+    configuration of its frame, and the R2 of every event the generator placed on a ring edge."""
+    failures = []
+    events = truth.events
+    arrays = output.result_arrays
+    retired = output.global_counters['retired']
+    frames = output.positions['frame'][:retired]
+    configs = truth.configs or {int(frame): stimulus.config for frame in np.unique(frames)}
+    expected = np.zeros((5, retired), dtype=np.int64)
+    for frame, config in configs.items():
+        chosen = events['binnable'] & (events['sequence'] >= 0) & (events['sequence'] < retired) \
+            & (events['frame'] == frame)
+        expected += reference.ring_counts_groups(events['x'][chosen], events['y'][chosen], events['chip'][chosen],
+                                                 events['sequence'][chosen], retired, config)
+    checked = ((arrays['flags'] & 1) == 0) & ~arrays['undecided']
+    wrong = checked & np.any(arrays['rings'] != np.minimum(expected, COUNT_LIMIT), axis=0)
+    if wrong.any():
+        seq = int(np.flatnonzero(wrong)[0])
+        failures.append("%d positions count rings differently from the reference, first seq %d: %s against %s"
+                        % (int(wrong.sum()), seq, arrays['rings'][:, seq].tolist(),
+                           np.minimum(expected[:, seq], COUNT_LIMIT).tolist()))
+    placed = truth.placed
+    if placed is not None and len(placed['r2']):
+        r2 = reference.radius_squared(placed['x'], placed['y'], placed['chip'], stimulus.config)
+        off = np.flatnonzero(r2 != placed['r2'])
+        if len(off):
+            failures.append("%d events placed at R2 %d land at %d" % (len(off), int(placed['r2'][off[0]]),
+                                                                     int(r2[off[0]])))
+    return failures
+
+
 def check_expectations(stimulus, truth, output, expect):
     """Outcomes that a scenario file states for itself."""
     failures = []
@@ -239,7 +272,7 @@ def check_expectations(stimulus, truth, output, expect):
     return failures
 
 
-CHECKS = (check_assignment, check_counters, check_closure, check_incomplete, check_center_of_mass)
+CHECKS = (check_assignment, check_counters, check_closure, check_incomplete, check_center_of_mass, check_rings)
 
 
 def run_case(path, seed=None):
@@ -264,6 +297,9 @@ def run_case(path, seed=None):
 
 
 # BAD INPUTS
+
+NEGATIVE_CASES = 8
+
 
 def negative_checks(stimulus, truth, output):
     """Each check must fail on a deliberately broken copy."""
@@ -297,6 +333,14 @@ def negative_checks(stimulus, truth, output):
         misses.append("closure check passed with a shifted position end")
 
     broken = copy.deepcopy(output)
+    arrays = broken.result_arrays
+    ring = 4 if arrays['rings'][4].any() else 0
+    counted = np.flatnonzero((arrays['rings'][ring] > 0) & ((arrays['flags'] & 1) == 0) & ~arrays['undecided'])
+    arrays['rings'][ring, counted[0]] += 1
+    if not check_rings(stimulus, truth, broken):
+        misses.append("ring check passed with ring %d one higher" % ring)
+
+    broken = copy.deepcopy(output)
     flagged = np.flatnonzero(broken.result_arrays['flags'] & 1)
     if len(flagged):
         broken.result_arrays['flags'][flagged] &= ~1
@@ -309,7 +353,7 @@ def negative_checks(stimulus, truth, output):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(prog='python3 -m stemmodel.selfcheck')
-    parser.add_argument('scenes', nargs='*', help='scenario files (default: every file in the scene folder)')
+    parser.add_argument('scenes', nargs='*', help='scenario files (default: every file in the scene and model case folders)')
     parser.add_argument('--negative', metavar='SCENE', help='break each check on this scenario and require a failure')
     parser.add_argument('--seed', type=int)
     parser.add_argument('--report', help='also write one outcome per check to this file')
@@ -318,7 +362,7 @@ def main(argv=None):
     outcomes = []
     for name, check in (('crc', check_crc), ('scan fuzz', check_scan_fuzz)):
         outcomes.append((name, check()))
-    paths = [Path(p) for p in arguments.scenes] or sorted(SCENES.glob('*.toml'))
+    paths = [Path(p) for p in arguments.scenes] or sorted(SCENES.glob('*.toml')) + sorted(MODEL_SCENES.glob('*.toml'))
     if not paths:
         outcomes.append(('scenes', ["no scenario files found in %s" % SCENES]))
     worst = 0.0
@@ -335,7 +379,7 @@ def main(argv=None):
         _, _, (stimulus, truth, output) = run_case(Path(arguments.negative), arguments.seed)
         misses = negative_checks(stimulus, truth, output)
         outcomes.append(('negative', misses))
-        print("negative checks: %d of 7 caught their bad input" % (7 - len(misses)))
+        print("negative checks: %d of %d caught their bad input" % (NEGATIVE_CASES - len(misses), NEGATIVE_CASES))
 
     failed = 0
     for name, found in outcomes:

@@ -80,6 +80,18 @@ def write_vectors(stimulus, case, directory, output=None, stops=()):
             lines.append('%d %s %d' % (int(round((stamp - origin - 1) * TICK_PS)), kind, stamp & TIME_MASK))
     _write_lines(directory / 'markers.txt', lines)
 
+    # Host writes during the run
+    if stimulus.writes:
+        lines = []
+        for reply in output.replies:
+            write = reply['write']
+            status = 'first' if write.repeat else '%d' % reply['status']
+            lines.append('%d %d %04x %08x %s %d %d' % (int(round((int(write.stamp) - origin) * TICK_PS)),
+                                                      int(write.stamp) & TIME_MASK, write.address,
+                                                      write.value & 0xFFFFFFFF, status,
+                                                      reply['earliest'] & TIME_MASK, reply['latest'] & TIME_MASK))
+        _write_lines(directory / 'writes.txt', lines)
+
     # Link events
     lines = []
     for k, chip in enumerate(stimulus.chips):

@@ -9,7 +9,7 @@ module acc_bank (
     input  wire [15:0]        bin_seq,
     input  wire signed [21:0] bin_x,
     input  wire signed [21:0] bin_y,
-    input  wire [3:0]         bin_ring,
+    input  wire [4:0]         bin_ring,
 
     // RETIRE FROM SCAN
     input  wire               retire_valid,
@@ -25,6 +25,7 @@ module acc_bank (
     output reg  [13:0]        record_ring1,
     output reg  [13:0]        record_ring2,
     output reg  [13:0]        record_ring3,
+    output reg  [13:0]        record_ring4,
     output reg                record_saturated,
 
     output reg                ready,                // low while the slots are cleared
@@ -35,8 +36,8 @@ module acc_bank (
     output reg                count_overrun
 );
 
-    // Record layout in memory: saturated, ring3 .. ring0, sum_y, sum_x, count.
-    localparam WIDTH = 137;
+    // Record layout in memory: saturated, ring4 .. ring0, sum_y, sum_x, count.
+    localparam WIDTH = 151;
 
     // A: WINDOW CHECK, RETIRE FIRST
     reg  [15:0] pointer;                            // oldest unretired sequence number
@@ -90,7 +91,7 @@ module acc_bank (
     reg  [10:0] r1_slot;
     reg  [15:0] r1_seq;
     reg  [21:0] r1_x, r1_y;
-    reg  [3:0]  r1_ring;
+    reg  [4:0]  r1_ring;
 
     always @(posedge clk) begin
         if (rst)
@@ -110,14 +111,14 @@ module acc_bank (
     reg  [10:0] r2_slot;
     reg  [15:0] r2_seq;
     reg  [21:0] r2_x, r2_y;
-    reg  [3:0]  r2_ring;
+    reg  [4:0]  r2_ring;
     wire [WIDTH-1:0] r2_read;
 
     reg         m_valid, m_retire;
     reg  [10:0] m_slot;
     reg  [15:0] m_seq;
     reg  signed [21:0] m_x, m_y;
-    reg  [3:0]  m_ring;
+    reg  [4:0]  m_ring;
     reg  [WIDTH-1:0] m_fallback;       // forward from W+1 or W+2, else the read data
 
     // The select of the youngest forward drives every bit of the operand, so it is kept twice.
@@ -174,7 +175,7 @@ module acc_bank (
     end
 
     wire [63:0]      operand_sums    = m_from_w_sums  ? w_data[79:16]  : m_fallback[79:16];
-    wire [56:0]      operand_rings   = m_from_w_other ? w_data[136:80] : m_fallback[136:80];
+    wire [70:0]      operand_rings   = m_from_w_other ? w_data[150:80] : m_fallback[150:80];
     wire [15:0]      operand_count   = m_from_w_other ? w_data[15:0]   : m_fallback[15:0];
     wire [WIDTH-1:0] operand = {operand_rings, operand_sums, operand_count};
 
@@ -185,17 +186,19 @@ module acc_bank (
     wire [13:0] ring1   = operand[107:94];
     wire [13:0] ring2   = operand[121:108];
     wire [13:0] ring3   = operand[135:122];
-    wire        sticky  = operand[136];
+    wire [13:0] ring4   = operand[149:136];
+    wire        sticky  = operand[150];
 
     // Count and rings
     wire        count_full = &count;
     wire [15:0] count_next = count + {15'd0, !count_full};
-    wire [3:0]  ring_full  = {&ring3, &ring2, &ring1, &ring0};
-    wire [3:0]  ring_step  = m_ring & ~ring_full;
+    wire [4:0]  ring_full  = {&ring4, &ring3, &ring2, &ring1, &ring0};
+    wire [4:0]  ring_step  = m_ring & ~ring_full;
     wire [13:0] ring0_next = ring0 + {13'd0, ring_step[0]};
     wire [13:0] ring1_next = ring1 + {13'd0, ring_step[1]};
     wire [13:0] ring2_next = ring2 + {13'd0, ring_step[2]};
     wire [13:0] ring3_next = ring3 + {13'd0, ring_step[3]};
+    wire [13:0] ring4_next = ring4 + {13'd0, ring_step[4]};
 
     // Sums, saturating per event
     wire [32:0] wide_x     = {sum_x[31], sum_x} + {{11{m_x[21]}}, m_x};
@@ -208,9 +211,9 @@ module acc_bank (
     wire [31:0] sum_y_next = y_high ? 32'h7FFF_FFFF : y_low ? 32'h8000_0000 : wide_y[31:0];
 
     wire        sticky_next = sticky || count_full || x_high || x_low || y_high || y_low ||
-                              (m_ring & ring_full) != 4'd0;
+                              (m_ring & ring_full) != 5'd0;
 
-    wire [WIDTH-1:0] result = {sticky_next, ring3_next, ring2_next, ring1_next, ring0_next,
+    wire [WIDTH-1:0] result = {sticky_next, ring4_next, ring3_next, ring2_next, ring1_next, ring0_next,
                                sum_y_next, sum_x_next, count_next};
 
     // A retire and a clear both write zero.
@@ -251,6 +254,7 @@ module acc_bank (
         record_ring1     <= ring1;
         record_ring2     <= ring2;
         record_ring3     <= ring3;
+        record_ring4     <= ring4;
         record_saturated <= sticky;
     end
 

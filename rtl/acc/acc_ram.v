@@ -1,6 +1,6 @@
 // Record memory of the accumulator bank, one write and one registered read port.
 module acc_ram #(
-    parameter WIDTH      = 137,
+    parameter WIDTH      = 151,
     parameter DEPTH_LOG2 = 11
 ) (
     input  wire                  clk,

@@ -11,7 +11,7 @@ module ctrl (
     input  wire [31:0]  reg_wdata,
     output reg          reg_resp_valid,
     output reg  [31:0]  reg_resp_data,
-    output reg  [1:0]   reg_resp_status,
+    output reg  [2:0]   reg_resp_status,
 
     // CONFIGURATION
     output reg          scan_enable,
@@ -26,8 +26,9 @@ module ctrl (
     output reg  signed [17:0] a12,
     output reg  signed [17:0] a21,
     output reg  signed [17:0] a22,
-    output reg  [127:0] ring_inner,          // 4 x 32
-    output reg  [127:0] ring_outer,
+    output reg          segmented_mode,
+    output reg  [159:0] ring_inner,          // 5 x 32, ring 4 in bits 159:128
+    output reg  [159:0] ring_outer,
     output reg  [143:0] descan_x,            // 6 x 24 signed, d0 in the low bits
     output reg  [143:0] descan_y,
     output reg  signed [17:0] rot_cos,
@@ -73,10 +74,11 @@ module ctrl (
     localparam LANE_COUNTERS   = 13;
     localparam GLOBAL_COUNTERS = 15;
 
-    localparam [1:0] STATUS_DONE     = 2'd0;
-    localparam [1:0] STATUS_NONE     = 2'd1;
-    localparam [1:0] STATUS_BUSY     = 2'd2;
-    localparam [1:0] STATUS_READONLY = 2'd3;
+    localparam [2:0] STATUS_DONE     = 3'd0;
+    localparam [2:0] STATUS_NONE     = 3'd1;
+    localparam [2:0] STATUS_BUSY     = 3'd2;
+    localparam [2:0] STATUS_READONLY = 3'd3;
+    localparam [2:0] STATUS_RANGE    = 3'd4;
 
     // ACCESS PIPELINE
     // One access at a time: the bus is ready again once the response has left.
@@ -111,11 +113,9 @@ module ctrl (
     // COUNTER ADDRESS
     // Lane k counter n at 0x0200 + 0x80 k + 8 n, globals from 0x0400.
     reg        counter_hit;
-    reg        counter_high;
     reg [6:0]  counter_index;
     always @(*) begin
         counter_hit   = 1'b0;
-        counter_high  = pending_address[2];
         counter_index = 7'd0;
         if (pending_address[15:9] == 7'b0000_001 && pending_address[6:3] < LANE_COUNTERS) begin
             counter_hit   = 1'b1;
@@ -125,7 +125,6 @@ module ctrl (
             counter_index = {3'b100, pending_address[6:3]};
         end
     end
-
 
     // The pulses come from all over the die, so they are registered once before the prescalers.
     // The cycle this adds stays inside the 136-cycle bound.
@@ -141,24 +140,168 @@ module ctrl (
     reg  [12:0] mask_pointer;                 // chip and word of the next MASK_DATA write
     wire [12:0] mask_next = mask_pointer + 13'd1;
 
-    // CONFIGURATION WRITE
-    wire configuration_address = (pending_address >= 16'h0014 && pending_address <= 16'h00C4);
+    // STAMPS
+    // Down stamps of chips 0 to 3, then up stamps, in the order of their addresses.
+    wire [31:0] stamp_low  [0:7];
+    wire [3:0]  stamp_high [0:7];
+    reg  [3:0]  stamp_high_latch [0:7];       // bits 35:32, taken with each low-word read
 
-    // DECODE REGISTERS
-    // The address is stable from the accept cycle on, so the read mux and the write checks are
-    // registered in the settling cycle and used one cycle later.
-    reg [31:0] read_value_held;
+    genvar stamp_slot;
+    generate
+        for (stamp_slot = 0; stamp_slot < 4; stamp_slot = stamp_slot + 1) begin : stamp_words
+            assign stamp_low[stamp_slot]      = link_down_stamp[36*stamp_slot +: 32];
+            assign stamp_high[stamp_slot]     = link_down_stamp[36*stamp_slot + 32 +: 4];
+            assign stamp_low[stamp_slot + 4]  = link_up_stamp[36*stamp_slot +: 32];
+            assign stamp_high[stamp_slot + 4] = link_up_stamp[36*stamp_slot + 32 +: 4];
+        end
+    endgenerate
+
+    // READ MUX, FIRST LEVEL
+    // The map is cut into blocks of 16 words. Each block picks its word by address bits 5:2, so
+    // every mux here is a plain 16:1 over the same four address bits. Part selects are written out
+    // with constant bounds, because an index scaled by 24 or 36 is synthesized as a multiplier.
+    wire [3:0] word        = pending_address[5:2];
+    wire [2:0] stamp_index = word[3:1];
+    reg  [31:0] scan_value;                   // 0x0000
+    reg  [31:0] ring_value;                   // 0x0040
+    reg  [31:0] chip_value;                   // 0x0080
+    reg  [31:0] mask_value;                   // 0x00C0
+    reg  [31:0] stamp_value;                  // 0x0140
+    reg  [31:0] store_value;                  // 0x0180
+
+    always @(*) begin
+        case (word)
+            4'd0:    scan_value = 32'h5053_5445;
+            4'd1:    scan_value = 32'h0001_0001;
+            4'd2:    scan_value = {21'd0, resend_busy, store_ready, time_valid, clear_running, pll_locked, scan_busy, scan_active, link_up};
+            4'd3:    scan_value = 32'd0;
+            4'd4:    scan_value = {31'd0, scan_enable};
+            4'd5:    scan_value = {21'd0, n_cols};
+            4'd6:    scan_value = {21'd0, n_lines};
+            4'd7:    scan_value = {17'd0, dwell};
+            4'd8:    scan_value = {16'd0, offset};
+            4'd9:    scan_value = {19'd0, center_x};
+            4'd10:   scan_value = {19'd0, center_y};
+            4'd11:   scan_value = {{14{a11[17]}}, a11};
+            4'd12:   scan_value = {{14{a12[17]}}, a12};
+            4'd13:   scan_value = {{14{a21[17]}}, a21};
+            4'd14:   scan_value = {{14{a22[17]}}, a22};
+            default: scan_value = {31'd0, segmented_mode};
+        endcase
+
+        case (word)
+            4'd0:    ring_value = ring_inner[31:0];
+            4'd1:    ring_value = ring_inner[63:32];
+            4'd2:    ring_value = ring_inner[95:64];
+            4'd3:    ring_value = ring_inner[127:96];
+            4'd4:    ring_value = ring_outer[31:0];
+            4'd5:    ring_value = ring_outer[63:32];
+            4'd6:    ring_value = ring_outer[95:64];
+            4'd7:    ring_value = ring_outer[127:96];
+            4'd8:    ring_value = sign_extend_24(descan_x[23:0]);
+            4'd9:    ring_value = sign_extend_24(descan_x[47:24]);
+            4'd10:   ring_value = sign_extend_24(descan_x[71:48]);
+            4'd11:   ring_value = sign_extend_24(descan_x[95:72]);
+            4'd12:   ring_value = sign_extend_24(descan_x[119:96]);
+            4'd13:   ring_value = sign_extend_24(descan_x[143:120]);
+            4'd14:   ring_value = sign_extend_24(descan_y[23:0]);
+            default: ring_value = sign_extend_24(descan_y[47:24]);
+        endcase
+
+        case (word)
+            4'd0:    chip_value = sign_extend_24(descan_y[71:48]);
+            4'd1:    chip_value = sign_extend_24(descan_y[95:72]);
+            4'd2:    chip_value = sign_extend_24(descan_y[119:96]);
+            4'd3:    chip_value = sign_extend_24(descan_y[143:120]);
+            4'd4:    chip_value = {{14{rot_cos[17]}}, rot_cos};
+            4'd5:    chip_value = {{14{rot_sin[17]}}, rot_sin};
+            4'd6:    chip_value = ring_inner[159:128];
+            4'd7:    chip_value = ring_outer[159:128];
+            4'd8:    chip_value = {29'd0, chip_orient[2:0]};
+            4'd9:    chip_value = {29'd0, chip_orient[5:3]};
+            4'd10:   chip_value = {29'd0, chip_orient[8:6]};
+            4'd11:   chip_value = {29'd0, chip_orient[11:9]};
+            4'd12:   chip_value = {4'd0, chip_offset_y[11:0], 4'd0, chip_offset_x[11:0]};
+            4'd13:   chip_value = {4'd0, chip_offset_y[23:12], 4'd0, chip_offset_x[23:12]};
+            4'd14:   chip_value = {4'd0, chip_offset_y[35:24], 4'd0, chip_offset_x[35:24]};
+            default: chip_value = {4'd0, chip_offset_y[47:36], 4'd0, chip_offset_x[47:36]};
+        endcase
+
+        case (word)
+            4'd0:    mask_value = {19'd0, mask_pointer};
+            4'd1:    mask_value = mask_data;
+            default: mask_value = 32'd0;
+        endcase
+
+        if (word[0])
+            stamp_value = {28'd0, stamp_high_latch[stamp_index]};
+        else
+            stamp_value = stamp_low[stamp_index];
+
+        case (word)
+            4'd0:    store_value = t0_load[31:0];
+            4'd1:    store_value = {28'd0, t0_load[35:32]};
+            4'd2:    store_value = store_write_position;
+            4'd3:    store_value = store_oldest;
+            4'd4:    store_value = {31'd0, store_hold};
+            default: store_value = 32'd0;
+        endcase
+    end
+    function automatic [31:0] sign_extend_24(input [23:0] value);
+        sign_extend_24 = {{8{value[23]}}, value};
+    endfunction
+
+    // WORD DECODE
+    // Blocks 0 to 2 and the stamps have no holes, block 3 holds two words and block 6 five.
+    wire [2:0] block      = pending_address[8:6];
+    wire       low_page   = pending_address[15:9] == 7'd0;
+    wire       word_mapped = low_page && (block == 3'd0 || block == 3'd1 || block == 3'd2 || block == 3'd5 ||
+                                          (block == 3'd3 && word < 4'd2) || (block == 3'd6 && word < 4'd5));
+    wire       word_read_only = low_page && ((block == 3'd0 && word < 4'd3) || block == 3'd5 ||
+                                             (block == 3'd6 && (word == 4'd2 || word == 4'd3)));
+
+    // Registered at edge 1 and steady until the response, because the address does not change.
+    reg [31:0] scan_value_held;
+    reg [31:0] ring_value_held;
+    reg [31:0] chip_value_held;
+    reg [31:0] mask_value_held;
+    reg [31:0] stamp_value_held;
+    reg [31:0] store_value_held;
+    reg [5:0]  block_select;                  // scan, ring, chip, mask, stamp, store
+    reg        counter_select;
     reg        read_hit_held;
-    reg        array_write_hit_held;
-    reg        refused_held;
-    reg        counter_low_held;
-    reg [15:0] counter_high_held;
+    reg        writable_held;
+    reg        configuration_word;
+    reg        range_refused;
+
+    always @(posedge clk)
+        if (selecting) begin
+            scan_value_held    <= scan_value;
+            ring_value_held    <= ring_value;
+            chip_value_held    <= chip_value;
+            mask_value_held    <= mask_value;
+            stamp_value_held   <= stamp_value;
+            store_value_held   <= store_value;
+            block_select       <= {6{low_page}} & {block == 3'd6, block == 3'd5, block == 3'd3, block == 3'd2,
+                                                   block == 3'd1, block == 3'd0};
+            counter_select     <= counter_hit;
+            read_hit_held      <= word_mapped || counter_hit;
+            writable_held      <= word_mapped && !word_read_only;
+            configuration_word <= (pending_address >= 16'h0014 && pending_address <= 16'h00C4);
+
+            // Range checks on the whole written value, so that a value with bits above the field set
+            // is refused instead of being cut to the field.
+            range_refused <= ((pending_address == 16'h0014 || pending_address == 16'h0018) &&
+                              (pending_wdata == 32'd0 || pending_wdata > 32'd1024)) ||
+                             (pending_address == 16'h001C && (pending_wdata < 32'd128 || pending_wdata > 32'd32000)) ||
+                             (pending_address == 16'h0020 && pending_wdata[31:16] != 16'd0);
+        end
 
     // ARRAY WRITE SELECTS
     // The words of the register arrays are decoded in the settling cycle, so that the write enables
     // of these registers come from flip-flops and do not wait for the compares of the whole map.
-    reg [3:0]  ring_inner_select;
-    reg [3:0]  ring_outer_select;
+    reg [4:0]  ring_inner_select;
+    reg [4:0]  ring_outer_select;
     reg [3:0]  orient_select;
     reg [3:0]  chip_offset_select;
     reg [5:0]  descan_x_select;
@@ -173,85 +316,35 @@ module ctrl (
                 orient_select[select_slot]      <= pending_address == 16'h00A0 + 16'(4 * select_slot);
                 chip_offset_select[select_slot] <= pending_address == 16'h00B0 + 16'(4 * select_slot);
             end
+            ring_inner_select[4] <= pending_address == 16'h0098;
+            ring_outer_select[4] <= pending_address == 16'h009C;
             for (select_slot = 0; select_slot < 6; select_slot = select_slot + 1) begin
                 descan_x_select[select_slot] <= pending_address == 16'h0060 + 16'(4 * select_slot);
                 descan_y_select[select_slot] <= pending_address == 16'h0078 + 16'(4 * select_slot);
             end
         end
 
-    // READ MUX
-    reg [31:0] read_value;
-    reg        read_hit;
-    reg        array_write_hit;
-    integer    slot;
-    integer    write_slot;
-    always @(*) begin
-        read_hit        = 1'b1;
-        read_value      = 32'd0;
-        array_write_hit = 1'b0;
-        for (slot = 0; slot < 4; slot = slot + 1)
-            if (pending_address == 16'h0040 + 16'(4 * slot) || pending_address == 16'h0050 + 16'(4 * slot) ||
-                pending_address == 16'h00A0 + 16'(4 * slot) || pending_address == 16'h00B0 + 16'(4 * slot))
-                array_write_hit = 1'b1;
-        for (slot = 0; slot < 6; slot = slot + 1)
-            if (pending_address == 16'h0060 + 16'(4 * slot) || pending_address == 16'h0078 + 16'(4 * slot))
-                array_write_hit = 1'b1;
-        case (pending_address)
-            16'h0000: read_value = 32'h5053_5445;
-            16'h0004: read_value = 32'h0001_0000;
-            16'h0008: read_value = {21'd0, resend_busy, store_ready, time_valid, clear_running, pll_locked, scan_busy, scan_active, link_up};
-            16'h000C: read_value = 32'd0;
-            16'h0010: read_value = {31'd0, scan_enable};
-            16'h0014: read_value = {21'd0, n_cols};
-            16'h0018: read_value = {21'd0, n_lines};
-            16'h001C: read_value = {17'd0, dwell};
-            16'h0020: read_value = {16'd0, offset};
-            16'h0024: read_value = {19'd0, center_x};
-            16'h0028: read_value = {19'd0, center_y};
-            16'h002C: read_value = {{14{a11[17]}}, a11};
-            16'h0030: read_value = {{14{a12[17]}}, a12};
-            16'h0034: read_value = {{14{a21[17]}}, a21};
-            16'h0038: read_value = {{14{a22[17]}}, a22};
-            16'h0090: read_value = {{14{rot_cos[17]}}, rot_cos};
-            16'h0094: read_value = {{14{rot_sin[17]}}, rot_sin};
-            16'h00C0: read_value = {19'd0, mask_pointer};
-            16'h00C4: read_value = mask_data;
-            16'h0180: read_value = t0_load[31:0];
-            16'h0184: read_value = {28'd0, t0_load[35:32]};
-            16'h0188: read_value = store_write_position;
-            16'h018C: read_value = store_oldest;
-            16'h0190: read_value = {31'd0, store_hold};
-            default: begin
-                read_hit = 1'b0;
-                for (slot = 0; slot < 4; slot = slot + 1) begin
-                    if (pending_address == 16'h0040 + 16'(4 * slot)) begin read_hit = 1'b1; read_value = ring_inner[32*slot +: 32]; end
-                    if (pending_address == 16'h0050 + 16'(4 * slot)) begin read_hit = 1'b1; read_value = ring_outer[32*slot +: 32]; end
-                    if (pending_address == 16'h00A0 + 16'(4 * slot)) begin read_hit = 1'b1; read_value = {29'd0, chip_orient[3*slot +: 3]}; end
-                    if (pending_address == 16'h00B0 + 16'(4 * slot)) begin
-                        read_hit   = 1'b1;
-                        read_value = {4'd0, chip_offset_y[12*slot +: 12], 4'd0, chip_offset_x[12*slot +: 12]};
-                    end
-                    if (pending_address == 16'h0140 + 16'(8 * slot)) begin read_hit = 1'b1; read_value = link_down_stamp[36*slot +: 32]; end
-                    if (pending_address == 16'h0144 + 16'(8 * slot)) begin read_hit = 1'b1; read_value = {28'd0, link_down_stamp[36*slot + 32 +: 4]}; end
-                    if (pending_address == 16'h0160 + 16'(8 * slot)) begin read_hit = 1'b1; read_value = link_up_stamp[36*slot +: 32]; end
-                    if (pending_address == 16'h0164 + 16'(8 * slot)) begin read_hit = 1'b1; read_value = {28'd0, link_up_stamp[36*slot + 32 +: 4]}; end
-                end
-                for (slot = 0; slot < 6; slot = slot + 1) begin
-                    if (pending_address == 16'h0060 + 16'(4 * slot)) begin read_hit = 1'b1; read_value = sign_extend_24(descan_x[24*slot +: 24]); end
-                    if (pending_address == 16'h0078 + 16'(4 * slot)) begin read_hit = 1'b1; read_value = sign_extend_24(descan_y[24*slot +: 24]); end
-                end
-                if (counter_hit) begin
-                    read_hit   = 1'b1;
-                    read_value = counter_high ? {16'd0, counter_high_latch} : counter_selected[31:0];
-                end
-            end
-        endcase
-    end
-    function automatic [31:0] sign_extend_24(input [23:0] value);
-        sign_extend_24 = {{8{value[23]}}, value};
-    endfunction
+    // READ MUX, SECOND LEVEL
+    wire [31:0] counter_value = pending_address[2] ? {16'd0, counter_high_latch} : counter_selected[31:0];
+
+    reg [31:0] read_value_held;
+    reg        refused_held;
+    reg        counter_low_held;
+    reg [15:0] counter_high_held;
+
+    always @(posedge clk)
+        if (holding) begin
+            read_value_held   <= ({32{block_select[0]}} & scan_value_held) | ({32{block_select[1]}} & ring_value_held) |
+                                 ({32{block_select[2]}} & chip_value_held) | ({32{block_select[3]}} & mask_value_held) |
+                                 ({32{block_select[4]}} & stamp_value_held) | ({32{block_select[5]}} & store_value_held) |
+                                 ({32{counter_select}} & counter_value);
+            refused_held      <= configuration_word && scan_busy;
+            counter_low_held  <= counter_select && !pending_address[2];
+            counter_high_held <= counter_selected[47:32];
+        end
 
     // ACCESS
+    integer write_slot;
     always @(posedge clk) begin
         scan_abort       <= 1'b0;
         retrain          <= 4'd0;
@@ -280,8 +373,9 @@ module ctrl (
             a12             <= 18'sd0;
             a21             <= 18'sd0;
             a22             <= 18'sd65536;
-            ring_inner      <= 128'd0;
-            ring_outer      <= 128'd0;
+            segmented_mode  <= 1'b0;
+            ring_inner      <= 160'd0;
+            ring_outer      <= 160'd0;
             descan_x        <= 144'd0;
             descan_y        <= 144'd0;
             rot_cos         <= 18'sd65536;
@@ -296,6 +390,8 @@ module ctrl (
             mask_address    <= 11'd0;
             mask_data       <= 32'd0;
             counter_high_latch <= 16'd0;
+            for (write_slot = 0; write_slot < 8; write_slot = write_slot + 1)
+                stamp_high_latch[write_slot] <= 4'd0;
             reg_resp_data   <= 32'd0;
             reg_resp_status <= STATUS_DONE;
         end else begin
@@ -308,17 +404,14 @@ module ctrl (
                 pending_wdata   <= reg_wdata;
             end
 
+            // A stamp's high bits are latched with the low word, from the same sample.
+            if (selecting && !pending_write && low_page && block == 3'd5 && !word[0])
+                stamp_high_latch[stamp_index] <= stamp_high[stamp_index];
+
             settling <= selecting;
             holding  <= settling;
-            if (holding) begin
-                read_value_held      <= read_value;
-                read_hit_held        <= read_hit;
-                array_write_hit_held <= array_write_hit;
-                refused_held         <= configuration_address && scan_busy && (read_hit || array_write_hit);
-                counter_low_held     <= counter_hit && !counter_high;
-                counter_high_held    <= counter_selected[47:32];
-                pending              <= 1'b1;
-            end
+            if (holding)
+                pending <= 1'b1;
 
             if (pending) begin
                 pending         <= 1'b0;
@@ -332,8 +425,14 @@ module ctrl (
                         reg_resp_status <= STATUS_NONE;
                     if (counter_low_held)
                         counter_high_latch <= counter_high_held;
+                end else if (!read_hit_held) begin
+                    reg_resp_status <= STATUS_NONE;
+                end else if (!writable_held) begin
+                    reg_resp_status <= STATUS_READONLY;
                 end else if (refused_held) begin
                     reg_resp_status <= STATUS_BUSY;
+                end else if (range_refused) begin
+                    reg_resp_status <= STATUS_RANGE;
                 end else begin
                     case (pending_address)
                         16'h000C: begin
@@ -360,6 +459,7 @@ module ctrl (
                         16'h0030: a12      <= pending_wdata[17:0];
                         16'h0034: a21      <= pending_wdata[17:0];
                         16'h0038: a22      <= pending_wdata[17:0];
+                        16'h003C: segmented_mode <= pending_wdata[0];
                         16'h0090: rot_cos  <= pending_wdata[17:0];
                         16'h0094: rot_sin  <= pending_wdata[17:0];
                         16'h00C0: mask_pointer <= pending_wdata[12:0];
@@ -372,19 +472,14 @@ module ctrl (
                         16'h0180: t0_load[31:0]  <= pending_wdata;
                         16'h0184: t0_load[35:32] <= pending_wdata[3:0];
                         16'h0190: store_hold     <= pending_wdata[0];
-                        default: begin
-                            if (array_write_hit_held)
-                                ;
-                            else if (read_hit_held)
-                                reg_resp_status <= STATUS_READONLY;
-                            else
-                                reg_resp_status <= STATUS_NONE;
-                        end
+                        default: ;
                     endcase
 
-                    for (write_slot = 0; write_slot < 4; write_slot = write_slot + 1) begin
+                    for (write_slot = 0; write_slot < 5; write_slot = write_slot + 1) begin
                         if (ring_inner_select[write_slot]) ring_inner[32*write_slot +: 32] <= pending_wdata;
                         if (ring_outer_select[write_slot]) ring_outer[32*write_slot +: 32] <= pending_wdata;
+                    end
+                    for (write_slot = 0; write_slot < 4; write_slot = write_slot + 1) begin
                         if (orient_select[write_slot]) chip_orient[3*write_slot +: 3] <= pending_wdata[2:0];
                         if (chip_offset_select[write_slot]) begin
                             chip_offset_x[12*write_slot +: 12] <= pending_wdata[11:0];

@@ -38,10 +38,13 @@ module lane (
     input  wire [31:0]        ring_inner1,
     input  wire [31:0]        ring_inner2,
     input  wire [31:0]        ring_inner3,
+    input  wire [31:0]        ring_inner4,
     input  wire [31:0]        ring_outer0,
     input  wire [31:0]        ring_outer1,
     input  wire [31:0]        ring_outer2,
     input  wire [31:0]        ring_outer3,
+    input  wire [31:0]        ring_outer4,
+    input  wire               segmented_mode,
     input  wire               mask_write,
     input  wire [10:0]        mask_address,
     input  wire [31:0]        mask_data,
@@ -52,7 +55,7 @@ module lane (
     output reg  [15:0]        bin_seq,
     output reg  signed [21:0] bin_x,
     output reg  signed [21:0] bin_y,
-    output reg  [3:0]         bin_ring,
+    output reg  [4:0]         bin_ring,
 
     // COUNTER PULSES
     output reg                count_late,
@@ -151,7 +154,7 @@ module lane (
         .corrected_y (y_5)
     );
 
-    wire [3:0] ring_8;
+    wire [4:0] ring_8;
 
     lane_ring_classifier rings (
         .clk         (clk),
@@ -160,10 +163,13 @@ module lane (
         .ring_inner1 (ring_inner1),
         .ring_inner2 (ring_inner2),
         .ring_inner3 (ring_inner3),
+        .ring_inner4 (ring_inner4),
         .ring_outer0 (ring_outer0),
         .ring_outer1 (ring_outer1),
         .ring_outer2 (ring_outer2),
         .ring_outer3 (ring_outer3),
+        .ring_outer4 (ring_outer4),
+        .segmented_mode (segmented_mode),
         .radial_x    (x_5[21:6]),
         .radial_y    (y_5[21:6]),
         .ring        (ring_8)
@@ -173,7 +179,7 @@ module lane (
     reg [DEPTH:1]   late, early;
     reg [DEPTH:4]   masked;
     reg [43:0]      coordinate [6:11];        // {X, Y}
-    reg [3:0]       ring [9:11];
+    reg [4:0]       ring [9:11];
     integer         stage;
 
     always @(posedge clk) begin
@@ -217,7 +223,7 @@ module lane (
     // OUTPUT AND SKID
     reg [15:0] skid_seq;
     reg [43:0] skid_coordinate;
-    reg [3:0]  skid_ring;
+    reg [4:0]  skid_ring;
 
     always @(posedge clk) begin
         if (rst) begin

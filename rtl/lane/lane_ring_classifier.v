@@ -7,14 +7,17 @@ module lane_ring_classifier (
     input  wire [31:0]        ring_inner1,
     input  wire [31:0]        ring_inner2,
     input  wire [31:0]        ring_inner3,
+    input  wire [31:0]        ring_inner4,
     input  wire [31:0]        ring_outer0,
     input  wire [31:0]        ring_outer1,
     input  wire [31:0]        ring_outer2,
     input  wire [31:0]        ring_outer3,
+    input  wire [31:0]        ring_outer4,
+    input  wire               segmented_mode,   // ring 4 counts only in this mode
 
     input  wire signed [15:0] radial_x,    // eighth pixels, X >> 6
     input  wire signed [15:0] radial_y,
-    output reg  [3:0]         ring         // three advances later
+    output reg  [4:0]         ring         // three advances later
 );
 
     // SQUARES
@@ -37,6 +40,7 @@ module lane_ring_classifier (
             ring[1] <= radius2 >= ring_inner1 && radius2 < ring_outer1;
             ring[2] <= radius2 >= ring_inner2 && radius2 < ring_outer2;
             ring[3] <= radius2 >= ring_inner3 && radius2 < ring_outer3;
+            ring[4] <= radius2 >= ring_inner4 && radius2 < ring_outer4 && segmented_mode;
         end
     end
 

@@ -11,7 +11,7 @@ module merge #(
     input  wire [63:0]        record_count,
     input  wire [127:0]       record_sum_x,
     input  wire [127:0]       record_sum_y,
-    input  wire [223:0]       record_rings,
+    input  wire [279:0]       record_rings,
     input  wire [3:0]         record_saturated,
 
     // POSITIONS FROM SCAN
@@ -37,7 +37,7 @@ module merge #(
     output reg                count_misaligned
 );
 
-    localparam RECORD   = 153;
+    localparam RECORD   = 167;
     localparam POSITION = 76;
     localparam [17:0] LIMIT = 18'd16383;        // count and ring clamp
 
@@ -74,7 +74,7 @@ module merge #(
                 .push       (record_valid[lane]),
                 .push_data  ({record_seq[16 * lane +: 16], record_count[16 * lane +: 16],
                               record_sum_x[32 * lane +: 32], record_sum_y[32 * lane +: 32],
-                              record_rings[56 * lane +: 56], record_saturated[lane]}),
+                              record_rings[70 * lane +: 70], record_saturated[lane]}),
                 .pop        (record_pop[lane]),
                 .hide       (decide),
                 .blank      (record_blank[lane]),
@@ -102,19 +102,20 @@ module merge #(
     wire [15:0]        head_count   [0:3];
     wire signed [31:0] head_sum_x   [0:3];
     wire signed [31:0] head_sum_y   [0:3];
-    wire [13:0]        head_ring    [0:3][0:3];
+    wire [13:0]        head_ring    [0:3][0:4];
     wire [3:0]         head_saturated;
 
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : fields
-            assign head_seq[lane]       = record_head[lane][152:137];
-            assign head_count[lane]     = record_head[lane][136:121];
-            assign head_sum_x[lane]     = record_head[lane][120:89];
-            assign head_sum_y[lane]     = record_head[lane][88:57];
+            assign head_seq[lane]       = record_head[lane][166:151];
+            assign head_count[lane]     = record_head[lane][150:135];
+            assign head_sum_x[lane]     = record_head[lane][134:103];
+            assign head_sum_y[lane]     = record_head[lane][102:71];
             assign head_ring[lane][0]   = record_head[lane][14:1];
             assign head_ring[lane][1]   = record_head[lane][28:15];
             assign head_ring[lane][2]   = record_head[lane][42:29];
             assign head_ring[lane][3]   = record_head[lane][56:43];
+            assign head_ring[lane][4]   = record_head[lane][70:57];
             assign head_saturated[lane] = record_head[lane][0];
         end
     endgenerate
@@ -175,7 +176,7 @@ module merge #(
     reg        [16:0] count_pair [0:1];
     reg signed [32:0] sum_x_pair [0:1];
     reg signed [32:0] sum_y_pair [0:1];
-    reg        [14:0] ring_pair  [0:1][0:3];
+    reg        [14:0] ring_pair  [0:1][0:4];
     reg               lane_saturated;
     reg               incomplete_first;
     reg        [15:0] frame_first;
@@ -189,7 +190,7 @@ module merge #(
                 count_pair[pair] <= head_count[2 * pair] + head_count[2 * pair + 1];
                 sum_x_pair[pair] <= head_sum_x[2 * pair] + head_sum_x[2 * pair + 1];
                 sum_y_pair[pair] <= head_sum_y[2 * pair] + head_sum_y[2 * pair + 1];
-                for (integer ring = 0; ring < 4; ring = ring + 1)
+                for (integer ring = 0; ring < 5; ring = ring + 1)
                     ring_pair[pair][ring] <= head_ring[2 * pair][ring] + head_ring[2 * pair + 1][ring];
             end
             lane_saturated   <= |head_saturated;
@@ -204,14 +205,14 @@ module merge #(
     reg        [17:0] count_total;
     reg signed [33:0] sum_x_total;
     reg signed [33:0] sum_y_total;
-    reg        [15:0] ring_total [0:3];
+    reg        [15:0] ring_total [0:4];
 
     always @(posedge clk) begin
         if (phase == 3'd2) begin
             count_total <= count_pair[0] + count_pair[1];
             sum_x_total <= sum_x_pair[0] + sum_x_pair[1];
             sum_y_total <= sum_y_pair[0] + sum_y_pair[1];
-            for (integer ring = 0; ring < 4; ring = ring + 1)
+            for (integer ring = 0; ring < 5; ring = ring + 1)
                 ring_total[ring] <= ring_pair[0][ring] + ring_pair[1][ring];
         end
     end
@@ -221,14 +222,14 @@ module merge #(
     reg signed [37:0] dividend_x, dividend_y;
     reg        [17:0] divisor;
     reg        [13:0] count_clamped;
-    reg        [13:0] ring_clamped [0:3];
+    reg        [13:0] ring_clamped [0:4];
     reg               empty_first;
     reg               saturated_first;
     reg               ring_over;
 
     always @(*) begin
         ring_over = 1'b0;
-        for (integer ring = 0; ring < 4; ring = ring + 1)
+        for (integer ring = 0; ring < 5; ring = ring + 1)
             ring_over = ring_over || ring_total[ring] > LIMIT[15:0];
     end
 
@@ -238,7 +239,7 @@ module merge #(
             dividend_y      <= $signed({sum_y_total, 3'b000}) + $signed({20'd0, count_total[17:1]});
             divisor         <= count_total;
             count_clamped   <= count_total > LIMIT ? LIMIT[13:0] : count_total[13:0];
-            for (integer ring = 0; ring < 4; ring = ring + 1)
+            for (integer ring = 0; ring < 5; ring = ring + 1)
                 ring_clamped[ring] <= ring_total[ring] > LIMIT[15:0] ? LIMIT[13:0] : ring_total[ring][13:0];
             empty_first     <= count_total == 18'd0;
             saturated_first <= lane_saturated || count_total > LIMIT || ring_over;
@@ -262,7 +263,7 @@ module merge #(
     reg [15:0] frame      [1:6];
     reg [19:0] index      [1:6];
     reg [13:0] count      [1:6];
-    reg [55:0] rings      [1:6];
+    reg [69:0] rings      [1:6];
     reg [2:0]  flags      [1:6];                  // saturated, empty, incomplete
     reg [9:0]  line       [1:5];
     reg [9:0]  column     [1:5];
@@ -272,7 +273,8 @@ module merge #(
             frame[1]  <= frame_first;
             index[1]  <= index_first;
             count[1]  <= count_clamped;
-            rings[1]  <= {ring_clamped[0], ring_clamped[1], ring_clamped[2], ring_clamped[3]};
+            rings[1]  <= {ring_clamped[0], ring_clamped[1], ring_clamped[2], ring_clamped[3],
+                          ring_clamped[4]};
             flags[1]  <= {saturated_first, empty_first, incomplete_first};
             line[1]   <= line_first;
             column[1] <= column_first;
@@ -373,8 +375,7 @@ module merge #(
 
     always @(posedge clk) begin
         if (advance) begin
-            result_data     <= {out_x, out_y, count[6], rings[6], 14'd0,
-                                1'b0, saturated, empty, flags[6][0]};
+            result_data     <= {out_x, out_y, count[6], rings[6], 1'b0, saturated, empty, flags[6][0]};
             result_frame    <= frame[6];
             result_position <= index[6];
         end

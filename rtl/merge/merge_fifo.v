@@ -1,6 +1,6 @@
 // Input queue of the merge in distributed RAM, with its head held in a register.
 module merge_fifo #(
-    parameter WIDTH      = 153,
+    parameter WIDTH      = 167,
     parameter DEPTH_LOG2 = 4
 ) (
     input  wire             clk,

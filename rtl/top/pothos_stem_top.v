@@ -141,7 +141,7 @@ module pothos_stem_top #(
     wire [31:0]  reg_wdata;
     wire         reg_resp_valid;
     wire [31:0]  reg_resp_data;
-    wire [1:0]   reg_resp_status;
+    wire [2:0]   reg_resp_status;
 
     wire         scan_enable;
     wire [10:0]  n_cols;
@@ -155,8 +155,9 @@ module pothos_stem_top #(
     wire signed [17:0] a12;
     wire signed [17:0] a21;
     wire signed [17:0] a22;
-    wire [127:0] ring_inner;
-    wire [127:0] ring_outer;
+    wire [159:0] ring_inner;
+    wire [159:0] ring_outer;
+    wire         segmented_mode;
     wire [143:0] descan_x;
     wire [143:0] descan_y;
     wire signed [17:0] rot_cos;
@@ -195,6 +196,7 @@ module pothos_stem_top #(
         .scan_enable(scan_enable), .n_cols(n_cols), .n_lines(n_lines), .dwell(dwell), .offset(offset),
         .line_length(line_length), .center_x(center_x), .center_y(center_y),
         .a11(a11), .a12(a12), .a21(a21), .a22(a22), .ring_inner(ring_inner), .ring_outer(ring_outer),
+        .segmented_mode(segmented_mode),
         .descan_x(descan_x), .descan_y(descan_y), .rot_cos(rot_cos), .rot_sin(rot_sin),
         .chip_orient(chip_orient), .chip_offset_x(chip_offset_x), .chip_offset_y(chip_offset_y),
         .t0_load(t0_load), .mask_write(mask_write), .mask_address(mask_address), .mask_data(mask_data),
@@ -228,8 +230,9 @@ module pothos_stem_top #(
     reg  signed [17:0] lane_a12;
     reg  signed [17:0] lane_a21;
     reg  signed [17:0] lane_a22;
-    reg  [127:0] lane_ring_inner;
-    reg  [127:0] lane_ring_outer;
+    reg  [159:0] lane_ring_inner;
+    reg  [159:0] lane_ring_outer;
+    reg          lane_segmented_mode;
 
     always @(posedge core_clk) begin
         lane_mask_write   <= mask_write;
@@ -248,6 +251,7 @@ module pothos_stem_top #(
         lane_a22          <= a22;
         lane_ring_inner   <= ring_inner;
         lane_ring_outer   <= ring_outer;
+        lane_segmented_mode <= segmented_mode;
     end
 
     assign led = link_up;
@@ -311,7 +315,7 @@ module pothos_stem_top #(
     wire [63:0]  record_count;
     wire [127:0] record_sum_x;
     wire [127:0] record_sum_y;
-    wire [223:0] record_rings;
+    wire [279:0] record_rings;
     wire [3:0]   record_saturated;
     wire [3:0]   acc_ready;
     wire [3:0]   lane_ready;
@@ -400,7 +404,7 @@ module pothos_stem_top #(
             wire [15:0] bin_seq;
             wire [21:0] bin_x;
             wire [21:0] bin_y;
-            wire [3:0]  bin_ring;
+            wire [4:0]  bin_ring;
 
             lane lane (
                 .clk(core_clk), .rst(core_rst), .ready(lane_ready[chip]),
@@ -416,8 +420,10 @@ module pothos_stem_top #(
                 .a11(lane_a11), .a12(lane_a12), .a21(lane_a21), .a22(lane_a22),
                 .ring_inner0(lane_ring_inner[31:0]), .ring_inner1(lane_ring_inner[63:32]),
                 .ring_inner2(lane_ring_inner[95:64]), .ring_inner3(lane_ring_inner[127:96]),
+                .ring_inner4(lane_ring_inner[159:128]),
                 .ring_outer0(lane_ring_outer[31:0]), .ring_outer1(lane_ring_outer[63:32]),
                 .ring_outer2(lane_ring_outer[95:64]), .ring_outer3(lane_ring_outer[127:96]),
+                .ring_outer4(lane_ring_outer[159:128]), .segmented_mode(lane_segmented_mode),
                 .mask_write(lane_mask_write[chip]), .mask_address(lane_mask_address), .mask_data(lane_mask_data),
                 .bin_valid(bin_valid), .bin_ready(bin_ready), .bin_seq(bin_seq), .bin_x(bin_x), .bin_y(bin_y),
                 .bin_ring(bin_ring),
@@ -432,9 +438,10 @@ module pothos_stem_top #(
                 .retire_valid(retire_valid_stage[1]), .retire_seq(retire_seq_stage[1]),
                 .record_valid(record_valid[chip]), .record_seq(record_seq[16*chip +: 16]),
                 .record_count(record_count[16*chip +: 16]), .record_sum_x(record_sum_x[32*chip +: 32]),
-                .record_sum_y(record_sum_y[32*chip +: 32]), .record_ring0(record_rings[56*chip +: 14]),
-                .record_ring1(record_rings[56*chip + 14 +: 14]), .record_ring2(record_rings[56*chip + 28 +: 14]),
-                .record_ring3(record_rings[56*chip + 42 +: 14]), .record_saturated(record_saturated[chip]),
+                .record_sum_y(record_sum_y[32*chip +: 32]), .record_ring0(record_rings[70*chip +: 14]),
+                .record_ring1(record_rings[70*chip + 14 +: 14]), .record_ring2(record_rings[70*chip + 28 +: 14]),
+                .record_ring3(record_rings[70*chip + 42 +: 14]), .record_ring4(record_rings[70*chip + 56 +: 14]),
+                .record_saturated(record_saturated[chip]),
                 .ready(acc_ready[chip]),
                 .count_binned(lane_count[13*chip + 5]), .count_closed(lane_count[13*chip + 6]),
                 .count_overrun(lane_count[13*chip + 7])
@@ -477,7 +484,7 @@ module pothos_stem_top #(
     reg [63:0]  record_count_stage [0:1];
     reg [127:0] record_sum_x_stage [0:1];
     reg [127:0] record_sum_y_stage [0:1];
-    reg [223:0] record_rings_stage [0:1];
+    reg [279:0] record_rings_stage [0:1];
     reg [3:0]   record_saturated_stage [0:1];
 
     always @(posedge core_clk) begin

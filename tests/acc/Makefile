@@ -12,10 +12,17 @@ test:
 lint:
 	verilator --lint-only -Wall --top-module acc_bank $(RTL)
 
+# The 2048 x 151 record maps to 2048 x 9 block RAMs, ceil(151 / 9) of them.
+BLOCK_RAMS := 17
+
 synth:
 	mkdir -p $(BUILD)
 	yosys -q -l $(BUILD)/yosys.log -p "read_slang $(RTL) --top acc_bank; \
 	    synth_ecp5 -nowidelut -top acc_bank -json $(BUILD)/acc_bank.json; stat"
+	@count=$$(awk '$$2 == "DP16KD" { count = $$1 } END { print count + 0 }' $(BUILD)/yosys.log); \
+	if [ "$$count" != "$(BLOCK_RAMS)" ]; then \
+	    echo "acc_bank maps to $$count DP16KD, expected $(BLOCK_RAMS)"; exit 1; \
+	fi; echo "acc_bank: $$count DP16KD"
 
 # One seed per core. nextpnr fails when a seed misses 120 MHz.
 ooc: synth

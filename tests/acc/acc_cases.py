@@ -20,6 +20,7 @@ class Ops:
         self.pointer = 0
         self.clock = 0
         self.last_retire = None
+        self.ring_bits = 4
 
     def emit(self, code, a=0, b=0, c=0, d=0):
         self.lines.append(f"{code:x} {a & 0xFFFFFFFF:x} {b & 0xFFFFFFFF:x} {c & 0xFFFFFFFF:x} {d & 0xFFFFFFFF:x}")
@@ -66,7 +67,7 @@ class Ops:
 
 
 def random_event(rng, sequence, ops, low=X_MIN, high=X_MAX):
-    ops.push(sequence, rng.randint(low, high), rng.randint(low, high), rng.randrange(16))
+    ops.push(sequence, rng.randint(low, high), rng.randint(low, high), rng.randrange(1 << ops.ring_bits))
 
 
 # GENERATORS
@@ -279,6 +280,30 @@ def saturation(rng, ops, parameters):
     ops.drain()
 
 
+def ring4_saturation(rng, ops, parameters):
+    """Ring 4 up to its limit and one past it, on its own and while the slot is forwarded."""
+    ops.start()
+    ring4 = 1 << 4
+    for _ in range(16383):
+        ops.push(0, rng.randint(-100, 100), rng.randint(-100, 100), ring4)
+    for _ in range(16384):
+        ops.push(1, 1, -1, ring4)
+    # Sticky after the limit, with later events on other rings only
+    for _ in range(16384 + 3):
+        ops.push(2, 2, -2, ring4 | 0x1)
+    for _ in range(40):
+        ops.push(2, 3, -3, 0x2)
+    # The limit reached while two and three slots take turns
+    for index in range(2 * (16384 + 2)):
+        ops.push(3 + index % 2, 1, 1, ring4)
+    for index in range(3 * (16384 + 1)):
+        ops.push(5 + index % 3, -1, -1, ring4 if index % 3 != 2 or index < 3 * 16380 else ring4 | 0x8)
+    ops.drain()
+    for _ in range(10):
+        ops.retire()
+    ops.drain()
+
+
 def reset_mid_traffic(rng, ops, parameters):
     """Partial sums in every slot when the reset comes; afterwards every slot reads zero."""
     ops.start()
@@ -380,7 +405,8 @@ def directed(rng, ops, parameters):
 GENERATORS = {name: function for name, function in globals().items()
               if callable(function) and name in (
                   "basic", "same_slot_run", "alternating", "distances", "retire_then_event", "window",
-                  "random_hot", "saturation", "reset_mid_traffic", "first_access", "sequence_wrap", "directed")}
+                  "random_hot", "saturation", "ring4_saturation", "reset_mid_traffic", "first_access",
+                  "sequence_wrap", "directed")}
 
 
 def main():
@@ -397,6 +423,7 @@ def main():
             print(f"unknown generator {scenario['generator']} in {scenario['name']}")
             return 1
         ops = Ops()
+        ops.ring_bits = scenario.get("parameters", {}).get("ring_bits", 4)
         generator(random.Random(scenario.get("seed", 1)), ops, scenario.get("parameters", {}))
         with open(os.path.join(output, scenario["name"] + ".ops"), "w") as handle:
             handle.write("\n".join(ops.lines) + "\n")

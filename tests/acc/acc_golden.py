@@ -2,6 +2,7 @@ SLOTS = 2048
 SEQUENCES = 1 << 16
 COUNT_LIMIT = 65535
 RING_LIMIT = 16383
+RINGS = 5
 SUM_MAX = (1 << 31) - 1
 SUM_MIN = -(1 << 31)
 CLEAR_CYCLES = 2048
@@ -14,7 +15,7 @@ PULSE_LATENCY = 1           # counter pulse in the cycle after the transfer
 READY_SLACK = 4             # cycles allowed beyond the clear for ready to rise
 RETIRE_SPACING = 8
 
-ZERO = (0, 0, 0, 0, 0, 0, 0, False)
+ZERO = (0, 0, 0) + (0,) * RINGS + (False,)
 
 
 def signed(value, bits):
@@ -44,13 +45,12 @@ class Bank:
         kind = self.classify(sequence)
         if kind != BINNED:
             return kind
-        count, sum_x, sum_y, ring0, ring1, ring2, ring3, saturated = self.slots.get(sequence % SLOTS, ZERO)
-        ring_values = [ring0, ring1, ring2, ring3]
+        count, sum_x, sum_y, *ring_values, saturated = self.slots.get(sequence % SLOTS, ZERO)
         if count == COUNT_LIMIT:
             saturated = True
         else:
             count += 1
-        for index in range(4):
+        for index in range(RINGS):
             if rings >> index & 1:
                 if ring_values[index] == RING_LIMIT:
                     saturated = True
@@ -76,8 +76,8 @@ class Bank:
 
 
 def format_record(record):
-    count, sum_x, sum_y, ring0, ring1, ring2, ring3, saturated = record
-    return (f"count {count} sum_x {sum_x} sum_y {sum_y} rings {ring0} {ring1} {ring2} {ring3} "
+    count, sum_x, sum_y, *rings, saturated = record
+    return (f"count {count} sum_x {sum_x} sum_y {sum_y} rings {' '.join(str(ring) for ring in rings)} "
             f"saturated {int(saturated)}")
 
 
@@ -120,10 +120,12 @@ def read_log(path):
                     raise CheckFailure("bench failed: " + " ".join(fields[1:]))
                 if tag == "G" and len(fields) == 7:
                     entries.append((tag, int(fields[1]), tuple(int(bit, 2) for bit in fields[2:])))
-                elif tag == "V" and len(fields) == 11:
-                    values = [int(field, 16) for field in fields[2:10]]
-                    record = (values[1], signed(values[2], 32), signed(values[3], 32), values[4], values[5],
-                              values[6], values[7], fields[10] == "1")
+                elif tag == "V" and len(fields) == 7 + RINGS:
+                    values = [int(field, 16) for field in fields[2:6 + RINGS]]
+                    if fields[6 + RINGS] not in ("0", "1"):
+                        raise ValueError
+                    record = (values[1], signed(values[2], 32), signed(values[3], 32), *values[4:],
+                              fields[6 + RINGS] == "1")
                     entries.append((tag, int(fields[1]), (values[0], record)))
                 elif tag == "P" and len(fields) == 3:
                     entries.append((tag, int(fields[1]), int(fields[2])))
@@ -157,6 +159,10 @@ class Coverage:
         self.saturated_records = 0
         self.count_limit_records = 0
         self.ring_limit_records = 0
+        self.ring4_limit_records = 0
+        self.ring4_binned = 0
+        self.ring4_saturated_records = 0
+        self.ring4_write_distance = set()   # same slot, both events on ring 4
         self.sum_limit_records = 0
         self.busy_resets = 0
         self.first_ready_access = 0
@@ -216,7 +222,7 @@ def check(ops_path, log_path, requirements=None):
         # so expectations are dropped one cycle later.
         if rst and not previous_rst:
             reset_start = cycle
-            recent = any(previous >= cycle - 4 for previous, _ in last_op_cycle.values())
+            recent = any(entry[0] >= cycle - 4 for entry in last_op_cycle.values())
             if bank.busy_slots() and recent:
                 coverage.busy_resets += 1
             if bin_valid:
@@ -265,12 +271,16 @@ def check(ops_path, log_path, requirements=None):
                 coverage.records += 1
                 if record != ZERO:
                     coverage.nonzero_records += 1
-                if record[7]:
+                if record[-1]:
                     coverage.saturated_records += 1
                 if record[0] == COUNT_LIMIT:
                     coverage.count_limit_records += 1
-                if RING_LIMIT in record[3:7]:
+                if RING_LIMIT in record[3:3 + RINGS]:
                     coverage.ring_limit_records += 1
+                if record[3 + 4] == RING_LIMIT:
+                    coverage.ring4_limit_records += 1
+                if record[3 + 4] and record[-1]:
+                    coverage.ring4_saturated_records += 1
                 if record[1] in (SUM_MAX, SUM_MIN) or record[2] in (SUM_MAX, SUM_MIN):
                     coverage.sum_limit_records += 1
             elif tag == "P":
@@ -311,7 +321,7 @@ def check(ops_path, log_path, requirements=None):
                 if slot in last_op_cycle and not last_op_cycle[slot][1]:
                     coverage.retire_read_distance.add(cycle - last_op_cycle[slot][0])
                 expected_records.append((cycle, value, bank.retire(value)))
-                last_op_cycle[slot] = (cycle, True)
+                last_op_cycle[slot] = (cycle, True, False)
             elif tag == "A":
                 index, sequence, x, y, rings = value
                 if not (bin_valid and bin_ready):
@@ -326,13 +336,17 @@ def check(ops_path, log_path, requirements=None):
                 expected_pulses.append((cycle, kind))
                 if kind == BINNED:
                     slot = sequence % SLOTS
+                    ring4 = bool(rings >> 4 & 1)
+                    coverage.ring4_binned += ring4
                     if slot in last_op_cycle:
-                        previous, was_retire = last_op_cycle[slot]
+                        previous, was_retire = last_op_cycle[slot][:2]
                         if was_retire:
                             coverage.retire_distance.add(cycle - previous)
                         else:
                             coverage.write_distance.add(cycle - previous)
-                    last_op_cycle[slot] = (cycle, False)
+                            if ring4 and last_op_cycle[slot][2]:
+                                coverage.ring4_write_distance.add(cycle - previous)
+                    last_op_cycle[slot] = (cycle, False, ring4)
 
     if expected_records:
         raise CheckFailure(f"record missing for the retire at cycle {expected_records[0][0]}")
@@ -357,6 +371,10 @@ def check_coverage(coverage, requirements):
             missing = sorted(set(wanted) - coverage.retire_distance)
             if missing:
                 raise CheckFailure(f"coverage not met: event after a retire of its slot at distances {missing}")
+        elif name == "ring4_write_distance":
+            missing = sorted(set(wanted) - coverage.ring4_write_distance)
+            if missing:
+                raise CheckFailure(f"coverage not met: ring 4 events on the same slot at distances {missing}")
         elif name == "retire_read_distance":
             missing = sorted(set(wanted) - coverage.retire_read_distance)
             if missing:

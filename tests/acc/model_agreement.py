@@ -20,15 +20,15 @@ def streams(rng):
     """Sequence, x, y and ring bits of the events, in lane order."""
     events = []
     for _ in range(15000):
-        events.append((0, rng.randint(X_MAX - 8000, X_MAX), rng.randint(X_MIN, X_MIN + 8000), rng.randrange(16)))
+        events.append((0, rng.randint(X_MAX - 8000, X_MAX), rng.randint(X_MIN, X_MIN + 8000), rng.randrange(32)))
     events += [(1, X_MAX, X_MIN, 0)] * 1100 + [(1, X_MIN, X_MAX, 0)] * 1100
-    events += [(2, 1, -1, 0xF)] * 16384
+    events += [(2, 1, -1, 0xF)] * 16384 + [(2, 1, -1, 0x10)] * 16384
     events += [(3, rng.randint(-9, 9), 0, 0) for _ in range(65536)]
     for _ in range(40000):
         sequence = rng.randrange(4, 40)
         edge = rng.random() < 0.3
         low, high = (X_MAX - 2000, X_MAX) if edge else (X_MIN, X_MAX)
-        events.append((sequence, rng.randint(low, high), rng.randint(low, high), rng.randrange(16)))
+        events.append((sequence, rng.randint(low, high), rng.randint(low, high), rng.randrange(32)))
     rng.shuffle(events[-40000:])
     return events
 
@@ -47,7 +47,7 @@ def main():
         bank.event(sequence, x, y, rings)
 
     columns = list(zip(*events))
-    rings = np.array([[(value >> bit) & 1 for value in columns[3]] for bit in range(4)], dtype=np.int64)
+    rings = np.array([[(value >> bit) & 1 for value in columns[3]] for bit in range(acc_golden.RINGS)], dtype=np.int64)
     stream = dict(status=np.full(len(events), model.STATUS_BINNED, dtype=np.int64),
                   sequence=np.array(columns[0], dtype=np.int64), big_x=np.array(columns[1], dtype=np.int64),
                   big_y=np.array(columns[2], dtype=np.int64), rings=rings)
@@ -56,7 +56,7 @@ def main():
     differences = 0
     for sequence in range(total):
         expected = (int(records["count"][sequence]), int(records["sum_x"][sequence]), int(records["sum_y"][sequence]),
-                    *(int(records["rings"][k][sequence]) for k in range(4)), bool(records["saturated"][sequence]))
+                    *(int(records["rings"][k][sequence]) for k in range(len(records["rings"]))), bool(records["saturated"][sequence]))
         got = bank.retire(sequence)
         if got != expected:
             differences += 1

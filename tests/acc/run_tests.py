@@ -6,7 +6,7 @@ import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, "..", ".."))
-BUILD = os.path.join(ROOT, "build", "acc")
+BUILD = os.path.join(ROOT, "build", os.environ.get("ACC_BUILD", "acc"))
 RTL = [os.path.join(ROOT, "rtl", "acc", name) for name in ("acc_bank.v", "acc_ram.v")]
 SCENARIOS = os.path.join(ROOT, "tests", "cases", "acc", "scenarios.json")
 BAD_SCENARIOS = os.path.join(ROOT, "tests", "cases", "acc", "bad_scenarios.json")
@@ -102,7 +102,7 @@ MUTANTS = [
      "wire [15:0] count_next = count + {15'd0, !count_full};", "wire [15:0] count_next = count + 16'd1;",
      "saturation", "icarus", "record differs"),
     ("rings wrap", "acc_bank.v",
-     "wire [3:0]  ring_step  = m_ring & ~ring_full;", "wire [3:0]  ring_step  = m_ring;",
+     "wire [4:0]  ring_step  = m_ring & ~ring_full;", "wire [4:0]  ring_step  = m_ring;",
      "saturation", "icarus", "record differs"),
     ("no clear after reset", "acc_bank.v",
      "            clearing   <= 1'b1;", "            clearing   <= 1'b0;",
@@ -110,6 +110,31 @@ MUTANTS = [
     ("clear writes nothing", "acc_bank.v",
      "w_valid  <= m_valid || clearing;", "w_valid  <= m_valid;",
      "reset_mid_traffic", "verilator", "record differs"),
+    ("ring 4 never counts", "acc_bank.v",
+     "wire [13:0] ring4_next = ring4 + {13'd0, ring_step[4]};", "wire [13:0] ring4_next = ring4;",
+     "ring4_forwarding", "icarus", "record differs"),
+    ("ring 4 record from ring 3", "acc_bank.v",
+     "record_ring4     <= ring4;", "record_ring4     <= ring3;",
+     "ring4_distances", "icarus", "record differs"),
+    ("ring 4 wraps", "acc_bank.v",
+     "wire [4:0]  ring_full  = {&ring4, &ring3, &ring2, &ring1, &ring0};",
+     "wire [4:0]  ring_full  = {1'b0, &ring3, &ring2, &ring1, &ring0};",
+     "ring4_saturation", "icarus", "record differs"),
+    ("ring 4 limit not sticky", "acc_bank.v",
+     "(m_ring & ring_full) != 5'd0;", "(m_ring[3:0] & ring_full[3:0]) != 4'd0;",
+     "ring4_saturation", "icarus", "record differs"),
+    ("ring 4 not forwarded from W", "acc_bank.v",
+     "wire [70:0]      operand_rings   = m_from_w_other ? w_data[150:80] : m_fallback[150:80];",
+     "wire [70:0]      operand_rings   = {m_fallback[150:136], m_from_w_other ? w_data[135:80] : m_fallback[135:80]};",
+     "ring4_forwarding", "icarus", "record differs"),
+    ("ring 4 not forwarded from W+1", "acc_bank.v",
+     "m_fallback <= r2_from_w1 ? w_data : r2_from_w2 ? w1_data : r2_read;",
+     "m_fallback <= r2_from_w1 ? {r2_read[150:136], w_data[135:0]} : r2_from_w2 ? w1_data : r2_read;",
+     "ring4_forwarding", "icarus", "record differs"),
+    ("ring 4 not forwarded from W+2", "acc_bank.v",
+     "m_fallback <= r2_from_w1 ? w_data : r2_from_w2 ? w1_data : r2_read;",
+     "m_fallback <= r2_from_w1 ? w_data : r2_from_w2 ? {r2_read[150:136], w1_data[135:0]} : r2_read;",
+     "ring4_forwarding", "icarus", "record differs"),
     ("ready never rises", "acc_bank.v",
      "            ready <= !clearing;", "            ready <= 1'b0;",
      "basic", "icarus", "ready did not rise while waiting"),
@@ -398,7 +423,7 @@ def bad_inputs(results, icarus_bin, scenarios):
         ("record one cycle early", basic_ops, edited_log("record_early.log", "basic", shift_record(-1)), None,
          "record early"),
         ("record during reset", reset_ops, edited_log("record_in_reset.log", "reset_mid_traffic",
-         insert_after_reset("V {cycle} 0000 0000 00000000 00000000 0000 0000 0000 0000 0")), None,
+         insert_after_reset("V {cycle} 0000 0000 00000000 00000000 0000 0000 0000 0000 0000 0")), None,
          "record during reset"),
         ("pulse during reset", reset_ops, edited_log("pulse_in_reset.log", "reset_mid_traffic",
          insert_after_reset("P {cycle} 0")), None, "counter pulse during reset"),

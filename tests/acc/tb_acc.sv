@@ -18,13 +18,13 @@ module tb_acc #(
     reg  [15:0]       bin_seq = 16'd0;
     reg  [21:0]       bin_x = 22'd0;
     reg  [21:0]       bin_y = 22'd0;
-    reg  [3:0]        bin_ring = 4'd0;
+    reg  [4:0]        bin_ring = 5'd0;
     reg               retire_valid = 1'b0;
     reg  [15:0]       retire_seq = 16'd0;
     wire              record_valid;
     wire [15:0]       record_seq, record_count;
     wire [31:0]       record_sum_x, record_sum_y;
-    wire [13:0]       record_ring0, record_ring1, record_ring2, record_ring3;
+    wire [13:0]       record_ring0, record_ring1, record_ring2, record_ring3, record_ring4;
     wire              record_saturated;
     wire              ready;
     wire              count_binned, count_closed, count_overrun;
@@ -37,7 +37,7 @@ module tb_acc #(
         .record_valid(record_valid), .record_seq(record_seq), .record_count(record_count),
         .record_sum_x(record_sum_x), .record_sum_y(record_sum_y), .record_ring0(record_ring0),
         .record_ring1(record_ring1), .record_ring2(record_ring2), .record_ring3(record_ring3),
-        .record_saturated(record_saturated), .ready(ready),
+        .record_ring4(record_ring4), .record_saturated(record_saturated), .ready(ready),
         .count_binned(count_binned), .count_closed(count_closed), .count_overrun(count_overrun)
     );
 
@@ -97,7 +97,7 @@ module tb_acc #(
     reg  [15:0] queue_seq [0:QUEUE-1];
     reg  [21:0] queue_x [0:QUEUE-1];
     reg  [21:0] queue_y [0:QUEUE-1];
-    reg  [3:0]  queue_ring [0:QUEUE-1];
+    reg  [4:0]  queue_ring [0:QUEUE-1];
     integer     head = 0, tail = 0;              // queue position = event index
 
     // OBSERVATION AND DRIVE
@@ -124,12 +124,12 @@ module tb_acc #(
                 fail("unknown control output");
 
             if (record_valid && (^{record_seq, record_count, record_sum_x, record_sum_y, record_ring0,
-                                   record_ring1, record_ring2, record_ring3, record_saturated}) === 1'bx)
+                                   record_ring1, record_ring2, record_ring3, record_ring4, record_saturated}) === 1'bx)
                 fail("unknown record data");
             if (record_valid)
-                $fdisplay(log, "V %0d %h %h %h %h %h %h %h %h %b", cycle, record_seq, record_count,
+                $fdisplay(log, "V %0d %h %h %h %h %h %h %h %h %h %b", cycle, record_seq, record_count,
                           record_sum_x, record_sum_y, record_ring0, record_ring1, record_ring2,
-                          record_ring3, record_saturated);
+                          record_ring3, record_ring4, record_saturated);
             if (count_binned)  $fdisplay(log, "P %0d 0", cycle);
             if (count_closed)  $fdisplay(log, "P %0d 1", cycle);
             if (count_overrun) $fdisplay(log, "P %0d 2", cycle);
@@ -148,7 +148,7 @@ module tb_acc #(
             queue_seq[tail]  = op_a[index][15:0];
             queue_x[tail]    = op_b[index][21:0];
             queue_y[tail]    = op_c[index][21:0];
-            queue_ring[tail] = op_d[index][3:0];
+            queue_ring[tail] = op_d[index][4:0];
             tail = tail + 1;
         end
     endtask

@@ -19,7 +19,7 @@ LAG = 136
 CLEAR_LAG = 272
 PRELOAD_QUIET = 300      # cycles without pulses before a counter is preloaded
 GROUPS = 5               # pulse totals per chip and for the globals
-LOG_FIELDS = {"H": 4, "D": 3, "C": 24, "P": 10, "S": 2, "K": 4, "L": 3, "R": 4, "F": 1, "W": 3}
+LOG_FIELDS = {"H": 4, "D": 3, "C": 25, "P": 10, "S": 2, "K": 4, "L": 3, "R": 4, "F": 1, "W": 3}
 DECIMAL_FIELDS = {"H": (0,), "K": (0,), "L": (0,), "R": (0, 1, 2)}
 
 

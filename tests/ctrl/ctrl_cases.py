@@ -591,12 +591,14 @@ def status_during_clear():
 def busy_unmapped():
     case = Case("busy_unmapped", 21)
     case.until(COUNTERS_SETTLED)
+    # The configuration range has no hole left since ring 4, so the holes just above it are used too.
+    holes = golden.CONFIGURATION_HOLES + [a for a in golden.HOLES if golden.CONFIGURATION[-1] < a < 0x0100]
     for bits in (BUSY_BIT | ACTIVE_BIT, 0):
         case.status(bits)
-        for address in golden.CONFIGURATION_HOLES:
+        for address in holes:
             case.write(address, 0xFFFFFFFF)
             case.read(address)
-    case.expect = {"status1": 4 * len(golden.CONFIGURATION_HOLES)}
+    case.expect = {"status1": 4 * len(holes)}
     return case
 
 
@@ -667,9 +669,105 @@ def store_counters():
     return case
 
 
+def ring4_registers():
+    """DETECTOR_MODE and the ring 4 bounds: write, read back, refused while busy, and the version."""
+    case = Case("ring4_registers", 24)
+    case.until(COUNTERS_SETTLED)
+    case.read(0x0004)
+    for address in (golden.DETECTOR_MODE_ADDRESS, golden.RING_INNER4_ADDRESS, golden.RING_OUTER4_ADDRESS):
+        case.read(address)
+    for value in (1, 0, 0xFFFFFFFF, 2, 0x80000001, 0xFFFFFFFE, 1):
+        case.write(misaligned(case, golden.DETECTOR_MODE_ADDRESS), value)
+        case.read(golden.DETECTOR_MODE_ADDRESS)
+    bounds = [0, 1, 0x7FFFFFFF, 0x80000000, 0xFFFFFFFF] + [int(v) for v in case.rng.integers(0, 1 << 32, 6)]
+    for inner, outer in zip(bounds, reversed(bounds)):
+        case.write(golden.RING_INNER4_ADDRESS, inner)
+        case.write(misaligned(case, golden.RING_OUTER4_ADDRESS), outer)
+        case.read(golden.RING_INNER4_ADDRESS)
+        case.read(misaligned(case, golden.RING_OUTER4_ADDRESS))
+        case.read(0x004C)
+        case.read(0x005C)
+    case.write(golden.DETECTOR_MODE_ADDRESS, 1)
+
+    # Refused while STATUS bit 5 is set, with and without bit 4, then taken once it clears
+    for bits in (BUSY_BIT | ACTIVE_BIT, BUSY_BIT, BUSY_BIT | 1 << 7):
+        case.status(bits)
+        case.write(golden.DETECTOR_MODE_ADDRESS, 0)
+        case.write(golden.RING_INNER4_ADDRESS, 0x1234)
+        case.write(golden.RING_OUTER4_ADDRESS, 0x5678)
+        for address in (golden.DETECTOR_MODE_ADDRESS, golden.RING_INNER4_ADDRESS, golden.RING_OUTER4_ADDRESS):
+            case.read(address)
+    case.status(ACTIVE_BIT)
+    case.write(golden.DETECTOR_MODE_ADDRESS, 0)
+    case.write(golden.RING_INNER4_ADDRESS, 0x1234)
+    case.write(golden.RING_OUTER4_ADDRESS, 0x5678)
+    for address in (golden.DETECTOR_MODE_ADDRESS, golden.RING_INNER4_ADDRESS, golden.RING_OUTER4_ADDRESS, 0x0004):
+        case.read(address)
+    case.expect = {"busy_refused": 9, "status0": 70, "reads": 40}
+    return case
+
+
+def range_checks():
+    """N_COLS, N_LINES, DWELL and OFFSET at each bound and one past it, refused with 4 and left unchanged;
+    while busy every write answers 2 whatever its value."""
+    case = Case("range_checks", 25)
+    case.until(COUNTERS_SETTLED)
+    for address in (0x0014, 0x0018, 0x001C, 0x0020):
+        field = golden.REGISTERS[address]
+        low, high = field.low, field.high
+        values = [low, high, (low - 1) & 0xFFFFFFFF, high + 1, 0, 0xFFFFFFFF, 0x80000000, high + 1 + (1 << 16),
+                  1 << field.width, (1 << field.width) | low, low + (high - low) // 3, high - 1]
+        values += [int(v) for v in case.rng.integers(0, 1 << 32, 4)]
+        for value in values:
+            case.write(misaligned(case, address), value)
+            case.read(address)
+        case.write(address, low + 1)
+    for bits in (BUSY_BIT | ACTIVE_BIT, BUSY_BIT):
+        case.status(bits)
+        for address in (0x0014, 0x0018, 0x001C, 0x0020):
+            field = golden.REGISTERS[address]
+            for value in (field.low, field.high, (field.low - 1) & 0xFFFFFFFF, field.high + 1, 0xFFFFFFFF):
+                case.write(address, value)
+                case.read(address)
+    case.status(0)
+    for address in (0x0014, 0x0018, 0x001C, 0x0020):
+        case.write(address, golden.REGISTERS[address].high)
+        case.read(address)
+    case.expect = {"status4": 30, "busy_refused": 40, "status0": 120}
+    return case
+
+
+def reset_new_registers():
+    """The mode and ring 4 bounds return to zero with the reset, and an access in the first cycle after it
+    is taken."""
+    case = Case("reset_new_registers", 26)
+    case.until(COUNTERS_SETTLED)
+    case.write(golden.DETECTOR_MODE_ADDRESS, 1)
+    case.write(golden.RING_INNER4_ADDRESS, 0xDEAD)
+    case.write(golden.RING_OUTER4_ADDRESS, 0xBEEF0000)
+    case.write(0x0014, 5000)
+    case.quiet()
+    start = 1000
+    case.reset(start, 12)
+    case.until(start - 24)
+    for number in range(30):
+        if number % 3 == 0:
+            case.write(golden.DETECTOR_MODE_ADDRESS, 1)
+        elif number % 3 == 1:
+            case.read(golden.DETECTOR_MODE_ADDRESS)
+        else:
+            case.read(golden.RING_OUTER4_ADDRESS)
+    case.quiet()
+    for address in (golden.DETECTOR_MODE_ADDRESS, golden.RING_INNER4_ADDRESS, golden.RING_OUTER4_ADDRESS, 0x0014):
+        case.read(address)
+    case.expect = {"after_reset_accesses": 1, "resets": 1}
+    return case
+
+
 CASES = [reset_values, readback, signed, status_codes, busy, status_inputs, commands, scan_control, mask,
          mask_data_read, counters, counters_live, preload, clear, clear_window, reset_ready, reset_restore,
-         reset_counters, back_to_back, status_during_clear, busy_unmapped, store_registers, store_counters]
+         reset_counters, back_to_back, status_during_clear, busy_unmapped, store_registers, store_counters,
+         ring4_registers, range_checks, reset_new_registers]
 
 
 def write_all(folder):

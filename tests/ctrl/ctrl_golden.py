@@ -1,4 +1,4 @@
-DONE, NO_REGISTER, BUSY, READ_ONLY = 0, 1, 2, 3
+DONE, NO_REGISTER, BUSY, READ_ONLY, OUT_OF_RANGE = 0, 1, 2, 3, 4
 
 LANE_COUNTERS = 13
 GLOBAL_COUNTERS = 15
@@ -12,6 +12,9 @@ MASK_DATA_ADDRESS = 0x00C4
 STORE_WRITE_POSITION_ADDRESS = 0x0188
 STORE_OLDEST_ADDRESS = 0x018C
 STORE_CONTROL_ADDRESS = 0x0190
+DETECTOR_MODE_ADDRESS = 0x003C
+RING_INNER4_ADDRESS = 0x0098
+RING_OUTER4_ADDRESS = 0x009C
 STATUS_BITS = 11
 STORE_READY_BIT = 9
 RESEND_BUSY_BIT = 10
@@ -48,7 +51,7 @@ class Field:
 def register_map():
     fields = [
         Field("ID", 0x0000, "R", 0x50535445, 32),
-        Field("VERSION", 0x0004, "R", 0x00010000, 32),
+        Field("VERSION", 0x0004, "R", 0x00010001, 32),
         Field("SCAN_CONTROL", 0x0010, "RW", 0, 1),
         Field("N_COLS", 0x0014, "C", 256, 11, low=1, high=1024),
         Field("N_LINES", 0x0018, "C", 256, 11, low=1, high=1024),
@@ -60,6 +63,7 @@ def register_map():
         Field("A12", 0x0030, "C", 0, 18, signed=True),
         Field("A21", 0x0034, "C", 0, 18, signed=True),
         Field("A22", 0x0038, "C", 65536, 18, signed=True),
+        Field("DETECTOR_MODE", DETECTOR_MODE_ADDRESS, "C", 0, 1),
     ]
     fields += [Field("RING_INNER%d" % k, 0x0040 + 4 * k, "C", 0, 32) for k in range(4)]
     fields += [Field("RING_OUTER%d" % k, 0x0050 + 4 * k, "C", 0, 32) for k in range(4)]
@@ -68,6 +72,8 @@ def register_map():
     fields += [
         Field("ROT_COS", 0x0090, "C", 65536, 18, signed=True),
         Field("ROT_SIN", 0x0094, "C", 0, 18, signed=True),
+        Field("RING_INNER4", RING_INNER4_ADDRESS, "C", 0, 32),
+        Field("RING_OUTER4", RING_OUTER4_ADDRESS, "C", 0, 32),
     ]
     fields += [Field("CHIP_ORIENT%d" % k, 0x00A0 + 4 * k, "C", 0, 3) for k in range(4)]
     fields += [Field("CHIP_OFFSET%d" % k, 0x00B0 + 4 * k, "C", 0, 28, mask=0x0FFF0FFF) for k in range(4)]
@@ -174,6 +180,8 @@ class Registers:
         field = REGISTERS.get(address)
         if field is not None and field.access == "C" and self.inputs >> 5 & 1:
             return BUSY, effects
+        if field is not None and field.low is not None and not field.low <= data <= field.high:
+            return OUT_OF_RANGE, effects
         if address == COMMAND_ADDRESS:
             effects.append(("command", data))
             return DONE, effects
@@ -198,15 +206,16 @@ class Registers:
         return [
             values[0x0010], values[0x0014], values[0x0018], values[0x001C], values[0x0020], None,
             values[0x0024], values[0x0028], values[0x002C], values[0x0030], values[0x0034], values[0x0038],
-            packed(0x0040, 4, 32), packed(0x0050, 4, 32), packed(0x0060, 6, 24), packed(0x0078, 6, 24),
+            packed(0x0040, 4, 32) | values[RING_INNER4_ADDRESS] << 128,
+            packed(0x0050, 4, 32) | values[RING_OUTER4_ADDRESS] << 128, packed(0x0060, 6, 24), packed(0x0078, 6, 24),
             values[0x0090], values[0x0094], packed(0x00A0, 4, 3),
             sum((offset & 0xFFF) << (12 * k) for k, offset in enumerate(offsets)),
             sum((offset >> 16 & 0xFFF) << (12 * k) for k, offset in enumerate(offsets)),
-            values[0x0184] << 32 | values[0x0180], values[STORE_CONTROL_ADDRESS],
+            values[0x0184] << 32 | values[0x0180], values[STORE_CONTROL_ADDRESS], values[DETECTOR_MODE_ADDRESS],
         ]
 
 
 OUTPUT_NAMES = ["scan_enable", "n_cols", "n_lines", "dwell", "offset", "line_length", "center_x", "center_y",
                 "a11", "a12", "a21", "a22", "ring_inner", "ring_outer", "descan_x", "descan_y", "rot_cos",
-                "rot_sin", "chip_orient", "chip_offset_x", "chip_offset_y", "t0_load", "store_hold"]
+                "rot_sin", "chip_orient", "chip_offset_x", "chip_offset_y", "t0_load", "store_hold", "segmented_mode"]
 LINE_LENGTH_FIELD = 5

@@ -34,22 +34,24 @@ FAULTS = [
     ("descan_sign_from_bit_22", ["signed"], [
         ("ctrl.v", "sign_extend_24 = {{8{value[23]}}, value};", "sign_extend_24 = {{8{value[22]}}, value};")]),
     ("a12_zero_extended", ["signed"], [
-        ("ctrl.v", "16'h0030: read_value = {{14{a12[17]}}, a12};", "16'h0030: read_value = {14'd0, a12};")]),
+        ("ctrl.v", "4'd12:   scan_value = {{14{a12[17]}}, a12};", "4'd12:   scan_value = {14'd0, a12};")]),
     ("read_only_write_done", ["status_codes"], [
         ("ctrl.v", "reg_resp_status <= STATUS_READONLY;", "reg_resp_status <= STATUS_DONE;")]),
     ("holes_read", ["status_codes"], [
-        ("ctrl.v", "read_hit = 1'b0;", "read_hit = 1'b1;")]),
+        ("ctrl.v", "read_hit_held      <= word_mapped || counter_hit;", "read_hit_held      <= 1'b1;")]),
     ("mask_data_taken_while_busy", ["busy", "mask", "mask_data_read"], [
         ("ctrl.v", "pending_address <= 16'h00C4);", "pending_address <= 16'h00C0);")]),
     ("busy_from_scan_active", ["busy"], [
-        ("ctrl.v", "scan_busy && (read_hit || array_write_hit);", "scan_active && (read_hit || array_write_hit);")]),
+        ("ctrl.v", "refused_held      <= configuration_word && scan_busy;",
+         "refused_held      <= configuration_word && scan_active;")]),
     ("holes_refused_while_busy", ["busy_unmapped"], [
-        ("ctrl.v", "scan_busy && (read_hit || array_write_hit);", "scan_busy;")]),
+        ("ctrl.v", "refused_held      <= configuration_word && scan_busy;", "refused_held      <= scan_busy;"),
+        ("ctrl.v", "end else if (!read_hit_held) begin", "end else if (!read_hit_held && !refused_held) begin")]),
     ("status_bits_swapped", ["status_inputs"], [
         ("ctrl.v", "pll_locked, scan_busy, scan_active", "scan_busy, pll_locked, scan_active")]),
     ("up_stamp_high_from_down", ["status_inputs"], [
-        ("ctrl.v", "read_value = {28'd0, link_up_stamp[36*slot + 32 +: 4]};",
-         "read_value = {28'd0, link_down_stamp[36*slot + 32 +: 4]};")]),
+        ("ctrl.v", "assign stamp_high[stamp_slot + 4] = link_up_stamp[36*stamp_slot + 32 +: 4];",
+         "assign stamp_high[stamp_slot + 4] = link_down_stamp[36*stamp_slot + 32 +: 4];")]),
     ("status_bit_7_while_clearing", ["status_during_clear"], [
         ("ctrl.v", "time_valid, clear_running, pll_locked", "time_valid, clear_running || counters.clear_active, pll_locked")]),
 
@@ -72,13 +74,13 @@ FAULTS = [
     ("mask_written_one_word_late", ["mask"], [
         ("ctrl.v", "mask_address <= mask_pointer[10:0];", "mask_address <= mask_next[10:0];")]),
     ("mask_pointer_reads_next", ["mask"], [
-        ("ctrl.v", "read_value = {19'd0, mask_pointer};", "read_value = {19'd0, mask_next};")]),
+        ("ctrl.v", "4'd0:    mask_value = {19'd0, mask_pointer};", "4'd0:    mask_value = {19'd0, mask_next};")]),
     ("mask_pointer_chip_dropped", ["mask"], [
         ("ctrl.v", "mask_pointer <= pending_wdata[12:0];", "mask_pointer <= {2'd0, pending_wdata[10:0]};")]),
     ("mask_data_bit_flipped", ["mask", "mask_data_read"], [
         ("ctrl.v", "mask_data    <= pending_wdata;", "mask_data    <= pending_wdata ^ 32'd1;")]),
     ("mask_data_unreadable", ["mask_data_read"], [
-        ("ctrl.v", "            16'h00C4: read_value = mask_data;\n", "")]),
+        ("ctrl.v", "4'd1:    mask_value = mask_data;", "4'd1:    mask_value = 32'd0;")]),
 
     # Counter addressing, prescalers and visits
     ("lanes_reversed", ["counters", "counters_live"], [
@@ -138,11 +140,43 @@ FAULTS = [
     ("store_hold_from_bit_1", ["store_registers"], [
         ("ctrl.v", "16'h0190: store_hold     <= pending_wdata[0];", "16'h0190: store_hold     <= pending_wdata[1];")]),
     ("store_oldest_reads_write_position", ["store_registers"], [
-        ("ctrl.v", "16'h018C: read_value = store_oldest;", "16'h018C: read_value = store_write_position;")]),
+        ("ctrl.v", "4'd3:    store_value = store_oldest;", "4'd3:    store_value = store_write_position;")]),
     ("status_bits_9_and_10_swapped", ["status_inputs"], [
         ("ctrl.v", "{21'd0, resend_busy, store_ready, time_valid", "{21'd0, store_ready, resend_busy, time_valid")]),
     ("global_counter_14_missing", ["store_counters"], [
         ("ctrl.v", "localparam GLOBAL_COUNTERS = 15;", "localparam GLOBAL_COUNTERS = 14;")]),
+    # Segmented-detector mode and range checks
+    ("version_of_release_1_0", ["reset_values", "ring4_registers"], [
+        ("ctrl.v", "scan_value = 32'h0001_0001;", "scan_value = 32'h0001_0000;")]),
+    ("mode_from_bit_1", ["ring4_registers"], [
+        ("ctrl.v", "16'h003C: segmented_mode <= pending_wdata[0];", "16'h003C: segmented_mode <= pending_wdata[1];")]),
+    ("mode_kept_over_reset", ["reset_new_registers"], [
+        ("ctrl.v", "            segmented_mode  <= 1'b0;\n", "")]),
+    ("ring_inner4_reads_outer", ["ring4_registers"], [
+        ("ctrl.v", "4'd6:    chip_value = ring_inner[159:128];", "4'd6:    chip_value = ring_outer[159:128];")]),
+    ("ring_inner4_written_at_outer", ["ring4_registers"], [
+        ("ctrl.v", "ring_inner_select[4] <= pending_address == 16'h0098;",
+         "ring_inner_select[4] <= pending_address == 16'h009C;")]),
+    ("mode_taken_while_busy", ["ring4_registers"], [
+        ("ctrl.v", "configuration_word <= (pending_address >= 16'h0014 && pending_address <= 16'h00C4);",
+         "configuration_word <= (pending_address >= 16'h0040 && pending_address <= 16'h00C4);")]),
+    ("n_cols_zero_taken", ["range_checks"], [
+        ("ctrl.v", "(pending_wdata == 32'd0 || pending_wdata > 32'd1024)", "(pending_wdata > 32'd1024)")]),
+    ("n_cols_1025_taken", ["range_checks"], [
+        ("ctrl.v", "(pending_wdata == 32'd0 || pending_wdata > 32'd1024)", "(pending_wdata == 32'd0 || pending_wdata > 32'd1025)")]),
+    ("dwell_127_taken", ["range_checks"], [
+        ("ctrl.v", "pending_wdata < 32'd128 ||", "pending_wdata < 32'd127 ||")]),
+    ("dwell_32001_taken", ["range_checks"], [
+        ("ctrl.v", "pending_wdata > 32'd32000)", "pending_wdata > 32'd32001)")]),
+    ("offset_checked_in_the_field_only", ["range_checks"], [
+        ("ctrl.v", "pending_wdata[31:16] != 16'd0", "pending_wdata[31:17] != 15'd0")]),
+    ("range_before_busy", ["range_checks"], [
+        ("ctrl.v", "end else if (refused_held) begin\n                    reg_resp_status <= STATUS_BUSY;\n"
+                   "                end else if (range_refused) begin\n                    reg_resp_status <= STATUS_RANGE;",
+         "end else if (range_refused) begin\n                    reg_resp_status <= STATUS_RANGE;\n"
+         "                end else if (refused_held) begin\n                    reg_resp_status <= STATUS_BUSY;")]),
+    ("range_refusal_answers_done", ["range_checks"], [
+        ("ctrl.v", "reg_resp_status <= STATUS_RANGE;", "reg_resp_status <= STATUS_DONE;")]),
     ("store_hold_kept_over_reset", ["reset_restore"], [
         ("ctrl.v", "            store_hold      <= 1'b0;\n", "")]),
 ]
@@ -408,7 +442,7 @@ def main():
         plan += [("icarus", "fault " + name, case) for case in case_names]
     builds_needed = sorted({(simulator, copy, preload_of[case]) for simulator, copy, case in plan})
 
-    workers = max(4, os.cpu_count() or 4)
+    workers = int(os.environ.get("CTRL_JOBS", max(4, os.cpu_count() or 4)))
     with concurrent.futures.ThreadPoolExecutor(max_workers=workers) as pool:
         build_jobs = {}
         for simulator, copy, preload in builds_needed:

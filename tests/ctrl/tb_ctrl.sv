@@ -23,7 +23,7 @@ module tb_ctrl #(
     reg  [31:0]  reg_wdata = 32'd0;
     wire         reg_resp_valid;
     wire [31:0]  reg_resp_data;
-    wire [1:0]   reg_resp_status;
+    wire [2:0]   reg_resp_status;
 
     wire         scan_enable;
     wire [10:0]  n_cols, n_lines;
@@ -32,7 +32,8 @@ module tb_ctrl #(
     wire [24:0]  line_length;
     wire [12:0]  center_x, center_y;
     wire signed [17:0] a11, a12, a21, a22;
-    wire [127:0] ring_inner, ring_outer;
+    wire         segmented_mode;
+    wire [159:0] ring_inner, ring_outer;
     wire [143:0] descan_x, descan_y;
     wire signed [17:0] rot_cos, rot_sin;
     wire [11:0]  chip_orient;
@@ -71,7 +72,8 @@ module tb_ctrl #(
         .reg_resp_status(reg_resp_status),
         .scan_enable(scan_enable), .n_cols(n_cols), .n_lines(n_lines), .dwell(dwell), .offset(offset),
         .line_length(line_length), .center_x(center_x), .center_y(center_y),
-        .a11(a11), .a12(a12), .a21(a21), .a22(a22), .ring_inner(ring_inner), .ring_outer(ring_outer),
+        .a11(a11), .a12(a12), .a21(a21), .a22(a22), .segmented_mode(segmented_mode),
+        .ring_inner(ring_inner), .ring_outer(ring_outer),
         .descan_x(descan_x), .descan_y(descan_y), .rot_cos(rot_cos), .rot_sin(rot_sin),
         .chip_orient(chip_orient), .chip_offset_x(chip_offset_x), .chip_offset_y(chip_offset_y),
         .t0_load(t0_load), .mask_write(mask_write), .mask_address(mask_address), .mask_data(mask_data),
@@ -175,17 +177,17 @@ module tb_ctrl #(
     wire [1023:0] configuration = {
         scan_enable, n_cols, n_lines, dwell, offset, line_length, center_x, center_y,
         a11, a12, a21, a22, ring_inner, ring_outer, descan_x, descan_y, rot_cos, rot_sin,
-        chip_orient, chip_offset_x, chip_offset_y, t0_load, store_hold};
+        chip_orient, chip_offset_x, chip_offset_y, t0_load, store_hold, segmented_mode};
     reg  [1023:0] last_configuration;
     reg           last_toggle;
     reg  [31:0]   driven [0:GROUPS-1];
 
     task automatic log_configuration;
         begin
-            $fdisplay(log, "C %0d %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h", cycle,
+            $fdisplay(log, "C %0d %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h", cycle,
                       scan_enable, n_cols, n_lines, dwell, offset, line_length, center_x, center_y,
                       a11, a12, a21, a22, ring_inner, ring_outer, descan_x, descan_y, rot_cos, rot_sin,
-                      chip_orient, chip_offset_x, chip_offset_y, t0_load, store_hold);
+                      chip_orient, chip_offset_x, chip_offset_y, t0_load, store_hold, segmented_mode);
         end
     endtask
 

@@ -11,6 +11,9 @@ module tb_fourstate;
     localparam [31:0] SCAN_CONTROL = 32'h0010;
     localparam [31:0] N_COLS       = 32'h0014;
     localparam [31:0] N_LINES      = 32'h0018;
+    localparam [31:0] DETECTOR_MODE = 32'h003C;
+    localparam [31:0] RING_INNER4  = 32'h0098;
+    localparam [31:0] RING_OUTER4  = 32'h009C;
     localparam [31:0] T0_LOAD_HIGH = 32'h0184;
     localparam [31:0] STORE_WRITE_POSITION = 32'h0188;
 
@@ -179,6 +182,15 @@ module tb_fourstate;
                 if (sdram_dq[dq_bit] === 1'bx) report("DQ line", sdram_dq);
 
     // TRAFFIC SEEN ON THE PINS
+    // Ring 4 of every result, which counts every event with the mode on and these bounds
+    integer ring4_results = 0;
+    integer ring4_unknown = 0;
+    always @(posedge dut.core_clk)
+        if (dut.result_valid === 1'b1) begin
+            if (unknown(dut.result_data[63:0]) || unknown(dut.result_data[127:64])) ring4_unknown = ring4_unknown + 1;
+            else if (dut.result_data[17:4] != 14'd0) ring4_results = ring4_results + 1;
+        end
+
     integer sdram_writes = 0;
     integer sdram_reads = 0;
     always @(posedge sdram_clk)
@@ -301,6 +313,9 @@ module tb_fourstate;
         end
         write_register(N_COLS, COLUMNS);
         write_register(N_LINES, LINES);
+        write_register(DETECTOR_MODE, 32'd1);
+        write_register(RING_INNER4, 32'd0);
+        write_register(RING_OUTER4, 32'hFFFF_FFFF);
         write_register(SCAN_CONTROL, 32'd1);
         write_register(COMMAND, 32'd1);
         late_ticks = 36'd96000;
@@ -351,6 +366,8 @@ module tb_fourstate;
             // ETH RESET
             // Released just after an edge of each clock, and a register read follows at once.
             start_phase("eth reset");
+            // The reset waits for a gap on the wire, because the host model fails a frame that the reset cuts.
+            while (eth_tx_ctl !== 1'b0) @(posedge eth_txc);
             force dut.eth_rst = 1'b1;
             force dut.eth_rx_rst = 1'b1;
             #1000000;
@@ -403,6 +420,10 @@ module tb_fourstate;
             $display("PHASE sdram reset: ends at %0d us", $time / 1000000);
         end
 
+        // Positions with events close about 220 us after the first events, so the run waits for the first
+        // result that carries a ring 4 count.
+        for (attempt = 0; attempt < 100 && ring4_results == 0; attempt = attempt + 1) #1000000;
+
         // FINAL FIGURES
         frames_wanted = 1'b0;
         $display("SUMMARY %0d live packets (%0d results), %0d resend packets, %0d end packets, %0d replies",
@@ -417,6 +438,8 @@ module tb_fourstate;
         if (events_sent[0] == 0 || events_sent[1] == 0 || events_sent[2] == 0 || events_sent[3] == 0)
             fail("a chip sent no events");
         if (host.errors != 0) fail("the host saw bad frames");
+        $display("SUMMARY %0d results with ring 4 counts, %0d with unknown bits", ring4_results, ring4_unknown);
+        if (ring4_results == 0) fail("no result carried a ring 4 count");
         finish;
     end
 

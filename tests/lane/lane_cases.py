@@ -38,7 +38,8 @@ class Stimulus:
         values = [config.dwell, config.line_length, config.orient, config.offset_x, config.offset_y,
                   config.center_x, config.center_y] + [v & 0x3FFFF for v in
                                                        (config.a11, config.a12, config.a21, config.a22)]
-        values += config.ring_inner + config.ring_outer
+        values += config.ring_inner[:4] + config.ring_outer[:4]
+        values += list(golden.ring4_bounds(config)) + [config.segmented_mode]
         for field, value in enumerate(values):
             self.ops.append((OP_CONFIG, field, value, 0))
 
@@ -436,7 +437,126 @@ def scenario_random_rings(rng, scenario):
     return stimulus
 
 
-KINDS = {"scan": scenario_scan, "reconfigure": scenario_reconfigure, "reset": scenario_reset,
+# RING 4 EDGES
+def sums_of_two_squares(limit):
+    """Flag array: index r is a^2 + b^2 with a and b in 0 to limit."""
+    flags = bytearray(2 * limit * limit + 1)
+    squares = [a * a for a in range(limit + 1)]
+    for a in range(limit + 1):
+        for b in range(a, limit + 1):
+            flags[squares[a] + squares[b]] = 1
+    return flags
+
+
+def offsets_for(rng, radius2, limit):
+    """A random (du, dv) with du^2 + dv^2 = radius2 and both within -limit to limit - 1, or None."""
+    choices = []
+    a = 0
+    while a * a <= radius2:
+        rest = radius2 - a * a
+        b = int(rest ** 0.5)
+        while b * b > rest:
+            b -= 1
+        while (b + 1) * (b + 1) <= rest:
+            b += 1
+        if b * b == rest:
+            for du in {a, -a}:
+                for dv in {b, -b}:
+                    for pair in ((du, dv), (dv, du)):
+                        if all(-limit <= value < limit for value in pair):
+                            choices.append(pair)
+        a += 1
+    return rng.choice(choices) if choices else None
+
+
+def edge_pair(rng, flags, low, high):
+    """A bound b in low to high with b - 1 and b both sums of two squares."""
+    while True:
+        bound = rng.randrange(low, high)
+        if flags[bound] and flags[bound - 1]:
+            return bound
+
+
+def scenario_ring_edges(rng, scenario):
+    """Events at R2 equal to inner - 1, inner, outer - 1 and outer of ring 4, in both modes and with ring 4
+    overlapping each other ring. The identity ellipse and a center of (1024, 1024) make R2 = du^2 + dv^2."""
+    limit = 1024
+    flags = sums_of_two_squares(limit - 1)
+    base = golden.Config(dwell=32000, n_cols=1024, center_x=limit, center_y=limit)
+    stimulus = Stimulus(base)
+    stimulus.wait_ready()
+    stimulus.control(OP_STALL, scenario.get("stall", 0))
+    stimulus.control(OP_GAP, scenario.get("gap", 0))
+    if scenario.get("full_rate"):
+        stimulus.control(OP_FULL_RATE, 1)
+    start = 1 << 24
+    stimulus.write_line(0, golden.line_word(start, 0x4000, 1024))
+    times = iter(range(start + 640, start + 250000, 3))
+    written = set()
+
+    bounds = [(50, 65), (0, 1), (0, 65), (1, 2), (25, 26)]
+    bounds += [(edge_pair(rng, flags, 100, 5000), 0) for _ in range(3)]
+    bounds += [(edge_pair(rng, flags, 5000, 1000000), 0) for _ in range(3)]
+    bounds = [(inner, outer or edge_pair(rng, flags, inner + 2, 2 * (limit - 1) ** 2)) for inner, outer in bounds]
+    bounds += [(65, 50), (700, 700)]
+
+    def emit(config, radii, mode_note):
+        stimulus.write_config(config)
+        for radius2 in radii:
+            if radius2 < 0:
+                continue
+            offsets = offsets_for(rng, radius2, limit)
+            if offsets is None:
+                continue
+            time = next(times)
+            bucket = (time >> 7) % golden.RING_SIZE
+            if bucket not in written:
+                stimulus.write_bucket(bucket, golden.bucket_word(1, 0, 0, 0))
+                written.add(bucket)
+            stimulus.event((1 << 62) | ((offsets[1] + limit) << 47) | ((offsets[0] + limit) << 36) | time)
+            kind, _, _, _, ring = stimulus.expected[-1]
+            if kind != golden.BIN:
+                raise AssertionError("edge event not binned")
+            inner, outer = golden.ring4_bounds(config)
+            for name, value in (("inner - 1", inner - 1), ("inner", inner), ("outer - 1", outer - 1),
+                                ("outer", outer)):
+                if radius2 == value and inner < outer:
+                    stimulus.note("%s at %s" % (mode_note, name))
+            for k in range(4):
+                if ring >> 4 & 1 and ring >> k & 1:
+                    stimulus.note("ring 4 together with ring %d" % k)
+            if ring >> 4 & 1:
+                stimulus.note("ring 4 counted")
+
+    for mode in (1, 0):
+        for inner, outer in bounds:
+            config = base.copy(ring_inner=[0, 0, 0, 0, inner], ring_outer=[0, 0, 0, 0, outer], segmented_mode=mode)
+            radii = [inner - 1, inner, outer - 1, outer] * 3
+            radii += [rng.randrange(0, 2 * (limit - 1) ** 2) for _ in range(8)]
+            emit(config, radii, "mode %s" % ("on" if mode else "off"))
+
+    # Ring 4 overlapping each other ring, the other rings set apart
+    for k in range(4):
+        inner = edge_pair(rng, flags, 2000, 200000)
+        outer = edge_pair(rng, flags, inner + 1000, 400000)
+        ring_inner = [10 ** 6 + 10 * j for j in range(4)] + [inner]
+        ring_outer = [10 ** 6 + 10 * j + 5 for j in range(4)] + [outer]
+        ring_inner[k], ring_outer[k] = (inner + outer) // 2, outer + 5000
+        config = base.copy(ring_inner=ring_inner, ring_outer=ring_outer, segmented_mode=1)
+        middle = (inner + outer) // 2
+        radii = [inner, middle - 1, middle, outer - 1, outer, outer + 4999, outer + 5000]
+        radii += [rng.randrange(middle, outer) for _ in range(60)]
+        radii += [rng.randrange(inner, outer + 5000) for _ in range(20)]
+        emit(config, radii, "overlap")
+
+    # Unsigned 32-bit bounds: R2 stays below 2^31, so a bound with bit 31 set lies above every event
+    for inner, outer in ((0, 0x80000000), (0x80000000, 0xFFFFFFFF), (0x7FFFFFFF, 0x80000000), (0, 0xFFFFFFFF)):
+        config = base.copy(ring_inner=[0, 0, 0, 0, inner], ring_outer=[0, 0, 0, 0, outer], segmented_mode=1)
+        emit(config, [rng.randrange(0, 2 * (limit - 1) ** 2) for _ in range(20)] + [0], "wide bounds")
+    return stimulus
+
+
+KINDS = {"ring_edges": scenario_ring_edges, "scan": scenario_scan, "reconfigure": scenario_reconfigure, "reset": scenario_reset,
          "random_rings": scenario_random_rings}
 
 

@@ -8,7 +8,7 @@ BIN, LATE, EARLY, MASKED, OUTSIDE = range(5)
 class Config:
     def __init__(self, dwell=128, n_cols=16, orient=0, offset_x=0, offset_y=0,
                  center_x=2048, center_y=2048, a11=65536, a12=0, a21=0, a22=65536,
-                 ring_inner=(0, 0, 0, 0), ring_outer=(0, 0, 0, 0)):
+                 ring_inner=(0, 0, 0, 0, 0), ring_outer=(0, 0, 0, 0, 0), segmented_mode=0):
         self.dwell = dwell
         self.n_cols = n_cols
         self.orient = orient
@@ -19,6 +19,7 @@ class Config:
         self.a11, self.a12, self.a21, self.a22 = a11, a12, a21, a22
         self.ring_inner = list(ring_inner)
         self.ring_outer = list(ring_outer)
+        self.segmented_mode = segmented_mode
 
     @property
     def line_length(self):
@@ -52,7 +53,17 @@ def rings(big_x, big_y, config):
     for k in range(4):
         if config.ring_inner[k] <= radius2 < config.ring_outer[k]:
             bits |= 1 << k
+    inner4, outer4 = ring4_bounds(config)
+    if config.segmented_mode and inner4 <= radius2 < outer4:
+        bits |= 1 << 4
     return bits
+
+
+def ring4_bounds(config):
+    """Ring 4 bounds, zero where a configuration names only rings 0 to 3."""
+    inner = config.ring_inner[4] if len(config.ring_inner) > 4 else 0
+    outer = config.ring_outer[4] if len(config.ring_outer) > 4 else 0
+    return inner, outer
 
 
 def mask_bit(mask_words, x, y):

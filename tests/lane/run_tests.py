@@ -7,7 +7,7 @@ import time
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, "..", ".."))
-BUILD = os.path.join(ROOT, "build", "lane")
+BUILD = os.path.join(ROOT, "build", os.environ.get("LANE_BUILD", "lane"))
 RTL = [os.path.join(ROOT, "rtl", "lane", name) for name in (
     "lane.v", "lane_ram.v", "lane_mask.v", "lane_position.v", "lane_divider.v",
     "lane_geometry.v", "lane_ring_classifier.v")]
@@ -50,6 +50,28 @@ MUTANTS = [
      "review_long_line", "drain did not finish"),
     ("line length ignored", "lane_position.v",
      "outside <= !found_10 || beyond_10 ||", "outside <= !found_10 ||", "random_rings", "bin differs"),
+    ("ring 4 takes inner - 1", "lane_ring_classifier.v",
+     "ring[4] <= radius2 >= ring_inner4 &&", "ring[4] <= radius2 + 32'd1 >= ring_inner4 &&",
+     "ring4_edges", "bin differs"),
+    ("ring 4 leaves out inner", "lane_ring_classifier.v",
+     "ring[4] <= radius2 >= ring_inner4 &&", "ring[4] <= radius2 > ring_inner4 &&", "ring4_edges",
+     "bin differs"),
+    ("ring 4 takes outer", "lane_ring_classifier.v",
+     "radius2 < ring_outer4 && segmented_mode;", "radius2 <= ring_outer4 && segmented_mode;", "ring4_edges",
+     "bin differs"),
+    ("ring 4 counts with the mode off", "lane_ring_classifier.v",
+     "radius2 < ring_outer4 && segmented_mode;", "radius2 < ring_outer4;", "ring4_edges", "bin differs"),
+    ("ring 4 compared signed", "lane_ring_classifier.v",
+     "ring[4] <= radius2 >= ring_inner4 && radius2 < ring_outer4",
+     "ring[4] <= $signed(radius2) >= $signed(ring_inner4) && $signed(radius2) < $signed(ring_outer4)",
+     "ring4_edges", "bin differs"),
+    ("ring 4 with the bounds of ring 3", "lane_ring_classifier.v",
+     "radius2 < ring_outer4 && segmented_mode;", "radius2 < ring_outer3 && segmented_mode;", "ring4_edges",
+     "bin differs"),
+    ("ring 4 lost in the skid register", "lane.v",
+     "{skid_seq, skid_coordinate, skid_ring} <= {seq_11, coordinate[DEPTH], ring[DEPTH]};",
+     "{skid_seq, skid_coordinate, skid_ring} <= {seq_11, coordinate[DEPTH], 1'b0, ring[DEPTH][3:0]};",
+     "ring4_edges", "bin differs"),
     ("drops counted twice", "lane.v",
      "count_outside <= advance && last && drop_out;",
      "count_outside <= advance && last && (drop_out || drop_mask);", "basic",

@@ -37,8 +37,9 @@ module tb_lane #(
     reg  [12:0]       center_x = 13'd0;
     reg  [12:0]       center_y = 13'd0;
     reg  signed [17:0] a11 = 18'sd0, a12 = 18'sd0, a21 = 18'sd0, a22 = 18'sd0;
-    reg  [31:0]       ring_inner [0:3];
-    reg  [31:0]       ring_outer [0:3];
+    reg  [31:0]       ring_inner [0:4];
+    reg  [31:0]       ring_outer [0:4];
+    reg               segmented_mode = 1'b0;
     reg               mask_write = 1'b0;
     reg  [10:0]       mask_address = 11'd0;
     reg  [31:0]       mask_data = 32'd0;
@@ -46,7 +47,7 @@ module tb_lane #(
     reg               bin_ready = 1'b1;
     wire [15:0]       bin_seq;
     wire signed [21:0] bin_x, bin_y;
-    wire [3:0]        bin_ring;
+    wire [4:0]        bin_ring;
     wire              count_late, count_early, count_masked, count_outside;
 
     lane dut (
@@ -58,8 +59,9 @@ module tb_lane #(
         .dwell(dwell), .line_length(line_length), .orient(orient), .offset_x(offset_x), .offset_y(offset_y),
         .center_x(center_x), .center_y(center_y), .a11(a11), .a12(a12), .a21(a21), .a22(a22),
         .ring_inner0(ring_inner[0]), .ring_inner1(ring_inner[1]), .ring_inner2(ring_inner[2]),
-        .ring_inner3(ring_inner[3]), .ring_outer0(ring_outer[0]), .ring_outer1(ring_outer[1]),
-        .ring_outer2(ring_outer[2]), .ring_outer3(ring_outer[3]),
+        .ring_inner3(ring_inner[3]), .ring_inner4(ring_inner[4]), .ring_outer0(ring_outer[0]),
+        .ring_outer1(ring_outer[1]), .ring_outer2(ring_outer[2]), .ring_outer3(ring_outer[3]),
+        .ring_outer4(ring_outer[4]), .segmented_mode(segmented_mode),
         .mask_write(mask_write), .mask_address(mask_address), .mask_data(mask_data),
         .bin_valid(bin_valid), .bin_ready(bin_ready), .bin_seq(bin_seq), .bin_x(bin_x), .bin_y(bin_y),
         .bin_ring(bin_ring),
@@ -78,7 +80,7 @@ module tb_lane #(
     reg  [15:0] expect_seq [0:MAX_EVENTS-1];
     reg  [21:0] expect_x [0:MAX_EVENTS-1];
     reg  [21:0] expect_y [0:MAX_EVENTS-1];
-    reg  [3:0]  expect_ring [0:MAX_EVENTS-1];
+    reg  [4:0]  expect_ring [0:MAX_EVENTS-1];
     integer     op_count, event_count;
     integer     cycle = 0;
 
@@ -117,7 +119,7 @@ module tb_lane #(
                     expect_seq[event_count] = f1[15:0];
                     expect_x[event_count] = f2[21:0];
                     expect_y[event_count] = f3[21:0];
-                    expect_ring[event_count] = f4[3:0];
+                    expect_ring[event_count] = f4[4:0];
                     event_count = event_count + 1;
                 end else if (fields > 0) fail("unparsed expected line");
             end
@@ -235,7 +237,7 @@ module tb_lane #(
         if (!$value$plusargs("expect=%s", expect_file)) expect_file = "lane.expect";
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
         index = $urandom(seed);
-        for (index = 0; index < 4; index = index + 1) begin
+        for (index = 0; index < 5; index = index + 1) begin
             ring_inner[index] = 32'd0;
             ring_outer[index] = 32'd0;
         end
@@ -308,6 +310,9 @@ module tb_lane #(
                                     16: ring_outer[1] <= op_b[pc][31:0];
                                     17: ring_outer[2] <= op_b[pc][31:0];
                                     18: ring_outer[3] <= op_b[pc][31:0];
+                                    19: ring_inner[4] <= op_b[pc][31:0];
+                                    20: ring_outer[4] <= op_b[pc][31:0];
+                                    21: segmented_mode <= op_b[pc][0];
                                     default: fail("unknown configuration field");
                                 endcase
                                 pc = pc + 1;

@@ -45,13 +45,14 @@ def pick_ring(rng):
     return rng.randrange(4096)
 
 
-def random_record(rng, seq, wild, empty=False):
+def random_record(rng, seq, wild, empty=False, ring4=False):
     count = 0 if empty else pick_count(rng)
     sum_x = pick_sum(rng, count, wild)
     sum_y = pick_sum(rng, count, wild)
     saturated = rng.random() < 0.03 or sum_x in ((1 << 31) - 1, -(1 << 31))
-    return Record(seq=seq, count=count, sum_x=sum_x, sum_y=sum_y,
-                  rings=[pick_ring(rng) for _ in range(4)], saturated=saturated)
+    rings = [pick_ring(rng) for _ in range(4)]
+    rings.append(pick_ring(rng) if ring4 else 0)
+    return Record(seq=seq, count=count, sum_x=sum_x, sum_y=sum_y, rings=rings, saturated=saturated)
 
 
 def random_position(rng, seq):
@@ -160,10 +161,9 @@ def write_case(directory, name, config, schedule, expected, ready, misaligned, b
                     hexs(p.column, 10), hexs(p.incomplete, 4)))
             else:
                 lane, r = item
-                handle.write("2 %x %x %s %s %s %s %s %s %s %s %x\n" % (
+                handle.write("2 %x %x %s %s %s %s %s %x\n" % (
                     cycle, lane, hexs(r.seq, 16), hexs(r.count, 16), hexs(r.sum_x, 32),
-                    hexs(r.sum_y, 32), hexs(r.rings[0], 14), hexs(r.rings[1], 14),
-                    hexs(r.rings[2], 14), hexs(r.rings[3], 14), int(r.saturated)))
+                    hexs(r.sum_y, 32), " ".join(hexs(ring, 14) for ring in r.rings), int(r.saturated)))
         handle.write("4 %x\n" % schedule.end())
     with open(os.path.join(directory, name + ".expect"), "w") as handle:
         for result, cycle in zip(expected, ready):
@@ -183,10 +183,10 @@ def build_normal(directory, name, rng, config, positions, records, spacing=8, sk
     return len(expected)
 
 
-def random_traffic(rng, count, wild, seq=0):
+def random_traffic(rng, count, wild, seq=0, ring4=False):
     positions = [random_position(rng, seq + k) for k in range(count)]
     empty = [rng.random() < 0.03 for _ in range(count)]
-    records = [[random_record(rng, (seq + k) & 0xFFFF, wild, empty[k]) for k in range(count)]
+    records = [[random_record(rng, (seq + k) & 0xFFFF, wild, empty[k], ring4) for k in range(count)]
                for _ in range(4)]
     return positions, records
 
@@ -241,6 +241,41 @@ def case_specials(directory, rng):
                                         saturated=lane == saturated_lane))
         seq += 1
     return build_normal(directory, "specials", rng, Config(), positions, records)
+
+
+def case_ring4(directory, rng):
+    """Ring 4 sums and their clamp. A clamp of ring 4 alone must set the saturated flag, although real
+    records never give one, since no ring counts more events than the count."""
+    rows = [
+        [4096, 4096, 4096, 4095], [4096, 4096, 4096, 4096], [16383, 0, 0, 0], [16383, 1, 0, 0],
+        [0, 0, 0, 16383], [0, 0, 0, 16384 - 1], [1, 1, 1, 1], [0, 0, 0, 0], [5000, 5000, 5000, 5000],
+        [16383, 16383, 16383, 16383], [8191, 8192, 0, 0], [8192, 8192, 0, 0], [0, 1, 0, 0],
+    ]
+    positions, records = [], [[], [], [], []]
+    seq = 0x2FF8
+    for row in rows:
+        for count, others in ((10, 0), (16383, 100), (16383, 16383)):
+            positions.append(Position(seq=seq & 0xFFFF, frame=11, index=seq & 0xFFFFF, line=2, column=5))
+            for lane, value in enumerate(row):
+                lane_count = count // 4 + (lane < count % 4)
+                records[lane].append(Record(seq=seq & 0xFFFF, count=lane_count, sum_x=3 * lane_count,
+                                            sum_y=-lane_count, rings=[others // 4] * 4 + [value]))
+            seq += 1
+    # Ring 4 beside a clamped ring 0 to 3, and a saturated lane with ring 4 set
+    for ring in range(4):
+        positions.append(Position(seq=seq & 0xFFFF, frame=11, index=seq & 0xFFFFF, line=2, column=6))
+        for lane in range(4):
+            rings = [0] * 5
+            rings[ring] = 16383 if lane == 1 else 0
+            rings[4] = 1000 * (lane + 1)
+            records[lane].append(Record(seq=seq & 0xFFFF, count=100, sum_x=lane, sum_y=lane, rings=rings,
+                                        saturated=False))
+        seq += 1
+    positions.append(Position(seq=seq & 0xFFFF, frame=11, index=seq & 0xFFFFF, line=2, column=7))
+    for lane in range(4):
+        records[lane].append(Record(seq=seq & 0xFFFF, count=5, sum_x=0, sum_y=0, rings=[0, 0, 0, 0, 3],
+                                    saturated=lane == 2))
+    return build_normal(directory, "ring4", rng, Config(), positions, records)
 
 
 def case_misaligned_behind(directory, rng):
@@ -361,6 +396,12 @@ def main():
     sizes["burst_records_first"] = build_normal(directory, "burst_records_first", rng,
                                                 random_config(rng, "rotation"), positions, records,
                                                 spacing=8, skews=(-6, -3, -5, -1))
+    sizes["ring4"] = case_ring4(directory, random.Random(arguments.seed + 100))
+    ring4_rng = random.Random(arguments.seed + 101)
+    positions, records = random_traffic(ring4_rng, 300 * arguments.scale, False, seq=0xFF80, ring4=True)
+    sizes["ring4_random"] = build_normal(directory, "ring4_random", ring4_rng, random_config(ring4_rng, "rotation"),
+                                         positions, records, spacing=lambda r: r.choice([8, 8, 9, 12, 40]),
+                                         skews=lambda r, lane: r.randrange(-4, 13), bound=LATENCY_BOUND_SKEWED)
     sizes["misaligned_behind"] = case_misaligned_behind(directory, rng)
     sizes["misaligned_ahead"] = case_misaligned_ahead(directory, rng)
     sizes["overflow"] = case_overflow(directory, rng, arguments.depth)

@@ -3,6 +3,7 @@ from dataclasses import dataclass, field
 from typing import List, Optional
 
 LIMIT = 16383
+RINGS = 5
 COM_MIN = -(1 << 19)
 COM_MAX = (1 << 19) - 1
 
@@ -13,8 +14,12 @@ class Record:
     count: int = 0
     sum_x: int = 0
     sum_y: int = 0
-    rings: List[int] = field(default_factory=lambda: [0, 0, 0, 0])
+    rings: List[int] = field(default_factory=lambda: [0] * RINGS)
     saturated: bool = False
+
+    def __post_init__(self):
+        # A record written before ring 4 existed carries zero there.
+        self.rings = list(self.rings) + [0] * (RINGS - len(self.rings))
 
 
 @dataclass
@@ -62,7 +67,7 @@ def result_of(records: List[Optional[Record]], position: Position, config: Confi
     n = sum(record.count for record in present)
     sum_x = sum(record.sum_x for record in present)
     sum_y = sum(record.sum_y for record in present)
-    rings = [sum(record.rings[k] for record in present) for k in range(4)]
+    rings = [sum(record.rings[k] for record in present) for k in range(RINGS)]
     saturated = any(record.saturated for record in present)
     empty = n == 0
 
@@ -84,7 +89,7 @@ def result_of(records: List[Optional[Record]], position: Position, config: Confi
     flags = int(incomplete) | int(empty) << 1 | int(saturated) << 2
 
     data = (com_x & 0xFFFFF) << 108 | (com_y & 0xFFFFF) << 88 | count << 74
-    for k, shift in enumerate((60, 46, 32, 18)):
+    for k, shift in enumerate((60, 46, 32, 18, 4)):
         data |= rings[k] << shift
     data |= flags
     return Result(data=data, frame=position.frame, position=position.index, seq=position.seq)

@@ -6,7 +6,7 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, "..", ".."))
-BUILD = os.path.join(ROOT, "build", "merge")
+BUILD = os.path.join(ROOT, "build", os.environ.get("MERGE_BUILD", "merge"))
 RTL_NAMES = ("merge.v", "merge_fifo.v", "merge_divider.v", "merge_descan.v", "merge_rotate.v")
 RTL = [os.path.join(ROOT, "rtl", "merge", name) for name in RTL_NAMES]
 BENCH = os.path.join(HERE, "tb_merge.sv")
@@ -82,6 +82,22 @@ MUTANTS = [
     ("queue keeps entries across reset", "merge_fifo.v",
      [("write_pointer <= {(DEPTH_LOG2 + 1){1'b0}};", "write_pointer <= write_pointer;")],
      "reset", "FAIL reset"),
+    ("ring 4 left out of the result", "merge.v",
+     [("rings[1]  <= {ring_clamped[0], ring_clamped[1], ring_clamped[2], ring_clamped[3],\n                          ring_clamped[4]};",
+       "rings[1]  <= {ring_clamped[0], ring_clamped[1], ring_clamped[2], ring_clamped[3],\n                          14'd0};")],
+     "ring4_random", "result data differs"),
+    ("ring 4 clamp not saturated", "merge.v",
+     [("for (integer ring = 0; ring < 5; ring = ring + 1)\n            ring_over = ring_over",
+       "for (integer ring = 0; ring < 4; ring = ring + 1)\n            ring_over = ring_over")],
+     "ring4", "result data differs"),
+    ("ring 4 wraps instead of clamping", "merge.v",
+     [("for (integer ring = 0; ring < 5; ring = ring + 1)\n                ring_clamped[ring] <= ring_total[ring] > LIMIT[15:0] ? LIMIT[13:0] : ring_total[ring][13:0];",
+       "for (integer ring = 0; ring < 5; ring = ring + 1)\n                ring_clamped[ring] <= ring_total[ring] > LIMIT[15:0] && ring != 4 ? LIMIT[13:0] : ring_total[ring][13:0];")],
+     "ring4", "result data differs"),
+    ("ring 4 of one lane left out", "merge.v",
+     [("assign head_ring[lane][4]   = record_head[lane][70:57];",
+       "assign head_ring[lane][4]   = lane == 3 ? 14'd0 : record_head[lane][70:57];")],
+     "ring4_random", "result data differs"),
     ("narrow result field", "merge.v",
      [("wire [19:0] out_x     = empty ? 20'd0 : com_x;", "wire [18:0] out_x     = empty ? 20'd0 : com_x;")],
      "lint", "%Warning"),

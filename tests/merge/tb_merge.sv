@@ -19,7 +19,7 @@ module tb_merge;
     reg  [63:0]        record_count = 64'd0;
     reg  [127:0]       record_sum_x = 128'd0;
     reg  [127:0]       record_sum_y = 128'd0;
-    reg  [223:0]       record_rings = 224'd0;
+    reg  [279:0]       record_rings = 280'd0;
     reg  [3:0]         record_saturated = 4'd0;
     reg                position_valid = 1'b0;
     reg  [15:0]        position_seq = 16'd0;
@@ -80,7 +80,7 @@ module tb_merge;
     reg [15:0]  event_count      [0:MAX_EVENTS-1];
     reg [31:0]  event_sum_x      [0:MAX_EVENTS-1];
     reg [31:0]  event_sum_y      [0:MAX_EVENTS-1];
-    reg [55:0]  event_rings      [0:MAX_EVENTS-1];
+    reg [69:0]  event_rings      [0:MAX_EVENTS-1];
     reg         event_saturated  [0:MAX_EVENTS-1];
     reg [31:0]  reset_start      [0:MAX_RESETS-1];
     reg [31:0]  reset_length     [0:MAX_RESETS-1];
@@ -140,7 +140,7 @@ module tb_merge;
                             event_lane[events] = value[1:0];
                             code = $fscanf(handle, "%h %h %h %h", event_seq[events], event_count[events],
                                            event_sum_x[events], event_sum_y[events]);
-                            for (k = 0; k < 4; k = k + 1) begin
+                            for (k = 0; k < 5; k = k + 1) begin
                                 code = $fscanf(handle, "%h", value);
                                 event_rings[events][14 * k +: 14] = value[13:0];
                             end
@@ -226,7 +226,7 @@ module tb_merge;
                 record_count[16 * lane_of +: 16]  = event_count[next_event];
                 record_sum_x[32 * lane_of +: 32]  = event_sum_x[next_event];
                 record_sum_y[32 * lane_of +: 32]  = event_sum_y[next_event];
-                record_rings[56 * lane_of +: 56]  = event_rings[next_event];
+                record_rings[70 * lane_of +: 70]  = event_rings[next_event];
                 record_saturated[lane_of]         = event_saturated[next_event];
             end
             next_event = next_event + 1;

@@ -74,8 +74,10 @@ def layout_problems(results, limit=LIMIT):
                 problems.append(f"seq {result.seq}: {name} field {fields[name]} != {getattr(result, name)}")
         if fields["rings"] != [int(ring) for ring in result.rings]:
             problems.append(f"seq {result.seq}: ring fields {fields['rings']} != {list(result.rings)}")
-        if fields["flags"] & 8 or fields["rings"][4]:
-            problems.append(f"seq {result.seq}: reserved bits set")
+        if fields["flags"] & 8:
+            problems.append(f"seq {result.seq}: reserved flag set")
+        if max(fields["rings"]) > fields["count"]:
+            problems.append(f"seq {result.seq}: a ring counts more than the count field")
         incomplete = any(bool(flag) for flag in result.lane_incomplete)
         if bool(fields["flags"] & 1) != incomplete:
             problems.append(f"seq {result.seq}: incomplete flag is not the OR of the lane flags")

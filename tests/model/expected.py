@@ -162,8 +162,12 @@ def corrected(config, chip, x, y):
     big_x = (int(config.a11) * du + int(config.a12) * dv + 512) >> 10
     big_y = (int(config.a21) * du + int(config.a22) * dv + 512) >> 10
     radius2 = (big_x >> 6) ** 2 + (big_y >> 6) ** 2
-    rings = np.stack([(radius2 >= int(config.ring_inner[k])) & (radius2 < int(config.ring_outer[k]))
-                      for k in range(4)], axis=1) if len(x) else np.zeros((0, 4), dtype=bool)
+    inner = [int(value) for value in config.ring_inner] + [int(config.ring_inner4)]
+    outer = [int(value) for value in config.ring_outer] + [int(config.ring_outer4)]
+    rings = np.stack([(radius2 >= inner[k]) & (radius2 < outer[k]) for k in range(5)], axis=1) \
+        if len(x) else np.zeros((0, 5), dtype=bool)
+    if not int(config.detector_mode):
+        rings[:, 4] = False
     return big_x, big_y, rings
 
 
@@ -234,11 +238,11 @@ def clamp(value, low, high):
 
 
 def merge(records, config, line, column, lane_incomplete):
-    """records: four (count, sum_x, sum_y, rings[4], saturated); returns com_x, com_y, count, rings, flags."""
+    """records: four (count, sum_x, sum_y, rings[5], saturated); returns com_x, com_y, count, rings, flags."""
     total = sum(record[0] for record in records)
     sum_x = sum(record[1] for record in records)
     sum_y = sum(record[2] for record in records)
-    rings = [sum(record[3][k] for record in records) for k in range(4)]
+    rings = [sum(record[3][k] for record in records) for k in range(5)]
     saturated = any(record[4] for record in records)
     flags = FLAG_INCOMPLETE if any(lane_incomplete) else 0
     if total == 0:
@@ -259,7 +263,7 @@ def merge(records, config, line, column, lane_incomplete):
     saturated |= clamped_rings != rings
     if saturated:
         flags |= FLAG_SATURATED
-    return com_x, com_y, count, clamped_rings + [0], flags
+    return com_x, com_y, count, clamped_rings, flags
 
 
 def pack_result(com_x, com_y, count, rings, flags):
@@ -294,7 +298,7 @@ def lane_records(seq, big_x, big_y, rings):
     keys, inverse = np.unique(seq, return_inverse=True)
     counts = np.bincount(inverse, minlength=len(keys))
     ring_counts = np.stack([np.bincount(inverse, weights=rings[:, k].astype(np.int64), minlength=len(keys))
-                            for k in range(4)], axis=1).astype(np.int64)
+                            for k in range(rings.shape[1])], axis=1).astype(np.int64)
     sums = {}
     for name, values in (("x", big_x), ("y", big_y)):
         positive = np.zeros(len(keys), dtype=np.int64)
@@ -432,6 +436,8 @@ class Expected:
 
 
 def expected_output(stimulus, offset_from_marker=True):
+    if getattr(stimulus, "writes", None):
+        raise Unsupported("host writes during the run")
     config = stimulus.config
     end_time = int(stimulus.end_time)
     table = scan_table(config, stimulus.markers, offset_from_marker)
@@ -547,7 +553,7 @@ def expected_output(stimulus, offset_from_marker=True):
 
     # MERGE
     results = []
-    empty_record = (0, 0, 0, [0, 0, 0, 0], False)
+    empty_record = (0, 0, 0, [0, 0, 0, 0, 0], False)
     for index in range(retired_count):
         key = int(pos_seq[index])
         line, column = int(pos_line[index]), int(pos_column[index])

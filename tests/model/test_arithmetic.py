@@ -114,9 +114,9 @@ def test_hand_check_catches_rounding_half_down():
 
 def test_merge_flags_by_hand():
     config = scenarios.make_config()
-    empty = (0, 0, 0, [0, 0, 0, 0], False)
+    empty = (0, 0, 0, [0, 0, 0, 0, 0], False)
     assert expected.merge([empty] * 4, config, 0, 0, (False,) * 4)[4] == expected.FLAG_EMPTY
-    full = (16_000, 0, 0, [16_000, 0, 0, 0], False)
+    full = (16_000, 0, 0, [16_000, 0, 0, 0, 0], False)
     com_x, com_y, count, rings, flags = expected.merge([full, full, empty, empty], config, 0, 0,
                                                        (False, True, False, False))
     assert count == 16_383 and rings[0] == 16_383

@@ -103,6 +103,8 @@ module tb_netlist;
     longint frame_rises [$];
     bit     chip_dead [4];
     int     expected_results = 0;
+    int     ring4_results = 0;              // expected results whose ring 4 count is not zero
+    bit     segmented_mode = 0;
 
     function automatic bit read_scene(input string directory);
         int fd;
@@ -147,8 +149,16 @@ module tb_netlist;
 
         fd = $fopen({directory, "/expected_results.txt"}, "r");
         if (fd == 0) return 0;
-        while ($fgets(line, fd) != 0) expected_results++;
+        while ($fgets(line, fd) != 0) begin
+            longint seq, frame, position;
+            logic [127:0] result;
+            expected_results++;
+            if ($sscanf(line, "%d %d %d %h", seq, frame, position, result) == 4 && result[17:4] != 14'd0)
+                ring4_results++;
+        end
         $fclose(fd);
+        foreach (writes[index])
+            if (writes[index].address == 32'h003C) segmented_mode = writes[index].value[0];
         return ok && origin >= 0 && end_ps >= 0 && origin % 4 == 0;
     endfunction
 
@@ -406,7 +416,7 @@ module tb_netlist;
             finish("error");
         end
         read_one(VERSION, value);
-        if (value != 32'h0001_0000) fail($sformatf("VERSION reads %08h", value));
+        if (value != 32'h0001_0001) fail($sformatf("VERSION reads %08h", value));
         for (int attempt = 0; attempt < 200; attempt++) begin
             read_one(STATUS, value);
             if (value[3:0] == 4'hF && value[6] && !value[7]) break;
@@ -449,6 +459,10 @@ module tb_netlist;
              waited += US)
             #(1 * US);
         read_counters();
+        // The smoke scene runs with the segmented-detector mode on, so that ring 4 reaches the checked results.
+        if (!segmented_mode || ring4_results == 0)
+            fail($sformatf("the scene has the segmented-detector mode %s and %0d results with a ring 4 count",
+                           segmented_mode ? "on" : "off", ring4_results));
         finish("complete");
     end
 

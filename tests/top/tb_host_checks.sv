@@ -314,6 +314,7 @@ module tb_host_checks;
         access_case("access_address", "reply entry 0 for address", 1, 32'h0000_0004, 8'd0);
         access_case("access_count", "entries for 1", 2, 32'h0000_0000, 8'd0);
         access_case("access_status", "answered with status 1", 1, 32'h0000_0000, 8'd1);
+        access_case("access_range", "answered with status 4", 1, 32'h0000_0000, 8'd4);
         access_case("access_timeout", "no reply to request", 1, 32'h0000_0000, 8'd0, 1'b0);
         resend_request_case("resend_reply_good", "", 8'd1);
         resend_request_case("resend_echo", "does not repeat its request", 8'd0);

@@ -150,6 +150,7 @@ module tb_top #(
     int     errors = 0;
     string  plant = "";             // a check made to fail on purpose
     bit     stop_on_error = 0;
+    bit     range_checks = 0;         // scan size registers written at and beyond their bounds
     string  out_dir;
     int     summary_fd = 0;
     int     part = 0;
@@ -189,6 +190,16 @@ module tb_top #(
         logic [31:0] value;
     } write_t;
 
+    // A write of the scene at a time after the origin. Status -1 is written again and again until it is taken.
+    typedef struct {
+        longint      pin_ps;
+        logic [31:0] address;
+        logic [31:0] value;
+        int          status;
+        longint      earliest;
+        longint      latest;
+    } host_write_t;
+
     typedef struct {
         string    directory;
         longint   origin;
@@ -198,6 +209,7 @@ module tb_top #(
         marker_t  markers [$];
         bit       chip_dead_at_end [4];
         int       expected_results;
+        host_write_t host_writes [$];
     } scene_t;
 
     function automatic bit read_scene(input string directory, output scene_t scene);
@@ -287,6 +299,25 @@ module tb_top #(
                 scene.chip_dead_at_end[chip] = (kind == "down");
         end
         $fclose(fd);
+
+        fd = $fopen({directory, "/writes.txt"}, "r");
+        if (fd != 0) begin
+            while ($fgets(line, fd) != 0) begin
+                host_write_t write;
+                string  status_text;
+                longint stamp;
+                if ($sscanf(line, "%d %d %h %h %s %d %d", write.pin_ps, stamp, write.address, write.value, status_text,
+                            write.earliest, write.latest) != 7 ||
+                    (status_text != "first" && status_text.atoi() == 0 && status_text != "0")) begin
+                    $display("ERROR unparsed line in %s/writes.txt: %s", directory, line);
+                    ok = 0;
+                end else begin
+                    write.status = status_text == "first" ? -1 : status_text.atoi();
+                    scene.host_writes.push_back(write);
+                end
+            end
+            $fclose(fd);
+        end
 
         fd = $fopen({directory, "/expected_results.txt"}, "r");
         if (fd == 0) begin
@@ -1235,6 +1266,267 @@ module tb_top #(
             host.tolerate_bad = 1'b0;
         end
         cuts_done = 1;
+    // HOST WRITES DURING A SCENE
+    // The core's register bus is watched so that each access of the scene can be placed in core time. A write
+    // repeated until it is taken goes out in requests of 32 entries, back to back, and must be taken in the
+    // first request after busy falls, every entry before the fall refused with status 2 and every later one
+    // taken, with busy falling inside the model's band.
+    localparam int  REPEAT_ENTRIES = 32;
+    localparam longint TAKE_LIMIT_US = 4;     // from the fall of busy to the entry that is taken
+    localparam longint DECISION_LAG_PS = 12 * 11111;  // busy level to a response, in core_clk cycles
+    logic [15:0] bus_address;
+    bit          bus_write;
+    longint      busy_fall_tick = -1;
+    longint      busy_fall_ps = -1;
+    longint      taken_tick = -1;
+    longint      taken_ps = -1;
+    longint      refused_after_fall = 0;
+    logic [31:0] watched_address = 32'hFFFF_FFFF;
+    bit          scan_busy_last = 1'b0;
+    bit          host_writes_done = 1;
+    longint      repeat_taken_ps = -1;
+    int          host_write_reports = 0;
+
+    always @(posedge dut.core_clk) begin
+        if (dut.reg_valid && dut.reg_ready) begin
+            bus_address = dut.reg_address;
+            bus_write = dut.reg_write;
+        end
+        if (dut.reg_resp_valid && bus_write && {bus_address[15:2], 2'b00} == watched_address[15:0]) begin
+            if (dut.reg_resp_status == 3'd0 && taken_tick < 0) begin
+                taken_tick = 4 * longint'(`TIME_COUNT);
+                taken_ps = $time;
+            end
+            // A refusal decided on the busy level of the last few cycles may leave after the fall.
+            if (dut.reg_resp_status != 3'd0 && busy_fall_tick >= 0 && $time - busy_fall_ps > DECISION_LAG_PS)
+                refused_after_fall++;
+        end
+        if (scan_busy_last && !dut.scan_busy && watched_address != 32'hFFFF_FFFF && busy_fall_tick < 0) begin
+            busy_fall_tick = 4 * longint'(`TIME_COUNT);
+            busy_fall_ps = $time;
+        end
+        scan_busy_last <= dut.scan_busy;
+    end
+
+    // Ticks of a stamp from the origin, for a count read from the time base
+    function automatic longint tick_after_origin(input longint tick);
+        return after_origin(wrap(tick));
+    endfunction
+
+    // Writes of one time go out as the entries of one request.
+    task automatic host_write_once(input host_write_t writes [$], input int first);
+        logic [31:0] addresses [32];
+        logic [31:0] data [32];
+        logic [7:0]  status [32];
+        longint send = origin_sim + writes[0].pin_ps - command_latency;
+        bit ok;
+        if (send > $time) #(send - $time);
+        foreach (writes[entry]) begin
+            addresses[entry] = writes[entry].address;
+            data[entry] = writes[entry].value;
+        end
+        host.lock();
+        host.transact(2, writes.size(), addresses, data, status, ok);
+        host.unlock();
+        if (!ok) begin
+            fail($sformatf("scene write %0d to %04h not answered", first, writes[0].address));
+            return;
+        end
+        foreach (writes[entry])
+            if (int'(status[entry]) != writes[entry].status || plant == "write_status")
+                fail($sformatf("scene write %0d of %08h to %04h answered %0d, expected %0d", first + entry,
+                               writes[entry].value, writes[entry].address, status[entry], writes[entry].status));
+            else
+                $display("%0t ps: scene write %0d of %08h to %04h answered %0d", $time, first + entry,
+                         writes[entry].value, writes[entry].address, status[entry]);
+        host_write_reports += writes.size();
+    endtask
+
+    task automatic host_write_repeated(input host_write_t write, input int index);
+        logic [31:0] addresses [32];
+        logic [31:0] data [32];
+        logic [7:0]  status [32];
+        longint send = origin_sim + write.pin_ps - command_latency;
+        longint give_up;
+        int requests = 0;
+        int refused = 0;
+        bit taken = 0;
+        bit ok;
+        if (send > $time) #(send - $time);
+        // The registers of one switch after the first go out once busy has fallen, and are taken at once.
+        if (repeat_taken_ps >= 0 && $time - repeat_taken_ps < 50 * US && !dut.scan_busy) begin
+            for (int entry = 0; entry < REPEAT_ENTRIES; entry++) begin
+                addresses[entry] = write.address;
+                data[entry] = write.value;
+            end
+            host.lock();
+            host.transact(2, REPEAT_ENTRIES, addresses, data, status, ok);
+            host.unlock();
+            for (int entry = 0; entry < REPEAT_ENTRIES && ok; entry++)
+                if (status[entry] != 8'd0) ok = 0;
+            if (!ok) fail($sformatf("repeated scene write %0d after the switch's first was not taken at once", index));
+            repeat_taken_ps = $time;
+            return;
+        end
+        watched_address = write.address;
+        busy_fall_tick = -1;
+        taken_tick = -1;
+        refused_after_fall = 0;
+        give_up = origin_sim + longint'(real'(after_origin(write.latest)) * TICK_PS) + 100 * US;
+        while (!taken && $time < give_up) begin
+            for (int entry = 0; entry < REPEAT_ENTRIES; entry++) begin
+                addresses[entry] = write.address;
+                data[entry] = write.value;
+            end
+            host.lock();
+            host.transact(2, REPEAT_ENTRIES, addresses, data, status, ok);
+            host.unlock();
+            requests++;
+            if (!ok) begin
+                fail($sformatf("repeated scene write %0d not answered", index));
+                return;
+            end
+            for (int entry = 0; entry < REPEAT_ENTRIES; entry++) begin
+                if (status[entry] == 8'd0) taken = 1;
+                else if (taken || status[entry] != 8'd2 || plant == "write_refused")
+                    fail($sformatf("repeated scene write %0d: entry %0d of request %0d answered %0d", index, entry,
+                                   requests, status[entry]));
+                else refused++;
+            end
+        end
+        #(1 * US);
+        watched_address = 32'hFFFF_FFFF;
+        if (!taken) begin
+            fail($sformatf("repeated scene write %0d of %08h to %04h never taken", index, write.value, write.address));
+            return;
+        end
+        if (busy_fall_tick < 0 || taken_tick < 0) begin
+            fail($sformatf("repeated scene write %0d: busy fall or taken entry not seen on the core bus", index));
+            return;
+        end
+        if (tick_after_origin(busy_fall_tick) < after_origin(write.earliest) - 64 ||
+            tick_after_origin(busy_fall_tick) > after_origin(write.latest) + 64 || plant == "busy_band")
+            fail($sformatf("busy fell at tick %0d after the origin, outside the model's band %0d to %0d",
+                           tick_after_origin(busy_fall_tick), after_origin(write.earliest), after_origin(write.latest)));
+        if (refused_after_fall != 0 || taken_ps - busy_fall_ps > TAKE_LIMIT_US * US || plant == "take_late")
+            fail($sformatf("repeated scene write %0d taken %0d ns after busy fell, %0d refused after the fall", index,
+                           (taken_ps - busy_fall_ps) / 1000, refused_after_fall));
+        $display("%0t ps: scene write %0d of %08h to %04h refused %0d times in %0d requests, taken %0d ns after busy fell",
+                 $time, index, write.value, write.address, refused, requests, (taken_ps - busy_fall_ps) / 1000);
+        repeat_taken_ps = $time;
+        host_write_reports++;
+        if (out_dir != "") begin
+            int fd = $fopen({out_dir, "/host_writes.txt"}, "a");
+            if (fd != 0) begin
+                $fwrite(fd, "taken %0d %04h %0d %0d %0d %0d\n", index, write.address, refused, requests,
+                        (taken_ps - busy_fall_ps) / 1000, tick_after_origin(busy_fall_tick));
+                $fclose(fd);
+            end
+        end
+    endtask
+
+    task automatic run_host_writes(input scene_t scene);
+        int index = 0;
+        host_writes_done = 0;
+        while (index < scene.host_writes.size()) begin
+            if (scene.host_writes[index].status < 0) begin
+                host_write_repeated(scene.host_writes[index], index);
+                index++;
+            end else begin
+                host_write_t group [$];
+                int first = index;
+                while (index < scene.host_writes.size() && scene.host_writes[index].status >= 0 && group.size() < 32 &&
+                       scene.host_writes[index].pin_ps == scene.host_writes[first].pin_ps)
+                    group.push_back(scene.host_writes[index++]);
+                host_write_once(group, first);
+            end
+        end
+        host_writes_done = 1;
+    endtask
+
+    // RING 4 OF THE EXPECTED RESULTS
+    // A scene can require that the model gives ring 4 counts (mode on), none (mode off), or a ring 4 clamped
+    // at 16,383 with the saturated flag, so that a scene cannot pass without showing its point.
+    task automatic check_ring4_expectation(input string directory, input string wanted);
+        int fd = $fopen({directory, "/expected_results.txt"}, "r");
+        string line;
+        int nonzero = 0;
+        int clamped = 0;
+        int total = 0;
+        int first_frame = 0;          // counted in the first frame, which a switch runs with the mode off
+        if (fd == 0) begin
+            fail({"cannot open the expected results in ", directory});
+            return;
+        end
+        while ($fgets(line, fd) != 0) begin
+            longint seq, frame, position;
+            logic [127:0] result;
+            if ($sscanf(line, "%d %d %d %h", seq, frame, position, result) != 4) continue;
+            total++;
+            if (result[17:4] != 14'd0) nonzero++;
+            if (result[17:4] != 14'd0 && frame == 0) first_frame++;
+            if (result[17:4] == 14'd16383 && result[2]) clamped++;
+        end
+        $fclose(fd);
+        $display("ring 4 in %s: %0d of %0d results counted, %0d clamped", directory, nonzero, total, clamped);
+        if ((wanted == "nonzero" && nonzero == 0) || (wanted == "zero" && nonzero != 0) ||
+            (wanted == "clamped" && clamped == 0) || total == 0 ||
+            (wanted == "switch" && (first_frame != 0 || nonzero == 0)) ||
+            (wanted != "nonzero" && wanted != "zero" && wanted != "clamped" && wanted != "switch"))
+            fail($sformatf("ring 4 expectation %s not met by the scene: %0d of %0d results counted, %0d clamped",
+                           wanted, nonzero, total, clamped));
+    endtask
+
+    // RANGE CHECKS
+    // Writes at each bound of the scan size registers and one past it, before the scan starts and once while
+    // it runs. The last write taken restores the scene's value, so the scan must run with it.
+    task automatic range_write(input logic [31:0] address, input logic [31:0] value, input int expected,
+                               input logic [31:0] readback);
+        logic [31:0] addresses [32];
+        logic [31:0] data [32];
+        logic [7:0]  status [32];
+        logic [31:0] value_read;
+        bit ok;
+        host.lock();
+        addresses[0] = address;
+        data[0] = value;
+        host.transact(2, 1, addresses, data, status, ok);
+        host.unlock();
+        if (!ok || int'(status[0]) != expected || plant == "range_status")
+            fail($sformatf("write of %08h to %04h answered %0d, expected %0d", value, address, status[0], expected));
+        read_one(address, value_read);
+        if (value_read != readback)
+            fail($sformatf("register %04h reads %08h after a write of %08h, expected %08h", address, value_read, value,
+                           readback));
+        host_write_reports++;
+    endtask
+
+    logic [31:0] range_address [4] = '{32'h0014, 32'h0018, 32'h001C, 32'h0020};
+    longint      range_low [4] = '{1, 1, 128, 0};
+    longint      range_high [4] = '{1024, 1024, 32000, 65535};
+
+    task automatic range_checks_idle(input scene_t scene);
+        for (int register = 0; register < 4; register++) begin
+            logic [31:0] kept = 32'd0;
+            foreach (scene.writes[index])
+                if (scene.writes[index].address == range_address[register]) kept = scene.writes[index].value;
+            range_write(range_address[register], 32'(range_low[register]), 0, 32'(range_low[register]));
+            range_write(range_address[register], 32'(range_high[register]), 0, 32'(range_high[register]));
+            range_write(range_address[register], kept, 0, kept);
+            range_write(range_address[register], 32'(range_low[register] - 1), 4, kept);
+            range_write(range_address[register], 32'(range_high[register] + 1), 4, kept);
+        end
+    endtask
+
+    task automatic range_checks_busy(input scene_t scene);
+        #(20 * US);
+        for (int register = 0; register < 4; register++) begin
+            logic [31:0] kept = 32'd0;
+            foreach (scene.writes[index])
+                if (scene.writes[index].address == range_address[register]) kept = scene.writes[index].value;
+            range_write(range_address[register], 32'(range_high[register] + 1), 2, kept);
+            range_write(range_address[register], 32'(range_low[register]), 2, kept);
+        end
     endtask
 
     // SCENE PART
@@ -1273,6 +1565,7 @@ module tb_top #(
         if (!status[5] && plant != "scan_busy") begin
             configure(scene, scan_control);
             configured = 1;
+            if (range_checks && part == 0) range_checks_idle(scene);
         end
         setup = configured ? SETUP : 4 * SETUP;
         start_time(scene, setup);
@@ -1350,6 +1643,14 @@ module tb_top #(
                 send_stop(stop);
             join_none
         end
+        if (scene.host_writes.size() != 0)
+            fork
+                run_host_writes(scene);
+            join_none
+        if (range_checks && part == 0)
+            fork
+                range_checks_busy(scene);
+            join_none
         if (part == 0 && store_actions.size() != 0) begin
             actions_done = 0;
             fork
@@ -1366,6 +1667,7 @@ module tb_top #(
 
         end_time = origin_sim + (cut_ps >= 0 ? cut_ps : scene.end_ps);
         if (end_time > $time) #(end_time - $time);
+        while (!host_writes_done && cut_ps < 0) #(1 * US);
 
         // Results drain within the packet flush time
         waited = 0;
@@ -1518,6 +1820,7 @@ module tb_top #(
             $fwrite(summary_fd, "sdram_model %0d %0d %0d %0d\n", memory.initializations, memory.refresh_count,
                     memory.refresh_interval_max, memory.beat_count);
             $fwrite(summary_fd, "merged %0d\n", merged);
+            $fwrite(summary_fd, "host_writes %0d\n", host_write_reports);
             $fwrite(summary_fd, "resends %0d %0d %0d %0d\n", host.resend_packets, host.resend_results, host.resend_ends,
                     resends_stopped);
             $fclose(summary_fd);
@@ -1592,6 +1895,7 @@ module tb_top #(
         void'($value$plusargs("resend_cuts=%s", resend_cuts));
         void'($value$plusargs("reset_at_ns=%d", reset_ns));
         full_mask = $test$plusargs("full_mask");
+        range_checks = $test$plusargs("range_checks");
         void'($value$plusargs("plant=%s", plant));
         host.plant = plant;
         stop_on_error = plant != "" || $test$plusargs("stop_on_error");
@@ -1612,6 +1916,13 @@ module tb_top #(
             finish("error");
         end
         host.open_files(out_dir);
+        begin
+            string ring4_wanted;
+            if ($value$plusargs("ring4=%s", ring4_wanted)) begin
+                check_ring4_expectation(directory_a, ring4_wanted);
+                if (two_parts) check_ring4_expectation(directory_b, ring4_wanted);
+            end
+        end
 
         // Power-up: idle blocks on every link while the PLLs lock and the links train
         chip0.word_mode = WORD_MODE;
@@ -1644,7 +1955,7 @@ module tb_top #(
         end
         if (value != 32'h5053_5445) fail($sformatf("ID reads %08h", value));
         read_one(VERSION, value);
-        if (value != 32'h0001_0000) fail($sformatf("VERSION reads %08h", value));
+        if (value != 32'h0001_0001) fail($sformatf("VERSION reads %08h", value));
 
         // Links trained, PLLs locked, slots cleared
         for (int attempt = 0; attempt < 200; attempt++) begin
@@ -1680,6 +1991,8 @@ module tb_top #(
         if (expected_markers.size() != 0 || plant == "markers_missing")
             fail($sformatf("%0d markers never reached the scan unit", expected_markers.size()));
 
+        if (range_checks && host_write_reports < 28)
+            fail($sformatf("%0d of the 28 range-check writes ran", host_write_reports));
         read_store("final");
         read_counters("counters.txt");
         read_final_stamps();
