@@ -129,6 +129,7 @@ model:
 
 full-frame:
 	PYTHONPATH=model $(PYTHON) scripts/run_full_frame.py
+	PYTHONPATH=model $(PYTHON) scripts/run_full_frame.py --detector-mode 1
 
 # Whole frames at the stated rates through the top-level testbench, outside CI. A shorter run is
 # FULL_RATE_OPTIONS="--lines 64", the pins bit by bit instead of words "--bits".

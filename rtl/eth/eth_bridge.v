@@ -31,7 +31,7 @@ module eth_bridge (
     output wire [48:0] request_data,         // {write, address, data}
     input  wire        response_valid,
     output wire        response_ready,
-    input  wire [33:0] response_data,        // {status, data}
+    input  wire [34:0] response_data,        // {status, data}
 
     // RESEND REQUESTS TO THE STORE
     output wire        resend_request_valid,
@@ -60,8 +60,8 @@ module eth_bridge (
     output wire [31:0] slot_read_data
 );
 
-    localparam [1:0] STATUS_DONE = 2'd0;
-    localparam [1:0] STATUS_NONE = 2'd1;
+    localparam [2:0] STATUS_DONE = 3'd0;
+    localparam [2:0] STATUS_NONE = 3'd1;
 
     localparam [3:0] IDLE          = 4'd0;
     localparam [3:0] FETCH_ADDRESS = 4'd1;
@@ -174,7 +174,7 @@ module eth_bridge (
     reg         entry_write;
     reg  [31:0] entry_address;
     reg  [31:0] entry_data;
-    reg  [1:0]  status;
+    reg  [2:0]  status;
     reg  [31:0] value;
     reg  [31:0] local_value;
     reg  [6:0]  local_write;                // one-hot write enable of the eth registers
@@ -195,7 +195,7 @@ module eth_bridge (
         bridge_read_address  = {execute_slot, entry, 1'b0};
         bridge_write         = 1'b0;
         bridge_write_address = {execute_slot, entry, 1'b0};
-        bridge_write_data    = {6'd0, status, entry_address[23:0]};
+        bridge_write_data    = {5'd0, status, entry_address[23:0]};
         case (state)
             FETCH_ADDRESS: bridge_read = !tx_read;
             FETCH_DATA: begin
@@ -283,7 +283,7 @@ module eth_bridge (
 
                 CORE_WAIT:
                     if (response_valid) begin
-                        status <= response_data[33:32];
+                        status <= response_data[34:32];
                         value  <= response_data[31:0];
                         state  <= WRITE_ADDRESS;
                     end

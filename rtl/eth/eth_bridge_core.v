@@ -9,7 +9,7 @@ module eth_bridge_core (
     input  wire [48:0] request_data,         // {write, address, data}
     output reg         response_valid,
     input  wire        response_ready,
-    output reg  [33:0] response_data,        // {status, data}
+    output reg  [34:0] response_data,        // {status, data}
 
     // REGISTER BUS
     output reg         reg_valid,
@@ -19,7 +19,7 @@ module eth_bridge_core (
     output reg  [31:0] reg_wdata,
     input  wire        reg_resp_valid,
     input  wire [31:0] reg_resp_data,
-    input  wire [1:0]  reg_resp_status
+    input  wire [2:0]  reg_resp_status
 );
 
     localparam [1:0] IDLE    = 2'd0;

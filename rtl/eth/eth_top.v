@@ -42,7 +42,7 @@ module eth_top #(
     output wire [31:0]  reg_wdata,
     input  wire         reg_resp_valid,
     input  wire [31:0]  reg_resp_data,
-    input  wire [1:0]   reg_resp_status,
+    input  wire [2:0]   reg_resp_status,
 
     // ETH COUNTER PULSES, CORE DOMAIN
     output wire         count_packet_sent,
@@ -151,7 +151,7 @@ module eth_top #(
     wire [48:0] request_data;
     wire        response_valid;
     wire        response_ready;
-    wire [33:0] response_data;
+    wire [34:0] response_data;
 
     wire        reply_valid;
     wire        reply_slot;
@@ -193,7 +193,7 @@ module eth_top #(
     wire [48:0] core_request_data;
     wire        core_response_valid;
     wire        core_response_ready;
-    wire [33:0] core_response_data;
+    wire [34:0] core_response_data;
 
     async_fifo #(.WIDTH(49), .DEPTH_LOG2(2)) request_fifo (
         .wr_clk(eth_clk), .wr_rst(eth_rst),
@@ -202,7 +202,7 @@ module eth_top #(
         .rd_valid(core_request_valid), .rd_ready(core_request_ready), .rd_data(core_request_data)
     );
 
-    async_fifo #(.WIDTH(34), .DEPTH_LOG2(2)) response_fifo (
+    async_fifo #(.WIDTH(35), .DEPTH_LOG2(2)) response_fifo (
         .wr_clk(core_clk), .wr_rst(core_side_rst),
         .wr_valid(core_response_valid), .wr_ready(core_response_ready), .wr_data(core_response_data),
         .rd_clk(eth_clk), .rd_rst(eth_rst),

@@ -315,7 +315,7 @@ module sdram_unit #(
     end
 
     always @(posedge core_clk) begin
-        if (core_rst || !alive_core) begin
+        if (!alive_core) begin
             store_write_position <= 32'd0;
             store_oldest         <= 32'd0;
         end else begin

@@ -8,7 +8,7 @@ module acc_bank (
     input  wire [15:0] bin_seq,
     input  wire [21:0] bin_x,
     input  wire [21:0] bin_y,
-    input  wire [3:0]  bin_ring,
+    input  wire [4:0]  bin_ring,
     input  wire        retire_valid,
     input  wire [15:0] retire_seq,
     output reg         record_valid,
@@ -20,6 +20,7 @@ module acc_bank (
     output reg  [13:0] record_ring1,
     output reg  [13:0] record_ring2,
     output reg  [13:0] record_ring3,
+    output reg  [13:0] record_ring4,
     output reg         record_saturated,
     output reg         ready,
     output reg         count_binned,
@@ -31,7 +32,7 @@ module acc_bank (
     longint     slot_count [0:2047];
     longint     slot_x [0:2047];
     longint     slot_y [0:2047];
-    longint     slot_ring [0:2047][0:3];
+    longint     slot_ring [0:2047][0:4];
     bit         slot_saturated [0:2047];
     reg  [15:0] oldest;
     reg  [11:0] clearing;
@@ -58,7 +59,7 @@ module acc_bank (
             slot_count[clearing[10:0]] = 0;
             slot_x[clearing[10:0]] = 0;
             slot_y[clearing[10:0]] = 0;
-            for (int ring = 0; ring < 4; ring++) slot_ring[clearing[10:0]][ring] = 0;
+            for (int ring = 0; ring < 5; ring++) slot_ring[clearing[10:0]][ring] = 0;
             slot_saturated[clearing[10:0]] = 0;
             clearing <= clearing + 12'd1;
             if (clearing == 12'd2047) ready <= 1'b1;
@@ -74,7 +75,7 @@ module acc_bank (
                     slot_count[slot] = clamp(slot_count[slot] + 1, 0, 65535, saturated);
                     slot_x[slot] = clamp(slot_x[slot] + longint'($signed(bin_x)), -(64'sd1 <<< 31), (64'sd1 <<< 31) - 1, saturated);
                     slot_y[slot] = clamp(slot_y[slot] + longint'($signed(bin_y)), -(64'sd1 <<< 31), (64'sd1 <<< 31) - 1, saturated);
-                    for (int ring = 0; ring < 4; ring++)
+                    for (int ring = 0; ring < 5; ring++)
                         if (bin_ring[ring]) slot_ring[slot][ring] = clamp(slot_ring[slot][ring] + 1, 0, 16383, saturated);
                     slot_saturated[slot] = saturated;
                 end
@@ -90,11 +91,12 @@ module acc_bank (
                 record_ring1 <= 14'(slot_ring[slot][1]);
                 record_ring2 <= 14'(slot_ring[slot][2]);
                 record_ring3 <= 14'(slot_ring[slot][3]);
+                record_ring4 <= 14'(slot_ring[slot][4]);
                 record_saturated <= slot_saturated[slot];
                 slot_count[slot] = 0;
                 slot_x[slot] = 0;
                 slot_y[slot] = 0;
-                for (int ring = 0; ring < 4; ring++) slot_ring[slot][ring] = 0;
+                for (int ring = 0; ring < 5; ring++) slot_ring[slot][ring] = 0;
                 slot_saturated[slot] = 0;
                 oldest <= retire_seq + 16'd1;
             end

@@ -34,7 +34,7 @@ module eth_top #(
     output reg  [31:0]  reg_wdata,
     input  wire         reg_resp_valid,
     input  wire [31:0]  reg_resp_data,
-    input  wire [1:0]   reg_resp_status,
+    input  wire [2:0]   reg_resp_status,
     output reg          count_packet_sent,
     output reg          count_fcs_error,
     output reg          count_request_dropped
@@ -142,7 +142,7 @@ module eth_top #(
                     while (!reg_ready) @(posedge core_clk);
                     reg_valid <= 1'b0;
                     while (!reg_resp_valid) @(posedge core_clk);
-                    request.status[index] = {6'd0, reg_resp_status};
+                    request.status[index] = {5'd0, reg_resp_status};
                     request.data[index] = reg_resp_data;
                 end
                 answered.push_back(request);

@@ -8,7 +8,7 @@ module merge (
     input  wire [63:0]  record_count,
     input  wire [127:0] record_sum_x,
     input  wire [127:0] record_sum_y,
-    input  wire [223:0] record_rings,
+    input  wire [279:0] record_rings,
     input  wire [3:0]   record_saturated,
     input  wire         position_valid,
     input  wire [15:0]  position_seq,
@@ -34,7 +34,7 @@ module merge (
         longint      count;
         longint      sum_x;
         longint      sum_y;
-        longint      ring [4];
+        longint      ring [5];
         bit          saturated;
     } record_t;
 
@@ -80,7 +80,7 @@ module merge (
                     record.count = longint'(record_count[16 * lane +: 16]);
                     record.sum_x = longint'($signed(record_sum_x[32 * lane +: 32]));
                     record.sum_y = longint'($signed(record_sum_y[32 * lane +: 32]));
-                    for (int ring = 0; ring < 4; ring++) record.ring[ring] = longint'(record_rings[56 * lane + 14 * ring +: 14]);
+                    for (int ring = 0; ring < 5; ring++) record.ring[ring] = longint'(record_rings[70 * lane + 14 * ring +: 14]);
                     record.saturated = record_saturated[lane];
                     records[lane].push_back(record);
                 end
@@ -98,7 +98,7 @@ module merge (
                 records[2].size() != 0 && records[3].size() != 0) begin
                 automatic position_t position = positions.pop_front();
                 automatic longint count = 0, sum_x = 0, sum_y = 0, com_x = 0, com_y = 0;
-                automatic longint ring [4] = '{0, 0, 0, 0};
+                automatic longint ring [5] = '{0, 0, 0, 0, 0};
                 automatic bit saturated = 0, misaligned = 0;
                 for (int lane = 0; lane < 4; lane++) begin
                     automatic record_t record = records[lane].pop_front();
@@ -106,7 +106,7 @@ module merge (
                     count += record.count;
                     sum_x += record.sum_x;
                     sum_y += record.sum_y;
-                    for (int index = 0; index < 4; index++) ring[index] += record.ring[index];
+                    for (int index = 0; index < 5; index++) ring[index] += record.ring[index];
                     if (record.saturated) saturated = 1;
                 end
                 if (count > 0) begin
@@ -124,13 +124,13 @@ module merge (
                     if (com_y < -524288) begin com_y = -524288; saturated = 1; end
                 end
                 if (count > 16383) begin count = 16383; saturated = 1; end
-                for (int index = 0; index < 4; index++)
+                for (int index = 0; index < 5; index++)
                     if (ring[index] > 16383) begin ring[index] = 16383; saturated = 1; end
                 result_valid <= 1'b1;
                 result_frame <= position.frame;
                 result_position <= position.index;
                 result_data <= {20'(com_x), 20'(com_y), 14'(count), 14'(ring[0]), 14'(ring[1]), 14'(ring[2]),
-                                14'(ring[3]), 14'd0, 1'b0, saturated, count == 0, (|position.incomplete) || misaligned};
+                                14'(ring[3]), 14'(ring[4]), 1'b0, saturated, count == 0, (|position.incomplete) || misaligned};
                 count_misaligned <= misaligned;
             end
         end
