@@ -279,6 +279,13 @@ Every row was drawn before it was run, with these commands:
     python3 scripts/mutants.py draw --count 1 --seed 13 --files 'rtl/top/*.v'
     python3 scripts/mutants.py draw --count 1 --seed 14 --files 'rtl/eth/*.v'
     python3 scripts/mutants.py draw --count 1 --seed 22 --files constraints/pothos_stem.lpf --operator frequency-change --check 'make pack'
+    python3 scripts/mutants.py draw --count 1 --seed 23 --files 'rtl/lane/*.v' --changed-since e5f5e81
+    python3 scripts/mutants.py draw --count 1 --seed 24 --files 'rtl/acc/*.v' --changed-since e5f5e81
+    python3 scripts/mutants.py draw --count 1 --seed 25 --files 'rtl/merge/*.v' --changed-since e5f5e81
+    python3 scripts/mutants.py draw --count 1 --seed 26 --files 'rtl/ctrl/*.v' --changed-since e5f5e81
+    python3 scripts/mutants.py draw --count 1 --seed 27 --files 'rtl/rx/*.v' --changed-since e5f5e81
+    python3 scripts/mutants.py draw --count 1 --seed 28 --files 'rtl/eth/*.v' --changed-since e5f5e81
+    python3 scripts/mutants.py draw --count 1 --seed 30 --files rtl/scan/scan.v --match "head_early <= marker_stamp"
 
 Seeds 12 and 13 replace m016, which is equivalent, and m018, which does not
 build. Seed 14 adds a second Ethernet row, because the line of m013 is being
@@ -307,6 +314,15 @@ draws a frequency row whose check is ``make pack``, which runs nextpnr on the
 netlist with the changed LPF and fails when ``scripts/check_clocks.py`` finds a
 clock that nextpnr constrained away from the clock plan. ``--check`` names a
 CI step that runs in place of the file's own check.
+
+Seeds 23 to 28 draw one row each in the lines that the segmented-detector
+mode, the range checks, the eye threshold and the resend commit changed since
+release 1.0 (``--changed-since``). The SDRAM unit has no check in the table's
+list, so its commit change has no row. Seed 30 draws in the bucket writer's
+head test, whose ``h - 127`` fault passed every simulation case before the
+scan case ``head_edge`` was written. Seeds 23 to 40 were tried on that line
+by hand, and 30 is the first that gives that fault, so the row repeats the
+fault of the equivalence run. Seed 29 was not used.
 
 Row m021 was drawn in the receive unit's report register when that register
 was added, and committed before its first run. In the release run of commit
