@@ -6,6 +6,8 @@ readings of normal operation, limits and error cases, and budgets. A second
 reading of the plan added cases 12 to 17. Cases 18 to 20 were found while the
 design was built, and cases 21 to 26 in the design and bring-up of the frame
 store. Cases 27 to 35 come from a reading of the design before its release.
+Cases 36 to 39 come from the review of the segmented-detector mode, and cases
+40 to 48 from a second reading of release 1.0, at its ports and budgets.
 Each row gives the failing case,
 its severity, the fix or the reason for none, and the test or run that
 covers it. A row whose test does not exist yet says so, and the known issues
@@ -369,3 +371,137 @@ in the README list it.
      - place and route of the same netlist with and without the floorplan on
        four seeds (worst core_clk 90.51 to 93.86 MHz, longest net on a
        worst core_clk path 54 columns)
+   * - 36
+     - The mode or the ring 4 bounds written between two frames. A write taken
+       once the last position had ended would classify the previous frame's
+       late events, up to 200 us later, under the new setting, and a merge
+       that gated ring 4 by the live mode bit would clear it on positions
+       retiring after the write.
+     - medium
+     - The mode and the ring 4 bounds are configuration registers, refused
+       while the scan is busy, and busy holds until every opened position has
+       retired. The merge takes ring 4 from the records only.
+     - top-level scene ``mode_switch`` (write repeated until the first entry
+       that is taken, earlier writes refused with status 2, the first frame's
+       late and too-late events still arriving); model tests of the switch
+   * - 37
+     - The register file's read mux was the worst core_clk path of release
+       1.0 (10.42 ns of 11.11 ns on seed 1), and the change adds three words
+       to it.
+     - medium
+     - The read data is registered behind a first mux level per block of 16
+       words, and the second level is an AND-OR of registered words.
+     - register file out of context, 161.3 to 168.4 MHz against 120 on three seeds (``runs/ooc/ctrl.txt``); release place and route of
+       the fifth-ring image on four seeds with the register file's worst path
+       (release 1.1 run)
+   * - 38
+     - Every reply with the mode off was to match release 1.0, yet a read of
+       the version register or of a new address must differ, so every scene
+       that reads them would fail by design.
+     - low
+     - The rule covers results, counters and result packets. ``VERSION`` and
+       the three new addresses are the stated exceptions.
+     - every existing top-level scene with the mode off and the version reply
+       updated; model test of per-scene digests against the release 1.0 model
+   * - 39
+     - A classifier written with inner <= R2 <= outer passes every event at
+       inner and at outer minus one. Ring 4 never exceeds the count, so a
+       fault that drops its clamp from the saturated flag cannot be seen.
+     - low
+     - Events at inner minus one, inner, outer minus one and outer of ring 4
+       in both modes. The ring 4 clamp fault is equivalent if drawn.
+     - lane unit cases ``ring4_edges`` and ``ring4_edges_full_rate`` (13 bound
+       pairs, both modes); top-level scenes ``ring4_edges_on`` and
+       ``ring4_edges_off``
+   * - 40
+     - The four receive clock lines of the LPF named nets that synthesis never
+       creates (``chipk_rx_clk``). nextpnr skipped them with a warning, and
+       the receive clocks were timed only at the frequency it derived through
+       CLKDIVF. A planted fault on such a line was caught only by the text
+       check of the LPF.
+     - medium
+     - The lines name ``path[k].rx_clk``. ``scripts/check_clocks.py`` reads
+       the applied and derived clock constraints from the nextpnr log and
+       fails pack, place and route and the release report on a skipped line
+       or a clock off the clock plan.
+     - ``tests/scripts/test_check_clocks.py`` (a real pack log with the old
+       lines fails on all four); planted row m022, a frequency change caught
+       by ``make pack``
+   * - 41
+     - The training accepted an eye of 12 taps, which leaves -13 ps against
+       the LVDS budget's assumed drift, so the image could lock onto an eye
+       its own budget says will fail.
+     - high
+     - The training refuses an eye below 19 taps. A 19-tap eye keeps 7.5 ps
+       at the budget's short-tap corner and 75 ps at nominal taps. A refused
+       eye leaves the link down, so its positions are flagged, and the
+       training keeps sweeping.
+     - rx bench cases ``eye_below_threshold`` and ``eye_at_threshold``
+       (locks and holds at +150 and -150 ps, relocks after a retrain);
+       planted row m027
+   * - 42
+     - The RGMII receive capture keeps 0.02 ns of setup on an assumed minimum
+       clock insertion of 2.0 ns that no tool of the flow reports.
+     - medium
+     - Not fixed. Three capture schemes were worked through with the budget's
+       figures (delay on the data, 12 taps of delay on RXC, a PLL capture
+       clock), and none keeps 0.25 ns on both sides. The best, a delay on
+       RXC, gives 0.23 ns either side and takes the clock off its dedicated
+       path.
+     - I/O budget (RGMII receive) with the three schemes; the packing of a
+       delayed RXC checked by ``make -C tests/eth delay-probe``
+   * - 43
+     - ``N_COLS``, ``N_LINES``, ``DWELL`` and ``OFFSET`` took any value. A
+       dwell under 128 ticks breaks the rule of one line start per bucket,
+       and positions are binned wrong without a flag.
+     - high
+     - A write outside the register's range is refused with status 4 and
+       changes nothing. Busy (status 2) comes first.
+     - register file unit case ``range_checks`` (each bound and one past);
+       top-level scene ``range_checks``
+   * - 44
+     - A resend request cut off by an Ethernet reset could still be accepted
+       and run, sending packets that no reply announced.
+     - medium
+     - A resend runs only after its accepted reply has left. The Ethernet
+       unit commits the request with a toggle at the reply's last byte, and
+       the store reads it three cycles after the level falls.
+     - SDRAM unit scenario ``cut_request``; top-level scenes
+       ``resend_cut_eth_reset`` and ``resend_cut_last_byte`` (long list);
+       frame store model with the commit phase and five broken variants
+   * - 45
+     - Two faults in the scan unit's bucket writer (the head test one tick
+       short, the far test off by half a ring) passed every simulation case.
+     - low
+     - No design change.
+     - scan case ``head_edge`` fails on the head test fault (planted row
+       m029). The far test fault needs ``now`` to jump while the time base
+       stays valid, which the time base never does, so it is still seen only
+       by the equivalence run (README known issues)
+   * - 46
+     - The slot model needed about 275 s of its 300 s limit on a loaded
+       machine, and one broken variant ran out of its 600 s limit.
+     - low
+     - The slot model's lane 1 carries no events. Every model and variant
+       now finishes within half its limit beside a CI run.
+     - ``make model`` and ``make -C formal/rumur bad`` (``doc/rumur.rst``)
+   * - 47
+     - The stamp words could be read torn, both store registers read 0 during
+       a core reset, ``STORE_OLDEST`` read 0 for 2^21 results after the
+       writer wrapped, and an Ethernet soft reset written over Ethernet is
+       never answered.
+     - low
+     - Each stamp's high word is latched on its low-word read. The store
+       registers follow the writer through a core reset. ``STORE_OLDEST``
+       keeps a flag of a full store. The unanswered soft reset is stated as
+       the rule, because the reply cannot leave a unit that is being reset.
+     - register file unit cases; SDRAM unit scenario ``oldest_wrap``; the
+       soft reset rule has no test over Ethernet (README known issues)
+   * - 48
+     - CI took 22 to 29 minutes from a clean clone, against twenty.
+     - low
+     - Steps start longest first, the netlist step starts as soon as
+       synthesis passes, Verilator builds share a compiler cache, the host
+       checks bench builds without optimisation and the planted faults run
+       four at a time.
+     - clean-clone ``.ci/run`` timed in the README

@@ -103,7 +103,7 @@ three counter pulses and the Ethernet side of the SDRAM unit's resend ports.
      - one pulse per result that the unit could not take
    * - ``reg_valid``, ``reg_ready``, ``reg_write``, ``reg_address[15:0]``,
        ``reg_wdata[31:0]``, ``reg_resp_valid``, ``reg_resp_data[31:0]``,
-       ``reg_resp_status[1:0]``
+       ``reg_resp_status[2:0]``
      - out, in
      - core_clk
      - register bus to the control unit, one access at a time

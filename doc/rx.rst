@@ -589,9 +589,9 @@ Verification
 
 ``make -C tests/rx test`` runs two suites, 23 unit checks and 17 case
 checks, and prints one line per check. Seventeen of them plant a fault and
-pass only when the testbench reports the failure itself. With the 19-tap
-threshold, 39 pass and ``eye_at_threshold`` fails, because its narrowest
-run is 18 taps in some sweeps where it expects 19. ``RX_BUILD`` (a folder
+pass only when the testbench reports the failure itself. The eye cases
+judge every logged sweep: it must be refused exactly when its narrowest run
+is below 19 taps. ``RX_BUILD`` (a folder
 under ``build/``), ``RX_CASES_BUILD`` and ``JOBS`` move the build folders
 and set the number of parallel jobs. The case
 suite alone runs with ``make -C tests/rx cases`` (``ONLY=merge`` or
@@ -687,9 +687,9 @@ The bench logs each judged sweep with every pair's longest run, read from
 the controller, and fails a power-up lock that no logged sweep preceded. The
 jitter is uniform, so an eye edge is soft over about a tap and the run found
 for a given ``eye_taps`` can differ by a tap from sweep to sweep. In
-``eye_at_threshold`` the narrowest of the eight runs was 18 in four of
-eight sweeps and 19 in the others, and the link came up 1,514.6 us after
-``train_rst``, at the first two accepted sweeps in a row.
+``eye_at_threshold`` the narrowest of the eight runs was 18 in some sweeps
+and 19 in others. The sweeps of 18 were refused, and the link came up at
+the first two accepted sweeps in a row.
 
 Not run: Icarus for the bit-level testbench (it uses SystemVerilog that
 Icarus does not support), silicon, and any check of the real IDDRX2F and
