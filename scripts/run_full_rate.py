@@ -18,7 +18,7 @@ from stemmodel import link, model, scene  # noqa: E402
 from stemmodel.constants import PAYLOAD_WORDS, TICK_PS, WORDS_PER_BLOCK  # noqa: E402
 from stemmodel.model import STATUS_BINNED  # noqa: E402
 
-SCENARIOS = ['full_rate_peak', 'full_rate_uneven', 'full_rate_50us', 'full_rate_link_peak']
+SCENARIOS = ['full_rate_peak', 'full_rate_uneven', 'full_rate_50us_ring4', 'full_rate_link_peak_ring4']
 
 # Counters of the model that must stay zero, because each means an event lost for lack of room
 NO_LOSS = ('too_late', 'late_after_closure', 'slot_overrun')

@@ -1266,6 +1266,8 @@ module tb_top #(
             host.tolerate_bad = 1'b0;
         end
         cuts_done = 1;
+    endtask
+
     // HOST WRITES DURING A SCENE
     // The core's register bus is watched so that each access of the scene can be placed in core time. A write
     // repeated until it is taken goes out in requests of 32 entries, back to back, and must be taken in the
