@@ -103,21 +103,26 @@ coverage:
 	$(PYTHON) scripts/coverage.py
 
 # EVERY RESULT UNDER runs/, FROM A CLEAN CHECKOUT
-# The Rumur models run first beside synthesis only, because each model has a time limit and the
-# slot model needs most of it on a loaded machine. Synthesis goes first so that CI's pack step and
-# the release place and route find one netlist instead of writing it twice at once.
+# The Rumur models run first beside synthesis only, and synthesis goes first so that CI's pack step
+# and the release place and route find one netlist instead of writing it twice at once. CI then
+# runs beside the release place and route only, because its steps have time limits; the full-rate
+# runs, the full-frame model run, the out-of-context runs and coverage follow it.
 # Each step writes build/results/<step>.log and one line of exit status and wall time to
 # build/results/times.txt.
-RESULTS_JOBS ?= 7
+RESULTS_JOBS ?= 4
+.PHONY: results results-after-ci
 results:
 	mkdir -p build/results
 	rm -f build/results/times.txt
-	-$(MAKE) -k -j2 results-model results-synth
-	-$(MAKE) -k -j$(RESULTS_JOBS) results-ci results-full-frame results-full-rate results-ooc results-coverage \
-	    results-pnr-release
+	-$(MAKE) -k -j3 results-model results-model-variants results-synth
+	-$(MAKE) -k -j2 results-pnr-release results-after-ci
 	-$(MAKE) results-bitstream
 	cat build/results/times.txt
 	! grep -v ' status 0 ' build/results/times.txt
+
+results-after-ci:
+	-$(MAKE) results-ci
+	-$(MAKE) -k -j$(RESULTS_JOBS) results-full-frame results-full-rate results-ooc results-coverage
 
 results-%:
 	@start=$$(date +%s); $(MAKE) $* > build/results/$*.log 2>&1; status=$$?; \
@@ -126,6 +131,11 @@ results-%:
 # FORMAL AND MODEL RUNS
 model:
 	$(MAKE) -C formal/rumur all
+
+.PHONY: model-variants
+model-variants:
+	$(MAKE) -C formal/rumur -j4 bad
+	$(MAKE) -C formal/rumur selftest
 
 full-frame:
 	PYTHONPATH=model $(PYTHON) scripts/run_full_frame.py

@@ -277,6 +277,13 @@ cannot take, because the queue is full or because its eth side is in reset or
 still restarting after one, gives a pulse on ``count_result_dropped``. Results
 offered while ``core_rst`` is high are ignored and not counted.
 
+The crossing's 164 data registers load whenever its output is free
+(``FREE_LOAD``), not only when a result is taken from its memory. In the first
+place and route of the segmented-detector image the enable through the reset
+hold and the empty test crossed the die to these registers and set eth_tx_clk
+at 102.7 and 108.9 MHz on two seeds. The queue writes only a result that the
+crossing marks valid, so the data between results does not matter.
+
 The queue reads its RAM only while its output register is empty, so the
 RAM's read enable comes from registers. A result needs three cycles from the
 queue to the packetizer, which takes one every five cycles at most.

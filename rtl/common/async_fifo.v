@@ -2,7 +2,8 @@
 module async_fifo #(
     parameter WIDTH      = 72,
     parameter DEPTH_LOG2 = 4,
-    parameter EARLY_FULL = 0        // 1 registers the full flag, one entry early
+    parameter EARLY_FULL = 0,       // 1 registers the full flag, one entry early
+    parameter FREE_LOAD  = 0        // 1 loads rd_data whenever the output is free
 ) (
     input  wire             wr_clk,
     input  wire             wr_rst,
@@ -131,8 +132,13 @@ module async_fifo #(
             rd_loaded <= 1'b0;
     end
 
+    // With FREE_LOAD the data registers of a wide FIFO take their enable from the consumer side only,
+    // so the reset hold and the empty test stay off that high-fanout enable. rd_data then changes
+    // while rd_valid is low, which no consumer of rd_data may rely on.
+    wire rd_data_load = FREE_LOAD ? (!rd_loaded || rd_ready) : rd_load;
+
     always @(posedge rd_clk) begin
-        if (rd_load)
+        if (rd_data_load)
             rd_data <= memory[rd_binary[DEPTH_LOG2-1:0]];
     end
 

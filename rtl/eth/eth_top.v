@@ -236,7 +236,7 @@ module eth_top #(
     always @(posedge core_clk)
         count_result_dropped <= result_accept && !result_fifo_ready;
 
-    async_fifo #(.WIDTH(164), .DEPTH_LOG2(4)) result_fifo (
+    async_fifo #(.WIDTH(164), .DEPTH_LOG2(4), .FREE_LOAD(1)) result_fifo (
         .wr_clk(core_clk), .wr_rst(core_side_rst),
         .wr_valid(result_accept), .wr_ready(result_fifo_ready),
         .wr_data({result_frame, result_position, result_data}),

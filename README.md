@@ -121,10 +121,23 @@ same machine.
   (design review case 10). The board team has to accept this.
 * The SDRAM part is not named yet. Its figures, the PHY's and the detector
   head's are assumptions. The I/O budgets that use them leave 0.8 ns of setup
-  margin on the SDRAM read capture at the slow corner, 0.02 ns of setup on the
-  RGMII receive side (on an assumed clock insertion of 2.0 ns) and -13 ps on
-  an LVDS pair with the smallest eye the training accepts (12 taps)
-  (`doc/io_timing.rst`, `doc/sdram.rst`).
+  margin on the SDRAM read capture at the slow corner and 7.5 ps on an LVDS
+  pair with the smallest eye the training accepts (19 taps at the budget's
+  shortest tap step, for the eye as the sweep measures it, so not a margin at
+  a stated bit error ratio) (`doc/io_timing.rst`, `doc/sdram.rst`).
+* Not met: the RGMII receive capture keeps 0.02 ns of setup, on an assumed
+  minimum clock insertion of 2.0 ns that no tool of the flow reports, against
+  the 0.25 ns asked for on both sides. Three capture schemes were worked
+  through with the budget's figures: a delay on RXD and RX_CTL moves the
+  sampling point the wrong way, 12 taps of delay on RXC give at best 0.23 ns
+  either side and take RXC off its dedicated clock path, and RXC's pin is not
+  a PLL input. The budget's window leaves 0.25 ns on both sides only if the
+  added delay varies by less than 0.14 ns (`doc/io_timing.rst`, RGMII
+  receive).
+* In the rx bench, a pair at 19 taps with the budget's shortest tap step
+  (17.5 ps) measured 17 to 18 taps in most sweeps and never locked. An eye
+  that narrows after power-up is never refused, because a retrain does not
+  sweep.
 * The top-level bench runs the board's SDRAM read capture (rising edge
   behind 80 DELAYF taps) with the I/O budget's assumed pin delays, one per
   pin, at the slow or fast corner per scene. The SDRAM unit bench still uses
@@ -152,35 +165,50 @@ same machine.
   14.3 minutes at peak), after which a stale frame table entry or a resend
   stalled for 2^32 writes could pass the store's checks; the specification
   states this as a limit.
-* A resend request cut off by an Ethernet reset can still be accepted and
-  run without a reply, and an Ethernet soft reset written over Ethernet is
-  never answered (`doc/interface.rst`). Both store registers read 0 during a
-  core reset, and `STORE_OLDEST` reads 0 for 2^21 results after the writer
-  position wraps. The stamp words are not latched, so a host must read them
-  as the interface document says. The register file does not range-check
-  `N_COLS`, `N_LINES` and `DWELL`.
+* An Ethernet soft reset written over Ethernet is never answered. That is
+  the stated rule (`doc/interface.rst`), because the reply cannot leave a
+  unit that is being reset, and no test writes the command over Ethernet:
+  the top-level bench forces the soft reset at the register file's output.
+* The resend commit reads its toggle three sdram_clk cycles after the level
+  falls, which the frame store model shows is needed for one cycle of skew
+  between the two synchronizers. The benches' synchronizers have no skew, so
+  no simulation fails with a shorter wait. The SDRAM reset must outlast the
+  answer crossing to the Ethernet unit; the soft reset does (about 18
+  sdram_clk cycles), and nothing simulates that bound.
+* `tests/top/check_store.py` handles one Ethernet reset per scene, so the
+  cut at the reply's last byte runs as a scene of its own. The window between
+  the reply's commit and its last byte leaving the pins was probed at one
+  offset.
 * While a resend runs, a time-base flush can drop up to about 30 results from
   the frame store (counted at 0x0448), by arithmetic; not simulated. Lines cut
   short at the minimum dwell can close positions faster than the wire for long
   enough to fill the Ethernet queue; such results are dropped and counted at
   0x0420.
-* Block RAM use is 171 of 208 against the plan's 130 to 140; the Ethernet
-  unit's 2,048-result queue takes 19. The receive unit, the scan unit, the
+* Block RAM use is 175 of 208 against the plan's 130 to 140; the Ethernet
+  unit's 2,048-result queue takes 19. Each accumulator bank holds its 151-bit
+  record in 17 block RAMs of 2048 x 9 bits, one fewer than the plan's nine
+  columns of 18 bits. The receive unit, the scan unit, the
   register file and the Ethernet unit are over their LUT estimates, and the
   lanes and accumulators well under theirs.
-* The Rumur models are cut down (`doc/rumur.rst`): one faulting lane and one
-  event per position in the slot model, two slots in the pipeline model, one
-  tracked resend, four writes and two resets of each domain in the frame
-  store model. The slot model needs about 275 s of its 300 s limit on a
-  loaded machine, so `make results` runs the models before anything else.
+* The Rumur models are cut down (`doc/rumur.rst`): one faulting lane, which
+  alone carries events, and one event per position in the slot model, two
+  slots in the pipeline model, one tracked resend, four writes and two resets
+  of each domain in the frame store model, whose commit phase has one-stage
+  synchronizers and untimed eth_clk waits.
 * The full-length runs inject words behind the IDDRX2F; the pins were driven
   bit by bit only on a band of 32 lines and on the 50 us run, because a whole
   frame bit by bit takes about four hours.
 * The netlist smoke test covers traffic, register reads and results; no
-  stops, resets or resends run on the netlist. Two faults planted in the scan
-  unit's bucket writer pass every simulation case and are covered only by a
-  one-off equivalence run (`doc/scan.rst`).
-* The fifth ring is not started; it follows the release.
+  stops, resets or resends run on the netlist. In the four-state run the
+  Ethernet reset now waits for a gap on the wire, because a frame cut by it
+  fails the host model. A fault of half a ring in the scan unit's bucket
+  writer far test passes every simulation case and is covered only by a
+  one-off equivalence run: it needs `now` to jump while the time base stays
+  valid, which the time base never does (`doc/scan.rst`). The head test's
+  fault is caught by the scan case `head_edge`.
+* A ring 4 count cannot saturate in one lane at the top level (at most
+  15,000 events a lane), and a clamp of ring 4 alone, without the count's,
+  is seen only in the merge unit test.
 * A planted fault whose line has moved is found again by the line's text.
   Where that text repeats in the file the nearest copy is taken, which need
   not be the drawn statement, and a row whose line is gone leaves the run
