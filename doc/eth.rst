@@ -277,12 +277,16 @@ cannot take, because the queue is full or because its eth side is in reset or
 still restarting after one, gives a pulse on ``count_result_dropped``. Results
 offered while ``core_rst`` is high are ignored and not counted.
 
-The crossing's 164 data registers load whenever its output is free
-(``FREE_LOAD``), not only when a result is taken from its memory. In the first
-place and route of the segmented-detector image the enable through the reset
-hold and the empty test crossed the die to these registers and set eth_tx_clk
-at 102.7 and 108.9 MHz on two seeds. The queue writes only a result that the
-crossing marks valid, so the data between results does not matter.
+A register stage sits between the crossing and the queue. Its data
+registers load whenever it is empty, and so do the crossing's 164 data
+registers whenever their output is free (``FREE_LOAD``), so no enable of
+these wide registers and no write enable of the queue's block RAMs waits for
+the crossing's reset hold or empty test. In the first place and route of the
+segmented-detector image those terms crossed the die and set eth_tx_clk at
+94.8 to 109.5 MHz on the four seeds, through the crossing's data enable on
+three seeds and through the queue's write enable on the fourth. The stage
+takes a result every two cycles at most, far above the result rate, and the
+queue writes only a result that the stage marks valid.
 
 The queue reads its RAM only while its output register is empty, so the
 RAM's read enable comes from registers. A result needs three cycles from the

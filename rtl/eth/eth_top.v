@@ -236,13 +236,38 @@ module eth_top #(
     always @(posedge core_clk)
         count_result_dropped <= result_accept && !result_fifo_ready;
 
+    wire         crossing_valid;
+    wire [163:0] crossing_data;
+    reg          stage_valid;
+    reg  [163:0] stage_data;
+
     async_fifo #(.WIDTH(164), .DEPTH_LOG2(4), .FREE_LOAD(1)) result_fifo (
         .wr_clk(core_clk), .wr_rst(core_side_rst),
         .wr_valid(result_accept), .wr_ready(result_fifo_ready),
         .wr_data({result_frame, result_position, result_data}),
         .rd_clk(eth_clk), .rd_rst(eth_rst),
-        .rd_valid(queue_valid), .rd_ready(queue_ready), .rd_data(queue_data)
+        .rd_valid(crossing_valid), .rd_ready(!stage_valid), .rd_data(crossing_data)
     );
+
+    // STAGE TO THE QUEUE
+    // The queue's write enable and the stage's data enable come from registers, so the reset hold of
+    // the crossing stays off the nets that span the die to the queue's block RAMs. The stage takes one
+    // result every two cycles at most, far above the result rate.
+    always @(posedge eth_clk) begin
+        if (eth_rst)
+            stage_valid <= 1'b0;
+        else if (!stage_valid)
+            stage_valid <= crossing_valid;
+        else if (queue_ready)
+            stage_valid <= 1'b0;
+    end
+
+    always @(posedge eth_clk)
+        if (!stage_valid)
+            stage_data <= crossing_data;
+
+    assign queue_valid = stage_valid;
+    assign queue_data  = stage_data;
 
     eth_result_queue #(.WIDTH(164), .DEPTH_LOG2(QUEUE_LOG2)) result_queue (
         .clk(eth_clk), .rst(eth_rst),
