@@ -258,6 +258,11 @@ The crossings of the design, by class:
      - eth_clk to sdram_clk, sdram_clk to eth_clk
      - four-phase handshake
      -
+   * - resend commit
+     - eth_clk to sdram_clk
+     - toggle
+     - one flip per accepted reply that has left, read three sdram_clk
+       cycles after the request level falls
    * - DELAYF moves and loads, IDDRX2F reset, ECLKSYNCB stop, CLKDIVF reset
      - core_clk to the I/O and clock cells of chip k
      - I/O cell control
@@ -290,7 +295,7 @@ destination flop. Where logic sits in front of that flop (the measure command
 and ``T0_LOAD``), the cell delays and the nets before it are not included.
 Every such bound is at least 16 ns against a last net below 5 ns.
 
-On seed 1 of the fourth release place and route the report lists 218 groups
+On seed 1 of the release 1.1 place and route the report lists 219 groups
 (``python3 scripts/crossing_report.py`` on that seed's ``report.json``):
 
 .. list-table::
@@ -301,13 +306,13 @@ On seed 1 of the fourth release place and route the report lists 218 groups
      - Worst figure against its bound
    * - Gray count
      - 32
-     - skew 0.86 ns against 6.25 ns (``time_gray`` into rx_clk 1)
+     - skew 1.24 ns against 6.25 ns (``time_gray`` into rx_clk 2)
    * - held value
      - 24
-     - delay 3.05 ns against 16.67 ns (measure command of chip 3)
+     - delay 2.68 ns against 16.67 ns (measure command of chip 3)
    * - load value
      - 1
-     - delay 4.31 ns against 50.00 ns
+     - delay 4.40 ns against 50.00 ns
    * - reset synchronizer
      - 20
      -
@@ -318,7 +323,7 @@ On seed 1 of the fourth release place and route the report lists 218 groups
      - 4
      -
    * - toggle
-     - 23
+     - 24
      -
    * - four-phase handshake
      - 64
@@ -326,6 +331,9 @@ On seed 1 of the fourth release place and route the report lists 218 groups
    * - I/O cell control
      - 40
      -
+
+The resend commit toggle had no rule in the first report of this seed, which
+therefore failed on it until its rule and the row above were added.
 
 Every bound is met and every group has a class. 37 loads on output pins are
 left to the I/O budgets.

@@ -98,8 +98,11 @@ in the README list it.
        column and 8 more block RAMs.
      - low
      - Only the result format keeps room for ring 4. The fifth-ring change
-       adds the ninth column.
-     - the fifth-ring release's closure run (later)
+       widens the record to 151 bits, which synthesis maps to 17 block RAMs
+       of 2048 x 9 bits a bank, 4 more in all.
+     - release 1.1 run: 175 of 208 block RAMs, 57 multipliers, every clock
+       met on four seeds, worst core_clk path 9.97 ns on seed 1 outside the
+       bank (``runs/release-1.1.md``)
    * - 8
      - Block RAM per unit did not close. The lane's mask takes its whole
        share, and a reciprocal table for counts up to 11,950 needs 16 block
@@ -391,9 +394,11 @@ in the README list it.
      - medium
      - The read data is registered behind a first mux level per block of 16
        words, and the second level is an AND-OR of registered words.
-     - register file out of context, 161.3 to 168.4 MHz against 120 on three seeds (``runs/ooc/ctrl.txt``); release place and route of
-       the fifth-ring image on four seeds with the register file's worst path
-       (release 1.1 run)
+     - register file out of context, 161.3 to 168.4 MHz against 120 on
+       three seeds (``runs/ooc/ctrl.txt``); release place and route of the
+       fifth-ring image on four seeds, where no worst core_clk path runs
+       through the register file (seed 1: 9.97 ns in the scan unit against
+       10.42 ns through the read mux in release 1.0)
    * - 38
      - Every reply with the mode off was to match release 1.0, yet a read of
        the version register or of a new address must differ, so every scene

@@ -87,26 +87,27 @@ Quadrants
      - 1, 12, 50, 46
      - 22, 46 (40 sites)
      - 34 (22 sites)
-     - 34 DP16KD, 8 MULT18X18D
+     - 35 DP16KD, 8 MULT18X18D
    * - chip 1
      - 1, 47, 50, 94
      - 70, 82 (40 sites)
      - 58 (22 sites)
-     - 34 DP16KD, 8 MULT18X18D
+     - 35 DP16KD, 8 MULT18X18D
    * - chip 2
      - 76, 12, 125, 46
      - 22, 46 (40 sites)
      - 34 (22 sites)
-     - 34 DP16KD, 8 MULT18X18D
+     - 35 DP16KD, 8 MULT18X18D
    * - chip 3
      - 76, 47, 125, 94
      - 70, 82 (40 sites)
      - 58 (22 sites)
-     - 34 DP16KD, 8 MULT18X18D
+     - 35 DP16KD, 8 MULT18X18D
 
 A chip's path uses 5 block RAMs in the receive unit (burst buffer and CRC
-ring), 13 in the lane and 16 in the accumulator bank, and 8 multipliers in
-the lane. The quadrants stop below row 12, so that the rows under the top
+ring), 13 in the lane and 17 in the accumulator bank (16 before the
+segmented-detector mode), and 8 multipliers in the lane. Each quadrant keeps
+5 of its 40 block RAM sites free. The quadrants stop below row 12, so that the rows under the top
 banks stay free for the SDRAM and PHY logic. The middle columns 51 to 75
 keep 11 block RAM sites per row for the merge, the scan unit, the register
 file and the Ethernet queue.

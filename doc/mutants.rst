@@ -332,6 +332,10 @@ limit beside the other release steps after every row was decided, and took
 824 s alone on the same clone, so the limit is now 1,800 s. The clean-clone
 CI of commit cf40cdc ran it in 1,293 s beside the other CI steps.
 
+In the release 1.1 run (CI step of commit 05f7140, beside the release place
+and route) the table of 29 rows ended with 25 caught, 0 survived, 2 lines
+gone (m013, m017), 1 equivalent (m016) and 1 not built (m018), in 1,224 s.
+
 .. list-table::
    :header-rows: 1
 
@@ -475,6 +479,57 @@ CI of commit cf40cdc ran it in 1,293 s beside the other CI steps.
      - rx
      - caught in the release run, the rx suite failed, first its lint with
        five warnings (400 s)
+   * - m022
+     - clocks
+     - frequency-change
+     - ``eth_rx_clk`` constrained at 112.5 MHz instead of 125
+     - pack
+     - caught, ``make pack`` failed on the clock check against the plan
+       (303 s, synthesis included)
+   * - m023
+     - lane
+     - constant-off-by-one
+     - the ring flags of the pipeline one bit wider
+     - lane
+     - caught, 41 of 78 failed, first the lint (69 s)
+   * - m024
+     - acc
+     - and-or-swap
+     - the sticky saturated bit set by any ring flag or full ring, not by an
+       event on a full ring
+     - top scenes
+     - caught, both scenes failed on their results (684 s)
+   * - m025
+     - merge
+     - compare-flip
+     - the ring totals of the four lanes are never added
+     - merge
+     - caught, 36 of 80 failed (56 s)
+   * - m026
+     - ctrl
+     - constant-off-by-one
+     - a descan read word one bit short
+     - ctrl
+     - caught, 6 of 172 failed on the read-back of ``DESCAN_X3`` (92 s)
+   * - m027
+     - rx
+     - constant-off-by-one
+     - the eye threshold at 18 taps instead of 19
+     - rx
+     - caught, ``eye_below_threshold`` and ``eye_at_threshold`` failed (186 s)
+   * - m028
+     - eth
+     - constant-off-by-one
+     - the reply status register one bit short
+     - top scenes
+     - caught when the bench build stopped on a Verilator width warning
+       (25 s)
+   * - m029
+     - scan
+     - constant-off-by-one
+     - the bucket writer's head test one tick short (``h - 127``)
+     - scan
+     - caught, ``head_edge`` failed on its bucket check (154 s)
 
 m016 is equivalent. ``ENCLKOS2`` only enables the CLKOS2 output of the
 Ethernet PLL, which is unconnected and disabled by ``CLKOS2_ENABLE``, so no

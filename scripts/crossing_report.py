@@ -68,7 +68,7 @@ RULES = [
          r"|busy_to_core|hold_to_sdram))\.chain_TRELLIS_FF", {"M"}, None, True),
     Rule("activity", r"\.link\.activity_sync_bit\.chain_TRELLIS_FF", {"M"}, None, True),
     Rule("toggle", r"(^eth_soft_sync|^sdram_soft_sync|^timebase\.request_sync|\.link\.command_sync"
-         r"|\.event_sync_bit|\.event_to_core)\.chain_TRELLIS_FF", {"M"}, None, True),
+         r"|\.event_sync_bit|\.event_to_core|^store\.commit_to_sdram)\.chain_TRELLIS_FF", {"M"}, None, True),
     Rule("toggle", r"\.burst_buffer\.(publish|acknowledge)_chain_TRELLIS_FF", {"M"}, None, True),
     Rule("handshake", r"\.(read|write)_reset\.(request|acknowledge)_sync\.chain_TRELLIS_FF", {"M"}, None, True),
     Rule("handshake", r"^store\.(request_to_sdram|answer_crossing\[\d+\]\.answer_to_eth)\.chain_TRELLIS_FF",
