@@ -1498,6 +1498,15 @@ scenes and the planted top-level rows are CPU-bound simulations that
 scheduling cannot shorten, and the netlist's Verilator conversion (about
 290 s) stays on the critical path.
 
+With the segmented-detector scenes, the resend cut rows and the new planted
+rows, a clean clone of commit 3c48f01 with an empty HOME passed ``bash
+.ci/run`` in 1,140 s (19.0 minutes), 20 of 20 steps, run under ``nice -n
+10`` beside four full-rate simulations: top-level testbench 1,138 s (4,538
+CPU s), planted faults 978 s (5,435 CPU s), netlist smoke test 757 s
+(1,163 CPU s) after synthesis in 325 s. The CI step of the release 1.1 run
+took 1,419 s beside the four seeds of the release place and route. Neither
+figure is for an idle machine.
+
 Last run
 --------
 
