@@ -1,5 +1,37 @@
 # Full-length runs at the stated rates
 
+## Release run, commit 05f7140
+
+`make full-rate` on the release 1.1 clone (`runs/release-1.1.md`), four runs
+side by side in word mode. The link-peak frame and the 50 us dwell ran with
+the segmented-detector mode on (ring 4 from 5 to 20 pixels, scenes
+full_rate_link_peak_ring4 and full_rate_50us_ring4); full_rate_peak and
+full_rate_uneven ran with the mode off. All four passed, every result bit for
+bit, the frame store checked, 4.976 M results/s (79.6 MB/s) on the pins,
+worst latency 101.8 us (101.9 us at 50 us dwell), burst buffers at most 258
+of 1,024, the report, result and marker FIFOs at most 1 of 16, and the model
+counted no event too late, late after closure or as a slot overrun. Every
+result of the link-peak frame carries a ring 4 count (at most 78). The
+frames took 5,907 to 5,913 s each.
+
+| Run | Scan | Events | Results on the pins | Worst latency | Wall time |
+|---|---|---|---|---|---|
+| full_rate_link_peak_ring4 | 1024 x 1024 at 200 ns, mode on | 50.38 M, 239.1 M/s (59.8 a chip), 0 idle words between first and last event | 1,048,576 bit-exact, 4.976 M/s | 101.8 us | 5,909 s |
+| full_rate_peak | 1024 x 1024 at 200 ns, mode off | 50.07 M, 237.6 M/s (59.4 a chip) | 1,048,576 bit-exact, 4.976 M/s | 101.8 us | 5,913 s |
+| full_rate_uneven | 1024 x 1024 at 200 ns, mode off | 42.15 M, 200.0 M/s (54.3, 54.8, 45.2, 45.6) | 1,048,576 bit-exact, 4.976 M/s | 101.8 us | 5,907 s |
+| full_rate_50us_ring4 | 32 x 8 at 50 us, mode on | 3.13 M, 209.9 M/s, 13,824 events in one position and lane | 256 bit-exact | 101.9 us | 526 s |
+
+The frame store model saw one power-up sequence, 28,072 refreshes with the
+longest interval 7.570 us and 4,194,304 data words in the link-peak run.
+This is the second run of the step on that clone: in the first, the
+machine's disk filled for a few minutes while the frames ran, the
+simulations lost part of their result files, and the runs were stopped.
+The Ethernet unit's queue has no fill monitor in the bench, so its fill is
+not reported. The pins were not driven bit by bit in this run. The figures
+files `full_rate_link_peak_ring4.txt`, `full_rate_50us_ring4.txt`,
+`full_rate_peak.txt` and `full_rate_uneven.txt` hold this run;
+`full_rate_link_peak.txt` and `full_rate_50us.txt` keep release 1.0's.
+
 ## Release run, commit e5f5e81
 
 `make full-rate` in the release run (`runs/release-1.0.md`), four runs side
