@@ -156,13 +156,15 @@ head with a start below b + 128 and while it is being processed. Because the
 head is tested on its stamp, a stream of ignored markers never starves the
 writer. The writer needs one cycle per bucket and falls behind by at most a
 few cycles, so an entry is ready about 250 ticks before the earliest event
-that can read it. The line field of an entry with valid = 0 carries no
-meaning.
+that can read it. The line field holds L even when valid = 0, because the
+lane reads line L + 1 whenever the next line starts in the bucket.
 
 The writer restarts at b = (``now`` - 384) rounded down to 128 ticks after the
 ring clear, when the time base comes back, and when ``now`` has run more than
 one ring (2^18 ticks) ahead of it. A restart forgets the lines that existed
-before it, so buckets after a time-base loss never point at old lines.
+before it, so buckets after a time-base loss never point at old lines. It sets
+L to one below the next line it will fetch, so the first line after power-up, a
+core reset or a cut line is found like any other.
 
 The writer's clock enables depend on four time tests. The due test
 (``now`` - 384 - b >= 0) is a single sign test. Each of the other three is

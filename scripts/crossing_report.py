@@ -140,58 +140,70 @@ def collect(report):
     return groups, pins
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("report_json")
-    args = parser.parse_args()
-
-    report = json.load(open(args.report_json))
+def evaluate(report):
+    """Listing of every crossing group with its verdict, and the counts (groups, missed, without a class).
+    Raises ValueError when the report cannot be judged."""
     if "detailed_net_timings" not in report:
-        sys.exit("crossing_report: no detailed_net_timings in the report (run nextpnr with --detailed-timing-report)")
+        raise ValueError("no detailed_net_timings in the report (run nextpnr with --detailed-timing-report)")
 
     groups, pins = collect(report)
     if not groups:
-        sys.exit("crossing_report: no crossing found, which cannot be right for this design")
+        raise ValueError("no crossing found, which cannot be right for this design")
 
     missed = 0
     unclassified = 0
     per_class = Counter()
-    print(f"{'crossing':<54} {'from':<14} {'to':<14} {'bits':>4} {'max ns':>6} {'skew ns':>7}  "
-          f"{'class':<20} bound or reason")
+    lines = [f"{'crossing':<54} {'from':<14} {'to':<14} {'bits':>4} {'max ns':>6} {'skew ns':>7}  "
+             f"{'class':<20} bound or reason"]
     for (group, source, destination, kind), delays in sorted(groups.items(), key=lambda item: item[0][:3]):
         skew = max(delays) - min(delays)
         line = (f"{group[:54]:<54} {source[:14]:<14} {destination[:14]:<14} {len(delays):>4} "
                 f"{max(delays):6.2f} {skew:7.2f}  ")
         if kind is None:
             unclassified += 1
-            print(line + f"{'NO CLASS':<20} FAIL: no rule covers this crossing")
+            lines.append(line + f"{'NO CLASS':<20} FAIL: no rule covers this crossing")
             continue
 
         crossing_class = CLASSES[kind]
         per_class[kind] += 1
         if crossing_class.measure is None:
-            print(line + f"{crossing_class.name:<20} {crossing_class.reason}")
+            lines.append(line + f"{crossing_class.name:<20} {crossing_class.reason}")
             continue
 
         period = period_of(source if crossing_class.bound_side == "source" else destination)
         if period is None:
             missed += 1
-            print(line + f"{crossing_class.name:<20} FAIL: no period known for its {crossing_class.bound_side} clock")
+            lines.append(line + f"{crossing_class.name:<20} FAIL: no period known for its "
+                         f"{crossing_class.bound_side} clock")
             continue
         bound = crossing_class.bound_periods * period
         measured = skew if crossing_class.measure == "skew" else max(delays)
         verdict = "met" if measured < bound else "MISSED"
         missed += verdict == "MISSED"
-        print(line + f"{crossing_class.name:<20} {crossing_class.measure} < {bound:.2f} ns {verdict}")
+        lines.append(line + f"{crossing_class.name:<20} {crossing_class.measure} < {bound:.2f} ns {verdict}")
 
-    print()
+    lines.append("")
     for kind, crossing_class in CLASSES.items():
         bound = "bounded" if crossing_class.measure else "no bound"
-        print(f"{per_class[kind]:>4}  {crossing_class.name:<20} {bound}")
+        lines.append(f"{per_class[kind]:>4}  {crossing_class.name:<20} {bound}")
     if unclassified:
-        print(f"{unclassified:>4}  no class")
-    print(f"{len(groups)} crossings, {missed} missed their bound, {unclassified} without a class "
-          f"({pins} endpoints on output pins left to the I/O timing budgets)")
+        lines.append(f"{unclassified:>4}  no class")
+    lines.append(f"{len(groups)} crossings, {missed} missed their bound, {unclassified} without a class "
+                 f"({pins} endpoints on output pins left to the I/O timing budgets)")
+    return lines, len(groups), missed, unclassified
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("report_json")
+    args = parser.parse_args()
+
+    report = json.load(open(args.report_json))
+    try:
+        lines, _, missed, unclassified = evaluate(report)
+    except ValueError as error:
+        sys.exit(f"crossing_report: {error}")
+    print("\n".join(lines))
     return 1 if missed or unclassified else 0
 
 

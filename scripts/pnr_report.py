@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Judge nextpnr-ecp5 runs from their logs: Fmax per clock against its target, hold, utilization."""
+"""Judge nextpnr-ecp5 runs from their logs: Fmax per clock against its target, hold, utilization, and at a
+release the clock crossings of each routed report."""
 import argparse
 import hashlib
 import json
@@ -8,6 +9,7 @@ import re
 import sys
 
 import check_clocks
+import crossing_report
 from placement_png import unit_of
 
 # clock net -> required MHz
@@ -240,6 +242,35 @@ def judge_run(folder, targets, release):
     return run
 
 
+def judge_crossings(run):
+    """Run the crossing report on the run's report.json, write crossings.txt beside it and add its verdict."""
+    report_path = os.path.join(run["folder"], "report.json")
+    if not os.path.isfile(report_path):
+        run["reasons"].append("crossings not checked: no report.json")
+        return
+    try:
+        lines, groups, missed, unclassified = crossing_report.evaluate(json.load(open(report_path)))
+    except (ValueError, OSError, json.JSONDecodeError) as error:
+        run["reasons"].append(f"crossings not checked: {error}")
+        return
+    with open(os.path.join(run["folder"], "crossings.txt"), "w") as f:
+        f.write("\n".join(lines) + "\n")
+    run["crossings"] = (groups, missed, unclassified)
+    run["crossing_lines"] = lines
+    if missed or unclassified:
+        run["reasons"].append(f"crossings: {missed} missed their bound, {unclassified} without a class "
+                              f"(listed in {os.path.join(run['folder'], 'crossings.txt')})")
+
+
+def crossing_text(run):
+    if run.get("crossings") is None:
+        return "not checked"
+    groups, missed, unclassified = run["crossings"]
+    if not missed and not unclassified:
+        return f"{groups} met"
+    return f"{groups}, {missed} missed, {unclassified} no class"
+
+
 def hold_text(run):
     if run["hold"] is None:
         return "unknown"
@@ -273,6 +304,8 @@ def summary_table(runs, targets):
                 row.append("-")
         rows.append(row)
     rows.append(["hold violations", "0"] + [hold_text(run) for run in runs])
+    if any("crossings" in run for run in runs):
+        rows.append(["clock crossings", ""] + [crossing_text(run) for run in runs])
     for resource in ("LUT4s", "DFFs") + RESOURCES:
         rows.append([resource, ""] + [usage_text(run["figures"], resource) for run in runs])
     rows.append(["nextpnr exit", "0"] + ["-" if run["exit"] is None else str(run["exit"]) for run in runs])
@@ -348,6 +381,10 @@ def main():
 
     folders = [(os.path.dirname(path) or ".") if path.endswith(".json") else path for path in args.runs]
     runs = [judge_run(folder, targets, args.release) for folder in folders]
+    if args.release:
+        for run in runs:
+            run.setdefault("crossings", None)
+            judge_crossings(run)
 
     out = [netlist_line(runs), ""]
     out += summary_table(runs, targets)
@@ -360,6 +397,14 @@ def main():
             out.append("")
             out.append(f"WORST PATHS {run['folder']}")
             out += worst_paths(run["folder"], args.paths)
+    committed = [run for run in runs if run["seed"] == args.committed_seed and run.get("crossing_lines")]
+    if committed:
+        lines = committed[0]["crossing_lines"]
+        failing = [line for line in lines if "FAIL" in line or "MISSED" in line]
+        totals = lines[lines.index("") + 1:]
+        out.append("")
+        out.append(f"CLOCK CROSSINGS, SEED {args.committed_seed} (whole list in its crossings.txt)")
+        out += failing + totals
     if args.routed:
         out.append("")
         out.append("BLOCK RAM AND MULTIPLIERS PER UNIT")

@@ -612,6 +612,7 @@ module scan #(
             end else if (bucket_resync && clear_done && time_ok && !bucket_next_pending && !fetch_bucket_3) begin
                 bucket_resync       <= 1'b0;
                 bucket_start        <= {now_due[35:7], 7'd0};
+                bucket_line         <= line_count - 16'd1;
                 bucket_line_known   <= 1'b0;
                 bucket_next_index   <= line_count;
                 bucket_next_loaded  <= 1'b0;

@@ -10,6 +10,7 @@ REPO = Path(__file__).resolve().parents[2]
 HOLD_CHECK = REPO / "scripts" / "hold_check.py"
 PNR_REPORT = REPO / "scripts" / "pnr_report.py"
 CASE = REPO / "tests" / "cases" / "hold" / "hold_pair.v"
+CROSSINGS = REPO / "tests" / "cases" / "crossing" / "classified.json"
 
 sys.path.insert(0, str(PNR_REPORT.parent))
 import pnr_report  # noqa: E402
@@ -105,6 +106,7 @@ def make_seed(logs, folder, seed, variant, status, extra=""):
     folder.mkdir(parents=True)
     if variant:
         shutil.copy(build / variant / "nextpnr.log", folder / "nextpnr.log")
+        shutil.copy(CROSSINGS, folder / "report.json")
     (folder / "exit_status").write_text(f"{status}\n")
     (folder / "command.txt").write_text(f"nextpnr-ecp5 --json none.json --seed {seed}{extra}\n")
     return folder
