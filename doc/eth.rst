@@ -186,9 +186,11 @@ well formed but finds both slots taken is dropped and counted as well.
 Register requests
 -----------------
 
-The bridge has two slots. A slot is taken when a request is accepted and freed
-when its reply has left, so one request can be executed or answered while a
-second waits, and a third is dropped. Requests are executed and answered in
+The bridge has two slots. A request claims a slot at the first byte of its UDP
+payload (frame byte 42), keeps it once accepted and frees it when its reply
+has left, so one request can be executed or answered while a second waits.
+A request whose payload starts while both slots are held is dropped, even
+when a slot frees before its last byte. Requests are executed and answered in
 arrival order. The receiver writes the payload words from byte 8 on into the
 slot RAM, and the bridge overwrites each entry with its result, so the reply is
 sent from the same words.

@@ -100,9 +100,15 @@ The pins behave as follows:
   reset of every clock domain. It is asserted asynchronously and released
   synchronously in each domain once ``reset_n`` is high and all PLLs are
   locked. Every later use of "power-up" in this document means this reset.
+  The image is specified from FPGA configuration on, because a few
+  registers are not reset by ``reset_n`` and start from the values that
+  configuration loads: the flag that lets only the first core reset after
+  configuration restart the result crossing into the frame store, the time
+  base's count and T0 request edge, and the resend commit toggle.
 * ``t0_p`` is low except for a pulse of four time_clk cycles (25 ns) after
-  each ``COMMAND`` bit 0. The time base holds the ``T0_LOAD`` value in the
-  first cycle of the pulse.
+  each ``COMMAND`` bit 0. The time base holds ``T0_LOAD`` in the time_clk
+  cycle before the pulse leaves the pin, and ``T0_LOAD`` + 4 in its first
+  cycle.
 * The markers are sampled on both edges of time_clk (every 3.125 ns), so a
   marker must stay high for at least one sample and low for one before the
   next edge. A pin that is high when the power-up reset ends gives no marker
@@ -369,9 +375,10 @@ effects is free.
      - Outcome
    * - two register requests
      - Executed one at a time in arrival order, and answered in that order.
-       A request holds its place from its arrival until its reply has left,
-       so up to two can be held. A third that arrives meanwhile is dropped
-       and counted at 0x0438.
+       A request takes its place at the first byte of its UDP payload and
+       holds it until its reply has left, so up to two can be held. A
+       request whose payload starts while two are held is dropped and
+       counted at 0x0438, even when a place frees before its last byte.
    * - two entries of one request on the same address
      - Executed in order. The later write wins, and a read after a write
        returns the value written, as the field keeps it.
@@ -440,8 +447,10 @@ effects is free.
        about 23 us).
    * - a core reset and results
      - Positions that were open are never sent. Results already in the
-       Ethernet unit and the frame store are sent and written. The frame
-       number restarts at zero.
+       Ethernet unit and the frame store are sent and written. A result that
+       has not left the merge when the reset begins is neither sent nor
+       written, because the two units take a result in the same cycle or not
+       at all. The frame number restarts at zero.
    * - T0 (``COMMAND`` bit 0) while a scan runs
      - T0 makes the time base invalid for 16 time_clk cycles, which the core
        takes as a time-base loss. The frame is aborted and every open
@@ -590,10 +599,12 @@ slot clear after it, and from power-up until that clear has ended.
      - R
      - live
      - core
-     - 3:0 link up per chip, 4 scan active, 5 scan busy, 6 PLL locks (reads
-       1), 7 slots and bucket rings being cleared after a core reset or
-       power-up, 8 time base valid, 9 store ready (SDRAM initialized and the
-       store taking results), 10 resend running
+     - 3:0 link up per chip, 4 scan active (from a frame marker until the
+       frame is aborted or disarmed, or until 1,024 ticks after its last line
+       has ended), 5 scan busy, 6 PLL locks (reads 1), 7 slots and bucket
+       rings being cleared after a core reset or power-up, 8 time base
+       valid, 9 store ready (set while the SDRAM is initialized and the frame
+       table cleared, whatever ``STORE_CONTROL`` holds), 10 resend running
    * - 0x000C
      - ``COMMAND``
      - W1
@@ -898,8 +909,10 @@ and the specification's closure bound L (20 us) is added.
 Failed blocks are counted as they are reported. Failed blocks that are folded
 into one report while the report FIFO is full (the specification, section
 Blocks and faults) count once, at counter 12 when every one of them was
-dropped for a full burst buffer and at counter 8 otherwise. Blocks dropped
-while the link is down or retraining are not counted.
+dropped for a full burst buffer and at counter 8 otherwise. The fourth failed
+block in a row, which takes the link down, is reported and counted at
+counter 8. Blocks dropped while the link is down or retraining are not
+counted.
 
 .. list-table::
    :header-rows: 1
@@ -912,7 +925,7 @@ while the link is down or retraining are not counted.
      - frames started (at the first line of a frame)
    * - 0x0410
      - frames aborted (a stop, a frame marker or a time-base loss that cut a
-       running frame short)
+       running frame short, but not a core reset)
    * - 0x0418
      - line markers ignored (extra or glitch), counted only while the scan is
        enabled, the time base valid and the slots cleared

@@ -522,9 +522,11 @@ T0 and scan markers
 -------------------
 
 T0 leaves through an ODDRX1F on time_clk as an LVDS pulse of four time_clk
-cycles (25 ns). The time base loads its start value in the same time_clk
-cycle. The line and frame markers are sampled by IDDRX1F registers on both
-edges of time_clk, one sample every 3.125 ns (2 ticks).
+cycles (25 ns). The ODDRX1F takes the pulse one edge after the time base has
+loaded its start value, so the time base holds that value in the cycle before
+the pulse and 4 ticks more in its first cycle. The line and frame markers are
+sampled by IDDRX1F registers on both edges of time_clk, one sample every
+3.125 ns (2 ticks).
 
 Neither interface has a clock relation to check. What matters is how far the
 detector's time and a marker stamp can disagree. A constant delay on either
@@ -538,10 +540,10 @@ the variable part is left.
    * - Term
      - ns
      - Source
-   * - time_clk edge to the T0 pin
-     - 3.0 to 5.0
-     - clock network 1.3 to 3.3 *assumed*, ODDRX1F 0.74 and LVDS driver 0.96
-       (Trellis)
+   * - time base load to the T0 pin
+     - 9.25 to 11.25
+     - one time_clk cycle of 6.25, constant, then clock network 1.3 to 3.3
+       *assumed*, ODDRX1F 0.74 and LVDS driver 0.96 (Trellis)
    * - cable to the detector head
      - 10
      - *assumed*, 2 m, constant
@@ -575,7 +577,8 @@ A marker pulse is seen only when the pin is high in one sample and low in an
 earlier one, so its high and its low time must each last at least one
 sampling interval plus the setup and hold of the input register. The
 specification only asks that the two time bases agree to within a few ticks
-after T0. We take that as four ticks (6.25 ns) *(assumed)*.
+after T0, apart from the constant cycle above. We take that as four ticks
+(6.25 ns) *(assumed)*.
 
 .. list-table::
    :header-rows: 1

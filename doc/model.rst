@@ -468,8 +468,8 @@ Vector files
 ``scripts/gen_vectors.py [names]`` writes each scenario's vectors to
 ``build/vectors/<name>/``. All files are text, one record a line, fields
 separated by spaces. Stamps are 36-bit values as the image holds them, and
-pin times are picoseconds from T0, the instant the time base holds the value
-loaded through ``T0_LOAD``.
+pin times are picoseconds from the instant the time base holds the value
+loaded through ``T0_LOAD``, one time_clk cycle before the T0 pulse.
 
 .. list-table::
    :header-rows: 1

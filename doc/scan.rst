@@ -31,7 +31,8 @@ is seen:
    * - 0
      - ``time_valid`` falls
    * - 8
-     - the count loads ``T0_LOAD[35:2]``, T0 is driven for 4 cycles, counting starts
+     - the count loads ``T0_LOAD[35:2]``, ``t0_out_d`` is set for 4 cycles,
+       counting starts
    * - 16
      - ``time_valid`` rises
 
@@ -40,6 +41,10 @@ rises 8 cycles after it, so a core that takes the count only while the
 synchronized ``time_valid`` is high never sees the jump. ``T0_LOAD`` must be a
 multiple of 4, because its two low bits are ignored. A request arriving
 during the sequence is ignored.
+
+The ODDRX1F takes ``t0_out_d`` one edge later, so the pulse leaves the pin
+one cycle after the load. The time base holds ``T0_LOAD`` in the cycle
+before the pulse and ``T0_LOAD`` + 4 in its first cycle.
 
 The marker pins are sampled by IDDRX1F, Q0 on the rising edge and Q1 on the
 falling edge. A marker is a sample that sees the pin high after a low one.

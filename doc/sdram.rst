@@ -93,7 +93,8 @@ Ports
    * - ``store_ready``, ``resend_busy``
      - out
      - core_clk
-     - store initialized and taking results; a resend is running (levels)
+     - SDRAM initialized and frame table cleared, whatever the value of
+       ``store_hold``; a resend is running (levels)
    * - ``count_resend_accepted``, ``_refused``, ``_busy``, ``_cut``,
        ``count_refresh_late``
      - out
@@ -316,7 +317,8 @@ level in the same eth_clk cycle. The reader waits for the fall, waits three
 more cycles so that the toggle's own synchronizer has caught up, and starts
 the resend only when the toggle differs from its value at the decision. An
 eth reset drops the level without a flip, so the request is dropped unread
-and uncounted. The toggle has only its power-up value and never resets.
+and uncounted. The toggle starts from its configuration value and never
+resets.
 
 Reads and the end marker
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -343,10 +345,10 @@ Resets
   through the reset and the 200 us wait that follows, beyond tRAS max. Its
   contents are discarded with the rest of the store, so we accept this.
 * Core reset: results are ignored while it lasts. The result crossing is
-  reset only with the first core reset after power-up, so the results already
-  in it are written, and a result in the first cycle after a later core reset
-  finds the crossing ready. The synchronizers toward the core are not reset
-  with it either, so ``store_ready`` is right in that first cycle.
+  reset only with the first core reset after configuration, so the results
+  already in it are written, and a result in the first cycle after a later
+  core reset finds the crossing ready. The synchronizers toward the core are
+  not reset with it either, so ``store_ready`` is right in that first cycle.
 * Ethernet reset: the item crossing restarts and the items in it are lost, a
   running resend goes on with its next items, and the request side waits 16
   cycles and for the last answer to fall before it takes a request. An

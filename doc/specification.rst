@@ -64,14 +64,17 @@ reads it as a signed number. The section on taint below shows that every
 difference that is compared stays far below 2^35 ticks.
 
 The time base runs on time_clk (160 MHz) and adds 4 ticks per cycle. The
-FPGA drives T0, which zeroes the detector's time counters, and zeroes its own
-time base in the same time_clk cycle. We assume that the detector's counter
-and ours then agree to within a few ticks *(assumption)*. Each chip's
-forwarded clock, and with it the chip's word rate, is within 100 ppm of the
-shared reference *(assumption)*. The ticks follow the reference itself. The
-time base reaches the rx_clk and core_clk domains as a Gray-coded count of
-time_clk cycles, so a sampled value is at most a few cycles old. In the core
-it is called ``now``.
+FPGA drives T0, which zeroes the detector's time counters. Its own time base
+holds ``T0_LOAD`` (zero in operation) in the time_clk cycle before the pulse
+leaves the pin, and ``T0_LOAD`` + 4 in its first cycle. The scan offset takes
+up this constant of 6.25 ns like the other constant delays of the I/O timing
+budgets. Apart from it, we assume that the detector's counter and ours agree
+to within a few ticks *(assumption)*. Each chip's forwarded clock, and with
+it the chip's word rate, is within 100 ppm of the shared reference
+*(assumption)*. The ticks follow the reference itself. The time base reaches
+the rx_clk and core_clk domains as a Gray-coded count of time_clk cycles, so
+a sampled value is at most a few cycles old. In the core it is called
+``now``.
 
 Detector link
 -------------
@@ -223,7 +226,8 @@ the event's time, d = A - t (signed):
 Each event word of a passing block counts once in the events counter and in
 exactly one of too late, early, masked, outside, late after closure, slot
 overrun and binned, tested in that order. Malformed words count only in
-passing blocks.
+passing blocks. The words that a core reset drops are the exceptions given
+under Resets.
 
 Because of the guard band, the model treats events whose d lies within G of
 either threshold as undecided, and the scene generator places no event there
@@ -368,7 +372,9 @@ itself would abort every frame whose offset exceeds the flyback. A stop
 frame in the same way at the current time. After a stop by command the scan
 stays enabled and the next frame marker arms the next frame. A stop while a
 frame is armed disarms it without a count, and a frame marker while a frame
-is armed keeps it armed.
+is armed keeps it armed. A loss of the time base (a T0 or a time_clk reset)
+while a frame is armed also disarms it without a count, so later line markers
+are ignored and counted.
 
 Line markers that come less than 128 ticks after the previous line marker that
 started a line are counted as glitches and ignored, so no bucket holds two
@@ -1016,6 +1022,12 @@ normally.
        slots of every bank (2048 cycles, 23 us) and invalidates the line and
        bucket rings before markers or events are taken again. Registers keep
        their values. Sequence, line and frame counters restart at zero.
+       Event words dropped from the burst buffer count in no lane counter,
+       and those that the lane has taken but not yet given an outcome count
+       only in the events counter. Blocks that find the burst buffer closed
+       or full before the slot clear has ended, while the lane takes
+       nothing, are dropped, tainted and counted as dropped for a full burst
+       buffer (lane counter 12).
    * - time_clk
      - stops the time base until the next T0. Marker stamps are not taken.
        The core treats the time base as invalid and aborts the frame at the
