@@ -288,7 +288,11 @@ flop is fed straight from a register. The script prints every group of loads
 with its class, and with its bound or its reason. It fails when a bound is
 missed or when a load matches no rule, so a new crossing needs a rule and a
 row above first. Loads on output pins are counted and left to the I/O timing
-budgets.
+budgets. The release summary (``make pnr-release``) runs the same check on the
+routed report of every seed, writes each seed's list to its
+``crossings.txt`` and fails a seed whose report has a crossing without a class,
+a missed bound or no detailed net timings, so a release cannot pass with an
+unchecked crossing.
 
 The bound is checked against the routed delay of the last net into the
 destination flop. Where logic sits in front of that flop (the measure command

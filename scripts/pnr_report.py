@@ -245,21 +245,28 @@ def judge_run(folder, targets, release):
 def judge_crossings(run):
     """Run the crossing report on the run's report.json, write crossings.txt beside it and add its verdict."""
     report_path = os.path.join(run["folder"], "report.json")
+    listing_path = os.path.join(run["folder"], "crossings.txt")
+    if os.path.exists(listing_path):
+        os.remove(listing_path)
     if not os.path.isfile(report_path):
         run["reasons"].append("crossings not checked: no report.json")
         return
     try:
         lines, groups, missed, unclassified = crossing_report.evaluate(json.load(open(report_path)))
-    except (ValueError, OSError, json.JSONDecodeError) as error:
+    except (ValueError, OSError) as error:
         run["reasons"].append(f"crossings not checked: {error}")
         return
-    with open(os.path.join(run["folder"], "crossings.txt"), "w") as f:
+    except (KeyError, TypeError, AttributeError) as error:
+        run["reasons"].append(f"crossings not checked: report.json not in the expected form "
+                              f"({type(error).__name__} {error})")
+        return
+    with open(listing_path, "w") as f:
         f.write("\n".join(lines) + "\n")
     run["crossings"] = (groups, missed, unclassified)
     run["crossing_lines"] = lines
     if missed or unclassified:
         run["reasons"].append(f"crossings: {missed} missed their bound, {unclassified} without a class "
-                              f"(listed in {os.path.join(run['folder'], 'crossings.txt')})")
+                              f"(listed in {listing_path})")
 
 
 def crossing_text(run):
@@ -397,14 +404,17 @@ def main():
             out.append("")
             out.append(f"WORST PATHS {run['folder']}")
             out += worst_paths(run["folder"], args.paths)
-    committed = [run for run in runs if run["seed"] == args.committed_seed and run.get("crossing_lines")]
-    if committed:
-        lines = committed[0]["crossing_lines"]
-        failing = [line for line in lines if "FAIL" in line or "MISSED" in line]
-        totals = lines[lines.index("") + 1:]
+    committed = [run for run in runs if run["seed"] == args.committed_seed]
+    if args.release and committed:
+        lines = committed[0].get("crossing_lines")
         out.append("")
-        out.append(f"CLOCK CROSSINGS, SEED {args.committed_seed} (whole list in its crossings.txt)")
-        out += failing + totals
+        if lines:
+            failing = [line for line in lines if "FAIL" in line or "MISSED" in line]
+            totals = lines[lines.index("") + 1:]
+            out.append(f"CLOCK CROSSINGS, SEED {args.committed_seed} (whole list in its crossings.txt)")
+            out += failing + totals
+        else:
+            out.append(f"CLOCK CROSSINGS, SEED {args.committed_seed}: not checked")
     if args.routed:
         out.append("")
         out.append("BLOCK RAM AND MULTIPLIERS PER UNIT")

@@ -104,6 +104,8 @@ def test_garbled_fmax_line_is_unparsed(logs):
 def make_seed(logs, folder, seed, variant, status, extra=""):
     build, _ = logs
     folder.mkdir(parents=True)
+    # A release seed also needs a routed report for its crossing check. The hold pair has no crossing
+    # of its own, so the image's classified case stands in.
     if variant:
         shutil.copy(build / variant / "nextpnr.log", folder / "nextpnr.log")
         shutil.copy(CROSSINGS, folder / "report.json")
