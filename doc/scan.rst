@@ -334,15 +334,14 @@ until the frame is aborted or its last line has been over for 1024 ticks.
 Verification
 ------------
 
-``make test`` in ``tests/scan`` runs lint and synthesis of both units, the 19
-scan cases under Verilator (6 of them also under Icarus), the time base
+``make test`` in ``tests/scan`` runs lint and synthesis of both units, the 20
+scan cases under Verilator (7 of them also under Icarus), the time base
 testbench and a testbench of both units together under both simulators, a
 comparison of the line tables with the project model on 12 cases, a
-self-test of the checker on 17 corrupted logs and 31 faults planted in copies
-of the RTL. The latest run (``run_tests.py --jobs 4``, beside other jobs
-on a loaded machine) gave 102 passed, 0 failed in 22 minutes. ``--jobs``
-sets the number of simulations side by side, which is otherwise 8, and 12
-for the planted faults.
+self-test of the checker on 18 corrupted logs and 32 faults planted in copies
+of the RTL. The latest run (``run_tests.py --jobs 4``) gave 106 passed, 0
+failed in 133 s. ``--jobs`` sets the number of simulations side by side,
+which is otherwise 8, and 12 for the planted faults.
 ``make quick`` leaves out the 1.2 M-cycle sequence wrap case.
 
 The scan testbench drives the unit from a stimulus file in
@@ -353,8 +352,8 @@ and compares them with the log. Retirement is checked to come after
 written no earlier than b + 384 and at most 256 ticks later. A bucket entry
 must hold every line whose marker was taken in or before the cycle of the
 write, because a marker at the FIFO head blocks the writer until it has been
-processed. Incomplete flags
-are compared exactly where the taint list and link level were steady for 20
+processed. Where the next line starts inside the bucket, the line field plus
+one must name that line, valid or not. Incomplete flags are compared exactly where the taint list and link level were steady for 20
 cycles before the retirement, and otherwise only bounded. After each merge
 the testbench also logs the newest window as the taint list stores it, and
 the checker requires it to equal the union of the two windows with its start
@@ -408,6 +407,15 @@ are:
      - time base stopped mid-scan, restarted at zero by T0
    * - time_glitch
      - time_valid low for two cycles with a forward jump of time
+   * - restart_lines
+     - first line after power-up, after a core reset and after a time-base
+       loss that cut a pending line, starting 40, 64 and 88 ticks into its
+       bucket
+
+A bucket writer that keeps its old line number at a restart (planted fault
+``restart_keeps_old_line``) fails every case, because each starts its first
+line inside a bucket. restart_lines checks the first line after each kind of
+restart, so it also fails when only the power-up value is right.
 
 The time base testbench checks the Gray count against a reference time on
 every cycle, every marker stamp against the stamp rule, T0 with a load near

@@ -4,7 +4,7 @@ import sys
 
 import numpy as np
 
-from scan_golden import (BUCKET, BUCKET_DUE, H, LIST_SIZE, MASK, W, ScanModel, bucket_entry, meets,
+from scan_golden import (BUCKET, BUCKET_DUE, H, LINE_RING, LIST_SIZE, MASK, W, ScanModel, bucket_entry, meets,
                          positions, sdiff, union)
 
 CONFIG, ENABLE, ABORT, SET_NOW, TIME_VALID, ACC_READY, RESET, MARKER, TAINT, LINK = range(1, 11)
@@ -298,6 +298,7 @@ class Checker:
         previous_cycle = None
         checked = 0
         present = 0
+        restart_starts = 0
         worst = 0
         for entry in writes:
             cycle, now, address, data = entry[0], entry[1], entry[3], entry[4]
@@ -320,7 +321,7 @@ class Checker:
             epoch = self.epoch_of(cycle)
             lines = [l for l in self.lines
                      if epoch_start <= l.taken <= cycle and self.epoch_of(l.taken) == epoch]
-            valid, line, next_present, offset = bucket_entry(lines, b, t.config(cycle)["line_length"])
+            valid, line, next_present, offset, next_line = bucket_entry(lines, b, t.config(cycle)["line_length"])
             got_valid = (data >> 24) & 1
             got_line = (data >> 8) & 0xFFFF
             got_next = (data >> 7) & 1
@@ -334,11 +335,19 @@ class Checker:
                        "bucket %d at cycle %d next %d, expected %d" % (b, cycle, got_next, next_present))
             if next_present:
                 present += 1
+                restart_starts += line is None
                 self.check("buckets", got_offset == offset,
                            "bucket %d at cycle %d offset %d, expected %d" % (b, cycle, got_offset, offset))
+                # Checked whether or not the entry is valid, because the lane takes line + 1 past the offset
+                taken = (got_line + 1) % LINE_RING
+                self.check("buckets", taken == next_line % LINE_RING,
+                           "bucket %d at cycle %d line %d leads the lane to line %d for the start at offset %d, "
+                           "expected line %d" % (b, cycle, got_line, taken, offset, next_line % LINE_RING))
             checked += 1
         self.next_present = present
-        return "%d buckets, %d with a line start inside, worst %d ticks after b + 384" % (checked, present, worst)
+        self.restart_starts = restart_starts
+        return "%d buckets, %d with a line start inside, %d of them the first after a restart, worst %d ticks " \
+               "after b + 384" % (checked, present, restart_starts, worst)
 
     # TAINT LISTS
     def build_taint(self):
@@ -543,7 +552,8 @@ class Checker:
 
     # SCENARIO COVERAGE
     def check_expectations(self):
-        missing = [name for name in ("next_present", "flagged", "flushed") if not hasattr(self, name)]
+        missing = [name for name in ("next_present", "restart_starts", "flagged", "flushed")
+                   if not hasattr(self, name)]
         self.check("scenario", not missing, "not judged, an earlier group stopped before %s" % ", ".join(missing))
         truncated = sum(1 for l in self.lines if l.columns < l.n_cols)
         values = dict(frames=self.counts["frames"], aborts=self.counts["aborts"], ignored=self.counts["ignored"],
@@ -551,8 +561,8 @@ class Checker:
                       merged_lane0=self.counts["merged"][0], merged_lane1=self.counts["merged"][1],
                       merged_lane2=self.counts["merged"][2], merged_lane3=self.counts["merged"][3],
                       resets=len(self.t.reset_starts) - 1, flagged=self.flagged)
-        minimums = dict(next_present_min=self.next_present, flagged_min=self.flagged, flushed_min=self.flushed,
-                        lines_open_max=self.lines_open())
+        minimums = dict(next_present_min=self.next_present, restart_starts_min=self.restart_starts,
+                        flagged_min=self.flagged, flushed_min=self.flushed, lines_open_max=self.lines_open())
         wraps = int(np.sum((self.t.now[1:] < self.t.now[:-1]) & ~self.t.jump[1:]))
         values["wraps"] = wraps
         for key, want in self.expect.items():

@@ -17,7 +17,8 @@ TIMEBASE_RTL = [os.path.join(ROOT, "rtl", "scan", "timebase.v")] + [
     os.path.join(ROOT, "rtl", "common", name) for name in ("async_fifo.v", "sync_bit.v", "reset_handshake.v")]
 CASES = os.path.join(ROOT, "tests", "cases", "scan")
 LONG = {"sequence_wrap"}
-ICARUS_CASES = ["four_columns", "glitch_extra", "taint_edges", "taint_merge", "core_reset", "time_glitch"]
+ICARUS_CASES = ["four_columns", "glitch_extra", "taint_edges", "taint_merge", "core_reset", "time_glitch",
+                "restart_lines"]
 MODEL_CASES = ["back_to_back", "abort_restart", "four_columns", "offset_flyback", "long_dwell", "truncation",
                "glitch_extra", "dense_lines", "dense_truncation", "taint_edges", "taint_overflow", "taint_merge"]
 
@@ -55,6 +56,8 @@ SCAN_MUTANTS = [
      "negative(next_gap)"),
     ("head_test_one_tick_short", "head_early <= marker_stamp + {20'd0, offset} - 36'd128;",
      "head_early <= marker_stamp + {20'd0, offset} - 36'd127;"),
+    ("restart_keeps_old_line",
+     "bucket_line         <= line_count - 16'd1;", "bucket_line         <= bucket_line;"),
 ]
 
 TIMEBASE_MUTANTS = [
@@ -169,6 +172,7 @@ def corruptions():
         ("retired before closure", "log", retire_early),
         ("bucket valid bit flipped", "log", edit_field(1, 4, lambda v: v ^ (1 << 24), 2300)),
         ("bucket start offset wrong", "log", edit_field_next_offset()),
+        ("bucket line before a line start wrong", "log", edit_field_next_line()),
         ("line ring column count wrong", "log", edit_field(2, 4, lambda v: v ^ 1, 2049)),
         ("ring clear entry missing", "log", drop_kind(1, 100)),
         ("counter pulse missing", "log", drop_kind(5, 3)),
@@ -188,6 +192,19 @@ def edit_field_next_offset():
             words = line.split()
             if words[2] == "1" and (int(words[4]) >> 7) & 1:
                 words[4] = str(int(words[4]) ^ 1)
+                lines[n] = " ".join(words) + "\n"
+                break
+        return lines
+    return change
+
+
+def edit_field_next_line():
+    def change(lines):
+        for n, line in enumerate(lines):
+            words = line.split()
+            data = int(words[4])
+            if words[2] == "1" and (data >> 7) & 1 and not (data >> 24) & 1:
+                words[4] = str(data ^ (1 << 8))
                 lines[n] = " ".join(words) + "\n"
                 break
         return lines
@@ -433,7 +450,7 @@ def main():
     # Planted faults
     short = [n for n in ["four_columns", "glitch_extra", "truncation", "taint_edges", "taint_overflow", "taint_merge",
                          "core_reset", "time_glitch", "taint_idle", "abort_restart", "back_to_back",
-                         "dense_truncation", "head_edge"] if n in names]
+                         "dense_truncation", "head_edge", "restart_lines"] if n in names]
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs or 12) as pool:
         futures = [pool.submit(scan_mutant, build, name, text, replacement, short)
                    for name, text, replacement in SCAN_MUTANTS]

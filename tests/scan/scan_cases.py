@@ -555,9 +555,49 @@ def time_glitch():
     return s
 
 
+def restart_lines():
+    s = Scenario("restart_lines", "first line after power-up, after a core reset and after a time-base loss "
+                                  "that cut a pending line, each starting inside its bucket")
+    dwell = 128
+    s.config(2200, 4, 4, dwell, 0)
+    s.add(2200, ENABLE, 1)
+    period = 4 * dwell + US // 2
+
+    def inside(ticks, offset):
+        return ticks + (offset - ticks) % BUCKET_TICKS
+
+    # Power-up, then a core reset in the middle of line 1
+    t = inside(s.time(START) + 1000, 40)
+    reset_time = t + period + 200
+    s.frame(t, 4, period, until=reset_time)
+    reset_cycle = s.cycle_at(reset_time)
+    s.add(reset_cycle, RESET, 5)
+    s.add(reset_cycle, ACC_READY, 0)
+    s.add(reset_cycle + 2100, ACC_READY, 1)
+
+    # The marker of line 2 is taken about 40 ticks after its stamp and the writer reaches its start no
+    # earlier than 384 ticks after it, so a loss 200 ticks after the stamp leaves that line pending.
+    t = inside(s.now_at(reset_cycle + 2300) + 1000, 64)
+    lost_time = t + 2 * period + 200
+    s.frame(t, 4, period, until=lost_time)
+    lost = s.cycle_at(lost_time)
+    s.add(lost, TIME_VALID, 0)
+    s.freeze(lost)
+    load = 1 << 20
+    s.set_now(lost + 40, load)
+    s.add(lost + 48, TIME_VALID, 1)
+
+    t = inside(load + 3000, 88)
+    end = s.frame(t, 4, period)
+    s.add(s.cycle_at(end + 1000), ENABLE, 0)
+    s.finish(s.cycle_at(end + W + 3000))
+    s.expect.update(resets=1, frames=3, aborts=1, truncated=1, positions=26, flushed_min=10, restart_starts_min=3)
+    return s
+
+
 CASES = [back_to_back, abort_restart, four_columns, offset_flyback, long_dwell, truncation,
          glitch_extra, dense_lines, dense_truncation, sequence_wrap, head_edge, taint_edges, taint_overflow,
-         taint_merge, taint_idle, link_wrap, core_reset, time_reset, time_glitch]
+         taint_merge, taint_idle, link_wrap, core_reset, time_reset, time_glitch, restart_lines]
 
 
 def main():

@@ -7,6 +7,7 @@ GLITCH = 128
 BUCKET = 128
 BUCKET_DUE = 384
 LIST_SIZE = 8
+LINE_RING = 2048
 
 
 def sdiff(a, b):
@@ -173,7 +174,7 @@ def union(a, b, now):
 
 
 def bucket_entry(lines, b, line_length):
-    """Expected (valid, line, next_present, next_offset) of the bucket starting at b."""
+    """Expected (valid, line, next_present, next_offset, next_line) of the bucket starting at b."""
     latest = None
     following = None
     for position, line in enumerate(lines):
@@ -186,9 +187,11 @@ def bucket_entry(lines, b, line_length):
     for line in candidates:
         gap = sdiff(line.start, b)
         if 0 < gap < BUCKET:
-            following = gap
+            following = line
+    offset = sdiff(following.start, b) if following is not None else 0
+    next_line = following.index if following is not None else None
     if latest is None:
-        return (False, None, following is not None, following or 0)
+        return (False, None, following is not None, offset, next_line)
     line = lines[latest]
     valid = sdiff(b, line.start) < line_length
-    return (valid, line.index & 0xFFFF, following is not None, following or 0)
+    return (valid, line.index & 0xFFFF, following is not None, offset, next_line)
