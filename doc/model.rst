@@ -366,6 +366,11 @@ Scenario files are TOML. Times are given from T0, which is tick
      - frame, line, column, ``r2`` (list of R2 values) or ``edges`` (a ring
        number, for its inner - 1, inner, outer - 1 and outer), count per
        value, chip (any when left out)
+   * - ``[[beam.start_bucket]]``
+     - none
+     - frame, line and count per chip of events between the line's start and
+       the end of its 128-tick bucket. A line that starts on a bucket edge is
+       refused.
    * - ``latency``
      - min 1100 ns, mean 2000 ns
      - exponential latency, ``band`` fractions with uniform ranges in us,

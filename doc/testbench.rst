@@ -313,6 +313,11 @@ events stream and results leave.
        it in its first cycle; it must never be stamped
      - as for core, the second scene's frames numbered on from
        ``frames_started``
+   * - time base by T0 (``t0``)
+     - ``COMMAND`` bit 0 while the scan runs, with ``T0_LOAD`` set to the
+       second part's origin less four setup times
+     - none
+     - as for time, with the reset taken at the fall of ``time_valid``
    * - eth
      - ``eth_rst`` and ``eth_rx_rst`` forced, released after their own edges
      - a register read whose first nibble the unit sees in its first
@@ -328,15 +333,21 @@ events stream and results leave.
 During a core reset the bench fails the scene when a lane takes an event,
 the scan unit takes a marker or the merge offers a result. Frames cut by the
 eth reset are tolerated for 20 us after it.
+The T0 reset fails the scene when ``time_valid`` does not fall and rise
+again. ``+plant=t0_reset`` writes ``COMMAND`` without bit 0 and must stop the
+bench on that check. It is run by hand, not in CI.
 
-A core or time reset restarts the image's positions, so those scenes run a
-second scenario, ``reset_second``, after the first part. Its origin is at
-tick 2^30, so that a time base restarted there closes every position that the
-first part left open. The first part is cut 20 us after the reset, and the
-second starts 110 us later. When the scan stays busy with old positions, T0
-comes first, with four times the setup time, and the configuration follows
-once the scan is idle. The second part's counters are cleared before it runs
-and compared in full.
+A core, time or T0 reset restarts the image's positions, so those scenes run a
+second scenario after the first part (``reset_second`` in the reset scenes).
+Its origin is at tick 2^30, so that a time base restarted there closes every
+position that the first part left open. The first part is cut 20 us after the
+reset, and the second starts 110 us later. When the scan stays busy with old
+positions, T0 comes first, with four times the setup time, and the
+configuration follows once the scan is idle. The second part's counters are
+cleared before it runs and compared in full. A scene whose first part has
+ended before the reset sets ``whole_first_part``, and that part is then
+compared in full too, with the counters read 110 us after the reset. No soft
+reset clears them.
 
 ``reset_time_peak`` stops the time base 400 us after the origin of a scan at
 200 ns dwell, 58 M events/s a chip and the largest offset (65,535 ticks).
@@ -389,7 +400,7 @@ did not end normally or reported errors.
      - every single scene
      - same results, same order
    * - prefix
-     - first part of core and time resets
+     - first part of core, time and T0 resets
      - results that left before the reset are the model's first ones, bit for
        bit; later ones keep the model's order and may skip positions
    * - gap
@@ -958,6 +969,15 @@ Scenes
        and one past it before the scan (status 4, value kept), the scene's
        values written back, bounds and values beyond them refused with status
        2 during the scan, and the scan run with the scene's values
+   * - bucket_restart_core
+     - bucket_restart_first, bucket_restart_second
+     - the first line after power-up and after a core reset, each starting
+       inside its bucket with an event on every chip before the bucket ends
+   * - bucket_restart_t0
+     - bucket_restart_cut, bucket_restart_second
+     - the same after power-up, then after a T0 that cuts a line whose start
+       the bucket writer has not reached (62.6 us offset), the cut line's
+       positions sent flagged
 
 A scene of the segmented-detector mode names what the model's results must
 show (``+ring4=nonzero``, ``zero``, ``clamped`` or ``switch``, the last for

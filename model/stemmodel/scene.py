@@ -8,8 +8,8 @@ import numpy as np
 
 from . import link
 from .config import DETECTOR_MODE, RING_INNER4, RING_OUTER4, SCAN_CONTROL, Config, config_from_writes
-from .constants import (EARLY, GUARD, LATE, PAYLOAD_WORDS, RETIRE_LAG, TICK_PS, TIME_BITS, W, WORD_PS,
-                        WORDS_PER_BLOCK)
+from .constants import (BUCKET, EARLY, GUARD, LATE, PAYLOAD_WORDS, RETIRE_LAG, TICK_PS, TIME_BITS, W,
+                        WORD_PS, WORDS_PER_BLOCK)
 from .model import ChipStream, HostWrite, Stimulus, geometry
 
 DEFAULTS = {
@@ -29,7 +29,7 @@ DEFAULTS = {
         'deflection': {'amplitude_px': [0.0, 0.0], 'periods': [1.0, 1.0]},
         'ellipse': {'ratio': 1.0, 'angle_deg': 0.0},
         'descan': {'x': [0.0] * 6, 'y': [0.0] * 6},
-        'burst': [], 'at_r2': [],
+        'burst': [], 'at_r2': [], 'start_bucket': [],
     },
     'latency': {'min_ns': 1100.0, 'mean_ns': 2000.0, 'band': [], 'early_fraction': 0.0},
     'link': {'drift_ppm': [40.0, -70.0, 100.0, -100.0], 'phase_ns': [0.0, 4.1, 9.3, 13.7],
@@ -627,6 +627,29 @@ def _beam_events(case, config, rng, lines, positions, first_time, last_time):
         chip = np.concatenate([chip, placed['chip']])
         x = np.concatenate([x, placed['x']])
         y = np.concatenate([y, placed['y']])
+
+    # Events on every chip between a line's start and the end of the bucket that holds it
+    for item in beam['start_bucket']:
+        target = _find_position(positions, int(item['frame']), int(item['line']), 0)
+        start = int(positions['start'][target])
+        if start % BUCKET == 0:
+            raise ValueError("%s: line %d of frame %d starts on a bucket boundary, so no event falls between its "
+                             "start and the end of its bucket" % (case.name, int(item['line']), int(item['frame'])))
+        end = min(int(positions['end'][target]), (start | (BUCKET - 1)) + 1)
+        extra_times, extra_chip, extra_x, extra_y = [], [], [], []
+        for k in range(4):
+            for _ in range(int(item.get('count', 1))):
+                time = int(rng.integers(start, end))
+                px, py = _pattern_point(case, config, positions, time, k, lines, rng)
+                extra_times.append(time)
+                extra_chip.append(k)
+                extra_x.append(px)
+                extra_y.append(py)
+        bursting = np.concatenate([bursting, np.zeros(len(extra_times), dtype=bool)])
+        times = np.concatenate([times, np.array(extra_times, dtype=np.int64)])
+        chip = np.concatenate([chip, np.array(extra_chip, dtype=np.int64)])
+        x = np.concatenate([x, np.array(extra_x, dtype=np.int64)])
+        y = np.concatenate([y, np.array(extra_y, dtype=np.int64)])
 
     latency = _latency(case, len(times), rng)
     latency[bursting] = ticks(float(data['latency']['min_ns']))

@@ -386,8 +386,11 @@ def run_scene(scene, stubs, binary=None, build_dir=BUILD):
         check = [sys.executable, str(BENCH / 'check_results.py'), '--expected', str(expected), '--captured', str(out),
                  '--part', str(index), '--closures', str(closures), '--latency-limit-us', str(LATENCY_LIMIT_US)]
         if len(parts) > 1:
-            check += ['--split', 'frame' if scene.get('reset') == 'time' else 'arrival']
-            if index == 0:
+            # A time reset and a T0 number the second part's frames on from the first part's
+            check += ['--split', 'frame' if scene.get('reset') in ('time', 't0') else 'arrival']
+            if index == 0 and scene.get('whole_first_part'):
+                check += ['--counters', 'counters_a.txt']
+            elif index == 0:
                 check += ['--mode', 'prefix', '--counters', 'none']
         elif scene.get('reset') == 'eth':
             check += ['--mode', 'gap']

@@ -447,13 +447,7 @@ module tb_top #(
     endtask
 
     // TIME ORIGIN
-    // T0 loads origin - setup, so tick origin comes setup ticks after T0 and the chips have time to line up.
-    // The origin is placed from one reading of the time base count, which is the only use of its inside.
-    task automatic start_time(input scene_t scene, input longint setup);
-        longint t0_load = wrap(scene.origin - setup);
-        longint count;
-        longint edge_time;
-        longint ahead;
+    task automatic send_t0(input longint t0_load, input logic [31:0] command);
         write_t writes [$];
         write_t write;
         write.address = T0_LOAD_LOW;
@@ -463,9 +457,19 @@ module tb_top #(
         write.value = {28'd0, t0_load[35:32]};
         writes.push_back(write);
         write.address = COMMAND;
-        write.value = 32'h0000_0001;
+        write.value = command;
         writes.push_back(write);
         write_list(writes);
+    endtask
+
+    // T0 loads origin - setup, so tick origin comes setup ticks after T0 and the chips have time to line up.
+    // The origin is placed from one reading of the time base count, which is the only use of its inside.
+    task automatic start_time(input scene_t scene, input longint setup);
+        longint t0_load = wrap(scene.origin - setup);
+        longint count;
+        longint edge_time;
+        longint ahead;
+        send_t0(t0_load, 32'h0000_0001);
         for (int wait_step = 0; wait_step < 200 && dut.time_valid !== 1'b1; wait_step++) #(100_000);
         if (dut.time_valid !== 1'b1 || plant == "time_valid") begin
             fail("the time base did not become valid within 20 us of T0");
@@ -819,6 +823,7 @@ module tb_top #(
 
     string  reset_domain = "";
     longint reset_at = -1;          // pin time of the reset in the first part
+    longint second_origin = 0;      // tick origin of the second part
     longint reset_time = -1;        // simulation time of the reset
     longint reset_released = -1;
     bit     markers_forbidden = 0;
@@ -826,6 +831,9 @@ module tb_top #(
     always @(posedge dut.core_clk)
         if (markers_forbidden && dut.marker_valid && dut.marker_ready)
             fail($sformatf("marker stamped %0d while the time base had not seen T0 since its reset", dut.marker_stamp));
+
+    longint valid_fell = -1;
+    always @(negedge dut.time_valid) valid_fell = $time;
 
     task automatic inject_reset();
         wait (scene_running);
@@ -884,6 +892,17 @@ module tb_top #(
             line_marker = 1'b0;
             #(1 * US);
             markers_forbidden = 1;
+        end else if (reset_domain == "t0") begin
+            // T0 while the scan runs, loading a time ahead of the first part's. The reset is timed from the fall
+            // of time_valid, where the core aborts the frame, since the write takes a few microseconds.
+            check_markers = 0;
+            send_t0(wrap(second_origin - 4 * SETUP), plant == "t0_reset" ? 32'd0 : 32'h0000_0001);
+            for (int step = 0; step < 200 && dut.time_valid !== 1'b1; step++) #(100_000);
+            if (dut.time_valid !== 1'b1 || valid_fell < reset_time)
+                fail("the T0 of the reset did not restart the time base");
+            else
+                reset_time = valid_fell;
+            reset_released = $time;
         end else if (reset_domain == "eth") begin
             longint rxc_edge = longint'(real'($time) / 4000.2) + 400;
             if (rxc_edge % 2 == 0) rxc_edge++;
@@ -1917,6 +1936,7 @@ module tb_top #(
             fail({"cannot read the scene in ", directory_b});
             finish("error");
         end
+        if (two_parts) second_origin = scene_b.origin;
         host.open_files(out_dir);
         begin
             string ring4_wanted;
