@@ -7,7 +7,8 @@ reading of the plan added cases 12 to 17. Cases 18 to 20 were found while the
 design was built, and cases 21 to 26 in the design and bring-up of the frame
 store. Cases 27 to 35 come from a reading of the design before its release.
 Cases 36 to 39 come from the review of the segmented-detector mode, and cases
-40 to 48 from a second reading of release 1.0, at its ports and budgets.
+40 to 48 from a second reading of release 1.0, at its ports and budgets,
+and cases 49 and 50 from a reading of release 1.1.
 Each row gives the failing case,
 its severity, the fix or the reason for none, and the test or run that
 covers it. A row whose test does not exist yet says so, and the known issues
@@ -510,3 +511,25 @@ in the README list it.
        checks bench builds without optimisation and the planted faults run
        four at a time.
      - clean-clone ``.ci/run`` timed in the README
+   * - 49
+     - After power-up, a core reset or a T0 that cut a line whose start the
+       bucket writer had not reached, the first line's events between its
+       start and the end of its bucket were counted outside and lost without
+       a flag. The writer's restart kept its old line, so the lane read the
+       wrong line L + 1.
+     - high
+     - The restart sets the entry's line to one below the next line it
+       fetches. The scan checker now checks the line field of every entry
+       whose next line starts inside the bucket.
+     - scan case ``restart_lines`` and planted fault
+       ``restart_keeps_old_line``; top-level scenes ``bucket_restart_core``
+       and ``bucket_restart_t0``
+   * - 50
+     - The crossing report ran outside the release flow, so a crossing
+       without a class or a missed bound would not stop a release.
+     - medium
+     - ``make pnr-release`` runs it on every seed's routed report and fails
+       a seed on a crossing without a class, a missed bound or a report it
+       cannot read. The summary carries the committed seed's figures.
+     - ``tests/scripts/test_pnr_report.py`` (a release with an unclassified
+       crossing on the committed seed fails); release run record
