@@ -57,7 +57,7 @@ It runs the checks side by side and ends with one `N passed, N failed` line.
 | `make pack` | synthesis and `nextpnr-ecp5 --pack-only` with the LPF |
 | `make pnr SEED=n` | place and route, fails when a clock misses |
 | `make pnr-explore SEED=n` | exploratory place and route with `--timing-allow-fail`, never used for figures |
-| `make pnr-release` | release place and route with the floorplan: seeds 1 to 4 side by side without allow-fail, one summary of all four, fails unless seed 1 and one other meet every clock and hold |
+| `make pnr-release` | release place and route with the floorplan: seeds 1 to 4 side by side without allow-fail, the crossing report on each seed's routed report, one summary of all four, fails unless seed 1 and one other meet every clock and hold and have every crossing classified and within its bound |
 | `make bitstream` | `ecppack` of seed 1 of the release place and route (the bitstream is not committed) |
 | `make model` | the three Rumur models (outside CI, needs the Debian package rumur); `make model-variants` runs their broken variants and the Makefile's self-test |
 | `make full-frame` | one 1024 x 1024 frame at 200 ns through the model, with the segmented-detector mode off and on |
@@ -71,53 +71,62 @@ Each unit has its own `make -C tests/<unit> test` and `ooc` target.
 
 ## Status
 
-The figures come from the release run of commit 05f7140 (`make results` from
+The figures come from the release run of commit 4ec033f (`make results` from
 a clean checkout with an empty build folder and an empty HOME,
-`runs/release-1.1.md`), except where a row names another run. They were made
-with the tools listed above; nothing has run on hardware.
+`runs/release-1.1.1.md`), except where a row names another run. They were
+made with the tools listed above; nothing has run on hardware.
 
-### Release 1.1
+### Release 1.1.1
 
-Commit 05f7140 is release 1.1. It adds the segmented-detector mode with a
-fifth annular ring (`DETECTOR_MODE`, `RING_INNER4`, `RING_OUTER4`, `VERSION`
-0x00010001). With the mode off every result, counter and result packet is the
-one release 1.0 gives. It also refuses out-of-range scan sizes with status 4,
-refuses an LVDS eye narrower than 19 taps, runs a resend only after its
-accepted reply has left, and checks that nextpnr applies every clock line of
-the LPF. Every step of the release run passed except the full-rate runs,
-whose result files lost data when the machine's disk filled during the run.
-They passed when run again on the same clone (`runs/release-1.1.md`).
+Commit 4ec033f is release 1.1.1. The bucket writer now finds the first line
+after power-up, a core reset or a T0 that cut a pending line, whose events
+between its start and the end of its bucket release 1.1 counted outside.
+The release place and route runs the crossing report on every seed and
+fails on a crossing without a class or a missed bound. The `VERSION`
+register still reads 0x00010001. Every step of the release run passed.
 
 | Requirement | State | Figure and where it comes from |
 |---|---|---|
-| every clock met on the committed seed and one of three others, all four reported, no allow-fail | met | `make pnr-release` with the floorplan: all four seeds meet every clock and hold, core_clk 100.27, 101.31, 102.90 and 98.71 MHz against 90, time_clk 160.31, 177.49, 165.18 and 185.15 against 160, sdram_clk 112.96 to 123.29 against 100, rx_clk 139.72 to 163.99 against 120, eth_tx_clk 142.03 to 148.17 and eth_rx_clk 175.32 to 209.51 against 125 |
+| every clock met on the committed seed and one of three others, all four reported, no allow-fail | met | `make pnr-release` with the floorplan: seeds 1, 2 and 3 meet every clock and hold, seed 4 misses time_clk (155.30 MHz); core_clk 90.02, 96.82, 105.98 and 99.79 MHz against 90, time_clk 178.48, 192.09, 176.40 and 155.30 against 160, sdram_clk 117.32 to 123.82 against 100, rx_clk 133.46 to 166.47 against 120, eth_tx_clk 141.42 to 161.19 and eth_rx_clk 184.06 to 217.53 against 125 |
 | every LPF clock line applied | met | no clock constraint skipped on any seed; `make pack`, `make pnr` and the release report fail on a skipped line or a clock off the plan |
-| hold met | met between registers of one clock | no hold violation on any seed; pins, edge-clocked receive groups and PLL phases rest on budgets with assumed figures (`doc/io_timing.rst`, `doc/sdram.rst`) |
+| hold met | met between registers of one clock | no hold violation on any of the four seeds; pins, edge-clocked receive groups and PLL phases rest on budgets with assumed figures (`doc/io_timing.rst`, `doc/sdram.rst`) |
 | every port with pin and I/O standard | met | 116 port bits on 153 balls, 14 checks against the Trellis package data (`scripts/check_lpf.py`) |
-| every crossing listed, synchronized and bounded in routed delays | met | 219 crossing groups on seed 1, 57 bounded and met, 162 each with the class that needs no bound, none without a class once the resend commit toggle had its rule (`doc/clocks.rst`) |
+| every crossing listed, synchronized and bounded in routed delays | met | checked by `make pnr-release` on every seed: 220 crossing groups, 58 bounded and met (worst Gray skew 1.95 ns against 6.25 ns), 162 each with the class that needs no bound, none without a class (`doc/clocks.rst`); the release fails on a crossing without a class or a missed bound (`tests/scripts/test_pnr_report.py`) |
 | each external interface has a timing budget, assumed figures marked | met, one margin short | LVDS, RGMII both ways, SDRAM, markers and T0; the RGMII receive side keeps 0.02 ns, see known issues |
-| RTL matches the model bit for bit | met on every scene | top-level CI list 63 passed, 0 failed; every release 1.0 scene with the mode off, and six scenes of the mode and the range checks |
+| RTL matches the model bit for bit | met on every scene | top-level CI list 65 passed, 0 failed; every release 1.0 scene with the mode off, six scenes of the mode and the range checks, and the first line after each restart of the bucket writer (`bucket_restart_core`, `bucket_restart_t0`) |
 | mode off gives release 1.0 results | met | model digests of every CI, long and full-size scene equal to the release 1.0 model's (`tests/model/test_release_identity.py`, full-size scenes outside CI) |
 | model within 1/256 pixel of the double-precision reference | met | worst 0.001521 px on a full 1024 x 1024 frame with the mode off and on (`make full-frame`) |
 | too-late events counted, never binned | met | model tests and the `late_199_201` and `mode_switch` scenes, late-after-closure counter zero |
 | retrain within 1 ms | met | budget 27 to 463 us (`doc/specification.rst`); rx bench cases 21.7 to 298.8 us after detection; `retrain_mid_pass` 226.1 us from detection at the top level |
 | eye the training accepts keeps margin | met | 19 taps, 7.5 ps at the budget's shortest tap and 75 ps at nominal taps; rx cases `eye_below_threshold` (refused, link down) and `eye_at_threshold` (locks, holds at +150 and -150 ps) |
 | results within 1 ms of closure | met in every top-level scene | worst 101.9 us from a position's closure to its last byte on the RGMII pins; after a time_clk reset at peak load, 1,559 positions closed at once, all sent and flagged, worst 300.6 us from the reset, none dropped |
-| 200 M events/s sustained | met in word-injection runs | whole 1024 x 1024 frames at 200 ns, every result bit-exact, every drop counter zero, the frame store written and checked, 4.976 M results/s (79.6 MB/s) on the RGMII pins: every word slot of all four links full with the segmented-detector mode on (239.1 M events/s), 237.6 M/s Poisson and 200 M/s uneven with it off; 50 us dwell with the mode on, 13,824 events in one position and lane (`runs/full_rate/record.md`); pins driven bit by bit only on 32 lines and the 50 us run of earlier commits |
+| 200 M events/s sustained | met in word-injection runs | whole 1024 x 1024 frames at 200 ns, every result bit-exact, every drop counter zero, the frame store written and checked, 4.976 M results/s (79.6 MB/s) on the RGMII pins: every word slot of all four links full with the segmented-detector mode on (239.1 M events/s), 237.6 M/s Poisson and 200 M/s uneven with it off; 50 us dwell with the mode on, 13,824 events in one position and lane (`runs/full_rate/record.md`, release 1.1.1 run); pins driven bit by bit only on 32 lines and the 50 us run of earlier commits |
 | no position silently short | met | failed-block windows never lost (`report_fifo`); an eye below the threshold leaves the link down and its positions flagged |
 | drifting clocks | met in CI | chip clocks at +100, -100, +50 and -50 ppm and the PHY clock offset in every scene; burst buffers at most 258 of 1,024 words |
 | SDRAM frame store and resend | met | SDRAM model checks, unit bench and top-level scenes with the board's read capture at two corners; resends at the wire's 7.383 M results/s with no live load; a resend cut by an Ethernet reset before its reply has left never runs (`resend_cut_eth_reset`, long list) |
-| Rumur models | met | slot protocol 866,518 states in 3 s, accumulator pipeline 498,104 in 8 s, frame store with the resend commit 10,518,906 in 15 s; 24 broken variants rejected, the longest in 14 s |
+| Rumur models | met | slot protocol 866,518 states in 2 s, accumulator pipeline 498,104 in 8 s, frame store with the resend commit 10,518,906 in 12 s; 24 broken variants rejected, the longest in 12 s |
 | planted faults caught by CI | met | 29 rows; 25 caught, none survived, one equivalent, one unbuilt, two lines gone (`doc/mutants.rst`) |
-| testbench covers 90% of the RTL's lines | met | 95.4% (1,823 of 1,910 line points) over the 24 CI scenes (`runs/coverage.txt`) |
+| testbench covers 90% of the RTL's lines | met | 95.5% (1,824 of 1,910 line points) over the 26 CI scenes (`runs/coverage.txt`) |
 | smoke test on the synthesized netlist | met | 264 results bit-exact on the netlist with the mode on, in CI |
 | four-state run shows no unknown control output after reset | met | two Icarus runs with traffic, the mode on and every domain's reset, 0 unknown outputs on 18 ports, in CI |
 | bitstream packs | met | 2,333,375 bytes from seed 1 of the release run (`make bitstream`), not committed |
-| CI within twenty minutes | met on a shared machine | `.ci/run` from a clean clone of commit 3c48f01 with an empty HOME: 20 passed, 1,140 s (19.0 minutes), under `nice -n 10` beside four full-rate simulations; 1,419 s as the release run's CI step beside the release place and route. Not measured on an idle machine (`doc/testbench.rst`, CI run time) |
+| CI within twenty minutes | met on a shared machine | 1,065 s (17.8 minutes) as the release run's CI step beside the release place and route, 20 passed; `.ci/run` from a clean clone of commit 4ec033f with an empty HOME, beside the four full-rate simulations: 20 passed, 1,041 s (17.4 minutes). Not measured on an idle machine (`doc/testbench.rst`, CI run time) |
 
-Resources on seed 1 of the release run: 42,723 LUT4 (51%), 42,301
+Resources on seed 1 of the release run: 42,789 LUT4 (51%), 42,301
 flip-flops, 175 of 208 block RAMs, 57 of 156 multipliers; per unit in
-`runs/release-1.1.md`.
+`runs/release-1.1.1.md`.
+
+### Release 1.1
+
+Commit 05f7140 was release 1.1 (`runs/release-1.1.md`). It adds the
+segmented-detector mode with a fifth annular ring (`DETECTOR_MODE`, `RING_INNER4`, `RING_OUTER4`, `VERSION`
+0x00010001). With the mode off every result, counter and result packet is the
+one release 1.0 gives. It also refuses out-of-range scan sizes with status 4,
+refuses an LVDS eye narrower than 19 taps, runs a resend only after its
+accepted reply has left, and checks that nextpnr applies every clock line of
+the LPF. Every step of the release run passed except the full-rate runs,
+whose result files lost data when the machine's disk filled during the run.
+They passed when run again on the same clone.
 
 ### Release 1.0
 
@@ -217,12 +226,13 @@ same clone.
   one-off equivalence run: it needs `now` to jump while the time base stays
   valid, which the time base never does (`doc/scan.rst`). The head test's
   fault is caught by the scan case `head_edge`.
-* time_clk on seed 1 of the release run is met by 0.01 ns (6.24 ns on the
-  marker FIFO's write pointer into the time base's first-entry logic). The
-  other three seeds keep 0.20 to 0.85 ns.
-* The full-rate step of the release run failed when the machine's disk
-  filled during it and passed when run again on the same clone, so the
-  release run is not one uninterrupted `make results`.
+* Seed 4 of the release place and route misses time_clk by 0.19 ns (6.44 ns
+  from the marker FIFO's synchronized read pointer through its full test
+  into the marker queue's count); the rule is met on seeds 1, 2 and 3. Seed 1
+  meets core_clk by 0.002 ns, on the register file's write enable, whose
+  route crosses the die (9.99 of 11.11 ns). Seed 1 keeps 0.65 ns on time_clk.
+* The `VERSION` register reads 0x00010001 in release 1.1.1 as in release
+  1.1, so the two images cannot be told apart over the register bus.
 * A ring 4 count cannot saturate in one lane at the top level (at most
   15,000 events a lane), and a clamp of ring 4 alone, without the count's,
   is seen only in the merge unit test.

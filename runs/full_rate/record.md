@@ -1,5 +1,25 @@
 # Full-length runs at the stated rates
 
+## Release run, commit 4ec033f
+
+`make full-rate` inside the release 1.1.1 run (`runs/release-1.1.1.md`),
+four runs side by side in word mode, the same scenes as release 1.1. All four
+passed with every result bit for bit, the frame store checked, 4.976 M
+results/s on the pins and worst latency 101.8 us (101.9 us at 50 us dwell).
+Every figure but the wall time equals the release 1.1 run's, so the bucket
+writer's change left these frames' results unchanged. The step took 5,200 s.
+
+| Run | Events | Wall time |
+|---|---|---|
+| full_rate_link_peak_ring4 | 50.38 M, 239.1 M/s, mode on | 4,646 s |
+| full_rate_peak | 50.07 M, 237.6 M/s, mode off | 4,583 s |
+| full_rate_uneven | 42.15 M, 200.0 M/s, mode off | 4,571 s |
+| full_rate_50us_ring4 | 3.13 M, 209.9 M/s, mode on | 304 s |
+
+The figures files `full_rate_link_peak_ring4.txt`, `full_rate_50us_ring4.txt`,
+`full_rate_peak.txt` and `full_rate_uneven.txt` now hold this run; the
+release 1.1 run's are in their history at commit 44890d8.
+
 ## Release run, commit 05f7140
 
 `make full-rate` on the release 1.1 clone (`runs/release-1.1.md`), four runs
@@ -27,9 +47,7 @@ This is the second run of the step on that clone: in the first, the
 machine's disk filled for a few minutes while the frames ran, the
 simulations lost part of their result files, and the runs were stopped.
 The Ethernet unit's queue has no fill monitor in the bench, so its fill is
-not reported. The pins were not driven bit by bit in this run. The figures
-files `full_rate_link_peak_ring4.txt`, `full_rate_50us_ring4.txt`,
-`full_rate_peak.txt` and `full_rate_uneven.txt` hold this run;
+not reported. The pins were not driven bit by bit in this run.
 `full_rate_link_peak.txt` and `full_rate_50us.txt` keep release 1.0's.
 
 ## Release run, commit e5f5e81
